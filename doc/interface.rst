@@ -1,0 +1,226 @@
+Begonia-CSC interface
+=====================
+
+This note specifies what is seen at the ports and registers of
+``begonia_csc`` and of its tile ``csc_tile``. The arithmetic and the
+traversal that produce a result are in the specification (Begonia-CSC
+specification, sections Arithmetic and Traversal).
+
+Top ports
+---------
+
+Every link is valid/ready: a transfer happens at a rising ``clk`` edge where
+both are high. A source holds valid and data until the transfer.
+
+=====================  ====  =====  ===========================================
+port                   dir   clock  description
+=====================  ====  =====  ===========================================
+``clk``                in           compute clock, 1.25 ns
+``rst_n``              in           compute reset, active low, asynchronous
+``hclk``               in           fabric clock, 2.5 ns
+``hresetn``            in    hclk   fabric reset, active low, synchronous
+``job_valid``          in    clk    a job is offered
+``job_data[255:0]``    in    clk    the job
+``job_ready``          out   clk    the block accepts a job (registered)
+``res_valid``          out   clk    a result is offered
+``res_data[47:0]``     out   clk    the result
+``res_ready``          in    clk    the traversal unit takes the result
+``fill_valid``         in    clk    a fill word is offered
+``fill_addr[9:0]``     in    clk    segment address
+``fill_word[1:0]``     in    clk    word number, 0 to 2 (3 is dropped)
+``fill_data[127:0]``   in    clk    the word
+``fill_ready``         out   clk    the block accepts a fill word (registered)
+``hsel``               in    hclk   AHB-Lite slave select
+``haddr[7:0]``         in    hclk   byte address
+``htrans[1:0]``        in    hclk   IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+``hwrite``             in    hclk   write
+``hsize[2:0]``         in    hclk   transfer size
+``hwdata[31:0]``       in    hclk   write data, in the data phase
+``hready``             in    hclk   the bus's ready
+``hreadyout``          out   hclk   the slave's ready
+``hresp``              out   hclk   0 OKAY, 1 ERROR
+``hrdata[31:0]``       out   hclk   read data
+``scan_en``            in           scan shift enable
+``test_mode``          in           test mode
+``scan_in[17:0]``      in           scan chain inputs
+``scan_out[17:0]``     out          scan chain outputs
+=====================  ====  =====  ===========================================
+
+Scan chains 2i and 2i + 1 are those of tile i, chain 16 holds the top's
+``clk`` registers and chain 17 its ``hclk`` registers. In functional mode
+``scan_en`` and ``test_mode`` are 0.
+
+Job
+---
+
+=========  ===========  ===============================================
+bits       field        format
+=========  ===========  ===============================================
+9:0        seg_addr     segment address
+37:10      tag          returned with the result
+49:38      time         unsigned Q0.12
+65:50      org_x        signed
+81:66      org_y        signed
+97:82      org_z        signed
+111:98     rot_00       signed Q2.12; rot_ij at 98 + 14*(3*i + j)
+...        ...          ...
+223:210    rot_22       signed Q2.12
+239:224    t_min        signed
+255:240    t_max        signed
+=========  ===========  ===============================================
+
+A job is accepted while ``job_ready`` is high. ``job_ready`` is low from
+the assertion of ``rst_n`` until the first configuration after its release,
+while CTRL.JOB_EN is 0 in the compute domain, and while the queue has no
+room for two more jobs. Jobs are dispatched in order of acceptance.
+
+Segment and fill
+----------------
+
+A segment is 384 bits. Control point k (0 to 3) occupies bits
+``96*k + 95 : 96*k``:
+
+========  =========  =====================
+offset    field      format
+========  =========  =====================
+11:0      x open     signed
+23:12     y open     signed
+35:24     z open     signed
+47:36     r open     signed
+59:48     x close    signed
+71:60     y close    signed
+83:72     z close    signed
+95:84     r close    signed
+========  =========  =====================
+
+Word w of a segment is bits ``128*w + 127 : 128*w``. The bank of a segment
+is ``seg_addr[1:0]`` and its row ``seg_addr[9:2]``.
+
+A fill word is accepted while ``fill_ready`` is high. ``fill_ready`` is low
+from the assertion of ``rst_n`` until the first configuration after its
+release, and while a word 2 could not be committed because the commit
+register is still full. The staging rules are in the specification
+(section Fills and jobs on one segment). The outcomes where requests meet:
+
+==========================================  ================================
+case                                        outcome
+==========================================  ================================
+words 0, 1, 2 of one segment in order       segment committed by word 2
+word 1 or 2 with another address than the   word dropped, staging kept
+staged word 0
+word 0 while words are staged               earlier staged words discarded
+word 2 without word 1 staged                word dropped
+``fill_word`` 3                             accepted and dropped
+word 2 accepted before or at the edge a     the job reads the new segment
+job is accepted, same segment
+word 2 accepted after a job, same segment   old or new segment, wholly
+job and waiting commit, same bank           job first, unless the commit has
+                                            waited four cycles or holds the
+                                            job's segment (a bank conflict)
+two fills to one segment                    the later commit wins
+==========================================  ================================
+
+Result
+------
+
+=========  ======  =============================================
+bits       field   meaning
+=========  ======  =============================================
+27:0       tag     the job's tag
+28         hit     1 if a leaf survived
+44:29      t       t_lo of the chosen leaf, or t_max on a miss
+47:45      u       leaf index of the chosen leaf, 0 on a miss
+=========  ======  =============================================
+
+Every accepted job gives exactly one result. Results of different tiles
+leave in any order, and the tag identifies them. ``res_valid`` is forced low
+from the assertion of ``rst_n``, and results of jobs in flight at a compute
+reset are lost.
+
+AHB-Lite registers
+------------------
+
+The slave serves 32-bit word transfers at word-aligned addresses with zero
+wait states. IDLE and BUSY get a zero-wait OKAY. A NONSEQ or SEQ transfer
+with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, to an unmapped
+address, or a write to a read-only register gets the two-cycle ERROR
+response and has no effect. The address phase is taken only while
+``hready`` is high. ``hrdata`` carries the register in the data phase of an
+OKAY read and is 0 otherwise. A read in the cycle after a write to the same
+register returns the new value.
+
+=======  ==========  ====  ==============================================
+address  register    kind  fields (reset value)
+=======  ==========  ====  ==============================================
+0x00     CTRL        RW    [0] JOB_EN (1), [15:8] TILE_EN (0xFF)
+0x04     PAD         RW    [11:0] slab padding (0)
+0x08     SNAP        RW    write [0] = 1 requests a counter snapshot;
+                           reads 0
+0x0C     STATUS      RO    [0] compute domain in reset, [1] configuration
+                           pending or in transfer, [2] snapshot pending or
+                           in transfer
+0x10     JOBS        RO    jobs accepted
+0x14     RESULTS     RO    results transferred at the result port
+0x18     HITS        RO    of those, results with hit 1
+0x1C     NODES       RO    subdivision nodes, all tiles
+0x20     FILLS       RO    segments committed to a bank
+0x24     CONFLICTS   RO    dispatch cycles lost to a commit (bank conflicts)
+=======  ==========  ====  ==============================================
+
+Bits not listed read 0 and ignore writes. The counters are 32 bits, wrap,
+and are cleared by ``rst_n``. A counter read returns the value of the last
+completed snapshot, and 0 after ``hresetn``; it never waits for the compute
+domain. A snapshot requested while the compute domain is in reset completes
+after the reset ends, with the counters as they stand then.
+
+Configuration takes effect in the compute domain a few cycles after the
+write; jobs dispatched before then use the old values. TILE_EN stops
+dispatch to a tile, which finishes the jobs it holds. The slab padding of a
+job is the one current at its dispatch. Writes to CTRL or PAD during a
+transfer are sent in the next round, and the last written values always
+arrive. AHB-Lite writes never wait.
+
+Tile ports
+----------
+
+All tile ports are on the edge that faces the band. Every input goes into a
+register at that edge and every output leaves from one.
+
+======================  ====  ==============================================
+port                    dir   description
+======================  ====  ==============================================
+``clk``                 in    compute clock
+``rst_n``               in    reset, active low, synchronous to ``clk``
+``beat_valid``          in    a beat is present
+``beat_index[1:0]``     in    beat number, 0 to 3
+``beat_data[191:0]``    in    beat
+``beat_credit``         out   one pulse per freed input buffer
+``result_valid``        out   one pulse per result
+``result_data[47:0]``   out   result, as at the top
+``result_credit``       in    one pulse per freed band FIFO entry
+``node_done``           out   one pulse per subdivision node
+``scan_en``             in    scan shift enable
+``test_mode``           in    test mode
+``scan_in[1:0]``        in    scan chain inputs
+``scan_out[1:0]``       out   scan chain outputs
+======================  ====  ==============================================
+
+A job is four beats in consecutive cycles, index 0 to 3, sent only while the
+band holds a credit for the tile. The tile starts with two beat credits and
+four result credits after reset.
+
+=====  ========  ==========================================================
+beat   bits      contents
+=====  ========  ==========================================================
+0      47:0      origin (x, y, z)
+0      173:48    rotation, as in the job
+0      185:174   time
+0      191:186   0
+1      191:0     segment bits 191:0 (control points 0 and 1)
+2      191:0     segment bits 383:192 (control points 2 and 3)
+3      27:0      tag
+3      43:28     t_min
+3      59:44     t_max
+3      71:60     slab padding
+3      191:72    0
+=====  ========  ==========================================================
