@@ -85,11 +85,12 @@ Slab test
       pass = (x_min - e <= 0) and (x_max + e >= 0)
          and (y_min - e <= 0) and (y_max + e >= 0)
          and (z_min - e <= t_max) and (z_max + e >= t_min)
+         and (t_min <= t_max)
       t_lo = max(z_min - e, t_min)
 
   The comparisons are exact (18-bit signed). When a node passes, t_lo lies in
-  [t_min, t_max] and fits 16 bits. A job with t_min greater than t_max
-  passes nothing.
+  [t_min, t_max] and fits 16 bits. The last term makes a job with t_min
+  greater than t_max pass nothing.
 
 Halving
   A node splits into a left child (u bit 0) and a right child (u bit 1). For
