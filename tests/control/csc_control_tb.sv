@@ -1,0 +1,989 @@
+// Unit testbench of csc_control: AHB-Lite protocol, both crossings and both resets.
+`timescale 1ps/1ps
+
+module csc_control_tb;
+
+  // CLOCKS
+  int unsigned clk_ps = 1250;
+  int unsigned hclk_ps = 2500;
+  int unsigned hclk_phase_ps = 0;
+  int unsigned seed = 1;
+  string test_name = "all";
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  // Inputs move this long after their edge, tests act a little earlier than the bus master
+  localparam int unsigned TEST_DELAY = 5;
+  localparam int unsigned DRIVE_DELAY = 10;
+
+  // DUT SIGNALS
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        hsel = 1'b0;
+  logic [7:0]  haddr = 8'd0;
+  logic [1:0]  htrans = 2'd0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd0;
+  logic [31:0] hwdata = 32'd0;
+  logic        hready = 1'b1;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        reset_n;
+  logic        reset_now_n;
+  logic        cfg_valid;
+  logic        cfg_job_en;
+  logic [7:0]  cfg_tile_en;
+  logic [11:0] cfg_pad;
+  logic        ev_job = 1'b0;
+  logic        ev_result = 1'b0;
+  logic        ev_hit = 1'b0;
+  logic [3:0]  ev_nodes = 4'd0;
+  logic        ev_fill = 1'b0;
+  logic        ev_conflict = 1'b0;
+
+  csc_control dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .reset_n(reset_n),
+    .reset_now_n(reset_now_n),
+    .cfg_valid(cfg_valid),
+    .cfg_job_en(cfg_job_en),
+    .cfg_tile_en(cfg_tile_en),
+    .cfg_pad(cfg_pad),
+    .ev_job(ev_job),
+    .ev_result(ev_result),
+    .ev_hit(ev_hit),
+    .ev_nodes(ev_nodes),
+    .ev_fill(ev_fill),
+    .ev_conflict(ev_conflict)
+  );
+
+  // REGISTER MAP
+  localparam logic [7:0] A_CTRL = 8'h00;
+  localparam logic [7:0] A_PAD = 8'h04;
+  localparam logic [7:0] A_SNAP = 8'h08;
+  localparam logic [7:0] A_STATUS = 8'h0c;
+  localparam logic [7:0] A_JOBS = 8'h10;
+  localparam logic [7:0] A_CONFLICTS = 8'h24;
+  localparam logic [20:0] RESET_CONFIG = {1'b1, 8'hff, 12'd0};
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0t ps: %s", $time, message);
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    forever begin
+      #(clk_ps / 2);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(hclk_phase_ps);
+    forever begin
+      #(hclk_ps / 2);
+      hclk = ~hclk;
+    end
+  end
+
+  // BUS MASTER
+  // A transfer's expectation is formed when its address phase is taken, from the register model at that edge
+  typedef struct {
+    bit        sel;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [7:0]  addr;
+    bit [31:0] wdata;
+    int        other_wait;
+    bit        ours;
+    bit        error;
+    bit        in_reset;
+    bit        check;
+    bit [31:0] expect_data;
+    bit [31:0] got;
+    bit        got_error;
+    bit        done;
+  } transfer_t;
+
+  localparam int QUEUE = 8192;
+  transfer_t queue [QUEUE];
+  int pushed = 0;
+  int presented = 0;
+  int completed = 0;
+
+  // register model of the fabric side
+  bit        model_job_en = 1'b1;
+  bit [7:0]  model_tile_en = 8'hff;
+  bit [11:0] model_pad = 12'd0;
+  int        snap_writes = 0;
+  time       last_snap_write = 0;
+
+  // every configuration the live registers have held
+  bit [20:0] live_history [$];
+
+  function automatic bit [20:0] model_config();
+    return {model_job_en, model_tile_en, model_pad};
+  endfunction
+
+  function automatic bit legal_transfer(input transfer_t t);
+    return t.size == 3'd2 && t.addr[1:0] == 2'd0 && t.addr[7:2] <= 6'd9 && (!t.write || t.addr[7:2] <= 6'd2);
+  endfunction
+
+  function automatic int push(input bit sel, input bit [1:0] trans, input bit write, input bit [2:0] size,
+                              input bit [7:0] addr, input bit [31:0] wdata, input int other_wait);
+    transfer_t t;
+    t.sel = sel;
+    t.trans = trans;
+    t.write = write;
+    t.size = size;
+    t.addr = addr;
+    t.wdata = wdata;
+    t.other_wait = other_wait;
+    t.ours = 1'b0;
+    t.error = 1'b0;
+    t.in_reset = 1'b0;
+    t.check = 1'b0;
+    t.expect_data = 32'd0;
+    t.got = 32'd0;
+    t.got_error = 1'b0;
+    t.done = 1'b0;
+    queue[pushed % QUEUE] = t;
+    pushed++;
+    return pushed - 1;
+  endfunction
+
+  // accept one transfer at an edge
+  task automatic accept(input int index, input bit reset_at_edge);
+    transfer_t t;
+    t = queue[index % QUEUE];
+    t.ours = t.sel;
+    t.in_reset = reset_at_edge;
+    t.error = t.sel && t.trans[1] && !reset_at_edge && !legal_transfer(t);
+    t.check = 1'b1;
+    t.expect_data = 32'd0;
+    if (t.sel && t.trans[1] && !reset_at_edge && !t.error && !t.write) begin
+      case (t.addr)
+        A_CTRL: t.expect_data = {16'd0, model_tile_en, 7'd0, model_job_en};
+        A_PAD: t.expect_data = {20'd0, model_pad};
+        A_SNAP: t.expect_data = 32'd0;
+        default: t.check = 1'b0;
+      endcase
+    end
+    queue[index % QUEUE] = t;
+  endtask
+
+  // a write takes effect at the end of its data phase
+  task automatic complete_write(input int index);
+    transfer_t t;
+    t = queue[index % QUEUE];
+    if (t.ours && t.trans[1] && t.write && !t.error && !t.in_reset) begin
+      case (t.addr)
+        A_CTRL: begin
+          model_job_en = t.wdata[0];
+          model_tile_en = t.wdata[15:8];
+          live_history.push_back(model_config());
+        end
+        A_PAD: begin
+          model_pad = t.wdata[11:0];
+          live_history.push_back(model_config());
+        end
+        A_SNAP: begin
+          if (t.wdata[0]) begin
+            snap_writes++;
+            last_snap_write = $time;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  int  address_index = -1;
+  int  data_index = -1;
+  int  data_cycle = 0;
+  bit  bus_ready = 1'b1;
+
+  initial begin
+    forever begin
+      bit reset_at_edge;
+      bit ready_now;
+      @(posedge hclk);
+      reset_at_edge = !hresetn;
+      #(DRIVE_DELAY);
+
+      // end of the data phase that was in progress
+      if (bus_ready && data_index >= 0) begin
+        if (!reset_at_edge) begin
+          complete_write(data_index);
+        end
+        queue[data_index % QUEUE].done = 1'b1;
+        completed++;
+        data_index = -1;
+      end
+      if (reset_at_edge) begin
+        model_job_en = 1'b1;
+        model_tile_en = 8'hff;
+        model_pad = 12'd0;
+        if (live_history.size() == 0 || live_history[live_history.size() - 1] != RESET_CONFIG) begin
+          live_history.push_back(RESET_CONFIG);
+        end
+        if (data_index >= 0) begin
+          queue[data_index % QUEUE].done = 1'b1;
+          completed++;
+          data_index = -1;
+        end
+      end
+
+      // address phase taken at this edge
+      if (bus_ready) begin
+        if (address_index >= 0) begin
+          accept(address_index, reset_at_edge);
+          data_index = address_index;
+          data_cycle = 0;
+        end
+        if (presented < pushed) begin
+          address_index = presented;
+          presented++;
+        end else begin
+          address_index = -1;
+        end
+      end else begin
+        data_cycle++;
+      end
+
+      // data phase response in this cycle
+      ready_now = 1'b1;
+      if (data_index >= 0 && queue[data_index % QUEUE].ours) begin
+        transfer_t t;
+        t = queue[data_index % QUEUE];
+        if (t.error) begin
+          if (data_cycle == 0) begin
+            if (hreadyout !== 1'b0 || hresp !== 1'b1) begin
+              fail($sformatf("ERROR first cycle: hreadyout %b hresp %b addr %h size %0d write %b", hreadyout, hresp,
+                             t.addr, t.size, t.write));
+            end
+            ready_now = 1'b0;
+          end else begin
+            if (hreadyout !== 1'b1 || hresp !== 1'b1) begin
+              fail($sformatf("ERROR second cycle: hreadyout %b hresp %b", hreadyout, hresp));
+            end
+            queue[data_index % QUEUE].got_error = 1'b1;
+          end
+          if (hrdata !== 32'd0) begin
+            fail($sformatf("hrdata %h during ERROR", hrdata));
+          end
+        end else begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+            fail($sformatf("OKAY expected: hreadyout %b hresp %b addr %h", hreadyout, hresp, t.addr));
+          end
+          queue[data_index % QUEUE].got = hrdata;
+          if (t.check && hrdata !== t.expect_data) begin
+            fail($sformatf("read %h: hrdata %h, expected %h (trans %0d write %b reset %b)", t.addr, hrdata,
+                           t.expect_data, t.trans, t.write, t.in_reset));
+          end
+        end
+        ready_now = hreadyout;
+      end else begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
+          fail($sformatf("idle outputs: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+        end
+        if (data_index >= 0) begin
+          ready_now = data_cycle >= queue[data_index % QUEUE].other_wait;
+        end
+      end
+
+      // drive the bus for this cycle
+      bus_ready = ready_now;
+      hready = ready_now;
+      if (data_index >= 0 && queue[data_index % QUEUE].write) begin
+        hwdata = queue[data_index % QUEUE].wdata;
+      end else begin
+        hwdata = $urandom();
+      end
+      if (address_index >= 0) begin
+        hsel = queue[address_index % QUEUE].sel;
+        htrans = queue[address_index % QUEUE].trans;
+        hwrite = queue[address_index % QUEUE].write;
+        hsize = queue[address_index % QUEUE].size;
+        haddr = queue[address_index % QUEUE].addr;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'd0;
+        hwrite = $urandom_range(0, 1);
+        hsize = $urandom_range(0, 7);
+        haddr = $urandom_range(0, 255);
+      end
+    end
+  end
+
+  // MASTER TASKS
+  task automatic wait_done(input int index);
+    int guard;
+    guard = 0;
+    while (!(queue[index % QUEUE].done)) begin
+      @(posedge hclk);
+      guard++;
+      if (guard > 1000) begin
+        fail("transfer never completed");
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_reg(input bit [7:0] addr, input bit [31:0] data);
+    int index;
+    index = push(1'b1, 2'd2, 1'b1, 3'd2, addr, data, 0);
+    wait_done(index);
+  endtask
+
+  task automatic read_reg(input bit [7:0] addr, output bit [31:0] data);
+    int index;
+    index = push(1'b1, 2'd2, 1'b0, 3'd2, addr, 32'd0, 0);
+    wait_done(index);
+    data = queue[index % QUEUE].got;
+  endtask
+
+  task automatic drain();
+    int guard;
+    guard = 0;
+    while (completed < pushed || address_index >= 0) begin
+      @(posedge hclk);
+      guard++;
+      if (guard > 20000) begin
+        fail("bus never drained");
+        return;
+      end
+    end
+  endtask
+
+  // wait until STATUS shows no configuration or snapshot in progress
+  task automatic wait_status_clear(input bit [31:0] mask);
+    bit [31:0] status;
+    int guard;
+    guard = 0;
+    status = 32'hffffffff;
+    while ((status & mask) != 0) begin
+      read_reg(A_STATUS, status);
+      if (status[31:3] != 0) begin
+        fail($sformatf("STATUS high bits %h", status));
+      end
+      guard++;
+      if (guard > 500) begin
+        fail($sformatf("STATUS %h never cleared under mask %h", status, mask));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_config(input string where);
+    if (cfg_valid !== 1'b1) begin
+      fail($sformatf("%s: cfg_valid %b", where, cfg_valid));
+    end
+    if ({cfg_job_en, cfg_tile_en, cfg_pad} !== model_config()) begin
+      fail($sformatf("%s: compute configuration %h, live %h", where, {cfg_job_en, cfg_tile_en, cfg_pad},
+                     model_config()));
+    end
+  endtask
+
+  // COUNTER MODEL
+  // Tracks the counters cycle by cycle from the events driven and reset_n as seen after each edge
+  localparam int HISTORY = 4096;
+  bit [191:0] counter_history [HISTORY];
+  time        counter_time [HISTORY];
+  int         counter_edges = 0;
+  bit [191:0] model_counters = 192'd0;
+  bit [8:0]   model_events = 9'd0;
+  bit         reset_n_seen = 1'b0;
+  bit         events_on = 1'b1;
+
+  function automatic bit [191:0] add_events(input bit [191:0] counters, input bit [8:0] events);
+    bit [191:0] next;
+    next[31:0] = counters[31:0] + 32'(events[0]);
+    next[63:32] = counters[63:32] + 32'(events[1]);
+    next[95:64] = counters[95:64] + 32'(events[2]);
+    next[127:96] = counters[127:96] + 32'(events[6:3]);
+    next[159:128] = counters[159:128] + 32'(events[7]);
+    next[191:160] = counters[191:160] + 32'(events[8]);
+    return next;
+  endfunction
+
+  initial begin
+    forever begin
+      bit [8:0] driven;
+      @(posedge clk);
+      driven = {ev_conflict, ev_fill, ev_nodes, ev_hit, ev_result, ev_job};
+      #(DRIVE_DELAY);
+      if (reset_n_seen) begin
+        model_counters = add_events(model_counters, model_events);
+      end else begin
+        model_counters = 192'd0;
+      end
+      model_events = driven;
+      reset_n_seen = reset_n;
+      counter_history[counter_edges % HISTORY] = model_counters;
+      counter_time[counter_edges % HISTORY] = $time;
+      counter_edges++;
+      if (events_on) begin
+        ev_job = $urandom_range(0, 1);
+        ev_result = $urandom_range(0, 1);
+        ev_hit = $urandom_range(0, 1);
+        ev_nodes = 4'($urandom_range(0, 8));
+        ev_fill = $urandom_range(0, 3) == 0;
+        ev_conflict = $urandom_range(0, 7) == 0;
+      end else begin
+        ev_job = 1'b0;
+        ev_result = 1'b0;
+        ev_hit = 1'b0;
+        ev_nodes = 4'd0;
+        ev_fill = 1'b0;
+        ev_conflict = 1'b0;
+      end
+    end
+  end
+
+  task automatic read_counters(output bit [191:0] value);
+    bit [31:0] word;
+    for (int i = 0; i < 6; i++) begin
+      read_reg(A_JOBS + 8'(4 * i), word);
+      value[32 * i +: 32] = word;
+    end
+  endtask
+
+  // the copy must be one cycle's counters, from between the request and the end of the round
+  task automatic check_snapshot(input time from_time, input time to_time, input string where);
+    bit [191:0] value;
+    bit found;
+    read_counters(value);
+    found = 1'b0;
+    for (int i = 0; i < HISTORY && i < counter_edges; i++) begin
+      int slot;
+      slot = (counter_edges - 1 - i) % HISTORY;
+      if (counter_time[slot] + clk_ps >= from_time && counter_time[slot] <= to_time) begin
+        if (counter_history[slot] == value) begin
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: snapshot %h matches no cycle between %0t and %0t", where, value, from_time, to_time));
+    end
+  endtask
+
+  task automatic snapshot(input string where);
+    time requested;
+    write_reg(A_SNAP, 32'd1);
+    requested = $time;
+    wait_status_clear(32'h4);
+    check_snapshot(requested, $time, where);
+  endtask
+
+  // COMPUTE CONFIGURATION MONITOR
+  // A shadow configuration that was never live would be a torn transfer
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (cfg_valid === 1'b1) begin
+        bit found;
+        found = 1'b0;
+        foreach (live_history[i]) begin
+          if (live_history[i] == {cfg_job_en, cfg_tile_en, cfg_pad}) begin
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("compute configuration %h was never live", {cfg_job_en, cfg_tile_en, cfg_pad}));
+        end
+      end else if (reset_n === 1'b1 && {cfg_job_en, cfg_tile_en, cfg_pad} !== 21'd0) begin
+        fail($sformatf("configuration %h without cfg_valid", {cfg_job_en, cfg_tile_en, cfg_pad}));
+      end
+    end
+  end
+
+  // COMPUTE RESET MONITOR
+  // reset_n follows rst_n four edges after its release and falls within three edges of its assertion
+  int unsigned edges_since_release = 0;
+  int unsigned edges_since_assert = 0;
+
+  always @(negedge rst_n) begin
+    edges_since_assert = 0;
+    #1;
+    if (reset_now_n !== 1'b0) begin
+      fail("reset_now_n did not fall with rst_n");
+    end
+  end
+
+  always @(posedge rst_n) begin
+    edges_since_release = 0;
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      edges_since_release++;
+      edges_since_assert++;
+      #(DRIVE_DELAY);
+      if (test_mode == 1'b0 && $time > 0) begin
+        if (rst_n === 1'b1 && edges_since_release >= 4 && reset_n !== 1'b1) begin
+          fail($sformatf("reset_n still low %0d edges after rst_n release", edges_since_release));
+        end
+        if (rst_n === 1'b1 && edges_since_release < 4 && reset_n === 1'b1 && edges_since_assert < 100) begin
+          fail($sformatf("reset_n released %0d edges after rst_n", edges_since_release));
+        end
+        if (rst_n === 1'b0 && edges_since_assert >= 3 && reset_n !== 1'b0) begin
+          fail("reset_n not asserted three edges after rst_n");
+        end
+        if (rst_n === 1'b0 && reset_now_n !== 1'b0) begin
+          fail("reset_now_n high while rst_n low");
+        end
+        if (rst_n === 1'b1 && reset_n === 1'b1 && reset_now_n !== 1'b1) begin
+          fail("reset_now_n low while reset_n high");
+        end
+      end
+    end
+  end
+
+  // RESET HELPERS
+  task automatic pulse_fabric_reset(input int cycles);
+    @(posedge hclk);
+    #(TEST_DELAY);
+    hresetn = 1'b0;
+    repeat (cycles) begin
+      @(posedge hclk);
+    end
+    #(TEST_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  // rst_n moves at a random point of the clk period
+  // an edge of rst_n between a clk edge and the monitors' sampling would make the bench's own edge count a race
+  task automatic off_clock_edge();
+    int unsigned offset;
+    offset = int'($time % (clk_ps / 2));
+    if (offset <= DRIVE_DELAY) begin
+      #(DRIVE_DELAY + 1 - offset);
+    end
+  endtask
+
+  task automatic pulse_compute_reset(input int cycles);
+    #($urandom_range(0, clk_ps - 1));
+    off_clock_edge();
+    rst_n = 1'b0;
+    #(cycles * clk_ps + $urandom_range(0, clk_ps - 1));
+    off_clock_edge();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_status_reset(input bit expected, input string where);
+    bit [31:0] status;
+    read_reg(A_STATUS, status);
+    if (status[0] !== expected) begin
+      fail($sformatf("%s: STATUS %h, compute reset bit expected %b", where, status, expected));
+    end
+  endtask
+
+  // TESTS
+  task automatic test_reset_values();
+    bit [31:0] value;
+    read_reg(A_CTRL, value);
+    if (value !== 32'h0000ff01) begin
+      fail($sformatf("CTRL reset value %h", value));
+    end
+    read_reg(A_PAD, value);
+    if (value !== 32'd0) begin
+      fail($sformatf("PAD reset value %h", value));
+    end
+    wait_status_clear(32'h7);
+    for (int i = 0; i < 6; i++) begin
+      read_reg(A_JOBS + 8'(4 * i), value);
+      if (value !== 32'd0) begin
+        fail($sformatf("counter %0d reads %h after reset", i, value));
+      end
+    end
+    check_config("after power-up");
+  endtask
+
+  task automatic test_ahb_directed();
+    int index;
+    bit [31:0] status;
+    // IDLE and BUSY back to back, selected and not
+    void'(push(1'b1, 2'd0, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    void'(push(1'b1, 2'd1, 1'b1, 3'd2, A_PAD, 32'hfff, 0));
+    void'(push(1'b1, 2'd0, 1'b1, 3'd0, A_CTRL, 32'd0, 0));
+    void'(push(1'b0, 2'd0, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    void'(push(1'b1, 2'd1, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    // write then read back in the next cycle, and the status bit of the round it starts
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, 32'hffff_a5fe, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, 32'h1234_5abc, 0));
+    index = push(1'b1, 2'd2, 1'b0, 3'd2, A_STATUS, 32'd0, 0);
+    void'(push(1'b1, 2'd3, 1'b0, 3'd2, A_PAD, 32'd0, 0));
+    drain();
+    status = queue[index % QUEUE].got;
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("STATUS right after a PAD write shows no configuration pending: %h", status));
+    end
+    // byte and halfword sizes, misaligned and unmapped addresses, writes to read-only registers
+    void'(push(1'b1, 2'd2, 1'b1, 3'd0, A_CTRL, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd1, A_PAD, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd0, A_CTRL, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL + 8'd2, 32'h0, 0));
+    void'(push(1'b1, 2'd3, 1'b0, 3'd2, A_PAD + 8'd1, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd3, A_PAD, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, 8'h28, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, 8'hfc, 32'h0, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_STATUS, 32'hffff_ffff, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_JOBS, 32'hffff_ffff, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CONFLICTS, 32'hffff_ffff, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_PAD, 32'd0, 0));
+    // wait states from another slave, with our transfers held behind them
+    void'(push(1'b0, 2'd2, 1'b0, 3'd2, A_CTRL, 32'd0, 3));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, 32'h0000_0777, 0));
+    void'(push(1'b0, 2'd2, 1'b1, 3'd2, A_PAD, 32'd0, 2));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd0, A_PAD, 32'h0, 0));
+    void'(push(1'b0, 2'd3, 1'b0, 3'd2, A_PAD, 32'd0, 1));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_PAD, 32'd0, 0));
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_SNAP, 32'd0, 0));
+    drain();
+    wait_status_clear(32'h2);
+    check_config("after directed AHB transfers");
+  endtask
+
+  task automatic test_ahb_random(input int count);
+    for (int i = 0; i < count; i++) begin
+      int kind;
+      bit [7:0] addr;
+      kind = $urandom_range(0, 9);
+      addr = 8'(4 * $urandom_range(0, 10));
+      case (kind)
+        0: void'(push(1'b1, 2'($urandom_range(0, 1)), $urandom_range(0, 1), 3'($urandom_range(0, 7)),
+                      8'($urandom_range(0, 255)), $urandom(), 0));
+        1: void'(push(1'b0, 2'($urandom_range(0, 3)), $urandom_range(0, 1), 3'd2, addr, $urandom(),
+                      $urandom_range(0, 3)));
+        2: void'(push(1'b1, 2'($urandom_range(2, 3)), $urandom_range(0, 1), 3'($urandom_range(0, 7)),
+                      8'($urandom_range(0, 255)), $urandom(), 0));
+        3, 4: void'(push(1'b1, 2'($urandom_range(2, 3)), 1'b1, 3'd2, 8'(4 * $urandom_range(0, 1)), $urandom(), 0));
+        5: void'(push(1'b1, 2'($urandom_range(2, 3)), 1'b1, 3'd2, A_SNAP, $urandom() & 32'hffff_fffe, 0));
+        default: void'(push(1'b1, 2'($urandom_range(2, 3)), 1'b0, 3'd2, addr, 32'd0, 0));
+      endcase
+    end
+    drain();
+    wait_status_clear(32'h2);
+    check_config("after random AHB transfers");
+  endtask
+
+  task automatic test_config_rounds();
+    // back-to-back writes land inside one round, the last values must arrive
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 1 + round; i++) begin
+        void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, $urandom(), 0));
+        void'(push(1'b1, 2'd3, 1'b1, 3'd2, A_PAD, $urandom(), 0));
+      end
+      drain();
+      repeat ($urandom_range(0, 12)) begin
+        @(posedge hclk);
+      end
+      if (round % 2 == 1) begin
+        wait_status_clear(32'h2);
+        check_config($sformatf("configuration round %0d", round));
+      end
+    end
+    wait_status_clear(32'h2);
+    check_config("after configuration rounds");
+  endtask
+
+  task automatic test_snapshots();
+    bit [191:0] earlier;
+    bit [191:0] after;
+    for (int i = 0; i < 6; i++) begin
+      snapshot($sformatf("snapshot %0d", i));
+    end
+    // bit 0 clear asks for nothing
+    read_counters(earlier);
+    write_reg(A_SNAP, 32'hffff_fffe);
+    repeat (20) begin
+      @(posedge hclk);
+    end
+    wait_status_clear(32'h4);
+    read_counters(after);
+    if (earlier !== after) begin
+      fail("SNAP write with bit 0 clear changed the copy");
+    end
+    // requests back to back
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_SNAP, 32'd1, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_SNAP, 32'd1, 0));
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_SNAP, 32'd1, 0));
+    drain();
+    wait_status_clear(32'h4);
+  endtask
+
+  task automatic test_compute_reset();
+    bit [31:0] value;
+    time released;
+    bit [191:0] counters;
+    // configuration in flight, then a compute reset alone while the fabric keeps reading
+    write_reg(A_CTRL, 32'h0000_3c01);
+    write_reg(A_PAD, 32'h0000_0155);
+    fork
+      begin
+        pulse_compute_reset(16);
+        released = $time;
+        if (cfg_valid !== 1'b0) begin
+          fail("cfg_valid high right after the compute reset");
+        end
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          read_reg(A_CTRL, value);
+          if (value !== {16'd0, model_tile_en, 7'd0, model_job_en}) begin
+            fail("CTRL read during compute reset");
+          end
+        end
+      end
+    join
+    wait_status_clear(32'h3);
+    check_config("after compute reset");
+    // counters restart from 0: a snapshot now holds at most the cycles since release
+    snapshot("after compute reset");
+    read_counters(counters);
+    if (counters[31:0] > 32'(($time - released) / clk_ps + 4)) begin
+      fail($sformatf("JOBS %0d after a compute reset", counters[31:0]));
+    end
+    // status shows the reset, and a snapshot asked during it completes after it
+    fork
+      pulse_compute_reset(40);
+      begin
+        repeat (8) begin
+          @(posedge hclk);
+        end
+        check_status_reset(1'b1, "during compute reset");
+        write_reg(A_SNAP, 32'd1);
+      end
+    join
+    released = $time;
+    wait_status_clear(32'h7);
+    check_snapshot(released, $time, "snapshot asked during a compute reset");
+    check_config("after second compute reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    bit [31:0] value;
+    bit [191:0] earlier;
+    bit [191:0] after;
+    int index;
+    write_reg(A_CTRL, 32'h0000_0f00);
+    write_reg(A_PAD, 32'h0000_0aaa);
+    snapshot("before fabric reset");
+    read_counters(earlier);
+    wait_status_clear(32'h2);
+    check_config("before fabric reset");
+    // transfers during the reset get OKAY with no effect, the first one after it is served
+    fork
+      pulse_fabric_reset(4);
+      begin
+        @(posedge hclk);
+        #(TEST_DELAY);
+        void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, 32'h0000_0123, 0));
+        void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_PAD, 32'd0, 0));
+        void'(push(1'b1, 2'd2, 1'b0, 3'd3, A_PAD, 32'd0, 0));
+        void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_SNAP, 32'd1, 0));
+      end
+    join
+    // first cycle after release
+    index = push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, 32'h0000_0321, 0);
+    void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_PAD, 32'd0, 0));
+    drain();
+    if (queue[index % QUEUE].in_reset) begin
+      fail("the write after the fabric reset was not presented in the first cycle after it");
+    end
+    read_reg(A_PAD, value);
+    if (value !== 32'h0000_0321) begin
+      fail($sformatf("PAD %h after the write in the first cycle after fabric reset", value));
+    end
+    read_reg(A_CTRL, value);
+    if (value !== 32'h0000_ff01) begin
+      fail($sformatf("CTRL %h after fabric reset", value));
+    end
+    if (reset_n !== 1'b1) begin
+      fail("fabric reset reached the compute reset");
+    end
+    read_counters(after);
+    if (after !== 192'd0) begin
+      fail("counter copy not cleared by the fabric reset");
+    end
+    wait_status_clear(32'h6);
+    check_config("after fabric reset");
+    // compute counters kept running through it
+    snapshot("after fabric reset");
+    read_counters(after);
+    if (after[31:0] < earlier[31:0]) begin
+      fail("JOBS went back across a fabric reset");
+    end
+  endtask
+
+  // a reset of either side in every cycle of a configuration round and of a snapshot round
+  task automatic test_reset_sweep();
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        time requested;
+        write_reg(A_CTRL, $urandom() & 32'h0000_ff01);
+        write_reg(A_SNAP, 32'd1);
+        requested = $time;
+        repeat (offset) begin
+          @(posedge clk);
+        end
+        #($urandom_range(0, clk_ps - 1));
+        case (which)
+          0: pulse_compute_reset(16);
+          1: pulse_fabric_reset(4);
+          default: begin
+            fork
+              pulse_compute_reset(16);
+              pulse_fabric_reset(4);
+            join
+          end
+        endcase
+        wait_status_clear(32'h7);
+        check_config($sformatf("reset sweep offset %0d kind %0d", offset, which));
+        if (which == 0) begin
+          check_snapshot(requested, $time, $sformatf("snapshot across compute reset, offset %0d", offset));
+        end
+        write_reg(A_PAD, $urandom());
+        snapshot($sformatf("snapshot after reset sweep offset %0d kind %0d", offset, which));
+        wait_status_clear(32'h2);
+        check_config($sformatf("write after reset sweep offset %0d kind %0d", offset, which));
+      end
+    end
+  endtask
+
+  // in test mode the reset pin reaches reset_n through the two plain stages
+  task automatic test_test_mode();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #1;
+    if (reset_now_n !== 1'b0) begin
+      fail("reset_now_n in test mode");
+    end
+    repeat (3) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    if (reset_n !== 1'b0) begin
+      fail("reset_n in test mode, asserted");
+    end
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    if (reset_n !== 1'b0) begin
+      fail("reset_n released one edge after rst_n in test mode");
+    end
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    if (reset_n !== 1'b1 || reset_now_n !== 1'b1) begin
+      fail("reset_n not released two edges after rst_n in test mode");
+    end
+    repeat (4) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+    wait_status_clear(32'h3);
+    check_config("after test mode reset");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(50_000_000);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("clk_ps=%d", clk_ps)) begin
+    end
+    if ($value$plusargs("hclk_ps=%d", hclk_ps)) begin
+    end
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    void'($urandom(seed));
+    hclk_phase_ps = $urandom_range(0, hclk_ps - 1);
+    live_history.push_back(RESET_CONFIG);
+    $display("seed %0d clk %0d ps hclk %0d ps phase %0d ps test %s", seed, clk_ps, hclk_ps, hclk_phase_ps, test_name);
+
+    // both resets from the start
+    #(20 * clk_ps);
+    @(posedge hclk);
+    #(TEST_DELAY);
+    hresetn = 1'b1;
+    #($urandom_range(0, clk_ps - 1));
+    off_clock_edge();
+    rst_n = 1'b1;
+
+    test_reset_values();
+    if (test_name == "all" || test_name == "ahb") begin
+      $display("%0t ps: test_ahb_directed", $time);
+      test_ahb_directed();
+      $display("%0t ps: test_ahb_random", $time);
+      test_ahb_random(400);
+    end
+    if (test_name == "all" || test_name == "config") begin
+      $display("%0t ps: test_config_rounds", $time);
+      test_config_rounds();
+    end
+    if (test_name == "all" || test_name == "snapshot") begin
+      $display("%0t ps: test_snapshots", $time);
+      test_snapshots();
+    end
+    if (test_name == "all" || test_name == "resets") begin
+      $display("%0t ps: test_compute_reset", $time);
+      test_compute_reset();
+      $display("%0t ps: test_fabric_reset", $time);
+      test_fabric_reset();
+      $display("%0t ps: test_test_mode", $time);
+      test_test_mode();
+      $display("%0t ps: test_reset_sweep", $time);
+      test_reset_sweep();
+    end
+    drain();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("csc_control bench failed");
+    end
+    $finish;
+  end
+
+endmodule
