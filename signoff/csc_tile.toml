@@ -1,0 +1,33 @@
+include = "signoff/csc_tile.limits.toml"
+design = "designs/csc_tile.json"
+
+[files]
+synth = "build/csc_tile/synth/csc_tile.v"
+def = "build/csc_tile/final/csc_tile.def"
+gds = "build/csc_tile/final/csc_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csc_tile_shift.sdc"]
+
+# Tile port budgets are the project's: inputs arrive 700 ps after the clock and
+# outputs are required 800 ps before the next edge, which leaves the band's wires
+# and selects the rest of the cycle.
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.800]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
