@@ -112,4 +112,8 @@ module csc_config_cdc (
 
   assign cfg_valid = valid;
 
+  // CHECKS
+  // The holding register must stand still in every clk cycle in which the compute side sees the request
+  holding_stable: assert property (@(posedge clk) request_seen |-> $stable({holding_job_enable, holding_tile_enable, holding_padding}));
+
 endmodule

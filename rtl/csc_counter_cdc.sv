@@ -99,4 +99,8 @@ module csc_counter_cdc (
     holding <= counters;
   end
 
+  // CHECKS
+  // The holding register must stand still through the hclk cycle that ends in the fabric's capture
+  holding_stable: assert property (@(posedge hclk) capture |-> $stable(holding));
+
 endmodule

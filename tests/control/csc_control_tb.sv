@@ -639,6 +639,8 @@ module csc_control_tb;
     // write then read back in the next cycle, and the status bit of the round it starts
     void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, 32'hffff_a5fe, 0));
     void'(push(1'b1, 2'd2, 1'b0, 3'd2, A_CTRL, 32'd0, 0));
+    drain();
+    wait_status_clear(32'h6);
     void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, 32'h1234_5abc, 0));
     index = push(1'b1, 2'd2, 1'b0, 3'd2, A_STATUS, 32'd0, 0);
     void'(push(1'b1, 2'd3, 1'b0, 3'd2, A_PAD, 32'd0, 0));
@@ -646,6 +648,14 @@ module csc_control_tb;
     status = queue[index % QUEUE].got;
     if (status[1] !== 1'b1) begin
       fail($sformatf("STATUS right after a PAD write shows no configuration pending: %h", status));
+    end
+    // and a snapshot request shows in the status read right behind it
+    void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_SNAP, 32'd1, 0));
+    index = push(1'b1, 2'd2, 1'b0, 3'd2, A_STATUS, 32'd0, 0);
+    drain();
+    status = queue[index % QUEUE].got;
+    if (status[2] !== 1'b1) begin
+      fail($sformatf("STATUS right after a SNAP write shows no snapshot pending: %h", status));
     end
     // byte and halfword sizes, misaligned and unmapped addresses, writes to read-only registers
     void'(push(1'b1, 2'd2, 1'b1, 3'd0, A_CTRL, 32'h0, 0));
@@ -846,7 +856,8 @@ module csc_control_tb;
     end
   endtask
 
-  // a reset of either side in every cycle of a configuration round and of a snapshot round
+  // a reset of either side in every cycle of a configuration round and of a snapshot round, and a write in the
+  // first cycle after a fabric reset while an acknowledge from the cut round may still be on its way
   task automatic test_reset_sweep();
     for (int offset = 0; offset < 24; offset++) begin
       for (int which = 0; which < 3; which++) begin
@@ -860,14 +871,21 @@ module csc_control_tb;
         #($urandom_range(0, clk_ps - 1));
         case (which)
           0: pulse_compute_reset(16);
-          1: pulse_fabric_reset(4);
+          1: begin
+            pulse_fabric_reset(4);
+            void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, $urandom(), 0));
+          end
           default: begin
             fork
               pulse_compute_reset(16);
-              pulse_fabric_reset(4);
+              begin
+                pulse_fabric_reset(4);
+                void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, $urandom(), 0));
+              end
             join
           end
         endcase
+        drain();
         wait_status_clear(32'h7);
         check_config($sformatf("reset sweep offset %0d kind %0d", offset, which));
         if (which == 0) begin
