@@ -1,0 +1,127 @@
+include tools/tools.mk
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+# Thread counts are fixed, so that a clean rebuild gives the same layout.
+NUM_CORES := $(PNR_THREADS)
+
+.DEFAULT_GOAL := help
+
+# CONTENT HASHES
+# A stage is redone when the content of its inputs changes, never for a file date. Its stamp file is
+# named by the hash of its inputs and holds that hash. The hash of a stage includes the hash of the
+# stage before it, so a change reaches every later stage.
+hash_of = $(shell (sha256sum $(1) 2>/dev/null; echo "$(2)") | sha256sum | cut -c1-16)
+missing_of = $(filter-out $(wildcard $(1)),$(1))
+check_inputs = $(if $(call missing_of,$(1)),@echo "missing inputs: $(call missing_of,$(1))"; exit 1,@true)
+
+TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION) $(FLOW_HOME)
+
+# TILE
+TILE := csc_tile
+TILE_FLOW := flow/$(TILE)
+TILE_BUILD := $(BUILD)/$(TILE)
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_WORK := $(abspath $(TILE_BUILD)/flow)
+TILE_RESULTS := $(TILE_WORK)/results/asap7/$(TILE)/base
+TILE_NETLIST := $(abspath $(TILE_BUILD)/synth/$(TILE).v)
+
+TILE_RTL_LIST := $(TILE_FLOW)/rtl.f
+TILE_RTL := $(shell sed -e 's/\#.*//' $(TILE_RTL_LIST) 2>/dev/null)
+
+# The flow's SDC and the files that it sources
+TILE_SDC ?= constraints/$(TILE).sdc
+TILE_FUNC_SDC ?= constraints/$(TILE)_func.sdc
+TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null)
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+	WORK_HOME=$(TILE_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SDC_FILE=$(abspath $(TILE_SDC)) \
+	SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
+	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+# Values that the flow's configuration gives, read back from the flow's make
+tile_flow_value = $$(sed -n 's/^$(1): //p' $(TILE_BUILD)/synth/flow_values.txt)
+
+TILE_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TILE_FLOW)/config.mk $(TILE_RTL_LIST) $(TILE_RTL) \
+	$(TILE_SDC_FILES)
+TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
+	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl $(TILE_FLOW)/pdn.tcl
+TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/report_place.tcl $(TILE_FUNC_SDC)
+
+TILE_SYNTH_HASH := $(call hash_of,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+TILE_FLOORPLAN_HASH := $(call hash_of,$(TILE_FLOORPLAN_INPUTS),$(TILE_SYNTH_HASH) $(NUM_CORES))
+TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))
+
+TILE_SYNTH_STAMP := $(TILE_STAMPS)/synth.$(TILE_SYNTH_HASH)
+TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan.$(TILE_FLOORPLAN_HASH)
+TILE_PLACE_STAMP := $(TILE_STAMPS)/place.$(TILE_PLACE_HASH)
+
+tile-synth: $(TILE_SYNTH_STAMP)
+tile-floorplan: $(TILE_FLOORPLAN_STAMP)
+tile-place: $(TILE_PLACE_STAMP)
+
+# SYNTHESIS
+# The netlist goes to the flow as its synthesis result, and the flow turns it into its first database.
+$(TILE_STAMPS)/synth.%:
+	$(call check_inputs,$(TILE_SYNTH_INPUTS))
+	rm -rf $(TILE_STAMPS) $(TILE_BUILD)/synth $(TILE_WORK)
+	mkdir -p $(TILE_BUILD)/synth
+	$(TILE_ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS print-SYNTH_DONT_USE > $(TILE_BUILD)/synth/flow_values.txt
+	$(call SYNTH_RUN,$(TILE_BUILD)/synth/run.json) \
+		-top $(TILE) -files $(TILE_RTL_LIST) \
+		-sdc $(TILE_SDC) -sdc_dir $(SYNTH_SDC_DIR) \
+		-libs "$(call tile_flow_value,SLOW_LIB_FILES)" \
+		-dont_use "$(call tile_flow_value,DONT_USE_CELLS) $(call tile_flow_value,SYNTH_DONT_USE)" \
+		-threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
+		-netlist $(TILE_NETLIST) -reports $(TILE_BUILD)/synth \
+		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
+	$(TILE_ORFS) do-yosys do-1_synth
+	mkdir -p $(TILE_STAMPS)
+	echo $* > $@
+
+# FLOORPLAN
+# Outline, pins, scan swap, taps and power grid.
+$(TILE_STAMPS)/floorplan.%: | $(TILE_SYNTH_STAMP)
+	$(call check_inputs,$(TILE_FLOORPLAN_INPUTS))
+	rm -f $(TILE_STAMPS)/floorplan.* $(TILE_STAMPS)/place.*
+	$(TILE_ORFS) clean_floorplan clean_place
+	$(TILE_ORFS) do-floorplan
+	echo $* > $@
+
+# PLACEMENT
+# Global placement, repair of slew and load, legal placement, then the reports at placement.
+$(TILE_STAMPS)/place.%: | $(TILE_FLOORPLAN_STAMP)
+	$(call check_inputs,$(TILE_PLACE_INPUTS))
+	rm -f $(TILE_STAMPS)/place.*
+	$(TILE_ORFS) clean_place
+	$(TILE_ORFS) do-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+		TILE_PLACE_REPORTS=$(abspath $(TILE_BUILD)/reports) \
+		TILE_PLACE_DEF=$(abspath $(TILE_BUILD)/$(TILE)_placed.def) \
+		TILE_FUNC_SDC=$(abspath $(TILE_FUNC_SDC))
+	echo $* > $@
+
+# LEVELS
+# Each level's make include adds its stages to these targets. A level's config.mk belongs to the
+# flow's own make and is not read here.
+-include $(filter-out %/config.mk,$(wildcard flow/begonia_csc/*.mk))
+
+synth: tile-synth
+floorplan: tile-floorplan
+place: tile-place
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+help:
+	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
+	@echo "make tile-synth | tile-floorplan | tile-place"
+	@echo "make tool-versions                 versions of the tools in use"
+	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
+
+.PHONY: help synth floorplan place tile-synth tile-floorplan tile-place clean-tile

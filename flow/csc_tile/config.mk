@@ -1,0 +1,39 @@
+# DESIGN
+export DESIGN_NAME = csc_tile
+export PLATFORM = asap7
+
+TILE_FLOW_DIR := $(abspath $(patsubst %/,%,$(dir $(DESIGN_CONFIG))))
+TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+
+# CONSTRAINTS
+# The flow's SDC leaves scan_en and test_mode free. Paths inside it count from the project's root.
+export SDC_FILE ?= $(TILE_ROOT)/constraints/csc_tile.sdc
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops, clock buffers, taps and ties are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# CELLS
+# DFFHQx4 has no scan twin, so flops are DFFHQN until the scan swap. The platform's own list
+# would overwrite a plain assignment.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# Synthesis builds no scan flops and no clock gates of its own. The RTL's clock gates are
+# instances and stay.
+export SYNTH_DONT_USE = SDF* ICG*
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# MARGINS
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# STAGES
+include $(TILE_FLOW_DIR)/floorplan.mk
+include $(TILE_FLOW_DIR)/place.mk

@@ -1,0 +1,29 @@
+# OUTLINE
+# floorplan.tcl sizes the die from the synthesized area before the floorplan is made.
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export TILE_UTILIZATION = 0.62
+export TILE_ASPECT = 1.5
+export TILE_CORE_MARGIN = 1.08
+
+# Area that the clock tree, hold buffers and timing repair add, as a share of the scan netlist.
+export TILE_GROWTH = 0.10
+
+# PINS
+# All ports sit on the south edge on M5, which faces the band in the top's R0 and MX rows.
+export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export TILE_PIN_LAYER = M5
+export TILE_PIN_CORNER_GAP = 2.0
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+
+# TAPS
+export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
+export TILE_TAP_DISTANCE = 25
+
+# POWER GRID
+# M1 and M2 rails, M5 and M6 straps, supply pins on M6. The pin script keeps the M5 pins off
+# the strap columns.
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export TILE_M5_STRAP = 0.12 0.072 5.4 0.3
+export TILE_M6_STRAP = 0.288 0.096 5.4 0.513

@@ -1,0 +1,77 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set reports $::env(TILE_PLACE_REPORTS)
+file mkdir $reports
+set summary [open $reports/place_summary.rpt w]
+
+proc record {channel text} {
+    puts $text
+    puts $channel $text
+}
+
+# CELLS AND AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set die [$block getDieArea]
+set counts [dict create cells 0 taps 0 flops 0 scan_flops 0 clock_gates 0]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[string match TAPCELL* $name]} {
+        dict incr counts taps
+        continue
+    }
+    dict incr counts cells
+    if {[string match SDFH* $name]} {
+        dict incr counts scan_flops
+    } elseif {[string match ICG* $name]} {
+        dict incr counts clock_gates
+    } elseif {[$master isSequential]} {
+        dict incr counts flops
+    }
+}
+record $summary [format "die %.3f x %.3f um, core %.1f um2" \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $core_area]
+record $summary [format "cells %d (scan flops %d, other flops %d, clock gates %d), taps %d" \
+    [dict get $counts cells] [dict get $counts scan_flops] [dict get $counts flops] \
+    [dict get $counts clock_gates] [dict get $counts taps]]
+record $summary [format "cell area with taps %.1f um2, utilization %.1f%%" $cell_area \
+    [expr {100 * $cell_area / $core_area}]]
+
+# TIMING WITH SCAN FREE
+# The flow's own constraints, with scan_en and test_mode free.
+proc report_mode {mode channel reports} {
+    foreach corner {slow fast} {
+        set setup_wns [expr {min(0, [worst_slack -max -corner $corner])}]
+        set setup_tns [total_negative_slack -max -corner $corner]
+        set hold_wns [expr {min(0, [worst_slack -min -corner $corner])}]
+        set hold_tns [total_negative_slack -min -corner $corner]
+        record $channel [format "%-5s %-4s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
+            $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        report_checks -corner $corner -path_delay max -group_path_count 20 -fields {fanout capacitance} \
+            -digits 1 > $reports/place_${mode}_${corner}_setup.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 \
+            > $reports/place_${mode}_${corner}_hold.rpt
+        report_checks -corner $corner -path_delay max -group_path_count 200 -format end -digits 1 \
+            > $reports/place_${mode}_${corner}_endpoints.rpt
+    }
+}
+report_mode flow $summary $reports
+
+# TIMING IN MODE FUNC
+# The functional mode's file adds case analysis on scan_en and test_mode to the same budgets.
+read_sdc $::env(TILE_FUNC_SDC)
+report_mode func $summary $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_func_electrical.rpt
+
+close $summary
+
+# LAYOUT FOR OTHER TOOLS
+write_def $::env(TILE_PLACE_DEF)
