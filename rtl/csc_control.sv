@@ -37,6 +37,7 @@ module csc_control (
   logic         compute_in_reset;
   logic [1:0]   fabric_settle;
   logic         handshake_enable;
+  logic         copy_reset_n;
   logic         job_enable;
   logic [7:0]   tile_enable;
   logic [11:0]  padding;
@@ -80,7 +81,7 @@ module csc_control (
 
   // FABRIC SETTLE
   // No round starts in the first two cycles after hresetn, so an acknowledge still in flight from a round that the
-  // reset cut short arrives first and is not taken for the next round's
+  // reset cut short arrives first and is not taken for the next round's. The first stage also clears the counter copy.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       fabric_settle <= 2'b00;
@@ -90,6 +91,7 @@ module csc_control (
   end
 
   assign handshake_enable = fabric_settle[1];
+  assign copy_reset_n = fabric_settle[0];
 
   // AHB-LITE REGISTERS
   csc_ahb_slave u_ahb (
@@ -163,6 +165,7 @@ module csc_control (
   csc_counter_cdc u_counter_cdc (
     .hclk(hclk),
     .hresetn(hresetn),
+    .copy_reset_n(copy_reset_n),
     .handshake_enable(handshake_enable),
     .scan_en(scan_en),
     .snapshot_write(snapshot_write),

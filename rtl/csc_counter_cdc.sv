@@ -2,6 +2,7 @@
 module csc_counter_cdc (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         copy_reset_n,
   input  logic         handshake_enable,
   input  logic         scan_en,
   input  logic         snapshot_write,
@@ -56,7 +57,9 @@ module csc_counter_cdc (
   );
 
   // FABRIC COPY
-  assign copy_enable = capture | ~hresetn;
+  // Cleared from the registered fabric reset, one cycle behind hresetn, to keep 192 loads off the reset pin's
+  // input budget. Reads answer 0 during the reset anyway, and the copy is clear before the first read after it.
+  assign copy_enable = capture | ~copy_reset_n;
 
   csc_clock_gate u_copy_gate (
     .clk(hclk),
@@ -66,7 +69,7 @@ module csc_counter_cdc (
   );
 
   always_ff @(posedge copy_clock) begin
-    if (!hresetn) begin
+    if (!copy_reset_n) begin
       copy <= 192'd0;
     end else begin
       copy <= holding;

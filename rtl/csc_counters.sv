@@ -35,22 +35,46 @@ module csc_counters (
   end
 
   // COUNTERS
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      jobs <= 32'd0;
-      results <= 32'd0;
-      hits <= 32'd0;
-      nodes <= 32'd0;
-      fills <= 32'd0;
-      conflicts <= 32'd0;
-    end else begin
-      jobs <= jobs + {31'd0, job_event};
-      results <= results + {31'd0, result_event};
-      hits <= hits + {31'd0, hit_event};
-      nodes <= nodes + {28'd0, node_events};
-      fills <= fills + {31'd0, fill_event};
-      conflicts <= conflicts + {31'd0, conflict_event};
-    end
-  end
+  csc_event_counter #(.STEP_W(1)) u_jobs (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(job_event),
+    .count(jobs)
+  );
+
+  csc_event_counter #(.STEP_W(1)) u_results (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(result_event),
+    .count(results)
+  );
+
+  csc_event_counter #(.STEP_W(1)) u_hits (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(hit_event),
+    .count(hits)
+  );
+
+  csc_event_counter #(.STEP_W(4)) u_nodes (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(node_events),
+    .count(nodes)
+  );
+
+  csc_event_counter #(.STEP_W(1)) u_fills (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(fill_event),
+    .count(fills)
+  );
+
+  csc_event_counter #(.STEP_W(1)) u_conflicts (
+    .clk(clk),
+    .reset_n(reset_n),
+    .step(conflict_event),
+    .count(conflicts)
+  );
 
 endmodule

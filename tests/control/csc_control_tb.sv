@@ -873,20 +873,27 @@ module csc_control_tb;
           0: pulse_compute_reset(16);
           1: begin
             pulse_fabric_reset(4);
-            void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, $urandom(), 0));
+            if (offset % 2 == 1) begin
+              void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, $urandom(), 0));
+            end
           end
           default: begin
             fork
               pulse_compute_reset(16);
               begin
                 pulse_fabric_reset(4);
-                void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, $urandom(), 0));
+                if (offset % 2 == 1) begin
+                  void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, $urandom(), 0));
+                end
               end
             join
           end
         endcase
         drain();
         wait_status_clear(32'h7);
+        if (which != 0 && offset % 2 == 0 && model_config() != RESET_CONFIG) begin
+          fail("the bench model missed the fabric reset");
+        end
         check_config($sformatf("reset sweep offset %0d kind %0d", offset, which));
         if (which == 0) begin
           check_snapshot(requested, $time, $sformatf("snapshot across compute reset, offset %0d", offset));
@@ -941,6 +948,7 @@ module csc_control_tb;
     #(50_000_000);
     fail("watchdog");
     $display("BENCH FAIL");
+    $error("csc_control bench hung");
     $finish;
   end
 
