@@ -1,6 +1,6 @@
 # CONFIGURATION, COUNTER AND STATUS CROSSINGS
-# hclk and clk are asynchronous, and every path between them ends in a synchronizer or in a register that a
-# handshake holds stable, so each crossing is bounded to one clk period whatever the tree latencies.
+# In func hclk and clk are asynchronous, and every path between them ends in a synchronizer or in a register
+# that a handshake holds stable, so each crossing is bounded to one clk period whatever the tree latencies.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The same bound holds from clk to hclk, for the acknowledges, the counter snapshot and the reset status.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

@@ -2,7 +2,7 @@
 source constraints/begonia_csc_clocks.sdc
 
 # FUNCTIONAL MODE
-# Functional mode holds scan shift off.
+# Functional mode holds scan shift off and leaves the clock gates to their enables.
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode takes the compute reset through its synchronizer.
 set_case_analysis 0 [get_ports test_mode]

@@ -34,10 +34,15 @@ set_output_delay {*}$clk_outside -min 0 [get_ports node_done]
 set_input_delay {*}$clk_outside -max 700 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
-# SCAN AND TEST
-set scan_budget [expr {0.25 * [get_property [get_clocks clk] period]}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_outside -max $scan_budget $test_inputs
+# TEST ENABLES
+# scan_en and test_mode cross the band like the functional inputs, so they share their budget.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$clk_outside -max 700 $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
+
+# SCAN CHAINS
+set scan_budget [expr {0.25 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]

@@ -4,7 +4,7 @@ source constraints/csc_tile_clock.sdc
 # FUNCTIONAL MODE
 # Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds test mode off.
+# Functional mode holds test mode off, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT DRIVERS

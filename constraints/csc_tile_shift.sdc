@@ -4,9 +4,9 @@ set_clock_uncertainty -setup 75 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # SHIFT MODE
-# Shift mode selects the scan input of every scan flop.
+# Shift mode selects the scan input of every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode holds test mode on, which opens the clock gates.
+# Shift mode holds test mode on, as the tester does.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS
