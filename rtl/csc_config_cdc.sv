@@ -113,7 +113,9 @@ module csc_config_cdc (
   assign cfg_valid = valid;
 
   // CHECKS
-  // The holding register must stand still in every clk cycle in which the compute side sees the request
-  holding_stable: assert property (@(posedge clk) request_seen |-> $stable({holding_job_enable, holding_tile_enable, holding_padding}));
+  // The holding register must stand still in every clk cycle in which the compute side sees the request. It cannot
+  // move in a fabric reset, whose start also clears whatever state a power-up left.
+  holding_stable: assert property (@(posedge clk) disable iff (!hresetn)
+    request_seen |-> $stable({holding_job_enable, holding_tile_enable, holding_padding}));
 
 endmodule

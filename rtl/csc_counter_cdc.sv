@@ -104,6 +104,6 @@ module csc_counter_cdc (
 
   // CHECKS
   // The holding register must stand still through the hclk cycle that ends in the fabric's capture
-  holding_stable: assert property (@(posedge hclk) capture |-> $stable(holding));
+  holding_stable: assert property (@(posedge hclk) disable iff (!hresetn) capture |-> $stable(holding));
 
 endmodule

@@ -502,12 +502,18 @@ module csc_control_tb;
   endtask
 
   // COMPUTE CONFIGURATION MONITOR
-  // A shadow configuration that was never live would be a torn transfer
+  // A shadow configuration that was never live would be a torn transfer. Nothing is judged before the first
+  // release of both resets, because a run may start from random state, reset pipeline included.
+  bit compute_reset_seen = 1'b0;
+  bit started = 1'b0;
+
   initial begin
     forever begin
       @(posedge clk);
       #(DRIVE_DELAY);
-      if (cfg_valid === 1'b1) begin
+      if (!compute_reset_seen) begin
+        compute_reset_seen = started;
+      end else if (cfg_valid === 1'b1) begin
         bit found;
         found = 1'b0;
         foreach (live_history[i]) begin
@@ -609,6 +615,9 @@ module csc_control_tb;
   // TESTS
   task automatic test_reset_values();
     bit [31:0] value;
+    if ($isunknown({hreadyout, hresp, hrdata, reset_n, reset_now_n, cfg_valid, cfg_job_en, cfg_tile_en, cfg_pad})) begin
+      fail("an output is unknown after reset");
+    end
     read_reg(A_CTRL, value);
     if (value !== 32'h0000ff01) begin
       fail($sformatf("CTRL reset value %h", value));
@@ -975,6 +984,7 @@ module csc_control_tb;
     #($urandom_range(0, clk_ps - 1));
     off_clock_edge();
     rst_n = 1'b1;
+    started = 1'b1;
 
     test_reset_values();
     if (test_name == "all" || test_name == "ahb") begin
