@@ -2,7 +2,7 @@
 SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version)
 SYNTH_THREADS := 6
-SYNTH_EFFORT := medium
+SYNTH_EFFORT := high
 SYNTH_TCL := tools/synth.tcl
 SYNTH_SDC_DIR := /opt/signoff
 
