@@ -1,7 +1,4 @@
-# The die is sized from the synthesized netlist, for the final utilization of the specification.
-# Final cell area = (netlist + scan swap) x (1 + growth) + taps, and the core holds it at
-# TILE_UTILIZATION. The die keeps the aspect TILE_ASPECT (height over width) around the core.
-
+# DATABASE
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
+# The final cell area is (netlist + scan swap) x (1 + growth) + taps, and the core holds it at
+# TILE_UTILIZATION. The die keeps the aspect TILE_ASPECT (height over width) around the core.
 # Taps are counted from a first outline, which they barely change.
 set utilization $::env(TILE_UTILIZATION)
 set aspect $::env(TILE_ASPECT)
@@ -56,7 +55,8 @@ foreach pass {1 2} {
 
     set core_width [expr {$width - 2 * $margin}]
     set rows [expr {round(($height - 2 * $margin) / $row_height)}]
-    set taps_per_row [expr {2 + ceil($core_width / $::env(TILE_TAP_DISTANCE))}]
+    # Two end caps a row, and the taps of alternate rows stagger by the tap distance.
+    set taps_per_row [expr {2 + $core_width / (2.0 * $::env(TILE_TAP_DISTANCE))}]
     set tap_count [expr {int($rows * $taps_per_row)}]
 }
 set core_area [expr {$core_width * ($height - 2 * $margin)}]

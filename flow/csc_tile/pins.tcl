@@ -1,4 +1,5 @@
-# Ports lie on the south edge in the order of the data flow, from west to east.
+# PORT ORDER
+# West to east along the south edge, in the order of the data flow.
 set port_groups {
     {beat_valid beat_index[*] beat_data[*]}
     {beat_credit result_credit}

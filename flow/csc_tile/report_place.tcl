@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set die [$block getDieArea]
-set counts [dict create cells 0 taps 0 flops 0 scan_flops 0 clock_gates 0]
+set counts [dict create cells 0 taps 0 flops 0 scan_flops 0 clock_gates 0 L 0 R 0 SL 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
         continue
     }
     dict incr counts cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
+        dict incr counts $flavor
+    }
     if {[string match SDFH* $name]} {
         dict incr counts scan_flops
     } elseif {[string match ICG* $name]} {
@@ -42,6 +45,10 @@ record $summary [format "die %.3f x %.3f um, core %.1f um2" \
 record $summary [format "cells %d (scan flops %d, other flops %d, clock gates %d), taps %d" \
     [dict get $counts cells] [dict get $counts scan_flops] [dict get $counts flops] \
     [dict get $counts clock_gates] [dict get $counts taps]]
+set cell_count [dict get $counts cells]
+record $summary [format "flavors LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" \
+    [expr {100.0 * [dict get $counts L] / $cell_count}] [expr {100.0 * [dict get $counts R] / $cell_count}] \
+    [expr {100.0 * [dict get $counts SL] / $cell_count}]]
 record $summary [format "cell area with taps %.1f um2, utilization %.1f%%" $cell_area \
     [expr {100 * $cell_area / $core_area}]]
 
@@ -49,12 +56,12 @@ record $summary [format "cell area with taps %.1f um2, utilization %.1f%%" $cell
 # The flow's own constraints, with scan_en and test_mode free.
 proc report_mode {mode channel reports} {
     foreach corner {slow fast} {
-        set setup_wns [expr {min(0, [worst_slack -max -corner $corner])}]
+        set setup_slack [worst_slack -max -corner $corner]
         set setup_tns [total_negative_slack -max -corner $corner]
-        set hold_wns [expr {min(0, [worst_slack -min -corner $corner])}]
+        set hold_slack [worst_slack -min -corner $corner]
         set hold_tns [total_negative_slack -min -corner $corner]
-        record $channel [format "%-5s %-4s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
-            $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        record $channel [format "%-5s %-4s setup slack %7.1f ps TNS %9.1f ps, hold slack %7.1f ps TNS %9.1f ps" \
+            $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns]
         report_checks -corner $corner -path_delay max -group_path_count 20 -fields {fanout capacitance} \
             -digits 1 > $reports/place_${mode}_${corner}_setup.rpt
         report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 \

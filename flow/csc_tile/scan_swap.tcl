@@ -1,7 +1,4 @@
-# Every flop becomes its scan twin of the same size and flavor (DFFHQN to SDFH), with the same
-# D, CLK and QN. SE takes scan_en. Until the chains are stitched, SI takes the flop's own QN, so
-# that no scan input floats and shift holds each flop's value.
-
+# DATABASE
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -17,6 +14,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # SWAP
+# Every flop becomes its scan twin of the same size and flavor (DFFHQN to SDFH), with the same
+# D, CLK and QN. Until the chains are stitched, SI takes the flop's own QN, so that no scan
+# input floats and shift holds each flop's value.
 set swapped 0
 set other {}
 foreach inst [$block getInsts] {
