@@ -802,6 +802,15 @@ module csc_control_tb;
         end
         check_status_reset(1'b1, "during compute reset");
         write_reg(A_SNAP, 32'd1);
+        // back-to-back configuration writes with no acknowledge to wait for
+        void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, 32'h0000_5a01, 0));
+        void'(push(1'b1, 2'd3, 1'b1, 3'd2, A_PAD, 32'h0000_0abc, 0));
+        void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_CTRL, 32'h0000_c300, 0));
+        void'(push(1'b1, 2'd3, 1'b1, 3'd2, A_PAD, 32'h0000_0def, 0));
+        drain();
+        if (rst_n !== 1'b0) begin
+          fail("the configuration writes did not land inside the compute reset");
+        end
       end
     join
     released = $time;
