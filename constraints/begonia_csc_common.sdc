@@ -66,11 +66,11 @@ set_output_delay {*}$hclk_outside -max $hclk_scan_budget [get_ports {scan_out[17
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[17]}]
 
 # SCAN AND TEST ENABLES
+# scan_en and test_mode count from clk alone. Where they reach hclk registers they take the crossing bound,
+# because a second delay on hclk would also reach the clk registers and ports as a false crossing.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -max $clk_scan_budget $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
-set_input_delay {*}$hclk_outside -max $hclk_scan_budget -add_delay $test_inputs
-set_input_delay {*}$hclk_outside -min 0 -add_delay $test_inputs
 
 # COMPUTE RESET
 # rst_n has no budget. Its delay only names the clock, and the bound below times its paths.
