@@ -1,0 +1,68 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# DESIGN
+export DESIGN_NAME = begonia_csc
+export DESIGN_NICKNAME = begonia_csc
+export PLATFORM = asap7
+
+# CONSTRAINTS
+# The flow's SDC leaves scan_en and test_mode free. Paths inside it count from the project's root.
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/begonia_csc.sdc
+
+# TILE
+# The tile is hardened on its own and enters the top as a macro, by its abstract and one
+# Liberty view a corner. The project's make passes their paths.
+TILE_VIEWS ?= $(PROJECT_DIR)/build/csc_tile/views
+TILE_LEF ?= $(TILE_VIEWS)/csc_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/csc_tile_slow.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/csc_tile_fast.lib
+
+# LIBRARIES
+# The memories have a typical view only, which both corners read (the SDC derates it).
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(TILE_SLOW_LIB)
+
+# LVT comes first, so flops, clock buffers, taps and ties are LVT. The clock gate wrapper's cell is RVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_FAST_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CELLS
+# DFFHQx4 has no scan twin, so flops are DFFHQN until the scan swap. The platform's own list
+# would overwrite a plain assignment.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+export SYNTH_DONT_USE = SDF* ICG*
+
+# FLOORPLAN
+# Die, core, rows and pins follow the tile's abstract (plan.tcl).
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.864
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/grid.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/routing.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# MARGINS
+# In the SDC's unit, ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

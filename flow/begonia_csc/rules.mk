@@ -1,0 +1,116 @@
+# TOP
+TOP := begonia_csc
+TOP_FLOW := flow/$(TOP)
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_WORK := $(abspath $(TOP_BUILD)/flow)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/base
+TOP_NETLIST := $(abspath $(TOP_BUILD)/synth/$(TOP).v)
+
+# The top's sources are every RTL file but those of the tile alone, whose cell comes from its
+# Liberty view. The package comes first.
+TOP_SHARED_RTL := rtl/csc_pkg.sv rtl/csc_clock_gate.sv
+TOP_RTL := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv $(filter-out $(TOP_SHARED_RTL),$(TILE_RTL)), \
+	$(sort $(wildcard rtl/*.sv)))
+TOP_RTL_LIST := $(TOP_BUILD)/synth/rtl.f
+
+# The flow's SDC and the files that it sources
+TOP_SDC ?= constraints/$(TOP).sdc
+TOP_FUNC_SDC ?= constraints/$(TOP)_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TOP_SDC) 2>/dev/null)
+
+# TILE VIEWS
+# The tile enters the top as a macro: its abstract and one Liberty view a corner.
+TOP_TILE_VIEWS ?= $(TILE_BUILD)/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/$(TILE).lef
+TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_slow.lib
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_fast.lib
+TOP_TILE_FILES := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SDC_FILE=$(abspath $(TOP_SDC)) \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+	TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
+	TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Values that the flow's configuration gives, read back from the flow's make
+top_flow_value = $$(sed -n 's/^$(1): //p' $(TOP_BUILD)/synth/flow_values.txt)
+
+TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_RTL) \
+	$(TOP_SDC_FILES) $(TOP_TILE_FILES)
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/rows.tcl \
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/taps.tcl $(TOP_FLOW)/grid.tcl \
+	$(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
+TOP_PLACE_INPUTS := $(TOP_FLOW)/report_place.tcl $(TOP_FUNC_SDC)
+
+TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(NUM_CORES))
+TOP_PLACE_HASH := $(call hash_of,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH) $(NUM_CORES))
+
+TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth.$(TOP_SYNTH_HASH)
+TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_HASH)
+TOP_PLACE_STAMP := $(TOP_STAMPS)/place.$(TOP_PLACE_HASH)
+
+top-synth: $(TOP_SYNTH_STAMP)
+top-floorplan: $(TOP_FLOORPLAN_STAMP)
+top-place: $(TOP_PLACE_STAMP)
+
+# SYNTHESIS
+# The tile is a cell of its Liberty view, so its RTL stays out of the list.
+$(TOP_STAMPS)/synth.%:
+	$(call check_inputs,$(TOP_SYNTH_INPUTS))
+	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/synth $(TOP_WORK)
+	mkdir -p $(TOP_BUILD)/synth
+	printf '%s\n' $(TOP_RTL) > $(TOP_RTL_LIST)
+	$(TOP_ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS print-SYNTH_DONT_USE > $(TOP_BUILD)/synth/flow_values.txt
+	$(call SYNTH_RUN,$(TOP_BUILD)/synth/run.json) \
+		-top $(TOP) -files $(TOP_RTL_LIST) \
+		-sdc $(TOP_SDC) -sdc_dir $(SYNTH_SDC_DIR) \
+		-libs "$(call top_flow_value,SLOW_LIB_FILES)" \
+		-dont_use "$(call top_flow_value,DONT_USE_CELLS) $(call top_flow_value,SYNTH_DONT_USE)" \
+		-threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
+		-netlist $(TOP_NETLIST) -reports $(TOP_BUILD)/synth \
+		> $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	$(TOP_ORFS) do-yosys do-1_synth
+	mkdir -p $(TOP_STAMPS)
+	echo $* > $@
+
+# FLOORPLAN
+# Die from the tile, tiles and memories, pins, taps, power grid and bump feed points.
+$(TOP_STAMPS)/floorplan.%: | $(TOP_SYNTH_STAMP)
+	$(call check_inputs,$(TOP_FLOORPLAN_INPUTS))
+	rm -f $(TOP_STAMPS)/floorplan.* $(TOP_STAMPS)/place.*
+	$(TOP_ORFS) clean_floorplan clean_place
+	$(TOP_ORFS) do-floorplan
+	mkdir -p $(TOP_BUILD)/power
+	cp $(TOP_RESULTS)/$(TOP).power_sources.toml $(TOP_RESULTS)/$(TOP).bumps.txt $(TOP_BUILD)/power/
+	echo $* > $@
+
+# PLACEMENT
+# Global placement, repair of slew and load, legal placement, then the reports at placement with a
+# global route for the congestion.
+$(TOP_STAMPS)/place.%: | $(TOP_FLOORPLAN_STAMP)
+	$(call check_inputs,$(TOP_PLACE_INPUTS))
+	rm -f $(TOP_STAMPS)/place.*
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+		TOP_PLACE_REPORTS=$(abspath $(TOP_BUILD)/reports) \
+		TOP_PLACE_DEF=$(abspath $(TOP_BUILD)/$(TOP)_placed.def) \
+		TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC))
+	echo $* > $@
+
+synth: top-synth
+floorplan: top-floorplan
+place: top-place
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+.PHONY: top-synth top-floorplan top-place clean-top
