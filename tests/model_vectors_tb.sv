@@ -6,7 +6,6 @@ module model_vectors_tb;
   localparam int DIRECTED_KIND = 1000;
   localparam int DIRECTED_MAX = 64;
 
-  logic [31:0] state;
   int seed;
   int count;
   int directed;
@@ -18,6 +17,7 @@ module model_vectors_tb;
   logic [255:0] job;
   logic [383:0] segment;
   logic [11:0] pad;
+  logic [27:0] tag;
 
   // OUTPUT LINES
   task automatic print_vector(input int vector_kind, input logic [255:0] vector_job,
@@ -33,7 +33,7 @@ module model_vectors_tb;
     vectors = vectors + 1;
   endtask
 
-  // Packs random fields with the helpers, for the script to pack again.
+  // Packs random fields, for the script to pack again.
   task automatic print_pack();
     logic [27:0] tag;
     logic [9:0] seg_addr;
@@ -48,18 +48,18 @@ module model_vectors_tb;
     logic [255:0] packed_job;
     logic [383:0] packed_segment;
 
-    tag = 28'(csc_case_draw(state));
-    seg_addr = 10'(csc_case_draw(state));
-    time_q = 12'(csc_case_draw(state));
-    t_min = 16'(csc_case_draw(state));
-    t_max = 16'(csc_case_draw(state));
-    beat_pad = 12'(csc_case_draw(state));
-    for (int j = 0; j < 3; j++) origin[j] = 16'(csc_case_draw(state));
-    for (int j = 0; j < 9; j++) rotation[j] = 14'(csc_case_draw(state));
+    tag = 28'(csc_case_draw());
+    seg_addr = 10'(csc_case_draw());
+    time_q = 12'(csc_case_draw());
+    t_min = 16'(csc_case_draw());
+    t_max = 16'(csc_case_draw());
+    beat_pad = 12'(csc_case_draw());
+    for (int j = 0; j < 3; j++) origin[j] = 16'(csc_case_draw());
+    for (int j = 0; j < 9; j++) rotation[j] = 14'(csc_case_draw());
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 4; c++) begin
-        open_points[k][c] = 12'(csc_case_draw(state));
-        close_points[k][c] = 12'(csc_case_draw(state));
+        open_points[k][c] = 12'(csc_case_draw());
+        close_points[k][c] = 12'(csc_case_draw());
       end
     end
     packed_job = csc_pack_job(seg_addr, tag, time_q, origin, rotation, t_min, t_max);
@@ -77,21 +77,21 @@ module model_vectors_tb;
   function automatic logic [15:0] edge_value(input int width);
     logic [15:0] value;
 
-    value = 16'(csc_case_draw(state));
-    case (csc_case_range(state, 0, 7))
+    value = 16'(csc_case_draw());
+    case (csc_case_range(0, 7))
       0: return 16'd0;
       1: return 16'hffff;
       2: return 16'd1;
       3: return 16'(1 << (width - 1));
       4: return 16'((1 << (width - 1)) - 1);
-      5: return 16'(csc_case_range(state, -40, 40));
+      5: return 16'(csc_case_range(-40, 40));
       default: return value;
     endcase
   endfunction
 
   task automatic make_edge();
-    for (int w = 0; w < 8; w++) job[32 * w +: 32] = csc_case_draw(state);
-    for (int w = 0; w < 12; w++) segment[32 * w +: 32] = csc_case_draw(state);
+    for (int w = 0; w < 8; w++) job[32 * w +: 32] = csc_case_draw();
+    for (int w = 0; w < 12; w++) segment[32 * w +: 32] = csc_case_draw();
     job[49:38] = 12'(edge_value(12));
     for (int j = 0; j < 3; j++) job[50 + 16 * j +: 16] = edge_value(16);
     for (int j = 0; j < 9; j++) job[98 + 14 * j +: 14] = 14'(edge_value(14));
@@ -111,11 +111,11 @@ module model_vectors_tb;
     int limit;
 
     limit = (case_kind >= CSC_CASE_MISS1 && case_kind <= CSC_CASE_HIT3) ? 200 : 4095;
-    case (csc_case_range(state, 0, 3))
+    case (csc_case_range(0, 3))
       0: return 12'd0;
-      1: return 12'(csc_case_range(state, 0, 16));
-      2: return 12'(csc_case_range(state, 0, limit > 300 ? 300 : limit));
-      default: return 12'(csc_case_range(state, 0, limit));
+      1: return 12'(csc_case_range(0, 16));
+      2: return 12'(csc_case_range(0, limit > 300 ? 300 : limit));
+      default: return 12'(csc_case_range(0, limit));
     endcase
   endfunction
 
@@ -129,7 +129,7 @@ module model_vectors_tb;
       $readmemh(directed_file, directed_memory, 0, directed - 1);
     end
     $display("BEGIN seed=%0d count=%0d directed=%0d", seed, count, directed);
-    state = 32'(seed) ^ 32'h5bd1e995;
+    csc_case_seed(32'(seed));
     vectors = 0;
     packs = 0;
 
@@ -146,7 +146,8 @@ module model_vectors_tb;
         make_edge();
       end else begin
         pad = draw_pad(kind);
-        if (!csc_case_make(kind, state, pad, 10'(i), 28'(csc_case_draw(state)), job, segment)) begin
+        tag = 28'(csc_case_draw());
+        if (!csc_case_make(kind, pad, 10'(i), tag, job, segment)) begin
           $display("GENFAIL %0d %h", kind, pad);
           $fatal(1, "no case of kind %0d found for padding %0d", kind, pad);
         end
