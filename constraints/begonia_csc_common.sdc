@@ -75,7 +75,8 @@ set_input_delay {*}$clk_outside -min 0 $test_inputs
 # COMPUTE RESET
 # rst_n has no budget. Its delay only names the clock, and the bound below times its paths.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-# rst_n is asynchronous and is released through the reset synchronizer, so it is bounded to one clk period.
+# rst_n is asynchronous. It reaches the reset synchronizer and, to force the readies and res_valid low at once,
+# those outputs, so every path from it is bounded to one clk period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes rst_n at any time, so no hold or removal check applies.
 set_false_path -hold -from [get_ports rst_n]
