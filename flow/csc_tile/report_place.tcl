@@ -55,6 +55,14 @@ record $summary [format "cell area with taps %.1f um2, utilization %.1f%%" $cell
 # TIMING WITH SCAN FREE
 # The flow's own constraints, with scan_en and test_mode free.
 proc report_mode {mode channel reports} {
+    # An unconstrained endpoint, a missing port delay or a loop stops the flow.
+    check_setup -verbose > $reports/place_${mode}_check_setup.rpt
+    set check_file [open $reports/place_${mode}_check_setup.rpt]
+    set findings [string trim [read $check_file]]
+    close $check_file
+    if {$findings ne ""} {
+        error "report_place.tcl: the constraint check in mode $mode found:\n$findings"
+    }
     foreach corner {slow fast} {
         set setup_slack [worst_slack -max -corner $corner]
         set setup_tns [total_negative_slack -max -corner $corner]
