@@ -138,7 +138,10 @@ def slab(points, pad, t_min, t_max):
               and min(x) - e <= 0 <= max(x) + e
               and min(y) - e <= 0 <= max(y) + e
               and min(z) - e <= t_max and max(z) + e >= t_min)
-    return passed, max(min(z) - e, t_min)
+    t_lo = max(min(z) - e, t_min)
+    if passed and not t_min <= t_lo <= t_max:
+        raise SystemExit(f"FAIL: a passing node has t_lo {t_lo} outside {t_min}..{t_max}")
+    return passed, t_lo
 
 
 def halve(points):
@@ -147,6 +150,8 @@ def halve(points):
         mid = (p0 + 3 * p1 + 3 * p2 + p3) // 8
         left.append([p0, (p0 + p1) // 2, (p0 + 2 * p1 + p2) // 4, mid])
         right.append([mid, (p1 + 2 * p2 + p3) // 4, (p2 + p3) // 2, p3])
+        if not min(p0, p1, p2, p3) <= min(left[-1] + right[-1]) <= max(left[-1] + right[-1]) <= max(p0, p1, p2, p3):
+            raise SystemExit("FAIL: a child leaves the range of its parent")
     return [list(pt) for pt in zip(*left)], [list(pt) for pt in zip(*right)]
 
 
