@@ -105,12 +105,14 @@ module model_vectors_tb;
   endtask
 
   // PADDING
-  // The one, two and three node kinds need a padding that is small against
-  // the 12-bit curve frame.
+  // A hit after three nodes needs a padding that is small against the 12-bit
+  // curve frame, and so do the misses after one to three nodes, less so.
   function automatic logic [11:0] draw_pad(input int case_kind);
     int limit;
 
-    limit = (case_kind >= CSC_CASE_MISS1 && case_kind <= CSC_CASE_HIT3) ? 200 : 4095;
+    limit = 4095;
+    if (case_kind >= CSC_CASE_MISS1 && case_kind <= CSC_CASE_MISS3) limit = 2000;
+    if (case_kind == CSC_CASE_HIT3) limit = 700;
     case (csc_case_range(0, 3))
       0: return 12'd0;
       1: return 12'(csc_case_range(0, 16));
