@@ -1,7 +1,7 @@
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version)
-SYNTH_THREADS := 6
+SYNTH_THREADS := $(THREADS)
 SYNTH_EFFORT := high
 SYNTH_TCL := tools/synth.tcl
 SYNTH_SDC_DIR := /opt/signoff
@@ -13,7 +13,7 @@ SYNTH_RUN = $(SYNTH_TOOL) --run-record $(1) $(SYNTH_TCL)
 # The flow's OpenROAD steps run on the router, which takes OpenROAD's commands.
 PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION := $(shell $(PNR_EXE) -version)
-PNR_THREADS := 6
+PNR_THREADS := $(THREADS)
 
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
