@@ -1,9 +1,10 @@
+# Thread counts are fixed, so that a clean rebuild gives the same layout.
+THREADS := 6
+
 include tools/tools.mk
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-
-# Thread counts are fixed, so that a clean rebuild gives the same layout.
 NUM_CORES := $(PNR_THREADS)
 
 .DEFAULT_GOAL := help
