@@ -89,7 +89,7 @@ $(TILE_STAMPS)/synth.%:
 # Outline, pins, scan swap, taps and power grid.
 $(TILE_STAMPS)/floorplan.%: | $(TILE_SYNTH_STAMP)
 	$(call check_inputs,$(TILE_FLOORPLAN_INPUTS))
-	rm -f $(TILE_STAMPS)/floorplan.* $(TILE_STAMPS)/place.*
+	rm -rf $(TILE_STAMPS)/floorplan.* $(TILE_STAMPS)/place.* $(TILE_BUILD)/reports $(TILE_BUILD)/$(TILE)_placed.def
 	$(TILE_ORFS) clean_floorplan clean_place
 	$(TILE_ORFS) do-floorplan
 	echo $* > $@
@@ -98,7 +98,7 @@ $(TILE_STAMPS)/floorplan.%: | $(TILE_SYNTH_STAMP)
 # Global placement, repair of slew and load, legal placement, then the reports at placement.
 $(TILE_STAMPS)/place.%: | $(TILE_FLOORPLAN_STAMP)
 	$(call check_inputs,$(TILE_PLACE_INPUTS))
-	rm -f $(TILE_STAMPS)/place.*
+	rm -rf $(TILE_STAMPS)/place.* $(TILE_BUILD)/reports $(TILE_BUILD)/$(TILE)_placed.def
 	$(TILE_ORFS) clean_place
 	$(TILE_ORFS) do-place
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
