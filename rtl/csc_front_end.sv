@@ -165,17 +165,29 @@ module csc_front_end
   // ROOT CULL
   // The test takes the cycle after the root is complete. An empty t range
   // shows as an entry distance beyond t_max and culls the root.
+  logic [4*CP_W-1:0] root_radius;
+  logic [PAD_W:0] root_extent;
   logic slab_pass;
   logic [T_W-1:0] root_t_lo;
   logic root_pass;
 
+  for (genvar k = 0; k < 4; k++) begin : g_root_radius
+    assign root_radius[CP_W * k +: CP_W] = root_node[POINT_W * k + 3 * RS_W +: CP_W];
+  end
+
+  csc_slab_extent u_root_extent (
+    .radius (root_radius),
+    .pad    (root_pad),
+    .extent (root_extent)
+  );
+
   csc_slab_test u_root_test (
-    .node  (root_node),
-    .pad   (root_pad),
-    .t_min (root_t_min),
-    .t_max (root_t_max),
-    .pass  (slab_pass),
-    .t_lo  (root_t_lo)
+    .node   (root_node),
+    .extent (root_extent),
+    .t_min  (root_t_min),
+    .t_max  (root_t_max),
+    .pass   (slab_pass),
+    .t_lo   (root_t_lo)
   );
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,9 @@ module csc_interpolate
   import csc_pkg::*;
 #(
   localparam int OFFSET_W = ORG_W + 1,
-  localparam int PRODUCT_W = 2 * (CP_W + 1)
+  localparam int HALF_W = TIME_W / 2,
+  localparam int PART_W = CP_W + 1 + HALF_W,
+  localparam int SUM_W = CP_W + TIME_W + 6
 ) (
   input  logic clk,
   input  logic reset_n,
@@ -94,29 +96,25 @@ module csc_interpolate
   end
 
   // STEP STAGE
-  // The product needs 25 bits. Shifting it by the 12 fraction bits of the
-  // time, with floor, leaves 13. The time is widened in a signal of its own,
-  // because one simulator sign-extends $signed({1'b0, time}) inside a product.
-  function automatic logic signed [CP_W:0] step(input logic signed [CP_W:0] delta,
-                                               input logic signed [TIME_W:0] fraction);
-    logic signed [PRODUCT_W-1:0] product;
-
-    product = delta * fraction;
-    return (CP_W + 1)'(product >>> TIME_W);
-  endfunction
-
-  logic signed [TIME_W:0] time_signed;
-
-  assign time_signed = {1'b0, time_q};
-
+  // The product of delta and time is formed as two partial products, one for
+  // each half of the time, so that the multiply and its final sum fall in
+  // separate stages. The halves are widened in signals of their own, because
+  // one simulator sign-extends $signed({1'b0, x}) inside a product.
+  logic signed [HALF_W:0] time_high;
+  logic signed [HALF_W:0] time_low;
   logic signed [CP_W-1:0] start_step_q [4];
-  logic signed [CP_W:0] step_q [4];
+  logic signed [PART_W-1:0] high_q [4];
+  logic signed [PART_W-1:0] low_q [4];
   logic [3*ORG_W-1:0] origin_q;
+
+  assign time_high = {1'b0, time_q[TIME_W-1:HALF_W]};
+  assign time_low = {1'b0, time_q[HALF_W-1:0]};
 
   always_ff @(posedge step_clk) begin
     for (int c = 0; c < 4; c++) begin
       start_step_q[c] <= start_q[c];
-      step_q[c] <= step(delta_q[c], time_signed);
+      high_q[c] <= delta_q[c] * time_high;
+      low_q[c] <= delta_q[c] * time_low;
     end
   end
 
@@ -125,19 +123,23 @@ module csc_interpolate
   end
 
   // OFFSET STAGE
-  // The interpolated value lies between the open and close values, so 12 bits hold it.
-  logic signed [CP_W-1:0] value [4];
+  // P = A + ((d * time) >>> 12) is one sum scaled by 4096 with one floor,
+  // and the origin joins that sum for the offset. P lies between the open
+  // and close values, so 12 bits hold it.
+  function automatic logic signed [SUM_W-1:0] scaled(input logic signed [CP_W-1:0] start,
+                                                    input logic signed [PART_W-1:0] high,
+                                                    input logic signed [PART_W-1:0] low);
+    return (SUM_W'(start) <<< TIME_W) + (SUM_W'(high) <<< HALF_W) + SUM_W'(low);
+  endfunction
+
   logic signed [OFFSET_W-1:0] offset_next [3];
   logic [3*OFFSET_W-1:0] offset_q;
   logic [CP_W-1:0] radius_q;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      value[c] = CP_W'(start_step_q[c] + step_q[c]);
-    end
     for (int j = 0; j < 3; j++) begin
-      offset_next[j] = $signed({{(OFFSET_W - CP_W){value[j][CP_W-1]}}, value[j]})
-                     - $signed({origin_q[ORG_W * j + ORG_W - 1], origin_q[ORG_W * j +: ORG_W]});
+      offset_next[j] = OFFSET_W'((scaled(start_step_q[j], high_q[j], low_q[j])
+                                  - (SUM_W'($signed(origin_q[ORG_W * j +: ORG_W])) <<< TIME_W)) >>> TIME_W);
     end
   end
 
@@ -145,7 +147,7 @@ module csc_interpolate
     for (int j = 0; j < 3; j++) begin
       offset_q[OFFSET_W * j +: OFFSET_W] <= offset_next[j];
     end
-    radius_q <= value[3];
+    radius_q <= CP_W'(scaled(start_step_q[3], high_q[3], low_q[3]) >>> TIME_W);
   end
 
   assign offset = offset_q;

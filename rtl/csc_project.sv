@@ -6,6 +6,7 @@ module csc_project
   localparam int PRODUCT_W = ROT_W + OFFSET_W,
   localparam int POINT_W = 3 * RS_W + CP_W,
   localparam int SUM_W = PRODUCT_W + 2,
+  localparam int LOW_W = 9,
   localparam int FRACTION_W = 12
 ) (
   input  logic clk,
@@ -58,22 +59,36 @@ module csc_project
   end
 
   // PRODUCT STAGE
-  // Nine multipliers, row i of the rotation against the offset vector.
-  logic signed [PRODUCT_W-1:0] product_q [3][3];
+  // Nine multipliers, row i of the rotation against the offset vector. Each
+  // is formed as two partial products, on the low 9 and the high 8 bits of
+  // the offset, which the sum stage adds with the rest of the row. The low
+  // part is widened in a signal of its own, because one simulator
+  // sign-extends $signed({1'b0, x}) inside a product.
+  logic signed [LOW_W:0] offset_low [3];
+  logic signed [OFFSET_W-LOW_W-1:0] offset_high [3];
+  logic signed [ROT_W+LOW_W:0] low_q [3][3];
+  logic signed [ROT_W+OFFSET_W-LOW_W-1:0] high_q [3][3];
   logic [CP_W-1:0] radius_product_q;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      offset_low[j] = {1'b0, offset[OFFSET_W * j +: LOW_W]};
+      offset_high[j] = offset[OFFSET_W * j + LOW_W +: OFFSET_W - LOW_W];
+    end
+  end
 
   always_ff @(posedge product_clk) begin
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
-        product_q[i][j] <= $signed(rotation_q[ROT_W * (3 * i + j) +: ROT_W])
-                         * $signed(offset[OFFSET_W * j +: OFFSET_W]);
+        low_q[i][j] <= $signed(rotation_q[ROT_W * (3 * i + j) +: ROT_W]) * offset_low[j];
+        high_q[i][j] <= $signed(rotation_q[ROT_W * (3 * i + j) +: ROT_W]) * offset_high[j];
       end
     end
     radius_product_q <= radius;
   end
 
   // SUM STAGE
-  // The sum of three products needs 32 bits. It is shifted by the 12
+  // The sum of the three products needs 32 bits. It is shifted by the 12
   // fraction bits of the rotation, with floor, and clamped to 16 bits.
   function automatic logic [RS_W-1:0] saturate(input logic signed [SUM_W-1:0] sum);
     logic signed [SUM_W-1:0] shifted;
@@ -93,7 +108,10 @@ module csc_project
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      row_sum[i] = SUM_W'(product_q[i][0]) + SUM_W'(product_q[i][1]) + SUM_W'(product_q[i][2]);
+      row_sum[i] = '0;
+      for (int j = 0; j < 3; j++) begin
+        row_sum[i] = row_sum[i] + (SUM_W'(high_q[i][j]) <<< LOW_W) + SUM_W'(low_q[i][j]);
+      end
     end
   end
 

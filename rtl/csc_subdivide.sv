@@ -160,6 +160,39 @@ module csc_subdivide
   assign half_point[0] = read_node_q[0 +: POINT_W];
   assign half_point[6] = read_node_q[3 * POINT_W +: POINT_W];
 
+  // The extents of both children are formed here, a stage ahead of their
+  // slab tests, to shorten the slab test stage.
+  logic [PAD_W-1:0] read_pad;
+  logic [4*CP_W-1:0] left_radius;
+  logic [4*CP_W-1:0] right_radius;
+  logic [PAD_W:0] left_extent;
+  logic [PAD_W:0] right_extent;
+
+  always_comb begin
+    read_pad = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (read_context_q == CONTEXT_W'(i)) begin
+        read_pad = context_pad[i];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      left_radius[CP_W * k +: CP_W] = half_point[k][3 * RS_W +: CP_W];
+      right_radius[CP_W * k +: CP_W] = half_point[k + 3][3 * RS_W +: CP_W];
+    end
+  end
+
+  csc_slab_extent u_left_extent (
+    .radius (left_radius),
+    .pad    (read_pad),
+    .extent (left_extent)
+  );
+
+  csc_slab_extent u_right_extent (
+    .radius (right_radius),
+    .pad    (read_pad),
+    .extent (right_extent)
+  );
+
   // HALF REGISTER
   logic half_clk;
   logic half_valid_q;
@@ -168,6 +201,8 @@ module csc_subdivide
   logic [1:0] half_depth_q;
   logic [1:0] half_path_q;
   logic [1:0] half_index_q;
+  logic [PAD_W:0] half_left_extent_q;
+  logic [PAD_W:0] half_right_extent_q;
 
   csc_clock_gate u_half_gate (
     .clk         (clk),
@@ -182,6 +217,8 @@ module csc_subdivide
     half_depth_q <= read_depth_q;
     half_path_q <= read_path_q;
     half_index_q <= read_index_q;
+    half_left_extent_q <= left_extent;
+    half_right_extent_q <= right_extent;
   end
 
   logic [NODE_W-1:0] left_node;
@@ -198,17 +235,14 @@ module csc_subdivide
   logic pass_right;
   logic [T_W-1:0] t_lo_left;
   logic [T_W-1:0] t_lo_right;
-  logic [PAD_W-1:0] half_pad;
   logic [T_W-1:0] half_t_min;
   logic [T_W-1:0] half_t_max;
 
   always_comb begin
-    half_pad = '0;
     half_t_min = '0;
     half_t_max = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       if (half_context_q == CONTEXT_W'(i)) begin
-        half_pad = context_pad[i];
         half_t_min = context_t_min[i];
         half_t_max = context_t_max[i];
       end
@@ -216,21 +250,21 @@ module csc_subdivide
   end
 
   csc_slab_test u_left_test (
-    .node  (left_node),
-    .pad   (half_pad),
-    .t_min (half_t_min),
-    .t_max (half_t_max),
-    .pass  (pass_left),
-    .t_lo  (t_lo_left)
+    .node   (left_node),
+    .extent (half_left_extent_q),
+    .t_min  (half_t_min),
+    .t_max  (half_t_max),
+    .pass   (pass_left),
+    .t_lo   (t_lo_left)
   );
 
   csc_slab_test u_right_test (
-    .node  (right_node),
-    .pad   (half_pad),
-    .t_min (half_t_min),
-    .t_max (half_t_max),
-    .pass  (pass_right),
-    .t_lo  (t_lo_right)
+    .node   (right_node),
+    .extent (half_right_extent_q),
+    .t_min  (half_t_min),
+    .t_max  (half_t_max),
+    .pass   (pass_right),
+    .t_lo   (t_lo_right)
   );
 
   logic half_leaf;
