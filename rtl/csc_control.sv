@@ -31,6 +31,7 @@ module csc_control (
 );
 
   logic         reset_synced_n;
+  logic         reset_stage_n;
   logic         reset_delayed_n;
   logic         reset_last_n;
   logic         compute_running;
@@ -58,7 +59,8 @@ module csc_control (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_sync_n(reset_synced_n)
+    .rst_sync_n(reset_synced_n),
+    .rst_stage_n(reset_stage_n)
   );
 
   // Two plain stages behind the synchronizer, so an assertion near an edge never reaches the band's resets in their setup window
@@ -68,7 +70,7 @@ module csc_control (
   end
 
   assign reset_n = reset_last_n;
-  assign reset_now_n = reset_synced_n & reset_last_n;
+  assign reset_now_n = reset_stage_n & reset_last_n;
 
   // COMPUTE RESET STATUS
   csc_sync u_reset_status_sync (

@@ -3,7 +3,8 @@ module csc_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_stage_n
 );
 
   logic first_stage;
@@ -22,5 +23,8 @@ module csc_reset_sync (
 
   // Test mode gives the tester the reset pin itself
   assign rst_sync_n = test_mode ? rst_n : second_stage;
+
+  // The last stage alone also clears at once in test mode, so test_mode never reaches the port readies
+  assign rst_stage_n = second_stage;
 
 endmodule
