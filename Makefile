@@ -70,7 +70,7 @@ tile-place: $(TILE_PLACE_STAMP)
 # The netlist goes to the flow as its synthesis result, and the flow turns it into its first database.
 $(TILE_STAMPS)/synth.%:
 	$(call check_inputs,$(TILE_SYNTH_INPUTS))
-	rm -rf $(TILE_STAMPS) $(TILE_BUILD)/synth $(TILE_WORK)
+	rm -rf $(TILE_BUILD)
 	mkdir -p $(TILE_BUILD)/synth
 	$(TILE_ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS print-SYNTH_DONT_USE > $(TILE_BUILD)/synth/flow_values.txt
 	$(call SYNTH_RUN,$(TILE_BUILD)/synth/run.json) \

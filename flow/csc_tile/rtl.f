@@ -8,6 +8,7 @@ rtl/csc_tile_input.sv
 # FRONT END
 rtl/csc_interpolate.sv
 rtl/csc_project.sv
+rtl/csc_slab_extent.sv
 rtl/csc_slab_test.sv
 rtl/csc_front_end.sv
 
