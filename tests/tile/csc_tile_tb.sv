@@ -137,9 +137,24 @@ module csc_tile_tb;
         segment[96 * k + 48 * half + 36 +: 12] = 12'(random_range(-64, spread / 2 + 64));
       end
     end
-    value = random_range(-2200, 2200);
-    job[TMIN_LSB +: 16] = value;
-    job[TMAX_LSB +: 16] = value + random_range(-200, 4000);
+    // Half of the jobs aim the ray at one control point, for deep subdivision.
+    if (random_below(2) == 1) begin
+      int point;
+
+      point = random_below(4);
+      for (int j = 0; j < 2; j++) begin
+        value = 16'($signed(segment[96 * point + 12 * j +: 12]));
+        job[ORG_LSB + 16 * j +: 16] = value + random_range(-spread / 16, spread / 16);
+      end
+    end
+    if (random_below(4) == 0) begin
+      value = random_range(-2200, 2200);
+      job[TMIN_LSB +: 16] = value;
+      job[TMAX_LSB +: 16] = value + random_range(-200, 4000);
+    end else begin
+      job[TMIN_LSB +: 16] = random_range(-3000, 0);
+      job[TMAX_LSB +: 16] = random_range(0, 3000);
+    end
     pad = 12'(random_below(spread / 8 + 2));
   endfunction
 
@@ -237,6 +252,16 @@ module csc_tile_tb;
     job[TAG_LSB +: TAG_W] = TAG_W'(tag++);
     job[TMIN_LSB +: 16] = 16'sd32;
     job[TMAX_LSB +: 16] = 16'sd32;
+    add_job(job, segment, 12'd3);
+
+    // A node that spans an empty t range still fails.
+    job[TAG_LSB +: TAG_W] = TAG_W'(tag++);
+    job[TMIN_LSB +: 16] = 16'sd60;
+    job[TMAX_LSB +: 16] = 16'sd30;
+    segment[0 * 96 + 24 +: 12] = 12'd0;
+    segment[0 * 96 + 72 +: 12] = 12'd0;
+    segment[3 * 96 + 24 +: 12] = 12'd100;
+    segment[3 * 96 + 72 +: 12] = 12'd100;
     add_job(job, segment, 12'd3);
 
     // Negative radii leave the padding alone as the extent.
@@ -352,6 +377,10 @@ module csc_tile_tb;
   int last_result_cycle = 0;
 
   always @(negedge clk) begin
+    if (rst_n && $isunknown({beat_credit, result_valid, node_done, scan_out})) begin
+      $error("control output unknown after reset");
+      errors++;
+    end
     if (rst_n) begin
       if (node_done) begin
         seen_nodes++;
@@ -464,6 +493,16 @@ module csc_tile_tb;
       credit_percent = 100;
       send_jobs();
       wait_for_results(20000);
+    end else if (test_name == "credits") begin
+      // Result credits come back slowly, so results wait in the register.
+      for (int n = 0; n < job_count; n++) begin
+        make_near_job(TAG_W'(tag++), job, segment, pad);
+        add_job(job, segment, pad);
+      end
+      gap_percent = 0;
+      credit_percent = 4;
+      send_jobs();
+      wait_for_results(40000);
     end else if (test_name == "throughput") begin
       // Three-node jobs sent as fast as credits allow, with result credits
       // back at once. The array needs one job every 8 cycles from each tile.
