@@ -1,4 +1,6 @@
 # GLOBAL PLACEMENT
-export PLACE_DENSITY = 0.66
+# A density just above the placed utilization (57%) spreads the cells evenly. Against 0.66 it
+# gave 34 ps of setup slack at SS instead of 21, and a drop of 1.05% instead of 1.24%.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
