@@ -31,10 +31,17 @@ tile       ``csc_tile``      one layout, 8 instances      25,000 cells
 =========  ================  ===========================  ==================
 
 ``JOBS_PER_TILE`` in ``csc_pkg`` is the number of subdivision contexts in a
-tile. It may be 2 or 3. One context cannot sustain the locked throughput
+tile, and is set to 3. It may be 2 or 3. One context cannot sustain the locked throughput
 (8 x 1 / 14 = 0.57 segments a cycle), so the sizing rule at the first
 synthesis chooses between 2 and 3 only, and if the cell count is still off
 the plan, the planned size is corrected. The top never overrides it.
+
+The first synthesis of the complete tile (SS, LVT logic) gave 20,058 cells
+and 3,004 um2 at 2 contexts, and 21,517 cells and 3,319 um2 at 3. Both lie
+below the planned 25,000, and 3 comes nearer, so the tile has 3 contexts and
+the planned tile size is corrected to about 21,500 cells. The third context
+also raises the loop's capacity from 1.14 to 1.71 jobs a cycle, which leaves
+margin for the exactly loaded result link.
 
 Arithmetic
 ----------

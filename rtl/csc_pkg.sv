@@ -2,7 +2,7 @@
 package csc_pkg;
 
   // SIZING
-  parameter int JOBS_PER_TILE = 2;
+  parameter int JOBS_PER_TILE = 3;
   parameter int TILES = 8;
   parameter int STACK_DEPTH = 3;
 
