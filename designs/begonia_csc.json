@@ -14,6 +14,7 @@
   "rtl/csc_crossbar.sv",
   "rtl/csc_curve_bank.sv",
   "rtl/csc_dispatcher.sv",
+  "rtl/csc_event_counter.sv",
   "rtl/csc_fill_stage.sv",
   "rtl/csc_front_end.sv",
   "rtl/csc_halve.sv",
@@ -28,6 +29,7 @@
   "rtl/csc_result_merge.sv",
   "rtl/csc_rf_64x64.sv",
   "rtl/csc_round_robin.sv",
+  "rtl/csc_slab_extent.sv",
   "rtl/csc_slab_test.sv",
   "rtl/csc_sram_256x128.sv",
   "rtl/csc_subdivide.sv",

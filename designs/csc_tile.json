@@ -6,6 +6,7 @@
   "rtl/csc_tile_input.sv",
   "rtl/csc_interpolate.sv",
   "rtl/csc_project.sv",
+  "rtl/csc_slab_extent.sv",
   "rtl/csc_slab_test.sv",
   "rtl/csc_front_end.sv",
   "rtl/csc_halve.sv",
@@ -40,6 +41,7 @@
    "rtl/csc_crossbar.sv",
    "rtl/csc_curve_bank.sv",
    "rtl/csc_dispatcher.sv",
+   "rtl/csc_event_counter.sv",
    "rtl/csc_fill_stage.sv",
    "rtl/csc_job_port.sv",
    "rtl/csc_job_queue.sv",
