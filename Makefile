@@ -52,7 +52,8 @@ TILE_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TILE_FLOW)/config.mk $(TIL
 	$(TILE_SDC_FILES)
 TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
 	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl $(TILE_FLOW)/pdn.tcl
-TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/report_place.tcl $(TILE_FUNC_SDC)
+TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/report_place.tcl \
+	$(TILE_FUNC_SDC)
 
 TILE_SYNTH_HASH := $(call hash_of,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TILE_FLOORPLAN_HASH := $(call hash_of,$(TILE_FLOORPLAN_INPUTS),$(TILE_SYNTH_HASH) $(NUM_CORES))
@@ -95,7 +96,7 @@ $(TILE_STAMPS)/floorplan.%: | $(TILE_SYNTH_STAMP)
 	echo $* > $@
 
 # PLACEMENT
-# Global placement, repair of slew and load, legal placement, then the reports at placement.
+# Global placement, repair of slew and load, setup repair, legal placement, then the reports.
 $(TILE_STAMPS)/place.%: | $(TILE_FLOORPLAN_STAMP)
 	$(call check_inputs,$(TILE_PLACE_INPUTS))
 	rm -rf $(TILE_STAMPS)/place.* $(TILE_BUILD)/reports $(TILE_BUILD)/$(TILE)_placed.def

@@ -4,3 +4,7 @@
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SETUP REPAIR
+# After the repair of slew and load, before legal placement.
+export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
