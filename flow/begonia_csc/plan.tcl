@@ -73,9 +73,10 @@ proc plan_derive { } {
   set plan(tile_row_w) [expr { 3 * $plan(tile_pitch) + $plan(tile_w) }]
 
   # BAND HEIGHT
-  # Over the RAMs only M6 runs east to west, so the bus strips above and below them carry
-  # the rest of the band's horizontal wires.
-  set plan(strip_h) 12.96
+  # Over the RAMs only M6 runs east to west, so the strips above and below them carry the
+  # rest of the band's horizontal wires, each its own copy of the 640-bit bus. Strips of 13 um
+  # left 737 gcell edges short at global route, 17 um left 9 and 21.6 um none.
+  set plan(strip_h) 21.6
   set plan(ram_rows_h) [plan_snap_up $plan(ram_h) $plan(y_unit)]
   set plan(band_h) [expr { 2 * $plan(strip_h) + $plan(ram_rows_h) }]
   set plan(band_y) [plan_snap_up $plan(tile_h) $plan(y_unit)]

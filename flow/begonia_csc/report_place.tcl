@@ -58,6 +58,31 @@ record $summary [format "cell area %.1f um2, macro area %.1f um2, band rows %.1f
 record $summary [format "band utilization %.1f%% of its rows" \
   [expr { 100 * $cell_area / $row_area }]]
 
+# UNITS
+# Where each band unit's cells landed, to hold the placement to the floorplan.
+set units {u_control u_job_port u_queue u_dispatcher u_banks u_crossbar u_results u_fill u_nodes}
+foreach unit $units {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] == "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { ![string match "${unit}.*" [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr { $sum_x + [plan_um [$box xCenter]] }]
+    set sum_y [expr { $sum_y + [plan_um [$box yCenter]] }]
+    incr count
+  }
+  if { $count > 0 } {
+    record $summary [format "unit %-13s %6d cells, centre at %6.1f %6.1f um" $unit $count \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  }
+}
+
 # TIMING WITH SCAN FREE
 proc report_mode { mode channel reports } {
   foreach corner {slow fast} {
@@ -89,7 +114,8 @@ write_def $::env(TOP_PLACE_DEF)
 
 # CONGESTION
 # A global route of the placed cells gives the overflow before the clock tree is built.
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   record $summary [format "func  %-4s at global route: setup WNS %8.1f ps TNS %10.1f ps" $corner \
@@ -97,4 +123,38 @@ foreach corner {slow fast} {
 }
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout capacitance} \
   -digits 1 > $reports/grt_func_slow_setup.rpt
+
+# STATIC DROP ESTIMATE
+# Cells by the default activity, each memory at the specification's power, each tile at
+# TOP_TILE_MW. The platform gives M8 and M9 no resistance, so they take the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set memory_watts [dict create fakeram_256x128 0.003 fakeregfile_64x64 0.001 \
+  csc_tile [expr { 1e-3 * $::env(TOP_TILE_MW) }]]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [dict exists $memory_watts $master_name] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $memory_watts $master_name] \
+      -corner slow
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow \
+    -vsrc [file join $::env(RESULTS_DIR) begonia_csc.$net.vsrc] \
+    -voltage_file $reports/place_ir_$net.csv
+}
+set supply $::env(VOLTAGE)
+foreach net {VDD VSS} {
+  set worst 0.0
+  set stream [open $reports/place_ir_$net.csv]
+  gets $stream
+  while { [gets $stream line] >= 0 } {
+    set volts [lindex [split $line ,] end]
+    set drop [expr { $net == "VDD" ? $supply - $volts : $volts }]
+    set worst [expr { max($worst, $drop) }]
+  }
+  close $stream
+  record $summary [format "%s static drop estimate %.2f mV, %.2f%% of %.2f V (tiles at %s mW)" \
+    $net [expr { 1e3 * $worst }] [expr { 100 * $worst / $supply }] $supply $::env(TOP_TILE_MW)]
+}
 close $summary

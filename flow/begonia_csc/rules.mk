@@ -27,6 +27,9 @@ TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_fast.lib
 TOP_TILE_FILES := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 
+# The tile's power for the top's drop estimate, until its own run gives one.
+TOP_TILE_MW ?= 20
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(TOP_WORK) \
@@ -103,7 +106,8 @@ $(TOP_STAMPS)/place.%: | $(TOP_FLOORPLAN_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
 		TOP_PLACE_REPORTS=$(abspath $(TOP_BUILD)/reports) \
 		TOP_PLACE_DEF=$(abspath $(TOP_BUILD)/$(TOP)_placed.def) \
-		TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC))
+		TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
+		TOP_TILE_MW=$(TOP_TILE_MW)
 	echo $* > $@
 
 synth: top-synth
