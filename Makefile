@@ -113,6 +113,13 @@ $(TILE_STAMPS)/place.%: | $(TILE_FLOORPLAN_STAMP)
 # flow's own make and is not read here.
 -include $(filter-out %/config.mk,$(wildcard flow/begonia_csc/*.mk))
 
+# CHECKS
+# Equivalence and the simulator's own checks, then the whole check that CI runs.
+-include tools/equiv.mk
+
+check:
+	BUILD=$(BUILD) bash scripts/check.sh
+
 synth: tile-synth
 floorplan: tile-floorplan
 place: tile-place
@@ -123,7 +130,8 @@ clean-tile:
 help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
 	@echo "make tile-synth | tile-floorplan | tile-place"
+	@echo "make check                         the checks that CI runs"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
-.PHONY: help synth floorplan place tile-synth tile-floorplan tile-place clean-tile
+.PHONY: help check synth floorplan place tile-synth tile-floorplan tile-place clean-tile
