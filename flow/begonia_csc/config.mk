@@ -61,6 +61,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/routing.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # MARGINS
 # In the SDC's unit, ps.

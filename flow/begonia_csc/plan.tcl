@@ -106,7 +106,6 @@ proc plan_derive { } {
     $plan(x_unit)]
   set plan(centre_x0) [expr { $plan(queue_w) + 3 * $plan(pair_w) }]
   set plan(centre_x1) [expr { $plan(die_w) - $plan(east_w) - 3 * $plan(pair_w) }]
-  set plan(centre_x) [plan_snap_down [expr { 0.5 * $plan(die_w) }] $plan(x_unit)]
   set plan(ram_y) [expr { $plan(band_y) + $plan(strip_h) }]
   set plan(band_y1) [expr { $plan(band_y) + $plan(band_h) }]
 }

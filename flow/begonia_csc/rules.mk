@@ -50,7 +50,7 @@ TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_R
 TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/rows.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/taps.tcl $(TOP_FLOW)/grid.tcl \
 	$(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
-TOP_PLACE_INPUTS := $(TOP_FLOW)/report_place.tcl $(TOP_FUNC_SDC)
+TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FUNC_SDC)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(NUM_CORES))
@@ -96,8 +96,8 @@ $(TOP_STAMPS)/floorplan.%: | $(TOP_SYNTH_STAMP)
 	echo $* > $@
 
 # PLACEMENT
-# Global placement, repair of slew and load, legal placement, then the reports at placement with a
-# global route for the congestion.
+# Global placement, repair of slew and load, setup repair, legal placement, then the reports at
+# placement with a global route for the congestion and a drop estimate.
 $(TOP_STAMPS)/place.%: | $(TOP_FLOORPLAN_STAMP)
 	$(call check_inputs,$(TOP_PLACE_INPUTS))
 	rm -f $(TOP_STAMPS)/place.*
