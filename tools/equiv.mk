@@ -1,0 +1,129 @@
+# SETTINGS
+# The targets read the variables of the Makefile's tile section, so this file comes after it.
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 600
+
+# TILE EQUIVALENCE
+# The tile's last netlist in CI is written from the placed database and proved equal to the RTL
+# in functional mode (scan_en and test_mode at 0). The scan outputs are left out on both sides,
+# since the chains exist only in the layout.
+TILE_EQUIV := $(TILE_BUILD)/equiv
+TILE_EQUIV_SCAN_OUTPUTS := scan_out
+TILE_EQUIV_LIBS = $(call tile_flow_value,SLOW_LIB_FILES)
+
+tile-equiv-inputs: | $(TILE_PLACE_STAMP)
+	rm -rf $(TILE_EQUIV)
+	mkdir -p $(TILE_EQUIV)/in $(TILE_EQUIV)/synth
+
+	@echo "inner stages of synthesis"
+	$(SYNTH_TOOL) --run-record $(TILE_EQUIV)/synth/run.json tools/equiv/stages.tcl \
+		-top $(TILE) -files $(TILE_RTL_LIST) \
+		-sdc $(TILE_SDC) -sdc_dir $(SYNTH_SDC_DIR) \
+		-libs "$(TILE_EQUIV_LIBS)" \
+		-dont_use "$(call tile_flow_value,DONT_USE_CELLS) $(call tile_flow_value,SYNTH_DONT_USE)" \
+		-threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
+		-netlist $(TILE_EQUIV)/synth/$(TILE).v -reports $(TILE_EQUIV)/synth \
+		-stages $(TILE_EQUIV)/in/stages \
+		> $(TILE_EQUIV)/synth/synth.log 2>&1 || (tail -20 $(TILE_EQUIV)/synth/synth.log; exit 1)
+	@cmp -s $(TILE_EQUIV)/synth/$(TILE).v $(TILE_NETLIST) || \
+		{ echo "the stages come from another netlist than the flow's $(TILE_NETLIST)"; exit 1; }
+
+	@echo "reference from the RTL"
+	$(SYNTH_TOOL) ref --top $(TILE) $$(printf -- '--lib %s ' $(TILE_EQUIV_LIBS)) \
+		$(foreach port,$(TILE_EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
+		-o $(TILE_EQUIV)/in/ref.v --findings $(TILE_EQUIV)/ref_findings.txt $(TILE_RTL) \
+		> $(TILE_EQUIV)/ref.log 2>&1 || (cat $(TILE_EQUIV)/ref.log; exit 1)
+
+	@echo "netlists from the placed database"
+	EQUIV_DB=$(TILE_RESULTS)/3_place.odb \
+	EQUIV_NETLIST=$(TILE_EQUIV)/$(TILE)_placed.v \
+	EQUIV_CANDIDATE=$(TILE_EQUIV)/in/candidate.v \
+	EQUIV_BAD=$(TILE_EQUIV)/bad.v \
+	EQUIV_SCAN_OUTPUTS="$(TILE_EQUIV_SCAN_OUTPUTS)" \
+		$(PNR_EXE) -exit -no_init tools/equiv/write_netlist.tcl > $(TILE_EQUIV)/netlist.log 2>&1 || \
+		(cat $(TILE_EQUIV)/netlist.log; exit 1)
+	@grep "^write_netlist.tcl" $(TILE_EQUIV)/netlist.log
+
+# Runs one job in $(1), a real folder with its inputs in $(1)/in, on the candidate $(2). The
+# checker refuses paths through symbolic links, and build is one.
+define equiv_job
+	sed -e 's|@TOP@|$(TILE)|' -e 's|@CANDIDATE@|$(2)|' \
+		-e "s|@LIBERTY@|$$(echo $(TILE_EQUIV_LIBS) | sed 's/ /, /g')|" \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+		tools/equiv/job.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && { /usr/bin/time -f "%e s wall, %M kB" $(EQUIV_TOOL) --config job.yaml \
+		> run.log 2>&1; echo $$? > exit_code; tail -3 run.log | cut -c1-400; }
+endef
+
+# Only exit 0 passes. 1 is a difference, 2 no answer within the budget.
+tile-equiv: tile-equiv-inputs
+	$(call equiv_job,$(TILE_EQUIV),candidate.v)
+	@test "$$(cat $(TILE_EQUIV)/exit_code)" = 0 || \
+		{ echo "TILE EQUIV FAIL (exit $$(cat $(TILE_EQUIV)/exit_code))"; exit 1; }
+	@echo "TILE EQUIV PASS"
+
+# The same check on a copy with one gate changed must find a difference (exit 1).
+tile-equiv-bad: tile-equiv-inputs
+	mkdir -p $(TILE_EQUIV)/bad/in
+	cp -r $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/in/ref.v.boxes $(TILE_EQUIV)/in/stages $(TILE_EQUIV)/bad/in/
+	cp $(TILE_EQUIV)/bad.v $(TILE_EQUIV)/bad/in/bad.v
+	$(call equiv_job,$(TILE_EQUIV)/bad,bad.v)
+	@test "$$(cat $(TILE_EQUIV)/bad/exit_code)" = 1 || \
+		{ echo "TILE EQUIV BAD-INPUT FAIL: exit $$(cat $(TILE_EQUIV)/bad/exit_code) on a changed gate"; exit 1; }
+	@echo "TILE EQUIV BAD-INPUT PASS: the changed gate was found"
+
+.PHONY: tile-equiv-inputs tile-equiv tile-equiv-bad
+
+# FOUR-STATE RESET CHECK
+# The whole block from an unknown start state, with both resets held for their minimum lengths.
+RESET_XCHECK := $(BUILD)/reset-xcheck
+RESET_XCHECK_SIM = $(SIM_TOOL) sim --timescale 1ps/1ps --top csc_reset_xcheck_tb \
+	-f tests/reset/csc_reset_xcheck_tb.f --seed 1
+
+reset-xcheck:
+	mkdir -p $(RESET_XCHECK)
+	$(RESET_XCHECK_SIM) > $(RESET_XCHECK)/run.log 2>&1; echo $$? > $(RESET_XCHECK)/exit_code
+	@tail -5 $(RESET_XCHECK)/run.log
+	@test "$$(cat $(RESET_XCHECK)/exit_code)" = 0 && grep -qx "BENCH PASS" $(RESET_XCHECK)/run.log || \
+		{ echo "RESET XCHECK FAIL"; exit 1; }
+	@echo "RESET XCHECK PASS"
+
+# Runs the bench in $(RESET_XCHECK)/$(1) on a copy of the sources without the line $(3) of $(2),
+# which must be exactly one line, and expects the bench to fail.
+define reset_xcheck_bad
+	rm -rf $(RESET_XCHECK)/$(1)
+	mkdir -p $(RESET_XCHECK)/$(1)/tests
+	cp -r rtl models $(RESET_XCHECK)/$(1)/
+	cp -r tests/tile tests/reset $(RESET_XCHECK)/$(1)/tests/
+	grep -vx "$(3)" $(2) > $(RESET_XCHECK)/$(1)/$(2) || true
+	@test "$$(diff $(2) $(RESET_XCHECK)/$(1)/$(2) | grep -c '^<')" = 1 || \
+		{ echo "the bad copy $(1) does not lose exactly one line of $(2)"; exit 1; }
+	cd $(RESET_XCHECK)/$(1) && { $(RESET_XCHECK_SIM) > run.log 2>&1; echo $$? > exit_code; }
+	@grep -m 3 "ERROR\|BENCH" $(RESET_XCHECK)/$(1)/run.log | cut -c1-200
+	@test "$$(cat $(RESET_XCHECK)/$(1)/exit_code)" != 0 && grep -q "^BENCH FAIL" $(RESET_XCHECK)/$(1)/run.log || \
+		{ echo "RESET XCHECK BAD-INPUT FAIL: $(1) was not caught"; exit 1; }
+	@echo "RESET XCHECK BAD-INPUT PASS: $(1) caught"
+endef
+
+# One reset seen while idle (the job count) and one only under traffic (a tile's result credits).
+reset-xcheck-bad:
+	$(call reset_xcheck_bad,no-job-count-reset,rtl/csc_job_port.sv, *count_q <= 7'd0;)
+	$(call reset_xcheck_bad,no-result-credit-reset,rtl/csc_tile_result.sv, *credits <= CREDIT_W'(RESULT_CREDITS);)
+
+# MODEL CROSS-CHECK
+# The vector program runs in the simulator. The flipped result must be seen as a mismatch.
+MODEL_CHECK_SIM = $(SIM_TOOL) sim --seed 1
+
+model-check:
+	python3 tests/model_check.py --sim "$(MODEL_CHECK_SIM)"
+
+model-check-bad:
+	mkdir -p $(BUILD)/model-check
+	python3 tests/model_check.py --sim "$(MODEL_CHECK_SIM)" --flip 0 > $(BUILD)/model-check/flip.log 2>&1; \
+		echo $$? > $(BUILD)/model-check/flip_exit_code
+	@tail -3 $(BUILD)/model-check/flip.log
+	@test "$$(cat $(BUILD)/model-check/flip_exit_code)" = 1 || \
+		{ echo "MODEL CHECK BAD-INPUT FAIL: the flipped result passed"; exit 1; }
+	@echo "MODEL CHECK BAD-INPUT PASS: the flipped result was found"
+
+.PHONY: reset-xcheck reset-xcheck-bad model-check model-check-bad
