@@ -53,6 +53,8 @@ module csc_reset_xcheck_tb;
   bit                    in_reset;
   int                    errors;
   int                    results;
+  int                    compute_extra;
+  int                    fabric_extra;
   bit [JOB_COUNT:1]      tag_seen;
 
   // DUT
@@ -119,7 +121,15 @@ module csc_reset_xcheck_tb;
   end
 
   // STIMULUS
+  // +compute_extra and +fabric_extra hold one reset that many cycles past its minimum, so the
+  // other domain runs alone meanwhile.
   initial begin
+    if (!$value$plusargs("compute_extra=%d", compute_extra)) begin
+      compute_extra = 0;
+    end
+    if (!$value$plusargs("fabric_extra=%d", fabric_extra)) begin
+      fabric_extra = 0;
+    end
     // inputs known from the start, both resets asserted
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -157,18 +167,19 @@ module csc_reset_xcheck_tb;
     // minimum lengths: rst_n released between clk edges, hresetn just after an hclk edge
     fork
       begin
-        repeat (RESET_CLK_CYCLES) @(posedge clk);
+        repeat (RESET_CLK_CYCLES + compute_extra) @(posedge clk);
         #(CLK_HALF_PS / 3);
         rst_n = 1'b1;
         in_reset = 1'b0;
       end
       begin
-        repeat (RESET_HCLK_CYCLES) @(posedge hclk);
+        repeat (RESET_HCLK_CYCLES + fabric_extra) @(posedge hclk);
         #(HCLK_HALF_PS / 5);
         hresetn = 1'b1;
       end
     join
-    $display("resets released at %0t ps", $time);
+    $display("rst_n held %0d clk cycles and hresetn %0d hclk cycles, both released at %0t ps",
+             RESET_CLK_CYCLES + compute_extra, RESET_HCLK_CYCLES + fabric_extra, $time);
 
     // IDLE
     repeat (IDLE_CYCLES) @(posedge clk);
@@ -206,8 +217,11 @@ module csc_reset_xcheck_tb;
   end
 
   // WATCHDOG
+  // Starts once the stimulus has read its plusargs
   initial begin
-    #(2 * CLK_HALF_PS * (RESET_CLK_CYCLES + IDLE_CYCLES + TRAFFIC_CYCLES + 200));
+    #1;
+    #(2 * CLK_HALF_PS * (RESET_CLK_CYCLES + compute_extra + 2 * (RESET_HCLK_CYCLES + fabric_extra)
+                         + IDLE_CYCLES + TRAFFIC_CYCLES + 200));
     report_error("watchdog");
     $display("BENCH FAIL: watchdog");
     $finish;
