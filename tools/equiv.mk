@@ -80,12 +80,25 @@ RESET_XCHECK := $(BUILD)/reset-xcheck
 RESET_XCHECK_SIM = $(SIM_TOOL) sim --timescale 1ps/1ps --top csc_reset_xcheck_tb \
 	-f tests/reset/csc_reset_xcheck_tb.f --seed 1
 
+# Both resets released together, then the compute reset held 100 cycles longer, then the fabric
+# reset 50 hclk cycles longer.
+RESET_XCHECK_RUNS := compute_extra=0 compute_extra=100 fabric_extra=50
+
 reset-xcheck:
 	mkdir -p $(RESET_XCHECK)
-	$(RESET_XCHECK_SIM) > $(RESET_XCHECK)/run.log 2>&1; echo $$? > $(RESET_XCHECK)/exit_code
-	@tail -5 $(RESET_XCHECK)/run.log
-	@test "$$(cat $(RESET_XCHECK)/exit_code)" = 0 && grep -qx "BENCH PASS" $(RESET_XCHECK)/run.log || \
-		{ echo "RESET XCHECK FAIL"; exit 1; }
+	@failed=0; \
+	for run in $(RESET_XCHECK_RUNS); do \
+		$(RESET_XCHECK_SIM) +$$run > $(RESET_XCHECK)/$$run.log 2>&1; \
+		code=$$?; \
+		if [ $$code = 0 ] && grep -qx "BENCH PASS" $(RESET_XCHECK)/$$run.log; then \
+			echo "pass  +$$run"; \
+		else \
+			echo "FAIL  +$$run (exit $$code):"; \
+			tail -12 $(RESET_XCHECK)/$$run.log; \
+			failed=1; \
+		fi; \
+	done; \
+	test $$failed = 0 || { echo "RESET XCHECK FAIL"; exit 1; }
 	@echo "RESET XCHECK PASS"
 
 # Runs the bench in $(RESET_XCHECK)/$(1) on a copy of the sources without the line $(3) of $(2),
