@@ -289,3 +289,376 @@ transfer while the logic behind it is in reset: ``job_ready`` and
 holds a configuration sent after the release, and AHB-Lite answers every
 transfer with OKAY and no effect while ``hresetn`` is low. A transfer in the
 first cycle after either reset ends is served normally.
+
+Floorplan
+---------
+
+Every size below follows from the tile's synthesized netlist and the two
+memory macros. The flow scripts compute the outlines by query, so a new
+netlist moves them without edits. Tile figures come from the first floorplan
+at three contexts (the outline record of the tile's floorplan step). The
+first tile layout had two contexts and a die of 67.392 x 100.980 um, and the
+third context made each side about 6% longer. Figures that still rest on
+the two-context layout say so.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline script (``flow/csc_tile/floorplan.tcl``) runs before the
+floorplan is made. It takes the netlist area, adds the growth from swapping
+every flop for its scan twin, adds 10% for the clock tree, hold buffers and
+timing repair, and adds the well taps. The core holds this final cell area at
+the locked 62% utilization with a height of 1.5 times its width, and the die
+adds a margin of 1.08 um (four rows) around the core. Widths snap to
+0.432 um (8 sites, 9 M5 tracks) and heights to 0.54 um (two rows, so that
+the mirrored copies at the top share one rail pattern).
+
+=============================  ===========  ===============================
+item                           area (um2)   note
+=============================  ===========  ===============================
+netlist                        3,554.9      21,191 cells
+scan swap                      451.0        6,186 flops
+tree and repair, 10%           400.6
+taps                           38.3         1,312, estimated
+final cell area                4,444.7
+core                           7,241.0      69.120 x 104.760 um, 61.4%
+die                            7,621.3      71.280 x 106.920 um
+=============================  ===========  ===============================
+
+In the first three-context placement the cells fill 57.3% of the core, and
+the rest of the 62% is left for the tree, the hold buffers and repair.
+
+All 255 signal ports lie on the south edge on M5. South is the short edge,
+and it faces the band in both rows of the top. The pin script
+(``flow/csc_tile/pins.tcl``) places the ports west to east in the order of
+the data flow (beats, credits, result, ``node_done``, clock and reset,
+test) and spreads them evenly over the M5 tracks that the strap columns
+leave free, 2 um from each corner. About 1,000 of the edge's 1,400 tracks
+are free, four a port.
+
+The tile routes signals on M2 to M6. M1 and M2 carry the rails and M5 and M6
+the straps. The supply pins are the M6 straps, which the top joins from M7.
+
+Top die
+~~~~~~~
+
+The top's plan script (``flow/begonia_csc/plan.tcl``) reads every size from
+the masters in the database. The tiles stand in two rows of four, the north
+row in R0 and the south row in MX, so that every port edge faces the band
+between the rows. Positions snap to 0.432 um in x and 2.16 um in y, where the
+site, row and M3, M4 and M5 tracks meet, so that the memories' M4 pins and
+the tiles' M5 pins stand on tracks.
+
+=====================  ==========================================  ============
+size                   rule                                        um
+=====================  ==========================================  ============
+tile pitch             tile width + 10 um, snapped down            81.216
+channel between tiles  pitch - tile width                          9.936
+tile row               3 pitches + tile width                      314.928
+band width needed      from the macros (below)                     285.120
+die width              the larger of the two                       314.928
+tile row height        tile height, snapped up                     108.000
+band height            from the macros (below)                     127.440
+die height             2 tile rows + band                          343.440
+=====================  ==========================================  ============
+
+With three contexts the tile rows are 29.8 um wider than the band needs, and
+that width goes to the band's centre channel, which grows from 14.688 to
+44.496 um. The die is 0.108 mm2, and the tiles cover 56% of it.
+
+Band
+~~~~
+
+The band's macros have all their pins on the left edge on M4 and block M1 to
+M4. We place them in mirrored pairs so that two pin edges face one logic
+channel of 6.048 um. The band's width is the sum of its columns, west to
+east:
+
+==============  ===========  =================================================
+column          width (um)   contents
+==============  ===========  =================================================
+queue           23.328       two columns of two ``fakeregfile_64x64`` (8.36 x
+                             28 um, MY west and R0 east) around the channel
+                             that holds the job input register
+banks 0 and 1   3 x 39.744   three pairs of ``fakeram_256x128`` (16.72 x
+                             84 um), word w of bank 0 in MY facing word w of
+                             bank 1 in R0 across the channel that holds that
+                             word's bank select
+centre          14.688       dispatcher, dispatch and segment registers, the
+                (at least)   bus sources, and the AHB-Lite block at its north
+                             end
+banks 2 and 3   3 x 39.744   as banks 0 and 1, bank 2 in MY
+fill column     8.640        fill staging register
+total           285.120
+==============  ===========  =================================================
+
+Each column is snapped up to 0.432 um (a RAM pair is 16.72 + 6.048 + 16.72 =
+39.488 um, snapped to 39.744 um). Word 0 of every bank stands next to the
+centre, so each side's two banks are selected in the channel nearest the
+centre and only 384 read bits a side reach the segment register.
+
+The band's height is the RAM row (84 um, snapped up to 84.24 um) and two bus
+strips of 21.6 um, one between the RAMs and each tile row. Over the RAMs only
+M6 runs east to west, so the strips carry the broadcast bus, the port selects
+and the other horizontal wires (Design review, DR-10). The strip height is
+the one band size that comes from routing and not from a macro. It was
+chosen by global routes at placement (Top floorplan, section Band). The
+queue macros stand in the middle of the band's height, two above each other.
+
+Only the band has rows, so no cell lands in a channel between tiles. RAM
+and queue channels are held to 45% density at global placement, which leaves
+room for the hold buffers at the macro inputs after the clock tree.
+
+Top pins and layers
+~~~~~~~~~~~~~~~~~~~
+
+=====  ========================================================  =====  ==========
+edge   ports                                                     layer  pins
+=====  ========================================================  =====  ==========
+west   result link, job link, ``scan_en``, ``test_mode``,        M6     346
+       ``scan_in``, ``scan_out``
+east   fill port                                                 M6     142
+north  AHB-Lite, ``hresetn``, ``hclk``, ``clk``, ``rst_n``       M7     86
+=====  ========================================================  =====  ==========
+
+West and east pins lie within the band's height. North pins lie over tiles 1
+and 2 and the channel between them, and reach the band across the tiles,
+whose layers end at M6. Pins are spread evenly over the tracks that the
+straps leave free, at least three tracks a pin.
+
+The top routes signals on M2 to M7. M7 carries signals over the tiles only,
+since over the band it holds the memories' supply, except in the band's
+northern 4.32 um, where the north pins drop to M6. Power uses M7 to M9 over
+the whole die, with M1, M2, M5 and M6 in the band for its cells and memories.
+
+Timing budgets
+--------------
+
+Setup and hold uncertainties:
+
+=========  ===========  ==========  =========  =====
+clock      period (ps)  setup (ps)  hold (ps)  mode
+=========  ===========  ==========  =========  =====
+``clk``    1,250        40          10         func
+``hclk``   2,500        75          10         func
+both       10,000       75          10         shift
+=========  ===========  ==========  =========  =====
+
+Cells and wires are derated by 5% each way (0.95 early, 1.05 late). The
+queue and bank macros have only a typical Liberty view and take 10% (0.90
+and 1.10). Synthesis times with a late derate of 1.10 throughout, which keeps
+5% in hand for what placement loses. The flow repairs hold to 10 ps beyond
+the uncertainty at both levels, which covers the few picoseconds by which
+hold inside the tile reads worse in flat timing than alone.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the port registers, so the clock tree's insertion delay is neither charged
+to the outside nor given to it. The share left inside is the period less the
+budget and the setup uncertainty.
+
+Top ports:
+
+===================================  ====  ========  ======  ================
+ports                                dir   outside   inside  set by
+===================================  ====  ========  ======  ================
+``job_valid``, ``job_data``          in    500       710     requirements
+``job_ready``                        out   500       710     requirements
+``res_valid``, ``res_data``          out   560       650     requirements
+``res_ready``                        in    500       710     this plan
+fill inputs                          in    625       585     requirements
+``fill_ready``                       out   625       585     requirements
+AHB-Lite inputs, ``hresetn``         in    1,125     1,300   requirements
+AHB-Lite outputs                     out   1,125     1,300   requirements
+``scan_in``, ``scan_out``            both  25%               this plan
+``scan_en``, ``test_mode``           in    25%               this plan
+``rst_n``                            in    none      1,250   bound
+===================================  ====  ========  ======  ================
+
+- ``res_ready`` comes from the traversal unit, like the job link, and
+  travels as far, so it gets the job link's budget. It drives only the load
+  enables of the result output register and its skid register (Design
+  review, DR-1), which the 710 ps inside cover with room to spare.
+- The AHB-Lite address phase is decoded from the pins into ``hreadyout``,
+  ``hresp`` and the data-phase registers (DR-2). This decode has the 1,300 ps
+  inside. ``hresetn`` is timed as an AHB-Lite input.
+- Scan ports take a quarter of their chain's clock period, which is 2.5 ns
+  in shift. The flow also times them in func, against a quarter of ``clk``
+  (312.5 ps) or of ``hclk`` for chain 17 (625 ps). ``scan_en`` and
+  ``test_mode`` take a quarter of ``clk`` and count from ``clk`` alone.
+  Where they reach ``hclk`` registers they take the crossing bound below.
+- ``rst_n`` is asynchronous. Its paths to the reset synchronizer and to the
+  port readies that it forces low are bounded to one ``clk`` period, with no
+  hold or removal check, since the synchronizer takes it at any time.
+
+Tile ports:
+
+====  =======  ======  =====================================================
+dir   outside  inside  ports
+====  =======  ======  =====================================================
+in    700      510     ``beat_valid``, ``beat_index``, ``beat_data``,
+                       ``result_credit``, ``rst_n``, ``scan_en``,
+                       ``test_mode``
+out   800      410     ``beat_credit``, ``result_valid``, ``result_data``,
+                       ``node_done``
+both  25%              ``scan_in``, ``scan_out``
+====  =======  ======  =====================================================
+
+Every tile input goes straight into a register at the port edge and every
+output leaves from one (Begonia-CSC interface, section Tile ports), so the
+tile needs little of the cycle. A pin's wire to its register and the setup
+fit in 510 ps, and clock-to-output and the wire to the pin in 410 ps. The
+band gets the rest, because its side holds the long wires. The shares add up
+to the period at each boundary (700 + 510 + 40 and 800 + 410 + 40 ps), so a
+flat path across the boundary meets the clock when both levels meet their
+shares.
+
+On the input side the band's 700 ps cover the launching register (about
+55 ps), the buffer tree from a port's select lines to its 192 selects, the
+select itself and the bus wire. The farthest ports are those of the west
+tiles (``u_tile0`` and ``u_tile4``), about 215 um from the centre channel
+(half the die's width and half the band's height). A buffered wire at SS
+takes about 1.75 ps/um (our first estimate was 330 ps for 190 um), so
+215 um take about 375 ps, and about 270 ps are left for the register, the
+select-line tree and the select. On the output
+side the 800 ps cover the same wire back to the tile's result FIFO, credit
+counter and node counter in the band.
+
+The top is timed with the tile as a Liberty cell, whose input pins only ask
+for the tile's own setup, so the top's own reports do not hold the band to
+700 ps. Flat timing across the boundary checks it. At the top's first
+placement with the abstract of the placed three-context tile, beat data
+reached the tile ports at up to 885 ps, so the band does not hold this
+budget yet.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+- Delivery. A job without a wait reaches its tile in 4 edges (input
+  register, queue write, queue read, dispatch, first beat in the tile)
+  against the bound of 7. The 3 spare edges cover a repeater register on the
+  bus if one is needed (5 edges), and a job that waits in the queue while
+  the dispatcher finds no tile with a credit and a free port.
+- Subdivision step. A node's children are in the stack 4 cycles after its
+  read (stack read, halving, slab test, stack write), against the bound of
+  4. No stage can be added, so a stage that misses timing is closed inside
+  the stage. The halving forms each output as one weighted sum with one
+  floor (section Arithmetic) so that it fits one stage.
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk`` and ``hclk``, in either direction, is bounded to
+1,250 ps with the clock trees' latency ignored, and has no hold check. Each
+such path ends in a synchronizer or in a register that a handshake holds
+still. A handshake launches its data and its request at the same edge, and
+the receiving side reads the data at least two of its own edges after its
+synchronizer first samples the request. Data that arrives within one period
+of the faster clock is therefore stable when it is read. The acknowledge,
+the counter snapshot and the compute reset status use the same bound from
+``clk`` to ``hclk``. In shift these paths carry nothing, since no chain
+mixes the two clocks, and they keep the bounds of func so that the two
+clock trees need not be balanced.
+
+Power and IR drop
+-----------------
+
+The locked limit is a static drop of 3% a rail. The drops of the two levels
+add, so we share it out as 0.4% (2.5 mV) inside the tile and 2.6% (16.4 mV)
+in the top's grid from the bumps to the tiles' M6 pins and the band's cells
+(Design review, DR-12).
+
+=====================  ===============  =========  ================
+consumer               power            count      density (W/mm2)
+=====================  ===============  =========  ================
+bank RAM               3 mW             12         2.1
+queue macro            1 mW             4          4.3
+tile                   about 46 mW      8          about 6
+=====================  ===============  =========  ================
+
+The macro powers are the locked figures. The tile's is the flow's estimate
+at SS with its default activity, from the first three-context placement,
+until the workload run gives an activity. On that estimate the tiles, not
+the banks, draw most of the block's current.
+
+Tile grid
+~~~~~~~~~
+
+The tile's grid (``flow/csc_tile/pdn.tcl``) has M1 and M2 rails on every
+row, M5 straps of 0.12 um at 1.35 um and M6 straps of 0.288 um at 5.4 um. Most of the drop lies in
+the rail vias under the M5 straps, so the M5 pitch sets it. On the
+two-context layout after placement, M5 pitches of 5.4, 2.7 and 1.35 um gave
+4.1%, 2.3% and 1.3%, and a placement density of 0.60 then gave 1.05%. The
+first three-context placement reads 1.57% on VDD and 1.69% on VSS. Both are
+far above the tile's 0.4%, and the tile's grid is still open.
+
+Top grid
+~~~~~~~~
+
+=======  ==========  ==========  ===================================================
+layer    width (um)  pitch (um)  use
+=======  ==========  ==========  ===================================================
+M1, M2   0.018       0.54        rails of the band's rows
+M5       0.12        4.32        band cells, and the memories' M4 rails
+M6       0.288       8.64        band, joins M5 to M7
+M7       0.544       10.8        whole die, feeds the tiles' M6 pins
+M8       1.6         5.4         whole die
+M9       1.6         5.4         whole die, takes the bumps
+=======  ==========  ==========  ===================================================
+
+Each pitch holds one VDD and one VSS strap, VSS half a pitch after VDD. Vias
+from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um, which
+the via spacing rules need.
+
+VDD and VSS bumps alternate on a 25 um checkerboard, so a rail's bumps stand
+50 um apart along a row or column and 35 um apart diagonally, within the
+50 um allowed. Each pad is 16 um wide and is fed at points 4 um apart along
+every M9 strap of its rail under it, because one feed point a bump on the
+thin M9 reads about 3.5% over a bank (DR-12). The 314.928 x 343.440 um die
+holds 12 x 14 = 168 bumps. The floorplan step writes the bump list and the
+feed points as sign-off's power sources.
+
+Test
+----
+
+The block has full scan. The tile's flow swaps every flop after the
+floorplan for its scan twin of the same size and flavor (DFFHQN to SDFH), so
+the tile has no flop outside a chain. At the top, the two flops of the
+compute reset synchronizer have an asynchronous reset, and ASAP7 has no scan
+flop with one, so they stay off the chains. In test mode the synchronized
+reset follows ``rst_n`` directly, past these two flops.
+
+The chains are numbered as in the interface description (Begonia-CSC
+interface, section Top ports).
+
+===========  =======  ========  ============================================
+chain        level    clock     contents
+===========  =======  ========  ============================================
+0, 1         tile     ``clk``   3,093 flops each at three contexts
+2i, 2i + 1   top      ``clk``   chains 0 and 1 of tile i
+16           top      ``clk``   the band's ``clk`` registers
+17           top      ``hclk``  the band's ``hclk`` registers
+===========  =======  ========  ============================================
+
+The tile's chains are stitched by location after global placement. The
+flops are cut into four columns of equal count, west to east. Chain 0 climbs
+the first column and comes down the second, chain 1 the third and fourth, so
+both chains start and end at the south edge, where the scan ports are, and
+differ in length by one flop at most. SDFH has only an inverted output, so
+each hop inverts the shifted data. Chain 16 holds most of the band's
+4,672 flops (first synthesis of the top) and is the longest chain, so it sets
+the time to load a pattern.
+
+In shift both clock ports carry the 100 MHz scan clock and ``scan_en`` and
+``test_mode`` are 1. No chain mixes the two clocks, so no lockup latches are
+needed. Every clock gate (``csc_clock_gate``) has a test enable that opens it
+in shift. At the top the test enable is ``scan_en``, and in the tile it is
+``scan_en`` or ``test_mode``.
+
+The flow's SDC at both levels leaves ``scan_en`` and ``test_mode`` free, so
+that the flow times and repairs hold on the shift paths through the open
+clock gates (DR-8). Only the sign-off mode files hold them by case analysis,
+at 0 in func and at 1 in shift. The tile's timing views are written with
+them free as well.
