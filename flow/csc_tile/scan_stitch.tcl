@@ -48,33 +48,53 @@ set chains [list \
     [concat [serpentine [lindex $columns 2] 1] [serpentine [lindex $columns 3] 0]]]
 
 # STITCHING
-# SDFH has only QN, so every hop inverts the shifted data. A port buffer stays between each
-# scan port and its chain.
-proc port_net {block name} {
+# SDFH has only QN, so every hop inverts the shifted data. Each scan port gets a buffer of its
+# own next to its pin, as every other port has, so that no chain hop drives a port directly.
+proc port_of {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} {
         error "scan_stitch.tcl: the tile has no port $name"
     }
-    return [$port getNet]
+    return $port
 }
 
-proc is_buffer {inst} {
-    string match BUF* [[$inst getMaster] getName]
+proc add_port_buffer {block port name input_net output_net} {
+    set master [[ord::get_db] findMaster $::env(TILE_SCAN_PORT_BUFFER)]
+    if {$master eq "NULL"} {
+        error "scan_stitch.tcl: no cell $::env(TILE_SCAN_PORT_BUFFER)"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+
+    # next to the pin, inside the core; legal placement moves it onto a site
+    set core [$block getCoreArea]
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc drivers_of {net} {
+    lmap term [$net getITerms] { expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]} }
+}
+
+proc loads_of {net} {
+    lmap term [$net getITerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach chain $chains index {0 1} {
-    # scan input, behind its port buffer
-    set previous [port_net $block "scan_in\[$index\]"]
-    set loads [lmap term [$previous getITerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        set buffer_output [[[lindex $loads 0] getInst] findITerm Y]
-        set previous [$buffer_output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
-            $buffer_output connect $previous
-        }
+    # scan input and its buffer; the RTL leaves scan_in unread, so the port net has no load yet
+    set port [port_of $block "scan_in\[$index\]"]
+    set port_net [$port getNet]
+    if {[llength [loads_of $port_net]]} {
+        error "scan_stitch.tcl: scan_in\[$index\] already has loads"
     }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    add_port_buffer $block $port "scan_in_buffer_$index" $port_net $previous
 
     # chain
     foreach flop $chain {
@@ -85,32 +105,22 @@ foreach chain $chains index {0 1} {
         puts $report "$index [$flop getName]"
     }
 
-    # scan output, in place of the tie cell behind its port buffer
-    set net [port_net $block "scan_out\[$index\]"]
-    while 1 {
-        set drivers [lmap term [$net getITerms] { expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]} }]
-        if {[llength $drivers] != 1} {
-            error "scan_stitch.tcl: scan_out\[$index\] has [llength $drivers] drivers"
-        }
-        set driver [[lindex $drivers 0] getInst]
-        if {![is_buffer $driver]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
+    # scan output: the tie cell that held it low makes way for the port buffer
+    set port [port_of $block "scan_out\[$index\]"]
+    set port_net [$port getNet]
+    set drivers [drivers_of $port_net]
+    if {[llength $drivers] != 1 || [llength [loads_of $port_net]]} {
+        error "scan_stitch.tcl: scan_out\[$index\] is not driven by one cell alone"
     }
+    set driver [[lindex $drivers 0] getInst]
     if {![string match TIE* [[$driver getMaster] getName]]} {
         error "scan_stitch.tcl: scan_out\[$index\] comes from [$driver getName], not a tie cell"
     }
     odb::dbInst_destroy $driver
-    foreach term [$net getITerms] {
-        $term disconnect
-        $term connect $previous
-    }
-    foreach port [$net getBTerms] {
-        $port disconnect
-        $port connect $previous
-    }
-    odb::dbNet_destroy $net
+    add_port_buffer $block $port "scan_out_buffer_$index" $previous $port_net
     puts "scan_stitch.tcl: chain $index holds [llength $chain] flops"
 }
 close $report
+
+# SUPPLIES OF THE NEW BUFFERS
+global_connect
