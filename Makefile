@@ -34,6 +34,8 @@ TILE_RTL := $(shell sed -e 's/\#.*//' $(TILE_RTL_LIST) 2>/dev/null)
 # The flow's SDC and the files that it sources
 TILE_SDC ?= constraints/$(TILE).sdc
 TILE_FUNC_SDC ?= constraints/$(TILE)_func.sdc
+TILE_SHIFT_SDC ?= constraints/$(TILE)_shift.sdc
+TILE_VIEWS_SDC ?= constraints/$(TILE)_views.sdc
 TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null)
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -52,20 +54,34 @@ TILE_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TILE_FLOW)/config.mk $(TIL
 	$(TILE_SDC_FILES)
 TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
 	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl $(TILE_FLOW)/pdn.tcl
-TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/report_place.tcl \
-	$(TILE_FUNC_SDC)
+TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/place_repair.tcl \
+	$(TILE_FLOW)/report_place.tcl $(TILE_FUNC_SDC)
 
 TILE_SYNTH_HASH := $(call hash_of,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TILE_FLOORPLAN_HASH := $(call hash_of,$(TILE_FLOORPLAN_INPUTS),$(TILE_SYNTH_HASH) $(NUM_CORES))
+TILE_CTS_INPUTS := $(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/cts_repair.tcl \
+	$(TILE_FLOW)/report_stage.tcl $(TILE_SDC_FILES) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
+TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl
+TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
+
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))
+TILE_CTS_HASH := $(call hash_of,$(TILE_CTS_INPUTS),$(TILE_PLACE_HASH) $(NUM_CORES))
+TILE_ROUTE_HASH := $(call hash_of,$(TILE_ROUTE_INPUTS),$(TILE_CTS_HASH) $(NUM_CORES))
+TILE_FINAL_HASH := $(call hash_of,$(TILE_FINAL_INPUTS),$(TILE_ROUTE_HASH) $(NUM_CORES))
 
 TILE_SYNTH_STAMP := $(TILE_STAMPS)/synth.$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan.$(TILE_FLOORPLAN_HASH)
 TILE_PLACE_STAMP := $(TILE_STAMPS)/place.$(TILE_PLACE_HASH)
+TILE_CTS_STAMP := $(TILE_STAMPS)/cts.$(TILE_CTS_HASH)
+TILE_ROUTE_STAMP := $(TILE_STAMPS)/route.$(TILE_ROUTE_HASH)
+TILE_FINAL_STAMP := $(TILE_STAMPS)/final.$(TILE_FINAL_HASH)
 
 tile-synth: $(TILE_SYNTH_STAMP)
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
 tile-place: $(TILE_PLACE_STAMP)
+tile-cts: $(TILE_CTS_STAMP)
+tile-route: $(TILE_ROUTE_STAMP)
+tile-final: $(TILE_FINAL_STAMP)
 
 # SYNTHESIS
 # The netlist goes to the flow as its synthesis result, and the flow turns it into its first database.
@@ -108,6 +124,61 @@ $(TILE_STAMPS)/place.%: | $(TILE_FLOORPLAN_STAMP)
 		TILE_FUNC_SDC=$(abspath $(TILE_FUNC_SDC))
 	echo $* > $@
 
+# STAGE REPORTS
+# Cells, clock tree, slack of every mode at both corners, and limits, from a stage's database.
+tile_report = $(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/report_stage.tcl) RUN_LOG_NAME_STEM=$(1)_report \
+	TILE_STAGE=$(1) TILE_STAGE_ODB=$(2) TILE_STAGE_SDC=$(3) TILE_STAGE_PARASITICS=$(4) \
+	TILE_REPORTS=$(abspath $(TILE_BUILD)/reports) \
+	TILE_FUNC_SDC=$(abspath $(TILE_FUNC_SDC)) TILE_SHIFT_SDC=$(abspath $(TILE_SHIFT_SDC))
+
+# CLOCK TREE
+# The tree, then the SDC again and the repair of setup and hold at both corners.
+$(TILE_STAMPS)/cts.%: | $(TILE_PLACE_STAMP)
+	$(call check_inputs,$(TILE_CTS_INPUTS))
+	rm -rf $(TILE_STAMPS)/cts.* $(TILE_BUILD)/reports/cts_*
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) do-cts
+	$(call tile_report,cts,4_cts.odb,4_cts.sdc,placement)
+	echo $* > $@
+
+# ROUTING
+# Global routing with its repair, judged by its overflow, then detailed routing with antenna
+# repair and fillers.
+$(TILE_STAMPS)/route.%: | $(TILE_CTS_STAMP)
+	$(call check_inputs,$(TILE_ROUTE_INPUTS))
+	rm -rf $(TILE_STAMPS)/route.* $(TILE_BUILD)/reports/grt_* $(TILE_BUILD)/reports/route_*
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) do-5_1_grt
+	$(call tile_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
+	grep -A 12 "Final congestion report" $(TILE_WORK)/logs/asap7/$(TILE)/base/5_1_grt.log \
+		> $(TILE_BUILD)/reports/grt_congestion.rpt
+	@awk '$$1 == "Total" { total = $$NF; print "global route overflow " total } \
+		END { exit total != "0" }' $(TILE_BUILD)/reports/grt_congestion.rpt || \
+		{ echo "global routing left overflow"; exit 1; }
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $* > $@
+
+# FINAL LAYOUT
+# Final database, DEF, netlist and the merged GDS, copied to fixed names.
+TILE_FINAL := $(TILE_BUILD)/final
+
+$(TILE_STAMPS)/final.%: | $(TILE_ROUTE_STAMP)
+	$(call check_inputs,$(TILE_FINAL_INPUTS))
+	rm -rf $(TILE_STAMPS)/final.* $(TILE_FINAL) $(TILE_BUILD)/reports/final_*
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	$(call tile_report,final,6_final.odb,6_final.sdc,extraction)
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/$(TILE).def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/$(TILE).gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/$(TILE).v
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL)/$(TILE).sdc
+	cp $(TILE_WORK)/reports/asap7/$(TILE)/base/scan_chains.rpt $(TILE_FINAL)/scan_chains.rpt
+	echo $* > $@
+
+# SCAN
+include tools/scan.mk
+
 # LEVELS
 # Each level's make include adds its stages to these targets. A level's config.mk belongs to the
 # flow's own make and is not read here.
@@ -123,15 +194,19 @@ check:
 synth: tile-synth
 floorplan: tile-floorplan
 place: tile-place
+cts: tile-cts
+route: tile-route
+final: tile-final
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
 help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
-	@echo "make tile-synth | tile-floorplan | tile-place"
+	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final"
 	@echo "make check                         the checks that CI runs"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
-.PHONY: help check synth floorplan place tile-synth tile-floorplan tile-place clean-tile
+.PHONY: help check synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
+	tile-route tile-final clean-tile

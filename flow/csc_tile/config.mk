@@ -37,3 +37,4 @@ export SETUP_SLACK_MARGIN = 0
 # STAGES
 include $(TILE_FLOW_DIR)/floorplan.mk
 include $(TILE_FLOW_DIR)/place.mk
+include $(TILE_FLOW_DIR)/cts.mk

@@ -1,0 +1,15 @@
+# CONSTRAINTS AGAINST THE TREE
+# With the tree built, the port delays count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+source $::env(TILE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP AND HOLD
+# Both corners are loaded, so hold is repaired at FF and setup at SS in one pass.
+repair_timing_helper
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
