@@ -33,6 +33,7 @@ tile-equiv-inputs: | $(TILE_PLACE_STAMP)
 		$(foreach port,$(TILE_EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
 		-o $(TILE_EQUIV)/in/ref.v --findings $(TILE_EQUIV)/ref_findings.txt $(TILE_RTL) \
 		> $(TILE_EQUIV)/ref.log 2>&1 || (cat $(TILE_EQUIV)/ref.log; exit 1)
+	@grep -v "^\(wire\|memory\|module\|file\|box\) " $(TILE_EQUIV)/ref_findings.txt || true
 
 	@echo "netlists from the placed database"
 	EQUIV_DB=$(TILE_RESULTS)/3_place.odb \

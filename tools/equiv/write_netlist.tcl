@@ -7,7 +7,7 @@ write_verilog $::env(EQUIV_NETLIST)
 
 # CANDIDATE
 # Taps and other cells without function have no Liberty view, and the scan outputs
-# are not compared until the chains are stitched, so the candidate goes without them.
+# carry only the shift mode, which is not compared, so the candidate goes without them.
 set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
