@@ -19,7 +19,7 @@ foreach layer {M5 M6 M7 M8 M9} {
   add_pdn_stripe -grid core -layer $layer -width $plan(${layer}_width) \
     -pitch $plan(${layer}_pitch) -offset $plan(${layer}_offset) \
     -spacing [expr { 0.5 * $plan(${layer}_pitch) - $plan(${layer}_width) }] \
-    -extend_to_boundary
+    -starts_with POWER -extend_to_boundary
 }
 
 # The deck's V6 and V8 spacing needs wider cut pitches than pdngen's default arrays.

@@ -82,6 +82,14 @@ foreach inst [macros_of fakeram_256x128 12] {
   }
 }
 
+# HALOS
+# The memories keep cells as far away as the rows that tapcell cuts around them.
+set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+foreach inst [concat [macros_of fakeram_256x128 12] [macros_of fakeregfile_64x64 4]] {
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+}
+
 # CHANNEL DENSITY
 # The RAM and queue channels get hold buffers after the clock tree, so global placement
 # may fill them only partly. The limit stops short of the end taps, which are fixed.
@@ -104,3 +112,4 @@ foreach pair_x [list $plan(centre_x0) $plan(centre_x1)] side {-1 1} {
 }
 limit_channel $plan(regfile_w) $queue_y $plan(queue_second) \
   [expr { $queue_y + $queue_step + $plan(regfile_h) }] $inset $channel_density
+

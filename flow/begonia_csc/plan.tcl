@@ -118,7 +118,7 @@ proc plan_report { } {
 }
 
 # GRID PLAN
-# Straps come in pairs, VDD at the offset and VSS half a pitch later.
+# Straps come in pairs, VDD centred at the offset and VSS half a pitch later.
 proc plan_grid { } {
   global plan
   set plan(M5_width) 0.12
@@ -132,21 +132,21 @@ proc plan_grid { } {
   set plan(M7_offset) 2.4
   set plan(M8_width) 1.6
   set plan(M8_pitch) 5.4
-  set plan(M8_offset) 0.6
+  set plan(M8_offset) 1.4
   set plan(M9_width) 1.6
   set plan(M9_pitch) 5.4
-  set plan(M9_offset) 0.6
+  set plan(M9_offset) 1.4
 }
 
 # Centre lines of every strap of a layer between low and high, both nets.
 proc plan_straps { layer low high } {
   global plan
-  set width $plan(${layer}_width)
+  set half_width [expr { 0.5 * $plan(${layer}_width) }]
   set step [expr { 0.5 * $plan(${layer}_pitch) }]
   set straps {}
-  for { set edge [expr { $low + $plan(${layer}_offset) }] } { $edge + $width <= $high } \
-    { set edge [expr { $edge + $step }] } {
-    lappend straps [expr { $edge + 0.5 * $width }]
+  for { set centre [expr { $low + $plan(${layer}_offset) }] } { $centre + $half_width <= $high } \
+    { set centre [expr { $centre + $step }] } {
+    lappend straps $centre
   }
   return $straps
 }
