@@ -63,11 +63,14 @@ TILE_CTS_INPUTS := $(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/c
 	$(TILE_FLOW)/report_stage.tcl $(TILE_SDC_FILES) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
 TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl
 TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
+TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC) \
+	$(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_VIEWS_SDC) 2>/dev/null)
 
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))
 TILE_CTS_HASH := $(call hash_of,$(TILE_CTS_INPUTS),$(TILE_PLACE_HASH) $(NUM_CORES))
 TILE_ROUTE_HASH := $(call hash_of,$(TILE_ROUTE_INPUTS),$(TILE_CTS_HASH) $(NUM_CORES))
 TILE_FINAL_HASH := $(call hash_of,$(TILE_FINAL_INPUTS),$(TILE_ROUTE_HASH) $(NUM_CORES))
+TILE_VIEWS_HASH := $(call hash_of,$(TILE_VIEWS_INPUTS),$(TILE_FINAL_HASH) $(NUM_CORES))
 
 TILE_SYNTH_STAMP := $(TILE_STAMPS)/synth.$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan.$(TILE_FLOORPLAN_HASH)
@@ -75,6 +78,7 @@ TILE_PLACE_STAMP := $(TILE_STAMPS)/place.$(TILE_PLACE_HASH)
 TILE_CTS_STAMP := $(TILE_STAMPS)/cts.$(TILE_CTS_HASH)
 TILE_ROUTE_STAMP := $(TILE_STAMPS)/route.$(TILE_ROUTE_HASH)
 TILE_FINAL_STAMP := $(TILE_STAMPS)/final.$(TILE_FINAL_HASH)
+TILE_VIEWS_STAMP := $(TILE_STAMPS)/views.$(TILE_VIEWS_HASH)
 
 tile-synth: $(TILE_SYNTH_STAMP)
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
@@ -82,6 +86,7 @@ tile-place: $(TILE_PLACE_STAMP)
 tile-cts: $(TILE_CTS_STAMP)
 tile-route: $(TILE_ROUTE_STAMP)
 tile-final: $(TILE_FINAL_STAMP)
+tile-views: $(TILE_VIEWS_STAMP)
 
 # SYNTHESIS
 # The netlist goes to the flow as its synthesis result, and the flow turns it into its first database.
@@ -176,6 +181,22 @@ $(TILE_STAMPS)/final.%: | $(TILE_ROUTE_STAMP)
 	cp $(TILE_WORK)/reports/asap7/$(TILE)/base/scan_chains.rpt $(TILE_FINAL)/scan_chains.rpt
 	echo $* > $@
 
+# VIEWS
+# The abstract and one Liberty view a corner, each corner in a session of its own, from the views'
+# SDC with scan_en and test_mode free.
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := SS TT FF
+
+$(TILE_STAMPS)/views.%: | $(TILE_FINAL_STAMP)
+	$(call check_inputs,$(TILE_VIEWS_INPUTS))
+	rm -rf $(TILE_STAMPS)/views.* $(TILE_VIEWS)
+	$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/views.tcl) \
+		RUN_LOG_NAME_STEM=7_views_$(corner) CORNERS=$(corner) \
+		TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_VIEWS_SDC=$(abspath $(TILE_VIEWS_SDC)) \
+		TILE_VIEWS_LEF=$(if $(filter SS,$(corner)),1,0) &&) true
+	cat $(TILE_VIEWS)/$(TILE)_*.rpt
+	echo $* > $@
+
 # SCAN
 include tools/scan.mk
 
@@ -197,16 +218,18 @@ place: tile-place
 cts: tile-cts
 route: tile-route
 final: tile-final
+views: tile-views
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
 help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
-	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final"
+	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views"
+	@echo "make tile-scan | tile-scan-bad             scan shift simulation of the final netlist"
 	@echo "make check                         the checks that CI runs"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
 .PHONY: help check synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
-	tile-route tile-final clean-tile
+	tile-route tile-final tile-views views clean-tile

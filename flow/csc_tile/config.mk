@@ -31,10 +31,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # MARGINS
-export HOLD_SLACK_MARGIN = 10
+# Hold slack fell from 10 ps at the tree's estimates to 7 ps at sign-off's extraction, and the
+# top's flat timing reads hold inside a block 4 to 6 ps worse again, so repair aims at 15 ps.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # STAGES
 include $(TILE_FLOW_DIR)/floorplan.mk
 include $(TILE_FLOW_DIR)/place.mk
 include $(TILE_FLOW_DIR)/cts.mk
+include $(TILE_FLOW_DIR)/views.mk

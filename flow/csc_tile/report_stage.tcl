@@ -16,7 +16,7 @@ switch $::env(TILE_STAGE_PARASITICS) {
     }
     extraction {
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     }
 }
 
