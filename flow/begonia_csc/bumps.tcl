@@ -73,15 +73,13 @@ close $stream
 puts "Bumps: [llength $bumps] ($columns x $rows), feed points: VDD [llength $points(VDD)],\
   VSS [llength $points(VSS)]."
 
-# Sources for the flow's own drop estimate: each pad as a square at its bump, one file a net.
+# Sources for the flow's own drop estimate: the same feed points, one file a net.
 foreach net {VDD VSS} {
   set volts [expr { $net == "VDD" ? $::env(VOLTAGE) : 0.0 }]
   set stream [open [file join $::env(RESULTS_DIR) begonia_csc.$net.vsrc] w]
-  foreach bump $bumps {
-    lassign $bump bump_net x y
-    if { $bump_net == $net } {
-      puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $volts]
-    }
+  foreach point $points($net) {
+    lassign [string map {\[ "" \] "" , ""} $point] layer x y
+    puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y 1.6 $volts]
   }
   close $stream
 }

@@ -15,8 +15,8 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/begonia_csc.sdc
 # Liberty view a corner. The project's make passes their paths.
 TILE_VIEWS ?= $(PROJECT_DIR)/build/csc_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/csc_tile.lef
-TILE_SLOW_LIB ?= $(TILE_VIEWS)/csc_tile_slow.lib
-TILE_FAST_LIB ?= $(TILE_VIEWS)/csc_tile_fast.lib
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/csc_tile_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/csc_tile_FF.lib
 
 # LIBRARIES
 # The memories have a typical view only, which both corners read (the SDC derates it).
@@ -51,6 +51,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/grid.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

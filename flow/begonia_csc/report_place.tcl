@@ -126,9 +126,8 @@ report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout 
 
 # STATIC DROP ESTIMATE
 # Cells by the default activity, each memory at the specification's power, each tile at
-# TOP_TILE_MW. The platform gives M8 and M9 no resistance, so they take the extraction rules'.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# TOP_TILE_MW, fed at the bumps' feed points.
+source $::env(PRE_FINAL_REPORT_TCL)
 set memory_watts [dict create fakeram_256x128 0.003 fakeregfile_64x64 0.001 \
   csc_tile [expr { 1e-3 * $::env(TOP_TILE_MW) }]]
 foreach inst [$block getInsts] {

@@ -23,12 +23,13 @@ TOP_SDC_FILES := $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\)
 # The tile enters the top as a macro: its abstract and one Liberty view a corner.
 TOP_TILE_VIEWS ?= $(TILE_BUILD)/views
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/$(TILE).lef
-TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_slow.lib
-TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_fast.lib
+TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_SS.lib
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_FF.lib
 TOP_TILE_FILES := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 
-# The tile's power for the top's drop estimate, until its own run gives one.
-TOP_TILE_MW ?= 20
+# The tile's power for the top's drop estimate, until its own run gives one. Its placed netlist
+# gave 52 mW at TT with the default activity and no clock tree.
+TOP_TILE_MW ?= 50
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
@@ -50,7 +51,8 @@ TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_R
 TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/rows.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/taps.tcl $(TOP_FLOW)/grid.tcl \
 	$(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
-TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FUNC_SDC)
+TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/layer_rc.tcl \
+	$(TOP_FUNC_SDC)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(NUM_CORES))
