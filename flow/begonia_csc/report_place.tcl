@@ -86,13 +86,13 @@ foreach unit $units {
 # TIMING WITH SCAN FREE
 proc report_mode { mode channel reports } {
   foreach corner {slow fast} {
-    set setup_wns [expr { min(0, [worst_slack -max -corner $corner]) }]
+    set setup_worst [worst_slack -max -corner $corner]
     set setup_tns [total_negative_slack -max -corner $corner]
-    set hold_wns [expr { min(0, [worst_slack -min -corner $corner]) }]
+    set hold_worst [worst_slack -min -corner $corner]
     set hold_tns [total_negative_slack -min -corner $corner]
     record $channel [format \
-      "%-5s %-4s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
-      $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+      "%-5s %-4s setup worst %8.1f ps TNS %10.1f ps, hold worst %8.1f ps TNS %10.1f ps" \
+      $mode $corner $setup_worst $setup_tns $hold_worst $hold_tns]
     report_checks -corner $corner -path_delay max -group_path_count 20 \
       -fields {fanout capacitance} -digits 1 > $reports/place_${mode}_${corner}_setup.rpt
     report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 \
@@ -118,8 +118,8 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  record $summary [format "func  %-4s at global route: setup WNS %8.1f ps TNS %10.1f ps" $corner \
-    [expr { min(0, [worst_slack -max -corner $corner]) }] [total_negative_slack -max -corner $corner]]
+  record $summary [format "func  %-4s at global route: setup worst %8.1f ps TNS %10.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
 }
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout capacitance} \
   -digits 1 > $reports/grt_func_slow_setup.rpt
