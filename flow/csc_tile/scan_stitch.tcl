@@ -1,8 +1,12 @@
 # CHAIN ORDER
-# The flops are cut into four columns of equal count, from west to east. Chain 0 climbs the
-# first column and comes down the second, chain 1 does the same in the third and fourth, so both
-# chains start and end at the south edge where the scan ports are, and they differ in length by
-# one flop at most. Inside a column the flops follow rows of TILE_SCAN_BAND um in a serpentine.
+# The flops are cut into four columns of equal count, from west to east. Chain 0 runs through
+# the first column and then the second, chain 1 through the third and fourth, so the chains
+# differ in length by one flop at most. Inside a column the flops of one clock gate (or of the
+# free clock) are taken together, in rows of TILE_SCAN_BAND um in a serpentine. A hop between
+# two gates' branches meets the skew between them and needed a hold buffer five times in six,
+# against one in seventy inside a branch, so the chains change branch once per gate and column.
+# The first column starts at the south edge and the last of each chain ends there, where the
+# scan ports are.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +17,8 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list [expr {int(($y - [$core yMin]) / $band)}] $x $inst]
+        set branch [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list [expr {int(($y - [$core yMin]) / $band)}] $x $inst $branch]
     }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -25,8 +30,7 @@ foreach quarter {0 1 2 3} {
     lappend columns [lrange $flops $first $last]
 }
 
-# Rows climb in columns 0 and 2 and come down in columns 1 and 3, and the direction along a row
-# turns at every row.
+# The direction along a row turns at every row.
 proc serpentine {flops climb} {
     set order {}
     set rows [lsort -integer -unique [lmap flop $flops { lindex $flop 0 }]]
@@ -43,9 +47,33 @@ proc serpentine {flops climb} {
     return $order
 }
 
+# Branches follow their mean row, upward in a column that starts at the south edge and downward
+# in one that ends there, and each branch runs against the one before it.
+proc column_order {flops from_south} {
+    set branches [dict create]
+    foreach flop $flops {
+        dict lappend branches [lindex $flop 3] $flop
+    }
+    set ranked {}
+    dict for {branch members} $branches {
+        set mean [expr {double([tcl::mathop::+ {*}[lmap flop $members { lindex $flop 0 }]]) / [llength $members]}]
+        lappend ranked [list $mean $branch]
+    }
+    set ranked [lsort -real -index 0 [expr {$from_south ? "-increasing" : "-decreasing"}] [lsort -index 1 $ranked]]
+    set last [expr {[llength $ranked] - 1}]
+    set order {}
+    set index 0
+    foreach entry $ranked {
+        set climb [expr {$from_south ? $index % 2 == 0 : ($last - $index) % 2 == 1}]
+        lappend order {*}[serpentine [dict get $branches [lindex $entry 1]] $climb]
+        incr index
+    }
+    return $order
+}
+
 set chains [list \
-    [concat [serpentine [lindex $columns 0] 1] [serpentine [lindex $columns 1] 0]] \
-    [concat [serpentine [lindex $columns 2] 1] [serpentine [lindex $columns 3] 0]]]
+    [concat [column_order [lindex $columns 0] 1] [column_order [lindex $columns 1] 0]] \
+    [concat [column_order [lindex $columns 2] 1] [column_order [lindex $columns 3] 0]]]
 
 # STITCHING
 # SDFH has only QN, so every hop inverts the shifted data. Each scan port gets a buffer of its
