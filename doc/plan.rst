@@ -54,16 +54,16 @@ lost.
 
 Inputs of one job (field positions in the interface description):
 
-==============  ======  ==================  ==================================
-field           bits    format              meaning
-==============  ======  ==================  ==================================
-time            12      unsigned, Q0.12     shutter time, 0 to 4095/4096
-origin o        3 x 16  signed integer      ray origin in the curve frame
-rotation R      9 x 14  signed, Q2.12       rows of the ray-space rotation
-t_min, t_max    16 each signed integer      t range of the ray
-pad             12      unsigned integer    slab padding (configuration)
-control point   12 each signed integer      x, y, z, r at open and at close
-==============  ======  ==================  ==================================
+==============  =======  ==================  ==================================
+field           bits     format              meaning
+==============  =======  ==================  ==================================
+time            12       unsigned, Q0.12     shutter time, 0 to 4095/4096
+origin o        3 x 16   signed integer      ray origin in the curve frame
+rotation R      9 x 14   signed, Q2.12       rows of the ray-space rotation
+t_min, t_max    16 each  signed integer      t range of the ray
+pad             12       unsigned integer    slab padding (configuration)
+control point   12 each  signed integer      x, y, z, r at open and at close
+==============  =======  ==================  ==================================
 
 Interpolation
   For each control point k (0 to 3) and component c in (x, y, z, r), with
