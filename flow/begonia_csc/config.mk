@@ -26,7 +26,8 @@ MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(TILE_SLOW_LIB)
 
-# LVT comes first, so flops, clock buffers, taps and ties are LVT. The clock gate wrapper's cell is RVT.
+# LVT comes first, so flops, clock buffers, taps and ties are LVT. The clock gate wrapper's
+# cell is RVT.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -46,6 +47,8 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export MACRO_ROWS_HALO_X = 0.864
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/taps.tcl

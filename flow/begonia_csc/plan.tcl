@@ -42,7 +42,8 @@ proc plan_tile_pin_edge { master } {
   if { $high > 0 && $low == 0 } {
     return north
   }
-  utl::error FLW 102 "The tile's signal pins are not all on one horizontal edge ($low low, $high high)."
+  utl::error FLW 102 \
+    "The tile's signal pins are not all on one horizontal edge ($low low, $high high)."
 }
 
 proc plan_derive { } {

@@ -49,10 +49,10 @@ top_flow_value = $$(sed -n 's/^$(1): //p' $(TOP_BUILD)/synth/flow_values.txt)
 TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_RTL) \
 	$(TOP_SDC_FILES) $(TOP_TILE_FILES)
 TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/rows.tcl \
-	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/taps.tcl $(TOP_FLOW)/grid.tcl \
-	$(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
-TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/layer_rc.tcl \
-	$(TOP_FUNC_SDC)
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keepouts.tcl $(TOP_FLOW)/taps.tcl \
+	$(TOP_FLOW)/grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
+TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
+	$(TOP_FLOW)/layer_rc.tcl $(TOP_FUNC_SDC)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(NUM_CORES))
