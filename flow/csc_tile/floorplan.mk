@@ -6,7 +6,9 @@ export TILE_ASPECT = 1.5
 export TILE_CORE_MARGIN = 1.08
 
 # Area that the clock tree, hold buffers and timing repair add, as a share of the scan netlist.
-export TILE_GROWTH = 0.10
+# The routed tile grew 5.8% over its scan netlist (4,006 to 4,239 um2), with the chains
+# stitched by clock gate.
+export TILE_GROWTH = 0.06
 
 # PINS
 # All ports sit on the south edge on M5, which faces the band in the top's R0 and MX rows.
