@@ -55,6 +55,7 @@ module begonia_csc
   // job path
   logic                           in_valid;
   logic [JOB_W-1:0]               in_data;
+  logic [6:0]                     queue_stored;
   logic                           head_valid;
   logic [JOB_W-1:0]               head_data;
   logic                           job_request;
@@ -139,6 +140,7 @@ module begonia_csc
     .cfg_job_en       (cfg_job_en),
     .in_valid         (in_valid),
     .in_data          (in_data),
+    .queue_stored     (queue_stored),
     .job_grant        (job_grant),
     .job_accepted     (job_accepted),
     .job_accepted_tag (job_accepted_tag)
@@ -149,6 +151,7 @@ module begonia_csc
     .reset_n    (reset_n),
     .in_valid   (in_valid),
     .in_data    (in_data),
+    .stored     (queue_stored),
     .head_valid (head_valid),
     .head_data  (head_data),
     .job_grant  (job_grant)

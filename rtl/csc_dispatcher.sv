@@ -16,6 +16,8 @@ module csc_dispatcher
 );
 
   logic [1:0]       credit_q [TILES];
+  logic [1:0]       credit_kept [TILES];
+  logic [1:0]       credit_taken [TILES];
   logic [TILES-1:0] credit_available;
   logic [TILES-1:0] eligible;
   logic [TILES-1:0] dispatched;
@@ -23,12 +25,6 @@ module csc_dispatcher
   // ELIGIBLE TILES
   // Everything here comes from registers, so the choice is ready before the
   // queue head arrives and only the grant is late.
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      credit_available[t] = credit_q[t] != 2'd0;
-    end
-  end
-
   assign eligible = cfg_tile_en & credit_available & port_free;
   assign job_request = head_valid & (eligible != '0);
 
@@ -46,14 +42,26 @@ module csc_dispatcher
   assign dispatched = job_grant ? tile_pick : '0;
 
   // BEAT CREDITS
+  // A tile with a credit is also kept in a register of its own. The grant
+  // comes late, so it only selects between values formed ahead.
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      credit_kept[t] = credit_q[t] + {1'b0, beat_credit[t]};
+      credit_taken[t] = credit_kept[t] - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       if (!reset_n) begin
         credit_q[t] <= 2'(BEAT_CREDITS);
-      end else if (dispatched[t] && !beat_credit[t]) begin
-        credit_q[t] <= credit_q[t] - 2'd1;
-      end else if (!dispatched[t] && beat_credit[t]) begin
-        credit_q[t] <= credit_q[t] + 2'd1;
+        credit_available[t] <= 1'b1;
+      end else if (dispatched[t]) begin
+        credit_q[t] <= credit_taken[t];
+        credit_available[t] <= credit_taken[t] != 2'd0;
+      end else begin
+        credit_q[t] <= credit_kept[t];
+        credit_available[t] <= credit_kept[t] != 2'd0;
       end
     end
   end

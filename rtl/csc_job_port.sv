@@ -20,7 +20,8 @@ module csc_job_port
   output logic             in_valid,
   output logic [JOB_W-1:0] in_data,
 
-  // dispatch of the queue head
+  // queue occupancy and dispatch of its head
+  input  logic [6:0]       queue_stored,
   input  logic             job_grant,
 
   // latency monitor
@@ -29,8 +30,7 @@ module csc_job_port
 );
 
   logic       ready_q;
-  logic [6:0] count_q;
-  logic [6:0] count_d;
+  logic [6:0] count;
   logic       ready_d;
   logic       data_clk;
 
@@ -63,32 +63,23 @@ module csc_job_port
 
   // JOB COUNT
   // Jobs from acceptance to dispatch, input register included.
-  always_comb begin
-    count_d = count_q;
-    if (job_accepted && !job_grant) begin
-      count_d = count_q + 7'd1;
-    end else if (!job_accepted && job_grant) begin
-      count_d = count_q - 7'd1;
-    end
-  end
+  assign count = queue_stored + {6'd0, in_valid};
 
   // READY
   // High while two more jobs fit into the 64 entries. The pin and the grant
-  // only select among compares of the registered count.
+  // only select among compares of registered counts.
   always_comb begin
     case ({job_accepted, job_grant})
-      2'b10:   ready_d = count_q <= 7'd61;
-      2'b01:   ready_d = count_q <= 7'd63;
-      default: ready_d = count_q <= 7'd62;
+      2'b10:   ready_d = count <= 7'd61;
+      2'b01:   ready_d = count <= 7'd63;
+      default: ready_d = count <= 7'd62;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count_q <= 7'd0;
       ready_q <= 1'b0;
     end else begin
-      count_q <= count_d;
       ready_q <= ready_d & cfg_valid & cfg_job_en;
     end
   end

@@ -9,7 +9,8 @@ module csc_job_queue
   input  logic             in_valid,
   input  logic [JOB_W-1:0] in_data,
 
-  // queue head
+  // occupancy and queue head
+  output logic [6:0]       stored,
   output logic             head_valid,
   output logic [JOB_W-1:0] head_data,
   input  logic             job_grant
@@ -17,8 +18,9 @@ module csc_job_queue
 
   logic [5:0] write_pointer_q;
   logic [5:0] read_pointer_q;
-  logic [6:0] stored_q;
-  logic [6:0] stored_d;
+  logic [6:0] stored_kept;
+  logic [6:0] stored_taken;
+  logic [5:0] read_pointer_next;
   logic [5:0] read_address;
   logic       read_enable;
 
@@ -26,29 +28,25 @@ module csc_job_queue
   // The head is read again at every edge while it waits, since a macro output
   // is unknown after an idle cycle. Only entries written at an earlier edge are
   // read, so no address is read and written in one cycle.
-  assign read_address = job_grant ? read_pointer_q + 6'd1 : read_pointer_q;
-  assign read_enable = job_grant ? stored_q >= 7'd2 : stored_q >= 7'd1;
+  assign read_address = job_grant ? read_pointer_next : read_pointer_q;
+  assign read_enable = job_grant ? stored >= 7'd2 : stored >= 7'd1;
 
   // POINTERS
-  always_comb begin
-    stored_d = stored_q;
-    if (in_valid && !job_grant) begin
-      stored_d = stored_q + 7'd1;
-    end else if (!in_valid && job_grant) begin
-      stored_d = stored_q - 7'd1;
-    end
-  end
+  // The grant comes late, so it only selects between values formed ahead.
+  assign stored_kept = stored + {6'd0, in_valid};
+  assign stored_taken = stored_kept - 7'd1;
+  assign read_pointer_next = read_pointer_q + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
-      stored_q <= 7'd0;
+      stored <= 7'd0;
       head_valid <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {5'd0, in_valid};
-      read_pointer_q <= read_pointer_q + {5'd0, job_grant};
-      stored_q <= stored_d;
+      read_pointer_q <= job_grant ? read_pointer_next : read_pointer_q;
+      stored <= job_grant ? stored_taken : stored_kept;
       head_valid <= read_enable;
     end
   end

@@ -20,6 +20,9 @@ module csc_result_fifo
   logic [1:0]          write_pointer_q;
   logic [1:0]          read_pointer_q;
   logic [2:0]          count_q;
+  logic [2:0]          count_kept;
+  logic [2:0]          count_taken;
+  logic [1:0]          read_pointer_next;
   logic [3:0]          entry_load;
   logic [3:0]          entry_clk;
   logic [RESULT_W-1:0] entry0_q;
@@ -29,6 +32,12 @@ module csc_result_fifo
 
   // POINTERS
   // The tile sends only while it holds a credit, so the FIFO never overflows.
+  // The pop comes late from the merge, so it only selects between values
+  // formed ahead.
+  assign count_kept = count_q + {2'd0, result_valid};
+  assign count_taken = count_kept - 3'd1;
+  assign read_pointer_next = read_pointer_q + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer_q <= 2'd0;
@@ -37,8 +46,8 @@ module csc_result_fifo
       result_credit <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {1'b0, result_valid};
-      read_pointer_q <= read_pointer_q + {1'b0, pop};
-      count_q <= count_q + {2'd0, result_valid} - {2'd0, pop};
+      read_pointer_q <= pop ? read_pointer_next : read_pointer_q;
+      count_q <= pop ? count_taken : count_kept;
       result_credit <= pop;
     end
   end

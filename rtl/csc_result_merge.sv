@@ -26,9 +26,12 @@ module csc_result_merge
   logic [TILES-1:0][RESULT_W-1:0] head_data;
   logic [TILES-1:0]               pop;
   logic [3:0]                     east_pick;
-  logic                           east_load;
+  logic                           east_push;
+  logic                           east_open;
   logic                           east_valid_q;
   logic [RESULT_W-1:0]            east_data_q;
+  logic                           east_skid_valid_q;
+  logic [RESULT_W-1:0]            east_skid_data_q;
   logic [RESULT_W-1:0]            east_select;
   logic                           east_taken;
   logic [TILES-1:0]               slot_request;
@@ -139,8 +142,9 @@ module csc_result_merge
 
   // EAST MERGE
   // Tiles 4 to 7 are merged into one register before the results cross to the
-  // west. It is refilled in the cycle it is taken, so it passes one a cycle.
-  assign east_load = (head_valid[7:4] != 4'd0) & (~east_valid_q | east_taken);
+  // west. A skid register beside it keeps the final merge's choice off the
+  // east FIFOs, which see only registered state.
+  assign east_push = (head_valid[7:4] != 4'd0) & ~east_skid_valid_q;
 
   csc_round_robin #(
     .WIDTH (4)
@@ -148,7 +152,7 @@ module csc_result_merge
     .clk     (clk),
     .reset_n (reset_n),
     .request (head_valid[7:4]),
-    .advance (east_load),
+    .advance (east_push),
     .pick    (east_pick)
   );
 
@@ -159,19 +163,29 @@ module csc_result_merge
     end
   end
 
+  assign east_open = ~east_valid_q | east_taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       east_valid_q <= 1'b0;
-    end else if (east_load) begin
-      east_valid_q <= 1'b1;
-    end else if (east_taken) begin
-      east_valid_q <= 1'b0;
+      east_skid_valid_q <= 1'b0;
+    end else if (east_open) begin
+      east_valid_q <= east_skid_valid_q | east_push;
+      east_skid_valid_q <= 1'b0;
+    end else if (east_push) begin
+      east_skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (east_load) begin
-      east_data_q <= east_select;
+    if (east_open) begin
+      east_data_q <= east_skid_valid_q ? east_skid_data_q : east_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_push) begin
+      east_skid_data_q <= east_select;
     end
   end
 
@@ -202,7 +216,7 @@ module csc_result_merge
   always_comb begin
     pop = '0;
     pop[3:0] = take ? slot_pick[3:0] : 4'd0;
-    pop[7:4] = east_load ? east_pick : 4'd0;
+    pop[7:4] = east_push ? east_pick : 4'd0;
   end
 
   // OUTPUT AND SKID REGISTERS
@@ -228,8 +242,10 @@ module csc_result_merge
     end
   end
 
+  // The skid data loads with every take, so res_ready does not reach it. It
+  // is read only when the skid valid bit says so.
   always_ff @(posedge clk) begin
-    if (!out_open && take) begin
+    if (take) begin
       skid_data_q <= take_data;
     end
   end
