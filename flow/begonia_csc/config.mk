@@ -17,6 +17,7 @@ TILE_VIEWS ?= $(PROJECT_DIR)/build/csc_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/csc_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/csc_tile_SS.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/csc_tile_FF.lib
+TILE_GDS ?= $(PROJECT_DIR)/build/csc_tile/final/csc_tile.gds
 
 # LIBRARIES
 # The memories have a typical view only, which both corners read (the SDC derates it).
@@ -34,6 +35,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_FAST_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # CELLS
 # DFFHQx4 has no scan twin, so flops are DFFHQN until the scan swap. The platform's own list
@@ -44,7 +46,7 @@ export SYNTH_DONT_USE = SDF* ICG*
 # FLOORPLAN
 # Die, core, rows and pins follow the tile's abstract (plan.tcl).
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
@@ -67,7 +69,35 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
+# SCAN CHAINS
+# Chains 16 and 17 are stitched by location after global placement. Columns of 4.32 um (80
+# sites) are walked north and south in turn.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_COLUMN = 4.32
+export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 # MARGINS
 # In the SDC's unit, ps.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# Skew is bounded, so that the port registers stay near the mean arrival that the port budgets
+# count from, and register clock pins aim at 45 ps of slew at SS under sign-off's 60 ps at TT.
+# The tiles' clk pins are balanced with the latency that their Liberty views give for their own
+# trees. The tree is built of LVT buffers, like the flops.
+export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {$(TOP_CLOCK_BUFFERS)} \
+  -root_buf BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export TOP_CLOCK_LAYER = M5
+
+# REPAIR AFTER THE TREE
+# The port budgets follow the tree, so the SDC is read again once the tree stands. SDC_FILE is
+# unset by then, so its path comes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_FLOW_SDC := $(SDC_FILE)
+
+# GLOBAL AND DETAILED ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)

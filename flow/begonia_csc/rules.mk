@@ -17,6 +17,7 @@ TOP_RTL_LIST := $(TOP_BUILD)/synth/rtl.f
 # The flow's SDC and the files that it sources
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_FUNC_SDC ?= constraints/$(TOP)_func.sdc
+TOP_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TOP_SDC) 2>/dev/null)
 
 # TILE VIEWS
@@ -26,6 +27,9 @@ TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/$(TILE).lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_SS.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/$(TILE)_FF.lib
 TOP_TILE_FILES := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+
+# The tile's layout, which the top's GDS takes in
+TOP_TILE_GDS ?= $(TILE_BUILD)/final/$(TILE).gds
 
 # The tile's power for the top's drop estimate, until its own run gives one. Its placed netlist
 # gave 52 mW at TT with the default activity and no clock tree.
@@ -41,6 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
 	TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
+	TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Values that the flow's configuration gives, read back from the flow's make
@@ -48,23 +53,38 @@ top_flow_value = $$(sed -n 's/^$(1): //p' $(TOP_BUILD)/synth/flow_values.txt)
 
 TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_RTL) \
 	$(TOP_SDC_FILES) $(TOP_TILE_FILES)
-TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/rows.tcl \
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/post_floorplan.tcl \
+	$(TOP_FLOW)/rows.tcl $(TOP_FLOW)/scan_swap.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keepouts.tcl $(TOP_FLOW)/taps.tcl \
 	$(TOP_FLOW)/grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
-TOP_PLACE_INPUTS := $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
+TOP_PLACE_INPUTS := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
 	$(TOP_FLOW)/layer_rc.tcl $(TOP_FUNC_SDC)
+
+TOP_CTS_INPUTS := $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
+	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+TOP_ROUTE_INPUTS := $(TOP_FLOW)/report_stage.tcl
+TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(NUM_CORES))
 TOP_PLACE_HASH := $(call hash_of,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH) $(NUM_CORES))
+TOP_CTS_HASH := $(call hash_of,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH) $(NUM_CORES))
+TOP_ROUTE_HASH := $(call hash_of,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH) $(NUM_CORES))
+TOP_FINAL_HASH := $(call hash_of,$(TOP_FINAL_INPUTS),$(TOP_ROUTE_HASH) $(NUM_CORES))
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth.$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_HASH)
 TOP_PLACE_STAMP := $(TOP_STAMPS)/place.$(TOP_PLACE_HASH)
+TOP_CTS_STAMP := $(TOP_STAMPS)/cts.$(TOP_CTS_HASH)
+TOP_ROUTE_STAMP := $(TOP_STAMPS)/route.$(TOP_ROUTE_HASH)
+TOP_FINAL_STAMP := $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
 
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
+top-cts: $(TOP_CTS_STAMP)
+top-route: $(TOP_ROUTE_STAMP)
+top-final: $(TOP_FINAL_STAMP)
 
 # SYNTHESIS
 # The tile is a cell of its Liberty view, so its RTL stays out of the list.
@@ -112,11 +132,68 @@ $(TOP_STAMPS)/place.%: | $(TOP_FLOORPLAN_STAMP)
 		TOP_TILE_MW=$(TOP_TILE_MW)
 	echo $* > $@
 
+# STAGE REPORTS
+# Cells, clock arrivals, arrivals at the tiles' inputs, slack of every mode at both corners, and
+# limits, from a stage's database.
+top_report = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_stage.tcl) \
+	RUN_LOG_NAME_STEM=$(1)_report TOP_STAGE=$(1) TOP_STAGE_ODB=$(2) TOP_STAGE_SDC=$(3) \
+	TOP_STAGE_PARASITICS=$(4) TOP_REPORTS=$(abspath $(TOP_BUILD)/reports) \
+	TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
+
+# CLOCK TREE
+# The tree with the memories' clock pins off it, the pins on its leaves, then the SDC again and
+# the repair of setup and hold at both corners.
+$(TOP_STAMPS)/cts.%: | $(TOP_PLACE_STAMP)
+	$(call check_inputs,$(TOP_CTS_INPUTS))
+	rm -f $(TOP_STAMPS)/cts.* $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.* $(TOP_BUILD)/reports/cts_*
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	$(call top_report,cts,4_cts.odb,4_cts.sdc,placement)
+	echo $* > $@
+
+# ROUTING
+# Global routing with its repair, judged by its overflow, then detailed routing and fillers.
+$(TOP_STAMPS)/route.%: | $(TOP_CTS_STAMP)
+	$(call check_inputs,$(TOP_ROUTE_INPUTS))
+	rm -f $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.* $(TOP_BUILD)/reports/grt_* \
+		$(TOP_BUILD)/reports/route_*
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
+	grep -A 12 "Final congestion report" $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log \
+		> $(TOP_BUILD)/reports/grt_congestion.rpt
+	@awk '$$1 == "Total" { total = $$NF; print "global route overflow " total } \
+		END { exit total != "0" }' $(TOP_BUILD)/reports/grt_congestion.rpt || \
+		{ echo "global routing left overflow"; exit 1; }
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $* > $@
+
+# FINAL LAYOUT
+# Final database, DEF, netlist and the GDS merged with the tile's, copied to fixed names.
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_STAMPS)/final.%: | $(TOP_ROUTE_STAMP)
+	$(call check_inputs,$(TOP_FINAL_INPUTS))
+	rm -rf $(TOP_STAMPS)/final.* $(TOP_FINAL) $(TOP_BUILD)/reports/final_*
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(call top_report,final,6_final.odb,6_final.sdc,extraction)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP).def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/$(TOP).sdc
+	cp $(TOP_WORK)/reports/asap7/$(TOP)/base/scan_chains.rpt $(TOP_FINAL)/scan_chains.rpt
+	echo $* > $@
+
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
+cts: top-cts
+route: top-route
+final: top-final
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final clean-top
