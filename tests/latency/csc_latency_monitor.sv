@@ -125,15 +125,17 @@ module csc_latency_monitor
              nodes_read, nodes_written, nodes_open, nodes_lost_in_reset, step_faults);
     $display("latency: %0d unknown samples, %0d monitor messages", unknown_samples, messages);
     for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
-      if (delivery_histogram[bin] != 0) begin
-        $display("HISTOGRAM delivery_latency %0d%s %0d", bin, bin == HISTOGRAM_BINS - 1 ? "+" : "",
-                 delivery_histogram[bin]);
+      if (delivery_histogram[bin] != 0 && bin == HISTOGRAM_BINS - 1) begin
+        $display("HISTOGRAM delivery_latency %0d+ %0d", bin, delivery_histogram[bin]);
+      end else if (delivery_histogram[bin] != 0) begin
+        $display("HISTOGRAM delivery_latency %0d %0d", bin, delivery_histogram[bin]);
       end
     end
     for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
-      if (step_histogram[bin] != 0) begin
-        $display("HISTOGRAM subdivision_step %0d%s %0d", bin, bin == HISTOGRAM_BINS - 1 ? "+" : "",
-                 step_histogram[bin]);
+      if (step_histogram[bin] != 0 && bin == HISTOGRAM_BINS - 1) begin
+        $display("HISTOGRAM subdivision_step %0d+ %0d", bin, step_histogram[bin]);
+      end else if (step_histogram[bin] != 0) begin
+        $display("HISTOGRAM subdivision_step %0d %0d", bin, step_histogram[bin]);
       end
     end
     $display("FIGURE delivery_latency_max %0d", delivery_max);
