@@ -43,6 +43,9 @@ step top-function signoff_step "$out/top-function.txt" signoff/begonia_csc.toml 
 step model-check make --no-print-directory model-check
 step control-bench make --no-print-directory -f tests/control/Makefile bench
 step reset-xcheck make --no-print-directory reset-xcheck
+step latency make --no-print-directory -f tools/latency.mk latency
+step bad-inputs make --no-print-directory tile-equiv-bad reset-xcheck-bad model-check-bad
+step latency-bad-inputs make --no-print-directory -f tools/latency.mk latency-bad
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-place make --no-print-directory tile-place
