@@ -44,12 +44,13 @@ step model-check make --no-print-directory model-check
 step control-bench make --no-print-directory -f tests/control/Makefile bench
 step reset-xcheck make --no-print-directory reset-xcheck
 step latency make --no-print-directory -f tools/latency.mk latency
-step bad-inputs make --no-print-directory tile-equiv-bad reset-xcheck-bad model-check-bad
+step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad
 step latency-bad-inputs make --no-print-directory -f tools/latency.mk latency-bad
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-place make --no-print-directory tile-place
 step tile-equiv make --no-print-directory tile-equiv
+step tile-equiv-bad-input make --no-print-directory tile-equiv-bad
 step tile-early signoff_step "$out/tile-early.txt" signoff/csc_tile.toml \
     --early build/csc_tile/csc_tile_placed.def --out "$out/so-tile-early"
 step tile-floorplan-check python3 scripts/check_floorplan.py --level tile \
