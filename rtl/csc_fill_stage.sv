@@ -55,8 +55,10 @@ module csc_fill_stage
   logic                  ready_d;
 
   // ACCEPTANCE
+  // A word offered while the reset holds the pin low is never staged, so a
+  // segment that L1 did not complete cannot reach a bank before reset_n lands.
   assign fill_ready = ready_q & reset_now_n;
-  assign fill_accepted = fill_valid & ready_q;
+  assign fill_accepted = fill_valid & fill_ready;
 
   // INPUT REGISTER
   // A word 2 that commits stays here while the commit register is full.

@@ -35,10 +35,10 @@ module csc_job_port
   logic       data_clk;
 
   // ACCEPTANCE
-  // The pin is forced low at once by the reset, while the internal view stays
-  // with the register. A job taken in those cycles is cleared by reset_n.
+  // The pin is forced low at once by the reset, and the input register takes
+  // only what the pin shows as accepted.
   assign job_ready = ready_q & reset_now_n;
-  assign job_accepted = job_valid & ready_q;
+  assign job_accepted = job_valid & job_ready;
   assign job_accepted_tag = job_data[TAG_LSB +: TAG_W];
 
   // INPUT REGISTER
