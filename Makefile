@@ -225,6 +225,7 @@ clean-tile:
 
 help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
+	@echo "make cts | route | final | views   the tile through that stage"
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views"
 	@echo "make tile-scan | tile-scan-bad             scan shift simulation of the final netlist"
 	@echo "make check                         the checks that CI runs"
