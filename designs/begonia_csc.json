@@ -74,9 +74,19 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 30,
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=fills +seed=3",
+   "+test=ahb +seed=4",
+   "+test=config +seed=5",
+   "+test=resets +seed=6",
+   "+test=resets +seed=1",
+   "+test=reset_config +seed=7",
+   "+test=reset_snapshot +seed=8",
+   "+test=counters +seed=9"
   ]
  },
  "spec": "doc/plan.rst",
