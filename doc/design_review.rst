@@ -36,7 +36,7 @@ flow run that covers the case, and says where that is still open.
      - serious
      - No dispatch slot is lost in steady state, and the band keeps four
        result entries a tile.
-     - ``workload`` and the latency monitor run
+     - ``workload`` (``job_ready`` never low, no lost result cycle) and ``make latency`` (delivery at most 4 cycles in the workload)
    * - DR-4
      - Configuration writes inside one handshake round, or during a compute
        reset, give a mixed capture or hang the bus.
@@ -49,7 +49,7 @@ flow run that covers the case, and says where that is still open.
        other side captures it.
      - moderate
      - Holding registers have no reset and load only while idle.
-     - ``reset_sweep``
+     - ``reset_config`` and ``reset_snapshot`` (minimum-length resets at every offset of a transfer)
    * - DR-6
      - Ports accept a transfer while the logic behind them is still in
        reset.
@@ -102,7 +102,7 @@ flow run that covers the case, and says where that is still open.
      - A registered select would put beat 0 at edge 5.
      - minor
      - Only the select lines are registered.
-     - latency monitor run, crossing paths in the top's timing report
+     - ``make latency`` (beat 0 registered 4 edges after acceptance for every job), crossing paths in the top's timing report
    * - DR-14
      - A bank of three RAMs cannot face one channel.
      - minor
@@ -129,7 +129,7 @@ flow run that covers the case, and says where that is still open.
      - serious
      - The pending bit is held set while the compute domain reads as in
        reset, so the live registers are sent after every release.
-     - ``resets`` (ports reopen without reprogramming)
+     - ``resets`` (ports reopen with the kept configuration, without reprogramming)
    * - DR-19
      - The asynchronous assertion of ``rst_n`` reaches synchronous resets
        and clock gates inside their setup window and can damage a bank.
@@ -137,14 +137,17 @@ flow run that covers the case, and says where that is still open.
      - Two plain flops follow the synchronizer and drive every synchronous
        reset and gate override. Only the port readies use the asynchronous
        assertion.
-     - structure of ``csc_reset_sync`` in sign-off ``crossings``, ``resets``
+     - sign-off ``crossings`` (the raw reset reaches only the synchronizer),
+       ``resets`` (a job and a fill offered as ``rst_n`` asserts; this run
+       found that the band took a word offered while the pin was forced low,
+       fixed in the job and fill ports)
    * - DR-20
      - Clock gates forced on in reset overwrite a holding register while
        the other side captures it.
      - serious
      - The holding registers' gates open only for a load in an idle
        handshake.
-     - ``reset_sweep``
+     - ``reset_config`` and ``reset_snapshot`` (minimum-length resets at every offset of a transfer)
    * - DR-21
      - The sizing rule could pick one context, which cannot meet the locked
        throughput.
@@ -157,11 +160,11 @@ flow run that covers the case, and says where that is still open.
      - moderate
      - L1 sends words 0, 1 and 2 of a segment consecutively. The staging
        register keeps the address and valid bits and drops a mismatched word.
-     - ``fills``
+     - ``fills`` (out-of-order, interleaved and repeated words, word 3)
    * - DR-23
      - A job accepted after a fill completed at the port can read the old
        segment.
      - moderate
      - At dispatch a commit that holds the job's segment writes first, and
        the job waits one cycle.
-     - ``fills``
+     - ``fills`` (jobs from two edges before to two edges after word 2)
