@@ -59,6 +59,8 @@ step floorplan-check-bad-input bash tests/floorplan/bad_input.sh \
     build/csc_tile/csc_tile_placed.def flow/csc_tile/config.mk
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
+# The top's synthesis reads the tile's timing views, so the tile goes on to them first.
+step tile-views make --no-print-directory tile-views
 step top-synth make --no-print-directory top-synth
 step top-early signoff_step "$out/top-early.txt" signoff/begonia_csc.toml \
     --early build/begonia_csc/synth/begonia_csc.v --out "$out/so-top-early"
