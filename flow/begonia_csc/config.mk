@@ -45,6 +45,10 @@ export SYNTH_DONT_USE = SDF* ICG*
 
 # FLOORPLAN
 # Die, core, rows and pins follow the tile's abstract (plan.tcl).
+# Over the RAMs only M6 runs east to west, so the bus strips above and below them carry the
+# rest of the band's horizontal wires. Strips of 13 um left 737 gcell edges short at global
+# route, 17 um left 9 and 21.6 um none, at placement with an earlier band.
+export TOP_STRIP_HEIGHT ?= 21.6
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -90,6 +94,7 @@ export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {$(TOP_CLOCK_BUFFERS)} \
   -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export TOP_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export TOP_CLOCK_LAYER = M5
 
 # REPAIR AFTER THE TREE
@@ -100,4 +105,5 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_FLOW_SDC := $(SDC_FILE)
 
 # GLOBAL AND DETAILED ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_prepare.tcl
+export TOP_ROUTER_SETTINGS = $(PROJECT_DIR)/tools/top_repair_settings.tcl

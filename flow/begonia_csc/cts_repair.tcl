@@ -1,9 +1,10 @@
 # MEMORY CLOCK PINS
-# Each memory clock pin joins the leaf of the clk tree whose driver stands nearest to it. A leaf
-# is a net of the clk tree, driven by a buffer, that reaches register clock pins.
+# Each memory gets a clock buffer of its own beside its clock pins, fed from the input of the
+# nearest leaf buffer of the clk tree, so that it is clocked with the registers around it. A
+# memory clock pin (25 fF) hung on a leaf itself slowed that leaf's registers by up to 100 ps.
 source [file join [file dirname [info script]] clock_trace.tcl]
 set block [ord::get_db_block]
-set leaves {}
+set leaf_buffers {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -22,32 +23,49 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] x y
-  lappend leaves [list $net $x $y]
+  lappend leaf_buffers [list $driver $x $y]
 }
-if { [llength $leaves] == 0 } {
-  utl::error FLW 162 "The clock tree has no leaf nets."
+if { [llength $leaf_buffers] == 0 } {
+  utl::error FLW 162 "The clock tree has no leaf buffers."
 }
 
+set pins_of [dict create]
 foreach entry $::top_memory_clock_pins {
-  lassign $entry inst_name pin
-  set term [[$block findInst $inst_name] findITerm $pin]
-  set box [$term getBBox]
+  dict lappend pins_of [lindex $entry 0] [lindex $entry 1]
+}
+set buffer_master [[ord::get_db] findMaster $::env(TOP_MEMORY_CLOCK_BUFFER)]
+dict for {inst_name pins} $pins_of {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set pin_x [$box xCenter]
   set pin_y [$box yCenter]
   set nearest ""
   set nearest_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
+  foreach leaf $leaf_buffers {
+    lassign $leaf driver x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $nearest == "" || $distance < $nearest_distance } {
-      set nearest $net
+      set nearest $driver
       set nearest_distance $distance
     }
   }
-  $term connect $nearest
-  puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin [$nearest getName] \
-    [ord::dbu_to_microns $nearest_distance]]
+  set feed [[$nearest findITerm A] getNet]
+  set name [string map {. _} $inst_name]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$name"]
+  set net [odb::dbNet_create $block "clknet_memory_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %s beside its clock pins, fed from %s's input %.1f um away" $inst_name \
+    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
+global_connect
+detailed_placement
 
 # CONSTRAINTS AGAINST THE TREE
 # With the tree built, the port delays count from the mean arrival at the port registers.

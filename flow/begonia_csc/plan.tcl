@@ -75,9 +75,9 @@ proc plan_derive { } {
 
   # BAND HEIGHT
   # Over the RAMs only M6 runs east to west, so the strips above and below them carry the
-  # rest of the band's horizontal wires, each its own copy of the 640-bit bus. Strips of 13 um
-  # left 737 gcell edges short at global route, 17 um left 9 and 21.6 um none.
-  set plan(strip_h) 21.6
+  # rest of the band's horizontal wires, each its own copy of the 640-bit bus. The strip height
+  # is the flow's setting TOP_STRIP_HEIGHT (config.mk).
+  set plan(strip_h) $::env(TOP_STRIP_HEIGHT)
   set plan(ram_rows_h) [plan_snap_up $plan(ram_h) $plan(y_unit)]
   set plan(band_h) [expr { 2 * $plan(strip_h) + $plan(ram_rows_h) }]
   set plan(band_y) [plan_snap_up $plan(tile_h) $plan(y_unit)]

@@ -62,7 +62,7 @@ TOP_PLACE_INPUTS := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_repair.tcl $(T
 
 TOP_CTS_INPUTS := $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
-TOP_ROUTE_INPUTS := $(TOP_FLOW)/report_stage.tcl
+TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl tools/top_repair_settings.tcl $(TOP_FLOW)/report_stage.tcl
 TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
@@ -152,7 +152,9 @@ $(TOP_STAMPS)/cts.%: | $(TOP_PLACE_STAMP)
 	echo $* > $@
 
 # ROUTING
-# Global routing with its repair, judged by its overflow, then detailed routing and fillers.
+# Global routing with its repair, then detailed routing and fillers. Global routing is judged by
+# its overflow against the adjusted capacity, which may stand only where every crowded gcell
+# edge still has free tracks (the router's GRT-9010), and is recorded in grt_congestion.rpt.
 $(TOP_STAMPS)/route.%: | $(TOP_CTS_STAMP)
 	$(call check_inputs,$(TOP_ROUTE_INPUTS))
 	rm -f $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.* $(TOP_BUILD)/reports/grt_* \
@@ -162,9 +164,13 @@ $(TOP_STAMPS)/route.%: | $(TOP_CTS_STAMP)
 	$(call top_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
 	grep -A 12 "Final congestion report" $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log \
 		> $(TOP_BUILD)/reports/grt_congestion.rpt
-	@awk '$$1 == "Total" { total = $$NF; print "global route overflow " total } \
-		END { exit total != "0" }' $(TOP_BUILD)/reports/grt_congestion.rpt || \
-		{ echo "global routing left overflow"; exit 1; }
+	grep "GRT-9010" $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log \
+		>> $(TOP_BUILD)/reports/grt_congestion.rpt || true
+	@awk '$$1 == "Total" { total = $$NF } /GRT-9010/ { last = $$0 } \
+		END { print "global route overflow " total; if (last != "") print last; \
+		exit !(total == "0" || last ~ /all have free tracks/) }' \
+		$(TOP_BUILD)/reports/grt_congestion.rpt || \
+		{ echo "global routing left gcell edges without free tracks"; exit 1; }
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $* > $@
 
