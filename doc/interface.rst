@@ -71,8 +71,10 @@ bits       field        format
 
 A job is accepted while ``job_ready`` is high. ``job_ready`` is low from
 the assertion of ``rst_n`` until the first configuration after its release,
-while CTRL.JOB_EN is 0 in the compute domain, and while the queue has no
-room for two more jobs. Jobs are dispatched in order of acceptance.
+while CTRL.JOB_EN is 0 in the compute domain, and while 63 accepted jobs
+wait for dispatch. So with dispatch stopped (TILE_EN 0) the block accepts
+exactly 63 jobs, and one more after each dispatch. Jobs are dispatched in
+order of acceptance.
 
 Segment and fill
 ----------------
