@@ -1,0 +1,81 @@
+Runs
+====
+
+One line a run that decided something, newest last. Figures are at SS in mode
+``func`` unless a column says otherwise. Timing before the clock tree has
+ideal clocks, so its hold figures are not meaningful. Each record below the
+table gives the failing paths or report lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `tile-01 <tile-01-first-placement.rst>`_
+     - tile, 2 contexts
+     - 68431b4
+     - placement
+     - +34.4
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 3,218 (synthesis)
+   * - `sizing <sizing-first-synthesis.rst>`_
+     - tile
+     - 4ba9be0
+     - synthesis
+     - -63 (estimate, before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,004 / 3,319
+   * - `tile-02 <tile-02-three-contexts.rst>`_
+     - tile, 3 contexts
+     - a3eccae
+     - placement
+     - +40.5
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 4,152
+   * - `top-01 <top-01-bus-strips.rst>`_
+     - top
+     - d904e8e
+     - global route
+     - see record
+     - see record
+     - n/a
+     - 0 at 21.6 um strips
+     - not run
+     - 2,744 (band cells)
+   * - `top-02 <top-02-macro-blockages.rst>`_
+     - top
+     - 678a516
+     - global route
+     - +96.9
+     - 0
+     - -8.3 at FF, ideal clocks
+     - 0
+     - not run
+     - 2,744 (band cells)
+   * - `tile-03 <tile-03-chain-order.rst>`_
+     - tile
+     - 2fe1a04
+     - routed
+     - see record
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0
+     - 4,239
