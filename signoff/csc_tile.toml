@@ -31,3 +31,9 @@ input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.800]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained by location after global placement, so the RTL has the scan ports but no chain"
