@@ -27,8 +27,10 @@ export TILE_TAP_DISTANCE = 25
 # M1 and M2 rails, M5 and M6 straps, supply pins on M6. Straps are given as width, spacing,
 # pitch and offset in um. The tile may drop 0.4% of the supply, and the rail vias under the M5
 # straps carry most of it: at the default activity and SS power (49 mW), an M5 pitch of 5.4 um
-# dropped 4.1%, 2.7 um 2.3% and 1.35 um 1.3% after placement. The pin script keeps the M5 pins
-# off the strap columns.
+# dropped 4.1%, 2.7 um 2.3% and 1.35 um 1.3% after placement. Sign-off judges the drop at the
+# workload's power at TT (4.3 mW), where the routed tile on the 1.35 um pitch dropped 0.065%. The
+# grid stays, since routing has room beside it. The pin script keeps the M5 pins off the strap
+# columns.
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export TILE_M5_STRAP = 0.12 0.072 1.35 0.3
 export TILE_M6_STRAP = 0.288 0.096 5.4 0.513
