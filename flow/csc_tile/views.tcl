@@ -45,7 +45,9 @@ close $report
 # TIMING VIEW
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
-# ABSTRACT
+# ABSTRACT AND PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$::env(TILE_VIEWS_LEF)} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    write_spef $views/$::env(DESIGN_NAME).spef
 }
