@@ -182,8 +182,8 @@ $(TILE_STAMPS)/final.%: | $(TILE_ROUTE_STAMP)
 	echo $* > $@
 
 # VIEWS
-# The abstract, the extracted parasitics and one Liberty view a corner, each corner in a session of its own, from the views'
-# SDC with scan_en and test_mode free.
+# The abstract, the extracted parasitics and one Liberty view a corner, each corner in a session
+# of its own, from the views' SDC with scan_en and test_mode free.
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := SS TT FF
 
