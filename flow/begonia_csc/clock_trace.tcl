@@ -27,3 +27,29 @@ proc clock_port_of { net } {
   }
   return ""
 }
+
+# The clock port that a net traces back to through buffers and inverters alone, or an empty
+# string when a clock gate or other logic stands on the way.
+proc free_clock_port_of { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set port [lindex [$net getBTerms] 0]
+    if { $port != "" } {
+      return [$port getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term getIoType] == "OUTPUT" } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if { ![string match BUF* $master_name] && ![string match INV* $master_name] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}

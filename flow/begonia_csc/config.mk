@@ -57,6 +57,7 @@ export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export MACRO_ROWS_HALO_X = 0.864
 export MACRO_ROWS_HALO_Y = 0.54
+export TOP_CHANNEL_DENSITY ?= 45
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/grid.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
@@ -68,10 +69,14 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/routing.tcl
 
 # PLACEMENT
+# The router's repair settings (tools/) are set ahead of global placement.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_prepare.tcl
+export TOP_ROUTER_SETTINGS = $(PROJECT_DIR)/tools/top_repair_settings.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export TOP_MAX_WIRE_LENGTH = 100
 
 # SCAN CHAINS
 # Chains 16 and 17 are stitched by location after global placement. Columns of 4.32 um (80
@@ -81,9 +86,12 @@ export TOP_SCAN_COLUMN = 4.32
 export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # MARGINS
-# In the SDC's unit, ps.
-export HOLD_SLACK_MARGIN = 10
+# In the SDC's unit, ps. Hold repaired to 10 ps read 6.4 ps at sign-off, and one layout read
+# 3 ps after extraction, so repair aims at 15 ps. Slew keeps 40% of each limit in hand, since
+# long routed wires in the bus strips took pins up to 53 ps past their limit of 320 ps with 20%.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 40
 
 # CLOCK TREE
 # Skew is bounded, so that the port registers stay near the mean arrival that the port budgets
@@ -106,4 +114,4 @@ export TOP_FLOW_SDC := $(SDC_FILE)
 
 # GLOBAL AND DETAILED ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_prepare.tcl
-export TOP_ROUTER_SETTINGS = $(PROJECT_DIR)/tools/top_repair_settings.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl

@@ -1,7 +1,10 @@
 # MEMORY CLOCK PINS
-# Each memory gets a clock buffer of its own beside its clock pins, fed from the input of the
-# nearest leaf buffer of the clk tree, so that it is clocked with the registers around it. A
-# memory clock pin (25 fF) hung on a leaf itself slowed that leaf's registers by up to 100 ps.
+# Each memory gets a clock buffer of its own beside its clock pins, fed from the net one level
+# above the nearest leaf buffer of the free clk tree, so that it is clocked with the registers
+# around it. Leaves behind a clock gate are never taken, since the memories' clock is not
+# gated. A memory clock pin (25 fF) hung on a leaf itself slowed that leaf's registers by up to
+# 100 ps, and a buffer beside the leaf buffer clocked the memories 25 ps after their registers,
+# which cost hold at their inputs.
 source [file join [file dirname [info script]] clock_trace.tcl]
 set block [ord::get_db_block]
 set leaf_buffers {}
@@ -19,7 +22,7 @@ foreach net [$block getNets] {
     }
   }
   if { $driver == "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]] \
-    || [clock_port_of $net] != "clk" } {
+    || [free_clock_port_of $net] != "clk" } {
     continue
   }
   lassign [$driver getLocation] x y
@@ -50,6 +53,11 @@ dict for {inst_name pins} $pins_of {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  foreach term [$feed getITerms] {
+    if { [$term getIoType] == "OUTPUT" && [string match BUF* [[[$term getInst] getMaster] getName]] } {
+      set feed [[[$term getInst] findITerm A] getNet]
+    }
+  }
   set name [string map {. _} $inst_name]
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$name"]
   set net [odb::dbNet_create $block "clknet_memory_$name"]
@@ -61,8 +69,8 @@ dict for {inst_name pins} $pins_of {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s: %s beside its clock pins, fed from %s's input %.1f um away" $inst_name \
-    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+  puts [format "%s: %s beside its clock pins, fed from %s above %s, %.1f um away" $inst_name \
+    [$buffer getName] [$feed getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 global_connect
 detailed_placement

@@ -1,4 +1,3 @@
 # GLOBAL ROUTING
-# Layers and their adjustments, then the router's own repair settings (tools/).
+# Layers and their adjustments.
 source $::env(FASTROUTE_TCL)
-source $::env(TOP_ROUTER_SETTINGS)

@@ -92,8 +92,9 @@ foreach inst [concat [macros_of fakeram_256x128 12] [macros_of fakeregfile_64x64
 
 # CHANNEL DENSITY
 # The RAM and queue channels get hold buffers after the clock tree, so global placement
-# may fill them only partly. The limit stops short of the end taps, which are fixed.
-set channel_density 45
+# may fill them only partly (TOP_CHANNEL_DENSITY, in percent). The limit stops short of the end
+# taps, which are fixed.
+set channel_density $::env(TOP_CHANNEL_DENSITY)
 set inset [expr { $::env(MACRO_ROWS_HALO_X) + 0.216 }]
 proc limit_channel { x0 y0 x1 y1 inset density } {
   create_blockage -region [list [expr { $x0 + $inset }] $y0 [expr { $x1 - $inset }] $y1] \

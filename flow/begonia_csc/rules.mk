@@ -57,12 +57,13 @@ TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/pos
 	$(TOP_FLOW)/rows.tcl $(TOP_FLOW)/scan_swap.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keepouts.tcl $(TOP_FLOW)/taps.tcl \
 	$(TOP_FLOW)/grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/routing.tcl
-TOP_PLACE_INPUTS := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
+TOP_PLACE_INPUTS := $(TOP_FLOW)/place_prepare.tcl tools/top_repair_settings.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
 	$(TOP_FLOW)/layer_rc.tcl $(TOP_FUNC_SDC)
 
 TOP_CTS_INPUTS := $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
-TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl tools/top_repair_settings.tcl $(TOP_FLOW)/report_stage.tcl
+TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/report_stage.tcl
 TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
