@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and chained by location after global placement, so the RTL has the scan ports but no chain"
+reason = "the scan chains are stitched after the first global placement, so the synthesized netlist leaves scan_in unread and scan_out tied low"
