@@ -4,8 +4,8 @@ set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on one macro tree with the tiles, away from the
-# registers that they talk to. Their clock pins leave the clock net here and join the register
-# tree's nearest leaf after the tree is built (cts_repair.tcl).
+# registers that they talk to. Their clock pins leave the clock net here and are clocked from
+# the register tree once it is built (cts_repair.tcl).
 set block [ord::get_db_block]
 set ::top_memory_clock_pins {}
 foreach inst [$block getInsts] {
