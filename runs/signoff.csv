@@ -1,0 +1,18 @@
+name,figure,value
+csc_tile,bench_cycles,9953
+csc_tile,bench_job_ready_low_cycles,0
+csc_tile,bench_result_latency_max,47
+csc_tile,bench_segments_per_kcycle,1000
+csc_tile,bench_window_cycles,8000
+csc_tile,cell_area_um2,4245.91
+csc_tile,core_area_um2,6958.74
+csc_tile,die_area_um2,7331.52
+csc_tile,excepted_endpoints,0
+csc_tile,exceptions,4
+csc_tile,hold_slack_ns,0.013531
+csc_tile,period_ns,1.25
+csc_tile,power_mw,4.43898
+csc_tile,setup_slack_ns,0.034011
+csc_tile,synth_cells,21191
+csc_tile,timed_endpoints,24916
+csc_tile,wire_length_um,144719
