@@ -1,0 +1,67 @@
+# OWN TARGETS
+# Checks of what the sign-off command does not measure. Both levels are read from their sign-off runs,
+# the netlist and parasitics that sign-off extracted, so make signoff must have run them first.
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+STA ?= sta
+TARGETS := $(BUILD)/targets
+TARGETS_TIMEOUT_S := 1800
+
+TILE_SIGNOFF ?= $(BUILD)/signoff/csc_tile
+TOP_SIGNOFF ?= $(BUILD)/signoff/begonia_csc
+TILE_FINAL_DEF ?= $(BUILD)/csc_tile/final/csc_tile.def
+TILE_VIEW_LEF ?= $(BUILD)/csc_tile/views/csc_tile.lef
+TOP_FINAL_DEF ?= $(BUILD)/begonia_csc/final/begonia_csc.def
+
+# LIBERTY
+# The kit's clock gate arcs carry a 'when' on ENA and SE, so OpenSTA passes no edge through a gate whose
+# enable is held at 1 (every gate in shift). Run-time copies of the sequential files drop that condition.
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_VTS := RVT LVT SLVT
+flat_liberty = $(foreach vt,$(FLAT_VTS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(TARGETS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+$(TARGETS)/liberty/%.lib: $(ASAP7_LIB)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# FLAT TIMING
+# One session for each mode and corner, two at a time. Each takes a few minutes and about 5 GB.
+FLAT_RUNS := func.SS shift.SS func.FF shift.FF
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(TARGETS)/flat/$(run).log)
+	@grep -h '^FLAT ' $^ | grep -v ' ERROR ' | grep -E '_ns |PASS|FAIL'
+	@! grep -l ' FAIL' $^
+
+$(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call flat_liberty,FF) FORCE
+	mkdir -p $(@D)
+	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_ROOT=$(CURDIR) \
+	FLAT_LIBERTY="$(call flat_liberty,$(subst .,,$(suffix $*)))" \
+	FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(subst .,,$(suffix $*)).spef \
+	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(subst .,,$(suffix $*)).spef \
+	FLAT_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7" \
+	FLAT_SIGNOFF=$(TOP_SIGNOFF) \
+	/usr/bin/time -f "%e s wall, %M kB" timeout $(TARGETS_TIMEOUT_S) \
+		$(STA) -no_splash -no_init -exit scripts/flat_timing.tcl > $@ 2>&1 || echo "FLAT $* FAIL (exit $$?)" >> $@
+	@tail -2 $@
+
+# TARGETS FROM FILES
+check-targets:
+	python3 scripts/check_targets.py --tile-def $(TILE_FINAL_DEF) --tile-lef $(TILE_VIEW_LEF) \
+		--tile-netlist $(TILE_SIGNOFF)/layout/final.v --top-def $(TOP_FINAL_DEF) \
+		--top-netlist $(TOP_SIGNOFF)/layout/final.v
+
+check-targets-bad:
+	bash tests/targets/bad_input.sh
+
+own-targets: flat-timing check-targets
+
+FORCE:
+
+.PHONY: flat-timing check-targets check-targets-bad own-targets FORCE
