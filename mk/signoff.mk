@@ -57,8 +57,10 @@ check-targets:
 		--tile-netlist $(TILE_SIGNOFF)/layout/final.v --top-def $(TOP_FINAL_DEF) \
 		--top-netlist $(TOP_SIGNOFF)/layout/final.v
 
-check-targets-bad:
-	bash tests/targets/bad_input.sh
+check-targets-bad: $(call flat_liberty,SS)
+	BUILD=$(BUILD) TILE_FINAL_DEF=$(TILE_FINAL_DEF) TILE_VIEW_LEF=$(TILE_VIEW_LEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
+	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v STA=$(STA) \
+	FLAT_LIBERTY="$(call flat_liberty,SS)" bash tests/targets/bad_input.sh
 
 own-targets: flat-timing check-targets
 

@@ -121,15 +121,33 @@ foreach tile $tiles {
     problem "read_spef -path $tile $tile_spef: $message"
   }
 }
+# A driver whose net has no load (an unused carry, a port that nothing reads) needs no parasitics.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   problem "report_parasitic_annotation gave no count of unannotated drivers"
-} elseif {$unannotated > 0} {
-  problem "$unannotated drivers without parasitics"
-  puts [string range $annotation 0 2000]
 }
+set unloaded {}
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    problem "no net on the unannotated driver $name"
+  } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+    lappend loaded $name
+  } else {
+    lappend unloaded $name
+  }
+}
+puts "FLAT $mode $corner unannotated_unloaded [llength $unloaded] [lrange $unloaded 0 19]"
+if {[llength $loaded]} { problem "[llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 9]" }
 puts "FLAT $mode $corner spef_s [elapsed]"
 if {[llength $problems]} { finish }
 
