@@ -115,3 +115,4 @@ export TOP_FLOW_SDC := $(SDC_FILE)
 # GLOBAL AND DETAILED ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_prepare.tcl

@@ -63,7 +63,8 @@ TOP_PLACE_INPUTS := $(TOP_FLOW)/place_prepare.tcl tools/top_repair_settings.tcl 
 
 TOP_CTS_INPUTS := $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
-TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/report_stage.tcl
+TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/route_prepare.tcl \
+	$(TOP_FLOW)/report_stage.tcl
 TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
