@@ -212,6 +212,17 @@ include tools/scan.mk
 check:
 	BUILD=$(BUILD) bash scripts/check.sh
 
+# SIGN-OFF
+# The sign-off command at each level, the tile first since the top's levels check reads its run,
+# then the project's own checks of what it does not measure.
+-include tools/latency.mk
+-include mk/signoff.mk
+
+signoff: final views
+	signoff run signoff/csc_tile.toml
+	signoff run signoff/begonia_csc.toml
+	$(MAKE) --no-print-directory latency tile-scan own-targets
+
 synth: tile-synth
 floorplan: tile-floorplan
 place: tile-place
@@ -229,8 +240,9 @@ help:
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views"
 	@echo "make tile-scan | tile-scan-bad             scan shift simulation of the final netlist"
 	@echo "make check                         the checks that CI runs"
+	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
-.PHONY: help check synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
+.PHONY: help check signoff synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
 	tile-route tile-final tile-views views clean-tile
