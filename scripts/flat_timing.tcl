@@ -160,7 +160,7 @@ if {[catch {read_sdc $sdc} message]} {
   finish
 }
 set_propagated_clock [all_clocks]
-puts "FLAT $mode $corner clocks [lsort [get_object_name [all_clocks]]]"
+puts "FLAT $mode $corner clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # SLACK
 proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
