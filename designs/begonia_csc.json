@@ -86,7 +86,8 @@
    "+test=resets +seed=1",
    "+test=reset_config +seed=7",
    "+test=reset_snapshot +seed=8",
-   "+test=counters +seed=9"
+   "+test=counters +seed=9",
+   "+test=edges +seed=10"
   ]
  },
  "spec": "doc/plan.rst",

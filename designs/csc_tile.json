@@ -74,7 +74,8 @@
    "+test=resets +seed=1",
    "+test=reset_config +seed=7",
    "+test=reset_snapshot +seed=8",
-   "+test=counters +seed=9"
+   "+test=counters +seed=9",
+   "+test=edges +seed=10"
   ],
   "instance": "dut.u_tile0"
  },
