@@ -2,7 +2,7 @@ module model_vectors_tb;
   import csc_model_pkg::*;
   import csc_cases_pkg::*;
 
-  localparam int EDGE_KIND = 8;
+  localparam int EDGE_KIND = CSC_CASE_KINDS;
   localparam int DIRECTED_KIND = 1000;
   localparam int DIRECTED_MAX = 64;
 
@@ -113,6 +113,7 @@ module model_vectors_tb;
     limit = 4095;
     if (case_kind >= CSC_CASE_MISS1 && case_kind <= CSC_CASE_MISS3) limit = 2000;
     if (case_kind == CSC_CASE_HIT3) limit = 700;
+    if (case_kind == CSC_CASE_EDGE) limit = 700;
     case (csc_case_range(0, 3))
       0: return 12'd0;
       1: return 12'(csc_case_range(0, 16));
