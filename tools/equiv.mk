@@ -119,9 +119,10 @@ define reset_xcheck_bad
 	@echo "RESET XCHECK BAD-INPUT PASS: $(1) caught"
 endef
 
-# One reset seen while idle (the job count) and one only under traffic (a tile's result credits).
+# One reset seen while idle (the queue's count of stored jobs) and one only under traffic (a tile's result
+# credits).
 reset-xcheck-bad:
-	$(call reset_xcheck_bad,no-job-count-reset,rtl/csc_job_port.sv, *count_q <= 7'd0;)
+	$(call reset_xcheck_bad,no-queue-count-reset,rtl/csc_job_queue.sv, *stored <= 7'd0;)
 	$(call reset_xcheck_bad,no-result-credit-reset,rtl/csc_tile_result.sv, *credits <= CREDIT_W'(RESULT_CREDITS);)
 
 # MODEL CROSS-CHECK
