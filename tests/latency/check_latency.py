@@ -89,14 +89,16 @@ def check(figures, histograms, verdicts, bench, exit_code):
     if bench != ["BENCH PASS"]:
         faults.append(f"the bench printed {bench or 'no verdict'}, one BENCH PASS expected")
 
+    # A failing bench still leaves the monitor's figures to judge, so only missing lines stop here.
+    missing = []
     for name in FIGURES:
         if name not in figures:
-            faults.append(f"figure {name} missing")
+            missing.append(f"figure {name} missing")
     for name in ("delivery_latency_max", "subdivision_step_max"):
         if name not in verdicts:
-            faults.append(f"verdict for {name} missing")
-    if faults:
-        return faults
+            missing.append(f"verdict for {name} missing")
+    if missing:
+        return faults + missing
 
     # Bounds
     if figures["delivery_latency_max"] > DELIVERY_BOUND:
