@@ -1,4 +1,5 @@
-include = "signoff/begonia_csc.limits.toml"
+# The bump feed points come from flow/begonia_csc/bumps.tcl, which writes them at the floorplan.
+include = ["signoff/begonia_csc.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc.json"
 
 [files]
@@ -71,3 +72,7 @@ reason = "configuration holding register, stable while the request is high; the 
 scheme = "qualified"
 from = ["u_control.u_counter_cdc.holding"]
 reason = "counter holding register, stable while the acknowledge is high; the fabric copy loads through its clock gate only on the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "signoff/begonia_csc.power.toml"
+built = "build/begonia_csc/power/begonia_csc.power_sources.toml"
