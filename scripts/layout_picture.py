@@ -5,6 +5,7 @@ import pya
 gds = os.environ["PICTURE_GDS"]
 out = os.environ["PICTURE_OUT"]
 width = int(os.environ.get("PICTURE_WIDTH", "600"))
+highest = int(os.environ.get("PICTURE_TOP_METAL", "9"))
 
 view = pya.LayoutView()
 view.load_layout(gds, False)
@@ -14,7 +15,8 @@ view.clear_layers()
 # ASAP7 stream numbers with datatype 0, drawn lower metals first.
 metals = [(19, "#3050ff"), (20, "#ff3030"), (30, "#30c030"), (40, "#ffb000"),
           (50, "#30d0ff"), (60, "#ff40ff"), (70, "#f0f0f0"), (80, "#a0a0ff"), (90, "#ffff60")]
-for number, color in metals:
+# The top's M8 and M9 carry only the supply mesh, which would hide the rest.
+for number, color in metals[:highest]:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.fill_color = int(color[1:], 16)
