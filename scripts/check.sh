@@ -37,9 +37,9 @@ signoff_step() {
 
 # FUNCTION
 step tile-function signoff_step "$out/tile-function.txt" signoff/csc_tile.toml \
-    --only lock,design,bench,mutants --out "$out/so-tile-function"
+    --only lock,design,bench,coverage,mutants --out "$out/so-tile-function"
 step top-function signoff_step "$out/top-function.txt" signoff/begonia_csc.toml \
-    --only lock,design,bench,mutants --out "$out/so-top-function"
+    --only lock,design,bench,coverage,mutants --out "$out/so-top-function"
 step model-check make --no-print-directory model-check
 step control-bench make --no-print-directory -f tests/control/Makefile bench
 step reset-xcheck make --no-print-directory reset-xcheck
