@@ -662,3 +662,13 @@ that the flow times and repairs hold on the shift paths through the open
 clock gates (DR-8). Only the sign-off mode files hold them by case analysis,
 at 0 in func and at 1 in shift. The tile's timing views are written with
 them free as well.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 93f51ea, the first at which both levels went
+through the whole flow and sign-off. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+Synthesis keeps every register of the RTL (``set_register_policy keep`` and
+``set_keep_registers`` in the synthesis script), so that equivalence and the
+sign-off RTL check pair them by name.
