@@ -1,4 +1,22 @@
 name,figure,value
+begonia_csc,bench_cycles,9953
+begonia_csc,bench_job_ready_low_cycles,0
+begonia_csc,bench_result_latency_max,47
+begonia_csc,bench_segments_per_kcycle,1000
+begonia_csc,bench_window_cycles,8000
+begonia_csc,cell_area_um2,3807.93
+begonia_csc,core_area_um2,39473.8
+begonia_csc,die_area_um2,105040
+begonia_csc,excepted_endpoints,886
+begonia_csc,exceptions,10
+begonia_csc,hold_slack_ns,0.014781
+begonia_csc,max_delays_ns,1.25
+begonia_csc,period_ns,1.25
+begonia_csc,power_mw,135.081
+begonia_csc,setup_slack_ns,0.152695
+begonia_csc,synth_cells,13139
+begonia_csc,timed_endpoints,26461
+begonia_csc,wire_length_um,734022
 csc_tile,bench_cycles,9953
 csc_tile,bench_job_ready_low_cycles,0
 csc_tile,bench_result_latency_max,47
