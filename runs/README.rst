@@ -72,10 +72,60 @@ table gives the failing paths or report lines, the cause and the fix.
    * - `tile-03 <tile-03-chain-order.rst>`_
      - tile
      - 2fe1a04
-     - routed
-     - see record
+     - sign-off
+     - +31.6
      - 0
-     - +13.2 at FF
+     - +13.6 at FF
      - 0
      - 0
      - 4,239
+   * - tile-04, die from measured growth
+     - tile
+     - da38052
+     - sign-off
+     - +34.0
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 4,246
+   * - `top-03 <top-03-bus-wires.rst>`_
+     - top
+     - 27e5043
+     - extracted after routing
+     - +147.7
+     - 0
+     - +13.3 at FF
+     - 0
+     - 0
+     - n/a
+   * - top-04, M7 kept off the band
+     - top
+     - 8240ec2
+     - extracted after routing
+     - +136.0
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0
+     - n/a
+   * - `signoff tile <signoff-csc_tile.txt>`_
+     - tile
+     - 738cff5
+     - SIGNOFF PASS
+     - +34.0
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 4,246
+   * - `signoff top <signoff-begonia_csc.txt>`_
+     - top
+     - 3176578
+     - SIGNOFF PASS
+     - +152.7
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 3,808 (own cells)
