@@ -151,33 +151,26 @@ Hand-off views
 The Makefile builds every view under ``build/`` (``BUILD``). A stage runs
 again only when the content of its inputs changes.
 
-=======================  =====  ===============================================  ================
-view                     level  where                                            target
-=======================  =====  ===============================================  ================
-synthesized netlist      tile   ``build/csc_tile/synth/csc_tile.v``              ``tile-synth``
-placed layout (DEF)      tile   ``build/csc_tile/csc_tile_placed.def``           ``tile-place``
-placement reports        tile   ``build/csc_tile/reports/``                      ``tile-place``
-synthesized netlist      top    ``build/begonia_csc/synth/begonia_csc.v``        ``top-synth``
-bump list, feed points   top    ``build/begonia_csc/power/``                     ``top-floorplan``
-placed layout (DEF)      top    ``build/begonia_csc/begonia_csc_placed.def``     ``top-place``
-SDC, by mode             both   ``constraints/``                                 none, committed
-=======================  =====  ===============================================  ================
+=======================  =====  ================================================  =================
+view                     level  where                                             target
+=======================  =====  ================================================  =================
+synthesized netlist      tile   ``build/csc_tile/synth/csc_tile.v``               ``tile-synth``
+final netlist, DEF, GDS  tile   ``build/csc_tile/final/``                         ``tile-final``
+LEF abstract             tile   ``build/csc_tile/views/csc_tile.lef``             ``tile-views``
+Liberty at SS, TT, FF    tile   ``build/csc_tile/views/csc_tile_{SS,TT,FF}.lib``  ``tile-views``
+SPEF                     tile   ``build/csc_tile/views/csc_tile.spef``            ``tile-views``
+synthesized netlist      top    ``build/begonia_csc/synth/begonia_csc.v``         ``top-synth``
+bump list, feed points   top    ``build/begonia_csc/power/``                      ``top-floorplan``
+final netlist, DEF, GDS  top    ``build/begonia_csc/final/``                      ``top-final``
+SPEF at each corner      both   ``build/signoff/LEVEL/parasitics/``               ``signoff``
+flat timing              both   ``build/targets/flat/``                           ``own-targets``
+SDC, by mode             both   ``constraints/``                                  none, committed
+=======================  =====  ================================================  =================
 
-``make synth``, ``make floorplan`` and ``make place`` run every level through
-that stage. The top's stages read the tile's abstract and Liberty views, and
-no target writes them yet, so today these three stop at the top with a list
-of the missing inputs. ``tile-synth``, ``tile-floorplan`` and ``tile-place``
-run on their own.
-
-Still to come, with no target yet:
-
-- the tile's LEF abstract and its Liberty views at SS, TT and FF, in
-  ``build/csc_tile/views/``;
-- clock tree, routing and the final databases of both levels, with their GDS
-  in ``build/csc_tile/final/`` and ``build/begonia_csc/final/``;
-- the routed netlists, the LEF of the top, and SPEF for each corner at both
-  levels;
-- the flat timing results across the tile boundary.
+``make signoff`` builds both levels to GDS, runs the sign-off command at the
+tile and then at the top, and then the latency, scan shift, flat timing and
+target checks. The top has no LEF view of its own, since it is the last
+level of this block.
 
 The SDC files in ``constraints/`` are the hand-off constraints. The
 functional mode reads ``begonia_csc_func.sdc`` and the shift mode
