@@ -162,6 +162,7 @@ SPEF                     tile   ``build/csc_tile/views/csc_tile.spef``          
 synthesized netlist      top    ``build/begonia_csc/synth/begonia_csc.v``         ``top-synth``
 bump list, feed points   top    ``build/begonia_csc/power/``                      ``top-floorplan``
 final netlist, DEF, GDS  top    ``build/begonia_csc/final/``                      ``top-final``
+LEF abstract             top    ``build/begonia_csc/views/begonia_csc.lef``       ``top-views``
 SPEF at each corner      both   ``build/signoff/LEVEL/parasitics/``               ``signoff``
 flat timing              both   ``build/targets/flat/``                           ``own-targets``
 SDC, by mode             both   ``constraints/``                                  none, committed
@@ -169,8 +170,8 @@ SDC, by mode             both   ``constraints/``                                
 
 ``make signoff`` builds both levels to GDS, runs the sign-off command at the
 tile and then at the top, and then the latency, scan shift, flat timing and
-target checks. The top has no LEF view of its own, since it is the last
-level of this block.
+target checks. The top's own timing views are left to the chip, which
+times the final netlist with its SPEF and the SDC of each mode.
 
 The SDC files in ``constraints/`` are the hand-off constraints. The
 functional mode reads ``begonia_csc_func.sdc`` and the shift mode

@@ -194,14 +194,23 @@ $(TOP_STAMPS)/final.%: | $(TOP_ROUTE_STAMP)
 	cp $(TOP_WORK)/reports/asap7/$(TOP)/base/scan_chains.rpt $(TOP_FINAL)/scan_chains.rpt
 	echo $* > $@
 
+# VIEWS
+# The abstract takes seconds, so it is written again on every call.
+TOP_VIEWS := $(TOP_BUILD)/views
+
+top-views: $(TOP_FINAL_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
+		TOP_VIEWS=$(abspath $(TOP_VIEWS))
+
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
 cts: top-cts
 route: top-route
 final: top-final
+views: top-views
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views clean-top
