@@ -221,7 +221,7 @@ check:
 signoff: final views
 	signoff run signoff/csc_tile.toml
 	signoff run signoff/begonia_csc.toml
-	$(MAKE) --no-print-directory latency tile-scan own-targets
+	$(MAKE) --no-print-directory latency tile-scan top-scan own-targets
 
 synth: tile-synth
 floorplan: tile-floorplan
@@ -238,7 +238,7 @@ help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
 	@echo "make cts | route | final | views   the tile through that stage"
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views"
-	@echo "make tile-scan | tile-scan-bad             scan shift simulation of the final netlist"
+	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
 	@echo "make tool-versions                 versions of the tools in use"
