@@ -96,7 +96,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - +147.7
      - 0
      - +13.3 at FF
-     - 0
+     - 8 to 10 tracks, see record
      - 0
      - n/a
    * - top-04, M7 kept off the band
@@ -106,7 +106,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - +136.0
      - 0
      - +14.8 at FF
-     - 0
+     - 12 tracks on single edges, see top-03
      - 0
      - n/a
    * - `signoff tile <signoff-csc_tile.txt>`_
@@ -126,6 +126,6 @@ table gives the failing paths or report lines, the cause and the fix.
      - +152.7
      - 0
      - +14.8
-     - 0
+     - 12 tracks at global route
      - 0
      - 3,808 (own cells)

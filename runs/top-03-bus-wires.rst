@@ -23,3 +23,12 @@ detailed route          clean       clean
 A later run kept signals off M7 over the band with routing blockages between
 its supply shapes, which took M7 wire pieces in the band from 9,557 to 13
 (+136.0 ps, +14.8 ps, commit 8240ec2).
+
+Global routing of the top never reached zero overflow. With a layer
+adjustment of 0.10, 9 to 16 tracks stay over on single gcell edges at macro
+edges and channel mouths, each edge with free tracks on another layer, and
+detailed routing is clean (sign-off ``routing`` passes). Taller strips (23.76
+and 25.92 um gave 386 and 212 edges at an adjustment of 0.15), a wider queue
+channel, a lower channel density and more iterations did not clear this
+last overflow. The top took 5,492 hold buffers against the 1,500 that the
+plan's cell table allowed, most on flop inputs and RAM write data.
