@@ -653,9 +653,19 @@ the time to load a pattern.
 
 In shift both clock ports carry the 100 MHz scan clock and ``scan_en`` and
 ``test_mode`` are 1. No chain mixes the two clocks, so no lockup latches are
-needed. Every clock gate (``csc_clock_gate``) has a test enable that opens it
-in shift. At the top the test enable is ``scan_en``, and in the tile it is
-``scan_en`` or ``test_mode``.
+needed. Every clock gate (``csc_clock_gate``) has a test enable, and at both
+levels it is ``scan_en`` or ``test_mode``. So the gates are open whenever
+the tester holds test mode on, in shift and in capture alike, and a capture
+pulse loads every scan flop of the block.
+
+We chose this rule for two reasons. A pattern generator can then treat both
+levels as plain full scan, with no gate latch and no gate enable to model,
+and the tile's chains capture the same way whether they are run alone or
+through the top. The cost is that scan capture does not observe the gates'
+enable logic, since a gate is open in capture whatever its enable. The
+testbench checks that logic instead (section Clock gating). Up to RTL
+freeze the band's gates took ``scan_en`` alone, so the band and the tiles
+captured differently, and the band was changed to the rule above.
 
 The flow's SDC at both levels leaves ``scan_en`` and ``test_mode`` free, so
 that the flow times and repairs hold on the shift paths through the open

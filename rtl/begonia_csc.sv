@@ -90,10 +90,17 @@ module begonia_csc
   logic                           ev_fill;
   logic                           ev_conflict;
 
+  // test
+  logic                           gate_test_enable;
+
   // latency monitor
   logic                           job_accepted;
   logic [TAG_W-1:0]               job_accepted_tag;
   logic [TILES-1:0]               beat0_sent;
+
+  // CLOCK GATE TEST ENABLE
+  // Test mode keeps every band gate open in capture as well as in shift, as the tiles do.
+  assign gate_test_enable = scan_en || test_mode;
 
   // CONTROL
   csc_control u_control (
@@ -102,7 +109,7 @@ module begonia_csc
     .hclk        (hclk),
     .hresetn     (hresetn),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
+    .test_enable (gate_test_enable),
     .hsel        (hsel),
     .haddr       (haddr),
     .htrans      (htrans),
@@ -132,7 +139,7 @@ module begonia_csc
     .clk              (clk),
     .reset_n          (reset_n),
     .reset_now_n      (reset_now_n),
-    .scan_en          (scan_en),
+    .test_enable      (gate_test_enable),
     .job_valid        (job_valid),
     .job_data         (job_data),
     .job_ready        (job_ready),
@@ -175,7 +182,7 @@ module begonia_csc
     .clk             (clk),
     .reset_n         (reset_n),
     .reset_now_n     (reset_now_n),
-    .scan_en         (scan_en),
+    .test_enable     (gate_test_enable),
     .fill_valid      (fill_valid),
     .fill_addr       (fill_addr),
     .fill_word       (fill_word),
@@ -212,7 +219,7 @@ module begonia_csc
   csc_crossbar u_crossbar (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
+    .test_enable (gate_test_enable),
     .head_valid (head_valid),
     .head_data  (head_data),
     .job_grant  (job_grant),
@@ -232,7 +239,7 @@ module begonia_csc
     .clk           (clk),
     .reset_n       (reset_n),
     .reset_now_n   (reset_now_n),
-    .scan_en       (scan_en),
+    .test_enable   (gate_test_enable),
     .result_valid  (result_valid),
     .result_data   (result_data),
     .result_credit (result_credit),

@@ -3,7 +3,7 @@ module csc_config_cdc (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        handshake_enable,
-  input  logic        scan_en,
+  input  logic        test_enable,
   input  logic        job_enable,
   input  logic [7:0]  tile_enable,
   input  logic [11:0] padding,
@@ -60,7 +60,7 @@ module csc_config_cdc (
   csc_clock_gate u_holding_gate (
     .clk(hclk),
     .enable(start),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(holding_clock)
   );
 

@@ -4,7 +4,7 @@ module csc_counter_cdc (
   input  logic         hresetn,
   input  logic         copy_reset_n,
   input  logic         handshake_enable,
-  input  logic         scan_en,
+  input  logic         test_enable,
   input  logic         snapshot_write,
   output logic         snapshot_busy,
   output logic [191:0] copy,
@@ -64,7 +64,7 @@ module csc_counter_cdc (
   csc_clock_gate u_copy_gate (
     .clk(hclk),
     .enable(copy_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(copy_clock)
   );
 
@@ -94,7 +94,7 @@ module csc_counter_cdc (
   csc_clock_gate u_holding_gate (
     .clk(clk),
     .enable(load),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(holding_clock)
   );
 

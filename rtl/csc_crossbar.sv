@@ -4,7 +4,7 @@ module csc_crossbar
 (
   input  logic                         clk,
   input  logic                         reset_n,
-  input  logic                         scan_en,
+  input  logic                         test_enable,
 
   // queue head and dispatch
   input  logic                         head_valid,
@@ -56,7 +56,7 @@ module csc_crossbar
   csc_clock_gate u_dispatch_gate (
     .clk         (clk),
     .enable      (head_valid | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (dispatch_clk)
   );
 
@@ -82,7 +82,7 @@ module csc_crossbar
   csc_clock_gate u_stage1_gate (
     .clk         (clk),
     .enable      (read_valid | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (stage1_clk)
   );
 
@@ -97,7 +97,7 @@ module csc_crossbar
   csc_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      (dispatched2_q | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (stage2_clk)
   );
 
@@ -110,7 +110,7 @@ module csc_crossbar
   csc_clock_gate u_stage3_gate (
     .clk         (clk),
     .enable      (dispatched3_q | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (stage3_clk)
   );
 

@@ -5,7 +5,7 @@ module csc_fill_stage
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  reset_now_n,
-  input  logic                  scan_en,
+  input  logic                  test_enable,
 
   // fill link pins
   input  logic                  fill_valid,
@@ -78,7 +78,7 @@ module csc_fill_stage
   csc_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (fill_accepted | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (input_clk)
   );
 
@@ -114,7 +114,7 @@ module csc_fill_stage
   csc_clock_gate u_stage0_gate (
     .clk         (clk),
     .enable      (stage0_load | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (stage0_clk)
   );
 
@@ -126,7 +126,7 @@ module csc_fill_stage
   csc_clock_gate u_stage1_gate (
     .clk         (clk),
     .enable      (stage1_load | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (stage1_clk)
   );
 
@@ -148,7 +148,7 @@ module csc_fill_stage
   csc_clock_gate u_commit_gate (
     .clk         (clk),
     .enable      (commit_load | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (commit_clk)
   );
 

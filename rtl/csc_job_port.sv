@@ -5,7 +5,7 @@ module csc_job_port
   input  logic             clk,
   input  logic             reset_n,
   input  logic             reset_now_n,
-  input  logic             scan_en,
+  input  logic             test_enable,
 
   // job link pins
   input  logic             job_valid,
@@ -53,7 +53,7 @@ module csc_job_port
   csc_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (job_accepted | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
 

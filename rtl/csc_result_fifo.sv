@@ -4,7 +4,7 @@ module csc_result_fifo
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                scan_en,
+  input  logic                test_enable,
 
   // tile result port
   input  logic                result_valid,
@@ -73,28 +73,28 @@ module csc_result_fifo
   csc_clock_gate u_entry0_gate (
     .clk         (clk),
     .enable      (entry_load[0] | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (entry_clk[0])
   );
 
   csc_clock_gate u_entry1_gate (
     .clk         (clk),
     .enable      (entry_load[1] | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (entry_clk[1])
   );
 
   csc_clock_gate u_entry2_gate (
     .clk         (clk),
     .enable      (entry_load[2] | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (entry_clk[2])
   );
 
   csc_clock_gate u_entry3_gate (
     .clk         (clk),
     .enable      (entry_load[3] | ~reset_n),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (entry_clk[3])
   );
 

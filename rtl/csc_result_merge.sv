@@ -5,7 +5,7 @@ module csc_result_merge
   input  logic                           clk,
   input  logic                           reset_n,
   input  logic                           reset_now_n,
-  input  logic                           scan_en,
+  input  logic                           test_enable,
 
   // tile result ports
   input  logic [TILES-1:0]               result_valid,
@@ -47,7 +47,7 @@ module csc_result_merge
   csc_result_fifo u_fifo0 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[0]),
     .result_data   (result_data[0]),
     .result_credit (result_credit[0]),
@@ -59,7 +59,7 @@ module csc_result_merge
   csc_result_fifo u_fifo1 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[1]),
     .result_data   (result_data[1]),
     .result_credit (result_credit[1]),
@@ -71,7 +71,7 @@ module csc_result_merge
   csc_result_fifo u_fifo2 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[2]),
     .result_data   (result_data[2]),
     .result_credit (result_credit[2]),
@@ -83,7 +83,7 @@ module csc_result_merge
   csc_result_fifo u_fifo3 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[3]),
     .result_data   (result_data[3]),
     .result_credit (result_credit[3]),
@@ -95,7 +95,7 @@ module csc_result_merge
   csc_result_fifo u_fifo4 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[4]),
     .result_data   (result_data[4]),
     .result_credit (result_credit[4]),
@@ -107,7 +107,7 @@ module csc_result_merge
   csc_result_fifo u_fifo5 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[5]),
     .result_data   (result_data[5]),
     .result_credit (result_credit[5]),
@@ -119,7 +119,7 @@ module csc_result_merge
   csc_result_fifo u_fifo6 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[6]),
     .result_data   (result_data[6]),
     .result_credit (result_credit[6]),
@@ -131,7 +131,7 @@ module csc_result_merge
   csc_result_fifo u_fifo7 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .test_enable       (test_enable),
     .result_valid  (result_valid[7]),
     .result_data   (result_data[7]),
     .result_credit (result_credit[7]),

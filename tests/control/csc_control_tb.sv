@@ -51,7 +51,7 @@ module csc_control_tb;
     .hclk(hclk),
     .hresetn(hresetn),
     .test_mode(test_mode),
-    .scan_en(scan_en),
+    .test_enable(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
