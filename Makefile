@@ -217,6 +217,7 @@ check:
 # then the project's own checks of what it does not measure.
 -include tools/latency.mk
 -include mk/signoff.mk
+-include mk/pictures.mk
 
 signoff: final views
 	signoff run signoff/csc_tile.toml
