@@ -36,7 +36,8 @@ TILE_SDC ?= constraints/$(TILE).sdc
 TILE_FUNC_SDC ?= constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC ?= constraints/$(TILE)_shift.sdc
 TILE_VIEWS_SDC ?= constraints/$(TILE)_views.sdc
-TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null)
+TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null) \
+	constraints/$(TILE)_budgets.sdc
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
@@ -63,7 +64,7 @@ TILE_CTS_INPUTS := $(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/c
 	$(TILE_FLOW)/report_stage.tcl $(TILE_SDC_FILES) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
 TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl
 TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
-TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC) \
+TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC) constraints/$(TILE)_budgets.sdc \
 	$(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_VIEWS_SDC) 2>/dev/null)
 
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))

@@ -10,35 +10,35 @@ set_load 5 [get_ports *]
 # BUDGETS FROM THE MEAN CLOCK ARRIVAL
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
+source constraints/csc_tile_budgets.sdc
 
 # BEAT PORT
 set beat_inputs [get_ports {beat_valid beat_index[*] beat_data[*]}]
-set_input_delay {*}$clk_outside -max 700 $beat_inputs
-set_input_delay {*}$clk_outside -min 0 $beat_inputs
-set_output_delay {*}$clk_outside -max 800 [get_ports beat_credit]
-set_output_delay {*}$clk_outside -min 0 [get_ports beat_credit]
+set_input_delay {*}$clk_outside -max $tile_input_max $beat_inputs
+set_input_delay {*}$clk_outside -min $tile_input_min $beat_inputs
+set_output_delay {*}$clk_outside -max $tile_output_max [get_ports beat_credit]
+set_output_delay {*}$clk_outside -min $tile_output_min [get_ports beat_credit]
 
 # RESULT PORT
 set result_outputs [get_ports {result_valid result_data[*]}]
-set_output_delay {*}$clk_outside -max 800 $result_outputs
-set_output_delay {*}$clk_outside -min 0 $result_outputs
-set_input_delay {*}$clk_outside -max 700 [get_ports result_credit]
-set_input_delay {*}$clk_outside -min 0 [get_ports result_credit]
+set_output_delay {*}$clk_outside -max $tile_output_max $result_outputs
+set_output_delay {*}$clk_outside -min $tile_output_min $result_outputs
+set_input_delay {*}$clk_outside -max $tile_input_max [get_ports result_credit]
+set_input_delay {*}$clk_outside -min $tile_input_min [get_ports result_credit]
 
 # EVENTS
-set_output_delay {*}$clk_outside -max 800 [get_ports node_done]
-set_output_delay {*}$clk_outside -min 0 [get_ports node_done]
+set_output_delay {*}$clk_outside -max $tile_output_max [get_ports node_done]
+set_output_delay {*}$clk_outside -min $tile_output_min [get_ports node_done]
 
 # RESET
 # The band drives rst_n from a register on clk, so it is timed like the other inputs.
-set_input_delay {*}$clk_outside -max 700 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$clk_outside -max $tile_input_max [get_ports rst_n]
+set_input_delay {*}$clk_outside -min $tile_input_min [get_ports rst_n]
 
 # TEST ENABLES
-# scan_en and test_mode cross the band like the functional inputs, so they share their budget.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_outside -max 700 $test_inputs
-set_input_delay {*}$clk_outside -min 0 $test_inputs
+set_input_delay {*}$clk_outside -max $tile_test_input_max $test_inputs
+set_input_delay {*}$clk_outside -min $tile_input_min $test_inputs
 
 # SCAN CHAINS
 set scan_budget [expr {0.25 * [get_property [get_clocks clk] period]}]

@@ -495,43 +495,68 @@ AHB-Lite outputs                     out   1,125     1,300   requirements
 
 Tile ports:
 
-====  =======  ======  =====================================================
-dir   outside  inside  ports
-====  =======  ======  =====================================================
-in    700      510     ``beat_valid``, ``beat_index``, ``beat_data``,
-                       ``result_credit``, ``rst_n``, ``scan_en``,
-                       ``test_mode``
-out   800      410     ``beat_credit``, ``result_valid``, ``result_data``,
-                       ``node_done``
-both  25%              ``scan_in``, ``scan_out``
-====  =======  ======  =====================================================
+====  ============  ======  ===============================================
+dir   outside       inside  ports
+====  ============  ======  ===============================================
+in    0 to 950      260     ``beat_valid``, ``beat_index``, ``beat_data``,
+                            ``result_credit``, ``rst_n``
+in    0 to 750      460     ``scan_en``, ``test_mode``
+out   -25 to 800    410     ``beat_credit``, ``result_valid``,
+                            ``result_data``, ``node_done``
+both  25%                   ``scan_in``, ``scan_out``
+====  ============  ======  ===============================================
 
 Every tile input goes straight into a register at the port edge and every
 output leaves from one (Begonia-CSC interface, section Tile ports), so the
-tile needs little of the cycle. A pin's wire to its register and the setup
-fit in 510 ps, and clock-to-output and the wire to the pin in 410 ps. The
-band gets the rest, because its side holds the long wires. The shares add up
-to the period at each boundary (700 + 510 + 40 and 800 + 410 + 40 ps), so a
-flat path across the boundary meets the clock when both levels meet their
-shares.
+tile needs little of the cycle, and the band gets the rest because its side
+holds the long wires. The shares add up to the period at each boundary
+(950 + 260 + 40 and 800 + 410 + 40 ps), so a flat path across the boundary
+meets the clock when both levels meet their shares. The early side says
+that the band's beats never arrive before the tile's mean clock, and that
+the band needs each output held 25 ps after it.
 
-On the input side the band's 700 ps cover the launching register (about
-55 ps), the buffer tree from a port's select lines to its 192 selects, the
-select itself and the bus wire. The farthest ports are those of the west
-tiles (``u_tile0`` and ``u_tile4``), about 215 um from the centre channel
-(half the die's width and half the band's height). A buffered wire at SS
-takes about 1.75 ps/um (our first estimate was 330 ps for 190 um), so
-215 um take about 375 ps, and about 270 ps are left for the register, the
-select-line tree and the select. On the output
-side the 800 ps cover the same wire back to the tile's result FIFO, credit
-counter and node counter in the band.
+We derived the budgets from the routed top at RTL freeze (commit 3176578),
+with each tile as its view, counting from each tile's mean register clock
+arrival (its clock pin's arrival plus the tile's own mean latency of
+160 ps at SS and 101 ps at FF). ``make tile-budgets`` measures the same
+figures on every routed top:
+
+=====================  ==========  ===========  ==============  ===========
+ports                  band at SS  budget       band at FF      budget
+=====================  ==========  ===========  ==============  ===========
+``beat_data``          411 to 890  950          57 to 238       0
+other beat inputs,     213 to 781  950          45 to 281       0
+``rst_n``
+``scan_en``,           451 to 664  750          26 to 154       0
+``test_mode``
+outputs (need after    37 to 687   800          -13 to 186      -25
+the pin)
+=====================  ==========  ===========  ==============  ===========
+
+- Inputs. The band's beats take up to 890 ps (``u_tile2``), most of it the
+  bus wire along the strip and the port select, after a launching register
+  that is clocked about 40 ps after the tiles' mean. The budget of 950 ps leaves the
+  band 60 ps. Inside, the worst beat pin of the frozen tile needed 231 ps
+  from the pin to its register's setup, within the 260 ps left.
+- ``scan_en`` and ``test_mode`` are held steady in every mode and are timed
+  at 1.25 ns only in the flow, so that the shift paths get repaired. Inside
+  the tile they drive buffer trees to 6,186 flops, which took 410 ps at SS,
+  more than the beats' 260 ps, so they take 750 ps outside. The band uses
+  664 ps.
+- Outputs. The band needs a result or credit at most 687 ps before the next
+  edge (``node_done`` of ``u_tile7`` into the node counter), and the budget
+  of 800 ps leaves it 113 ps. Inside, the frozen tile's slowest output took
+  348 ps after its mean clock, within the 410 ps left.
+- Hold. The band's shortest beat delay is 26 ps at FF, over the budget of
+  0. At the result pins the band's hold check asks for data that stays
+  13 ps past the tile's mean clock, and the tile holds its outputs at least
+  25 ps (the frozen tile's earliest output came 49 ps after its mean clock).
 
 The top is timed with the tile as a Liberty cell, whose input pins only ask
-for the tile's own setup, so the top's own reports do not hold the band to
-700 ps. Flat timing across the boundary checks it. At the top's first
-placement with the abstract of the placed three-context tile, beat data
-reached the tile ports at up to 885 ps, so the band does not hold this
-budget yet.
+for the tile's own setup, so the top's own reports would not see the band
+use more than its share. ``make tile-budgets`` is part of ``make signoff``
+and fails on any tile pin outside these budgets, and flat timing checks the
+paths across the boundary as a whole.
 
 Latency bounds
 ~~~~~~~~~~~~~~

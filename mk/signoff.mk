@@ -51,6 +51,42 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 		$(STA) -no_splash -no_init -exit scripts/flat_timing.tcl > $@ 2>&1 || echo "FLAT $* FAIL (exit $$?)" >> $@
 	@tail -2 $@
 
+# TILE PORT BUDGETS
+# The routed top held to the tile's budgets, late at SS and early at FF, with each tile as its view.
+TILE_BUDGETS ?= constraints/csc_tile_budgets.sdc
+TILE_VIEWS_DIR ?= $(BUILD)/csc_tile/views
+BUDGET_CORNERS := SS FF
+
+budget_settings = BUDGET_CORNER=$(1) BUDGET_ROOT=$(CURDIR) \
+	BUDGET_LIBERTY="$(call flat_liberty,$(1)) $(TILE_VIEWS_DIR)/csc_tile_$(1).lib" \
+	BUDGET_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v BUDGET_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef \
+	BUDGET_TILE_REPORT=$(TILE_VIEWS_DIR)/csc_tile_$(1).rpt BUDGET_FILE=$(2) \
+	BUDGET_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7"
+
+tile-budgets: $(foreach corner,$(BUDGET_CORNERS),$(TARGETS)/budgets/$(corner).log)
+	@grep -h '^BUDGET ' $^ | grep -E 'budgets|_worst_|range|PASS|FAIL'
+	@! grep -l ' FAIL' $^
+
+$(TARGETS)/budgets/%.log: scripts/tile_budgets.tcl $(call flat_liberty,SS) $(call flat_liberty,FF) FORCE
+	mkdir -p $(@D)
+	$(call budget_settings,$*,$(TILE_BUDGETS)) timeout $(TARGETS_TIMEOUT_S) \
+		$(STA) -no_splash -no_init -exit scripts/tile_budgets.tcl > $@ 2>&1 || echo "BUDGET $* FAIL (exit $$?)" >> $@
+	@tail -1 $@
+
+# An input budget of 600 ps, under the band's arrival, must fail.
+tile-budgets-bad: $(call flat_liberty,SS)
+	mkdir -p $(TARGETS)/bad
+	sed 's/^set tile_input_max .*/set tile_input_max 600/' $(TILE_BUDGETS) > $(TARGETS)/bad/budgets.sdc
+	$(call budget_settings,SS,$(TARGETS)/bad/budgets.sdc) timeout $(TARGETS_TIMEOUT_S) \
+		$(STA) -no_splash -no_init -exit scripts/tile_budgets.tcl > $(TARGETS)/bad/budgets.log 2>&1; status=$$?; \
+	grep -E 'MISS|FAIL' $(TARGETS)/bad/budgets.log | head -3; \
+	if [ $$status -ne 0 ] && grep -q 'MISS' $(TARGETS)/bad/budgets.log && \
+		grep -q '^BUDGET SS FAIL' $(TARGETS)/bad/budgets.log; then \
+		echo "tile budgets: the bad input fails as it must"; \
+	else \
+		echo "tile budgets: the bad input was not caught"; exit 1; \
+	fi
+
 # TARGETS FROM FILES
 check-targets:
 	python3 scripts/check_targets.py --tile-def $(TILE_FINAL_DEF) --tile-lef $(TILE_VIEW_LEF) \
@@ -62,8 +98,8 @@ check-targets-bad: $(call flat_liberty,SS)
 	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v STA=$(STA) \
 	FLAT_LIBERTY="$(call flat_liberty,SS)" bash tests/targets/bad_input.sh
 
-own-targets: flat-timing check-targets
+own-targets: flat-timing tile-budgets check-targets
 
 FORCE:
 
-.PHONY: flat-timing check-targets check-targets-bad own-targets FORCE
+.PHONY: flat-timing tile-budgets tile-budgets-bad check-targets check-targets-bad own-targets FORCE

@@ -14,9 +14,10 @@ sdc = ["constraints/csc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/csc_tile_shift.sdc"]
 
-# Tile port budgets are the project's: inputs arrive 700 ps after the clock and
-# outputs are required 800 ps before the next edge, which leaves the band's wires
-# and selects the rest of the cycle.
+# Tile port budgets are the project's, derived from the routed top: the band's
+# beats reach the tile pins at most 890 ps after the tile's mean clock arrival
+# and it needs the tile's outputs at most 687 ps before the next edge. scan_en
+# and test_mode are held steady in every mode and take a budget of their own.
 [[timing.port]]
 name = ["scan_in*"]
 input_pct = [0.0, 25.0]
@@ -26,9 +27,13 @@ name = ["scan_out*"]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.800]
+input_ns = [0.0, 0.950]
+output_ns = [-0.025, 0.800]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

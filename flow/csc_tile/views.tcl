@@ -25,11 +25,15 @@ set views $::env(TILE_VIEWS)
 file mkdir $views
 set latest 0.0
 set earliest 1e9
+set sum 0.0
+set count 0
 set slowest 0.0
 set slowest_pin ""
 foreach pin [all_registers -clock_pins] {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
     set slew [get_property $pin slew_max]
     if {$slew > $slowest} {
         set slowest $slew
@@ -39,6 +43,8 @@ foreach pin [all_registers -clock_pins] {
 set report [open $views/$::env(DESIGN_NAME)_$corner.rpt w]
 puts $report [format "corner %s: clock latency %.1f to %.1f ps, slowest register clock edge %.1f ps at %s" \
     $corner $earliest $latest $slowest $slowest_pin]
+# The tile's port budgets count from this mean, midway between early and late at each register.
+puts $report [format "corner %s: mean clock latency %.1f ps over %d registers" $corner [expr {$sum / $count}] $count]
 puts $report [format "setup slack %.1f ps, hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 close $report
 
