@@ -352,19 +352,20 @@ the tiles' M5 pins stand on tracks.
 =====================  ==========================================  ============
 size                   rule                                        um
 =====================  ==========================================  ============
-tile pitch             tile width + 10 um, snapped down            81.216
+tile pitch             tile width + 10 um, snapped down            79.920
 channel between tiles  pitch - tile width                          9.936
-tile row               3 pitches + tile width                      314.928
+tile row               3 pitches + tile width                      309.744
 band width needed      from the macros (below)                     285.120
-die width              the larger of the two                       314.928
-tile row height        tile height, snapped up                     108.000
+die width              the larger of the two                       309.744
+tile row height        tile height, snapped up                     105.840
 band height            from the macros (below)                     127.440
-die height             2 tile rows + band                          343.440
+die height             2 tile rows + band                          339.120
 =====================  ==========================================  ============
 
-With three contexts the tile rows are 29.8 um wider than the band needs, and
-that width goes to the band's centre channel, which grows from 14.688 to
-44.496 um. The die is 0.108 mm2, and the tiles cover 56% of it.
+The sizes are those of the frozen tile (69.984 x 104.760 um). With three
+contexts the tile rows are 24.6 um wider than the band needs, and that width
+goes to the band's centre channel, which grows from 14.688 to 39.312 um. The
+die is 0.105 mm2, and the tiles cover 56% of it.
 
 Band
 ~~~~
@@ -641,8 +642,8 @@ VDD and VSS bumps alternate on a 25 um checkerboard, so a rail's bumps stand
 50 um apart along a row or column and 35 um apart diagonally, within the
 50 um allowed. Each pad is 16 um wide and is fed at points 4 um apart along
 every M9 strap of its rail under it, because one feed point a bump on the
-thin M9 reads about 3.5% over a bank (DR-12). The 314.928 x 343.440 um die
-holds 12 x 14 = 168 bumps. The floorplan step writes the bump list and the
+thin M9 reads about 3.5% over a bank (DR-12). The 309.744 x 339.120 um die
+holds 12 x 13 = 156 bumps. The floorplan step writes the bump list and the
 feed points as sign-off's power sources.
 
 Test
