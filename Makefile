@@ -225,6 +225,10 @@ signoff: final views
 	signoff run signoff/begonia_csc.toml
 	$(MAKE) --no-print-directory latency tile-scan top-scan own-targets
 
+# HAND-OFF
+# The views for chip integration, one folder a level, from the final layouts and the flat timing.
+-include mk/handoff.mk
+
 synth: tile-synth
 floorplan: tile-floorplan
 place: tile-place
@@ -243,6 +247,7 @@ help:
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
+	@echo "make handoff                       views for chip integration in $(BUILD)/handoff"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
