@@ -306,27 +306,32 @@ Tile outline
 
 The outline script (``flow/csc_tile/floorplan.tcl``) runs before the
 floorplan is made. It takes the netlist area, adds the growth from swapping
-every flop for its scan twin, adds 10% for the clock tree, hold buffers and
+every flop for its scan twin, adds 6% for the clock tree, hold buffers and
 timing repair, and adds the well taps. The core holds this final cell area at
 the locked 62% utilization with a height of 1.5 times its width, and the die
 adds a margin of 1.08 um (four rows) around the core. Widths snap to
 0.432 um (8 sites, 9 M5 tracks) and heights to 0.54 um (two rows, so that
 the mirrored copies at the top share one rail pattern).
 
+The growth of 6% is what the routed tile measured over its scan netlist
+(5.8%, from 4,006 to 4,239 um2) once the chains were stitched by clock gate.
+At commit 834e328 the outline script gave:
+
 =============================  ===========  ===============================
 item                           area (um2)   note
 =============================  ===========  ===============================
-netlist                        3,554.9      21,191 cells
+netlist                        3,556.8      21,234 cells
 scan swap                      451.0        6,186 flops
-tree and repair, 10%           400.6
-taps                           38.3         1,312, estimated
-final cell area                4,444.7
-core                           7,241.0      69.120 x 104.760 um, 61.4%
-die                            7,621.3      71.280 x 106.920 um
+tree and repair, 6%            240.5
+taps                           37.2         1,275, estimated
+final cell area                4,285.4
+core                           6,958.7      67.824 x 102.600 um, 61.6%
+die                            7,331.5      69.984 x 104.760 um
 =============================  ===========  ===============================
 
-In the first three-context placement the cells fill 57.3% of the core, and
-the rest of the 62% is left for the tree, the hold buffers and repair.
+The routed tile of that commit has 4,271.7 um2 of cells, 61.4% of its core
+(61.9% with the taps). The outline is the one frozen at RTL freeze, which the
+specification's limits hold as a goal of at most 7,332 um2.
 
 All 255 signal ports lie on the south edge on M5. South is the short edge,
 and it faces the band in both rows of the top. The pin script
