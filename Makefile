@@ -217,13 +217,14 @@ check:
 # The sign-off command at each level, the tile first since the top's levels check reads its run,
 # then the project's own checks of what it does not measure.
 -include tools/latency.mk
+-include tools/gates.mk
 -include mk/signoff.mk
 -include mk/pictures.mk
 
 signoff: final views
 	signoff run signoff/csc_tile.toml
 	signoff run signoff/begonia_csc.toml
-	$(MAKE) --no-print-directory latency tile-scan top-scan own-targets
+	$(MAKE) --no-print-directory latency gate-check tile-scan top-scan own-targets
 
 # HAND-OFF
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.

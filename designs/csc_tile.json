@@ -58,6 +58,7 @@
    "models/fakeregfile_64x64.v",
    "tb/csc_model_pkg.sv",
    "tb/csc_cases_pkg.sv",
+   "tb/csc_gate_pkg.sv",
    "tb/csc_tb.sv"
   ],
   "inc": [],

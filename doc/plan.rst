@@ -704,6 +704,103 @@ clock gates (DR-8). Only the sign-off mode files hold them by case analysis,
 at 0 in func and at 1 in shift. The tile's timing views are written with
 them free as well.
 
+Clock gating
+------------
+
+Every clock gate stands behind ``csc_clock_gate`` and clocks one register
+group. A gate is open at a rising edge exactly when one of its registers
+loads at that edge, as the table below gives. It is also open while the
+synchronous reset of its level is asserted (the band's ``reset_n``, or the
+tile's registered reset) and while its test enable is high (``scan_en`` or
+``test_mode``). In every other cycle it is closed. The three holding and copy
+registers of the crossings are the exceptions to the reset rule, as the
+table says.
+
+Band gates, on ``clk`` unless the table says otherwise:
+
+==========================================  ================================  ==================================================
+gate                                        registers                         open exactly at the edges where
+==========================================  ================================  ==================================================
+``u_job_port.u_data_gate``                  job input register                a job is accepted at the job port
+``u_fill.u_input_gate``                     fill input register               a fill word is accepted
+``u_fill.u_stage0_gate``                    staged address and word 0         the input register holds a word 0 (the edge after
+                                                                              its acceptance)
+``u_fill.u_stage1_gate``                    staged word 1                     the input register holds a word 1 that is staged
+                                                                              (section Fills and jobs on one segment)
+``u_fill.u_commit_gate``                    commit register                   a word 2 that commits enters the empty commit
+                                                                              register, once for each such word, after its
+                                                                              acceptance
+``u_crossbar.u_dispatch_gate``              dispatch register                 a job waits at the queue head, which is read again
+                                                                              at every edge until the job is dispatched
+``u_crossbar.u_stage1_gate``                segment register, tail 1          edge 4 of a dispatched job
+``u_crossbar.u_stage2_gate``                high half copy, tail 2            edge 5 of a dispatched job
+``u_crossbar.u_stage3_gate``                tail 3                            edge 6 of a dispatched job
+``u_results.u_fifo<t>.u_entry<k>_gate``     entry k of tile t's result FIFO   a result of tile t arrives while the write pointer
+                                                                              is k
+``u_control.u_config_cdc.u_holding_gate``   configuration holding register    a configuration round starts (``hclk``, never for
+                                                                              a reset)
+``u_control.u_counter_cdc.u_holding_gate``  counter holding register          the compute side sees a snapshot request that it
+                                                                              has not acknowledged, out of reset (never for a
+                                                                              reset)
+``u_control.u_counter_cdc.u_copy_gate``     fabric counter copy               the fabric side sees a snapshot round's
+                                                                              acknowledge, and during ``hresetn`` and one
+                                                                              ``hclk`` cycle after it (``hclk``)
+==========================================  ================================  ==================================================
+
+Tile gates, in each of the eight tiles. A job's four control points pass the
+front end one a cycle, and its stages advance together, so a point enters a
+stage only at an edge where the pipeline advances:
+
+========================================================  ============================  ==============================================
+gate                                                      registers                     open exactly at the edges where
+========================================================  ============================  ==============================================
+``u_input.g_buffer[b].g_gate[k].u_gate``                  beat k of job buffer b        beat k of a job for buffer b is in the beat
+                                                                                        input register
+``u_front_end.u_interpolate.u_delta_gate``                start values and deltas       a control point is read from the buffer
+``u_front_end.u_interpolate.u_time_gate``                 shutter time                  control point 0 is read
+``u_front_end.u_interpolate.u_step_gate``                 partial products              a point enters the step stage
+``u_front_end.u_interpolate.u_origin_gate``               origin                        point 0 enters the step stage
+``u_front_end.u_interpolate.u_offset_gate``               offsets and radius            a point enters the offset stage
+``u_front_end.u_project.u_rotation_gate``                 rotation                      point 0 enters the offset stage
+``u_front_end.u_project.u_product_gate``                  products                      a point enters the product stage
+``u_front_end.u_project.u_point_gate``                    projected point               a point enters the sum stage
+``u_front_end.u_tail_gate``                               job tail                      control point 3 is read
+``u_front_end.g_slot[k].u_slot_gate``                     root slot k                   point k is collected
+``u_front_end.u_root_tail_gate``                          root tail                     point 0 is collected
+``u_subdivide.u_read_gate``                               stack read register           a node is read from a stack
+``u_subdivide.u_half_gate``                               halving register              the node read at the edge before is halved
+``u_subdivide.g_context[c].u_context.g_entry[j].u_gate``  stack entry j of context c    a root is loaded into context c (j = 0), or a
+                                                                                        node of depth 0 or 1 of context c, read from
+                                                                                        entry j or j - 1, is in its slab test stage
+``u_subdivide.g_context[c].u_context.u_job_gate``         tag, t range and padding of   a root that passed the root test is loaded
+                                                          context c                     into context c
+========================================================  ============================  ==============================================
+
+A node of depth 0 or 1 read from entry i writes its right child into entry i
+and its left child into entry i + 1, whether they pass or not, and only the
+passing children become valid. A node of depth 2 writes no entry. So each job
+opens the band's three stage gates, one result FIFO entry and the beat, time,
+origin, rotation, tail and slot gates once, the dispatch gate at least once,
+the delta, step, offset, product and point gates four times, the read and
+halving gates once a node, and the entry gates as its traversal gives.
+
+The bench checks this rule in the clock gate runs (``make gate-check``), which
+bind a monitor to every gate cell and add ``+gate_check``. Sign-off's bench may not reach inside
+the design, so its runs cannot see the gates. The job input, fill input and
+staging gates are checked at every edge against the transfers at the ports.
+The commit gate never opens ahead of the committing words 2 and has opened
+once for each of them when the fill port has been quiet for 16 cycles. Every
+gate behind the queue must be closed at every edge with no job in flight, and
+whenever the last job in flight has returned its result, each kind's openings
+since the last reset must equal the loads of the returned jobs, from the
+reference model's traversal. Each result FIFO must have opened once for each
+job of its tile. The configuration holding gate may open at most once for each
+write of CTRL or PAD or fabric reset and twice for each compute reset, the
+counter holding gate at most once for each snapshot request and compute reset,
+and the fabric copy gate at most once for each snapshot request. Counting
+starts at the sixth ``clk`` edge after an ``rst_n`` release, the first at
+which no synchronous reset holds a gate open.
+
 RTL freeze
 ----------
 

@@ -17,7 +17,7 @@ LANE_CORES=6
 # STEPS
 # Every step below runs once and counts once, in this order in the summary.
 steps=(tile-function top-function model-check control-bench reset-xcheck latency bad-inputs
-    latency-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early tile-floorplan-check
+    latency-bad-inputs gate-check gate-check-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early tile-floorplan-check
     floorplan-check-bad-input tile-views top-synth top-early)
 
 # STEP RUNNER
@@ -65,6 +65,8 @@ tile_lane() {
     step latency make --no-print-directory -f tools/latency.mk latency
     step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad
     step latency-bad-inputs make --no-print-directory -f tools/latency.mk latency-bad
+    step gate-check make --no-print-directory -f tools/gates.mk gate-check
+    step gate-check-bad-inputs make --no-print-directory -f tools/gates.mk gate-check-bad
 
     step tile-place make --no-print-directory tile-place
     step tile-equiv make --no-print-directory tile-equiv
