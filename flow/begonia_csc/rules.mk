@@ -202,6 +202,20 @@ top-views: $(TOP_FINAL_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
 		TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
+# HOLD BUFFERS AND CROWDED EDGES
+# The hold buffers of the final layout by class, with the skew and requirement behind each
+# class, and the gcell edges that global routing left over capacity by layer and source.
+top-hold-classes: $(TOP_FINAL_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_classes \
+		TOP_HOLD_ODB=6_final.odb TOP_HOLD_SDC=6_final.sdc \
+		TOP_HOLD_REPORT=$(abspath $(TOP_BUILD)/reports/final_hold_classes.rpt)
+
+top-crowded-edges: $(TOP_ROUTE_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/crowded_edges.tcl) \
+		RUN_LOG_NAME_STEM=crowded_edges TOP_EDGES_ODB=5_1_grt.odb TOP_EDGES_SDC=5_1_grt.sdc \
+		TOP_EDGES_CONGESTION=$(TOP_WORK)/reports/asap7/$(TOP)/base/congestion_post_long_wires.rpt \
+		TOP_EDGES_REPORT=$(abspath $(TOP_BUILD)/reports/grt_crowded_edges.rpt)
+
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
@@ -213,4 +227,5 @@ views: top-views
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views clean-top \
+	top-hold-classes top-crowded-edges
