@@ -8,4 +8,4 @@ set tile_output_min -25
 
 # scan_en and test_mode are held steady in every mode, so they take a budget of their own that their buffer
 # trees inside the tile fit in.
-set tile_test_input_max 750
+set tile_test_input_max 800

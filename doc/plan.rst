@@ -43,6 +43,32 @@ the planned tile size is corrected to about 21,500 cells. The third context
 also raises the loop's capacity from 1.14 to 1.71 jobs a cycle, which leaves
 margin for the exactly loaded result link.
 
+The top's own cells came out above the planned 18,000, because the bus to
+the tiles and the hold buffers each took far more than planned. The unit
+split was measured on the routed top of commit 07ddcc7
+(``flow/begonia_csc/hold_classes.tcl`` and a count by unit name), and the
+hold buffers, the clock tree and the total on the routed top of commit
+7189797 with the memory clock lead (runs, Top 04):
+
+======================================  =========  ==========  ==========
+top unit                                planned    07ddcc7     7189797
+======================================  =========  ==========  ==========
+crossbar selects and bus to the tiles   5,000      10,186
+band data registers                     3,500      in units
+job port, queue, dispatcher, credits    1,500      1,381
+banks and fill staging                  1,500      3,658
+result FIFOs and merge                  3,000      3,968
+AHB-Lite, crossings, counters           2,000      2,167
+port buffers                                       224
+units and port buffers                  16,500     21,584      21,479
+clock tree                                         487         492
+hold buffers                            1,500      5,492       4,795
+top total                               18,000     27,563      26,766
+======================================  =========  ==========  ==========
+
+Registers and clock gates count with their unit, and the other logic and
+repair buffers with the first named register or macro that they feed.
+
 Arithmetic
 ----------
 
@@ -506,7 +532,7 @@ dir   outside       inside  ports
 ====  ============  ======  ===============================================
 in    0 to 950      260     ``beat_valid``, ``beat_index``, ``beat_data``,
                             ``result_credit``, ``rst_n``
-in    0 to 750      460     ``scan_en``, ``test_mode``
+in    0 to 800      410     ``scan_en``, ``test_mode``
 out   -25 to 800    410     ``beat_credit``, ``result_valid``,
                             ``result_data``, ``node_done``
 both  25%                   ``scan_in``, ``scan_out``
@@ -533,7 +559,7 @@ ports                  band at SS  budget       band at FF      budget
 ``beat_data``          411 to 890  950          57 to 238       0
 other beat inputs,     213 to 781  950          45 to 281       0
 ``rst_n``
-``scan_en``,           451 to 664  750          26 to 154       0
+``scan_en``,           451 to 766  800          26 to 154       0
 ``test_mode``
 outputs (need after    37 to 687   800          -13 to 186      -25
 the pin)
@@ -546,9 +572,12 @@ the pin)
   from the pin to its register's setup, within the 260 ps left.
 - ``scan_en`` and ``test_mode`` are held steady in every mode and are timed
   at 1.25 ns only in the flow, so that the shift paths get repaired. Inside
-  the tile they drive buffer trees to 6,186 flops, which took 410 ps at SS,
-  more than the beats' 260 ps, so they take 750 ps outside. The band uses
-  664 ps.
+  the tile they drive buffer trees to 6,186 flops, which took 410 ps at SS
+  in the frozen tile and 315 ps in the tile closed to these budgets, more
+  than the beats' 260 ps. In the band they come from the west pins through
+  the tree that also reaches the band's 4,760 scan flops, and took 664 ps
+  on the top of commit 3176578 and 766 ps on a later top, so they take
+  800 ps outside.
 - Outputs. The band needs a result or credit at most 687 ps before the next
   edge (``node_done`` of ``u_tile7`` into the node counter), and the budget
   of 800 ps leaves it 113 ps. Inside, the frozen tile's slowest output took

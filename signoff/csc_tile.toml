@@ -28,7 +28,7 @@ output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = ["scan_en", "test_mode"]
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = ["*"]
