@@ -221,9 +221,16 @@ check:
 -include mk/signoff.mk
 -include mk/pictures.mk
 
-signoff: final views
-	signoff run signoff/csc_tile.toml
-	signoff run signoff/begonia_csc.toml
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
+# The top's stage hashes read the tile's views, so each level is built by a make of its own,
+# which hashes the views once they exist.
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top-final top-views
+	signoff run signoff/csc_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/begonia_csc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency gate-check tile-scan top-scan own-targets
 
 # HAND-OFF
