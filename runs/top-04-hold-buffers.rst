@@ -198,11 +198,52 @@ tile pins and other                52           24
 total                              7,451        4,795
 =================================  ===========  ===========  ============
 
-Run G is the flow as it stands (``flow/begonia_csc/cts_repair.tcl``,
-``TOP_MEMORY_CLOCK_LEAD`` = 25): the memories' clocks lead and the port
-clock gates keep their place in the tree. The port class stays the largest
-after the band's own paths, and the over-repair after global routing is not
-cured. The final figures of this layout are in the sign-off record.
+Run G was adopted at commit 7189797. The port budgets then gave ``scan_en``
+and ``test_mode`` 800 ps (commit b1a54e8), the tile was rebuilt, and the top
+on its views was chaotic again:
+
+=====  ======================================================  =======  ==========
+run    change, on the inputs of commit b1a54e8                 hold     setup, SS
+                                                               buffers  (flow)
+=====  ======================================================  =======  ==========
+H      memories 25 ps, buffer beside the feed's driver         7,495    +163.1 ps
+I      H, with hold repaired to 0 ps at global routing         7,568    +158.6 ps
+J      no lead (the flow of commit 4debbfe)                    6,200    +110.1 ps
+=====  ======================================================  =======  ==========
+
+In run H the tree gave 3,021 hold buffers and global routing's two repairs
+added 4,474, at 564 endpoints that its estimates showed failing by up to
+116 ps at the segment register, which takes the memories' read data. Run I
+shows that the margin is not the cause: with hold repaired only where the
+global routes' estimates fail, global routing still added 4,537. The lead
+that placement estimates give comes out two to four times larger with the
+global routes' clock wires, and the read side pays for it.
+
+So no lead stands: the flow is that of commit 4debbfe, and run J is the
+layout that the sign-off record covers.
+
+=================================  ===========  ===========  ============
+class                              run H        run J        skew mean,
+                                                             J (ps)
+=================================  ===========  ===========  ============
+queue write data                   1,068        1,719        +43.3
+queue address and enables          60           42           +22.3
+bank write data                    8            1,239        +15.0
+bank address and enables           0            22           +12.6
+job and fill port data to flops    2,018        1,488        from the mean
+band flop to flop and read data    3,786        1,182        +51.7
+scan hops, chains 16 and 17        389          393          +4.7
+tile pins and other                166          115
+total                              7,495        6,200
+=================================  ===========  ===========  ============
+
+The count moves by 1,000 to 3,000 between runs whose inputs differ only in
+the tile's views, because the repair after global routing works from clock
+arrivals that differ from extraction by tens of ps at the capturing pins, and
+the classes trade places with the tree. A lead that holds up needs the
+memories' clocks balanced against the global routes' estimates or after
+detailed routing, which was not tried. The top stays at about four times
+the plan's 1,500 hold buffers.
 
 Cells by unit
 -------------

@@ -94,25 +94,28 @@ antenna checks of sign-off were not run on runs 6 or 7.
 The layout that stands
 ----------------------
 
-The layout kept in Top 04 (run G, memories leading by 25 ps) starts global
-routing with 32 edges over by one track each and ends it with 16, each with
-free tracks. ``make top-crowded-edges`` lists 15 of them by place:
+The layout that the sign-off record covers (Top 04, run J, no memory clock
+lead, on the tile views of commit b1a54e8) starts global routing with 47
+edges over by one track each and ends it with 39, each with free tracks.
+``make top-crowded-edges`` lists them by place:
 
-==================================  ========  ===================================
-place (um)                          edges     nets by layer and source
-==================================  ========  ===================================
-south strip, x 182 to 201,          8         M2, M4 and M6 about evenly, band
-y 105 to 127                                  wires, 1 or 2 tile nets
-over banks 2 and 3 on M6,           6         M6: band 3 to 9, bank pins up to 6
-y 129 to 141
-north strip, x 141, y 220           1         M2, M4, M6: band
-==================================  ========  ===================================
+====================================  ======  =====================================
+place (um)                            edges   nets by layer and source
+====================================  ======  =====================================
+south strip, x 182 to 201,            17      M2, M4 and M6, band wires
+y 105 to 127                                  funnelling to the centre channel
+south mouths of the bank channels,    14      M3 and M5, bank pin nets and band
+y 127.4 to 128.3                              wires
+queue channel mouth, y 140            5       M3 and M5, queue pin nets, hold nets
+north strip and west edge             3       band wires
+====================================  ======  =====================================
 
-Summed over these edges the demand is M2 166 nets, M4 172 and M6 232, almost
-all band wires. With the hold chains at the queue and bank mouths gone, the
-mouths are clear, and what remains is the horizontal funnel of the band's
-wires towards the centre channel, now on the east side where banks 2 and 3
-send their read data to the central select. The overflow stays listed with
-this figure and cause. Detailed routing starts from this state and reports no
-violations; the sign-off routing check is the judge.
-
+Summed over the edges the demand is M2 376 nets, M3 104, M4 324, M5 358 and
+M6 250, most of them band wires (998), then bank (184) and queue (106) pin
+nets and hold buffer nets (68). Both causes found on 07ddcc7 are back: the
+channel mouths, where the macros' M4 pin nets leave on M3 and M5 through
+gcells that straddle the macro edges, and the horizontal funnel of the
+band's wires towards the centre channel. The figure moves between runs with
+the placement of the hold chains (16 edges in run G, 9 in run 6, 1 in run 4
+of Top 04). The overflow stays listed with this figure and cause. Detailed
+routing starts from this state, and the sign-off routing check is the judge.

@@ -102,14 +102,7 @@ export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {$(TOP_CLOCK_BUFFERS)} \
   -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
-
-# MEMORY CLOCK LEAD
-# In ps at FF, ahead of the registers' mean clk arrival, against the macros' 50 ps hold
-# requirement at their inputs. The routed lead came out about twice the aim, which is tried with
-# placement estimates, and a lead of 50 moved most of the memories' hold buffers to their read
-# paths, so the aim is 25.
-export TOP_LEAD_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_MEMORY_CLOCK_LEAD = 25
+export TOP_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export TOP_CLOCK_LAYER = M5
 
 # REPAIR AFTER THE TREE
