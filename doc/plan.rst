@@ -48,7 +48,7 @@ the tiles and the hold buffers each took far more than planned. The unit
 split was measured on the routed top of commit 07ddcc7
 (``flow/begonia_csc/hold_classes.tcl`` and a count by unit name), and the
 hold buffers, the clock tree and the total on the routed top of the
-release inputs (runs, Top 04, run J):
+release inputs (runs, Top 05, run J):
 
 ======================================  =========  ==========  ==========
 top unit                                planned    07ddcc7     run J   

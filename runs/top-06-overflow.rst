@@ -1,4 +1,4 @@
-Top 05: the residual global-route overflow
+Top 06: the residual global-route overflow
 ==========================================
 
 Earlier runs recorded 9 to 16 tracks of overflow at the top's global route,
@@ -55,7 +55,7 @@ towards the crossbar on M2, M4 and M6.
 Attempts
 --------
 
-First, the hold buffer change of Top 04 (run 6), aimed at the hold chains in
+First, the hold buffer change of Top 05 (run 6), aimed at the hold chains in
 the queue and bank channels. Second, on top of it, soft placement blockages
 4.32 um deep outside both ends of every memory channel (run 7), aimed at the
 mouths' own cells.
@@ -74,7 +74,7 @@ hold at FF (flow's report)             +14.8 ps     +14.0 ps     +8.9 ps
 Run 6 left two edges at the queue channel's south end one track over (M3
 and M5, 7 hold nets of 24 at each), three edges at a bank channel's south
 end, three in the south strip at x 136.8 and one on M6 over a bank. A neighbouring run with
-a different feed for one clock gate (run 4 of Top 04) ended at one edge, a
+a different feed for one clock gate (run 4 of Top 05) ended at one edge, a
 bank mouth at x 199.8, so the count moves by several edges between runs of
 the same kind.
 
@@ -94,7 +94,7 @@ antenna checks of sign-off were not run on runs 6 or 7.
 The layout that stands
 ----------------------
 
-The layout that the sign-off record covers (Top 04, run J, no memory clock
+The layout that the sign-off record covers (Top 05, run J, no memory clock
 lead, on the tile views of commit b1a54e8) starts global routing with 47
 edges over by one track each and ends it with 39, each with free tracks.
 ``make top-crowded-edges`` lists them by place:
@@ -117,5 +117,5 @@ channel mouths, where the macros' M4 pin nets leave on M3 and M5 through
 gcells that straddle the macro edges, and the horizontal funnel of the
 band's wires towards the centre channel. The figure moves between runs with
 the placement of the hold chains (16 edges in run G, 9 in run 6, 1 in run 4
-of Top 04). The overflow stays listed with this figure and cause. Detailed
+of Top 05). The overflow stays listed with this figure and cause. Detailed
 routing starts from this state, and the sign-off routing check is the judge.

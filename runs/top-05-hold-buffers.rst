@@ -1,4 +1,4 @@
-Top 04: hold buffers at the top
+Top 05: hold buffers at the top
 ===============================
 
 The routed top of commit 07ddcc7 held 5,492 hold buffers, where the plan's
@@ -96,7 +96,7 @@ run    change                                                     hold buffers
        that reaches the aim
 5      as 4, lead 15 ps, the feed nearest the aim                 3,983
 6      as 4, lead 20 ps, the feed nearest the aim (kept)          3,632
-7      as 6, with blockages at the channel mouths (Top 05)        6,251
+7      as 6, with blockages at the channel mouths (Top 06)        6,251
 =====  =========================================================  ============
 
 In run 2 the long wires from the upper tree nets to the memories and gates
