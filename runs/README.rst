@@ -129,3 +129,64 @@ table gives the failing paths or report lines, the cause and the fix.
      - 12 tracks at global route
      - 0
      - 3,808 (own cells)
+   * - `tile-04 <tile-04-port-budgets.rst>`_
+     - tile, budgets 950/750/-25..800
+     - 834e328
+     - sign-off without function checks
+     - +42.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,272
+   * - `bench-01 <bench-01-clock-gates.rst>`_
+     - top bench, clock gates
+     - 19effbc
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `top-05 <top-05-hold-buffers.rst>`_
+     - top, hold buffers by class
+     - 4debbfe to 8574888
+     - final, 14 runs
+     - +35.4 to +163.1 (flow)
+     - 0
+     - +10.9 to +15.0 at FF (flow)
+     - 9 to 39 edges of one track
+     - not run
+     - 6,200 hold buffers kept
+   * - `top-06 <top-06-overflow.rst>`_
+     - top, global-route overflow
+     - 4debbfe to 8574888
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 39 edges of one track (kept), best 1
+     - not run
+     - n/a
+   * - `signoff tile <signoff-csc_tile.txt>`_
+     - tile
+     - 8574888
+     - SIGNOFF PASS, recorded
+     - +23.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,262
+   * - `signoff top <signoff-begonia_csc.txt>`_
+     - top
+     - 988d913
+     - recorded; gatesim failed, mended by 1c0097d
+     - +116.3
+     - 0
+     - +11.9
+     - 39 edges of one track at global route
+     - 0
+     - 3,835 (own cells)
+
