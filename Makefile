@@ -39,7 +39,9 @@ TILE_VIEWS_SDC ?= constraints/$(TILE)_views.sdc
 TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null) \
 	constraints/$(TILE)_budgets.sdc
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one goal at a time: its stage goals depend on each other through
+# files, not prerequisites, so a parallel make would start a stage before the last one ended.
+TILE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
 	WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(NUM_CORES) \

@@ -35,7 +35,9 @@ TOP_TILE_GDS ?= $(TILE_BUILD)/final/$(TILE).gds
 # gave 52 mW at TT with the default activity and no clock tree.
 TOP_TILE_MW ?= 50
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one goal at a time: its stage goals depend on each other through
+# files, not prerequisites, so a parallel make would start a stage before the last one ended.
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) \
