@@ -109,7 +109,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 12 tracks on single edges, see top-03
      - 0
      - n/a
-   * - `signoff tile <signoff-csc_tile.txt>`_
+   * - signoff tile
      - tile
      - 738cff5
      - SIGNOFF PASS
@@ -119,7 +119,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0
      - 4,246
-   * - `signoff top <signoff-begonia_csc.txt>`_
+   * - signoff top
      - top
      - 3176578
      - SIGNOFF PASS
@@ -156,7 +156,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - +35.4 to +163.1 (flow)
      - 0
      - +10.9 to +15.0 at FF (flow)
-     - 9 to 39 edges of one track
+     - 9 to 39 edges, one or two tracks each
      - not run
      - 6,200 hold buffers kept
    * - `top-06 <top-06-overflow.rst>`_
@@ -166,10 +166,10 @@ table gives the failing paths or report lines, the cause and the fix.
      - n/a
      - n/a
      - n/a
-     - 39 edges of one track (kept), best 1
+     - 39 edges by 40 tracks (kept), best 1
      - not run
      - n/a
-   * - `signoff tile <signoff-csc_tile.txt>`_
+   * - signoff tile
      - tile
      - 8574888
      - SIGNOFF PASS, recorded
@@ -179,14 +179,33 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0
      - 4,262
-   * - `signoff top <signoff-begonia_csc.txt>`_
+   * - signoff top
      - top
      - 988d913
      - recorded; gatesim failed, mended by 1c0097d
      - +116.3
      - 0
      - +11.9
-     - 39 edges of one track at global route
+     - 39 edges by 40 tracks at global route
      - 0
      - 3,835 (own cells)
-
+   * - `release 1.0 <release-1.0.rst>`_, `tile <signoff-csc_tile.txt>`_
+     - tile
+     - 0f19924
+     - SIGNOFF PASS, recorded and with --release
+     - +23.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,262
+   * - `release 1.0 <release-1.0.rst>`_, `top <signoff-begonia_csc.txt>`_
+     - top
+     - 0f19924
+     - SIGNOFF PASS, recorded and with --release
+     - +116.3
+     - 0
+     - +11.9
+     - 39 edges by 40 tracks at global route
+     - 0
+     - 3,835 (own cells)

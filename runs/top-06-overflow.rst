@@ -96,7 +96,8 @@ The layout that stands
 
 The layout that the sign-off record covers (Top 05, run J, no memory clock
 lead, on the tile views of commit b1a54e8) starts global routing with 47
-edges over by one track each and ends it with 39, each with free tracks.
+edges over by one track each and ends it with 39 edges over by 40 tracks in
+all (one edge by two), each with free tracks.
 ``make top-crowded-edges`` lists them by place:
 
 ====================================  ======  =====================================
