@@ -9,11 +9,11 @@ hands over. Behaviour at the ports and registers is in the interface
 description (Begonia-CSC interface), and the floorplan, budgets and their
 derivations in the specification (Begonia-CSC specification).
 
-Measured figures in these notes come from the final layouts of commit
-07ddcc7, read by ``make handoff`` and its clock report (section Hand-off
-views). These are the layouts that sign-off passed in its runs of commits
-738cff5 (tile) and 3176578 (top), whose records give the same GDS hashes.
-Sign-off figures name those runs.
+Measured figures in these notes come from the release run of release 1.0
+(commit 0f19924): the final layouts that ``make signoff`` built from a
+clean checkout, read by ``make handoff`` and its clock report (section
+Hand-off views). Sign-off figures are those of the same run's sign-off at
+each level.
 
 Outline and pins
 ----------------
@@ -106,7 +106,7 @@ arrival of the clock at the block's port registers, so the chip balances its
 own clock tree to that arrival and not to the clock pin.
 
 Insertion delay and skew from the clock port, measured by the project's
-clock report on the final layouts of commit 07ddcc7, with the hand-off SPEF
+clock report on the final layouts of release 1.0, with the hand-off SPEF
 and the func SDC. Late arrivals at SS and early arrivals at FF, with the
 SDC's derates (1.05 late, 0.95 early). Skew is the largest less the
 smallest arrival of the group.
@@ -115,12 +115,12 @@ smallest arrival of the group.
 clock      sinks                         count  SS late: min, mean, max      FF early: min, mean, max
                                                 (skew), ps                   (skew), ps
 =========  ============================  =====  ===========================  ===========================
-``clk``    band registers                4,479  405.0, 417.3, 440.1 (35.0)   207.1, 216.9, 239.1 (32.0)
-``clk``    bank RAM clock pins           12     379.9, 404.6, 431.9 (52.0)   196.1, 211.1, 229.2 (33.1)
-``clk``    queue macro clock pins        8      401.2, 416.1, 431.5 (30.3)   206.4, 219.1, 232.3 (25.8)
-``clk``    tile ``clk`` pins             8      227.1, 238.6, 247.8 (20.7)   119.6, 127.5, 135.1 (15.5)
-``hclk``   AHB-Lite registers            283    202.7, 204.4, 206.4 (3.7)    99.4, 100.9, 102.2 (2.7)
-``clk``    tile registers, tile alone    6,186  213.2, 219.9, 228.3 (15.1)   98.9, 107.4, 113.5 (14.7)
+``clk``    band registers                4,479  415.5, 438.4, 493.5 (78.0)   206.9, 226.2, 262.6 (55.7)
+``clk``    bank RAM clock pins           12     402.5, 450.1, 474.9 (72.4)   200.8, 229.3, 244.9 (44.1)
+``clk``    queue macro clock pins        8      503.3, 515.9, 529.5 (26.3)   266.0, 278.1, 291.7 (25.7)
+``clk``    tile ``clk`` pins             8      214.4, 233.4, 240.8 (26.4)   113.2, 124.5, 134.4 (21.2)
+``hclk``   AHB-Lite registers            283    211.3, 213.4, 215.0 (3.7)    103.5, 105.6, 107.0 (3.6)
+``clk``    tile registers, tile alone    6,186  210.3, 217.5, 224.1 (13.7)   98.2, 107.4, 113.4 (15.2)
 =========  ============================  =====  ===========================  ===========================
 
 - A queue macro has two clock pins, one for writes and one for reads.
@@ -131,8 +131,10 @@ clock      sinks                         count  SS late: min, mean, max      FF 
 - The memories' arrivals rest on their typical-only timing views, so they are
   estimates.
 - The clock report also lists the worst pairs that the timer's skew report
-  finds. These end at clock gates, whose checks differ from a register's, and
-  are not the skew that the chip sees.
+  finds. These pair a tile's ``clk`` pin, which is not the clock of the
+  tile's registers, with a band register, or end at clock gates, whose
+  checks differ from a register's, so they are not the skew that the chip
+  sees.
 
 Resets
 ------
@@ -216,28 +218,51 @@ The hand-off SDC of each mode holds these budgets as numbers, with the
 clock register that stands nearest the mean arrival as the reference pin of
 every port delay. The tile's port budgets are in the same section of the
 specification. They split each cycle between the band and the tile, and
-they concern the chip only where it reuses the tile on its own.
+they concern the chip only where it reuses the tile on its own. The tile's
+Liberty views are written with them, and ``make tile-budgets`` reads the
+band's arrival at every tile input pin and the required time at every tile
+output pin from the routed top. In the release run, counted from the tile's
+mean clock arrival:
+
+==================================  ==========  ============================  ===========================
+tile pins                           budget      band at SS, latest            band at FF, earliest
+==================================  ==========  ============================  ===========================
+inputs (beats, credits, ``rst_n``)  0 to 950    878.5 ps (``beat_data``)      41.1 ps (``beat_valid``)
+``scan_en``, ``test_mode``          0 to 800    790.9 ps (``scan_en``)        38.4 ps (``test_mode``)
+outputs, required time              -25 to 800  680.2 ps (``node_done``)      -20.9 ps (``result_data``)
+==================================  ==========  ============================  ===========================
 
 Timing with the hand-off views, the router's extraction in the sessions of
-``make handoff``, on the layouts of commit 07ddcc7:
+``make handoff``, on the layouts of release 1.0:
 
 =====  =====  ===========  ==========  ===========  ==========
 level  mode   setup at SS  hold at SS  setup at FF  hold at FF
 =====  =====  ===========  ==========  ===========  ==========
-top    func   +136.0 ps    +44.2 ps    +351.3 ps    +14.8 ps
-tile   func   +25.4 ps     +34.9 ps    +299.7 ps    +13.1 ps
+top    func   +110.1 ps    +29.9 ps    +346.0 ps    +12.5 ps
+tile   func   +16.0 ps     +34.4 ps    +161.8 ps    +12.2 ps
 =====  =====  ===========  ==========  ===========  ==========
 
-Sign-off extracts the same layouts itself. It read +34.0 ps of setup at SS
-and +13.5 ps of hold at FF in the tile (commit 738cff5), and +152.7 ps and
-+14.8 ps in the top (commit 3176578), so the router's extraction in the
-hand-off is the more pessimistic of the two at setup. Flat timing across the tile edge, on sign-off's netlists and
-parasitics, passes in both modes at SS and FF. Its logs in the hand-off show
-the worst paths into and out of a tile at each corner. The hand-off views
-time flat as well. With both levels' netlists, each tile's SPEF read at its
-instance and the top's func SDC, OpenSTA read at SS +26.2 ps of setup
-inside a tile, +134.9 ps on the worst path into a tile and +34.9 ps of
-hold.
+Sign-off extracts the same layouts itself. It read +23.6 ps of setup at SS
+and +10.4 ps of hold at FF in the tile, and +116.3 ps and +11.9 ps in the
+top, so the router's extraction in the hand-off is the more pessimistic of
+the two at setup and the less at the tile's hold. Flat timing across the
+tile edge (``make own-targets``), on sign-off's netlists and parasitics with
+each tile's SPEF read at its instance, passes in both modes at SS and FF. In
+mode func it read:
+
+=====================  ===========  ==========
+path                   setup at SS  hold at FF
+=====================  ===========  ==========
+worst of all           +23.6 ps     +8.0 ps
+into a tile            +187.1 ps    +65.5 ps
+out of a tile          +289.0 ps    +48.7 ps
+=====================  ===========  ==========
+
+Neither worst path of all crosses the tile edge. The worst hold slack of
+all, +8.0 ps, is 2.4 ps less than the tile's own sign-off read inside the
+tile, and is not traced further here. The flat timing logs in the
+hand-off give the worst paths into and out of a tile at each corner and
+mode.
 
 Power and IR drop
 -----------------
@@ -249,13 +274,17 @@ section Power and IR drop).
 ================================  ===============  ================================
 figure                            value            run
 ================================  ===============  ================================
-block power, workload at TT       135.1 mW         sign-off of commit 3176578
-macros: tiles and memories        121.5 mW         sign-off of commit 3176578
-each tile                         4.44 mW          sign-off of commit 738cff5
-static drop, top, VDD             2.07%            sign-off of commit 3176578
-static drop, top, VSS             1.95%            sign-off of commit 3176578
-static drop, tile                 0.06%            sign-off of commit 738cff5
+block power, workload at TT       135.96 mW        sign-off of the top
+macros: tiles and memories        121.66 mW        sign-off of the top
+each tile                         4.46 mW          sign-off of the tile
+static drop, top, VDD             2.07%            sign-off of the top
+static drop, top, VSS             1.95%            sign-off of the top
+static drop, tile, VDD            0.073%           sign-off of the tile
+static drop, tile, VSS            0.059%           sign-off of the tile
 ================================  ===============  ================================
+
+All from the release run. The top's largest drops lie at the queue macros
+on the west edge (``u_queue.u_rf1`` on VDD, ``u_queue.u_rf0`` on VSS).
 
 The power and the drop are estimates. The memories have only a typical
 Liberty view, and sign-off counts their power from that view and the locked
@@ -279,7 +308,7 @@ The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, on
 the west edge. Each hop in a chain inverts the shifted data, since the scan
 flops have only an inverted output. Scan inputs and outputs take a quarter
 of the clock period outside the block. Lengths are those of the final
-layouts of commit 07ddcc7:
+layouts of release 1.0, as the scan shift simulation counts them:
 
 ===========  =====  ==========================  ========
 chain        clock  contents                    flops
@@ -294,13 +323,14 @@ Chain 16 is the longest and sets the time to load a pattern, 44.8 us at
 asynchronous reset and stay off the chains.
 
 At both levels every clock gate's test enable is ``scan_en`` or
-``test_mode``. In capture (``test_mode`` 1, ``scan_en`` 0) every gate is
-therefore open, and every scan flop captures at each capture pulse, so a
-pattern generator can treat the block as plain full scan. The cost is that
-scan does not observe the gates' enable logic, which the testbench checks
-instead. In the layout of commit 07ddcc7, from which the figures here come,
-the band's gates still take ``scan_en`` alone, so in that layout they follow
-their enables in capture.
+``test_mode`` (Begonia-CSC specification, section Test). In capture
+(``test_mode`` 1, ``scan_en`` 0) every gate is therefore open, and every
+scan flop captures at each capture pulse, at the top and in every tile
+alike, so a pattern generator can treat the block as plain full scan with
+no clock gate in its model. The cost is that scan does not observe the
+gates' enable logic, which the testbench checks instead (``make
+gate-check``). A pattern generator that reuses the tile alone sees the same
+rule at the tile's own ``scan_en`` and ``test_mode``.
 
 No stuck-at pattern set is delivered. The scan shift simulations flush all
 18 chains of the final netlists.
@@ -341,11 +371,13 @@ manifest            both   ``MANIFEST.txt``                        ``make handof
 - ASAP7 has one set of extraction rules, so the three SPEF files differ only
   slightly. They keep the coupling capacitances by pairs of nets.
 - Each SDC is read after the clock tree, as sign-off reads it, and written
-  out by the timer with every sourced file and helper resolved. Port delays
+  out by the timer with every sourced file and procedure resolved. Port delays
   name a register clock pin as reference, and the clocks are propagated.
-  The top's SDC keeps the 10% derate of the two memories. The files read
-  back in OpenSTA with the hand-off netlist and SPEF give the same slack to
-  within 1 ps.
+  The top's SDC keeps the 10% derate of the two memories. Read back in
+  OpenSTA with the tile's SS Liberty view, the top's netlist, SS SPEF and
+  func SDC of release 1.0 gave +110.0 ps of setup and +30.0 ps of hold,
+  against +110.1 ps and +29.9 ps in the hand-off session. The other corners
+  and modes were not read back.
 - The top's timing views are left to the chip, which times the final
   netlist with its SPEF and the SDC of each mode. The tile enters that
   timing by its Liberty view of the corner, or flat by its own netlist and
@@ -367,18 +399,19 @@ Open items
 ----------
 
 - No stuck-at pattern set is generated (section Modes and scan).
-- In the measured layout of commit 07ddcc7 the band's clock gates take
-  ``scan_en`` alone as test enable (section Modes and scan).
-- The band delivers beat data to the tile pins later than the tile's own
-  input budget allows. The top meets setup at those pins and flat timing
-  passes. The budget split between the levels is to move, with the tile
-  signed off again (Begonia-CSC specification, section Port budgets).
-- Global routing of the top leaves a few tracks of overflow on single gcell
-  edges, each with free tracks. Detailed routing is clean.
+- Global routing of the top ends with 39 gcell edges over their adjusted
+  capacity by 40 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
+  routing check passes.
+- The top holds 6,200 hold buffers against the plan's 1,500. They meet hold
+  with margin and cost area and some power.
+- ``scan_en`` reaches the tiles up to 790.9 ps after their mean clock
+  arrival at SS, against a budget of 800 ps, and a tile's ``result_data``
+  is required at -20.9 ps against -25 ps at FF. Both hold, with little
+  margin.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
 - Power, IR drop and every path through a memory rest on the memories'
   typical-only views, so they are estimates.
 
 The other open items, which do not concern integration, stand in the
-README (section Status).
+README (section Open items).

@@ -592,7 +592,12 @@ The top is timed with the tile as a Liberty cell, whose input pins only ask
 for the tile's own setup, so the top's own reports would not see the band
 use more than its share. ``make tile-budgets`` is part of ``make signoff``
 and fails on any tile pin outside these budgets, and flat timing checks the
-paths across the boundary as a whole.
+paths across the boundary as a whole. On release 1.0 it read the beats up
+to 878.5 ps at SS, ``scan_en`` up to 790.9 ps (9 ps inside its budget),
+outputs needed at most 680.2 ps before the next edge, and at FF a shortest
+input delay of 38.4 ps and a result pin that must hold 20.9 ps past the
+tile's mean clock, so every pin of the eight tiles lies inside its budget
+(runs, Release 1.0).
 
 Latency bounds
 ~~~~~~~~~~~~~~
@@ -837,6 +842,9 @@ RTL freeze
 The RTL is frozen at commit 93f51ea, the first at which both levels went
 through the whole flow and sign-off. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+One change followed: the band's clock gates take ``scan_en`` or
+``test_mode`` as test enable, as the tiles' gates do (section Test), since
+the two levels captured differently in test mode.
 Synthesis keeps every register of the RTL (``set_register_policy keep`` and
 ``set_keep_registers`` in the synthesis script), so that equivalence and the
 sign-off RTL check pair them by name.
