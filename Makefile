@@ -62,9 +62,12 @@ TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/scan_stitch.tcl $(TILE_F
 
 TILE_SYNTH_HASH := $(call hash_of,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 TILE_FLOORPLAN_HASH := $(call hash_of,$(TILE_FLOORPLAN_INPUTS),$(TILE_SYNTH_HASH) $(NUM_CORES))
-TILE_CTS_INPUTS := $(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/cts_repair.tcl \
+TILE_CTS_INPUTS := $(TILE_FLOW)/cts.mk $(TILE_FLOW)/route.mk flow/common/hold_repair.tcl \
+	$(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/cts_repair.tcl \
 	$(TILE_FLOW)/report_stage.tcl $(TILE_SDC_FILES) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
-TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl
+TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl $(TILE_FLOW)/grt_prepare.tcl $(TILE_FLOW)/grt_repair.tcl \
+	tools/grt_estimate.tcl
+TILE_ECO_INPUTS := tools/route_eco.tcl
 TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
 TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC) constraints/$(TILE)_budgets.sdc \
 	$(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_VIEWS_SDC) 2>/dev/null)
@@ -72,7 +75,8 @@ TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_S
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))
 TILE_CTS_HASH := $(call hash_of,$(TILE_CTS_INPUTS),$(TILE_PLACE_HASH) $(NUM_CORES))
 TILE_ROUTE_HASH := $(call hash_of,$(TILE_ROUTE_INPUTS),$(TILE_CTS_HASH) $(NUM_CORES))
-TILE_FINAL_HASH := $(call hash_of,$(TILE_FINAL_INPUTS),$(TILE_ROUTE_HASH) $(NUM_CORES))
+TILE_ECO_HASH := $(call hash_of,$(TILE_ECO_INPUTS),$(TILE_ROUTE_HASH) $(NUM_CORES))
+TILE_FINAL_HASH := $(call hash_of,$(TILE_FINAL_INPUTS),$(TILE_ECO_HASH) $(NUM_CORES))
 TILE_VIEWS_HASH := $(call hash_of,$(TILE_VIEWS_INPUTS),$(TILE_FINAL_HASH) $(NUM_CORES))
 
 TILE_SYNTH_STAMP := $(TILE_STAMPS)/synth.$(TILE_SYNTH_HASH)
@@ -80,6 +84,7 @@ TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan.$(TILE_FLOORPLAN_HASH)
 TILE_PLACE_STAMP := $(TILE_STAMPS)/place.$(TILE_PLACE_HASH)
 TILE_CTS_STAMP := $(TILE_STAMPS)/cts.$(TILE_CTS_HASH)
 TILE_ROUTE_STAMP := $(TILE_STAMPS)/route.$(TILE_ROUTE_HASH)
+TILE_ECO_STAMP := $(TILE_STAMPS)/eco.$(TILE_ECO_HASH)
 TILE_FINAL_STAMP := $(TILE_STAMPS)/final.$(TILE_FINAL_HASH)
 TILE_VIEWS_STAMP := $(TILE_STAMPS)/views.$(TILE_VIEWS_HASH)
 
@@ -88,6 +93,7 @@ tile-floorplan: $(TILE_FLOORPLAN_STAMP)
 tile-place: $(TILE_PLACE_STAMP)
 tile-cts: $(TILE_CTS_STAMP)
 tile-route: $(TILE_ROUTE_STAMP)
+tile-eco: $(TILE_ECO_STAMP)
 tile-final: $(TILE_FINAL_STAMP)
 tile-views: $(TILE_VIEWS_STAMP)
 
@@ -151,10 +157,11 @@ $(TILE_STAMPS)/cts.%: | $(TILE_PLACE_STAMP)
 
 # ROUTING
 # Global routing with its repair, judged by its overflow, then detailed routing with antenna
-# repair and fillers.
+# repair. The routed database is kept as 5_2_route_drt.odb for the ECO stage.
 $(TILE_STAMPS)/route.%: | $(TILE_CTS_STAMP)
 	$(call check_inputs,$(TILE_ROUTE_INPUTS))
-	rm -rf $(TILE_STAMPS)/route.* $(TILE_BUILD)/reports/grt_* $(TILE_BUILD)/reports/route_*
+	rm -rf $(TILE_STAMPS)/route.* $(TILE_STAMPS)/eco.* $(TILE_BUILD)/reports/grt_* \
+		$(TILE_BUILD)/reports/route_*
 	$(TILE_ORFS) clean_route
 	$(TILE_ORFS) do-5_1_grt
 	$(call tile_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
@@ -163,14 +170,25 @@ $(TILE_STAMPS)/route.%: | $(TILE_CTS_STAMP)
 	@awk '$$1 == "Total" { total = $$NF; print "global route overflow " total } \
 		END { exit total != "0" }' $(TILE_BUILD)/reports/grt_congestion.rpt || \
 		{ echo "global routing left overflow"; exit 1; }
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS) do-5_2_route
+	cp $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_2_route_drt.odb
+	echo $* > $@
+
+# ECO
+# Hold repaired to its final margin on the extracted wires of the routed database, the changed
+# nets routed again, then fillers.
+$(TILE_STAMPS)/eco.%: | $(TILE_ROUTE_STAMP)
+	$(call check_inputs,$(TILE_ECO_INPUTS))
+	rm -rf $(TILE_STAMPS)/eco.* $(TILE_STAMPS)/final.*
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath tools/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $* > $@
 
 # FINAL LAYOUT
 # Final database, DEF, netlist and the merged GDS, copied to fixed names.
 TILE_FINAL := $(TILE_BUILD)/final
 
-$(TILE_STAMPS)/final.%: | $(TILE_ROUTE_STAMP)
+$(TILE_STAMPS)/final.%: | $(TILE_ECO_STAMP)
 	$(call check_inputs,$(TILE_FINAL_INPUTS))
 	rm -rf $(TILE_STAMPS)/final.* $(TILE_FINAL) $(TILE_BUILD)/reports/final_*
 	$(TILE_ORFS) do-finish
@@ -253,7 +271,7 @@ clean-tile:
 help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
 	@echo "make cts | route | final | views   the tile through that stage"
-	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views"
+	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-eco | tile-final | tile-views"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
@@ -262,4 +280,4 @@ help:
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
 .PHONY: help check signoff synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
-	tile-route tile-final tile-views views clean-tile
+	tile-route tile-eco tile-final tile-views views clean-tile

@@ -43,6 +43,15 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export SYNTH_DONT_USE = SDF* ICG*
 
+# The hold-delay cells, which only the hold repairs may use (flow/common/hold_repair.tcl)
+export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+  */HB4xp67_ASAP7_75t_R
+export HOLD_REPAIR_TCL = $(PROJECT_DIR)/flow/common/hold_repair.tcl
+
+# The router's settings for estimates and its repair on extracted wires (tools/)
+export GRT_ESTIMATE_TCL = $(PROJECT_DIR)/tools/grt_estimate.tcl
+export ROUTE_ECO_TCL = $(PROJECT_DIR)/tools/route_eco.tcl
+
 # FLOORPLAN
 # Die, core, rows and pins follow the tile's abstract (plan.tcl).
 # Over the RAMs only M6 runs east to west, so the bus strips above and below them carry the
@@ -86,10 +95,16 @@ export TOP_SCAN_COLUMN = 4.32
 export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # MARGINS
-# In the SDC's unit, ps. Hold repaired to 10 ps read 6.4 ps at sign-off, and one layout read
-# 3 ps after extraction, so repair aims at 15 ps. Slew keeps 40% of each limit in hand, since
+# In the SDC's unit, ps. Hold repaired to 10 ps on estimates read 6.4 ps at sign-off, and one
+# layout read 3 ps after extraction, so the flow's own steps aim at 15 ps. The repairs after the
+# tree and on the global routes mend only what fails, since their estimates err by a few ps either
+# way, and the ECO stage pads hold to its margin on the flow's extraction, which read 1.5 ps above
+# sign-off's on the released layouts. Slew keeps 40% of each limit in hand, since
 # long routed wires in the bus strips took pins up to 53 ps past their limit of 320 ps with 20%.
 export HOLD_SLACK_MARGIN = 15
+export CTS_HOLD_MARGIN = 0
+export GRT_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 40
 
@@ -114,5 +129,8 @@ export TOP_FLOW_SDC := $(SDC_FILE)
 
 # GLOBAL AND DETAILED ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_prepare.tcl
+# The repair after global routing is the flow's own hook, so that only its hold repair takes the
+# hold-delay cells.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_prepare.tcl

@@ -84,8 +84,9 @@ estimate_parasitics -placement
 report_clock_skew
 
 # SETUP AND HOLD
-# Both corners are loaded, so setup is repaired at SS and hold at FF in one pass.
-repair_timing_helper
+# Both corners are loaded, so setup is repaired at SS, then hold at FF with the hold-delay cells.
+source $::env(HOLD_REPAIR_TCL)
+repair_setup_then_hold $::env(CTS_HOLD_MARGIN)
 
 # LEGAL PLACEMENT
 detailed_placement

@@ -1,3 +1,7 @@
+# REPAIR ON THE GLOBAL ROUTES
+# Slew and load with long wires cut, then setup, then hold with the hold-delay cells.
+source $::env(HOLD_REPAIR_TCL)
+
 # LONG WIRES
 # Bus wires of 130 um and more in the strips, on a single buffer, broke the slew limit of 320 ps
 # once extracted (up to 387 ps) while the global routes' estimates met it. They are cut to
@@ -7,7 +11,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_setup_then_hold $::env(GRT_HOLD_MARGIN)
 
 # PORT BUFFERS
 # A cone of logic that the timing repair rebuilds can take an input port's own buffer into it

@@ -12,6 +12,8 @@ switch $::env(TOP_STAGE_PARASITICS) {
     estimate_parasitics -placement
   }
   global_routing {
+    # The stage's estimates, from the extraction rules where it takes them
+    source $::env(GRT_ESTIMATE_TCL)
     estimate_parasitics -global_routing
   }
   extraction {
@@ -32,7 +34,7 @@ proc record { channel text } {
 # CELLS AND AREA
 # Cells of the band only: fillers, taps and macros apart.
 set block [ord::get_db_block]
-set counts [dict create cells 0 taps 0 fillers 0 clock_buffers 0 hold_buffers 0 L 0 R 0 SL 0]
+set counts [dict create cells 0 taps 0 fillers 0 clock_buffers 0 hold_buffers 0 delay_cells 0 other_delay_cells 0 L 0 R 0 SL 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -58,12 +60,21 @@ foreach inst [$block getInsts] {
     dict incr counts clock_buffers
   } elseif { [string match hold* [$inst getName]] } {
     dict incr counts hold_buffers
+    if { [string match HB* $name] } {
+      dict incr counts delay_cells
+    }
+  } elseif { [string match HB* $name] } {
+    dict incr counts other_delay_cells
   }
 }
 set cell_count [dict get $counts cells]
 record $summary [format "cells %d (clock tree %d, hold buffers %d), taps %d, fillers %d" \
   $cell_count [dict get $counts clock_buffers] [dict get $counts hold_buffers] \
   [dict get $counts taps] [dict get $counts fillers]]
+# Only the hold repair may use the hold-delay cells: it inserts them as hold buffers, and may
+# resize a port's own buffer into one.
+record $summary [format "hold-delay cells %d as hold buffers, %d as resized buffers" \
+  [dict get $counts delay_cells] [dict get $counts other_delay_cells]]
 record $summary [format "flavors LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%, cell area %.1f um2" \
   [expr { 100.0 * [dict get $counts L] / $cell_count }] \
   [expr { 100.0 * [dict get $counts R] / $cell_count }] \

@@ -63,10 +63,11 @@ TOP_PLACE_INPUTS := $(TOP_FLOW)/place_prepare.tcl tools/top_repair_settings.tcl 
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/report_place.tcl \
 	$(TOP_FLOW)/layer_rc.tcl $(TOP_FUNC_SDC)
 
-TOP_CTS_INPUTS := $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
+TOP_CTS_INPUTS := flow/common/hold_repair.tcl $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_trace.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/route_prepare.tcl \
-	$(TOP_FLOW)/report_stage.tcl
+	$(TOP_FLOW)/report_stage.tcl tools/grt_estimate.tcl
+TOP_ECO_INPUTS := tools/route_eco.tcl
 TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
@@ -74,13 +75,15 @@ TOP_FLOORPLAN_HASH := $(call hash_of,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $
 TOP_PLACE_HASH := $(call hash_of,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH) $(NUM_CORES))
 TOP_CTS_HASH := $(call hash_of,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH) $(NUM_CORES))
 TOP_ROUTE_HASH := $(call hash_of,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH) $(NUM_CORES))
-TOP_FINAL_HASH := $(call hash_of,$(TOP_FINAL_INPUTS),$(TOP_ROUTE_HASH) $(NUM_CORES))
+TOP_ECO_HASH := $(call hash_of,$(TOP_ECO_INPUTS),$(TOP_ROUTE_HASH) $(NUM_CORES))
+TOP_FINAL_HASH := $(call hash_of,$(TOP_FINAL_INPUTS),$(TOP_ECO_HASH) $(NUM_CORES))
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth.$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_HASH)
 TOP_PLACE_STAMP := $(TOP_STAMPS)/place.$(TOP_PLACE_HASH)
 TOP_CTS_STAMP := $(TOP_STAMPS)/cts.$(TOP_CTS_HASH)
 TOP_ROUTE_STAMP := $(TOP_STAMPS)/route.$(TOP_ROUTE_HASH)
+TOP_ECO_STAMP := $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 TOP_FINAL_STAMP := $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
 
 top-synth: $(TOP_SYNTH_STAMP)
@@ -88,6 +91,7 @@ top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 top-cts: $(TOP_CTS_STAMP)
 top-route: $(TOP_ROUTE_STAMP)
+top-eco: $(TOP_ECO_STAMP)
 top-final: $(TOP_FINAL_STAMP)
 
 # SYNTHESIS
@@ -161,7 +165,7 @@ $(TOP_STAMPS)/cts.%: | $(TOP_PLACE_STAMP)
 # edge still has free tracks (the router's GRT-9010), and is recorded in grt_congestion.rpt.
 $(TOP_STAMPS)/route.%: | $(TOP_CTS_STAMP)
 	$(call check_inputs,$(TOP_ROUTE_INPUTS))
-	rm -f $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.* $(TOP_BUILD)/reports/grt_* \
+	rm -f $(TOP_STAMPS)/route.* $(TOP_STAMPS)/eco.* $(TOP_STAMPS)/final.* $(TOP_BUILD)/reports/grt_* \
 		$(TOP_BUILD)/reports/route_*
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
@@ -175,14 +179,25 @@ $(TOP_STAMPS)/route.%: | $(TOP_CTS_STAMP)
 		exit !(total == "0" || last ~ /all have free tracks/) }' \
 		$(TOP_BUILD)/reports/grt_congestion.rpt || \
 		{ echo "global routing left gcell edges without free tracks"; exit 1; }
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+	echo $* > $@
+
+# ECO
+# Hold repaired to its final margin on the extracted wires of the routed database, the changed
+# nets routed again, then fillers.
+$(TOP_STAMPS)/eco.%: | $(TOP_ROUTE_STAMP)
+	$(call check_inputs,$(TOP_ECO_INPUTS))
+	rm -f $(TOP_STAMPS)/eco.* $(TOP_STAMPS)/final.*
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $* > $@
 
 # FINAL LAYOUT
 # Final database, DEF, netlist and the GDS merged with the tile's, copied to fixed names.
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_STAMPS)/final.%: | $(TOP_ROUTE_STAMP)
+$(TOP_STAMPS)/final.%: | $(TOP_ECO_STAMP)
 	$(call check_inputs,$(TOP_FINAL_INPUTS))
 	rm -rf $(TOP_STAMPS)/final.* $(TOP_FINAL) $(TOP_BUILD)/reports/final_*
 	$(TOP_ORFS) do-finish
@@ -218,16 +233,27 @@ top-crowded-edges: $(TOP_ROUTE_STAMP)
 		TOP_EDGES_CONGESTION=$(TOP_WORK)/reports/asap7/$(TOP)/base/congestion_post_long_wires.rpt \
 		TOP_EDGES_REPORT=$(abspath $(TOP_BUILD)/reports/grt_crowded_edges.rpt)
 
+# The global routes' estimate against the flow's extraction on the routed top before its ECO, at
+# FF: clock arrivals at the clock pins and hold slack at the data pins, by group. Once with the
+# platform's layer values alone, once with the extraction rules that the flow gives the estimate.
+top-estimate-error: $(TOP_ROUTE_STAMP)
+	$(foreach settings,platform rules,$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/estimate_error.tcl) \
+		RUN_LOG_NAME_STEM=estimate_error_$(settings) \
+		TOP_ESTIMATE_ODB=5_2_route_drt.odb TOP_ESTIMATE_SDC=5_1_grt.sdc \
+		TOP_ESTIMATE_SETTINGS=$(if $(filter rules,$(settings)),$(abspath tools/grt_estimate.tcl)) \
+		TOP_ESTIMATE_REPORT=$(abspath $(TOP_BUILD)/reports/route_estimate_error_$(settings).rpt) &&) true
+
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
 cts: top-cts
 route: top-route
+eco: top-eco
 final: top-final
 views: top-views
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views clean-top \
-	top-hold-classes top-crowded-edges
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views clean-top \
+	top-hold-classes top-crowded-edges top-estimate-error

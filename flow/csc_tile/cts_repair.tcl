@@ -6,8 +6,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-# Both corners are loaded, so hold is repaired at FF and setup at SS in one pass.
-repair_timing_helper
+# Both corners are loaded, so setup is repaired at SS, then hold at FF with the hold-delay cells.
+source $::env(HOLD_REPAIR_TCL)
+repair_setup_then_hold $::env(CTS_HOLD_MARGIN)
 
 # LEGAL PLACEMENT
 detailed_placement
