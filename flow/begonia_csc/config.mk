@@ -102,8 +102,8 @@ export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # sign-off's on the released layouts. Slew keeps 40% of each limit in hand, since
 # long routed wires in the bus strips took pins up to 53 ps past their limit of 320 ps with 20%.
 export HOLD_SLACK_MARGIN = 15
-export CTS_HOLD_MARGIN = 0
-export GRT_HOLD_MARGIN = 0
+export CTS_HOLD_MARGIN = -20
+export GRT_HOLD_MARGIN = -5
 export ECO_HOLD_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 40
@@ -118,6 +118,15 @@ export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {$(TOP_CLOCK_BUFFERS)} \
   -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export TOP_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+# Branches fed anew from up the tree (cts_repair.tcl), with their aims before the registers' mean
+# arrival: the gates of the job and fill input registers, the queue and bank macros. Other gate
+# branches aim at the mean where they lie more than TOP_BRANCH_TOLERANCE ps after it.
+export TOP_BRANCH_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export TOP_PORT_REGISTERS = u_job_port.in_* u_fill.input_*
+export TOP_PORT_CLOCK_LEAD = 10
+export TOP_QUEUE_CLOCK_LEAD = 30
+export TOP_BANK_CLOCK_LEAD = 30
+export TOP_BRANCH_TOLERANCE = 8
 export TOP_CLOCK_LAYER = M5
 
 # REPAIR AFTER THE TREE
