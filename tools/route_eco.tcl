@@ -11,6 +11,10 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(GRT_ESTIMATE_TCL)
+# A level's own settings for this stage
+if { [info exists ::env(ECO_PREPARE_TCL)] && $::env(ECO_PREPARE_TCL) != "" } {
+  source $::env(ECO_PREPARE_TCL)
+}
 
 # The detailed router's options, as the flow's routing step gives them
 set route_args ""
