@@ -175,7 +175,12 @@ foreach {check side} {setup max hold min} {
   }
   puts "FLAT $mode $corner ${check}_wns_ns [ns $wns]"
   puts "FLAT $mode $corner ${check}_tns_ns [ns $tns]"
-  if {$wns < 0} { problem "$check slack [ns $wns] ns is negative" }
+  if {$wns < 0} {
+    problem "$check slack [ns $wns] ns is negative"
+    # The failing ends, and the worst path in full
+    report_checks -path_delay $side -slack_max 0 -group_path_count 40 -format end
+    report_checks -path_delay $side -digits 1
+  }
 }
 puts "FLAT $mode $corner timing_s [elapsed]"
 
