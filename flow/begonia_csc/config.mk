@@ -98,13 +98,19 @@ export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # In the SDC's unit, ps. Hold repaired to 10 ps on estimates read 6.4 ps at sign-off, and one
 # layout read 3 ps after extraction, so the flow's own steps aim at 15 ps. The repairs after the
 # tree and on the global routes mend only what fails, since their estimates err by a few ps either
-# way, and the ECO stage pads hold to its margin on the flow's extraction, which read 1.5 ps above
-# sign-off's on the released layouts. Slew keeps 40% of each limit in hand, since
+# way, and the ECO stage pads hold to its margin on the flow's extraction: 6 ps read +2.4 ps at
+# sign-off, so it aims at 10. Slew keeps 40% of each limit in hand, since
 # long routed wires in the bus strips took pins up to 53 ps past their limit of 320 ps with 20%.
 export HOLD_SLACK_MARGIN = 15
 export CTS_HOLD_MARGIN = -20
 export GRT_HOLD_MARGIN = -5
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 10
+# The ECO stage pads the hold of the data inputs for the reference that flat timing takes
+# (eco_prepare.tcl).
+export ECO_PREPARE_TCL = $(TOP_FLOW_DIR)/eco_prepare.tcl
+export TOP_PADDED_INPUTS = job_valid job_data[*] fill_valid fill_addr[*] fill_word[*] fill_data[*] \
+  res_ready
+export TOP_PORT_HOLD_EXTRA = 25
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 40
 

@@ -67,7 +67,7 @@ TOP_CTS_INPUTS := flow/common/hold_repair.tcl $(TOP_FLOW)/cts_prepare.tcl $(TOP_
 	$(TOP_FLOW)/report_stage.tcl $(TOP_SDC_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_ROUTE_INPUTS := $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/route_prepare.tcl \
 	$(TOP_FLOW)/report_stage.tcl tools/grt_estimate.tcl
-TOP_ECO_INPUTS := tools/route_eco.tcl
+TOP_ECO_INPUTS := tools/route_eco.tcl $(TOP_FLOW)/eco_prepare.tcl
 TOP_FINAL_INPUTS := $(TOP_FLOW)/report_stage.tcl $(TOP_TILE_GDS)
 
 TOP_SYNTH_HASH := $(call hash_of,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
