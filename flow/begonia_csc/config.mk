@@ -111,6 +111,9 @@ export ECO_PREPARE_TCL = $(TOP_FLOW_DIR)/eco_prepare.tcl
 export TOP_PADDED_INPUTS = job_valid job_data[*] fill_valid fill_addr[*] fill_word[*] fill_data[*] \
   res_ready
 export TOP_PORT_HOLD_EXTRA = 25
+# It also holds the band to the tiles' output budget (-25 ps, so 25 ps of hold) on their outputs.
+export TOP_TILE_OUTPUTS = beat_credit result_valid result_data[*] node_done
+export TOP_TILE_OUTPUT_HOLD = 25
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 40
 
