@@ -9,11 +9,15 @@ hands over. Behaviour at the ports and registers is in the interface
 description (Begonia-CSC interface), and the floorplan, budgets and their
 derivations in the specification (Begonia-CSC specification).
 
-Measured figures in these notes come from the release run of release 1.0
-(commit 0f19924): the final layouts that ``make signoff`` built from a
-clean checkout, read by ``make handoff`` and its clock report (section
-Hand-off views). Sign-off figures are those of the same run's sign-off at
-each level.
+Measured figures in these notes come from the release run of release 1.1
+(commit 97e24f8), the final layouts that ``make signoff`` built from a
+clean checkout, where a section says so: the tile budgets, flat timing,
+power and IR drop. The clock insertion and skew table, the hand-off timing
+table and the scan figures are those of release 1.0 (commit 0f19924), read
+by ``make handoff`` and its clock report (section Hand-off views), and were
+not measured again on release 1.1, whose clock tree differs: its late gate
+branches and its memories are fed from further up the tree, the memories
+about 30 ps before the registers' mean arrival.
 
 Outline and pins
 ----------------
@@ -221,15 +225,15 @@ specification. They split each cycle between the band and the tile, and
 they concern the chip only where it reuses the tile on its own. The tile's
 Liberty views are written with them, and ``make tile-budgets`` reads the
 band's arrival at every tile input pin and the required time at every tile
-output pin from the routed top. In the release run, counted from the tile's
-mean clock arrival:
+output pin from the routed top. In the release run of release 1.1, counted
+from the tile's mean clock arrival:
 
 ==================================  ==========  ============================  ===========================
 tile pins                           budget      band at SS, latest            band at FF, earliest
 ==================================  ==========  ============================  ===========================
-inputs (beats, credits, ``rst_n``)  0 to 950    878.5 ps (``beat_data``)      41.1 ps (``beat_valid``)
-``scan_en``, ``test_mode``          0 to 800    790.9 ps (``scan_en``)        38.4 ps (``test_mode``)
-outputs, required time              -25 to 800  680.2 ps (``node_done``)      -20.9 ps (``result_data``)
+inputs (beats, credits, ``rst_n``)  0 to 950    922.9 ps (``beat_data``)      44.6 ps (``beat_valid``)
+``scan_en``, ``test_mode``          0 to 800    747.1 ps (``scan_en``)        26.6 ps (``test_mode``)
+outputs, required time              -25 to 800  658.7 ps (``node_done``)      3.4 ps (``result_data``)
 ==================================  ==========  ============================  ===========================
 
 Timing with the hand-off views, the router's extraction in the sessions of
@@ -242,25 +246,28 @@ top    func   +110.1 ps    +29.9 ps    +346.0 ps    +12.5 ps
 tile   func   +16.0 ps     +34.4 ps    +161.8 ps    +12.2 ps
 =====  =====  ===========  ==========  ===========  ==========
 
-Sign-off extracts the same layouts itself. It read +23.6 ps of setup at SS
-and +10.4 ps of hold at FF in the tile, and +116.3 ps and +11.9 ps in the
-top, so the router's extraction in the hand-off is the more pessimistic of
-the two at setup and the less at the tile's hold. Flat timing across the
-tile edge (``make own-targets``), on sign-off's netlists and parasitics with
-each tile's SPEF read at its instance, passes in both modes at SS and FF. In
-mode func it read:
+Sign-off extracts the same layouts itself. On release 1.0 it read +23.6 ps
+of setup at SS and +10.4 ps of hold at FF in the tile, and +116.3 ps and
++11.9 ps in the top, so the router's extraction in the hand-off is the more
+pessimistic of the two at setup and the less at the tile's hold. On release
+1.1 it read +28.7 ps and +8.6 ps in the tile, and +29.6 ps and +7.6 ps in
+the top. Flat timing across the tile edge (``make own-targets``), on
+sign-off's netlists and parasitics with each tile's SPEF read at its
+instance, passes in both modes at SS and FF. On release 1.1, in mode func,
+it read:
 
-=====================  ===========  ==========
-path                   setup at SS  hold at FF
-=====================  ===========  ==========
-worst of all           +23.6 ps     +8.0 ps
-into a tile            +187.1 ps    +65.5 ps
-out of a tile          +289.0 ps    +48.7 ps
-=====================  ===========  ==========
+=====================  ===========  ==========  ==========
+path                   setup at SS  hold at SS  hold at FF
+=====================  ===========  ==========  ==========
+worst of all           +28.6 ps     +6.1 ps     +6.8 ps
+into a tile            +136.9 ps    +171.4 ps   +61.4 ps
+out of a tile          +370.5 ps    +121.5 ps   +47.0 ps
+=====================  ===========  ==========  ==========
 
-Neither worst path of all crosses the tile edge. The worst hold slack of
-all, +8.0 ps, is 2.4 ps less than the tile's own sign-off read inside the
-tile, and is not traced further here. The flat timing logs in the
+Flat timing counts the input budgets from the mean clock arrival over all
+registers, the tiles' among them, which came 12.5 ps (FF) to about 30 ps
+(SS) earlier than over the top's own; the top's ECO stage pads the job,
+fill and result-ready inputs for that (run record Top 07). The flat timing logs in the
 hand-off give the worst paths into and out of a tile at each corner and
 mode.
 
@@ -274,16 +281,17 @@ section Power and IR drop).
 ================================  ===============  ================================
 figure                            value            run
 ================================  ===============  ================================
-block power, workload at TT       135.96 mW        sign-off of the top
-macros: tiles and memories        121.66 mW        sign-off of the top
-each tile                         4.46 mW          sign-off of the tile
-static drop, top, VDD             2.07%            sign-off of the top
-static drop, top, VSS             1.95%            sign-off of the top
-static drop, tile, VDD            0.073%           sign-off of the tile
-static drop, tile, VSS            0.059%           sign-off of the tile
+block power, workload at TT       133.84 mW        sign-off of the top
+macros: tiles and memories        121.16 mW        sign-off of the top
+the top's own cells               12.69 mW         the two above
+each tile                         4.40 mW          sign-off of the tile
+static drop, top, worst rail      2.05%            sign-off of the top
+static drop, tile, worst rail     0.072%           sign-off of the tile
 ================================  ===============  ================================
 
-All from the release run. The top's largest drops lie at the queue macros
+All from the release run of release 1.1. Release 1.0 read 135.96 mW, of
+which 121.66 mW in the macros, and drops of 2.07% (VDD) and 1.95% (VSS) at
+the top, 0.073% and 0.059% in the tile. The top's largest drops lie at the queue macros
 on the west edge (``u_queue.u_rf1`` on VDD, ``u_queue.u_rf0`` on VSS).
 
 The power and the drop are estimates. The memories have only a typical
@@ -399,15 +407,13 @@ Open items
 ----------
 
 - No stuck-at pattern set is generated (section Modes and scan).
-- Global routing of the top ends with 39 gcell edges over their adjusted
-  capacity by 40 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
+- Global routing of the top ends with 23 gcell edges over their adjusted
+  capacity by 23 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
   routing check passes.
-- The top holds 6,200 hold buffers against the plan's 1,500. They meet hold
-  with margin and cost area and some power.
-- ``scan_en`` reaches the tiles up to 790.9 ps after their mean clock
-  arrival at SS, against a budget of 800 ps, and a tile's ``result_data``
-  is required at -20.9 ps against -25 ps at FF. Both hold, with little
-  margin.
+- The job, fill and result-ready inputs' hold is padded for a reference 25 ps
+  earlier than the SDC's (flat timing counts the mean arrival over the
+  tiles' registers too, which comes earlier), and the fill inputs carry that
+  delay inside their 625 ps budget: the top's setup at SS is about +30 ps.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
 - Power, IR drop and every path through a memory rest on the memories'

@@ -209,3 +209,83 @@ table gives the failing paths or report lines, the cause and the fix.
      - 39 edges by 40 tracks at global route
      - 0
      - 3,835 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 1, delay cells alone
+     - top
+     - on 0f19924
+     - final, flow's extraction
+     - +71.9
+     - 0
+     - +11.3 at FF, 4,403 hold buffers
+     - 9 edges by 9 tracks
+     - 0 (router)
+     - 3,661 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 2, estimates and ECO alone
+     - top
+     - on 0f19924
+     - final, flow's extraction
+     - +90.5
+     - 0
+     - +8.8 at FF, 3,788 hold buffers
+     - 42 edges by 43 tracks
+     - 0 (router)
+     - 3,610 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 3, both
+     - top
+     - 57e2663
+     - final, flow's extraction
+     - +107.7
+     - 0
+     - +5.4 at FF, 3,392 hold buffers
+     - 31 edges by 31 tracks
+     - 0 (router)
+     - 3,577 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 9, late branches, margins
+     - top
+     - a35cd15
+     - sign-off; flat timing failed hold at the job inputs
+     - +126.6
+     - 0
+     - +2.4 at FF, 773 hold buffers
+     - 23 edges by 23 tracks
+     - 0
+     - 3,354 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 11, inputs padded
+     - top
+     - 428a198
+     - sign-off slack and electrical, flat timing
+     - +20.3 (flow), +29.9 (flat, views)
+     - 0
+     - +7.6 at FF, 1,228 hold buffers
+     - 23 edges by 23 tracks
+     - 0 (router)
+     - 3,386 (own cells)
+   * - `top-07 <top-07-hold-repair.rst>`_ run 14, tile outputs held to budget
+     - top
+     - 97e24f8
+     - sign-off slack and electrical, flat timing, budgets
+     - +20.1 (flow)
+     - 0
+     - +7.6 at FF, 1,435 hold buffers
+     - 23 edges by 23 tracks
+     - 0 (router)
+     - 3,403 (own cells)
+   * - `release 1.1 <release-1.1.rst>`_, `tile <signoff-1.1-csc_tile.txt>`_
+     - tile
+     - 97e24f8
+     - SIGNOFF PASS, recorded
+     - +28.7
+     - 0
+     - +8.6, 615 hold buffers
+     - 0
+     - 0
+     - 4,232
+   * - `release 1.1 <release-1.1.rst>`_, `top <signoff-1.1-begonia_csc.txt>`_
+     - top
+     - 97e24f8
+     - SIGNOFF PASS, recorded
+     - +29.6
+     - 0
+     - +7.6, 1,435 hold buffers
+     - 23 edges by 23 tracks at global route
+     - 0
+     - 3,403 (own cells)

@@ -4,33 +4,33 @@ begonia_csc,bench_job_ready_low_cycles,0
 begonia_csc,bench_result_latency_max,47
 begonia_csc,bench_segments_per_kcycle,1000
 begonia_csc,bench_window_cycles,8000
-begonia_csc,cell_area_um2,3835.18
+begonia_csc,cell_area_um2,3403.44
 begonia_csc,core_area_um2,39473.8
 begonia_csc,die_area_um2,105040
 begonia_csc,excepted_endpoints,886
 begonia_csc,exceptions,10
-begonia_csc,hold_slack_ns,0.011936
+begonia_csc,hold_slack_ns,0.007606
 begonia_csc,max_delays_ns,1.25
 begonia_csc,period_ns,1.25
-begonia_csc,power_mw,135.964
-begonia_csc,setup_slack_ns,0.116297
-begonia_csc,synth_cells,13183
+begonia_csc,power_mw,133.841
+begonia_csc,setup_slack_ns,0.029635
+begonia_csc,synth_cells,13164
 begonia_csc,timed_endpoints,26461
-begonia_csc,wire_length_um,765497
+begonia_csc,wire_length_um,733507
 csc_tile,bench_cycles,9953
 csc_tile,bench_job_ready_low_cycles,0
 csc_tile,bench_result_latency_max,47
 csc_tile,bench_segments_per_kcycle,1000
 csc_tile,bench_window_cycles,8000
-csc_tile,cell_area_um2,4262.24
+csc_tile,cell_area_um2,4232.06
 csc_tile,core_area_um2,6958.74
 csc_tile,die_area_um2,7331.52
 csc_tile,excepted_endpoints,0
 csc_tile,exceptions,4
-csc_tile,hold_slack_ns,0.010449
+csc_tile,hold_slack_ns,0.008581
 csc_tile,period_ns,1.25
-csc_tile,power_mw,4.45999
-csc_tile,setup_slack_ns,0.023602
+csc_tile,power_mw,4.39669
+csc_tile,setup_slack_ns,0.028675
 csc_tile,synth_cells,21230
 csc_tile,timed_endpoints,24916
-csc_tile,wire_length_um,142127
+csc_tile,wire_length_um,141513
