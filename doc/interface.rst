@@ -154,13 +154,14 @@ register returns the new value.
 =======  ==========  ====  ==============================================
 address  register    kind  fields (reset value)
 =======  ==========  ====  ==============================================
-0x00     CTRL        RW    [0] JOB_EN (1), [15:8] TILE_EN (0xFF)
+0x00     CTRL        RW    [0] JOB_EN (0), [15:8] TILE_EN (0xFF)
 0x04     PAD         RW    [11:0] slab padding (0)
 0x08     SNAP        RW    write [0] = 1 requests a counter snapshot;
                            reads 0
 0x0C     STATUS      RO    [0] compute domain in reset, [1] configuration
                            pending or in transfer, [2] snapshot pending or
-                           in transfer
+                           in transfer, [3] IDLE: no accepted job is
+                           without its result
 0x10     JOBS        RO    jobs accepted
 0x14     RESULTS     RO    results transferred at the result port
 0x18     HITS        RO    of those, results with hit 1
@@ -180,7 +181,61 @@ write; jobs dispatched before then use the old values. TILE_EN stops
 dispatch to a tile, which finishes the jobs it holds. The slab padding of a
 job is the one current at its dispatch. Writes to CTRL or PAD during a
 transfer are sent in the next round, and the last written values always
-arrive. AHB-Lite writes never wait.
+arrive. AHB-Lite writes never wait. STATUS[1] is set from the write that
+starts a round until two ``hclk`` cycles after the round has ended.
+
+JOB_EN resets to 0, because after power-up the curve banks hold whatever
+the SRAMs wake with, and a job accepted before L1 has filled its segment
+would be answered from that content. Software sets JOB_EN after the first
+fill. What ``job_ready`` does after a reset depends on which reset it was:
+
+=====================  =====================================================
+reset                  ``job_ready`` afterwards
+=====================  =====================================================
+both (power-up)        low until a write of JOB_EN = 1 has taken effect in
+                       the compute domain
+``hresetn`` alone      JOB_EN reads 0 at once. The compute side keeps the
+                       old JOB_EN until the round that the reset starts, so
+                       ``job_ready`` falls at most 16 ``clk`` cycles after
+                       the ``hclk`` edge that ends the reset. Jobs accepted
+                       before then are answered.
+``rst_n`` alone        the live registers are sent again after the reset,
+                       so ``job_ready`` follows the live JOB_EN
+=====================  =====================================================
+
+IDLE (STATUS[3]) is 1 when every job accepted at the job port has had its
+result transferred at the result port. A result held back by ``res_ready``
+low still counts as in flight. The compute domain counts accepted jobs less
+transferred results, and the count reaches the fabric side through a
+synchronizer, so IDLE lags the transfers. A read returns the state as it
+stood at least 6.25 ns and at most 12.5 ns (5 ``hclk`` cycles) before the
+``hclk`` edge that ends the read's address phase. IDLE never reads 1 while
+an accepted job lacks its result, beyond that lag. A compute reset empties
+the block, so IDLE reads 1 during ``rst_n`` and after it until a job is
+accepted (the results of jobs in flight are lost). After power-up IDLE
+reads 1. ``hresetn`` does not change IDLE, which after it shows the compute
+domain's state.
+
+Draining the block
+~~~~~~~~~~~~~~~~~~
+
+Before a compute reset, a change of PAD or TILE_EN, or a fill of segments
+that jobs may read, software drains the block:
+
+1. Read CTRL and write it back with JOB_EN = 0 and TILE_EN unchanged.
+2. Read STATUS until bit 1 reads 0.
+3. Read STATUS until bit 3 reads 1.
+
+From the read that ends step 3, no job is accepted and none is in flight,
+at every phase of the two clocks. TILE_EN must stay as it was, since a tile
+that is not enabled gets no dispatch, and the jobs queued for it never
+finish (CTRL = 0 would hang step 3). The guarantee rests on the order of two
+crossings. JOB_EN = 0 takes effect at a ``clk`` edge, and the last job can
+be accepted one cycle later. That job shows in IDLE by 13.75 ns after the
+edge, while STATUS[1] cannot read 0 earlier than 17.5 ns after it (the
+round's last three crossings at their fastest, and the two-cycle tail). The
+margin of 3.75 ns holds with every crossing within its bound of 1,250 ps
+(specification, section Crossings).
 
 Tile ports
 ----------

@@ -278,7 +278,18 @@ request is raised. The compute side loads its shadow registers from the
 holding register while it sees the request. The pending bit is set by a
 write to CTRL or PAD, by the fabric reset, and is held set while the
 synchronized compute reset status shows the compute domain in reset, so the
-live registers are sent again after every compute reset.
+live registers are sent again after every compute reset. JOB_EN resets to
+0, so after power-up no job is accepted until software has written
+JOB_EN = 1, which it does after the first fill.
+
+The compute domain counts the jobs in flight, from acceptance at the job
+port to the transfer of their results at the result port. Its count follows
+the two registered events that also feed the job and result counters, and
+a flip-flop behind it holds whether the count is zero. That flip-flop
+reaches STATUS[3] (IDLE) through a two-stage synchronizer on ``hclk``.
+STATUS[1] is held for two ``hclk`` cycles after each configuration round,
+so that the drain procedure of the interface note (section AHB-Lite
+registers) can trust IDLE once bit 1 reads 0 (section Crossings).
 
 Counters live in the compute domain. A write of SNAP copies them into a
 compute-side holding register, which the same kind of handshake brings to
@@ -301,14 +312,17 @@ reset                 minimum length and effect
 ====================  =====================================================
 ``rst_n``             16 ``clk`` cycles (20 ns) with both clocks running.
                       Jobs, fills in staging or commit, results, credits,
-                      counters and the compute shadow configuration are
-                      cleared. The banks and the job queue's macros keep
-                      their contents, but the queue is empty. The fabric
-                      side keeps working and reads the reset as status.
+                      counters, the jobs in flight and the compute shadow
+                      configuration are cleared, and IDLE reads 1. The
+                      banks and the job queue's macros keep their
+                      contents, but the queue is empty. The fabric side
+                      keeps working and reads the reset as status.
 ``hresetn``           4 ``hclk`` cycles. The AHB-Lite registers, the pending
                       bits and the fabric counter copies return to their
                       reset values; the pending bit then sends the reset
-                      configuration. The compute side keeps working.
+                      configuration, whose JOB_EN = 0 stops acceptance
+                      within 16 ``clk`` cycles of the release. The compute
+                      side keeps working, and IDLE keeps showing it.
 ====================  =====================================================
 
 The length of ``rst_n`` covers the four stages to the functional resets,
@@ -631,6 +645,30 @@ the counter snapshot and the compute reset status use the same bound from
 mixes the two clocks, and they keep the bounds of func so that the two
 clock trees need not be balanced.
 
+The drain procedure needs IDLE to show every job accepted before JOB_EN = 0
+took effect by the time STATUS[1] reads 0. Both cross from ``clk`` to
+``hclk`` through two-stage synchronizers, so we compare their slowest and
+fastest cases with every crossing between 0 and 1,250 ps and a synchronizer
+that may need one more edge to resolve. Counted from the ``clk`` edge at
+which the shadow JOB_EN becomes 0:
+
+======================================================  =========
+step                                                    time, ns
+======================================================  =========
+last job accepted (``job_ready`` is registered)         1.25
+count and idle flip-flop updated                        2.50
+IDLE in the read data, latest (crossing, 4 ``hclk``)    13.75
+acknowledge seen, request dropped, earliest             5.00
+request release seen, acknowledge dropped, earliest     7.50
+acknowledge release seen, earliest                      10.00
+STATUS[1] reads 0, earliest (two-cycle tail, read)      17.50
+======================================================  =========
+
+The margin is 3.75 ns, three ``clk`` cycles, at every phase of the clocks.
+Both paths launch from ``clk`` and are captured on ``hclk``, so the trees'
+latencies cancel to within their skew. Without the tail, STATUS[1] could
+read 0 at 12.5 ns, before IDLE had caught up.
+
 Power and IR drop
 -----------------
 
@@ -848,6 +886,16 @@ reason from a report, a review or a failing test, written in its commit.
 One change followed: the band's clock gates take ``scan_en`` or
 ``test_mode`` as test enable, as the tiles' gates do (section Test), since
 the two levels captured differently in test mode.
+
+Release 1.2 changes the band's function in two places, for reasons given
+in section Clocks and resets: JOB_EN resets to 0, and STATUS reports IDLE,
+with a two-cycle tail on STATUS[1]. The change touches ``csc_control`` and
+``csc_ahb_slave`` alone. The tile's RTL does not change, since neither the
+enable nor the count reaches a tile, so its layout and views stay those of
+release 1.1. The top is built as an ECO on release 1.1's routed layout
+(integration notes, section Release 1.2 ECO), whose band files are kept in
+their release 1.1 form in ``eco/release-1.1/rtl`` so that make rebuilds the
+start.
 Synthesis keeps every register of the RTL (``set_register_policy keep`` and
 ``set_keep_registers`` in the synthesis script), so that equivalence and the
 sign-off RTL check pair them by name.
