@@ -20,6 +20,7 @@ module csc_ahb_slave (
   input  logic        compute_in_reset,
   input  logic        config_busy,
   input  logic        snapshot_busy,
+  input  logic        compute_idle,
   input  logic [31:0] jobs,
   input  logic [31:0] results,
   input  logic [31:0] hits,
@@ -109,7 +110,7 @@ module csc_ahb_slave (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      job_enable <= 1'b1;
+      job_enable <= 1'b0;
       tile_enable <= 8'hff;
       padding <= 12'd0;
     end else begin
@@ -124,7 +125,7 @@ module csc_ahb_slave (
 
   // READ MUX
   // A read right behind a write sees the written value, and a status read sees the round that the write starts
-  assign status_value = {29'd0, snapshot_busy | snapshot_write, config_busy | config_write, compute_in_reset};
+  assign status_value = {28'd0, compute_idle, snapshot_busy | snapshot_write, config_busy | config_write, compute_in_reset};
 
   always_comb begin
     case (index)

@@ -53,6 +53,12 @@ module csc_control (
   logic [31:0]  fills;
   logic [31:0]  conflicts;
   logic [191:0] copy;
+  logic [7:0]   in_flight;
+  logic [7:0]   in_flight_next;
+  logic         idle;
+  logic         idle_seen;
+  logic [1:0]   config_tail;
+  logic         config_status;
 
   // COMPUTE RESET
   csc_reset_sync u_reset_sync (
@@ -115,8 +121,9 @@ module csc_control (
     .config_write(config_write),
     .snapshot_write(snapshot_write),
     .compute_in_reset(compute_in_reset),
-    .config_busy(config_busy),
+    .config_busy(config_status),
     .snapshot_busy(snapshot_busy),
+    .compute_idle(idle_seen),
     .jobs(copy[31:0]),
     .results(copy[63:32]),
     .hits(copy[95:64]),
@@ -162,6 +169,40 @@ module csc_control (
     .fills(fills),
     .conflicts(conflicts)
   );
+
+  // JOBS IN FLIGHT
+  // Both events come one cycle after their transfer, so idle is exact one cycle late. A compute reset empties the
+  // block, so it clears the count.
+  assign in_flight_next = in_flight + {7'd0, ev_job} - {7'd0, ev_result};
+
+  always_ff @(posedge clk) begin
+    if (!reset_last_n) begin
+      in_flight <= 8'd0;
+      idle <= 1'b1;
+    end else begin
+      in_flight <= in_flight_next;
+      idle <= in_flight_next == 8'd0;
+    end
+  end
+
+  csc_sync u_idle_sync (
+    .clk(hclk),
+    .d(idle),
+    .q(idle_seen)
+  );
+
+  // CONFIGURATION STATUS
+  // STATUS[1] stays set for two hclk cycles after a round ends. IDLE crosses by a synchronizer of its own, and the
+  // tail makes sure that it shows a job accepted in the cycle after JOB_EN = 0 took effect before bit 1 reads 0.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      config_tail <= 2'b00;
+    end else begin
+      config_tail <= {config_tail[0], config_busy};
+    end
+  end
+
+  assign config_status = config_busy | config_tail[0] | config_tail[1];
 
   // COUNTER SNAPSHOT CROSSING
   csc_counter_cdc u_counter_cdc (

@@ -14,6 +14,12 @@ TOP_RTL := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv $(filter-out $(TOP_SHARED_
 	$(sort $(wildcard rtl/*.sv)))
 TOP_RTL_LIST := $(TOP_BUILD)/synth/rtl.f
 
+# The top's stages build the start of the release 1.2 ECO, which is release 1.1's layout. The band files that the
+# ECO changes are kept in their release 1.1 form in eco/release-1.1/rtl and take the place of rtl/'s in the list.
+TOP_START_RTL_DIR := eco/release-1.1/rtl
+TOP_NEW_RTL := $(TOP_RTL)
+TOP_RTL := $(foreach file,$(TOP_NEW_RTL),$(firstword $(wildcard $(TOP_START_RTL_DIR)/$(notdir $(file))) $(file)))
+
 # The flow's SDC and the files that it sources
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_FUNC_SDC ?= constraints/$(TOP)_func.sdc
@@ -257,3 +263,43 @@ clean-top:
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views clean-top \
 	top-hold-classes top-crowded-edges top-estimate-error
+
+# RELEASE 1.2 ECO
+# The ECO builds the new RTL's band on the start, release 1.1's routed top, which the stages above
+# rebuild. Each stage reads the database of the stage before it by name.
+PATCH_BUILD := $(TOP_BUILD)/patch
+PATCH_STAMPS := $(PATCH_BUILD)/stamps
+PATCH_NETLIST := $(abspath $(PATCH_BUILD)/synth/$(TOP).v)
+PATCH_RTL_LIST := $(PATCH_BUILD)/synth/rtl.f
+
+PATCH_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_NEW_RTL) \
+	$(TOP_SDC_FILES) $(TOP_TILE_FILES)
+PATCH_SYNTH_HASH := $(call hash_of,$(PATCH_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+PATCH_SYNTH_STAMP := $(PATCH_STAMPS)/synth.$(PATCH_SYNTH_HASH)
+
+top-patch-synth: $(PATCH_SYNTH_STAMP)
+
+# SYNTHESIS OF THE NEW RTL
+# The same script and settings as the start's synthesis, on rtl/ as it stands.
+$(PATCH_STAMPS)/synth.%:
+	$(call check_inputs,$(PATCH_SYNTH_INPUTS))
+	rm -rf $(PATCH_STAMPS)/synth.* $(PATCH_BUILD)/synth
+	mkdir -p $(PATCH_BUILD)/synth $(PATCH_STAMPS)
+	printf '%s\n' $(TOP_NEW_RTL) > $(PATCH_RTL_LIST)
+	$(TOP_ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS print-SYNTH_DONT_USE > $(PATCH_BUILD)/synth/flow_values.txt
+	$(call SYNTH_RUN,$(PATCH_BUILD)/synth/run.json) \
+		-top $(TOP) -files $(PATCH_RTL_LIST) \
+		-sdc $(TOP_SDC) -sdc_dir $(SYNTH_SDC_DIR) \
+		-libs "$$(sed -n 's/^SLOW_LIB_FILES: //p' $(PATCH_BUILD)/synth/flow_values.txt)" \
+		-dont_use "$$(sed -n 's/^DONT_USE_CELLS: //p; s/^SYNTH_DONT_USE: //p' $(PATCH_BUILD)/synth/flow_values.txt | tr '\n' ' ')" \
+		-threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
+		-netlist $(PATCH_NETLIST) -reports $(PATCH_BUILD)/synth \
+		> $(PATCH_BUILD)/synth/synth.log 2>&1 || (tail -20 $(PATCH_BUILD)/synth/synth.log; exit 1)
+	echo $* > $@
+
+# A flow script on the top's databases, for work between stages: make top-script SCRIPT=FILE,
+# with the script's settings in the environment.
+top-script:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+
+.PHONY: top-patch-synth top-script
