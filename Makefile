@@ -248,7 +248,7 @@ SIGNOFF_FLAGS ?=
 # which hashes the views once they exist.
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
-	$(MAKE) --no-print-directory top-final top-views
+	$(MAKE) --no-print-directory top-start-check top-patch-final top-views
 	signoff run signoff/csc_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/begonia_csc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency gate-check tile-scan top-scan own-targets

@@ -125,16 +125,20 @@ $($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib | $(TILE_VIEWS_STA
 	cp $< $@
 
 # TOP
-# The top adds the bump list and the feed points. Its abstract comes from the script of top-views,
-# written straight into the hand-off folder.
-TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
-TOP_HANDOFF_STAGES := $(TOP_FINAL_STAMP)
-$(eval $(call handoff_level,$(TOP),TOP))
+# The top's hand-off is the layout of its release 1.2 ECO, whose stages and flow variant the level
+# template reads under the prefix PATCH. The top adds the bump list and the feed points, which the
+# ECO leaves as they are. Its abstract comes from the script of top-views, written straight into
+# the hand-off folder.
+PATCH_ORFS = $(TOP_PATCH_ORFS)
+PATCH_HANDOFF_SETTINGS = $(TOP_HANDOFF_SETTINGS)
+PATCH_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
+PATCH_HANDOFF_STAGES := $(PATCH_FINAL_STAMP)
+$(eval $(call handoff_level,$(TOP),PATCH))
 
-$($(TOP)_HANDOFF)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl | $(TOP_FINAL_STAMP)
+$($(TOP)_HANDOFF)/$(TOP).lef: $(PATCH_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl | $(PATCH_FINAL_STAMP)
 	mkdir -p $(@D)/logs
 	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=8_handoff_lef \
+	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=8_handoff_lef \
 		TOP_VIEWS=$(abspath $(@D)) $(TOP_HANDOFF_SETTINGS) > $(@D)/logs/lef.log 2>&1 || \
 		{ tail -20 $(@D)/logs/lef.log; exit 1; }
 	test -s $@

@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 PICTURE_MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/final/begonia_csc.gds
+TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/patched/begonia_csc.gds
 TILE_PICTURE_GDS ?= $(BUILD)/csc_tile/final/csc_tile.gds
 TOP_PICTURE ?= doc/layout.png
 TILE_PICTURE ?= runs/layout-csc_tile.png
@@ -19,7 +19,7 @@ TILE_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
 pictures: top-picture tile-picture
 
 top-picture:
-	@test -f $(TOP_PICTURE_GDS) || { echo "missing $(TOP_PICTURE_GDS): make top-final first"; exit 1; }
+	@test -f $(TOP_PICTURE_GDS) || { echo "missing $(TOP_PICTURE_GDS): make top-patch-final first"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py top --gds $(TOP_PICTURE_GDS) \
 		$(addprefix --lef ,$(PICTURE_MEMORY_LEFS)) --width 1000 \
 		--note "final GDS" --note "$(TOP_PICTURE_RUN)" --out $(TOP_PICTURE)

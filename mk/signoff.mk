@@ -11,7 +11,7 @@ TILE_SIGNOFF ?= $(BUILD)/signoff/csc_tile
 TOP_SIGNOFF ?= $(BUILD)/signoff/begonia_csc
 TILE_FINAL_DEF ?= $(BUILD)/csc_tile/final/csc_tile.def
 TILE_VIEW_LEF ?= $(BUILD)/csc_tile/views/csc_tile.lef
-TOP_FINAL_DEF ?= $(BUILD)/begonia_csc/final/begonia_csc.def
+TOP_FINAL_DEF ?= $(BUILD)/begonia_csc/patched/begonia_csc.def
 
 # LIBERTY
 # The kit's clock gate arcs carry a 'when' on ENA and SE, so OpenSTA passes no edge through a gate whose

@@ -2,10 +2,25 @@
 include = ["signoff/begonia_csc.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc.json"
 
+# The top is release 1.2's ECO on release 1.1's routed layout: the new RTL's synthesis, the patched
+# layout, and the start that make top-start-check has compared with release 1.1's record.
 [files]
-synth = "build/begonia_csc/synth/begonia_csc.v"
-def = "build/begonia_csc/final/begonia_csc.def"
-gds = "build/begonia_csc/final/begonia_csc.gds"
+synth = "build/begonia_csc/patch/synth/begonia_csc.v"
+def = "build/begonia_csc/patched/begonia_csc.def"
+gds = "build/begonia_csc/patched/begonia_csc.gds"
+
+[frozen]
+start = "build/begonia_csc/final/begonia_csc.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = [
+  "_19212_", "_19213_", "_19216_", "_19217_", "_19218_", "_19245_", "_19246_", "_19247_", "_19248_", "_23580_",
+  "u_control.config_tail[0]$_SDFF_PP0_", "u_control.config_tail[1]$_SDFF_PP0_", "u_control.idle$_DFF_P_",
+  "u_control.in_flight[0]$_DFF_P_", "u_control.in_flight[1]$_DFF_P_", "u_control.in_flight[2]$_DFF_P_",
+  "u_control.in_flight[3]$_DFF_P_", "u_control.in_flight[4]$_DFF_P_", "u_control.in_flight[5]$_DFF_P_",
+  "u_control.in_flight[6]$_DFF_P_", "u_control.in_flight[7]$_DFF_P_",
+  "u_control.u_idle_sync.first_stage$_DFF_P_", "u_control.u_idle_sync.second_stage$_DFF_P_",
+]
+reason = "The ten start gates are the old cones of JOB_EN and of STATUS bits 1 and 3 in the read data register, which the patch leaves without loads and sweeps. The thirteen flops are the new RTL's registers (jobs in flight, idle, the STATUS[1] tail and the IDLE synchronizer), each added on a leaf of its own domain's clock tree."
 
 [[mode]]
 name = "func"
@@ -62,6 +77,11 @@ reason = "four-phase requests from the fabric side, each into a two-flop csc_syn
 scheme = "synchroniser"
 from = ["u_control.u_config_cdc.acknowledge", "u_control.u_counter_cdc.acknowledge", "u_control.reset_last_n"]
 reason = "four-phase acknowledges and the compute reset status, each into a two-flop csc_sync on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.idle"]
+reason = "whether jobs are in flight, from a clk flip-flop into the two-flop csc_sync u_control.u_idle_sync on hclk"
 
 [[crossing]]
 scheme = "qualified"

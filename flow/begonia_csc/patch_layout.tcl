@@ -77,16 +77,18 @@ proc patch_start_changes { block start_cells } {
   return $changes
 }
 
-# Every start cell is locked, and no other
+# Every start cell that the patch kept is locked, and no other. Returns those cells as they stand,
+# for patch_start_changes after the stage.
 proc patch_lock_start { block start_cells } {
-  set locked 0
+  set kept [dict create]
   foreach inst [$block getInsts] {
-    if { [dict exists $start_cells [$inst getName]] } {
+    set name [$inst getName]
+    if { [dict exists $start_cells $name] } {
       $inst setPlacementStatus LOCKED
-      incr locked
+      dict set kept $name [dict get $start_cells $name]
     }
   }
-  return $locked
+  return $kept
 }
 
 # A database and constraints named by path, with the flow's libraries

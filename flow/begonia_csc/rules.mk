@@ -218,11 +218,12 @@ $(TOP_STAMPS)/final.%: | $(TOP_ECO_STAMP)
 	echo $* > $@
 
 # VIEWS
-# The abstract takes seconds, so it is written again on every call.
+# The abstract of the patched top (release 1.2 ECO below) takes seconds, so it is written again on
+# every call.
 TOP_VIEWS := $(TOP_BUILD)/views
 
-top-views: $(TOP_FINAL_STAMP)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
+top-views: $(PATCH_FINAL_STAMP)
+	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
 		TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
 # HOLD BUFFERS AND CROWDED EDGES
@@ -374,9 +375,10 @@ $(PATCH_STAMPS)/netlist.%: | $(PATCH_START_STAMP) $(PATCH_SYNTH_STAMP)
 	rm -f $(PATCH_STAMPS)/netlist.* $(PATCH_STAMPS)/place.* $(PATCH_STAMPS)/route.* \
 		$(PATCH_STAMPS)/repair.* $(PATCH_STAMPS)/final.*
 	python3 scripts/eco_cones.py --start-synth $(TOP_NETLIST) --new-synth $(PATCH_NETLIST) \
-		--start-layout $(TOP_RESULTS)/6_final.v --liberty "$(call top_flow_value,SLOW_LIB_FILES)" \
+		--start-layout $(TOP_RESULTS)/6_final.v \
+		--liberty "$$(sed -n 's/^SLOW_LIB_FILES: //p' $(PATCH_BUILD)/synth/flow_values.txt)" \
 		--patch $(PATCH_TCL) --report $(PATCH_BUILD)/cones.rpt
-	PATCH_START_ODB=$(TOP_RESULTS)/6_final.odb PATCH_SDC=$(TOP_RESULTS)/6_final.sdc PATCH_TCL=$(PATCH_TCL) \
+	PATCH_START_ODB=$(TOP_RESULTS)/6_final.odb PATCH_TCL=$(PATCH_TCL) \
 	PATCH_OUT_ODB=$(PATCH_RESULTS)/patch_1_netlist.odb \
 		$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/patch_netlist.tcl) RUN_LOG_NAME_STEM=patch_1_netlist
 	echo $* > $@
@@ -387,8 +389,7 @@ $(PATCH_STAMPS)/netlist.%: | $(PATCH_START_STAMP) $(PATCH_SYNTH_STAMP)
 $(PATCH_STAMPS)/place.%: | $(PATCH_NETLIST_STAMP)
 	$(call check_inputs,$(PATCH_PLACE_INPUTS))
 	rm -f $(PATCH_STAMPS)/place.* $(PATCH_STAMPS)/route.* $(PATCH_STAMPS)/repair.* $(PATCH_STAMPS)/final.*
-	PATCH_IN_ODB=$(PATCH_RESULTS)/patch_1_netlist.odb PATCH_SDC=$(TOP_RESULTS)/6_final.sdc \
-	PATCH_START_LAYOUT=$(PATCH_START_LAYOUT) PATCH_NEW_NETLIST=$(PATCH_NETLIST) \
+	PATCH_IN_ODB=$(PATCH_RESULTS)/patch_1_netlist.odb PATCH_START_LAYOUT=$(PATCH_START_LAYOUT) \
 	PATCH_CHAINS_IN=$(TOP_FINAL)/scan_chains.rpt PATCH_CHAINS_OUT=$(abspath $(PATCH_BUILD)/scan_chains.rpt) \
 	PATCH_OUT_ODB=$(PATCH_RESULTS)/patch_2_place.odb \
 		$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/patch_place.tcl) RUN_LOG_NAME_STEM=patch_2_place
@@ -410,6 +411,7 @@ PATCH_HOLD_MARGIN ?= 10
 $(PATCH_STAMPS)/repair.%: | $(PATCH_ROUTE_STAMP)
 	$(call check_inputs,$(PATCH_REPAIR_INPUTS))
 	rm -f $(PATCH_STAMPS)/repair.* $(PATCH_STAMPS)/final.*
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(PATCH_RESULTS)/5_1_grt.sdc
 	PATCH_IN_ODB=$(PATCH_RESULTS)/patch_3_route.odb PATCH_SDC=$(TOP_RESULTS)/6_final.sdc \
 	PATCH_START_LAYOUT=$(PATCH_START_LAYOUT) PATCH_OUT_ODB=$(PATCH_RESULTS)/patch_4_repair.odb \
 	PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) \
@@ -427,7 +429,7 @@ $(PATCH_STAMPS)/final.%: | $(PATCH_REPAIR_STAMP)
 	rm -f $(PATCH_RESULTS)/5_2_route.odb $(PATCH_RESULTS)/5_3_fillcell.odb $(PATCH_RESULTS)/5_route.* \
 		$(PATCH_RESULTS)/6_*
 	cp $(PATCH_RESULTS)/patch_4_repair.odb $(PATCH_RESULTS)/5_2_route.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(PATCH_RESULTS)/5_1_grt.sdc
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(PATCH_RESULTS)/5_1_grt.sdc
 	$(TOP_PATCH_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_PATCH_ORFS) do-gds
 	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_stage.tcl) \
