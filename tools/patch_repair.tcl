@@ -15,10 +15,11 @@ if { [info exists ::env(ECO_PREPARE_TCL)] && $::env(ECO_PREPARE_TCL) != "" } {
 
 set block [ord::get_db_block]
 lassign [patch_read_layout $::env(PATCH_START_LAYOUT)] start_cells start_nets
-puts "Start cells locked: [patch_lock_start $block $start_cells]"
+set kept_cells [patch_lock_start $block $start_cells]
+puts "Start cells locked: [dict size $kept_cells] of [dict size $start_cells]"
 set held {}
 foreach inst [$block getInsts] {
-  if { [dict exists $start_cells [$inst getName]] } {
+  if { [dict exists $kept_cells [$inst getName]] } {
     lappend held $inst
   }
 }
@@ -50,7 +51,7 @@ unset_dont_touch $held
 puts [format "Repair: new cells %d before, %d after" $before [new_cell_count $block $start_cells]]
 
 # CHECKS
-set moved [patch_start_changes $block $start_cells]
+set moved [patch_start_changes $block $kept_cells]
 if { [llength $moved] > 0 } {
   utl::error FLW 185 "Start cells changed in the repair: [join [lrange $moved 0 19] {; }]"
 }

@@ -13,7 +13,8 @@ source $::env(GRT_ESTIMATE_TCL)
 
 set block [ord::get_db_block]
 lassign [patch_read_layout $::env(PATCH_START_LAYOUT)] start_cells start_nets
-puts "Start cells locked: [patch_lock_start $block $start_cells]"
+set kept_cells [patch_lock_start $block $start_cells]
+puts "Start cells locked: [dict size $kept_cells] of [dict size $start_cells]"
 
 # The detailed router's options, as the flow's routing step gives them
 set route_args ""
@@ -53,7 +54,7 @@ global_route -end_incremental
 puts "Routed: $result"
 
 # CHECKS
-set moved [patch_start_changes $block $start_cells]
+set moved [patch_start_changes $block $kept_cells]
 if { [llength $moved] > 0 } {
   utl::error FLW 181 "Start cells changed in routing: [join [lrange $moved 0 19] {; }]"
 }

@@ -48,8 +48,8 @@ tile-scan-bad: tile-scan-inputs
 # top's levels are read after this file, so its stage is named by target.
 TOP_SCAN_LEVEL := $(BUILD)/begonia_csc
 TOP_SCAN ?= $(TOP_SCAN_LEVEL)/scan
-TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/final/begonia_csc.v
-TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/final/scan_chains.rpt
+TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/patched/begonia_csc.v
+TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/patched/scan_chains.rpt
 TOP_SCAN_TILES := 8
 TOP_SCAN_THREADS ?= 4
 TOP_SCAN_MODELS := $(wildcard models/*.v)
@@ -66,7 +66,7 @@ define top_scan_sim
 endef
 
 # Every line of both reports names a known chain, and every scan flop of both netlists is in one.
-top-scan-inputs: | tile-final top-final
+top-scan-inputs: | tile-final top-patch-final
 	rm -rf $(TOP_SCAN)
 	mkdir -p $(TOP_SCAN)
 	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(TOP_SCAN)/cells.v
