@@ -365,6 +365,16 @@ top-start-check-bad: $(PATCH_START_STAMP)
 		echo "start check: the moved cell fails as it must"; \
 	fi
 
+# The GDS streams of the rebuilt start XORed with release 1.1's own, where a build of it is at hand:
+# make top-start-xor START_REFERENCE=BUILD_FOLDER_OF_RELEASE_1.1. The tile takes seconds, the top
+# about ten minutes.
+top-start-xor: $(PATCH_START_STAMP)
+	@test -n "$(START_REFERENCE)" || { echo "START_REFERENCE names no build of release 1.1"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_xor.py --built $(TILE_FINAL)/$(TILE).gds \
+		--reference $(START_REFERENCE)/$(TILE)/final/$(TILE).gds --top $(TILE)
+	$(PYTHON_EXE) scripts/gds_xor.py --built $(TOP_FINAL)/$(TOP).gds \
+		--reference $(START_REFERENCE)/$(TOP)/final/$(TOP).gds --top $(TOP)
+
 # NETLIST PATCH
 # The changed sinks' cones of the new synthesis are copied into the start's database and the
 # cells that they leave without loads are swept.
@@ -449,5 +459,5 @@ $(PATCH_STAMPS)/final.%: | $(PATCH_REPAIR_STAMP)
 top-script:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
 
-.PHONY: top-patch-synth top-script top-start-check top-start-check-bad top-patch-netlist top-patch-place \
+.PHONY: top-patch-synth top-script top-start-check top-start-check-bad top-start-xor top-patch-netlist top-patch-place \
 	top-patch-route top-patch-repair top-patch-final
