@@ -212,7 +212,9 @@ stood at least 6.25 ns and at most 12.5 ns (5 ``hclk`` cycles) before the
 ``hclk`` edge that ends the read's address phase. IDLE never reads 1 while
 an accepted job lacks its result, beyond that lag. A compute reset empties
 the block, so IDLE reads 1 during ``rst_n`` and after it until a job is
-accepted (the results of jobs in flight are lost). After power-up IDLE
+accepted (the results of jobs in flight are lost). The reset reaches the
+count through the reset synchronizer, so a read shows it once its address
+phase ends 15 ns or more after ``rst_n`` asserts. After power-up IDLE
 reads 1. ``hresetn`` does not change IDLE, which after it shows the compute
 domain's state.
 

@@ -113,9 +113,11 @@ module csc_config_cdc (
   assign cfg_valid = valid;
 
   // CHECKS
-  // The holding register must stand still in every clk cycle in which the compute side sees the request. It cannot
-  // move in a fabric reset, whose start also clears whatever state a power-up left.
+  // The holding register must stand still in every clk cycle in which the compute side loads it. It cannot move in a
+  // fabric reset, whose start also clears whatever state a power-up left. A compute reset that cuts an acknowledge
+  // short can let the fabric side start the next round while the compute side still sees the old request, but the
+  // compute side loads nothing until its reset ends.
   holding_stable: assert property (@(posedge clk) disable iff (!hresetn)
-    request_seen |-> $stable({holding_job_enable, holding_tile_enable, holding_padding}));
+    load |-> $stable({holding_job_enable, holding_tile_enable, holding_padding}));
 
 endmodule
