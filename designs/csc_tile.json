@@ -67,16 +67,16 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=random +seed=1",
-   "+test=random +seed=2",
+   "+test=random,idle +seed=2",
    "+test=fills +seed=3",
    "+test=ahb +seed=4",
    "+test=config +seed=5",
-   "+test=resets +seed=6",
-   "+test=resets +seed=1",
-   "+test=reset_config +seed=7",
+   "+test=resets,idle +seed=6",
+   "+test=resets,reset_enable +seed=1",
+   "+test=reset_config,reset_enable +seed=7",
    "+test=reset_snapshot +seed=8",
-   "+test=counters +seed=9",
-   "+test=edges +seed=10"
+   "+test=counters,drain +seed=9",
+   "+test=edges,drain +seed=10 +hclk_ns=2.5"
   ],
   "instance": "dut.u_tile0"
  },

@@ -61,7 +61,7 @@ tile_lane() {
     step tile-function signoff_step "$out/tile-function.txt" signoff/csc_tile.toml \
         --only lock,design,bench,coverage,mutants -j "$LANE_CORES" --out "$out/so-tile-function"
     step model-check make --no-print-directory model-check
-    step control-bench make --no-print-directory -f tests/control/Makefile bench
+    step control-bench make --no-print-directory -f tests/control/Makefile bench bench-bad
     step reset-xcheck make --no-print-directory reset-xcheck
     step latency make --no-print-directory -f tools/latency.mk latency
     step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad

@@ -26,6 +26,11 @@ module band_smoke_tb;
   logic          hresp;
   logic [31:0]   hrdata;
   logic [17:0]   scan_out;
+  logic          hsel = 1'b0;
+  logic [1:0]    htrans = 2'd0;
+  logic          hwrite = 1'b0;
+  logic [7:0]    haddr = 8'd0;
+  logic [31:0]   hwdata = 32'd0;
 
   begonia_csc dut (
     .clk        (clk),
@@ -43,12 +48,12 @@ module band_smoke_tb;
     .fill_word  (fill_word),
     .fill_data  (fill_data),
     .fill_ready (fill_ready),
-    .hsel       (1'b0),
-    .haddr      (8'd0),
-    .htrans     (2'd0),
-    .hwrite     (1'b0),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
     .hsize      (3'd2),
-    .hwdata     (32'd0),
+    .hwdata     (hwdata),
     .hready     (1'b1),
     .hreadyout  (hreadyout),
     .hresp      (hresp),
@@ -248,6 +253,21 @@ module band_smoke_tb;
     #10;
     rst_n <= 1'b1;
     hresetn <= 1'b1;
+
+    // JOB_EN resets to 0: CTRL = JOB_EN 1, every tile enabled
+    @(posedge hclk);
+    #10;
+    hsel <= 1'b1;
+    htrans <= 2'd2;
+    hwrite <= 1'b1;
+    haddr <= 8'h00;
+    @(posedge hclk);
+    #10;
+    hsel <= 1'b0;
+    htrans <= 2'd0;
+    hwrite <= 1'b0;
+    hwdata <= 32'h0000_ff01;
+    @(posedge hclk);
     wait (job_ready === 1'b1);
     @(posedge clk);
 

@@ -1,34 +1,68 @@
 # Run from the repository root: make -f tests/control/Makefile
 BUILD := build/control
 VERILATOR := verilator
-SEEDS := 1 2 3 4
+SEEDS := 1 2 3 4 11 12
 HCLK_PS := 2500 2503 2497
+CONTROL_FILES := $(shell cat tests/control/files.f)
+VERILATOR_BENCH := $(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	--top-module csc_control_tb tests/control/lint.vlt
+
+# The crossing build takes the synchronizer model with crossing delays in place of the RTL's
+CROSSING_FILES := $(filter-out rtl/csc_sync.sv,$(CONTROL_FILES)) tests/control/csc_sync_delayed.sv
 
 # The cell model's latch makes a gate enable look like an asynchronous control to the linter
 lint:
 	$(VERILATOR) --lint-only -Wall --timescale 1ps/1ps --top-module csc_control tests/control/lint.vlt \
-		$(filter-out tests/tile/%,$(shell cat tests/control/files.f)) tests/tile/icg_model.sv -Wno-DECLFILENAME \
+		$(filter-out tests/tile/%,$(CONTROL_FILES)) tests/tile/icg_model.sv -Wno-DECLFILENAME \
 		-Wno-SYNCASYNCNET
 
-$(BUILD)/obj/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(shell cat tests/control/files.f)
+$(BUILD)/obj/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(CONTROL_FILES)
 	mkdir -p $(BUILD)
-	$(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-		--top-module csc_control_tb -Mdir $(BUILD)/obj tests/control/lint.vlt -f tests/control/files.f \
-		tests/control/csc_control_tb.sv
+	$(VERILATOR_BENCH) -Mdir $(BUILD)/obj -f tests/control/files.f tests/control/csc_control_tb.sv
+
+$(BUILD)/crossing/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(CROSSING_FILES)
+	mkdir -p $(BUILD)
+	$(VERILATOR_BENCH) -Mdir $(BUILD)/crossing $(CROSSING_FILES) tests/control/csc_control_tb.sv
 
 $(BUILD)/counter/Vcsc_event_counter_tb: rtl/csc_event_counter.sv tests/control/csc_event_counter_tb.sv
 	mkdir -p $(BUILD)
 	$(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module csc_event_counter_tb -Mdir $(BUILD)/counter $^
 
-# Every run must print BENCH PASS
-bench: $(BUILD)/obj/Vcsc_control_tb $(BUILD)/counter/Vcsc_event_counter_tb
+# Every run must print BENCH PASS, with the RTL's synchronizers and with the crossing model
+bench: $(BUILD)/obj/Vcsc_control_tb $(BUILD)/crossing/Vcsc_control_tb $(BUILD)/counter/Vcsc_event_counter_tb
 	$(BUILD)/counter/Vcsc_event_counter_tb | grep -qx "BENCH PASS"
-	for seed in $(SEEDS); do \
-		for period in $(HCLK_PS); do \
-			$(BUILD)/obj/Vcsc_control_tb +seed=$$seed +hclk_ps=$$period | grep -qx "BENCH PASS" || \
-				{ echo "seed $$seed hclk $$period failed"; exit 1; }; \
+	for build in obj crossing; do \
+		for seed in $(SEEDS); do \
+			for period in $(HCLK_PS); do \
+				$(BUILD)/$$build/Vcsc_control_tb +seed=$$seed +hclk_ps=$$period | grep -qx "BENCH PASS" || \
+					{ echo "$$build seed $$seed hclk $$period failed"; exit 1; }; \
+			done; \
 		done; \
 	done
 
-.PHONY: lint bench
+# BAD INPUTS
+# Copies of the RTL with one line changed, each of which the bench must fail: STATUS[1] without its tail
+# after a round or with one cycle of it, IDLE tied to 1, and JOB_EN reset to 1.
+define control_bad
+	rm -rf $(BUILD)/bad/$(1)
+	mkdir -p $(BUILD)/bad/$(1)/rtl
+	sed -e '$(3)' $(2) > $(BUILD)/bad/$(1)/$(2)
+	@test "$$(diff $(2) $(BUILD)/bad/$(1)/$(2) | grep -c '^<')" = 1 || \
+		{ echo "the bad copy $(1) does not change exactly one line of $(2)"; exit 1; }
+	$(VERILATOR_BENCH) -Mdir $(BUILD)/bad/$(1)/obj $(patsubst $(2),$(BUILD)/bad/$(1)/$(2),$(CONTROL_FILES)) \
+		tests/control/csc_control_tb.sv > $(BUILD)/bad/$(1)/build.log 2>&1
+	$(BUILD)/bad/$(1)/obj/Vcsc_control_tb +seed=1 +hclk_ps=2500 > $(BUILD)/bad/$(1)/run.log 2>&1 || true
+	@grep -m 2 "^ERROR" $(BUILD)/bad/$(1)/run.log | cut -c1-200
+	@grep -qx "BENCH FAIL" $(BUILD)/bad/$(1)/run.log || \
+		{ echo "CONTROL BENCH BAD-INPUT FAIL: $(1) was not caught"; exit 1; }
+	@echo "CONTROL BENCH BAD-INPUT PASS: $(1) caught"
+endef
+
+bench-bad:
+	$(call control_bad,no-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy;/)
+	$(call control_bad,short-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy | config_tail[0];/)
+	$(call control_bad,idle-always,rtl/csc_control.sv,s/\.compute_idle(idle_seen)/.compute_idle(1'"'"'b1)/)
+	$(call control_bad,job-enable-reset-one,rtl/csc_ahb_slave.sv,s/job_enable <= 1'"'"'b0;/job_enable <= 1'"'"'b1;/)
+
+.PHONY: lint bench bench-bad

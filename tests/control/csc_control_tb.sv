@@ -83,7 +83,7 @@ module csc_control_tb;
   localparam logic [7:0] A_STATUS = 8'h0c;
   localparam logic [7:0] A_JOBS = 8'h10;
   localparam logic [7:0] A_CONFLICTS = 8'h24;
-  localparam logic [20:0] RESET_CONFIG = {1'b1, 8'hff, 12'd0};
+  localparam logic [20:0] RESET_CONFIG = {1'b0, 8'hff, 12'd0};
 
   int errors = 0;
 
@@ -126,6 +126,9 @@ module csc_control_tb;
     bit [31:0] got;
     bit        got_error;
     bit        done;
+    time       taken;
+    bit        check_config;
+    bit        expect_config;
   } transfer_t;
 
   localparam int QUEUE = 8192;
@@ -135,7 +138,7 @@ module csc_control_tb;
   int completed = 0;
 
   // register model of the fabric side
-  bit        model_job_en = 1'b1;
+  bit        model_job_en = 1'b0;
   bit [7:0]  model_tile_en = 8'hff;
   bit [11:0] model_pad = 12'd0;
   int        snap_writes = 0;
@@ -170,10 +173,19 @@ module csc_control_tb;
     t.got = 32'd0;
     t.got_error = 1'b0;
     t.done = 1'b0;
+    t.taken = 0;
+    t.check_config = 1'b0;
+    t.expect_config = 1'b0;
     queue[pushed % QUEUE] = t;
     pushed++;
     return pushed - 1;
   endfunction
+
+  // STATUS[1] covers a round from the write that starts it until two hclk cycles after it has ended. The
+  // round is the configuration crossing's own state, pending or in transfer, at this edge and the two
+  // before (cleared by the fabric reset), and a CTRL or PAD write in its data phase starts one.
+  bit [2:0] round_edges = 3'b000;
+  bit       config_write_before = 1'b0;
 
   // accept one transfer at an edge
   task automatic accept(input int index, input bit reset_at_edge);
@@ -181,6 +193,9 @@ module csc_control_tb;
     t = queue[index % QUEUE];
     t.ours = t.sel;
     t.in_reset = reset_at_edge;
+    t.taken = $time - DRIVE_DELAY;
+    t.check_config = t.sel && t.trans[1] && !reset_at_edge && !t.write && t.addr == A_STATUS && legal_transfer(t);
+    t.expect_config = |round_edges || config_write_before;
     t.error = t.sel && t.trans[1] && !reset_at_edge && !legal_transfer(t);
     t.check = 1'b1;
     t.expect_data = 32'd0;
@@ -231,8 +246,10 @@ module csc_control_tb;
     forever begin
       bit reset_at_edge;
       bit ready_now;
+      bit config_write_now;
       @(posedge hclk);
       reset_at_edge = !hresetn;
+      round_edges = {round_edges[1:0], dut.u_config_cdc.config_busy === 1'b1 && !reset_at_edge};
       #(DRIVE_DELAY);
 
       // end of the data phase that was in progress
@@ -245,7 +262,7 @@ module csc_control_tb;
         data_index = -1;
       end
       if (reset_at_edge) begin
-        model_job_en = 1'b1;
+        model_job_en = 1'b0;
         model_tile_en = 8'hff;
         model_pad = 12'd0;
         if (live_history.size() == 0 || live_history[live_history.size() - 1] != RESET_CONFIG) begin
@@ -259,11 +276,15 @@ module csc_control_tb;
       end
 
       // address phase taken at this edge
+      config_write_now = 1'b0;
       if (bus_ready) begin
         if (address_index >= 0) begin
           accept(address_index, reset_at_edge);
           data_index = address_index;
           data_cycle = 0;
+          config_write_now = queue[data_index % QUEUE].sel && queue[data_index % QUEUE].trans[1] &&
+                             queue[data_index % QUEUE].write && !queue[data_index % QUEUE].error && !reset_at_edge &&
+                             (queue[data_index % QUEUE].addr == A_CTRL || queue[data_index % QUEUE].addr == A_PAD);
         end
         if (presented < pushed) begin
           address_index = presented;
@@ -274,6 +295,7 @@ module csc_control_tb;
       end else begin
         data_cycle++;
       end
+      config_write_before = config_write_now;
 
       // data phase response in this cycle
       ready_now = 1'b1;
@@ -304,6 +326,12 @@ module csc_control_tb;
           if (t.check && hrdata !== t.expect_data) begin
             fail($sformatf("read %h: hrdata %h, expected %h (trans %0d write %b reset %b)", t.addr, hrdata,
                            t.expect_data, t.trans, t.write, t.in_reset));
+          end
+          if (t.addr == A_STATUS && t.trans[1] && !t.write && !t.in_reset && data_cycle == 0) begin
+            idle_check(t.taken, hrdata);
+          end
+          if (t.check_config && hrdata[1] !== t.expect_config) begin
+            fail($sformatf("STATUS %h: bit 1 should be %b for the configuration round", hrdata, t.expect_config));
           end
         end
         ready_now = hreadyout;
@@ -388,7 +416,7 @@ module csc_control_tb;
     status = 32'hffffffff;
     while ((status & mask) != 0) begin
       read_reg(A_STATUS, status);
-      if (status[31:3] != 0) begin
+      if (status[31:4] != 0) begin
         fail($sformatf("STATUS high bits %h", status));
       end
       guard++;
@@ -431,12 +459,153 @@ module csc_control_tb;
     return next;
   endfunction
 
+  // JOBS IN FLIGHT MODEL
+  // The block's count at its ports. A job or result event at an edge stands for a transfer one clk cycle
+  // earlier, and rst_n empties the block at once. Events are driven only outside both compute resets,
+  // and a result only for a job in flight, as the block's ports allow.
+  typedef struct {
+    time at;
+    int  count;
+  } flight_t;
+
+  flight_t flight_history [$];
+  int      model_flight = 0;
+  time     flight_reset_time = 0;
+  int      idle_reads [2] = '{0, 0};
+
+  // JOB PORT MODEL
+  // In port mode the events come from a model of the block's job port instead: job_ready registered from
+  // the compute configuration, a job offered at every edge, and each result some cycles later.
+  localparam int RESULT_MIN = 4;
+  localparam int RESULT_MAX = 40;
+  bit      port_mode = 1'b0;
+  bit      port_offer = 1'b0;
+  bit      random_jobs_on = 1'b1;
+  bit      job_port_ready = 1'b0;
+  time     last_accept = 0;
+  int      accepted_jobs = 0;
+  int      result_waits [$];
+
+  function automatic void flight_push(input time at, input int count);
+    flight_t entry;
+    entry.at = at;
+    entry.count = count;
+    flight_history.push_back(entry);
+    while (flight_history.size() > 1 && flight_history[1].at + 200_000 < $time) begin
+      void'(flight_history.pop_front());
+    end
+  endfunction
+
+  task automatic flight_events(input bit job, input bit result, input time port_time);
+    if (port_time < flight_reset_time || (!job && !result)) begin
+      return;
+    end
+    model_flight = model_flight + int'(job) - int'(result);
+    if (model_flight < 0) begin
+      fail("bench fault: a result event with no job in flight");
+      model_flight = 0;
+    end
+    flight_push(port_time, model_flight);
+  endtask
+
+  // Fewest and most jobs in flight between two times; a change exactly at the start counts with the state
+  // before it
+  function automatic void flight_range(input time from_time, input time to_time, output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (flight_history[i]) begin
+      if (flight_history[i].at < from_time) begin
+        low = flight_history[i].count;
+        high = flight_history[i].count;
+      end else if (flight_history[i].at <= to_time) begin
+        if (flight_history[i].count < low) low = flight_history[i].count;
+        if (flight_history[i].count > high) high = flight_history[i].count;
+      end
+    end
+  endfunction
+
+  function automatic int flight_at(input time at);
+    int low;
+    int high;
+    flight_range(at, at, low, high);
+    return high;
+  endfunction
+
+  // A STATUS read shows IDLE as it stood 6.25 to 12.5 ns before the edge that ended its address phase. The
+  // minimum holds two hclk cycles and the maximum four, so a run with hclk off its 2.5 ns moves them.
+  localparam time IDLE_LAG_MIN = 6250;
+  localparam time IDLE_LAG_MAX = 12500;
+  localparam time HCLK_SPECIFIED = 2500;
+
+  // The clock process rounds each half period down to the picosecond
+  function automatic time hclk_period();
+    return 2 * (hclk_ps / 2);
+  endfunction
+
+  function automatic time idle_lag_min();
+    return hclk_period() < HCLK_SPECIFIED ? IDLE_LAG_MIN - 2 * (HCLK_SPECIFIED - hclk_period()) : IDLE_LAG_MIN;
+  endfunction
+
+  function automatic time idle_lag_max();
+    return hclk_period() > HCLK_SPECIFIED ? IDLE_LAG_MAX + 4 * (hclk_period() - HCLK_SPECIFIED) : IDLE_LAG_MAX;
+  endfunction
+
+  task automatic idle_check(input time taken, input bit [31:0] status);
+    int low;
+    int high;
+    if (taken < idle_lag_max()) begin
+      return;
+    end
+    flight_range(taken - idle_lag_max(), taken - idle_lag_min(), low, high);
+    if (status[3] === 1'b1 && low != 0) begin
+      fail($sformatf("STATUS %h reads IDLE with %0d to %0d jobs in flight 12.5 to 6.25 ns before the read", status,
+                     low, high));
+    end
+    if (status[3] !== 1'b1 && high == 0) begin
+      fail($sformatf("STATUS %h does not read IDLE with no job in flight 12.5 to 6.25 ns before the read", status));
+    end
+    idle_reads[status[3] === 1'b1]++;
+  endtask
+
+  always @(negedge rst_n) begin
+    model_flight = 0;
+    flight_reset_time = $time;
+    flight_push($time, 0);
+    result_waits.delete();
+  end
+
   initial begin
+    flight_push(0, 0);
     forever begin
       bit [8:0] driven;
+      bit ready_next;
+      bit port_open;
+      bit accepted;
+      bit result_due;
       @(posedge clk);
       driven = {ev_conflict, ev_fill, ev_nodes, ev_hit, ev_result, ev_job};
+      ready_next = cfg_valid === 1'b1 && cfg_job_en === 1'b1 && reset_now_n === 1'b1;
+      port_open = job_port_ready && reset_now_n === 1'b1;
       #(DRIVE_DELAY);
+      flight_events(driven[0], driven[1], $time - DRIVE_DELAY - clk_ps);
+
+      // Job port: a job is offered at every edge, taken while the registered ready is high
+      accepted = port_mode && port_offer && port_open;
+      job_port_ready = ready_next;
+      if (accepted) begin
+        last_accept = $time - DRIVE_DELAY;
+        accepted_jobs++;
+        result_waits.push_back($urandom_range(RESULT_MIN, RESULT_MAX));
+      end
+      result_due = 1'b0;
+      foreach (result_waits[i]) begin
+        if (result_waits[i] > 0) result_waits[i]--;
+      end
+      if (result_waits.size() > 0 && result_waits[0] == 0) begin
+        void'(result_waits.pop_front());
+        result_due = 1'b1;
+      end
+
       if (reset_n_seen) begin
         model_counters = add_events(model_counters, model_events);
       end else begin
@@ -447,9 +616,17 @@ module csc_control_tb;
       counter_history[counter_edges % HISTORY] = model_counters;
       counter_time[counter_edges % HISTORY] = $time;
       counter_edges++;
-      if (events_on) begin
-        ev_job = $urandom_range(0, 1);
-        ev_result = $urandom_range(0, 1);
+      if (port_mode) begin
+        ev_job = accepted;
+        ev_result = result_due;
+        ev_hit = result_due && $urandom_range(0, 1);
+        ev_nodes = 4'd0;
+        ev_fill = 1'b0;
+        ev_conflict = 1'b0;
+      end else if (events_on && rst_n === 1'b1 && reset_n === 1'b1) begin
+        // Fewer jobs than results, so the count keeps coming back to zero
+        ev_job = random_jobs_on && $urandom_range(0, 9) < 3;
+        ev_result = model_flight > 0 && $urandom_range(0, 1);
         ev_hit = $urandom_range(0, 1);
         ev_nodes = 4'($urandom_range(0, 8));
         ev_fill = $urandom_range(0, 3) == 0;
@@ -574,6 +751,8 @@ module csc_control_tb;
   end
 
   // RESET HELPERS
+  localparam int RESET_CLK_CYCLES = 16;
+
   task automatic pulse_fabric_reset(input int cycles);
     @(posedge hclk);
     #(TEST_DELAY);
@@ -619,7 +798,7 @@ module csc_control_tb;
       fail("an output is unknown after reset");
     end
     read_reg(A_CTRL, value);
-    if (value !== 32'h0000ff01) begin
+    if (value !== 32'h0000ff00) begin
       fail($sformatf("CTRL reset value %h", value));
     end
     read_reg(A_PAD, value);
@@ -854,7 +1033,7 @@ module csc_control_tb;
       fail($sformatf("PAD %h after the write in the first cycle after fabric reset", value));
     end
     read_reg(A_CTRL, value);
-    if (value !== 32'h0000_ff01) begin
+    if (value !== 32'h0000_ff00) begin
       fail($sformatf("CTRL %h after fabric reset", value));
     end
     if (reset_n !== 1'b1) begin
@@ -934,7 +1113,9 @@ module csc_control_tb;
     if (reset_now_n !== 1'b0) begin
       fail("reset_now_n in test mode");
     end
-    repeat (3) begin
+
+    // Held for its minimum length, which the fabric side needs to see it through a slow crossing
+    repeat (RESET_CLK_CYCLES) begin
       @(posedge clk);
     end
     #(DRIVE_DELAY);
@@ -959,6 +1140,155 @@ module csc_control_tb;
     test_mode = 1'b0;
     wait_status_clear(32'h3);
     check_config("after test mode reset");
+  endtask
+
+  // DRAIN PROCEDURE
+  // With the job port model, the procedure of the interface note: CTRL read and written back with
+  // JOB_EN = 0, STATUS until bit 1 reads 0, then until bit 3 reads 1. From the read that ends it no job may
+  // be accepted and none may be in flight (ECO-4). The last job is accepted at most one clk cycle after
+  // JOB_EN = 0 takes effect, and STATUS[1] must not read 0 within 17.5 ns of that edge. Reads are either one
+  // at a time or one started at every hclk edge.
+  localparam time LAST_ACCEPT = 1250;
+  localparam time CONFIG_CLEAR_EARLIEST = 17500;
+
+  int  drains = 0;
+  time drain_clear_min = 0;
+
+  task automatic poll_status(input int bit_index, input bit want, input bit dense, input int limit,
+                             inout int reads [$], output bit found, output int last);
+    int pending [$];
+    int index;
+    found = 1'b0;
+    for (int i = 0; i < limit && !found; i++) begin
+      pending.push_back(push(1'b1, 2'd2, 1'b0, 3'd2, A_STATUS, 32'd0, 0));
+      if (dense) begin
+        @(posedge hclk);
+      end else begin
+        wait_done(pending[pending.size() - 1]);
+      end
+      while (pending.size() > 0 && queue[pending[0] % QUEUE].done) begin
+        index = pending.pop_front();
+        reads.push_back(index);
+        if (!found && queue[index % QUEUE].got[bit_index] === want) begin
+          found = 1'b1;
+          last = index;
+        end
+      end
+    end
+    foreach (pending[i]) begin
+      wait_done(pending[i]);
+      reads.push_back(pending[i]);
+    end
+  endtask
+
+  task automatic drain_once(input bit dense, input string where);
+    bit [31:0] value;
+    int reads [$];
+    int step2_last;
+    int step3_last;
+    int accepted_at_end;
+    time end_taken;
+    time shadow_edge;
+    time taken;
+    bit found;
+
+    // Step 1
+    read_reg(A_CTRL, value);
+    value[0] = 1'b0;
+    write_reg(A_CTRL, value);
+
+    // Step 2
+    poll_status(1, 1'b0, dense, 200, reads, found, step2_last);
+    if (!found) begin
+      fail($sformatf("%s: STATUS[1] never read 0", where));
+      return;
+    end
+
+    // Step 3
+    poll_status(3, 1'b1, dense, 4000, reads, found, step3_last);
+    if (!found) begin
+      fail($sformatf("%s: IDLE never read 1", where));
+      return;
+    end
+    end_taken = queue[step3_last % QUEUE].taken;
+    accepted_at_end = accepted_jobs;
+    drains++;
+
+    // The guarantee
+    if (flight_at(end_taken) != 0) begin
+      fail($sformatf("%s: %0d jobs in flight at the read that ended the procedure", where, flight_at(end_taken)));
+    end
+    if (last_accept >= end_taken) fail($sformatf("%s: a job accepted after the read that ended the procedure", where));
+    taken = queue[step2_last % QUEUE].taken;
+    if (queue[step2_last % QUEUE].got[3] === 1'b1 && flight_at(taken) != 0) begin
+      fail($sformatf("%s: the read that ended step 2 shows IDLE with jobs in flight", where));
+    end
+    shadow_edge = last_accept - LAST_ACCEPT;
+    foreach (reads[i]) begin
+      taken = queue[reads[i] % QUEUE].taken;
+      if (queue[reads[i] % QUEUE].got[1] === 1'b0 && taken < shadow_edge + CONFIG_CLEAR_EARLIEST) begin
+        fail($sformatf("%s: STATUS[1] read 0 %0t ps after the last acceptance less one clk cycle, 17.5 ns at least", where,
+                       taken - shadow_edge));
+      end
+    end
+    taken = queue[step2_last % QUEUE].taken;
+    if (drain_clear_min == 0 || taken - shadow_edge < drain_clear_min) drain_clear_min = taken - shadow_edge;
+
+    // Nothing is taken and nothing comes back afterwards
+    repeat (60) @(posedge clk);
+    if (accepted_jobs != accepted_at_end) fail($sformatf("%s: jobs accepted after the drain", where));
+    if (model_flight != 0) fail($sformatf("%s: results after the drain", where));
+
+    // JOB_EN = 1 again
+    read_reg(A_CTRL, value);
+    value[0] = 1'b1;
+    write_reg(A_CTRL, value);
+  endtask
+
+  // Waits until no job is in flight or due, past the events already driven
+  task automatic wait_no_flight();
+    int guard;
+    repeat (2) begin
+      @(posedge clk);
+    end
+    guard = 0;
+    while ((model_flight != 0 || result_waits.size() != 0) && guard < 10000) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (2) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_drain(input int count);
+    bit [31:0] value;
+    int guard;
+
+    // Random events end with their jobs before the port model takes over
+    random_jobs_on = 1'b0;
+    wait_no_flight();
+    port_mode = 1'b1;
+    port_offer = 1'b1;
+    write_reg(A_CTRL, 32'h0000ff01);
+    wait_status_clear(32'h2);
+    for (int i = 0; i < count; i++) begin
+      repeat ($urandom_range(10, 60)) begin
+        @(posedge clk);
+      end
+      drain_once(i % 2 == 0, $sformatf("drain %0d", i));
+      guard = 0;
+      while (!job_port_ready && guard < 1000) begin
+        @(posedge clk);
+        guard++;
+      end
+    end
+    port_offer = 1'b0;
+    wait_no_flight();
+    port_mode = 1'b0;
+    random_jobs_on = 1'b1;
+    $display("drain: %0d drains, STATUS[1] read 0 at the earliest %0t after JOB_EN = 0 took effect", drains,
+             drain_clear_min);
   endtask
 
   // WATCHDOG
@@ -1010,6 +1340,10 @@ module csc_control_tb;
       $display("%0t ps: test_snapshots", $time);
       test_snapshots();
     end
+    if (test_name == "all" || test_name == "drain") begin
+      $display("%0t ps: test_drain", $time);
+      test_drain(40);
+    end
     if (test_name == "all" || test_name == "resets") begin
       $display("%0t ps: test_compute_reset", $time);
       test_compute_reset();
@@ -1021,6 +1355,7 @@ module csc_control_tb;
       test_reset_sweep();
     end
     drain();
+    $display("%0d STATUS reads with IDLE 1 and %0d with IDLE 0 held to the model", idle_reads[1], idle_reads[0]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

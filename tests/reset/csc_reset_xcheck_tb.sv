@@ -13,6 +13,7 @@ module csc_reset_xcheck_tb;
 
   // RUN LENGTHS
   localparam int IDLE_CYCLES = 200;
+  localparam int ENABLE_CYCLES = 100;
   localparam int JOB_COUNT = 2 * TILES;
   localparam int TRAFFIC_CYCLES = 2000;
 
@@ -56,6 +57,7 @@ module csc_reset_xcheck_tb;
   int                    compute_extra;
   int                    fabric_extra;
   bit [JOB_COUNT:1]      tag_seen;
+  logic [31:0]           status;
 
   // DUT
   // No register, memory or macro is initialised, so every one starts unknown.
@@ -182,12 +184,24 @@ module csc_reset_xcheck_tb;
              RESET_CLK_CYCLES + compute_extra, RESET_HCLK_CYCLES + fabric_extra, $time);
 
     // IDLE
+    // JOB_EN resets to 0, so only the fill port opens, and STATUS shows the block idle
     repeat (IDLE_CYCLES) @(posedge clk);
-    if (job_ready !== 1'b1 || fill_ready !== 1'b1) begin
-      report_error($sformatf("ports still closed %0d cycles after reset: job_ready %b fill_ready %b",
+    if (job_ready !== 1'b0 || fill_ready !== 1'b1) begin
+      report_error($sformatf("%0d cycles after reset: job_ready %b (JOB_EN is 0) fill_ready %b",
                              IDLE_CYCLES, job_ready, fill_ready));
     end
+    ahb_transfer(1'b0, 8'h0c, 32'd0, status);
+    if (status !== 32'h8) report_error($sformatf("STATUS reads %h after reset, 00000008 expected", status));
     $display("idle for %0d cycles, %0d errors so far", IDLE_CYCLES, errors);
+
+    // JOB_EN = 1 opens the job port
+    ahb_transfer(1'b1, 8'h00, 32'h0000ff01, status);
+    for (int cycle = 0; cycle < ENABLE_CYCLES && job_ready !== 1'b1; cycle++) begin
+      @(posedge clk);
+    end
+    if (job_ready !== 1'b1) begin
+      report_error($sformatf("job_ready %b %0d cycles after the write of JOB_EN = 1", job_ready, ENABLE_CYCLES));
+    end
 
     // TRAFFIC
     // One segment of zeros, then two culled jobs a tile, which use every tile's beat and
@@ -221,7 +235,7 @@ module csc_reset_xcheck_tb;
   initial begin
     #1;
     #(2 * CLK_HALF_PS * (RESET_CLK_CYCLES + compute_extra + 2 * (RESET_HCLK_CYCLES + fabric_extra)
-                         + IDLE_CYCLES + TRAFFIC_CYCLES + 200));
+                         + IDLE_CYCLES + ENABLE_CYCLES + TRAFFIC_CYCLES + 200));
     report_error("watchdog");
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -233,6 +247,30 @@ module csc_reset_xcheck_tb;
     if (errors <= 10) begin
       $error("%0t ps: %s", $time, text);
     end
+  endtask
+
+  // One AHB-Lite transfer, address phase in one hclk cycle and data phase in the next
+  task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    @(posedge hclk);
+    #(HCLK_HALF_PS / 5);
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'd2;
+    hwrite = write;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(HCLK_HALF_PS / 5);
+    hsel = 1'b0;
+    htrans = 2'd0;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    @(negedge hclk);
+    rdata = hrdata;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) report_error($sformatf("AHB-Lite transfer to %h not OKAY", addr));
+    @(posedge hclk);
+    #(HCLK_HALF_PS / 5);
+    hwdata = '0;
   endtask
 
   task automatic send_fill(input int word);
