@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it. Each finding below is a case that was worked through the plan
 and failed. The first review gave DR-1 to DR-17 and the second DR-18 to
-DR-23. The last column names the bench run (``+test=NAME``), assertion or
+DR-23. The plan of release 1.2 (JOB_EN resets to 0, a STATUS bit for IDLE,
+built as an ECO on release 1.1's routed top) was reviewed in the same way
+against the register interface, the band's RTL and sign-off's frozen and
+equivalence checks, and gave ECO-1 to ECO-5. The last column names the bench run (``+test=NAME``), assertion or
 flow run that covers the case, and says where that is still open.
 
 .. list-table::
@@ -168,3 +171,65 @@ flow run that covers the case, and says where that is still open.
      - At dispatch a commit that holds the job's segment writes first, and
        the job waits one cycle.
      - ``fills`` (jobs from two edges before to two edges after word 2)
+   * - ECO-1
+     - With ``rtl/`` changed in place, a clean checkout rebuilds the new RTL
+       and not release 1.1's layout, so the ECO has no start; and the bench
+       waits for ``job_ready`` without writing CTRL and rejects STATUS bits
+       above 2.
+     - serious
+     - The band files that the ECO changes are kept in their release 1.1
+       form in ``eco/release-1.1/rtl``, and the top's stages build the start
+       from them. The bench writes JOB_EN = 1 before its jobs and checks
+       STATUS[3].
+     - ``make top-start-check`` in the clean release run (ECO-2); the
+       power-up check at the start of every bench run, which writes
+       JOB_EN = 1 before the first job (``workload`` included)
+   * - ECO-2
+     - Release 1.1's hashes stay in its build folder, and a GDS stream
+       carries its date, so a byte compare fails on equal layouts and the
+       frozen check could prove the patch against an unverified start.
+     - serious
+     - ``eco/release-1.1/start.txt`` holds the checksums of both levels'
+       netlists, DEFs and SPEF, of their GDS streams with the dates zeroed,
+       and their figures, from a clean build of release 1.1. The build
+       compares the rebuilt start with it and fails on a difference. The
+       release run also compares the GDS by XOR with release 1.1's own.
+     - ``make top-start-check`` (18 items equal), ``make
+       top-start-check-bad`` (one cell moved by a site, fails)
+   * - ECO-3
+     - After ``hresetn`` alone the compute side keeps JOB_EN = 1 until the
+       next round, and after ``rst_n`` alone the pending bit sends the live
+       JOB_EN again, so "ready stays low after either reset until JOB_EN = 1
+       is written" is false for each reset alone.
+     - serious
+     - The rule is given per reset (interface, section AHB-Lite registers):
+       after both, ready stays low until the write; after ``hresetn``
+       alone it falls within 16 ``clk`` cycles; after ``rst_n`` alone it
+       follows the live JOB_EN.
+     - ``reset_enable`` (36 rounds of each reset alone and both, a job
+       offered at every edge), and the job port's rule of each reset
+       checked in every run
+   * - ECO-4
+     - Software that writes CTRL = 0 to drain also clears TILE_EN, and
+       queued jobs never dispatch; and a job accepted in the cycle after
+       JOB_EN = 0 takes effect can still be in flight when STATUS[1] reads
+       0, since IDLE's path (about 10 to 14 ns) can be longer than the
+       round's tail (about 11 ns).
+     - serious
+     - The drain procedure reads CTRL and writes it back with TILE_EN
+       unchanged. STATUS[1] is held two ``hclk`` cycles after each round,
+       which gives IDLE a margin of 3.75 ns at every phase of the clocks
+       (specification, section Crossings).
+     - ``drain`` (58 drains over 29 ``hclk`` phases, with the assertion),
+       the control unit bench with its crossing model and its bad copies
+       (no tail, a one-cycle tail)
+   * - ECO-5
+     - A repair after the patch without locks resizes and buffers across
+       the layout and moves start cells, and a stage that reads the routed
+       database by its default name can repair the unpatched start.
+     - serious
+     - Every ECO stage reads the database of the stage before it by name
+       and locks the start cells; the repair holds them under dont_touch,
+       and each stage fails if one moved or changed its master. The swept
+       gates and new flops are named under the frozen check's except.
+     - sign-off's frozen check at the top (runs/, Release 1.2)
