@@ -217,15 +217,6 @@ $(TOP_STAMPS)/final.%: | $(TOP_ECO_STAMP)
 	cp $(TOP_WORK)/reports/asap7/$(TOP)/base/scan_chains.rpt $(TOP_FINAL)/scan_chains.rpt
 	echo $* > $@
 
-# VIEWS
-# The abstract of the patched top (release 1.2 ECO below) takes seconds, so it is written again on
-# every call.
-TOP_VIEWS := $(TOP_BUILD)/views
-
-top-views: $(PATCH_FINAL_STAMP)
-	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
-		TOP_VIEWS=$(abspath $(TOP_VIEWS))
-
 # HOLD BUFFERS AND CROWDED EDGES
 # The hold buffers of the final layout by class, with the skew and requirement behind each
 # class, and the gcell edges that global routing left over capacity by layer and source.
@@ -453,6 +444,15 @@ $(PATCH_STAMPS)/final.%: | $(PATCH_REPAIR_STAMP)
 	cp $(PATCH_RESULTS)/6_final.sdc $(PATCH_FINAL)/$(TOP).sdc
 	cp $(PATCH_BUILD)/scan_chains.rpt $(PATCH_FINAL)/scan_chains.rpt
 	echo $* > $@
+
+# VIEWS
+# The abstract of the patched top takes seconds, so it is written again on
+# every call.
+TOP_VIEWS := $(TOP_BUILD)/views
+
+top-views: $(PATCH_FINAL_STAMP)
+	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
+		TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
 # A flow script on the top's databases, for work between stages: make top-script SCRIPT=FILE,
 # with the script's settings in the environment.
