@@ -9,15 +9,12 @@ hands over. Behaviour at the ports and registers is in the interface
 description (Begonia-CSC interface), and the floorplan, budgets and their
 derivations in the specification (Begonia-CSC specification).
 
-Measured figures in these notes come from the release run of release 1.1
-(commit 97e24f8), the final layouts that ``make signoff`` built from a
-clean checkout, where a section says so: the tile budgets, flat timing,
-power and IR drop. The clock insertion and skew table, the hand-off timing
-table and the scan figures are those of release 1.0 (commit 0f19924), read
-by ``make handoff`` and its clock report (section Hand-off views), and were
-not measured again on release 1.1, whose clock tree differs: its late gate
-branches and its memories are fed from further up the tree, the memories
-about 30 ps before the registers' mean arrival.
+Measured figures in these notes come from the release run of release 1.2
+(commit 3ed4710): the final layouts that ``make signoff`` built from a clean
+checkout, and the views and clock reports that ``make handoff`` wrote from
+them (section Hand-off views). The top of release 1.2 is an ECO on release
+1.1's routed top (section Release 1.2 ECO), so its clock tree is release
+1.1's with 13 flops added on its leaves.
 
 Outline and pins
 ----------------
@@ -110,7 +107,7 @@ arrival of the clock at the block's port registers, so the chip balances its
 own clock tree to that arrival and not to the clock pin.
 
 Insertion delay and skew from the clock port, measured by the project's
-clock report on the final layouts of release 1.0, with the hand-off SPEF
+clock report on the final layouts of release 1.2, with the hand-off SPEF
 and the func SDC. Late arrivals at SS and early arrivals at FF, with the
 SDC's derates (1.05 late, 0.95 early). Skew is the largest less the
 smallest arrival of the group.
@@ -119,12 +116,12 @@ smallest arrival of the group.
 clock      sinks                         count  SS late: min, mean, max      FF early: min, mean, max
                                                 (skew), ps                   (skew), ps
 =========  ============================  =====  ===========================  ===========================
-``clk``    band registers                4,479  415.5, 438.4, 493.5 (78.0)   206.9, 226.2, 262.6 (55.7)
-``clk``    bank RAM clock pins           12     402.5, 450.1, 474.9 (72.4)   200.8, 229.3, 244.9 (44.1)
-``clk``    queue macro clock pins        8      503.3, 515.9, 529.5 (26.3)   266.0, 278.1, 291.7 (25.7)
-``clk``    tile ``clk`` pins             8      214.4, 233.4, 240.8 (26.4)   113.2, 124.5, 134.4 (21.2)
-``hclk``   AHB-Lite registers            283    211.3, 213.4, 215.0 (3.7)    103.5, 105.6, 107.0 (3.6)
-``clk``    tile registers, tile alone    6,186  210.3, 217.5, 224.1 (13.7)   98.2, 107.4, 113.4 (15.2)
+``clk``    band registers                4,488  471.2, 516.2, 537.7 (66.5)   264.8, 284.8, 298.1 (33.3)
+``clk``    bank RAM clock pins           12     422.2, 458.0, 477.0 (54.8)   238.9, 251.5, 267.6 (28.7)
+``clk``    queue macro clock pins        8      426.0, 446.7, 458.7 (32.6)   238.1, 240.3, 242.9 (4.8)
+``clk``    tile ``clk`` pins             8      273.0, 292.1, 312.0 (39.1)   156.1, 172.1, 187.7 (31.6)
+``hclk``   AHB-Lite registers            287    197.8, 199.9, 206.7 (9.0)    96.0, 98.5, 101.8 (5.8)
+``clk``    tile registers, tile alone    6,186  210.8, 217.8, 224.5 (13.7)   98.5, 107.5, 113.3 (14.8)
 =========  ============================  =====  ===========================  ===========================
 
 - A queue macro has two clock pins, one for writes and one for reads.
@@ -166,6 +163,13 @@ synchronizer, so the tester drives it in step with the scan clock. A tile's
 ``rst_n`` comes from a ``clk`` register of the band and is timed as a tile
 input.
 
+CTRL.JOB_EN resets to 0. After power-up the block accepts no job until
+software writes JOB_EN = 1, which it does after L1 has filled the segments
+that the first jobs read. After ``hresetn`` alone, ``job_ready`` falls within
+16 ``clk`` cycles and the jobs accepted before then are answered. After
+``rst_n`` alone, ``job_ready`` follows JOB_EN as software last wrote it
+(Begonia-CSC interface, section AHB-Lite registers).
+
 Links
 -----
 
@@ -206,6 +210,24 @@ AHB-Lite
 - Counter reads return the last snapshot. Software writes SNAP and waits for
   STATUS bit 2 to clear before it reads them (Begonia-CSC interface, section
   AHB-Lite registers).
+- Release 1.2 changes the register map in two places: CTRL.JOB_EN resets
+  to 0 (1 before), and STATUS[3] is IDLE, 1 when every accepted job has had
+  its result transferred. STATUS[1] now stays set for two ``hclk`` cycles
+  after each configuration round.
+
+Before a compute reset, a change of PAD or TILE_EN, or a fill of segments
+that jobs may read, software drains the block:
+
+1. Read CTRL and write it back with JOB_EN = 0 and TILE_EN unchanged.
+2. Read STATUS until bit 1 reads 0.
+3. Read STATUS until bit 3 reads 1.
+
+From the read that ends step 3 no job is accepted and none is in flight,
+whatever the phase between ``clk`` and ``hclk``. The traversal unit must
+also take the results, since a result held by ``res_ready`` low keeps IDLE
+at 0. Writing CTRL = 0 instead clears TILE_EN too, so the queued jobs are
+never dispatched and step 3 never ends. Software sets JOB_EN again when it
+is done (Begonia-CSC interface, section Draining the block).
 
 Port timing
 -----------
@@ -225,43 +247,42 @@ specification. They split each cycle between the band and the tile, and
 they concern the chip only where it reuses the tile on its own. The tile's
 Liberty views are written with them, and ``make tile-budgets`` reads the
 band's arrival at every tile input pin and the required time at every tile
-output pin from the routed top. In the release run of release 1.1, counted
+output pin from the routed top. In the release run of release 1.2, counted
 from the tile's mean clock arrival:
 
 ==================================  ==========  ============================  ===========================
 tile pins                           budget      band at SS, latest            band at FF, earliest
 ==================================  ==========  ============================  ===========================
-inputs (beats, credits, ``rst_n``)  0 to 950    922.9 ps (``beat_data``)      44.6 ps (``beat_valid``)
-``scan_en``, ``test_mode``          0 to 800    747.1 ps (``scan_en``)        26.6 ps (``test_mode``)
-outputs, required time              -25 to 800  658.7 ps (``node_done``)      3.4 ps (``result_data``)
+inputs (beats, credits, ``rst_n``)  0 to 950    922.8 ps (``beat_data``)      44.7 ps (``beat_valid``)
+``scan_en``, ``test_mode``          0 to 800    747.4 ps (``scan_en``)        25.9 ps (``test_mode``)
+outputs, required time              -25 to 800  667.5 ps (``node_done``)      3.4 ps (``result_data``)
 ==================================  ==========  ============================  ===========================
 
 Timing with the hand-off views, the router's extraction in the sessions of
-``make handoff``, on the layouts of release 1.0:
+``make handoff`` (SS) and its clock reports (FF), on the layouts of release
+1.2:
 
 =====  =====  ===========  ==========  ===========  ==========
 level  mode   setup at SS  hold at SS  setup at FF  hold at FF
 =====  =====  ===========  ==========  ===========  ==========
-top    func   +110.1 ps    +29.9 ps    +346.0 ps    +12.5 ps
-tile   func   +16.0 ps     +34.4 ps    +161.8 ps    +12.2 ps
+top    func   +20.5 ps     +29.1 ps    +266.0 ps    +10.0 ps
+tile   func   +19.6 ps     +28.4 ps    +155.2 ps    +9.0 ps
 =====  =====  ===========  ==========  ===========  ==========
 
-Sign-off extracts the same layouts itself. On release 1.0 it read +23.6 ps
-of setup at SS and +10.4 ps of hold at FF in the tile, and +116.3 ps and
-+11.9 ps in the top, so the router's extraction in the hand-off is the more
-pessimistic of the two at setup and the less at the tile's hold. On release
-1.1 it read +28.7 ps and +8.6 ps in the tile, and +29.6 ps and +7.6 ps in
-the top. Flat timing across the tile edge (``make own-targets``), on
-sign-off's netlists and parasitics with each tile's SPEF read at its
-instance, passes in both modes at SS and FF. On release 1.1, in mode func,
-it read:
+Sign-off extracts the same layouts itself. On release 1.2 it read
++28.7 ps of setup at SS and +8.6 ps of hold at FF in the tile, and
++29.7 ps and +7.4 ps in the top, so the router's extraction in the hand-off
+is the more pessimistic of the two at setup and the less at hold. Flat
+timing across the tile edge (``make own-targets``), on sign-off's netlists
+and parasitics with each tile's SPEF read at its instance, passes in both
+modes at SS and FF. On release 1.2, in mode func, it read:
 
 =====================  ===========  ==========  ==========
 path                   setup at SS  hold at SS  hold at FF
 =====================  ===========  ==========  ==========
-worst of all           +28.6 ps     +6.1 ps     +6.8 ps
-into a tile            +136.9 ps    +171.4 ps   +61.4 ps
-out of a tile          +370.5 ps    +121.5 ps   +47.0 ps
+worst of all           +28.6 ps     +5.8 ps     +6.6 ps
+into a tile            +136.9 ps    +171.6 ps   +61.6 ps
+out of a tile          +361.7 ps    +121.6 ps   +46.8 ps
 =====================  ===========  ==========  ==========
 
 Flat timing counts the input budgets from the mean clock arrival over all
@@ -281,17 +302,18 @@ section Power and IR drop).
 ================================  ===============  ================================
 figure                            value            run
 ================================  ===============  ================================
-block power, workload at TT       133.84 mW        sign-off of the top
-macros: tiles and memories        121.16 mW        sign-off of the top
-the top's own cells               12.69 mW         the two above
-each tile                         4.40 mW          sign-off of the tile
+block power, workload at TT       133.94 mW        sign-off of the top
+macros: tiles and memories        121.40 mW        sign-off of the top
+the top's own cells               12.54 mW         the two above
+each tile                         4.43 mW          sign-off of the tile
 static drop, top, worst rail      2.05%            sign-off of the top
 static drop, tile, worst rail     0.072%           sign-off of the tile
 ================================  ===============  ================================
 
-All from the release run of release 1.1. Release 1.0 read 135.96 mW, of
-which 121.66 mW in the macros, and drops of 2.07% (VDD) and 1.95% (VSS) at
-the top, 0.073% and 0.059% in the tile. The top's largest drops lie at the queue macros
+All from the release run of release 1.2. Release 1.1 read 133.84 mW, of
+which 121.16 mW in the macros, with the same drops. Release 1.0 read
+135.96 mW, of which 121.66 mW in the macros, and drops of 2.07% (VDD) and
+1.95% (VSS) at the top, 0.073% and 0.059% in the tile. The top's largest drops lie at the queue macros
 on the west edge (``u_queue.u_rf1`` on VDD, ``u_queue.u_rf0`` on VSS).
 
 The power and the drop are estimates. The memories have only a typical
@@ -316,18 +338,19 @@ The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, on
 the west edge. Each hop in a chain inverts the shifted data, since the scan
 flops have only an inverted output. Scan inputs and outputs take a quarter
 of the clock period outside the block. Lengths are those of the final
-layouts of release 1.0, as the scan shift simulation counts them:
+layouts of release 1.2, as the scan shift simulation counts them:
 
 ===========  =====  ==========================  ========
 chain        clock  contents                    flops
 ===========  =====  ==========================  ========
 2i, 2i + 1   clk    chains 0 and 1 of tile i    3,093
-16           clk    the band's ``clk`` flops    4,477
-17           hclk   the band's ``hclk`` flops   283
+16           clk    the band's ``clk`` flops    4,486
+17           hclk   the band's ``hclk`` flops   287
 ===========  =====  ==========================  ========
 
-Chain 16 is the longest and sets the time to load a pattern, 44.8 us at
-100 MHz. The two flops of the compute reset synchronizer have an
+Chain 16 is the longest and sets the time to load a pattern, 44.9 us at
+100 MHz. Release 1.2's ECO put its 13 new flops into chains 16 and 17 next
+to their neighbours. The two flops of the compute reset synchronizer have an
 asynchronous reset and stay off the chains.
 
 At both levels every clock gate's test enable is ``scan_en`` or
@@ -348,7 +371,7 @@ Hand-off views
 
 ``make handoff`` writes one folder a level under ``build/handoff``
 (``BUILD``), ``build/handoff/begonia_csc/`` and ``build/handoff/csc_tile/``.
-It needs the stages through ``top-final`` and ``tile-views``, and runs any
+It needs the stages through ``top-patch-final`` and ``tile-views``, and runs any
 of them that is not up to date. A missing input of its own, such as a view
 or a flat timing log, fails it. It does not run the flat timing again. ``make handoff-tile`` and ``make handoff-top`` build
 one level.
@@ -356,7 +379,8 @@ one level.
 ==================  =====  ======================================  ==============================
 view                level  file in the level's folder              from
 ==================  =====  ======================================  ==============================
-merged GDS          both   ``LEVEL.gds``                           ``tile-final``, ``top-final``
+merged GDS          both   ``LEVEL.gds``                           ``tile-final``,
+                                                                   ``top-patch-final``
 LEF abstract        both   ``LEVEL.lef``                           tile: ``tile-views``, top: the
                                                                    script of ``top-views``
 final netlist       both   ``LEVEL.v``                             the final database
@@ -384,8 +408,9 @@ manifest            both   ``MANIFEST.txt``                        ``make handof
   The top's SDC keeps the 10% derate of the two memories. Read back in
   OpenSTA with the tile's SS Liberty view, the top's netlist, SS SPEF and
   func SDC of release 1.0 gave +110.0 ps of setup and +30.0 ps of hold,
-  against +110.1 ps and +29.9 ps in the hand-off session. The other corners
-  and modes were not read back.
+  against +110.1 ps and +29.9 ps in the hand-off session. The files of
+  releases 1.1 and 1.2, and the other corners and modes, were not read
+  back.
 - The top's timing views are left to the chip, which times the final
   netlist with its SPEF and the SDC of each mode. The tile enters that
   timing by its Liberty view of the corner, or flat by its own netlist and
@@ -403,6 +428,52 @@ The SDC files in ``constraints/`` are the sources. The functional mode reads
 set ``scan_en`` and ``test_mode`` by case analysis. ``begonia_csc.sdc``
 leaves both free and is for the flow only.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 is built as an ECO on the routed top of release 1.1, so that
+the block keeps the floorplan, the clock tree, the pins and every placed
+cell of the release that integration already holds. The tile is not
+changed, and its layout and views equal release 1.1's. The steps are make
+targets of their own:
+
+==========================  ==================================================
+target                      step
+==========================  ==================================================
+``top-final``               the start: release 1.1's top, rebuilt from its
+                            band files kept in ``eco/release-1.1/rtl``
+``top-start-check``         the start and the tile against release 1.1's
+                            record (``eco/release-1.1/start.txt``): netlist,
+                            DEF and SPEF checksums, GDS stream checksums
+                            with the dates zeroed, and figures
+``top-patch-synth``         synthesis of the new RTL
+``top-patch-netlist``       the changed registers' fan-in cones copied into
+                            the start's database, and the gates that they
+                            leave dead swept
+``top-patch-place``         new cells in the fillers next to their logic,
+                            new flops on a clock leaf of their domain and in
+                            their domain's scan chain
+``top-patch-route``         the changed nets routed in the start's wiring
+``top-patch-repair``        hold and setup repaired on extracted wires
+``top-patch-final``         fillers, final database, GDS
+==========================  ==================================================
+
+Every step reads the database of the step before it by name, and locks
+the start's cells; each fails if one of them moved or changed its master.
+Sign-off's frozen check compares the final layout with the start, and its
+equivalence checks compare it with the new RTL and its synthesis. The
+release record in ``runs/`` (Release 1.2) gives the figures.
+
+Release 1.1 has no spare cells, so the new cells stand where fillers stood
+and the change reaches the base layers: every mask of the top is new, and
+only the tile's layout is unchanged. A later change of the top in metal
+alone needs spare cells that are placed with the base layers, which this
+release does not add: a spread of spare gates with their inputs tied, under
+dont_touch, and spare flops left free for the tree builder, placed after
+global placement across the band; a change that routes on the metal layers
+only, with sign-off's frozen check keeping the base layers; and its scan
+stitching, if spare flops join the chains.
+
 Open items
 ----------
 
@@ -416,6 +487,8 @@ Open items
   delay inside their 625 ps budget: the top's setup at SS is about +30 ps.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
+- The top has no spare cells, so a later functional change reaches the
+  base layers again (section Release 1.2 ECO).
 - Power, IR drop and every path through a memory rest on the memories'
   typical-only views, so they are estimates.
 

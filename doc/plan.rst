@@ -52,11 +52,13 @@ hold buffers, the clock tree and the total on the routed tops of release
 buffers put back before detailed routing, and of release 1.1 (runs, Top 07,
 run 14), whose hold repair takes the library's hold-delay cells, aims short
 of its margin before routing and pads it on extracted wires after, and
-whose late clock branches and memories are fed from further up the tree:
+whose late clock branches and memories are fed from further up the tree,
+and of release 1.2, release 1.1's top with the ECO's 112 cells added and 10
+swept (runs, Top 08):
 
-======================================  =========  ==========  ===========  ===========
-top unit                                planned    07ddcc7     release 1.0  release 1.1
-======================================  =========  ==========  ===========  ===========
+======================================  =========  ==========  ===========  ===========  ===========
+top unit                                planned    07ddcc7     release 1.0  release 1.1  release 1.2
+======================================  =========  ==========  ===========  ===========  ===========
 crossbar selects and bus to the tiles   5,000      10,186
 band data registers                     3,500      in units
 job port, queue, dispatcher, credits    1,500      1,381
@@ -64,11 +66,11 @@ banks and fill staging                  1,500      3,658
 result FIFOs and merge                  3,000      3,968
 AHB-Lite, crossings, counters           2,000      2,167
 port buffers                                       224
-units and port buffers                  16,500     21,584      21,562       21,449
-clock tree                                         487         506          488
-hold buffers                            1,500      5,492       6,200        1,435
-top total                               18,000     27,563      28,268       23,372
-======================================  =========  ==========  ===========  ===========
+units and port buffers                  16,500     21,584      21,562       21,449       21,545
+clock tree                                         487         506          488          488
+hold buffers                            1,500      5,492       6,200        1,435        1,441
+top total                               18,000     27,563      28,268       23,372       23,474
+======================================  =========  ==========  ===========  ===========  ===========
 
 Registers and clock gates count with their unit, and the other logic and
 repair buffers with the first named register or macro that they feed.

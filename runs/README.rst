@@ -289,3 +289,33 @@ table gives the failing paths or report lines, the cause and the fix.
      - 23 edges by 23 tracks at global route
      - 0
      - 3,403 (own cells)
+   * - `top-08 <top-08-functional-eco.rst>`_, first patched top
+     - top
+     - 4a716e4
+     - ECO to GDS; sign-off frozen failed on the unlisted swept gates and new flops
+     - +29.7
+     - 0
+     - +7.4 at FF, 1,441 hold buffers
+     - release 1.1's (changed nets only)
+     - 0
+     - 3,416 (own cells)
+   * - `release 1.2 <release-1.2.rst>`_, `tile <signoff-1.2-csc_tile.txt>`_
+     - tile
+     - 3ed4710
+     - SIGNOFF PASS, recorded; --release PASS
+     - +28.7
+     - 0
+     - +8.6, 615 hold buffers
+     - 0
+     - 0
+     - 4,232
+   * - `release 1.2 <release-1.2.rst>`_, `top <signoff-1.2-begonia_csc.txt>`_
+     - top
+     - 3ed4710
+     - SIGNOFF PASS with frozen, recorded; --release PASS
+     - +29.7
+     - 0
+     - +7.4, 1,441 hold buffers
+     - release 1.1's (changed nets only)
+     - 0
+     - 3,416 (own cells)

@@ -1,25 +1,27 @@
 name,figure,value
-begonia_csc,bench_cycles,9953
+begonia_csc,bench_cycles,10122
+begonia_csc,bench_drain_config_clear_min_ps,21310
 begonia_csc,bench_job_ready_low_cycles,0
-begonia_csc,bench_result_latency_max,47
+begonia_csc,bench_result_latency_max,45
 begonia_csc,bench_segments_per_kcycle,1000
 begonia_csc,bench_window_cycles,8000
-begonia_csc,cell_area_um2,3403.44
+begonia_csc,cell_area_um2,3415.93
 begonia_csc,core_area_um2,39473.8
 begonia_csc,die_area_um2,105040
-begonia_csc,excepted_endpoints,886
+begonia_csc,excepted_endpoints,890
 begonia_csc,exceptions,10
-begonia_csc,hold_slack_ns,0.007606
+begonia_csc,hold_slack_ns,0.007443
 begonia_csc,max_delays_ns,1.25
 begonia_csc,period_ns,1.25
-begonia_csc,power_mw,133.841
-begonia_csc,setup_slack_ns,0.029635
-begonia_csc,synth_cells,13164
-begonia_csc,timed_endpoints,26461
-begonia_csc,wire_length_um,733507
-csc_tile,bench_cycles,9953
+begonia_csc,power_mw,133.942
+begonia_csc,setup_slack_ns,0.029701
+begonia_csc,synth_cells,13223
+begonia_csc,timed_endpoints,26513
+begonia_csc,wire_length_um,735966
+csc_tile,bench_cycles,10122
+csc_tile,bench_drain_config_clear_min_ps,21310
 csc_tile,bench_job_ready_low_cycles,0
-csc_tile,bench_result_latency_max,47
+csc_tile,bench_result_latency_max,45
 csc_tile,bench_segments_per_kcycle,1000
 csc_tile,bench_window_cycles,8000
 csc_tile,cell_area_um2,4232.06
@@ -29,7 +31,7 @@ csc_tile,excepted_endpoints,0
 csc_tile,exceptions,4
 csc_tile,hold_slack_ns,0.008581
 csc_tile,period_ns,1.25
-csc_tile,power_mw,4.39669
+csc_tile,power_mw,4.42822
 csc_tile,setup_slack_ns,0.028675
 csc_tile,synth_cells,21230
 csc_tile,timed_endpoints,24916
