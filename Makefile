@@ -256,6 +256,7 @@ signoff:
 # HAND-OFF
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.
 -include mk/handoff.mk
+-include mk/grades.mk
 
 synth: tile-synth
 floorplan: tile-floorplan
