@@ -35,4 +35,50 @@ release-xor: $(TILE_FINAL_STAMP) $(PATCH_FINAL_STAMP)
 	$(PYTHON_EXE) scripts/gds_xor.py --built $(PATCH_FINAL)/$(TOP).gds \
 		--reference $(RELEASE_REFERENCE)/$(TOP)/patched/$(TOP).gds --top $(TOP)
 
-.PHONY: release-check release-check-bad release-xor
+# CONSTRAINTS AT 800 MHZ
+# The grade files' mode constraints with the 800 MHz values (constraints/grade_800.sdc) must give
+# what release 1.2's constraint files give, on each level's synthesized design: each file's
+# constraints as the timer writes them back. CONSTRAINTS_GRADE picks the grade file to compare.
+CONSTRAINTS_CHECK := $(BUILD)/constraints
+CONSTRAINTS_GRADE ?= constraints/grade_800.sdc
+TILE_MODE_FILES := csc_tile csc_tile_func csc_tile_shift csc_tile_views
+TOP_MODE_FILES := begonia_csc begonia_csc_func begonia_csc_shift
+
+# Writes file $(2)'s constraints of level $(1) from release 1.2's file and from the grade files.
+define constraints_pair
+	printf 'source %s\nsource constraints/graded/%s.sdc\n' $(CONSTRAINTS_GRADE) $(2) > $(CONSTRAINTS_CHECK)/$(2)_graded.sdc
+	$($(1)_ORFS) run RUN_SCRIPT=$(abspath scripts/write_constraints.tcl) RUN_LOG_NAME_STEM=constraints_$(2) \
+		CONSTRAINTS_SDC=$(abspath constraints/$(2).sdc) CONSTRAINTS_OUT=$(abspath $(CONSTRAINTS_CHECK)/$(2)_release.sdc) \
+		> $(CONSTRAINTS_CHECK)/$(2)_release.log 2>&1
+	$($(1)_ORFS) run RUN_SCRIPT=$(abspath scripts/write_constraints.tcl) RUN_LOG_NAME_STEM=constraints_$(2) \
+		CONSTRAINTS_SDC=$(abspath $(CONSTRAINTS_CHECK)/$(2)_graded.sdc) \
+		CONSTRAINTS_OUT=$(abspath $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc) > $(CONSTRAINTS_CHECK)/$(2)_graded.log 2>&1
+	@test -s $(CONSTRAINTS_CHECK)/$(2)_release.sdc && test -s $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc
+	@if diff $(CONSTRAINTS_CHECK)/$(2)_release.sdc $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc \
+		> $(CONSTRAINTS_CHECK)/$(2).diff; then \
+		echo "constraints $(2): $$(grep -c . $(CONSTRAINTS_CHECK)/$(2)_release.sdc) lines equal"; \
+	else \
+		head -6 $(CONSTRAINTS_CHECK)/$(2).diff; echo "constraints $(2): DIFFER"; exit 1; \
+	fi
+
+endef
+
+constraints-check: $(TILE_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
+	rm -rf $(CONSTRAINTS_CHECK)
+	mkdir -p $(CONSTRAINTS_CHECK)
+	$(foreach file,$(TILE_MODE_FILES),$(call constraints_pair,TILE,$(file)))
+	$(foreach file,$(TOP_MODE_FILES),$(call constraints_pair,TOP,$(file)))
+
+# The check must fail on grade values that differ: here a compute period of 1,251 ps.
+constraints-check-bad:
+	mkdir -p $(BUILD)/constraints-bad
+	sed 's/^set clk_period 1250$$/set clk_period 1251/' constraints/grade_800.sdc > $(BUILD)/constraints-bad/grade_800.sdc
+	@if $(MAKE) --no-print-directory constraints-check CONSTRAINTS_GRADE=$(BUILD)/constraints-bad/grade_800.sdc \
+		CONSTRAINTS_CHECK=$(BUILD)/constraints-bad/check > $(BUILD)/constraints-bad/check.log 2>&1; then \
+		echo "constraints check: a period of 1,251 ps was not caught"; exit 1; \
+	else \
+		grep -E 'DIFFER' $(BUILD)/constraints-bad/check.log; \
+		echo "constraints check: a period of 1,251 ps fails as it must"; \
+	fi
+
+.PHONY: release-check release-check-bad release-xor constraints-check constraints-check-bad

@@ -1,0 +1,2 @@
+source constraints/grade_900.sdc
+source constraints/graded/begonia_csc.sdc

@@ -1,0 +1,2 @@
+source constraints/grade_900.sdc
+source constraints/graded/csc_tile_shift.sdc
