@@ -3,6 +3,14 @@ THREADS := 6
 
 include tools/tools.mk
 
+# GRADE
+# The 800 MHz grade builds in build/ from the files named below. Another grade's make include is
+# read first and names its own build folder, constraints and flow settings (make ... GRADE=900).
+GRADE ?= 800
+ifneq ($(GRADE),800)
+include mk/grade_$(GRADE).mk
+endif
+
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := $(PNR_THREADS)
@@ -36,13 +44,14 @@ TILE_SDC ?= constraints/$(TILE).sdc
 TILE_FUNC_SDC ?= constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC ?= constraints/$(TILE)_shift.sdc
 TILE_VIEWS_SDC ?= constraints/$(TILE)_views.sdc
-TILE_SDC_FILES := $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null) \
+TILE_SDC_FILES ?= $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null) \
 	constraints/$(TILE)_budgets.sdc
 
 # The flow's own make runs one goal at a time: its stage goals depend on each other through
 # files, not prerequisites, so a parallel make would start a stage before the last one ended.
+TILE_FLOW_CONFIG ?= $(TILE_FLOW)/config.mk
 TILE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+	DESIGN_CONFIG=$(abspath $(TILE_FLOW_CONFIG)) \
 	WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -54,7 +63,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 tile_flow_value = $$(sed -n 's/^$(1): //p' $(TILE_BUILD)/synth/flow_values.txt)
 
 TILE_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TILE_FLOW)/config.mk $(TILE_RTL_LIST) $(TILE_RTL) \
-	$(TILE_SDC_FILES)
+	$(TILE_SDC_FILES) $(TILE_GRADE_INPUTS)
 TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
 	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl $(TILE_FLOW)/pdn.tcl
 TILE_PLACE_INPUTS := $(TILE_FLOW)/place.mk $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/place_repair.tcl \
@@ -69,8 +78,9 @@ TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl $(TILE_FLOW)/grt_prepare.tcl 
 	tools/grt_estimate.tcl
 TILE_ECO_INPUTS := tools/route_eco.tcl
 TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
-TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC) constraints/$(TILE)_budgets.sdc \
+TILE_VIEWS_SDC_FILES ?= $(TILE_VIEWS_SDC) constraints/$(TILE)_budgets.sdc \
 	$(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_VIEWS_SDC) 2>/dev/null)
+TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC_FILES)
 
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))
 TILE_CTS_HASH := $(call hash_of,$(TILE_CTS_INPUTS),$(TILE_PLACE_HASH) $(NUM_CORES))
@@ -222,9 +232,9 @@ $(TILE_STAMPS)/views.%: | $(TILE_FINAL_STAMP)
 include tools/scan.mk
 
 # LEVELS
-# Each level's make include adds its stages to these targets. A level's config.mk belongs to the
-# flow's own make and is not read here.
--include $(filter-out %/config.mk,$(wildcard flow/begonia_csc/*.mk))
+# The top's make include adds its stages to these targets. A level's config.mk and its grades'
+# settings belong to the flow's own make and are not read here.
+include flow/begonia_csc/rules.mk
 
 # CHECKS
 # Equivalence and the simulator's own checks, then the whole check that CI runs.
@@ -246,12 +256,21 @@ SIGNOFF_FLAGS ?=
 
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
 # which hashes the views once they exist.
+# Another grade's run builds both levels and runs the sign-off command on its configurations; the
+# own checks run at 800 MHz only.
+ifeq ($(GRADE),800)
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-start-check top-patch-final top-views
 	signoff run signoff/csc_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/begonia_csc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency gate-check tile-scan top-scan own-targets
+else
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views GRADE=$(GRADE)
+	$(MAKE) --no-print-directory top-final top-views GRADE=$(GRADE)
+	$(foreach name,$(SIGNOFF_NAMES),signoff run signoff/$(name).toml $(SIGNOFF_FLAGS) &&) true
+endif
 
 # HAND-OFF
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.

@@ -16,15 +16,17 @@ TOP_RTL_LIST := $(TOP_BUILD)/synth/rtl.f
 
 # The top's stages build the start of the release 1.2 ECO, which is release 1.1's layout. The band files that the
 # ECO changes are kept in their release 1.1 form in eco/release-1.1/rtl and take the place of rtl/'s in the list.
-TOP_START_RTL_DIR := eco/release-1.1/rtl
+# Another grade builds rtl/ as it stands and leaves TOP_START_RTL_DIR empty.
+TOP_START_RTL_DIR ?= eco/release-1.1/rtl
 TOP_NEW_RTL := $(TOP_RTL)
-TOP_RTL := $(foreach file,$(TOP_NEW_RTL),$(firstword $(wildcard $(TOP_START_RTL_DIR)/$(notdir $(file))) $(file)))
+TOP_RTL := $(if $(TOP_START_RTL_DIR),$(foreach file,$(TOP_NEW_RTL),$(firstword \
+	$(wildcard $(TOP_START_RTL_DIR)/$(notdir $(file))) $(file))),$(TOP_NEW_RTL))
 
 # The flow's SDC and the files that it sources
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_FUNC_SDC ?= constraints/$(TOP)_func.sdc
 TOP_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
-TOP_SDC_FILES := $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TOP_SDC) 2>/dev/null)
+TOP_SDC_FILES ?= $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TOP_SDC) 2>/dev/null)
 
 # TILE VIEWS
 # The tile enters the top as a macro: its abstract and one Liberty view a corner.
@@ -43,8 +45,9 @@ TOP_TILE_MW ?= 50
 
 # The flow's own make runs one goal at a time: its stage goals depend on each other through
 # files, not prerequisites, so a parallel make would start a stage before the last one ended.
+TOP_FLOW_CONFIG ?= $(TOP_FLOW)/config.mk
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW_CONFIG)) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -60,7 +63,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 top_flow_value = $$(sed -n 's/^$(1): //p' $(TOP_BUILD)/synth/flow_values.txt)
 
 TOP_SYNTH_INPUTS := tools/tools.mk tools/synth.tcl $(TOP_FLOW)/config.mk $(TOP_RTL) \
-	$(TOP_SDC_FILES) $(TOP_TILE_FILES)
+	$(TOP_SDC_FILES) $(TOP_TILE_FILES) $(TOP_GRADE_INPUTS)
 TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/post_floorplan.tcl \
 	$(TOP_FLOW)/rows.tcl $(TOP_FLOW)/scan_swap.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keepouts.tcl $(TOP_FLOW)/taps.tcl \
@@ -447,12 +450,18 @@ $(PATCH_STAMPS)/final.%: | $(PATCH_REPAIR_STAMP)
 
 # VIEWS
 # The abstract of the patched top takes seconds, so it is written again on
-# every call.
+# every call. Another grade's top is the stages' own final layout.
 TOP_VIEWS := $(TOP_BUILD)/views
 
+ifeq ($(GRADE),800)
 top-views: $(PATCH_FINAL_STAMP)
 	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
 		TOP_VIEWS=$(abspath $(TOP_VIEWS))
+else
+top-views: $(TOP_FINAL_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
+		TOP_VIEWS=$(abspath $(TOP_VIEWS))
+endif
 
 # A flow script on the top's databases, for work between stages: make top-script SCRIPT=FILE,
 # with the script's settings in the environment.

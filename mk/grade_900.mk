@@ -1,0 +1,38 @@
+# 900 MHZ GRADE
+# Release 1.2's RTL, outlines and floorplan, closed afresh at a compute clock of 1.111 ns in a
+# build folder of its own. The 800 MHz grade's files are left as they are, so its build is not
+# redone.
+BUILD ?= build/900
+
+# CONSTRAINTS
+# The grade's values (constraints/grade_900.sdc) feed the mode files in constraints/graded/.
+TILE_SDC := constraints/csc_tile_900.sdc
+TILE_FUNC_SDC := constraints/csc_tile_900_func.sdc
+TILE_SHIFT_SDC := constraints/csc_tile_900_shift.sdc
+TILE_VIEWS_SDC := constraints/csc_tile_900_views.sdc
+TOP_SDC := constraints/begonia_csc_900.sdc
+TOP_FUNC_SDC := constraints/begonia_csc_900_func.sdc
+TOP_SHIFT_SDC := constraints/begonia_csc_900_shift.sdc
+
+# Every constraints file that these source, at any depth
+sdc_sources = $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(1) 2>/dev/null)
+sdc_tree = $(foreach file,$(1),$(file) $(call sdc_tree,$(call sdc_sources,$(file))))
+TILE_SDC_FILES := $(sort $(call sdc_tree,$(TILE_SDC) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS_SDC)))
+TILE_VIEWS_SDC_FILES := $(TILE_SDC_FILES)
+TOP_SDC_FILES := $(sort $(call sdc_tree,$(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+
+# FLOW SETTINGS
+# Each level's settings for the grade read the 800 MHz settings first and change only what the
+# grade needs.
+TILE_FLOW_CONFIG := flow/csc_tile/config_900.mk
+TOP_FLOW_CONFIG := flow/begonia_csc/config_900.mk
+TILE_GRADE_INPUTS := $(TILE_FLOW_CONFIG)
+TOP_GRADE_INPUTS := $(TOP_FLOW_CONFIG)
+
+# TOP
+# A full layout of rtl/ as it stands, where the 800 MHz grade is release 1.2's ECO on release
+# 1.1's layout.
+TOP_START_RTL_DIR :=
+
+# SIGN-OFF
+SIGNOFF_NAMES := csc_tile_900 begonia_csc_900
