@@ -228,6 +228,21 @@ $(TILE_STAMPS)/views.%: | $(TILE_FINAL_STAMP)
 	cat $(TILE_VIEWS)/$(TILE)_*.rpt
 	echo $* > $@
 
+# PATH CLASSES
+# Worst setup slack and TNS by path class at SS in func, from one stage's database:
+# make tile-classes CLASS_STAGE=place | cts | grt | final.
+CLASS_STAGE ?= grt
+class_files = CLASS_ODB=$(word 2,$(subst :, ,$(filter $(1):%,place:3_place cts:4_cts grt:5_1_grt final:6_final))).odb \
+	CLASS_SDC=$(word 2,$(subst :, ,$(filter $(1):%,place:3_place cts:4_cts grt:5_1_grt final:6_final))).sdc \
+	CLASS_PARASITICS=$(word 2,$(subst :, ,$(filter $(1):%,place:placement cts:placement grt:global_routing \
+	final:extraction)))
+
+tile-classes:
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
+		$(call class_files,$(CLASS_STAGE)) \
+		CLASS_FUNC_SDC=$(abspath $(TILE_FUNC_SDC)) \
+		CLASS_REPORT=$(abspath $(TILE_BUILD)/reports/$(CLASS_STAGE)_classes.rpt)
+
 # SCAN
 include tools/scan.mk
 
@@ -303,4 +318,4 @@ help:
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
 .PHONY: help check signoff synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
-	tile-route tile-eco tile-final tile-views views clean-tile
+	tile-route tile-eco tile-final tile-views views clean-tile tile-classes

@@ -244,6 +244,11 @@ top-estimate-error: $(TOP_ROUTE_STAMP)
 		TOP_ESTIMATE_SETTINGS=$(if $(filter rules,$(settings)),$(abspath tools/grt_estimate.tcl)) \
 		TOP_ESTIMATE_REPORT=$(abspath $(TOP_BUILD)/reports/route_estimate_error_$(settings).rpt) &&) true
 
+top-classes:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
+		$(call class_files,$(CLASS_STAGE)) CLASS_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
+		CLASS_REPORT=$(abspath $(TOP_BUILD)/reports/$(CLASS_STAGE)_classes.rpt)
+
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
@@ -257,7 +262,7 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views clean-top \
-	top-hold-classes top-crowded-edges top-estimate-error
+	top-hold-classes top-crowded-edges top-estimate-error top-classes
 
 # RELEASE 1.2 ECO
 # The ECO builds the new RTL's band on the start, release 1.1's routed top, which the stages above
