@@ -35,4 +35,17 @@ TOP_GRADE_INPUTS := $(TOP_FLOW_CONFIG)
 TOP_START_RTL_DIR :=
 
 # SIGN-OFF
+# The sign-off command's folders are named by configuration, and the own checks read the
+# grade's layouts, mode files and budgets.
 SIGNOFF_NAMES := csc_tile_900 begonia_csc_900
+TILE_SIGNOFF := build/signoff/csc_tile_900
+TOP_SIGNOFF := build/signoff/begonia_csc_900
+TOP_FINAL_DEF := $(BUILD)/begonia_csc/final/begonia_csc.def
+FLAT_SDC_STEM := begonia_csc_900
+BUDGET_SDC := constraints/begonia_csc_900.sdc
+TILE_BUDGETS := constraints/grade_900.sdc
+
+# PICTURES
+TOP_PICTURE_GDS := $(BUILD)/begonia_csc/final/begonia_csc.gds
+TOP_PICTURE := runs/layout-begonia_csc_900.png
+TILE_PICTURE := runs/layout-csc_tile_900.png

@@ -32,6 +32,7 @@ $(TARGETS)/liberty/%.lib: $(ASAP7_LIB)/%.lib
 # FLAT TIMING
 # One session for each mode and corner, two at a time. Each takes a few minutes and about 5 GB.
 FLAT_RUNS := func.SS shift.SS func.FF shift.FF
+FLAT_SDC_STEM ?= begonia_csc
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(TARGETS)/flat/$(run).log)
 	@grep -h '^FLAT ' $^ | grep -v ' ERROR ' | grep -E '_ns |PASS|FAIL'
@@ -46,7 +47,7 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(subst .,,$(suffix $*)).spef \
 	FLAT_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7" \
-	FLAT_SIGNOFF=$(TOP_SIGNOFF) \
+	FLAT_SIGNOFF=$(TOP_SIGNOFF) FLAT_SDC_STEM=$(FLAT_SDC_STEM) \
 	/usr/bin/time -f "%e s wall, %M kB" timeout $(TARGETS_TIMEOUT_S) \
 		$(STA) -no_splash -no_init -exit scripts/flat_timing.tcl > $@ 2>&1 || echo "FLAT $* FAIL (exit $$?)" >> $@
 	@tail -2 $@
@@ -54,6 +55,7 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 # TILE PORT BUDGETS
 # The routed top held to the tile's budgets, late at SS and early at FF, with each tile as its view.
 TILE_BUDGETS ?= constraints/csc_tile_budgets.sdc
+BUDGET_SDC ?= constraints/begonia_csc.sdc
 TILE_VIEWS_DIR ?= $(BUILD)/csc_tile/views
 BUDGET_CORNERS := SS FF
 
@@ -61,7 +63,7 @@ budget_settings = BUDGET_CORNER=$(1) BUDGET_ROOT=$(CURDIR) \
 	BUDGET_LIBERTY="$(call flat_liberty,$(1)) $(TILE_VIEWS_DIR)/csc_tile_$(1).lib" \
 	BUDGET_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v BUDGET_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef \
 	BUDGET_TILE_REPORT=$(TILE_VIEWS_DIR)/csc_tile_$(1).rpt BUDGET_FILE=$(2) \
-	BUDGET_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7"
+	BUDGET_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7" BUDGET_SDC=$(BUDGET_SDC)
 
 tile-budgets: $(foreach corner,$(BUDGET_CORNERS),$(TARGETS)/budgets/$(corner).log)
 	@grep -h '^BUDGET ' $^ | grep -E 'budgets|_worst_|range|PASS|FAIL'

@@ -1,8 +1,9 @@
 # Flat timing of begonia_csc with every tile linked as its routed netlist, in one mode at one corner a session.
 # Settings come from the environment: FLAT_MODE (func or shift), FLAT_CORNER (SS or FF), FLAT_ROOT (project root,
 # where the SDCs are read from), FLAT_LIBERTY (the corner's Liberty files), FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_TILES (tile instance names), and FLAT_SIGNOFF, the top's sign-off
-# folder whose timing by the tile views is printed beside ours (optional).
+# FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_TILES (tile instance names), FLAT_SIGNOFF, the top's sign-off
+# folder whose timing by the tile views is printed beside ours (optional), and FLAT_SDC_STEM, the name of the
+# grade's mode files (begonia_csc for 800 MHz, as without it).
 
 set problems {}
 
@@ -50,7 +51,8 @@ set signoff_dir [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) 
 if {$mode ni {func shift}} { problem "mode '$mode' is neither func nor shift" }
 if {$corner ni {SS FF}} { problem "corner '$corner' is neither SS nor FF" }
 if {[llength $problems]} { finish }
-set sdc [file join $root constraints begonia_csc_$mode.sdc]
+set sdc_stem [expr {[info exists ::env(FLAT_SDC_STEM)] ? $::env(FLAT_SDC_STEM) : "begonia_csc"}]
+set sdc [file join $root constraints ${sdc_stem}_$mode.sdc]
 
 set start [clock seconds]
 proc elapsed {} { expr {[clock seconds] - $::start} }

@@ -5,7 +5,8 @@
 # A tile's reference is the clock arrival at its clock pin plus the mean latency inside, from its views' report.
 # Settings come from the environment: BUDGET_CORNER (SS or FF), BUDGET_ROOT (project root), BUDGET_LIBERTY (the
 # corner's Liberty files, the tile's view among them), BUDGET_TOP_NETLIST, BUDGET_TOP_SPEF, BUDGET_TILE_REPORT
-# (the views' report of that corner), BUDGET_FILE (the SDC that sets the budgets in ps) and BUDGET_TILES.
+# (the views' report of that corner), BUDGET_FILE (the SDC that sets the budgets in ps), BUDGET_TILES and
+# BUDGET_SDC, the grade's flow SDC (constraints/begonia_csc.sdc for 800 MHz, as without it).
 
 set problems {}
 
@@ -100,7 +101,8 @@ foreach tile $tiles {
 if {[readable $top_spef] && [catch {read_spef $top_spef} message]} { problem "read_spef $top_spef: $message" }
 set ::clock_tree_built 1
 cd $root
-if {[catch {read_sdc constraints/begonia_csc.sdc} message]} { problem "read_sdc: $message" }
+set flow_sdc [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/begonia_csc.sdc"}]
+if {[catch {read_sdc $flow_sdc} message]} { problem "read_sdc: $message" }
 if {[llength $problems]} { finish }
 set_propagated_clock [all_clocks]
 

@@ -1,9 +1,16 @@
 # Worst setup slack and total negative slack by path class, in func at the slow corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_ODB) $::env(CLASS_SDC)
-set ::clock_tree_built 1
+
+# Ideal clocks before the tree is built, propagated after it
+set built [expr {$::env(CLASS_PARASITICS) ne "placement" || $::env(CLASS_ODB) ne "3_place.odb"}]
+if {$built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(CLASS_FUNC_SDC)
-set_propagated_clock [all_clocks]
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 # As the stage reports take them: placement estimates, global routes, or extraction.
