@@ -319,3 +319,23 @@ table gives the failing paths or report lines, the cause and the fix.
      - release 1.1's (changed nets only)
      - 0
      - 3,416 (own cells)
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_, first placed at 1,111 ps
+     - tile, 900 MHz
+     - 78ce346
+     - global route (routed to GDS, not signed off)
+     - +19.3 (routed +23.3)
+     - 0
+     - +0.4 FF (routed +10.5), 605 hold buffers routed
+     - 0
+     - not run
+     - 4,265 (routed 4,289)
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_, first placed at 1,111 ps
+     - top, 900 MHz
+     - 78ce346
+     - global route (routed to GDS, not signed off)
+     - -28.4 (routed +14.5)
+     - -64.1 (routed 0)
+     - -3.2 FF (routed +10.1), 779 hold buffers routed
+     - 2 edges by 2 tracks, free tracks left
+     - not run
+     - 3,343 (routed 3,378, own cells)
