@@ -15,7 +15,8 @@ both are high. A source holds valid and data until the transfer.
 =====================  ====  =====  ===========================================
 port                   dir   clock  description
 =====================  ====  =====  ===========================================
-``clk``                in           compute clock, 1.25 ns
+``clk``                in           compute clock, 1.25 ns (1.111 ns in the
+                                    900 MHz grade)
 ``rst_n``              in           compute reset, active low, asynchronous
 ``hclk``               in           fabric clock, 2.5 ns
 ``hresetn``            in    hclk   fabric reset, active low, synchronous
@@ -196,9 +197,9 @@ both (power-up)        low until a write of JOB_EN = 1 has taken effect in
                        the compute domain
 ``hresetn`` alone      JOB_EN reads 0 at once. The compute side keeps the
                        old JOB_EN until the round that the reset starts, so
-                       ``job_ready`` falls at most 16 ``clk`` cycles after
-                       the ``hclk`` edge that ends the reset. Jobs accepted
-                       before then are answered.
+                       ``job_ready`` falls within the bound of the table
+                       below after the ``hclk`` edge that ends the reset.
+                       Jobs accepted before then are answered.
 ``rst_n`` alone        the live registers are sent again after the reset,
                        so ``job_ready`` follows the live JOB_EN
 =====================  =====================================================
@@ -208,14 +209,14 @@ result transferred at the result port. A result held back by ``res_ready``
 low still counts as in flight. The compute domain counts accepted jobs less
 transferred results, and the count reaches the fabric side through a
 synchronizer, so IDLE lags the transfers. A read returns the state as it
-stood at least 6.25 ns and at most 12.5 ns (5 ``hclk`` cycles) before the
-``hclk`` edge that ends the read's address phase. IDLE never reads 1 while
-an accepted job lacks its result, beyond that lag. A compute reset empties
-the block, so IDLE reads 1 during ``rst_n`` and after it until a job is
-accepted (the results of jobs in flight are lost). The reset reaches the
-count through the reset synchronizer, so a read shows it once its address
-phase ends 15 ns or more after ``rst_n`` asserts. After power-up IDLE
-reads 1. ``hresetn`` does not change IDLE, which after it shows the compute
+stood before the ``hclk`` edge that ends the read's address phase, by at
+least the least lag and at most the greatest lag of the table below. IDLE
+never reads 1 while an accepted job lacks its result, beyond that lag. A
+compute reset empties the block, so IDLE reads 1 during ``rst_n`` and after
+it until a job is accepted (the results of jobs in flight are lost). The
+reset reaches the count through the reset synchronizer, so a read shows it
+once its address phase ends the time in the table after ``rst_n`` asserts.
+After power-up IDLE reads 1. ``hresetn`` does not change IDLE, which after it shows the compute
 domain's state.
 
 Draining the block
@@ -233,11 +234,30 @@ at every phase of the two clocks. TILE_EN must stay as it was, since a tile
 that is not enabled gets no dispatch, and the jobs queued for it never
 finish (CTRL = 0 would hang step 3). The guarantee rests on the order of two
 crossings. JOB_EN = 0 takes effect at a ``clk`` edge, and the last job can
-be accepted one cycle later. That job shows in IDLE by 13.75 ns after the
-edge, while STATUS[1] cannot read 0 earlier than 17.5 ns after it (the
-round's last three crossings at their fastest, and the two-cycle tail). The
-margin of 3.75 ns holds with every crossing within its bound of 1,250 ps
-(specification, section Crossings).
+be accepted one ``clk`` cycle later. That job shows in IDLE before STATUS[1]
+can read 0 (the round's last three crossings at their fastest, and the
+two-cycle tail), with the margin of the table below whenever every crossing
+is within its bound of one ``clk`` period.
+
+The figures depend on the grade's ``clk`` period. The specification derives
+each of them (Begonia-CSC specification, section Crossings):
+
+==========================================  ========  ========
+figure                                      800 MHz   900 MHz
+==========================================  ========  ========
+IDLE lag, least                             6.25 ns   6.11 ns
+IDLE lag, greatest                          12.50 ns  12.22 ns
+IDLE shows ``rst_n``, read ending after     15.00 ns  14.44 ns
+``job_ready`` low after ``hresetn`` alone   20.00 ns  19.17 ns
+last job of a drain accepted                1.25 ns   1.11 ns
+that job in IDLE, latest                    13.75 ns  13.33 ns
+STATUS[1] reads 0, earliest                 17.50 ns  17.22 ns
+drain margin                                3.75 ns   3.89 ns
+==========================================  ========  ========
+
+The last four are counted from the ``clk`` edge at which JOB_EN = 0 takes
+effect, the ``hresetn`` figure from the ``hclk`` edge that ends the reset.
+At 800 MHz that figure is 16 ``clk`` cycles.
 
 Tile ports
 ----------

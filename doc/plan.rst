@@ -312,7 +312,8 @@ synchronous reset in the fabric domain.
 ====================  =====================================================
 reset                 minimum length and effect
 ====================  =====================================================
-``rst_n``             16 ``clk`` cycles (20 ns) with both clocks running.
+``rst_n``             16 ``clk`` cycles (20 ns at 800 MHz, 17.8 ns at
+                      900 MHz) with both clocks running.
                       Jobs, fills in staging or commit, results, credits,
                       counters, the jobs in flight and the compute shadow
                       configuration are cleared, and IDLE reads 1. The
@@ -323,13 +324,16 @@ reset                 minimum length and effect
                       bits and the fabric counter copies return to their
                       reset values; the pending bit then sends the reset
                       configuration, whose JOB_EN = 0 stops acceptance
-                      within 16 ``clk`` cycles of the release. The compute
+                      within the bound of section Crossings (16 ``clk``
+                      cycles at 800 MHz) after the release. The compute
                       side keeps working, and IDLE keeps showing it.
 ====================  =====================================================
 
 The length of ``rst_n`` covers the four stages to the functional resets,
-the clock gates' latch cycle, and three ``hclk`` cycles for the fabric side
-to see the compute reset and hold its pending bit. No port accepts a
+the clock gates' latch cycle, a crossing and three ``hclk`` cycles for the
+fabric side to see the compute reset and hold its pending bit, that is
+5 Tclk + B + 3 Thclk (section Crossings): 15.0 ns at
+800 MHz and 14.2 ns at 900 MHz. No port accepts a
 transfer while the logic behind it is in reset: ``job_ready`` and
 ``fill_ready`` stay low after ``rst_n`` is released until the compute side
 holds a configuration sent after the release, and AHB-Lite answers every
@@ -636,7 +640,8 @@ Crossings
 ~~~~~~~~~
 
 Every path between ``clk`` and ``hclk``, in either direction, is bounded to
-1,250 ps with the clock trees' latency ignored, and has no hold check. Each
+one ``clk`` period (1,250 ps at 800 MHz, 1,111 ps at 900 MHz) with the clock
+trees' latency ignored, and has no hold check. Each
 such path ends in a synchronizer or in a register that a handshake holds
 still. A handshake launches its data and its request at the same edge, and
 the receiving side reads the data at least two of its own edges after its
@@ -647,29 +652,61 @@ the counter snapshot and the compute reset status use the same bound from
 mixes the two clocks, and they keep the bounds of func so that the two
 clock trees need not be balanced.
 
-The drain procedure needs IDLE to show every job accepted before JOB_EN = 0
-took effect by the time STATUS[1] reads 0. Both cross from ``clk`` to
-``hclk`` through two-stage synchronizers, so we compare their slowest and
-fastest cases with every crossing between 0 and 1,250 ps and a synchronizer
-that may need one more edge to resolve. Counted from the ``clk`` edge at
-which the shadow JOB_EN becomes 0:
+The figures below depend on the two periods, Tclk and Thclk, and on the
+crossing bound B, which is one ``clk`` period in every grade. Each
+synchronizer may need one more edge to resolve, and a crossing takes between
+0 and B. The testbench computes every bound from its two periods with these
+terms.
 
-======================================================  =========
-step                                                    time, ns
-======================================================  =========
-last job accepted (``job_ready`` is registered)         1.25
-count and idle flip-flop updated                        2.50
-IDLE in the read data, latest (crossing, 4 ``hclk``)    13.75
-acknowledge seen, request dropped, earliest             5.00
-request release seen, acknowledge dropped, earliest     7.50
-acknowledge release seen, earliest                      10.00
-STATUS[1] reads 0, earliest (two-cycle tail, read)      17.50
-======================================================  =========
+IDLE. Both events that change the count of jobs in flight are registered,
+so the idle flip-flop changes one ``clk`` cycle after a transfer. At the
+earliest, the first stage of its synchronizer takes it at once, the second
+one ``hclk`` cycle later, and the read data register one cycle after that,
+so a read shows a transfer no sooner than 2 Thclk + Tclk after it. At the
+latest the crossing takes B, the first stage samples up to one ``hclk``
+cycle later and needs one more edge to resolve, so the lag is at most
+4 Thclk + B + Tclk. A compute reset sets the idle flip-flop once it has
+passed two flip-flops behind the asynchronously asserted synchronizer, at
+most 3 Tclk after ``rst_n`` asserts, so a read whose address phase ends
+3 Tclk + B + 4 Thclk or more after the assertion shows it.
 
-The margin is 3.75 ns, three ``clk`` cycles, at every phase of the clocks.
+Drain. The drain procedure needs IDLE to show every job accepted before
+JOB_EN = 0 took effect by the time STATUS[1] reads 0. Both cross from
+``clk`` to ``hclk`` through two-stage synchronizers, so we compare IDLE's
+slowest case with the configuration round's fastest. Counted from the
+``clk`` edge at which the shadow JOB_EN becomes 0:
+
+======================================================  ========================  =======  =======
+step                                                    time                      800 MHz  900 MHz
+======================================================  ========================  =======  =======
+last job accepted (``job_ready`` is registered)         Tclk                      1.25     1.11
+count and idle flip-flop updated                        2 Tclk                    2.50     2.22
+IDLE in the read data, latest (crossing, 4 ``hclk``)    2 Tclk + B + 4 Thclk      13.75    13.33
+acknowledge seen, request dropped, earliest             2 Thclk                   5.00     5.00
+request release seen, acknowledge dropped, earliest     2 Thclk + 2 Tclk          7.50     7.22
+acknowledge release seen, earliest                      3 Thclk + 2 Tclk          10.00    9.72
+STATUS[1] reads 0, earliest (two-cycle tail, read)      6 Thclk + 2 Tclk          17.50    17.22
+======================================================  ========================  =======  =======
+
+Times are in ns. The margin is 2 Thclk - B, which is 3.75 ns (three ``clk``
+cycles) at 800 MHz and 3.89 ns at 900 MHz, at every phase of the clocks.
 Both paths launch from ``clk`` and are captured on ``hclk``, so the trees'
 latencies cancel to within their skew. Without the tail, STATUS[1] could
-read 0 at 12.5 ns, before IDLE had caught up.
+read 0 at 4 Thclk + 2 Tclk (12.5 ns at 800 MHz), before IDLE had caught up.
+
+Fabric reset. After ``hresetn`` alone the pending bit sends the reset
+configuration, whose JOB_EN = 0 closes the job port. No round starts in the
+two ``hclk`` cycles after the release, and an acknowledge of a round that
+the reset cut short must first be seen to fall, which it is within
+2 B + 4 Tclk of the release, since the reset lasts at least four ``hclk``
+cycles. Both fit in three ``hclk`` cycles in each grade, so the request
+rises at most 4 Thclk after the release. The compute side sees it within
+B + 3 Tclk, loads the shadow JOB_EN one cycle later, and ``job_ready``
+falls one cycle after that, so the last job is accepted at most
+4 Thclk + B + 5 Tclk after the release (17.5 ns at 800 MHz, 16.7 ns at
+900 MHz). We specify one ``hclk`` cycle more, 5 Thclk + B + 5 Tclk, which
+keeps the 800 MHz figure of release 1.2: 20 ns (16 ``clk`` cycles) at
+800 MHz and 19.17 ns at 900 MHz.
 
 Power and IR drop
 -----------------
@@ -901,3 +938,61 @@ start.
 Synthesis keeps every register of the RTL (``set_register_policy keep`` and
 ``set_keep_registers`` in the synthesis script), so that equivalence and the
 sign-off RTL check pair them by name.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same design for a core whose compute clock runs at
+1.111 ns. It keeps release 1.2's function, RTL, outlines, macro positions,
+pins and channels, so that it drops into the same die floorplan, and it is
+closed afresh. The 800 MHz grade stays as released and builds unchanged
+beside it.
+
+==============================  ===========================================
+item                            900 MHz grade
+==============================  ===========================================
+``clk``                         1,111 ps at SS, 0.63 V, 100 C, 5% OCV;
+                                setup uncertainty 40 ps, hold 10 ps
+``hclk``, scan shift            2,500 ps and 10,000 ps, as at 800 MHz
+top port budgets                job inputs, ``job_ready``, ``res_ready``
+                                444 ps (40%), results 498 ps (44.8%), fill
+                                556 ps (50%), AHB-Lite 1,125 ps
+crossings                       every bound one ``clk`` period, 1,111 ps
+tile port budgets               inputs 0 to 811 ps, outputs -25 to 661 ps,
+                                ``scan_en`` and ``test_mode`` 0 to 661 ps
+tile utilization                at most 65%
+SLVT share                      at most 25% of cells at each level
+static IR drop                  0.4% tile, 2.6% top, with 3.375 mW a bank
+                                macro and 1.125 mW a queue macro
+workload power at TT            at most 165.7 mW (167.4 pJ a segment at
+                                800 MHz, plus 10%)
+==============================  ===========================================
+
+Throughput (1,000 segments per 1,000 cycles), the latency bounds and
+``JOBS_PER_TILE`` (3) are those of the 800 MHz grade, counted in cycles. The
+figures of section Crossings that depend on the period are given there for
+both grades.
+
+The tile's port budgets keep, for now, the share of the period that the
+tile needs inside at 800 MHz (260 ps behind an input and 410 ps ahead of an
+output, section Port budgets), so the band takes the 139 ps that the period
+loses. They will be derived again from the 900 MHz top, as the 800 MHz
+budgets were.
+
+A grade is a set of files, and ``make ... GRADE=900`` builds it in
+``build/900``. The grade's mode constraints take the compute period, the
+crossing bound and the budgets from its values (``constraints/grade_900.sdc``
+feeding the files in ``constraints/graded``), and its flow settings and any
+script that it changes are files of its own. With the 800 MHz values the
+same mode files give exactly release 1.2's constraints (``make
+constraints-check``), which stay in use at 800 MHz so that no input of an
+800 MHz stage changes.
+
+If a path class cannot be closed by sizing, Vt and the clock tree, the
+grade may change the RTL, with the placed or routed report as the reason.
+The change is then a constant in a grade package (``csc_pkg`` for 800 MHz,
+and a 900 MHz package that differs from it in that constant alone) listed
+in the grade's design descriptions, since the tile is instanced with no
+parameter override and the top has no parent. It must keep the latency and
+throughput targets and pass the testbench. The grade uses release 1.2's RTL
+unchanged so far.
