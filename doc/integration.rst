@@ -166,7 +166,8 @@ input.
 CTRL.JOB_EN resets to 0. After power-up the block accepts no job until
 software writes JOB_EN = 1, which it does after L1 has filled the segments
 that the first jobs read. After ``hresetn`` alone, ``job_ready`` falls within
-16 ``clk`` cycles and the jobs accepted before then are answered. After
+16 ``clk`` cycles (20 ns, at 800 MHz; the interface note gives each grade's
+figure) and the jobs accepted before then are answered. After
 ``rst_n`` alone, ``job_ready`` follows JOB_EN as software last wrote it
 (Begonia-CSC interface, section AHB-Lite registers).
 
