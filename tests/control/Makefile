@@ -2,6 +2,7 @@
 BUILD := build/control
 VERILATOR := verilator
 SEEDS := 1 2 3 4 11 12
+CLK_PS := 1250 1111
 HCLK_PS := 2500 2503 2497
 CONTROL_FILES := $(shell cat tests/control/files.f)
 VERILATOR_BENCH := $(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -29,21 +30,24 @@ $(BUILD)/counter/Vcsc_event_counter_tb: rtl/csc_event_counter.sv tests/control/c
 	$(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module csc_event_counter_tb -Mdir $(BUILD)/counter $^
 
-# Every run must print BENCH PASS, with the RTL's synchronizers and with the crossing model
+# Every run must print BENCH PASS, with the RTL's synchronizers and with the crossing model, at the clk
+# period of each grade
 bench: $(BUILD)/obj/Vcsc_control_tb $(BUILD)/crossing/Vcsc_control_tb $(BUILD)/counter/Vcsc_event_counter_tb
 	$(BUILD)/counter/Vcsc_event_counter_tb | grep -qx "BENCH PASS"
 	for build in obj crossing; do \
-		for seed in $(SEEDS); do \
-			for period in $(HCLK_PS); do \
-				$(BUILD)/$$build/Vcsc_control_tb +seed=$$seed +hclk_ps=$$period | grep -qx "BENCH PASS" || \
-					{ echo "$$build seed $$seed hclk $$period failed"; exit 1; }; \
+		for clk in $(CLK_PS); do \
+			for seed in $(SEEDS); do \
+				for period in $(HCLK_PS); do \
+					$(BUILD)/$$build/Vcsc_control_tb +seed=$$seed +clk_ps=$$clk +hclk_ps=$$period | grep -qx "BENCH PASS" || \
+						{ echo "$$build clk $$clk seed $$seed hclk $$period failed"; exit 1; }; \
+				done; \
 			done; \
 		done; \
 	done
 
 # BAD INPUTS
-# Copies of the RTL with one line changed, each of which the bench must fail: STATUS[1] without its tail
-# after a round or with one cycle of it, IDLE tied to 1, and JOB_EN reset to 1.
+# Copies of the RTL with one line changed, each of which the bench must fail at the clk period of each grade:
+# STATUS[1] without its tail after a round or with one cycle of it, IDLE tied to 1, and JOB_EN reset to 1.
 define control_bad
 	rm -rf $(BUILD)/bad/$(1)
 	mkdir -p $(BUILD)/bad/$(1)/rtl
@@ -52,11 +56,13 @@ define control_bad
 		{ echo "the bad copy $(1) does not change exactly one line of $(2)"; exit 1; }
 	$(VERILATOR_BENCH) -Mdir $(BUILD)/bad/$(1)/obj $(patsubst $(2),$(BUILD)/bad/$(1)/$(2),$(CONTROL_FILES)) \
 		tests/control/csc_control_tb.sv > $(BUILD)/bad/$(1)/build.log 2>&1
-	$(BUILD)/bad/$(1)/obj/Vcsc_control_tb +seed=1 +hclk_ps=2500 > $(BUILD)/bad/$(1)/run.log 2>&1 || true
-	@grep -m 2 "^ERROR" $(BUILD)/bad/$(1)/run.log | cut -c1-200
-	@grep -qx "BENCH FAIL" $(BUILD)/bad/$(1)/run.log || \
-		{ echo "CONTROL BENCH BAD-INPUT FAIL: $(1) was not caught"; exit 1; }
-	@echo "CONTROL BENCH BAD-INPUT PASS: $(1) caught"
+	@for clk in $(CLK_PS); do \
+		$(BUILD)/bad/$(1)/obj/Vcsc_control_tb +seed=1 +clk_ps=$$clk +hclk_ps=2500 > $(BUILD)/bad/$(1)/run_$$clk.log 2>&1; \
+		grep -m 2 "^ERROR" $(BUILD)/bad/$(1)/run_$$clk.log | cut -c1-200; \
+		grep -qx "BENCH FAIL" $(BUILD)/bad/$(1)/run_$$clk.log || \
+			{ echo "CONTROL BENCH BAD-INPUT FAIL: $(1) was not caught at clk $$clk ps"; exit 1; }; \
+		echo "CONTROL BENCH BAD-INPUT PASS: $(1) caught at clk $$clk ps"; \
+	done
 endef
 
 bench-bad:

@@ -93,10 +93,17 @@ module csc_control_tb;
   endtask
 
   // CLOCK GENERATION
+  // The period is read here too, so that the first half period already has it and every edge lies at a whole
+  // or half period (off_clock_edge counts on that). The high half takes the odd picosecond, so that a period
+  // such as 1,111 ps is kept exactly.
   initial begin
+    if ($value$plusargs("clk_ps=%d", clk_ps)) begin
+    end
     forever begin
       #(clk_ps / 2);
-      clk = ~clk;
+      clk = 1'b1;
+      #(clk_ps - clk_ps / 2);
+      clk = 1'b0;
     end
   end
 
@@ -531,23 +538,29 @@ module csc_control_tb;
     return high;
   endfunction
 
-  // A STATUS read shows IDLE as it stood 6.25 to 12.5 ns before the edge that ended its address phase. The
-  // minimum holds two hclk cycles and the maximum four, so a run with hclk off its 2.5 ns moves them.
-  localparam time IDLE_LAG_MIN = 6250;
-  localparam time IDLE_LAG_MAX = 12500;
-  localparam time HCLK_SPECIFIED = 2500;
+  // SPECIFIED BOUNDS
+  // Every bound is taken from the run's own periods, Tc of clk and Th of hclk, and the crossing bound B,
+  // which is one compute period. A STATUS read shows IDLE as it stood 2 Th + Tc to 4 Th + B + Tc before the
+  // edge that ended its address phase.
+  function automatic time clk_period();
+    return clk_ps;
+  endfunction
 
   // The clock process rounds each half period down to the picosecond
   function automatic time hclk_period();
     return 2 * (hclk_ps / 2);
   endfunction
 
+  function automatic time crossing_bound();
+    return clk_period();
+  endfunction
+
   function automatic time idle_lag_min();
-    return hclk_period() < HCLK_SPECIFIED ? IDLE_LAG_MIN - 2 * (HCLK_SPECIFIED - hclk_period()) : IDLE_LAG_MIN;
+    return 2 * hclk_period() + clk_period();
   endfunction
 
   function automatic time idle_lag_max();
-    return hclk_period() > HCLK_SPECIFIED ? IDLE_LAG_MAX + 4 * (hclk_period() - HCLK_SPECIFIED) : IDLE_LAG_MAX;
+    return 4 * hclk_period() + crossing_bound() + clk_period();
   endfunction
 
   task automatic idle_check(input time taken, input bit [31:0] status);
@@ -558,11 +571,12 @@ module csc_control_tb;
     end
     flight_range(taken - idle_lag_max(), taken - idle_lag_min(), low, high);
     if (status[3] === 1'b1 && low != 0) begin
-      fail($sformatf("STATUS %h reads IDLE with %0d to %0d jobs in flight 12.5 to 6.25 ns before the read", status,
-                     low, high));
+      fail($sformatf("STATUS %h reads IDLE with %0d to %0d jobs in flight %0t to %0t ps before the read", status,
+                     low, high, idle_lag_max(), idle_lag_min()));
     end
     if (status[3] !== 1'b1 && high == 0) begin
-      fail($sformatf("STATUS %h does not read IDLE with no job in flight 12.5 to 6.25 ns before the read", status));
+      fail($sformatf("STATUS %h does not read IDLE with no job in flight %0t to %0t ps before the read", status,
+                     idle_lag_max(), idle_lag_min()));
     end
     idle_reads[status[3] === 1'b1]++;
   endtask
@@ -768,7 +782,10 @@ module csc_control_tb;
   // an edge of rst_n between a clk edge and the monitors' sampling would make the bench's own edge count a race
   task automatic off_clock_edge();
     int unsigned offset;
-    offset = int'($time % (clk_ps / 2));
+    offset = int'($time % clk_ps);
+    if (offset >= clk_ps / 2) begin
+      offset = offset - clk_ps / 2;
+    end
     if (offset <= DRIVE_DELAY) begin
       #(DRIVE_DELAY + 1 - offset);
     end
@@ -972,9 +989,10 @@ module csc_control_tb;
     if (counters[31:0] > 32'(($time - released) / clk_ps + 4)) begin
       fail($sformatf("JOBS %0d after a compute reset", counters[31:0]));
     end
-    // status shows the reset, and a snapshot asked during it completes after it
+    // status shows the reset, and a snapshot asked during it completes after it. The reset lasts 50 ns at either
+    // clk period, since the fabric traffic inside it takes about 20 hclk cycles.
     fork
-      pulse_compute_reset(40);
+      pulse_compute_reset((50_000 + clk_ps - 1) / clk_ps);
       begin
         repeat (8) begin
           @(posedge hclk);
@@ -1146,10 +1164,15 @@ module csc_control_tb;
   // With the job port model, the procedure of the interface note: CTRL read and written back with
   // JOB_EN = 0, STATUS until bit 1 reads 0, then until bit 3 reads 1. From the read that ends it no job may
   // be accepted and none may be in flight (ECO-4). The last job is accepted at most one clk cycle after
-  // JOB_EN = 0 takes effect, and STATUS[1] must not read 0 within 17.5 ns of that edge. Reads are either one
-  // at a time or one started at every hclk edge.
-  localparam time LAST_ACCEPT = 1250;
-  localparam time CONFIG_CLEAR_EARLIEST = 17500;
+  // JOB_EN = 0 takes effect, and STATUS[1] must not read 0 within 6 Th + 2 Tc of that edge. Reads are either
+  // one at a time or one started at every hclk edge.
+  function automatic time last_accept_delay();
+    return clk_period();
+  endfunction
+
+  function automatic time config_clear_earliest();
+    return 6 * hclk_period() + 2 * clk_period();
+  endfunction
 
   int  drains = 0;
   time drain_clear_min = 0;
@@ -1223,12 +1246,12 @@ module csc_control_tb;
     if (queue[step2_last % QUEUE].got[3] === 1'b1 && flight_at(taken) != 0) begin
       fail($sformatf("%s: the read that ended step 2 shows IDLE with jobs in flight", where));
     end
-    shadow_edge = last_accept - LAST_ACCEPT;
+    shadow_edge = last_accept - last_accept_delay();
     foreach (reads[i]) begin
       taken = queue[reads[i] % QUEUE].taken;
-      if (queue[reads[i] % QUEUE].got[1] === 1'b0 && taken < shadow_edge + CONFIG_CLEAR_EARLIEST) begin
-        fail($sformatf("%s: STATUS[1] read 0 %0t ps after the last acceptance less one clk cycle, 17.5 ns at least", where,
-                       taken - shadow_edge));
+      if (queue[reads[i] % QUEUE].got[1] === 1'b0 && taken < shadow_edge + config_clear_earliest()) begin
+        fail($sformatf("%s: STATUS[1] read 0 %0t ps after the last acceptance less one clk cycle, %0t ps at least", where,
+                       taken - shadow_edge, config_clear_earliest()));
       end
     end
     taken = queue[step2_last % QUEUE].taken;
@@ -1287,8 +1310,8 @@ module csc_control_tb;
     wait_no_flight();
     port_mode = 1'b0;
     random_jobs_on = 1'b1;
-    $display("drain: %0d drains, STATUS[1] read 0 at the earliest %0t after JOB_EN = 0 took effect", drains,
-             drain_clear_min);
+    $display("drain: %0d drains, STATUS[1] read 0 at the earliest %0t after JOB_EN = 0 took effect (%0t ps at least)",
+             drains, drain_clear_min, config_clear_earliest());
   endtask
 
   // WATCHDOG

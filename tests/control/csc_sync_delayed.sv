@@ -8,10 +8,15 @@ module csc_sync (
 );
 
   // CROSSING
-  // Each change of d arrives 0 to 1,250 ps later, in order, and one change in two needs one more edge to
-  // resolve. These are the bounds of a crossing in the specification, so the bench sees the slowest and
-  // fastest cases that the design must allow for.
-  localparam int unsigned CROSSING_MAX_PS = 1250;
+  // Each change of d arrives 0 to one compute period (+clk_ps) later, in order, and one change in two needs one
+  // more edge to resolve. These are the bounds of a crossing in the specification, so the bench sees the
+  // slowest and fastest cases that the design must allow for.
+  int unsigned crossing_max_ps = 1250;
+
+  initial begin
+    if ($value$plusargs("clk_ps=%d", crossing_max_ps)) begin
+    end
+  end
 
   typedef struct {
     time  at;
@@ -27,7 +32,7 @@ module csc_sync (
 
   always @(d) begin
     change_t change;
-    change.at = $time + $urandom_range(0, CROSSING_MAX_PS);
+    change.at = $time + $urandom_range(0, crossing_max_ps);
     if (change.at <= last_arrival) change.at = last_arrival + 1;
     change.value = d;
     last_arrival = change.at;
