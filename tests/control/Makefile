@@ -8,6 +8,10 @@ CONTROL_FILES := $(shell cat tests/control/files.f)
 VERILATOR_BENCH := $(VERILATOR) --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	--top-module csc_control_tb tests/control/lint.vlt
 
+# IDLE one clk cycle early: its synchronizer takes the count's next value, which the idle flip-flop loads at the
+# next edge, in place of the flip-flop
+IDLE_EARLY := s/\.d(idle),/.d(in_flight_next == 8'"'"'d0),/
+
 # The crossing build takes the synchronizer model with crossing delays in place of the RTL's
 CROSSING_FILES := $(filter-out rtl/csc_sync.sv,$(CONTROL_FILES)) tests/control/csc_sync_delayed.sv
 
@@ -47,7 +51,8 @@ bench: $(BUILD)/obj/Vcsc_control_tb $(BUILD)/crossing/Vcsc_control_tb $(BUILD)/c
 
 # BAD INPUTS
 # Copies of the RTL with one line changed, each of which the bench must fail at the clk period of each grade:
-# STATUS[1] without its tail after a round or with one cycle of it, IDLE tied to 1, and JOB_EN reset to 1.
+# STATUS[1] without its tail after a round or with one cycle of it, IDLE tied to 1, IDLE one clk cycle early,
+# and JOB_EN reset to 1.
 define control_bad
 	rm -rf $(BUILD)/bad/$(1)
 	mkdir -p $(BUILD)/bad/$(1)/rtl
@@ -69,6 +74,44 @@ bench-bad:
 	$(call control_bad,no-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy;/)
 	$(call control_bad,short-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy | config_tail[0];/)
 	$(call control_bad,idle-always,rtl/csc_control.sv,s/\.compute_idle(idle_seen)/.compute_idle(1'"'"'b1)/)
+	$(call control_bad,idle-early,rtl/csc_control.sv,$(IDLE_EARLY))
 	$(call control_bad,job-enable-reset-one,rtl/csc_ahb_slave.sv,s/job_enable <= 1'"'"'b0;/job_enable <= 1'"'"'b1;/)
 
-.PHONY: lint bench bench-bad
+# TOP BENCH ON A BAD COPY
+# The top bench, built on a copy of the RTL whose IDLE moves one clk cycle early, must fail two of its drain runs
+# on its IDLE check at the clk period of each grade. The clock gate takes the tile bench's model.
+TOP_DESIGN := designs/begonia_csc.json
+TOP_BAD := $(BUILD)/top-bad
+TOP_BAD_PERIODS := 1.25 1.111
+TOP_BAD_RUNS := "+test=edges,drain +seed=10 +hclk_ns=2.5" "+test=counters,drain +seed=9"
+
+top-bench-bad:
+	rm -rf $(TOP_BAD)
+	mkdir -p $(TOP_BAD)/rtl
+	sed -e '$(IDLE_EARLY)' rtl/csc_control.sv > $(TOP_BAD)/rtl/csc_control.sv
+	@test "$$(diff rtl/csc_control.sv $(TOP_BAD)/rtl/csc_control.sv | grep -c '^<')" = 1 || \
+		{ echo "the bad copy idle-early does not change exactly one line of rtl/csc_control.sv"; exit 1; }
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+		$(TOP_DESIGN) | sed 's#^rtl/csc_control.sv$$#$(TOP_BAD)/rtl/csc_control.sv#' > $(TOP_BAD)/files.f
+	@grep -qx "$(TOP_BAD)/rtl/csc_control.sv" $(TOP_BAD)/files.f || \
+		{ echo "rtl/csc_control.sv is not among the files of $(TOP_DESIGN)"; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --top-module csc_tb -Mdir $(TOP_BAD)/obj \
+		tests/tile/icg_model.sv -f $(TOP_BAD)/files.f > $(TOP_BAD)/build.log 2>&1
+	@failed=0; \
+	for period in $(TOP_BAD_PERIODS); do \
+		for run in $(TOP_BAD_RUNS); do \
+			log=$(TOP_BAD)/run_$$(echo "$$run" | tr -d '+' | tr ' =,' '_-_')_$$period.log; \
+			$(TOP_BAD)/obj/Vcsc_tb +verilator+seed+1 $$run +period_ns=$$period > $$log 2>&1; \
+			grep -m 1 "^ERROR" $$log | cut -c1-200; \
+			if grep -qx "BENCH FAIL" $$log && grep -Eq "^ERROR.*(reads IDLE with|does not read IDLE with)" $$log; then \
+				echo "TOP BENCH BAD-INPUT PASS: idle-early caught by the IDLE check, $$run at $$period ns"; \
+			else \
+				echo "TOP BENCH BAD-INPUT FAIL: idle-early not caught by the IDLE check, $$run at $$period ns"; \
+				failed=1; \
+			fi; \
+		done; \
+	done; \
+	test $$failed = 0
+
+.PHONY: lint bench bench-bad top-bench-bad
