@@ -16,9 +16,10 @@ LANE_CORES=6
 
 # STEPS
 # Every step below runs once and counts once, in this order in the summary.
-steps=(tile-function top-function model-check control-bench reset-xcheck latency bad-inputs
-    latency-bad-inputs gate-check gate-check-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early tile-floorplan-check
-    floorplan-check-bad-input tile-views top-synth top-early)
+steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input reset-xcheck latency
+    bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early
+    tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
+    constraints-check-bad-input)
 
 # STEP RUNNER
 # A step runs to its end and leaves its log, its result and its time in the check folder. The
@@ -48,9 +49,12 @@ signoff_step() {
 export -f signoff_step
 
 # TOP FUNCTION LANE
+# The 900 MHz grade's bench follows, at its clock period.
 top_lane() {
     step top-function signoff_step "$out/top-function.txt" signoff/begonia_csc.toml \
         --only lock,design,bench,coverage,mutants -j "$TOP_CORES" --out "$out/so-top-function"
+    step top-function-900 signoff_step "$out/top-function-900.txt" signoff/begonia_csc_900.toml \
+        --only lock,design,bench -j "$TOP_CORES" --out "$out/so-top-function-900"
 }
 
 # TILE LANE
@@ -62,6 +66,7 @@ tile_lane() {
         --only lock,design,bench,coverage,mutants -j "$LANE_CORES" --out "$out/so-tile-function"
     step model-check make --no-print-directory model-check
     step control-bench make --no-print-directory -f tests/control/Makefile bench bench-bad
+    step top-bench-bad-input make --no-print-directory -f tests/control/Makefile top-bench-bad
     step reset-xcheck make --no-print-directory reset-xcheck
     step latency make --no-print-directory -f tools/latency.mk latency
     step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad
@@ -83,6 +88,10 @@ tile_lane() {
     step top-synth make --no-print-directory top-patch-synth
     step top-early signoff_step "$out/top-early.txt" signoff/begonia_csc.toml \
         --early build/begonia_csc/patch/synth/begonia_csc.v -j "$LANE_CORES" --out "$out/so-top-early"
+
+    # The graded constraints at 800 MHz against release 1.2's, on both levels' synthesized designs
+    step constraints-check make --no-print-directory constraints-check
+    step constraints-check-bad-input make --no-print-directory constraints-check-bad
 }
 
 # LANES
