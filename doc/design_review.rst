@@ -7,8 +7,11 @@ and failed. The first review gave DR-1 to DR-17 and the second DR-18 to
 DR-23. The plan of release 1.2 (JOB_EN resets to 0, a STATUS bit for IDLE,
 built as an ECO on release 1.1's routed top) was reviewed in the same way
 against the register interface, the band's RTL and sign-off's frozen and
-equivalence checks, and gave ECO-1 to ECO-5. The last column names the bench run (``+test=NAME``), assertion or
-flow run that covers the case, and says where that is still open.
+equivalence checks, and gave ECO-1 to ECO-5. The plan of a 900 MHz grade (the same RTL, outlines and floorplan,
+closed afresh beside the 800 MHz grade) was read against the testbench, the design descriptions, the
+constraints, sign-off's level and lock rules and release 1.2's records, and gave SG-1 to SG-5. The last column
+names the bench run (``+test=NAME``), assertion or flow run that covers the case, and says where that is still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +236,74 @@ flow run that covers the case, and says where that is still open.
        and each stage fails if one moved or changed its master. The swept
        gates and new flops are named under the frozen check's except.
      - sign-off's frozen check at the top (runs/, Release 1.2)
+   * - SG-1
+     - The testbench's bounds are written in nanoseconds for 800 MHz (IDLE
+       lag 6.25 to 12.5 ns, last acceptance 1.25 ns, STATUS[1] clear
+       17.5 ns, job port closed 16 ``clk`` cycles after ``hresetn``), so at
+       900 MHz a correct design, whose IDLE can read 6.11 ns after its last
+       result, fails the bench.
+     - serious
+     - The specification derives every such figure from the two periods
+       and the crossing bound, with a column for each grade (section
+       Crossings), and the testbench computes each bound from its periods.
+       At 1.25 ns and 2.5 ns every bound equals release 1.2's figure. The
+       bench is held fixed while the grade is closed.
+     - sign-off's bench at both grades: all twelve runs pass at 1.111 ns,
+       the phase-swept drain included (``drain``, ``reset_enable``, ``idle``),
+       and at 1.25 ns every run's figures equal release 1.2's; the bad copy
+       with IDLE one ``clk`` cycle early fails the top bench at both periods
+       (``make -f tests/control/Makefile top-bench-bad``) and the control
+       unit bench at both clocks (runs/, 900 MHz grade, its files)
+   * - SG-2
+     - One make variable picks the build folder but not the grade: the
+       design descriptions hold 1.25 ns and no ``+period_ns``, the SDCs fix
+       1,250 ps, and the closing levers sit in scripts shared with the
+       800 MHz stages, so the 900 MHz bench and power run at 800 MHz and a
+       flow change rebuilds the 800 MHz layouts.
+     - serious
+     - A grade is a set of files (``make ... GRADE=900``, build folder
+       ``build/900``): its own design descriptions with 1.111 ns and
+       ``+period_ns=1.111`` in every bench run, mode constraints that take
+       the period, the crossing bound and the budgets from the grade's
+       values, and its own flow settings. Release 1.2's constraint files
+       stay in use at 800 MHz, and ``make constraints-check`` shows that the
+       graded files give the same constraints with the 800 MHz values.
+     - the 900 MHz tile and top built through routing at 1,111 ps (runs/,
+       900 MHz grade, first placed timing); a release 1.2 build folder in
+       which make finds nothing to redo after this change; ``make
+       constraints-check`` and its bad input (a period of 1,251 ps)
+   * - SG-3
+     - The modules keep their names, so the 900 MHz top could bind to
+       ``csc_tile``'s sign-off run and views, and be assembled, timed and
+       powered with the 800 MHz tile.
+     - serious
+     - The 900 MHz top's macro entry names ``csc_tile_900``'s sign-off
+       report and the 900 MHz build's LEF, GDS and Liberty.
+     - sign-off's ``levels`` at ``begonia_csc_900``, run with
+       ``csc_tile_900``'s report missing, fails on that report (runs/,
+       900 MHz grade); the tiles' power at the top against ``csc_tile_900``'s
+       is open until the grade's full sign-off
+   * - SG-4
+     - An RTL fix chosen by a parameter whose default gives release 1.2's
+       logic cannot be set, since the tile is instanced with no parameter
+       override and the top has no parent.
+     - serious
+     - An RTL choice of a grade is a constant in a grade package listed in
+       the grade's design descriptions (specification, section 900 MHz
+       grade). No RTL change has been needed so far.
+     - the 800 MHz netlists equal to release 1.2's record (``make
+       release-check`` on a clean build); levels and equivalence at the
+       900 MHz grade are open until its sign-off
+   * - SG-5
+     - Release 1.2's checksums are not in the repository (only release
+       1.1's start record is), so "the 800 MHz grade is unchanged" has
+       nothing to compare with.
+     - serious
+     - ``eco/release-1.2/record.txt`` holds both levels' netlist, DEF and
+       SPEF checksums, GDS checksums with the dates zeroed and figures,
+       from a clean build of release 1.2's commit, committed before any
+       900 MHz change.
+     - ``make release-check`` (18 items equal on a clean build after the
+       900 MHz files landed), ``make release-check-bad`` (one cell moved,
+       fails), ``make release-xor`` against release 1.2's own build (0 layers
+       differ at both levels)
