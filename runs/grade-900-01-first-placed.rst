@@ -15,7 +15,17 @@ stage's database, at SS in ``func`` unless it says otherwise.
 The routed tile and top were then extracted by sign-off (``signoff run
 signoff/csc_tile_900.toml --only parasitics`` and the same at the top, each
 with its own ``--out``), and ``make flat-timing tile-budgets GRADE=900`` read
-those. No other sign-off check was run on these layouts.
+those. Sign-off's slack, clocks and electrical checks were then run on both
+routed layouts (``--only slack,clocks,electrical``), and all passed:
+
+.. code-block:: text
+
+   csc_tile_900     PASS slack 30 of 30, clocks 10 of 10, electrical 13 of 13
+                    figures: period_ns=1.111 setup_slack_ns=0.029984 hold_slack_ns=0.010415
+   begonia_csc_900  PASS slack 42 of 42, clocks 16 of 16, electrical 13 of 13
+                    figures: period_ns=1.111 setup_slack_ns=0.022535 hold_slack_ns=0.004456
+
+No other sign-off check was run on these layouts.
 
 Stages
 ------
@@ -183,9 +193,10 @@ Causes and fixes proposed for the closure
 Not run
 -------
 
-Sign-off's slack, electrical, power, IR, DRC, LVS and the remaining checks
-were not run on these layouts, so the workload power against the 165.7 mW
-goal, the drop, and hold at TT are open. The layouts are first runs, not
+Sign-off's power, IR, DRC, LVS, equivalence, levels and the remaining
+layout checks were not run on these layouts, so the workload power against
+the 165.7 mW goal and the drop are open. Hold at the top is +4.5 ps at
+sign-off (FF), against +7.4 ps in release 1.2. The layouts are first runs, not
 candidates: the budget misses above fail ``make tile-budgets``.
 
 .. image:: layout-begonia_csc_900.png
