@@ -34,8 +34,8 @@ fails as it must:
    RELEASE begonia_csc def_sha256: recorded d15c46bc16ddb506, built 8f67bce6ef524751, DIFFERS
    RELEASE FAIL: 1 items differ from eco/release-1.2/record.txt
 
-With a checkout of commit 03259ba linked to release 1.2's own build folder,
-``make -q`` found every 800 MHz stage up to date (tile and top synthesis,
+With checkouts of commits 03259ba and 52fcecd linked to release 1.2's own
+build folder, ``make -q`` found every 800 MHz stage up to date (tile and top synthesis,
 the tile's final layout and views, the start, the start check, the ECO's
 synthesis and final layout), and ``make -n`` had nothing to do. The stage
 values that make computes for that folder (13 stamps and the constraint
@@ -125,3 +125,20 @@ The top bench holds IDLE after ``rst_n`` to the ordinary lag (12.5 and
 12.22 ns), which is stricter than the specification's 15 and 14.44 ns and
 holds only because the simulation has no crossing delay; no check of its
 own covers the longer figure.
+
+Sign-off's function checks at 900 MHz
+-------------------------------------
+
+``signoff run --only design,bench,coverage,mutants`` at both 900 MHz
+configurations, each with its own ``--out`` (commit 5badd22's bench):
+
+.. code-block:: text
+
+   csc_tile_900     PASS design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+                    mutants 30 of 30 caught (1 other proved equivalent), control 20 of 20
+   begonia_csc_900  PASS design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+                    mutants 29 of 30 caught (1 other proved equivalent), control 17 of 20
+                    survivors 25 (all), 94, 96 and 99 (control), release 1.2's four
+   figures: bench_segments_per_kcycle=1000 bench_result_latency_max=45 bench_cycles=10134
+            bench_drain_config_clear_min_ps=17825
+
