@@ -26,7 +26,7 @@ TOP_SDC_FILES := $(sort $(call sdc_tree,$(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_S
 # grade needs.
 TILE_FLOW_CONFIG := flow/csc_tile/config_900.mk
 TOP_FLOW_CONFIG := flow/begonia_csc/config_900.mk
-TILE_GRADE_INPUTS := $(TILE_FLOW_CONFIG)
+TILE_GRADE_INPUTS := $(TILE_FLOW_CONFIG) flow/csc_tile/held_outline.tcl
 TOP_GRADE_INPUTS := $(TOP_FLOW_CONFIG)
 
 # TOP
