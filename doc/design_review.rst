@@ -292,8 +292,10 @@ open.
        the grade's design descriptions (specification, section 900 MHz
        grade). No RTL change has been needed so far.
      - the 800 MHz netlists equal to release 1.2's record (``make
-       release-check`` on a clean build); levels and equivalence at the
-       900 MHz grade are open until its sign-off
+       release-check`` on a clean build); equivalence passes at both
+       900 MHz configurations on the first layouts at the released outline,
+       and levels waits for the grade's recorded tile run (runs/, 900 MHz
+       grade, first placed timing)
    * - SG-5
      - Release 1.2's checksums are not in the repository (only release
        1.1's start record is), so "the 800 MHz grade is unchanged" has

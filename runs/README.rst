@@ -319,23 +319,43 @@ table gives the failing paths or report lines, the cause and the fix.
      - release 1.1's (changed nets only)
      - 0
      - 3,416 (own cells)
-   * - `grade-900-01 <grade-900-01-first-placed.rst>`_, first placed at 1,111 ps
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_ run 1, outline grown (rejected)
      - tile, 900 MHz
      - 78ce346
-     - global route (routed to GDS, not signed off)
+     - routed to GDS; sign-off goals failed (die 7,452.8 um2)
      - +19.3 (routed +23.3)
      - 0
      - +0.4 FF (routed +10.5), 605 hold buffers routed
      - 0
      - not run
      - 4,265 (routed 4,289)
-   * - `grade-900-01 <grade-900-01-first-placed.rst>`_, first placed at 1,111 ps
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_ run 1, outline grown (rejected)
      - top, 900 MHz
      - 78ce346
-     - global route (routed to GDS, not signed off)
+     - routed to GDS, not signed off
      - -28.4 (routed +14.5)
      - -64.1 (routed 0)
      - -3.2 FF (routed +10.1), 779 hold buffers routed
      - 2 edges by 2 tracks, free tracks left
      - not run
      - 3,343 (routed 3,378, own cells)
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_ run 2, released outline held
+     - tile, 900 MHz
+     - 38b45bb
+     - global route, routed to GDS; sign-off all but record passed
+     - +19.8 (routed +17.7; sign-off +24.1)
+     - 0
+     - +0.8 FF (routed +9.8; sign-off +9.7), 707 hold buffers routed
+     - 0
+     - 0 (sign-off drc)
+     - 4,250 (routed 4,283)
+   * - `grade-900-01 <grade-900-01-first-placed.rst>`_ run 2, released outline held
+     - top, 900 MHz
+     - 38b45bb
+     - global route, routed to GDS; sign-off all but levels and record passed
+     - +22.5 (routed +18.2; sign-off +35.9)
+     - 0
+     - -2.6 FF (routed +9.1; sign-off +5.6, flat -1.5), 1,251 hold buffers routed
+     - 15 edges by 1 track each, free tracks left
+     - 0 (sign-off drc)
+     - 3,399 (routed 3,462, own cells)
