@@ -3,6 +3,10 @@ THREADS := 6
 
 include tools/tools.mk
 
+# Every constraints file that the given files source, at any depth
+sdc_sources = $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(1) 2>/dev/null)
+sdc_tree = $(foreach file,$(1),$(file) $(call sdc_tree,$(call sdc_sources,$(file))))
+
 # GRADE
 # The 800 MHz grade builds in build/ from the files named below. Another grade's make include is
 # read first and names its own build folder, constraints and flow settings (make ... GRADE=900).
@@ -44,8 +48,7 @@ TILE_SDC ?= constraints/$(TILE).sdc
 TILE_FUNC_SDC ?= constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC ?= constraints/$(TILE)_shift.sdc
 TILE_VIEWS_SDC ?= constraints/$(TILE)_views.sdc
-TILE_SDC_FILES ?= $(TILE_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_SDC) 2>/dev/null) \
-	constraints/$(TILE)_budgets.sdc
+TILE_SDC_FILES ?= $(sort $(call sdc_tree,$(TILE_SDC) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS_SDC)))
 
 # The flow's own make runs one goal at a time: its stage goals depend on each other through
 # files, not prerequisites, so a parallel make would start a stage before the last one ended.
@@ -78,8 +81,7 @@ TILE_ROUTE_INPUTS := $(TILE_FLOW)/report_stage.tcl $(TILE_FLOW)/grt_prepare.tcl 
 	tools/grt_estimate.tcl
 TILE_ECO_INPUTS := tools/route_eco.tcl
 TILE_FINAL_INPUTS := $(TILE_FLOW)/report_stage.tcl
-TILE_VIEWS_SDC_FILES ?= $(TILE_VIEWS_SDC) constraints/$(TILE)_budgets.sdc \
-	$(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TILE_VIEWS_SDC) 2>/dev/null)
+TILE_VIEWS_SDC_FILES ?= $(TILE_SDC_FILES)
 TILE_VIEWS_INPUTS := $(TILE_FLOW)/views.mk $(TILE_FLOW)/views.tcl $(TILE_VIEWS_SDC_FILES)
 
 TILE_PLACE_HASH := $(call hash_of,$(TILE_PLACE_INPUTS),$(TILE_FLOORPLAN_HASH) $(NUM_CORES))

@@ -14,13 +14,6 @@ TOP_SDC := constraints/begonia_csc_900.sdc
 TOP_FUNC_SDC := constraints/begonia_csc_900_func.sdc
 TOP_SHIFT_SDC := constraints/begonia_csc_900_shift.sdc
 
-# Every constraints file that these source, at any depth
-sdc_sources = $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(1) 2>/dev/null)
-sdc_tree = $(foreach file,$(1),$(file) $(call sdc_tree,$(call sdc_sources,$(file))))
-TILE_SDC_FILES := $(sort $(call sdc_tree,$(TILE_SDC) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS_SDC)))
-TILE_VIEWS_SDC_FILES := $(TILE_SDC_FILES)
-TOP_SDC_FILES := $(sort $(call sdc_tree,$(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
-
 # FLOW SETTINGS
 # Each level's settings for the grade read the 800 MHz settings first and change only what the
 # grade needs.

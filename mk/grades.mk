@@ -36,38 +36,47 @@ release-xor: $(TILE_FINAL_STAMP) $(PATCH_FINAL_STAMP)
 		--reference $(RELEASE_REFERENCE)/$(TOP)/patched/$(TOP).gds --top $(TOP)
 
 # CONSTRAINTS AT 800 MHZ
-# The grade files' mode constraints with the 800 MHz values (constraints/grade_800.sdc) must give
-# what release 1.2's constraint files give, on each level's synthesized design: each file's
-# constraints as the timer writes them back. CONSTRAINTS_GRADE picks the grade file to compare.
-CONSTRAINTS_CHECK := $(BUILD)/constraints
+# The 800 MHz mode files must constrain each level's synthesized design exactly as release 1.2's own
+# constraint files did. Each file's constraints, as the timer writes them back, are compared with the
+# checksums in the record, which make constraints-record wrote from release 1.2's files.
+# CONSTRAINTS_GRADE replaces the 800 MHz grade file, for the bad input.
+CONSTRAINTS_RECORD := eco/release-1.2/constraints.txt
+CONSTRAINTS_CHECK ?= $(BUILD)/constraints
 CONSTRAINTS_GRADE ?= constraints/grade_800.sdc
 TILE_MODE_FILES := csc_tile csc_tile_func csc_tile_shift csc_tile_views
 TOP_MODE_FILES := begonia_csc begonia_csc_func begonia_csc_shift
 
-# Writes file $(2)'s constraints of level $(1) from release 1.2's file and from the grade files.
-define constraints_pair
-	printf 'source %s\nsource constraints/graded/%s.sdc\n' $(CONSTRAINTS_GRADE) $(2) > $(CONSTRAINTS_CHECK)/$(2)_graded.sdc
+# Writes file $(2)'s constraints on level $(1) and appends its checksum and line count to the listing.
+define constraints_write
+	sed 's|constraints/grade_800.sdc|$(CONSTRAINTS_GRADE)|' constraints/$(2).sdc > $(CONSTRAINTS_CHECK)/$(2).sdc
 	$($(1)_ORFS) run RUN_SCRIPT=$(abspath scripts/write_constraints.tcl) RUN_LOG_NAME_STEM=constraints_$(2) \
-		CONSTRAINTS_SDC=$(abspath constraints/$(2).sdc) CONSTRAINTS_OUT=$(abspath $(CONSTRAINTS_CHECK)/$(2)_release.sdc) \
-		> $(CONSTRAINTS_CHECK)/$(2)_release.log 2>&1
-	$($(1)_ORFS) run RUN_SCRIPT=$(abspath scripts/write_constraints.tcl) RUN_LOG_NAME_STEM=constraints_$(2) \
-		CONSTRAINTS_SDC=$(abspath $(CONSTRAINTS_CHECK)/$(2)_graded.sdc) \
-		CONSTRAINTS_OUT=$(abspath $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc) > $(CONSTRAINTS_CHECK)/$(2)_graded.log 2>&1
-	@test -s $(CONSTRAINTS_CHECK)/$(2)_release.sdc && test -s $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc
-	@if diff $(CONSTRAINTS_CHECK)/$(2)_release.sdc $(CONSTRAINTS_CHECK)/$(2)_graded_out.sdc \
-		> $(CONSTRAINTS_CHECK)/$(2).diff; then \
-		echo "constraints $(2): $$(grep -c . $(CONSTRAINTS_CHECK)/$(2)_release.sdc) lines equal"; \
-	else \
-		head -6 $(CONSTRAINTS_CHECK)/$(2).diff; echo "constraints $(2): DIFFER"; exit 1; \
-	fi
+		CONSTRAINTS_SDC=$(abspath $(CONSTRAINTS_CHECK)/$(2).sdc) \
+		CONSTRAINTS_OUT=$(abspath $(CONSTRAINTS_CHECK)/$(2)_out.sdc) > $(CONSTRAINTS_CHECK)/$(2).log 2>&1
+	@test -s $(CONSTRAINTS_CHECK)/$(2)_out.sdc || { tail -5 $(CONSTRAINTS_CHECK)/$(2).log; exit 1; }
+	echo "constraints/$(2).sdc $$(sha256sum < $(CONSTRAINTS_CHECK)/$(2)_out.sdc | cut -c1-64) \
+		$$(grep -c . $(CONSTRAINTS_CHECK)/$(2)_out.sdc)" >> $(CONSTRAINTS_CHECK)/listing.txt
 
 endef
 
-constraints-check: $(TILE_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
+constraints-listing: $(TILE_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
+	@test "$(GRADE)" = 800 || { echo "the constraints record holds the 800 MHz grade only"; exit 1; }
 	rm -rf $(CONSTRAINTS_CHECK)
 	mkdir -p $(CONSTRAINTS_CHECK)
-	$(foreach file,$(TILE_MODE_FILES),$(call constraints_pair,TILE,$(file)))
-	$(foreach file,$(TOP_MODE_FILES),$(call constraints_pair,TOP,$(file)))
+	$(foreach file,$(TILE_MODE_FILES),$(call constraints_write,TILE,$(file)))
+	$(foreach file,$(TOP_MODE_FILES),$(call constraints_write,TOP,$(file)))
+
+constraints-record: constraints-listing
+	{ echo "# Written by make constraints-record at commit $$(git rev-parse --short HEAD): each 800 MHz mode file's"; \
+	  echo "# constraints on the synthesized design as the timer writes them back (sha256, lines)."; \
+	  cat $(CONSTRAINTS_CHECK)/listing.txt; } > $(CONSTRAINTS_RECORD)
+
+constraints-check: constraints-listing
+	grep -v '^#' $(CONSTRAINTS_RECORD) > $(CONSTRAINTS_CHECK)/record.txt
+	@if diff $(CONSTRAINTS_CHECK)/record.txt $(CONSTRAINTS_CHECK)/listing.txt > $(CONSTRAINTS_CHECK)/listing.diff; then \
+		sed 's/^/constraints equal: /' $(CONSTRAINTS_CHECK)/listing.txt; \
+	else \
+		cat $(CONSTRAINTS_CHECK)/listing.diff; echo "constraints check: DIFFER from $(CONSTRAINTS_RECORD)"; exit 1; \
+	fi
 
 # The check must fail on grade values that differ: here a compute period of 1,251 ps.
 constraints-check-bad:
@@ -81,4 +90,5 @@ constraints-check-bad:
 		echo "constraints check: a period of 1,251 ps fails as it must"; \
 	fi
 
-.PHONY: release-check release-check-bad release-xor constraints-check constraints-check-bad
+.PHONY: release-check release-check-bad release-xor constraints-listing constraints-record constraints-check \
+	constraints-check-bad

@@ -54,7 +54,7 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 
 # TILE PORT BUDGETS
 # The routed top held to the tile's budgets, late at SS and early at FF, with each tile as its view.
-TILE_BUDGETS ?= constraints/csc_tile_budgets.sdc
+TILE_BUDGETS ?= constraints/grade_800.sdc
 BUDGET_SDC ?= constraints/begonia_csc.sdc
 TILE_VIEWS_DIR ?= $(BUILD)/csc_tile/views
 BUDGET_CORNERS := SS FF

@@ -26,7 +26,7 @@ TOP_RTL := $(if $(TOP_START_RTL_DIR),$(foreach file,$(TOP_NEW_RTL),$(firstword \
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_FUNC_SDC ?= constraints/$(TOP)_func.sdc
 TOP_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
-TOP_SDC_FILES ?= $(TOP_SDC) $(shell sed -n 's/^ *source  *\(constraints\/[^ ]*\).*/\1/p' $(TOP_SDC) 2>/dev/null)
+TOP_SDC_FILES ?= $(sort $(call sdc_tree,$(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
 
 # TILE VIEWS
 # The tile enters the top as a macro: its abstract and one Liberty view a corner.

@@ -1,9 +1,0 @@
-# COMPUTE CLOCK
-create_clock -name clk -period 1250 [get_ports clk]
-set_clock_uncertainty -setup 40 [get_clocks clk]
-set_clock_uncertainty -hold 10 [get_clocks clk]
-
-# FABRIC CLOCK
-create_clock -name hclk -period 2500 [get_ports hclk]
-set_clock_uncertainty -setup 75 [get_clocks hclk]
-set_clock_uncertainty -hold 10 [get_clocks hclk]
