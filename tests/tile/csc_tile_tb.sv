@@ -1,19 +1,36 @@
 // Self-checking testbench of csc_tile against the reference model, through the beat and result ports.
+`timescale 1ns/1ps
 module csc_tile_tb;
   import csc_pkg::*;
   import csc_model_pkg::*;
 
   // CLOCK
-  real period_ns = 1.25;
+  // Each half period is a whole number of picoseconds, so that a period such
+  // as 1.111 ns runs exactly (555 ps low, then 556 ps high).
+  real period_ns = 1.25;            // as requested
+  real clock_low_ns;
+  real clock_high_ns;
   logic clk = 1'b0;
 
   initial begin
+    longint period_ps;
+
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("clock period %0.3f ns", period_ns);
     end
-    forever begin
-      #(period_ns / 2.0) clk = !clk;
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps < 2) begin
+      $fatal(1, "clock period %0.4f ns cannot be run", period_ns);
     end
+    clock_low_ns = real'(period_ps / 2) / 1000.0;
+    clock_high_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    fork
+      forever begin
+        #(clock_low_ns) clk = 1'b1;
+        #(clock_high_ns) clk = 1'b0;
+      end
+      watchdog();
+    join_none
   end
 
   // DEVICE
@@ -461,13 +478,55 @@ module csc_tile_tb;
     end
   endtask
 
+  // CLOCK PERIOD CHECK
+  // Every period between rising edges is measured and compared with the
+  // requested period at the end of the run.
+  realtime last_rise = -1.0;
+  real shortest_period_ns = 0.0;
+  real longest_period_ns = 0.0;
+  int measured_periods = 0;
+
+  always @(posedge clk) begin
+    real measured;
+
+    if (last_rise >= 0.0) begin
+      measured = $realtime - last_rise;
+      if ((measured_periods == 0) || (measured < shortest_period_ns)) begin
+        shortest_period_ns = measured;
+      end
+      if ((measured_periods == 0) || (measured > longest_period_ns)) begin
+        longest_period_ns = measured;
+      end
+      measured_periods++;
+    end
+    last_rise = $realtime;
+  end
+
+  // The requested period is rounded to whole picoseconds, so it may run half a
+  // picosecond off, plus the error of the floating-point times.
+  task automatic check_clock_period();
+    real tolerance_ns;
+
+    tolerance_ns = 0.0005 + 1.0e-9;
+    $display("clock period ran %0.4f to %0.4f ns over %0d cycles, requested %0.4f ns", shortest_period_ns,
+             longest_period_ns, measured_periods, period_ns);
+    if (measured_periods == 0) begin
+      $error("no clock period measured");
+      errors++;
+    end else if ((shortest_period_ns < period_ns - tolerance_ns) || (longest_period_ns > period_ns + tolerance_ns)) begin
+      $error("clock period %0.4f to %0.4f ns, requested %0.4f ns", shortest_period_ns, longest_period_ns, period_ns);
+      errors++;
+    end
+  endtask
+
   // WATCHDOG
-  initial begin
-    #(period_ns * 400000.0);
+  // 400,000 cycles of the period that runs, started with the clock.
+  task automatic watchdog();
+    #((clock_low_ns + clock_high_ns) * 400000.0);
     $error("watchdog expired");
     $display("BENCH FAIL");
     $finish;
-  end
+  endtask
 
   // SEQUENCE
   initial begin
@@ -567,6 +626,7 @@ module csc_tile_tb;
     $display("jobs by node count 0..7: %0d %0d %0d %0d %0d %0d %0d %0d", node_histogram[0],
              node_histogram[1], node_histogram[2], node_histogram[3], node_histogram[4],
              node_histogram[5], node_histogram[6], node_histogram[7]);
+    check_clock_period();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
