@@ -244,8 +244,9 @@ top-estimate-error: $(TOP_ROUTE_STAMP)
 		TOP_ESTIMATE_SETTINGS=$(if $(filter rules,$(settings)),$(abspath tools/grt_estimate.tcl)) \
 		TOP_ESTIMATE_REPORT=$(abspath $(TOP_BUILD)/reports/route_estimate_error_$(settings).rpt) &&) true
 
+# At 800 MHz the final layout is the ECO's.
 top-classes:
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
+	$(if $(and $(filter 800,$(GRADE)),$(filter final,$(CLASS_STAGE))),$(TOP_PATCH_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
 		$(call class_files,$(CLASS_STAGE)) CLASS_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
 		CLASS_REPORT=$(abspath $(TOP_BUILD)/reports/$(CLASS_STAGE)_classes.rpt)
 
