@@ -973,20 +973,51 @@ Throughput (1,000 segments per 1,000 cycles), the latency bounds and
 figures of section Crossings that depend on the period are given there for
 both grades.
 
-The tile's port budgets keep, for now, the share of the period that the
-tile needs inside at 800 MHz (260 ps behind an input and 410 ps ahead of an
-output, section Port budgets), so the band takes the 139 ps that the period
-loses. They will be derived again from the 900 MHz top, as the 800 MHz
-budgets were.
+The tile's port budgets are derived from the routed 900 MHz top, as the
+800 MHz budgets were (section Port budgets), counting from each tile's mean
+register clock arrival with each tile as its view. ``make tile-budgets
+GRADE=900`` measures the band's figures on the grade's final layouts:
+
+=====================  ==========  ===========  ==============  ===========
+ports                  band at SS  budget       band at FF      budget
+=====================  ==========  ===========  ==============  ===========
+``beat_data``          386 to 783  811          62 to 242       0
+other beat inputs,     211 to 571  811          50 to 200       0
+``result_credit``,
+``rst_n``
+``scan_en``,           453 to 644  661          48 to 166       0
+``test_mode``
+outputs (need after    98 to 619   661          3 to 189        -25
+the pin)
+=====================  ==========  ===========  ==============  ===========
+
+- Inputs. The beats take up to 782.8 ps (``u_tile4``), so the budget of
+  811 ps leaves the band 28 ps, and the tile keeps 260 ps inside, as at
+  800 MHz (811 + 260 + 40 = 1,111 ps).
+- ``scan_en`` and ``test_mode`` take up to 643.9 ps, 17 ps inside their
+  budget of 661 ps. The tile's buffer trees for them fit in the 410 ps
+  left inside.
+- Outputs. The band needs a result at most 619.1 ps before the next edge
+  (``result_valid`` of ``u_tile7``), so the budget of 661 ps leaves it
+  42 ps, and the tile keeps 410 ps.
+- Hold. The shortest input delay is 50.2 ps at FF, and the band needs the
+  outputs held at most 2.5 ps past the tile's mean clock, 27.5 ps inside
+  the tile's promise of 25 ps.
+
+The band's figures lie inside the first budgets of the grade with the
+margins above, and the tile closes to them, so they stand as derived. The
+figures come from the grade's run 3 (commit 1d02aa6), whose layouts the
+release run rebuilds unchanged.
 
 A grade is a set of files, and ``make ... GRADE=900`` builds it in
-``build/900``. The grade's mode constraints take the compute period, the
-crossing bound and the budgets from its values (``constraints/grade_900.sdc``
-feeding the files in ``constraints/graded``), and its flow settings and any
-script that it changes are files of its own. With the 800 MHz values the
-same mode files give exactly release 1.2's constraints (``make
-constraints-check``), which stay in use at 800 MHz so that no input of an
-800 MHz stage changes.
+``build/900``. Both grades read one set of mode constraints
+(``constraints/graded``), which take the compute period, the crossing bound
+and the budgets from the grade's values (``constraints/grade_800.sdc`` or
+``constraints/grade_900.sdc``). With the 800 MHz values they write back
+exactly what release 1.2's own files gave (``make constraints-check``
+against ``eco/release-1.2/constraints.txt``), and a clean 800 MHz build from
+them equals release 1.2 by its record and by XOR. The grade's flow settings
+and any script that it changes are files of its own.
 
 If a path class cannot be closed by sizing, Vt and the clock tree, the
 grade may change the RTL, with the placed or routed report as the reason.
@@ -996,3 +1027,69 @@ in the grade's design descriptions, since the tile is instanced with no
 parameter override and the top has no parent. It must keep the latency and
 throughput targets and pass the testbench. The grade uses release 1.2's RTL
 unchanged so far.
+
+Closing figures
+~~~~~~~~~~~~~~~
+
+The grade closed with release 1.2's flow settings, the held tile outline and
+one added hold padding at the top (the band's ``clk`` scan input, for flat
+timing), and no RTL change. The tables give the worst setup slack of each
+path class on the final layouts, in func at SS on the flow's own extraction
+(``make tile-classes top-classes CLASS_STAGE=final``), for the 800 MHz grade
+(release 1.2's layouts, rebuilt at commit d230d7e) and the 900 MHz grade
+(run 3, commit 1d02aa6). Every class passes at both grades, and no endpoint
+fails.
+
+Tile, ps:
+
+=========================  =======  =======
+class                      800 MHz  900 MHz
+=========================  =======  =======
+loop halving               +21.5    +17.7
+loop slab test             +19.6    +19.0
+root slab and front end    +32.3    +29.5
+projection multipliers     +29.8    +29.8
+input ports to registers   +44.0    +32.8
+interpolation multipliers  +46.5    +35.0
+loop stack and contexts    +107.2   +87.1
+registers to output ports  +142.3   +110.1
+input buffers              +363.7   +255.3
+result register            +386.5   +282.6
+test enables               +652.9   +566.2
+other                      +1039.4  +937.3
+=========================  =======  =======
+
+Top, ps:
+
+================================  =======  =======
+class                             800 MHz  900 MHz
+================================  =======  =======
+job inputs                        +76.6    +19.2
+fill inputs                       +23.3    +68.9
+crossbar beats into the tiles     +101.1   +75.7
+dispatch and crossbar selects     +150.9   +101.9
+result ready input                +272.9   +108.1
+result merge and result ports     +137.4   +121.3
+ready outputs                     +131.3   +127.8
+test enables                      +151.0   +130.3
+bank and queue macros             +119.7   +133.2
+tile outputs into the band        +211.6   +150.7
+AHB-Lite, counters and crossings  +160.3   +186.1
+other                             +324.1   +306.7
+AHB-Lite ports                    +391.3   +312.2
+fill staging                      +470.9   +356.6
+compute reset                     +500.5   +401.1
+job port                          +986.5   +823.1
+crossings between clk and hclk    +667.5   +878.3
+================================  =======  =======
+
+The loop's classes, which bound the tile at both grades, lost only 1 to
+4 ps for the 139 ps shorter period, as the tile's repair took them to
+SLVT and larger cells: the tile uses 10.8% SLVT (7.6% at 800 MHz) and 24,104
+cells (23,467), 707 of them hold buffers (615). At the top the job inputs
+bound the grade. Their share inside fell by 83 ps (710 to 627 ps), and
+they carry the hold padding for flat timing. The fill inputs gained 46 ps
+although their share inside fell by 70 ps, because the 900 MHz top is a
+full layout that placed them afresh, where the 800 MHz top keeps release
+1.1's placement. The top uses 6.9% SLVT (2.4%) and 1,252 hold
+buffers (1,441).
