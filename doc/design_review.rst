@@ -265,13 +265,16 @@ open.
        ``build/900``): its own design descriptions with 1.111 ns and
        ``+period_ns=1.111`` in every bench run, mode constraints that take
        the period, the crossing bound and the budgets from the grade's
-       values, and its own flow settings. Release 1.2's constraint files
-       stay in use at 800 MHz, and ``make constraints-check`` shows that the
-       graded files give the same constraints with the 800 MHz values.
+       values, and its own flow settings. The graded mode files serve both
+       grades; with the 800 MHz values they give release 1.2's constraints
+       exactly (``make constraints-check`` against the record written from
+       release 1.2's files, which were then removed).
      - the 900 MHz tile and top built through routing at 1,111 ps (runs/,
        900 MHz grade, first placed timing); a release 1.2 build folder in
        which make finds nothing to redo after this change; ``make
-       constraints-check`` and its bad input (a period of 1,251 ps)
+       constraints-check`` and its bad input (a period of 1,251 ps); a clean
+       800 MHz build from the graded files equal to release 1.2's record and
+       GDS (runs/, Release 1.3, one constraint set)
    * - SG-3
      - The modules keep their names, so the 900 MHz top could bind to
        ``csc_tile``'s sign-off run and views, and be assembled, timed and
