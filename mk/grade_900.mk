@@ -42,3 +42,7 @@ TILE_BUDGETS := constraints/grade_900.sdc
 TOP_PICTURE_GDS := $(BUILD)/begonia_csc/final/begonia_csc.gds
 TOP_PICTURE := runs/layout-begonia_csc_900.png
 TILE_PICTURE := runs/layout-csc_tile_900.png
+
+# HAND-OFF
+# The top's hand-off is the full layout of the stages, not an ECO.
+HANDOFF_TOP_STAGES := TOP

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# One folder a level under $(HANDOFF), for chip integration. Layout, abstract and Liberty are copied
-# from the flow's stages. Netlists, SPEF and SDC are written from the final database in sessions of
-# the router, one corner or one mode a session. The stages are order-only prerequisites, so a
-# hand-off never redoes a stage that is up to date. An input that its stage should have left and
-# did not fails the target.
+# One folder a level under $(HANDOFF), in the grade's build folder, for chip integration. Layout,
+# abstract and Liberty are copied from the flow's stages. Netlists, SPEF and SDC are written from
+# the final database in sessions of the router, one corner or one mode a session. The stages are
+# order-only prerequisites, so a hand-off never redoes a stage that is up to date. An input that
+# its stage should have left and did not fails the target.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CLOCK_CORNERS := SS FF
@@ -24,11 +24,20 @@ TOP_HANDOFF_SETTINGS := NUM_CORES=$(HANDOFF_THREADS) \
 	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TOP_TILE_VIEWS))/$(TILE)_TT.lib' \
 	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TOP_TILE_VIEWS))/$(TILE)_FF.lib'
 
+# Each level's mode constraints, as the grade names them
+TILE_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TILE_FUNC_SDC))
+TOP_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TOP_FUNC_SDC))
+
+# The stages whose final layout is the top's hand-off: PATCH, release 1.2's ECO, at 800 MHz, and TOP,
+# the stages' own full layout, for a grade that builds the top afresh.
+HANDOFF_TOP_STAGES ?= PATCH
+
 # A flat timing log counts only if it is there and passed.
 handoff_flat_check = @grep -q '^FLAT .* PASS$$' $(1) || { echo "$(1): missing, or flat timing did not pass"; exit 1; }
 
 # LEVEL TEMPLATE
-# $(1) the level's design name, $(2) the prefix of its make variables (TILE or TOP).
+# $(1) the level's design name, $(2) the prefix of its stages' make variables (TILE, TOP or PATCH),
+# $(3) that of its constraints (TILE or TOP).
 define handoff_level
 $(1)_HANDOFF := $$(HANDOFF)/$(1)
 $(1)_HANDOFF_SPEF := $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef)
@@ -57,11 +66,11 @@ $$($(1)_HANDOFF)/$(1)_%.spef: $$($(2)_RESULTS)/6_final.odb scripts/handoff_paras
 
 # The func session also writes both netlists.
 $$($(1)_HANDOFF)/$(1)_%.sdc: $$($(1)_HANDOFF)/$(1)_SS.spef $$($(2)_RESULTS)/6_final.odb scripts/handoff_constraints.tcl \
-		constraints/$(1)_%.sdc | $$($(2)_FINAL_STAMP)
+		$$($(3)_HANDOFF_SDC_STEM)_%.sdc | $$($(2)_FINAL_STAMP)
 	mkdir -p $$(@D)/logs
 	rm -f $$@ $$(if $$(filter func,$$*),$$(@D)/$(1).v $$(@D)/$(1).pg.v)
 	$$($(2)_ORFS) run RUN_SCRIPT=$$(abspath scripts/handoff_constraints.tcl) RUN_LOG_NAME_STEM=8_handoff_sdc_$$* \
-		CORNERS=SS HANDOFF_DIR=$$(abspath $$(@D)) HANDOFF_MODE=$$* HANDOFF_SDC=constraints/$(1)_$$*.sdc \
+		CORNERS=SS HANDOFF_DIR=$$(abspath $$(@D)) HANDOFF_MODE=$$* HANDOFF_SDC=$$($(3)_HANDOFF_SDC_STEM)_$$*.sdc \
 		HANDOFF_SPEF=$$(abspath $$<) HANDOFF_NETLISTS=$$(if $$(filter func,$$*),1,0) $$($(2)_HANDOFF_SETTINGS) \
 		> $$(@D)/logs/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/logs/sdc_$$*.log; exit 1; }
 	grep '^handoff ' $$(@D)/logs/sdc_$$*.log
@@ -72,11 +81,11 @@ $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pg.v: $$($(1)_HANDOFF)/$(1)_func.s
 
 # INSERTION DELAY AND SKEW
 $$($(1)_HANDOFF)/$(1)_clocks_%.rpt: $$($(1)_HANDOFF)/$(1)_%.spef $$($(2)_RESULTS)/6_final.odb scripts/clock_report.tcl \
-		constraints/$(1)_func.sdc | $$($(2)_FINAL_STAMP)
+		$$($(3)_HANDOFF_SDC_STEM)_func.sdc | $$($(2)_FINAL_STAMP)
 	mkdir -p $$(@D)/logs
 	rm -f $$@
 	$$($(2)_ORFS) run RUN_SCRIPT=$$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_handoff_clocks_$$* \
-		CORNERS=$$* CLOCK_SPEF=$$(abspath $$<) CLOCK_SDC=constraints/$(1)_func.sdc \
+		CORNERS=$$* CLOCK_SPEF=$$(abspath $$<) CLOCK_SDC=$$($(3)_HANDOFF_SDC_STEM)_func.sdc \
 		CLOCK_REPORT=$$(abspath $$@) $$($(2)_HANDOFF_SETTINGS) > $$(@D)/logs/clocks_$$*.log 2>&1 || \
 		{ tail -20 $$(@D)/logs/clocks_$$*.log; exit 1; }
 	cat $$@
@@ -93,6 +102,7 @@ $$($(1)_HANDOFF)/flat/%.log: FORCE
 # The commit and state of the work tree, the stamps of the stages read, and each file's size and hash.
 $$($(1)_HANDOFF)/MANIFEST.txt: $$($(1)_HANDOFF_FILES)
 	{ echo "level $(1)"; \
+	  echo "grade $$(GRADE)"; \
 	  echo "commit $$$$(git rev-parse HEAD)"; \
 	  if [ -z "$$$$(git status --porcelain)" ]; then echo "work tree clean"; \
 	  else echo "work tree changed:"; git status --porcelain | sed 's/^/  /'; fi; \
@@ -110,7 +120,7 @@ endef
 # The tile adds its Liberty views.
 TILE_HANDOFF_EXTRA := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)/$(TILE)_$(corner).lib)
 TILE_HANDOFF_STAGES := $(TILE_FINAL_STAMP) $(TILE_VIEWS_STAMP)
-$(eval $(call handoff_level,$(TILE),TILE))
+$(eval $(call handoff_level,$(TILE),TILE,TILE))
 
 $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib): \
 		| $(TILE_VIEWS_STAMP)
@@ -125,20 +135,25 @@ $($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib | $(TILE_VIEWS_STA
 	cp $< $@
 
 # TOP
-# The top's hand-off is the layout of its release 1.2 ECO, whose stages and flow variant the level
-# template reads under the prefix PATCH. The top adds the bump list and the feed points, which the
-# ECO leaves as they are. Its abstract comes from the script of top-views, written straight into
-# the hand-off folder.
+# At 800 MHz the top's hand-off is the layout of its release 1.2 ECO, whose stages and flow variant
+# the level template reads under the prefix PATCH; another grade's is the stages' own final layout.
+# The top adds the bump list and the feed points, which the ECO leaves as they are. Its abstract
+# comes from the script of top-views, written straight into the hand-off folder.
 PATCH_ORFS = $(TOP_PATCH_ORFS)
 PATCH_HANDOFF_SETTINGS = $(TOP_HANDOFF_SETTINGS)
-PATCH_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
+TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
+PATCH_HANDOFF_EXTRA := $(TOP_HANDOFF_EXTRA)
+TOP_HANDOFF_STAGES := $(TOP_FINAL_STAMP)
 PATCH_HANDOFF_STAGES := $(PATCH_FINAL_STAMP)
-$(eval $(call handoff_level,$(TOP),PATCH))
+HANDOFF_TOP_RESULTS := $($(HANDOFF_TOP_STAGES)_RESULTS)
+HANDOFF_TOP_FINAL := $($(HANDOFF_TOP_STAGES)_FINAL)
+HANDOFF_TOP_FINAL_STAMP := $($(HANDOFF_TOP_STAGES)_FINAL_STAMP)
+$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_STAGES),TOP))
 
-$($(TOP)_HANDOFF)/$(TOP).lef: $(PATCH_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl | $(PATCH_FINAL_STAMP)
+$($(TOP)_HANDOFF)/$(TOP).lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl | $(HANDOFF_TOP_FINAL_STAMP)
 	mkdir -p $(@D)/logs
 	rm -f $@
-	$(TOP_PATCH_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=8_handoff_lef \
+	$($(HANDOFF_TOP_STAGES)_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=8_handoff_lef \
 		TOP_VIEWS=$(abspath $(@D)) $(TOP_HANDOFF_SETTINGS) > $(@D)/logs/lef.log 2>&1 || \
 		{ tail -20 $(@D)/logs/lef.log; exit 1; }
 	test -s $@
@@ -167,7 +182,8 @@ clock-report-bad: | $(TILE_FINAL_STAMP)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=8_handoff_clocks_bad \
-		$(TILE_HANDOFF_SETTINGS) CORNERS=SS CLOCK_SPEF=$(abspath $(HANDOFF_BAD))/missing.spef CLOCK_SDC=constraints/$(TILE)_func.sdc \
+		$(TILE_HANDOFF_SETTINGS) CORNERS=SS CLOCK_SPEF=$(abspath $(HANDOFF_BAD))/missing.spef \
+		CLOCK_SDC=$(TILE_HANDOFF_SDC_STEM)_func.sdc \
 		CLOCK_REPORT=$(abspath $(HANDOFF_BAD))/clocks.rpt > $(HANDOFF_BAD)/clocks.log 2>&1; status=$$?; \
 	grep 'no parasitics' $(HANDOFF_BAD)/clocks.log | head -1; \
 	if [ $$status -ne 0 ] && [ ! -e $(HANDOFF_BAD)/clocks.rpt ]; then \

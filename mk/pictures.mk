@@ -19,13 +19,13 @@ TILE_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
 pictures: top-picture tile-picture
 
 top-picture:
-	@test -f $(TOP_PICTURE_GDS) || { echo "missing $(TOP_PICTURE_GDS): make top-patch-final first"; exit 1; }
+	@test -f $(TOP_PICTURE_GDS) || { echo "missing $(TOP_PICTURE_GDS): build the top's final layout first"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py top --gds $(TOP_PICTURE_GDS) \
 		$(addprefix --lef ,$(PICTURE_MEMORY_LEFS)) --width 1000 \
 		--note "final GDS" --note "$(TOP_PICTURE_RUN)" --out $(TOP_PICTURE)
 
 tile-picture:
-	@test -f $(TILE_PICTURE_GDS) || { echo "missing $(TILE_PICTURE_GDS): make tile-final first"; exit 1; }
+	@test -f $(TILE_PICTURE_GDS) || { echo "missing $(TILE_PICTURE_GDS): build the tile's final layout first"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py tile --gds $(TILE_PICTURE_GDS) --width 800 \
 		--note "final GDS" --note "$(TILE_PICTURE_RUN)" --out $(TILE_PICTURE)
 
