@@ -192,4 +192,162 @@ clock-report-bad: | $(TILE_FINAL_STAMP)
 		echo "clock report: the missing parasitics were not caught"; exit 1; \
 	fi
 
-.PHONY: handoff handoff-tile handoff-top clock-report-bad
+# READ-BACK
+# Each view of the hand-off loaded once by the tool that an integrator would load it with: each
+# level's LEFs, and the tile's Liberty at the top, in a timing run of the level at each corner with
+# its netlist, SPEF and func SDC; each GDS in the layout viewer; each SDC against its level's
+# netlist; the netlists in the simulator, and the netlists with supplies in the equivalence
+# checker (tools/handoff.mk). The hand-off is read as it stands, without remaking it, so that its
+# views are read even where the flat timing gate refuses it. Each load writes a result, and
+# handoff-readback gathers them into one record and fails if a load failed or left none.
+READBACK := $(HANDOFF)/readback
+READBACK_TIMEOUT_S := 1800
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+READBACK_KIT := $(FLOW_HOME)/platforms/asap7
+READBACK_KIT_LEFS := $(READBACK_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(READBACK_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(READBACK_KIT)/lef/fakeram_256x128.lef $(READBACK_KIT)/lef/fakeregfile_64x64.lef
+readback_kit_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(READBACK_KIT)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(READBACK_KIT)/lib/NLDM/fakeram_256x128.lib $(READBACK_KIT)/lib/NLDM/fakeregfile_64x64.lib
+
+# The views that a level's runs read from hand-off folder $(1) besides its own: the top reads the
+# tile's LEF and its Liberty of corner $(3).
+readback_lefs = $(if $(filter $(TOP),$(2)),$(1)/$(TILE)/$(TILE).lef) $(1)/$(2)/$(2).lef
+readback_tile_liberty = $(if $(filter $(TOP),$(2)),$(1)/$(TILE)/$(TILE)_$(3).lib)
+
+# The layout whose die each level's GDS must fill, and the cells that may be empty: the memories,
+# whose layout the kit does not have
+readback_def = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_FINAL)/$(TOP).def,$(TILE_FINAL)/$(TILE).def)
+READBACK_EMPTY_CELLS := fakeram_256x128|fakeregfile_64x64
+
+# $(1) the load, $(2) the stem of its log and exit code, $(3) a line that only a good load prints,
+# $(4) the result; $(5) more of the kit's files, whose warnings do not fail the load
+readback_judge = python3 scripts/handoff_readback_judge.py --name "$(1)" --log $(2).log --status $(2).status \
+	--expect '$(3)' --out $(4) $(addprefix --kit ,$(READBACK_KIT) $(5))
+
+# $(1) the hand-off folder, $(2) the level, $(3) the corner, $(4) the result
+define readback_timing
+	mkdir -p $(dir $(4))
+	rm -f $(4)
+	READBACK_LABEL="$(2) $(3)" READBACK_DESIGN=$(2) READBACK_CORNER=$(3) \
+	READBACK_KIT_LEFS="$(READBACK_KIT_LEFS)" READBACK_VIEW_LEFS="$(call readback_lefs,$(1),$(2))" \
+	READBACK_KIT_LIBERTY="$(call readback_kit_liberty,$(3))" \
+	READBACK_VIEW_LIBERTY="$(call readback_tile_liberty,$(1),$(2),$(3))" \
+	READBACK_NETLIST=$(1)/$(2)/$(2).v READBACK_SPEF=$(1)/$(2)/$(2)_$(3).spef READBACK_SDC=$(1)/$(2)/$(2)_func.sdc \
+		timeout $(READBACK_TIMEOUT_S) $(OPENROAD) -no_init -no_splash -exit scripts/handoff_readback_timing.tcl \
+		> $(basename $(4)).log 2>&1; echo $$? > $(basename $(4)).status
+	$(call readback_judge,timing $(2) $(3),$(basename $(4)),^READBACK timing .* LOADED$$,$(4))
+endef
+
+# $(1) the hand-off folder, $(2) the level, $(3) the result
+define readback_gds
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	timeout $(READBACK_TIMEOUT_S) $(PYTHON_EXE) scripts/handoff_readback_gds.py --label $(2) \
+		--gds $(1)/$(2)/$(2).gds --top $(2) --def $(call readback_def,$(2)) --lef $(1)/$(2)/$(2).lef \
+		$(if $(filter $(TOP),$(2)),--block $(TILE)=$(1)/$(TILE)/$(TILE).gds --allow-empty '$(READBACK_EMPTY_CELLS)') \
+		> $(basename $(3)).log 2>&1; echo $$? > $(basename $(3)).status
+	$(call readback_judge,gds $(2),$(basename $(3)),^READBACK gds .* LOADED$$,$(3))
+endef
+
+# $(1) the hand-off folder, $(2) the level, $(3) the mode, $(4) the result
+define readback_sdc
+	mkdir -p $(dir $(4))
+	rm -f $(4)
+	READBACK_LABEL="$(2) $(3)" READBACK_DESIGN=$(2) \
+	READBACK_LIBERTY="$(call readback_kit_liberty,SS) $(call readback_tile_liberty,$(1),$(2),SS)" \
+	READBACK_NETLIST=$(1)/$(2)/$(2).v READBACK_SPEF=$(1)/$(2)/$(2)_SS.spef READBACK_SDC=$(1)/$(2)/$(2)_$(3).sdc \
+		timeout $(READBACK_TIMEOUT_S) $(STA) -no_init -no_splash -exit scripts/handoff_readback_sdc.tcl \
+		> $(basename $(4)).log 2>&1; echo $$? > $(basename $(4)).status
+	$(call readback_judge,sdc $(2) $(3),$(basename $(4)),^READBACK sdc .* LOADED$$,$(4))
+endef
+
+READBACK_LEVELS := $(TILE) $(TOP)
+READBACK_LOADS := $(foreach level,$(READBACK_LEVELS), \
+	$(foreach corner,$(HANDOFF_CORNERS),timing.$(level).$(corner)) gds.$(level) $(foreach mode,$(HANDOFF_MODES),sdc.$(level).$(mode)) netlist.$(level) supplies.$(level))
+READBACK_RESULTS := $(foreach load,$(READBACK_LOADS),$(READBACK)/$(load).result)
+
+$(READBACK)/timing.%.result: scripts/handoff_readback_timing.tcl FORCE
+	$(call readback_timing,$(HANDOFF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@)
+
+$(READBACK)/gds.%.result: scripts/handoff_readback_gds.py FORCE
+	$(call readback_gds,$(HANDOFF),$*,$@)
+
+$(READBACK)/sdc.%.result: scripts/handoff_readback_sdc.tcl FORCE
+	$(call readback_sdc,$(HANDOFF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@)
+
+# The record names the hand-off by its manifests, where the hand-off has them.
+handoff-readback: $(READBACK_RESULTS)
+	{ echo "Hand-off read-back, grade $(GRADE), $(HANDOFF)"; \
+	  for level in $(READBACK_LEVELS); do \
+	    if [ -f $(HANDOFF)/$$level/MANIFEST.txt ]; then \
+	      sed -n '1,/^written /p' $(HANDOFF)/$$level/MANIFEST.txt | grep -v '^ ' | sed 's/^/  /'; \
+	    else echo "  level $$level: no manifest, the hand-off is incomplete"; fi; \
+	  done; echo; cat $(READBACK_RESULTS); } > $(READBACK)/record.txt
+	@cat $(READBACK)/record.txt
+	@passed=$$(grep -c '^PASS ' $(READBACK)/record.txt); failed=$$(grep -c '^FAIL ' $(READBACK)/record.txt); \
+	echo "hand-off read-back, grade $(GRADE): $$passed of $(words $(READBACK_LOADS)) loads passed, $$failed failed"; \
+	test $$passed -eq $(words $(READBACK_LOADS)) -a $$failed -eq 0
+
+# BAD INPUTS OF THE READ-BACK
+# Each load must fail on a copy of the hand-off with one view spoiled: the tile's LEF cut in half
+# (the top's timing run at SS), the tile's Liberty with its cell renamed (the top's run at FF), the
+# tile's GDS cut in half, and a port renamed in the tile's func SDC; and (tools/handoff.mk) a cell
+# renamed in the tile's netlist, and a gate changed in its netlist with supplies. The copies link
+# to the hand-off's files but the spoiled one.
+READBACK_BAD := $(HANDOFF)/readback-bad
+
+# $(1) the case, $(2) the file that it spoils, under the hand-off folder
+define readback_bad_copy
+	rm -rf $(READBACK_BAD)/$(1)
+	for level in $(READBACK_LEVELS); do \
+		mkdir -p $(READBACK_BAD)/$(1)/handoff/$$level && \
+		for file in $(HANDOFF)/$$level/*.*; do ln -s $$(realpath $$file) $(READBACK_BAD)/$(1)/handoff/$$level/; done; \
+	done
+	rm $(READBACK_BAD)/$(1)/handoff/$(2)
+endef
+
+# $(1) the case, $(2) the spoiled file, which must differ from the hand-off's
+define readback_bad_spoiled
+	@test -s $(READBACK_BAD)/$(1)/handoff/$(2) && ! cmp -s $(HANDOFF)/$(2) $(READBACK_BAD)/$(1)/handoff/$(2) || \
+		{ echo "read-back: the bad input $(1) is missing or equals the hand-off's"; exit 1; }
+endef
+
+# $(1) the case, $(2) its result, $(3) text that the result must give
+define readback_bad_check
+	@grep -q '^FAIL ' $(2) && grep -qF "$(3)" $(2) || { echo "read-back: the bad input $(1) was not caught"; exit 1; }
+	@echo "read-back: the bad input $(1) fails as it must"
+endef
+
+handoff-readback-bad: handoff-readback-netlists-bad
+	$(call readback_bad_copy,lef,$(TILE)/$(TILE).lef)
+	head -c $$(($$(stat -c %s $(HANDOFF)/$(TILE)/$(TILE).lef) / 2)) $(HANDOFF)/$(TILE)/$(TILE).lef \
+		> $(READBACK_BAD)/lef/handoff/$(TILE)/$(TILE).lef
+	$(call readback_bad_spoiled,lef,$(TILE)/$(TILE).lef)
+	$(call readback_timing,$(READBACK_BAD)/lef/handoff,$(TOP),SS,$(READBACK_BAD)/lef/timing.result)
+	$(call readback_bad_check,lef,$(READBACK_BAD)/lef/timing.result,read_lef $(READBACK_BAD)/lef/handoff/$(TILE)/$(TILE).lef:)
+	$(call readback_bad_copy,liberty,$(TILE)/$(TILE)_FF.lib)
+	sed 's/^\( *cell ("\)$(TILE)")/\1$(TILE)_renamed")/' $(HANDOFF)/$(TILE)/$(TILE)_FF.lib \
+		> $(READBACK_BAD)/liberty/handoff/$(TILE)/$(TILE)_FF.lib
+	$(call readback_bad_spoiled,liberty,$(TILE)/$(TILE)_FF.lib)
+	$(call readback_timing,$(READBACK_BAD)/liberty/handoff,$(TOP),FF,$(READBACK_BAD)/liberty/timing.result)
+	$(call readback_bad_check,liberty,$(READBACK_BAD)/liberty/timing.result,unresolved masters: $(TILE) (8))
+	$(call readback_bad_copy,gds,$(TILE)/$(TILE).gds)
+	head -c $$(($$(stat -c %s $(HANDOFF)/$(TILE)/$(TILE).gds) / 2)) $(HANDOFF)/$(TILE)/$(TILE).gds \
+		> $(READBACK_BAD)/gds/handoff/$(TILE)/$(TILE).gds
+	$(call readback_bad_spoiled,gds,$(TILE)/$(TILE).gds)
+	$(call readback_gds,$(READBACK_BAD)/gds/handoff,$(TILE),$(READBACK_BAD)/gds/gds.result)
+	$(call readback_bad_check,gds,$(READBACK_BAD)/gds/gds.result,failed: exit 1)
+	$(call readback_bad_copy,sdc,$(TILE)/$(TILE)_func.sdc)
+	sed 's/get_ports {beat_valid}/get_ports {beat_valid_renamed}/' $(HANDOFF)/$(TILE)/$(TILE)_func.sdc \
+		> $(READBACK_BAD)/sdc/handoff/$(TILE)/$(TILE)_func.sdc
+	$(call readback_bad_spoiled,sdc,$(TILE)/$(TILE)_func.sdc)
+	$(call readback_sdc,$(READBACK_BAD)/sdc/handoff,$(TILE),func,$(READBACK_BAD)/sdc/sdc.result)
+	$(call readback_bad_check,sdc,$(READBACK_BAD)/sdc/sdc.result,port 'beat_valid_renamed' not found)
+
+include tools/handoff.mk
+
+.PHONY: handoff handoff-tile handoff-top clock-report-bad handoff-readback handoff-readback-bad
