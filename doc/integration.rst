@@ -475,6 +475,130 @@ global placement across the band; a change that routes on the metal layers
 only, with sign-off's frozen check keeping the base layers; and its scan
 stitching, if spare flops join the chains.
 
+Grades
+------
+
+The block comes in two grades with the same function, RTL, pins, outline
+and macro positions, so either drops into the same die floorplan. They
+differ in the compute clock, the port budgets that scale with it, and their
+layouts. Each grade is a set of files and builds into a folder of its own:
+
+============================  ==============================================  ==============================================
+item                          800 MHz grade                                   900 MHz grade
+============================  ==============================================  ==============================================
+make variable                 none (``GRADE=800``)                            ``GRADE=900``
+build folder                  ``build/``                                      ``build/900/``
+views (``make handoff``)      ``build/handoff/LEVEL/``                        ``build/900/handoff/LEVEL/``
+top layout                    release 1.2's ECO on release 1.1's routed top   a full layout of the same RTL
+sign-off configurations       ``csc_tile``, ``begonia_csc``                   ``csc_tile_900``, ``begonia_csc_900``
+mode constraints              ``constraints/begonia_csc_func.sdc``,           ``constraints/begonia_csc_900_func.sdc``,
+                              ``_shift``                                      ``_shift``
+``clk``                       1.25 ns                                         1.111 ns
+``hclk``, scan shift          2.5 ns, 10 ns                                   2.5 ns, 10 ns
+============================  ==============================================  ==============================================
+
+Both grades read the mode files in ``constraints/graded``, with the period,
+the crossing bound and the budgets from ``constraints/grade_800.sdc`` or
+``constraints/grade_900.sdc``. ``make signoff`` builds and signs off both
+grades; ``make signoff GRADE=900`` (or ``GRADE=800``) one of them, and
+``make handoff GRADE=900`` writes the 900 MHz views. Every other section of
+these notes gives the 800 MHz grade's figures; this section gives the
+900 MHz grade's. A view of one grade never mixes with the other's: the
+900 MHz top is timed and powered with ``csc_tile_900``'s views.
+
+900 MHz port budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Each compute port keeps its share of the period, since the traversal unit
+and L1 run on the same core's clock. The minimum delay outside stays 0 ps.
+
+==========================================  ========  ========
+ports                                       800 MHz   900 MHz
+==========================================  ========  ========
+``job_valid``, ``job_data``, ``job_ready``  500 ps    444 ps
+``res_valid``, ``res_data``                 560 ps    498 ps
+``res_ready``                               500 ps    444 ps
+fill inputs, ``fill_ready``                 625 ps    556 ps
+AHB-Lite, ``hresetn``                       1,125 ps  1,125 ps
+scan ports, ``scan_en``, ``test_mode``      25%       25%
+tile inputs                                 0 to 950  0 to 811
+tile ``scan_en``, ``test_mode``             0 to 800  0 to 661
+tile outputs, required time                 -25 to    -25 to
+                                            800       661
+==========================================  ========  ========
+
+On the grade's final layouts the band's figures at the tile pins, counted
+from each tile's mean clock arrival, were (``make tile-budgets GRADE=900``):
+
+==================================  ==========  ============================  ===========================
+tile pins                           budget      band at SS, latest            band at FF, earliest
+==================================  ==========  ============================  ===========================
+inputs (beats, credits, ``rst_n``)  0 to 811    782.8 ps (``beat_data``)      50.2 ps (``beat_valid``)
+``scan_en``, ``test_mode``          0 to 661    643.9 ps (``test_mode``)      48.3 ps (``test_mode``)
+outputs, required time              -25 to 661  619.1 ps (``result_valid``)   2.5 ps (``result_data``)
+==================================  ==========  ============================  ===========================
+
+900 MHz clocks
+~~~~~~~~~~~~~~
+
+Insertion delay and skew from the clock port on the grade's final layouts,
+measured as in section Clocks (hand-off SPEF, func SDC):
+
+=========  ============================  =====  ===========================  ===========================
+clock      sinks                         count  SS late: min, mean, max      FF early: min, mean, max
+                                                (skew), ps                   (skew), ps
+=========  ============================  =====  ===========================  ===========================
+``clk``    band registers                4,488  423.4, 460.8, 480.7 (57.3)   219.8, 238.1, 268.7 (48.8)
+``clk``    bank RAM clock pins           12     352.7, 412.1, 435.9 (83.2)   188.1, 211.9, 221.1 (33.0)
+``clk``    queue macro clock pins        8      349.4, 370.5, 390.2 (40.9)   190.2, 199.6, 207.8 (17.7)
+``clk``    tile ``clk`` pins             8      241.6, 252.9, 272.2 (30.6)   124.4, 131.8, 140.7 (16.2)
+``hclk``   AHB-Lite registers            287    210.2, 212.0, 213.3 (3.2)    103.7, 106.0, 107.3 (3.6)
+``clk``    tile registers, tile alone    6,186  202.3, 211.3, 221.0 (18.8)   97.7, 105.0, 111.3 (13.6)
+=========  ============================  =====  ===========================  ===========================
+
+900 MHz timing
+~~~~~~~~~~~~~~
+
+Timing with the hand-off views (the router's extraction, as in section Port
+timing) and flat timing across the tile edge on sign-off's netlists and
+parasitics:
+
+==========================  ===========  ==========  ===========  ==========
+run                         setup at SS  hold at SS  setup at FF  hold at FF
+==========================  ===========  ==========  ===========  ==========
+top, hand-off views, func   +16.6 ps     +23.4 ps    +259.8 ps    +10.1 ps
+tile, hand-off views, func  +18.2 ps     +29.5 ps    +153.0 ps    +9.8 ps
+flat timing, func           +24.1 ps     +19.8 ps    +264.9 ps    +5.5 ps
+flat timing, shift          +436.3 ps    +19.8 ps    +730.7 ps    +5.5 ps
+==========================  ===========  ==========  ===========  ==========
+
+The top's ECO stage pads the hold of the job, fill and result-ready inputs
+and of the band's ``clk`` scan input (``scan_in[16]``) for flat timing's
+earlier reference, as at 800 MHz.
+
+900 MHz crossings and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures that depend on the period (Begonia-CSC interface, section
+Draining the block, and the specification, section Crossings):
+
+==========================================  ========  ========
+figure                                      800 MHz   900 MHz
+==========================================  ========  ========
+IDLE lag, least                             6.25 ns   6.11 ns
+IDLE lag, greatest                          12.50 ns  12.22 ns
+IDLE shows ``rst_n``, read ending after     15.00 ns  14.44 ns
+``job_ready`` low after ``hresetn`` alone   20.00 ns  19.17 ns
+last job of a drain accepted                1.25 ns   1.11 ns
+that job in IDLE, latest                    13.75 ns  13.33 ns
+STATUS[1] reads 0, earliest                 17.50 ns  17.22 ns
+drain margin                                3.75 ns   3.89 ns
+``rst_n`` low, minimum                      16 clk    16 clk
+==========================================  ========  ========
+
+The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
+17.825 ns after JOB_EN = 0 took effect at the earliest (17.22 ns bound).
+
 Open items
 ----------
 
