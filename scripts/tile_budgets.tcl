@@ -61,9 +61,13 @@ foreach name $budget_names {
 if {[readable $budget_file] && [catch {source $budget_file} message]} {
   problem "source $budget_file: $message"
 }
+# A grade's flow SDC sets the same names from its own values when it is read below, so the budget file's
+# values are kept apart.
 foreach name $budget_names {
   if {![info exists $name] || ![string is double -strict [set $name]]} {
     problem "$budget_file sets no number $name"
+  } else {
+    set budget($name) [set $name]
   }
 }
 
@@ -79,7 +83,8 @@ if {[readable $tile_report]} {
 }
 if {[llength $problems]} { finish }
 puts [format "BUDGET %s budgets input %s to %s, test input %s to %s, output %s to %s ps" $corner \
-  $tile_input_min $tile_input_max $tile_input_min $tile_test_input_max $tile_output_min $tile_output_max]
+  $budget(tile_input_min) $budget(tile_input_max) $budget(tile_input_min) $budget(tile_test_input_max) \
+  $budget(tile_output_min) $budget(tile_output_max)]
 puts [format "BUDGET %s tile mean clock latency %.1f ps over %d registers" $corner $inside $registers]
 
 # DESIGN
@@ -178,11 +183,11 @@ foreach group {input test_input output} {
         # Late: the band may use at most the budget. Early: the band's least delay is at least the budget.
         if {$late} {
           set used [tcl::mathfunc::max {*}$used]
-          set limit [set tile_${group}_max]
+          set limit $budget(tile_${group}_max)
           set within [expr {$used <= $limit}]
         } else {
           set used [tcl::mathfunc::min {*}$used]
-          set limit [set tile_[expr {$group eq "output" ? "output" : "input"}]_min]
+          set limit $budget(tile_[expr {$group eq "output" ? "output" : "input"}]_min)
           set within [expr {$used >= $limit}]
         }
         if {!$within} {
