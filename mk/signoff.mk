@@ -90,15 +90,20 @@ tile-budgets-bad: $(call flat_liberty,SS)
 	fi
 
 # TARGETS FROM FILES
+# A grade other than 800 MHz adds its own limits (TARGETS_LIMITS), which the script's defaults
+# otherwise give.
+TARGETS_LIMITS ?=
+
 check-targets:
 	python3 scripts/check_targets.py --tile-def $(TILE_FINAL_DEF) --tile-lef $(TILE_VIEW_LEF) \
 		--tile-netlist $(TILE_SIGNOFF)/layout/final.v --top-def $(TOP_FINAL_DEF) \
-		--top-netlist $(TOP_SIGNOFF)/layout/final.v
+		--top-netlist $(TOP_SIGNOFF)/layout/final.v $(TARGETS_LIMITS)
 
 check-targets-bad: $(call flat_liberty,SS)
 	BUILD=$(BUILD) TILE_FINAL_DEF=$(TILE_FINAL_DEF) TILE_VIEW_LEF=$(TILE_VIEW_LEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
 	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v STA=$(STA) \
-	FLAT_LIBERTY="$(call flat_liberty,SS)" bash tests/targets/bad_input.sh
+	TARGETS_LIMITS="$(TARGETS_LIMITS)" FLAT_SDC_STEM=$(FLAT_SDC_STEM) FLAT_LIBERTY="$(call flat_liberty,SS)" \
+		bash tests/targets/bad_input.sh
 
 own-targets: flat-timing tile-budgets check-targets
 

@@ -11,6 +11,7 @@ import check_floorplan  # noqa: E402
 
 # TARGETS
 # Figures of the requirements' targets (Begonia-CSC specification, sections Levels and Floorplan).
+# Another grade passes its own utilization limit and its hold buffer limit as arguments.
 TILE_UTILIZATION_MAX = 62.0
 SLVT_SHARE_MAX = 25.0
 TOP_CHANNEL_MAX_UM = 10.0
@@ -109,6 +110,25 @@ def check_utilization(def_path, lefs, maximum, result):
                  f"core {core:.1f} um2; at most {maximum}%)")
 
 
+# TOP HOLD BUFFERS
+# The hold repair names its buffers hold*, as the flow's stage reports count them.
+def check_hold_buffers(path, maximum, result):
+    try:
+        instances = read_instances(path)
+    except (OSError, ValueError) as error:
+        result.check("top hold buffers", False, f"cannot read the netlist: {error}")
+        return
+    cells = [(master, name) for master, name in instances
+             if STANDARD_CELL.search(master) and not PHYSICAL_ONLY.match(master)]
+    if not cells:
+        result.check("top hold buffers", False, f"no standard cells in {path}")
+        return
+    hold = [master for master, name in cells if name.startswith("hold")]
+    delay_cells = sum(1 for master in hold if master.startswith("HB"))
+    result.check("top hold buffers", len(hold) <= maximum,
+                 f"{len(hold)} ({delay_cells} hold-delay cells) of {len(cells)} standard cells; at most {maximum}")
+
+
 # TOP CHANNELS
 def check_channels(def_path, tile_lef, maximum, result):
     try:
@@ -152,6 +172,7 @@ def main():
     parser.add_argument("--max-utilization", type=float, default=TILE_UTILIZATION_MAX)
     parser.add_argument("--max-slvt", type=float, default=SLVT_SHARE_MAX)
     parser.add_argument("--max-channel", type=float, default=TOP_CHANNEL_MAX_UM)
+    parser.add_argument("--max-hold-buffers", type=int, help="checked only where a grade sets it")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -163,6 +184,8 @@ def main():
     check_slvt("tile", args.tile_netlist, args.max_slvt, result)
     check_slvt("top", args.top_netlist, args.max_slvt, result)
     check_channels(args.top_def, args.tile_lef, args.max_channel, result)
+    if args.max_hold_buffers is not None:
+        check_hold_buffers(args.top_netlist, args.max_hold_buffers, result)
     print(f"targets: {result.passed} passed, {result.failed} failed")
     return 1 if result.failed else 0
 

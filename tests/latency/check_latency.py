@@ -26,6 +26,7 @@ FIGURES = (
 FIGURE_LINE = re.compile(r"^FIGURE (\S+)(?: (.*))?$")
 HISTOGRAM_LINE = re.compile(r"^HISTOGRAM (delivery_latency|subdivision_step) (\d+)(\+?) (\d+)$")
 VERDICT_LINE = re.compile(r"^LATENCY (PASS|FAIL) (delivery_latency_max|subdivision_step_max) (\d+) bound (\d+)$")
+BENCH_HEADER = re.compile(r"^csc_tb: test \S+ seed -?\d+ clk (\S+) ns ")
 
 
 def read_log(path):
@@ -33,6 +34,7 @@ def read_log(path):
     histograms = {"delivery_latency": {}, "subdivision_step": {}}
     verdicts = {}
     bench = []
+    periods = []
     faults = []
 
     with open(path, encoding="utf-8", errors="replace") as log:
@@ -72,8 +74,26 @@ def read_log(path):
 
             if line in ("BENCH PASS", "BENCH FAIL"):
                 bench.append(line)
+                continue
 
-    return figures, histograms, verdicts, bench, faults
+            header = BENCH_HEADER.match(line)
+            if header:
+                periods.append(header.group(1))
+
+    return figures, histograms, verdicts, bench, periods, faults
+
+
+def check_period(periods, period_ns):
+    # The grade's compute period, as the bench printed it at its start
+    if len(periods) != 1:
+        return [f"{len(periods)} bench header lines with the clk period, one expected"]
+    try:
+        printed = float(periods[0])
+    except ValueError:
+        return [f"clk period {periods[0]!r} is not a number"]
+    if abs(printed - period_ns) > 0.0005:
+        return [f"the bench ran at a clk period of {periods[0]} ns, the grade's is {period_ns} ns"]
+    return []
 
 
 def histogram_text(histogram):
@@ -156,6 +176,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="simulation log")
     parser.add_argument("--exit-code", required=True, help="file that holds the simulator's exit code")
+    parser.add_argument("--period-ns", type=float, help="the grade's clk period, which the bench must have run at")
     arguments = parser.parse_args()
 
     faults = []
@@ -166,11 +187,14 @@ def main():
         exit_code = None
         faults.append(f"exit code unreadable: {error}")
     try:
-        figures, histograms, verdicts, bench, parse_faults = read_log(arguments.log)
+        figures, histograms, verdicts, bench, periods, parse_faults = read_log(arguments.log)
     except OSError as error:
         print(f"LATENCY CHECK FAIL: log unreadable: {error}")
         return 1
     faults += parse_faults
+    if arguments.period_ns is not None:
+        faults += check_period(periods, arguments.period_ns)
+        print(f"{'clk_period_ns':24s} {', '.join(periods) or 'missing'}")
     faults += check(figures, histograms, verdicts, bench, exit_code)
 
     for name in ("delivery_latency", "subdivision_step"):

@@ -8,6 +8,8 @@ TILE_LEF=${TILE_VIEW_LEF:-$BUILD/csc_tile/views/csc_tile.lef}
 TILE_NETLIST=${TILE_NETLIST:-$BUILD/signoff/csc_tile/layout/final.v}
 TOP_DEF=${TOP_FINAL_DEF:-$BUILD/begonia_csc/final/begonia_csc.def}
 TOP_NETLIST=${TOP_NETLIST:-$BUILD/signoff/begonia_csc/layout/final.v}
+# A grade's own limits come first, so that a tightened limit below overrides its own.
+read -r -a LIMITS <<< "${TARGETS_LIMITS:-}"
 OUT=$BUILD/targets/bad
 mkdir -p "$OUT"
 
@@ -19,7 +21,7 @@ expect_fail() {
   local label=$1 check=$2
   shift 2
   python3 scripts/check_targets.py --tile-def "$TILE_DEF" --tile-lef "$TILE_LEF" --tile-netlist "$TILE_NETLIST" \
-    --top-def "$TOP_DEF" --top-netlist "$TOP_NETLIST" "$@" > "$OUT/$label.log" 2>&1
+    --top-def "$TOP_DEF" --top-netlist "$TOP_NETLIST" "${LIMITS[@]}" "$@" > "$OUT/$label.log" 2>&1
   local code=$?
   if [ $code -ne 0 ] && grep -q "^FAIL  $check" "$OUT/$label.log"; then
     echo "caught  $label: $(grep "^FAIL  $check" "$OUT/$label.log" | head -1)"
@@ -34,6 +36,9 @@ expect_fail() {
 # TIGHTENED LIMITS
 expect_fail utilization_limit "tile utilization" --max-utilization 50
 expect_fail slvt_limit "SLVT share tile" --max-slvt 5
+if [[ " ${LIMITS[*]} " == *" --max-hold-buffers "* ]]; then
+  expect_fail hold_buffer_limit "top hold buffers" --max-hold-buffers 1000
+fi
 
 # DOCTORED COPIES
 # The second tile of the south row moved 2 um east widens its west channel past 10 um.
@@ -63,7 +68,7 @@ TILE_DEF=$TILE_DEF_SAVED
 
 # FLAT TIMING
 # A tile netlist that does not exist must stop the flat run before any slack is reported.
-FLAT_MODE=func FLAT_CORNER=SS FLAT_ROOT=$PWD FLAT_LIBERTY="${FLAT_LIBERTY:-}" \
+FLAT_MODE=func FLAT_CORNER=SS FLAT_ROOT=$PWD FLAT_LIBERTY="${FLAT_LIBERTY:-}" FLAT_SDC_STEM=${FLAT_SDC_STEM:-begonia_csc} \
   FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=/dev/null FLAT_TILE_NETLIST=$OUT/missing.v \
   FLAT_TILE_SPEF=/dev/null FLAT_TILES="u_tile0" \
   timeout 600 ${STA:-sta} -no_splash -no_init -exit scripts/flat_timing.tcl > "$OUT/flat_missing.log" 2>&1
