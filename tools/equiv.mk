@@ -77,9 +77,12 @@ tile-equiv-bad: tile-equiv-inputs
 
 # FOUR-STATE RESET CHECK
 # The whole block from an unknown start state, with both resets held for their minimum lengths.
+# A grade gives its compute period as a plusarg (RESET_XCHECK_PLUSARGS); without one the bench
+# runs at 1.25 ns.
 RESET_XCHECK := $(BUILD)/reset-xcheck
+RESET_XCHECK_PLUSARGS ?=
 RESET_XCHECK_SIM = $(SIM_TOOL) sim --timescale 1ps/1ps --top csc_reset_xcheck_tb \
-	-f tests/reset/csc_reset_xcheck_tb.f --seed 1
+	-f tests/reset/csc_reset_xcheck_tb.f --seed 1 $(RESET_XCHECK_PLUSARGS)
 
 # Both resets released together, then the compute reset held 100 cycles longer, then the fabric
 # reset 50 hclk cycles longer.

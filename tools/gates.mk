@@ -8,9 +8,13 @@ SIM_TOOL ?= poppy
 GATES := $(BUILD)/gates
 GATES_THREADS := 2
 GATES_TIMEOUT_S := 300
-GATES_DESIGN := designs/begonia_csc.json
 GATES_EXTRA := tests/tile/icg_model.sv tb/csc_gate_monitor.sv
-GATES_BAD_RUN := +test=ahb +seed=4
+
+# A grade other than 800 MHz names its design description, whose bench runs carry its compute
+# period, a bad-input run at that period, and the period that every run's log must show.
+GATES_DESIGN ?= designs/begonia_csc.json
+GATES_BAD_RUN ?= +test=ahb +seed=4
+GATES_PERIOD_NS ?=
 
 # Runs the bench in $(1) with the files after the bench's in $(2) and the plusargs $(3), and leaves
 # the simulator's exit code in $(1)/exit_code.
@@ -32,13 +36,19 @@ gate-check:
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
 		count=$$((count + 1)); \
 		$(MAKE) --no-print-directory -f tools/gates.mk gate-run GATE_RUN_DIR=$(GATES)/runs/$$name \
-			GATE_RUN_ARGS="$$plusargs" > /dev/null 2>&1; \
+			GATE_RUN_ARGS="$$plusargs" GATES_DESIGN=$(GATES_DESIGN) > /dev/null 2>&1; \
 		verdict=$$(grep -o '^BENCH [A-Z]*' $(GATES)/runs/$$name/sim.log | tail -1); \
 		gates=$$(grep -m 1 '^clock gates' $(GATES)/runs/$$name/sim.log | cut -c1-100); \
-		if [ "$$(cat $(GATES)/runs/$$name/exit_code 2>/dev/null)" = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+		fault=""; \
+		if [ -n "$(GATES_PERIOD_NS)" ] && \
+			! grep -q '^csc_tb: test .* clk $(GATES_PERIOD_NS) ns ' $(GATES)/runs/$$name/sim.log; then \
+			fault=", clk period not $(GATES_PERIOD_NS) ns"; \
+		fi; \
+		if [ "$$(cat $(GATES)/runs/$$name/exit_code 2>/dev/null)" = 0 ] && [ "$$verdict" = "BENCH PASS" ] && \
+			[ -z "$$fault" ]; then \
 			echo "pass  $$plusargs: $$gates"; \
 		else \
-			echo "FAIL  $$plusargs: $${verdict:-no verdict}, exit $$(cat $(GATES)/runs/$$name/exit_code 2>/dev/null)"; \
+			echo "FAIL  $$plusargs: $${verdict:-no verdict}, exit $$(cat $(GATES)/runs/$$name/exit_code 2>/dev/null)$$fault"; \
 			grep -m 3 '^ERROR' $(GATES)/runs/$$name/sim.log | sed 's/^/      /'; \
 			failed=$$((failed + 1)); \
 		fi; \
@@ -76,6 +86,12 @@ gate-check-bad:
 	else \
 		echo "FAIL  open in flight: the check did not fail"; failed=1; \
 	fi; \
+	for run in none open counted; do \
+		if [ -n "$(GATES_PERIOD_NS)" ] && \
+			! grep -q '^csc_tb: test .* clk $(GATES_PERIOD_NS) ns ' $(GATES)/bad/$$run/sim.log; then \
+			echo "FAIL  $$run: clk period not $(GATES_PERIOD_NS) ns"; failed=1; \
+		fi; \
+	done; \
 	test $$failed -eq 0
 
 .PHONY: gate-check gate-run gate-check-bad

@@ -8,9 +8,13 @@ SIM_TOOL ?= poppy
 LATENCY := $(BUILD)/latency
 LATENCY_THREADS := 2
 LATENCY_TIMEOUT_S := 600
-LATENCY_DESIGN := designs/begonia_csc.json
 LATENCY_TOP := csc_tb
-LATENCY_PLUSARGS := +test=workload +seed=1
+
+# A grade other than 800 MHz names its design description and workload run, and its compute period,
+# which the bench must report having run at.
+LATENCY_DESIGN ?= designs/begonia_csc.json
+LATENCY_PLUSARGS ?= +test=workload +seed=1
+LATENCY_PERIOD_NS ?=
 LATENCY_MONITOR := tests/latency/csc_latency_pkg.sv tests/latency/csc_step_monitor.sv \
 	tests/latency/csc_latency_monitor.sv tests/latency/csc_latency_bind.sv
 LATENCY_EXTRA := tests/tile/icg_model.sv $(LATENCY_MONITOR)
@@ -24,7 +28,8 @@ define latency_run
 	/usr/bin/time -f "%e s wall, %M kB" -o $(1)/time.txt timeout $(LATENCY_TIMEOUT_S) \
 		$(SIM_TOOL) sim --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS) --top $(LATENCY_TOP) \
 		-f $(1)/files.f $(LATENCY_PLUSARGS) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_code
-	python3 tests/latency/check_latency.py $(1)/sim.log --exit-code $(1)/exit_code > $(1)/check.txt; \
+	python3 tests/latency/check_latency.py $(1)/sim.log --exit-code $(1)/exit_code \
+		$(if $(LATENCY_PERIOD_NS),--period-ns $(LATENCY_PERIOD_NS)) > $(1)/check.txt; \
 		echo $$? > $(1)/check_code
 	@echo "$(1): simulator exit $$(cat $(1)/exit_code), $$(tail -1 $(1)/time.txt)"
 endef

@@ -45,9 +45,11 @@ tile-scan-bad: tile-scan-inputs
 # TOP
 # The top's netlist with the tile's netlist under it and the memory models. Chains 2i and 2i+1
 # are those of tile i, chain 16 the top's clk registers and chain 17 its hclk registers. The
-# top's levels are read after this file, so its stage is named by target.
+# top's levels are read after this file, so its stage is named by target: the release 1.2 ECO at
+# 800 MHz, the stages' own final layout in a grade that sets TOP_SCAN_STAGE.
 TOP_SCAN_LEVEL := $(BUILD)/begonia_csc
 TOP_SCAN ?= $(TOP_SCAN_LEVEL)/scan
+TOP_SCAN_STAGE ?= top-patch-final
 TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/patched/begonia_csc.v
 TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/patched/scan_chains.rpt
 TOP_SCAN_TILES := 8
@@ -66,7 +68,7 @@ define top_scan_sim
 endef
 
 # Every line of both reports names a known chain, and every scan flop of both netlists is in one.
-top-scan-inputs: | tile-final top-patch-final
+top-scan-inputs: | tile-final $(TOP_SCAN_STAGE)
 	rm -rf $(TOP_SCAN)
 	mkdir -p $(TOP_SCAN)
 	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(TOP_SCAN)/cells.v
