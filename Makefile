@@ -271,22 +271,29 @@ check:
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_FLAGS ?=
 
+# The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
+# another fails, and any failure fails the whole. A grade may add checks (GRADE_OWN_CHECKS).
+OWN_CHECKS := latency gate-check tile-scan top-scan own-targets $(GRADE_OWN_CHECKS)
+
+own-checks:
+	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
+
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
 # which hashes the views once they exist.
-# Another grade's run builds both levels and runs the sign-off command on its configurations; the
-# own checks run at 800 MHz only.
+# Another grade's run builds both levels and runs the sign-off command on its configurations.
 ifeq ($(GRADE),800)
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-start-check top-patch-final top-views
 	signoff run signoff/csc_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/begonia_csc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory latency gate-check tile-scan top-scan own-targets
+	$(MAKE) --no-print-directory own-checks
 else
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views GRADE=$(GRADE)
 	$(MAKE) --no-print-directory top-final top-views GRADE=$(GRADE)
 	$(foreach name,$(SIGNOFF_NAMES),signoff run signoff/$(name).toml $(SIGNOFF_FLAGS) &&) true
+	$(MAKE) --no-print-directory own-checks GRADE=$(GRADE)
 endif
 
 # HAND-OFF
@@ -315,9 +322,10 @@ help:
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
+	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"
 	@echo "make handoff                       views for chip integration in $(BUILD)/handoff"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
-.PHONY: help check signoff synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
+.PHONY: help check signoff own-checks synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
 	tile-route tile-eco tile-final tile-views views clean-tile tile-classes
