@@ -272,28 +272,41 @@ check:
 SIGNOFF_FLAGS ?=
 
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
-# another fails, and any failure fails the whole. A grade may add checks (GRADE_OWN_CHECKS).
-OWN_CHECKS := latency gate-check tile-scan top-scan own-targets $(GRADE_OWN_CHECKS)
+# another fails, and any failure fails the whole.
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan own-targets
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
 
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
-# which hashes the views once they exist.
-# Another grade's run builds both levels and runs the sign-off command on its configurations.
+# which hashes the views once they exist. The 800 MHz top is release 1.2's ECO on the rebuilt
+# start, another grade's top a layout of its own.
+SIGNOFF_NAMES ?= csc_tile begonia_csc
 ifeq ($(GRADE),800)
-signoff:
-	$(MAKE) --no-print-directory tile-final tile-views
-	$(MAKE) --no-print-directory top-start-check top-patch-final top-views
-	signoff run signoff/csc_tile.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/begonia_csc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
+LAYOUT_TOP_GOALS := top-start-check top-patch-final top-views
 else
-signoff:
+LAYOUT_TOP_GOALS := top-final top-views
+endif
+
+layouts:
 	$(MAKE) --no-print-directory tile-final tile-views GRADE=$(GRADE)
-	$(MAKE) --no-print-directory top-final top-views GRADE=$(GRADE)
+	$(MAKE) --no-print-directory $(LAYOUT_TOP_GOALS) GRADE=$(GRADE)
+
+grade-signoff: layouts
 	$(foreach name,$(SIGNOFF_NAMES),signoff run signoff/$(name).toml $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory own-checks GRADE=$(GRADE)
+
+# Without GRADE, make signoff builds both grades' layouts, side by side under make -j2, and then
+# signs off one grade at a time. With GRADE it signs off that grade alone.
+SIGNOFF_GRADES := 800 900
+ifeq ($(origin GRADE),file)
+signoff: $(addprefix layouts-,$(SIGNOFF_GRADES))
+	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) --no-print-directory grade-signoff GRADE=$(grade) &&) true
+
+layouts-%:
+	$(MAKE) --no-print-directory layouts GRADE=$*
+else
+signoff: grade-signoff
 endif
 
 # HAND-OFF
@@ -321,11 +334,11 @@ help:
 	@echo "make top-patch-final               the top's release 1.2 ECO on the start, to GDS"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
-	@echo "make signoff                       every level to GDS, the sign-off command and the own checks"
+	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
 	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"
 	@echo "make handoff                       views for chip integration in $(BUILD)/handoff"
 	@echo "make tool-versions                 versions of the tools in use"
 	@echo "tile stamps: $(notdir $(TILE_SYNTH_STAMP)) $(notdir $(TILE_FLOORPLAN_STAMP)) $(notdir $(TILE_PLACE_STAMP))"
 
-.PHONY: help check signoff own-checks synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
+.PHONY: help check signoff grade-signoff layouts own-checks synth floorplan place cts route final tile-synth tile-floorplan tile-place tile-cts \
 	tile-route tile-eco tile-final tile-views views clean-tile tile-classes

@@ -42,7 +42,7 @@ TILE_BUDGETS := constraints/grade_900.sdc
 # The simulations run at the grade's compute period, the latency and clock gate runs from the
 # grade's design description, whose bench logs must show that period. The top's scan run reads
 # the stages' own final layout, and the targets take the grade's utilization and hold buffer
-# limits. The four-state reset run, which CI runs at 800 MHz only, joins the grade's own checks.
+# limits.
 GRADE_PERIOD_NS := 1.111
 LATENCY_DESIGN := designs/begonia_csc_900.json
 LATENCY_PLUSARGS := +test=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS)
@@ -55,7 +55,6 @@ TOP_SCAN_STAGE := top-final
 TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/final/begonia_csc.v
 TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/final/scan_chains.rpt
 TARGETS_LIMITS := --max-utilization 65 --max-hold-buffers 1500
-GRADE_OWN_CHECKS := reset-xcheck
 
 # PICTURES
 TOP_PICTURE_GDS := $(BUILD)/begonia_csc/final/begonia_csc.gds
