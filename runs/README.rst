@@ -359,3 +359,23 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,399 (routed 3,462, own cells)
+   * - `release-1.3-01 <release-1.3-01-constraints.rst>`_ one constraint set
+     - both, 800 MHz
+     - d230d7e
+     - routed to GDS (clean build); record and XOR equal release 1.2
+     - tile +19.6, top +9.9 (flow, routed)
+     - 0
+     - tile +9.0, top +10.0 (flow, routed)
+     - as release 1.2
+     - not run
+     - as release 1.2
+   * - `grade-900-02 <grade-900-02-scan-input-padding.rst>`_ run 3, scan input padded
+     - top, 900 MHz
+     - 1d02aa6
+     - routed to GDS; sign-off slack and electrical, flat timing, budgets
+     - +18.2 routed (sign-off +33.8, flat +24.1)
+     - 0
+     - +10.2 FF routed (sign-off +5.5, flat +5.5), 1,252 hold buffers
+     - 15 edges by 1 track each, free tracks left
+     - not run
+     - 3,462 (own cells)
