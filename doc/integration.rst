@@ -9,12 +9,14 @@ hands over. Behaviour at the ports and registers is in the interface
 description (Begonia-CSC interface), and the floorplan, budgets and their
 derivations in the specification (Begonia-CSC specification).
 
-Measured figures in these notes come from the release run of release 1.2
-(commit 3ed4710): the final layouts that ``make signoff`` built from a clean
+Measured figures in these notes come from the release run of release 1.3
+(commit 43fb1e4): the final layouts that ``make signoff`` built from a clean
 checkout, and the views and clock reports that ``make handoff`` wrote from
-them (section Hand-off views). The top of release 1.2 is an ECO on release
-1.1's routed top (section Release 1.2 ECO), so its clock tree is release
-1.1's with 13 flops added on its leaves.
+them (section Hand-off views). The block comes in two grades, at 800 and
+900 MHz (section Grades). The other sections give the 800 MHz grade, whose
+layouts equal release 1.2's. Its top is an ECO on release 1.1's routed top
+(section Release 1.2 ECO), so its clock tree is release 1.1's with 13 flops
+added on its leaves.
 
 Outline and pins
 ----------------
@@ -406,12 +408,7 @@ manifest            both   ``MANIFEST.txt``                        ``make handof
 - Each SDC is read after the clock tree, as sign-off reads it, and written
   out by the timer with every sourced file and procedure resolved. Port delays
   name a register clock pin as reference, and the clocks are propagated.
-  The top's SDC keeps the 10% derate of the two memories. Read back in
-  OpenSTA with the tile's SS Liberty view, the top's netlist, SS SPEF and
-  func SDC of release 1.0 gave +110.0 ps of setup and +30.0 ps of hold,
-  against +110.1 ps and +29.9 ps in the hand-off session. The files of
-  releases 1.1 and 1.2, and the other corners and modes, were not read
-  back.
+  The top's SDC keeps the 10% derate of the two memories.
 - The top's timing views are left to the chip, which times the final
   netlist with its SPEF and the SDC of each mode. The tile enters that
   timing by its Liberty view of the corner, or flat by its own netlist and
@@ -423,6 +420,28 @@ manifest            both   ``MANIFEST.txt``                        ``make handof
   stamps of the stages read, and the size and sha256 of each file.
 - ``make clock-report-bad`` runs the clock report with its parasitics
   missing, which must fail.
+
+``make handoff-readback`` loads each view once with the tool that an
+integrator would use, and writes each load's result to
+``handoff/readback/record.txt``; any failed load fails it, and
+``handoff-readback-bad`` shows each load failing on a damaged copy:
+
+- each level's LEF, the tile's Liberty at SS, TT and FF, the netlist, SPEF
+  and func SDC in a timing run of that level at each corner, which must
+  link with no unresolved cell, with the LEF's pins equal to the Liberty
+  cell's (tile) or the netlist's ports (top);
+- each GDS in KLayout: one top cell whose box equals the DEF's die and the
+  LEF's size, and the tile cell inside the top equal to the tile's own GDS;
+- each mode's SDC read by the timer against the netlist, with no warning;
+- each final netlist elaborated by the simulator with the kit's cell
+  models, and each LVS netlist proved equal to it by the equivalence
+  checker.
+
+In the release run of release 1.3 all 16 loads passed at each grade. With
+the views, the top at 800 MHz read +20.5 ps of setup and +29.1 ps of hold at
+SS and +10.0 ps of hold at FF, and at 900 MHz +16.6 ps, +23.4 ps and
++10.1 ps. ``make handoff GRADE=900`` writes the 900 MHz grade's views, from
+its full top layout and its own mode constraints, into ``build/900/handoff``.
 
 The SDC files in ``constraints/`` are the sources. The functional mode reads
 ``begonia_csc_func.sdc`` and the shift mode ``begonia_csc_shift.sdc``, which
