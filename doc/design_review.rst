@@ -284,8 +284,10 @@ open.
        report and the 900 MHz build's LEF, GDS and Liberty.
      - sign-off's ``levels`` at ``begonia_csc_900``, run with
        ``csc_tile_900``'s report missing, fails on that report (runs/,
-       900 MHz grade); the tiles' power at the top against ``csc_tile_900``'s
-       is open until the grade's full sign-off
+       900 MHz grade); in release 1.3's release run levels passed on
+       ``csc_tile_900``'s report, and the top's macro power less eight tiles
+       at ``csc_tile_900``'s 4.86 mW leaves 96.51 mW for the memories, 1.12
+       times their 800 MHz figure (runs/, Release 1.3)
    * - SG-4
      - An RTL fix chosen by a parameter whose default gives release 1.2's
        logic cannot be set, since the tile is instanced with no parameter

@@ -1006,8 +1006,8 @@ the pin)
 
 The band's figures lie inside the first budgets of the grade with the
 margins above, and the tile closes to them, so they stand as derived. The
-figures come from the grade's run 3 (commit 1d02aa6), whose layouts the
-release run rebuilds unchanged.
+figures come from the grade's run 3 (commit 1d02aa6), whose layouts release
+1.3's release run rebuilt unchanged (equal by the release record).
 
 A grade is a set of files, and ``make ... GRADE=900`` builds it in
 ``build/900``. Both grades read one set of mode constraints

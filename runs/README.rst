@@ -379,3 +379,43 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - not run
      - 3,462 (own cells)
+   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile.txt>`_
+     - tile, 800 MHz
+     - 43fb1e4
+     - signed off (record and release runs)
+     - +28.7 (sign-off)
+     - 0
+     - +8.6 FF (sign-off), 615 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,232
+   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc.txt>`_
+     - top, 800 MHz
+     - 43fb1e4
+     - signed off (record and release runs)
+     - +29.7 (sign-off)
+     - 0
+     - +7.4 FF (sign-off), 1,441 hold buffers
+     - 23 edges by 1 track each (release 1.1's route)
+     - 0 (sign-off drc)
+     - 3,416 (own cells)
+   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile_900.txt>`_
+     - tile, 900 MHz
+     - 43fb1e4
+     - signed off (record and release runs)
+     - +24.1 (sign-off)
+     - 0
+     - +9.7 FF (sign-off), 707 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,283
+   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc_900.txt>`_
+     - top, 900 MHz
+     - 43fb1e4
+     - signed off (record and release runs)
+     - +33.8 (sign-off)
+     - 0
+     - +5.5 FF (sign-off), 1,252 hold buffers
+     - 15 edges by 1 track each, free tracks left
+     - 0 (sign-off drc)
+     - 3,462 (own cells)

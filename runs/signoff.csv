@@ -18,6 +18,25 @@ begonia_csc,setup_slack_ns,0.029701
 begonia_csc,synth_cells,13223
 begonia_csc,timed_endpoints,26513
 begonia_csc,wire_length_um,735966
+begonia_csc_900,bench_cycles,10134
+begonia_csc_900,bench_drain_config_clear_min_ps,17825
+begonia_csc_900,bench_job_ready_low_cycles,0
+begonia_csc_900,bench_result_latency_max,45
+begonia_csc_900,bench_segments_per_kcycle,1000
+begonia_csc_900,bench_window_cycles,8000
+begonia_csc_900,cell_area_um2,3462.11
+begonia_csc_900,core_area_um2,39473.8
+begonia_csc_900,die_area_um2,105040
+begonia_csc_900,excepted_endpoints,890
+begonia_csc_900,exceptions,10
+begonia_csc_900,hold_slack_ns,0.005499
+begonia_csc_900,max_delays_ns,1.111
+begonia_csc_900,period_ns,1.111
+begonia_csc_900,power_mw,149.225
+begonia_csc_900,setup_slack_ns,0.033775
+begonia_csc_900,synth_cells,13200
+begonia_csc_900,timed_endpoints,26513
+begonia_csc_900,wire_length_um,727309
 csc_tile,bench_cycles,10122
 csc_tile,bench_drain_config_clear_min_ps,21310
 csc_tile,bench_job_ready_low_cycles,0
@@ -36,3 +55,21 @@ csc_tile,setup_slack_ns,0.028675
 csc_tile,synth_cells,21230
 csc_tile,timed_endpoints,24916
 csc_tile,wire_length_um,141513
+csc_tile_900,bench_cycles,10134
+csc_tile_900,bench_drain_config_clear_min_ps,17825
+csc_tile_900,bench_job_ready_low_cycles,0
+csc_tile_900,bench_result_latency_max,45
+csc_tile_900,bench_segments_per_kcycle,1000
+csc_tile_900,bench_window_cycles,8000
+csc_tile_900,cell_area_um2,4283.18
+csc_tile_900,core_area_um2,6958.74
+csc_tile_900,die_area_um2,7331.52
+csc_tile_900,excepted_endpoints,0
+csc_tile_900,exceptions,4
+csc_tile_900,hold_slack_ns,0.009749
+csc_tile_900,period_ns,1.111
+csc_tile_900,power_mw,4.86477
+csc_tile_900,setup_slack_ns,0.024148
+csc_tile_900,synth_cells,21856
+csc_tile_900,timed_endpoints,24916
+csc_tile_900,wire_length_um,139826
