@@ -313,6 +313,7 @@ endif
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.
 -include mk/handoff.mk
 -include mk/grades.mk
+-include mk/spare.mk
 
 synth: tile-synth
 floorplan: tile-floorplan

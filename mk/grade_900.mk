@@ -64,3 +64,7 @@ TILE_PICTURE := runs/layout-csc_tile_900.png
 # HAND-OFF
 # The top's hand-off is the full layout of the stages, not an ECO.
 HANDOFF_TOP_STAGES := TOP
+
+# SPARE CELL POOL
+# The top's grid follows the grade's own placement; the tile's outline, and so its grid, is shared.
+SPARE_TOP_GRID := flow/begonia_csc/spare_grid_900.txt

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Grid points of a level's spare cell pool, written as a grid file for the spare stage.
+
+A tile's grid is regular: --columns by --rows points at the centres of equal parts of the core. A
+top's grid follows its standard cells: --groups points placed by area-weighted k-means over the
+placed logic cells (fill, decap and tap cells left out), so that each part of the band gets groups
+in proportion to its cell area. Either way the file gives, for each group, its number and point in
+um, and the script reports the largest distance (x plus y) from a placed logic cell to its nearest
+point. The grid files in flow/ were written by this script; their first lines say from what.
+"""
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan  # noqa: E402
+
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+def logic_cells(design, sizes):
+    cells = []
+    for cell in design["components"]:
+        master = cell["master"]
+        if cell["x"] is None or not STANDARD_CELL.search(master) or PHYSICAL_ONLY.match(master):
+            continue
+        width, height = sizes[master]
+        cells.append((cell["x"] + width / 2, cell["y"] + height / 2, width * height))
+    return cells
+
+
+def core_box(rows):
+    x0 = min(r[0] for r in rows)
+    x1 = max(r[2] for r in rows)
+    y0 = min(r[1] for r in rows)
+    y1 = max(r[1] for r in rows) + 0.27
+    return x0, y0, x1, y1
+
+
+def regular_grid(rows, columns, grid_rows):
+    x0, y0, x1, y1 = core_box(rows)
+    points = []
+    for j in range(grid_rows):
+        for i in range(columns):
+            points.append((x0 + (i + 0.5) * (x1 - x0) / columns, y0 + (j + 0.5) * (y1 - y0) / grid_rows))
+    return points
+
+
+def nearest_distances(xy, points):
+    import numpy
+    distance = numpy.abs(xy[:, None, :] - points[None, :, :]).sum(axis=2)
+    return distance.argmin(axis=1), distance.min(axis=1)
+
+
+def weighted_kmeans(xy, weight, points, rounds=300):
+    import numpy
+    for _ in range(rounds):
+        nearest = (((xy[:, None, :] - points[None, :, :]) ** 2).sum(axis=2)).argmin(axis=1)
+        moved = points.copy()
+        for k in range(len(points)):
+            mine = nearest == k
+            if mine.any():
+                moved[k] = (xy[mine] * weight[mine, None]).sum(axis=0) / weight[mine].sum()
+        step = numpy.abs(moved - points).sum(axis=1).max()
+        points = moved
+        if step < 0.01:
+            break
+    return points
+
+
+def area_grid(cells, groups, radius):
+    """Area-weighted k-means, then the weight of every cell beyond the radius doubled and k-means
+    run again, until every cell is within the radius or 40 rounds have passed."""
+    import numpy
+    data = numpy.array(cells)
+    xy, area = data[:, :2], data[:, 2]
+    order = numpy.lexsort((xy[:, 0], numpy.round(xy[:, 1] / 20)))
+    marks = (numpy.arange(groups) + 0.5) * area.sum() / groups
+    points = xy[order[numpy.searchsorted(numpy.cumsum(area[order]), marks)]].copy()
+    weight = area.copy()
+    rounds = 0
+    for rounds in range(1, 41):
+        points = weighted_kmeans(xy, weight, points)
+        _, distance = nearest_distances(xy, points)
+        if distance.max() <= radius:
+            break
+        weight = numpy.where(distance > radius, weight * 2.0, weight)
+    return [tuple(p) for p in points], rounds
+
+
+def coverage(cells, points):
+    import numpy
+    _, distance = nearest_distances(numpy.array(cells)[:, :2], numpy.array(points))
+    return float(distance.max())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--columns", type=int)
+    parser.add_argument("--rows", type=int)
+    parser.add_argument("--groups", type=int)
+    parser.add_argument("--radius", type=float, default=20.0,
+                        help="the distance (x plus y) that k-means aims every cell within")
+    parser.add_argument("--source", required=True, help="what the DEF is, for the file's header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes, _ = check_floorplan.read_lef_sizes(args.lef)
+    design = check_floorplan.read_def(args.def_path)
+    cells = logic_cells(design, sizes)
+    if args.groups:
+        points, rounds = area_grid(cells, args.groups, args.radius)
+        how = (f"{args.groups} points by area-weighted k-means over {len(cells)} placed logic cells, the cells "
+               f"beyond {args.radius:g} um weighted up in {rounds} rounds")
+    else:
+        points = regular_grid(design["rows"], args.columns, args.rows)
+        how = f"a {args.columns} x {args.rows} grid over the core"
+    worst = coverage(cells, points)
+    with open(args.out, "w") as out:
+        out.write(f"# Spare cell groups: {how} of {args.source}.\n")
+        out.write(f"# Generated by scripts/spare_grid.py; largest distance (x plus y) from a placed logic cell\n")
+        out.write(f"# to its nearest point: {worst:.1f} um. One line a group: number, x and y in um.\n")
+        for number, (x, y) in enumerate(sorted(points, key=lambda p: (round(p[1], 1), p[0])), start=1):
+            out.write(f"{number:02d} {x:.3f} {y:.3f}\n")
+    print(f"{args.out}: {len(points)} points, {how}; largest distance {worst:.1f} um")
+
+
+if __name__ == "__main__":
+    main()
