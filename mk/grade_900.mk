@@ -61,9 +61,6 @@ TOP_PICTURE_GDS := $(BUILD)/begonia_csc/final/begonia_csc.gds
 TOP_PICTURE := runs/layout-begonia_csc_900.png
 TILE_PICTURE := runs/layout-csc_tile_900.png
 
-# HAND-OFF
-# The top's hand-off is the full layout of the stages, not an ECO.
-HANDOFF_TOP_STAGES := TOP
 
 # SPARE CELL POOL
 # The top's grid follows the grade's own placement; the tile's outline, and so its grid, is shared.

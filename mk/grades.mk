@@ -1,46 +1,37 @@
 # RELEASE RECORD
 # A build of either grade must equal the release's record: both levels' netlists, DEFs and parasitics
 # by their checksums, the GDS streams by theirs with the dates zeroed, and their figures. The record
-# keys each level by its sign-off name, so it holds both grades. RELEASE_RECORD=eco/release-1.2/record.txt
-# compares an 800 MHz build with release 1.2.
-RELEASE_RECORD ?= eco/release-1.3/record.txt
+# keys each level by its sign-off name, so it holds both grades. Release 1.4's layouts are the spare
+# stage's (mk/spare.mk); the starts of that stage, release 1.3's layouts, are compared with an
+# earlier release's record by release-check-start (START_RECORD=eco/release-1.2/record.txt compares
+# an 800 MHz build's starts with release 1.2).
+RELEASE_RECORD ?= eco/release-1.4/record.txt
+START_RECORD ?= $(SPARE_START_RECORD)
 RELEASE_SOURCE ?= a clean build of commit $(shell git rev-parse --short HEAD)
 
-# The 800 MHz top is release 1.2's ECO on the rebuilt start, another grade's top a layout of its own.
-ifeq ($(GRADE),800)
-RELEASE_TILE_NAME := $(TILE)
-RELEASE_TOP_NAME := $(TOP)
-RELEASE_TOP_FILES := $(PATCH_FINAL)/$(TOP).v $(PATCH_FINAL)/$(TOP).def $(PATCH_RESULTS)/6_final.spef \
-	$(PATCH_FINAL)/$(TOP).gds $(TOP_BUILD)/reports/patch_final_summary.rpt
-RELEASE_TOP_STAMP := $(PATCH_FINAL_STAMP)
-RELEASE_TOP_REFERENCE_GDS := $(TOP)/patched/$(TOP).gds
-else
-RELEASE_TILE_NAME := $(TILE)_$(GRADE)
-RELEASE_TOP_NAME := $(TOP)_$(GRADE)
-RELEASE_TOP_FILES := $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).def $(TOP_RESULTS)/6_final.spef \
-	$(TOP_FINAL)/$(TOP).gds $(TOP_BUILD)/reports/final_summary.rpt
-RELEASE_TOP_STAMP := $(TOP_FINAL_STAMP)
-RELEASE_TOP_REFERENCE_GDS := $(TOP)/final/$(TOP).gds
-endif
+release_levels = --level $(SPARE_TILE_NAME) $(TILE_SPARED)/$(TILE).v $(TILE_SPARED)/$(TILE).def \
+		$(TILE_SPARE_RESULTS)/6_final.spef $(TILE_SPARED)/$(TILE).gds $(TILE_BUILD)/reports/spare_final_summary.rpt \
+	--level $(SPARE_TOP_NAME) $(TOP_SPARED)/$(TOP).v $(TOP_SPARED)/$(TOP).def \
+		$(TOP_SPARE_RESULTS)/6_final.spef $(TOP_SPARED)/$(TOP).gds $(TOP_BUILD)/reports/spare_final_summary.rpt
+start_levels = --level $(SPARE_TILE_NAME) $(SPARE_TILE_START_FILES) --level $(SPARE_TOP_NAME) $(SPARE_TOP_START_FILES)
 
-release_levels = --level $(RELEASE_TILE_NAME) $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).def \
-		$(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/$(TILE).gds $(TILE_BUILD)/reports/final_summary.rpt \
-	--level $(RELEASE_TOP_NAME) $(RELEASE_TOP_FILES)
-
-release-check: $(TILE_FINAL_STAMP) $(RELEASE_TOP_STAMP)
+release-check: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels)
 
+release-check-start: $(TILE_FINAL_STAMP) $(SPARE_TOP_START_STAMP)
+	python3 scripts/release_check.py --record $(START_RECORD) $(start_levels)
+
 # Writes the grade's levels into the record, keeping the other grade's.
-release-record: $(TILE_FINAL_STAMP) $(RELEASE_TOP_STAMP)
+release-record: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
-release-check-bad: $(TILE_FINAL_STAMP) $(RELEASE_TOP_STAMP)
+release-check-bad: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	mkdir -p $(BUILD)/release-bad
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
-		$(word 2,$(RELEASE_TOP_FILES)) > $(BUILD)/release-bad/$(TOP).def
+		$(TOP_SPARED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
-		$(subst $(word 2,$(RELEASE_TOP_FILES)),$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
+		$(subst $(TOP_SPARED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
 		> $(BUILD)/release-bad/release_check.log 2>&1; then \
 		echo "release check: the moved cell was not caught"; exit 1; \
 	else \
@@ -48,13 +39,19 @@ release-check-bad: $(TILE_FINAL_STAMP) $(RELEASE_TOP_STAMP)
 		echo "release check: the moved cell fails as it must"; \
 	fi
 
-# Both levels' GDS streams XORed with those of another build of the same grade, where one is at hand:
+# The starts' GDS streams XORed with those of another build of the same grade, where one is at hand:
 # make release-xor RELEASE_REFERENCE=BUILD_FOLDER (for the 800 MHz grade, a build of release 1.2).
-release-xor: $(TILE_FINAL_STAMP) $(RELEASE_TOP_STAMP)
+ifeq ($(GRADE),800)
+RELEASE_TOP_REFERENCE_GDS := $(TOP)/patched/$(TOP).gds
+else
+RELEASE_TOP_REFERENCE_GDS := $(TOP)/final/$(TOP).gds
+endif
+
+release-xor: $(TILE_FINAL_STAMP) $(SPARE_TOP_START_STAMP)
 	@test -n "$(RELEASE_REFERENCE)" || { echo "RELEASE_REFERENCE names no build folder"; exit 1; }
 	$(PYTHON_EXE) scripts/gds_xor.py --built $(TILE_FINAL)/$(TILE).gds \
 		--reference $(RELEASE_REFERENCE)/$(TILE)/final/$(TILE).gds --top $(TILE)
-	$(PYTHON_EXE) scripts/gds_xor.py --built $(word 4,$(RELEASE_TOP_FILES)) \
+	$(PYTHON_EXE) scripts/gds_xor.py --built $(word 4,$(SPARE_TOP_START_FILES)) \
 		--reference $(RELEASE_REFERENCE)/$(RELEASE_TOP_REFERENCE_GDS) --top $(TOP)
 
 # CONSTRAINTS AT 800 MHZ
@@ -112,5 +109,5 @@ constraints-check-bad:
 		echo "constraints check: a period of 1,251 ps fails as it must"; \
 	fi
 
-.PHONY: release-check release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
+.PHONY: release-check release-check-start release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
 	constraints-check-bad

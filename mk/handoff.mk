@@ -20,17 +20,17 @@ HANDOFF_THREADS := 1
 # flow's make to expand.
 TILE_HANDOFF_SETTINGS := NUM_CORES=$(HANDOFF_THREADS)
 TOP_HANDOFF_SETTINGS := NUM_CORES=$(HANDOFF_THREADS) \
-	SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TOP_TILE_VIEWS))/$(TILE)_SS.lib' \
-	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TOP_TILE_VIEWS))/$(TILE)_TT.lib' \
-	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TOP_TILE_VIEWS))/$(TILE)_FF.lib'
+	SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TILE_SPARE_VIEWS))/$(TILE)_SS.lib' \
+	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TILE_SPARE_VIEWS))/$(TILE)_TT.lib' \
+	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TILE_SPARE_VIEWS))/$(TILE)_FF.lib'
 
 # Each level's mode constraints, as the grade names them
 TILE_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TILE_FUNC_SDC))
 TOP_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TOP_FUNC_SDC))
 
-# The stages whose final layout is the top's hand-off: PATCH, release 1.2's ECO, at 800 MHz, and TOP,
-# the stages' own full layout, for a grade that builds the top afresh.
-HANDOFF_TOP_STAGES ?= PATCH
+# The stages whose final layout is each level's hand-off: the spare stage's at both grades
+# (mk/spare.mk, under the prefixes SPARETILE and SPARETOP).
+HANDOFF_TOP_STAGES ?= SPARETOP
 
 # A flat timing log counts only if it is there and passed.
 handoff_flat_check = @grep -q '^FLAT .* PASS$$' $(1) || { echo "$(1): missing, or flat timing did not pass"; exit 1; }
@@ -119,32 +119,26 @@ endef
 # TILE
 # The tile adds its Liberty views.
 TILE_HANDOFF_EXTRA := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)/$(TILE)_$(corner).lib)
-TILE_HANDOFF_STAGES := $(TILE_FINAL_STAMP) $(TILE_VIEWS_STAMP)
-$(eval $(call handoff_level,$(TILE),TILE,TILE))
+$(eval $(call handoff_level,$(TILE),SPARETILE,TILE))
 
-$(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib): \
-		| $(TILE_VIEWS_STAMP)
+$(TILE_SPARE_VIEWS)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_SPARE_VIEWS)/$(TILE)_$(corner).lib): \
+		| $(TILE_SPARE_VIEWS_STAMP)
 	test -s $@
 
-$($(TILE)_HANDOFF)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef | $(TILE_VIEWS_STAMP)
+$($(TILE)_HANDOFF)/$(TILE).lef: $(TILE_SPARE_VIEWS)/$(TILE).lef | $(TILE_SPARE_VIEWS_STAMP)
 	mkdir -p $(@D)
 	cp $< $@
 
-$($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib | $(TILE_VIEWS_STAMP)
+$($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_SPARE_VIEWS)/$(TILE)_%.lib | $(TILE_SPARE_VIEWS_STAMP)
 	mkdir -p $(@D)
 	cp $< $@
 
 # TOP
-# At 800 MHz the top's hand-off is the layout of its release 1.2 ECO, whose stages and flow variant
-# the level template reads under the prefix PATCH; another grade's is the stages' own final layout.
-# The top adds the bump list and the feed points, which the ECO leaves as they are. Its abstract
-# comes from the script of top-views, written straight into the hand-off folder.
-PATCH_ORFS = $(TOP_PATCH_ORFS)
-PATCH_HANDOFF_SETTINGS = $(TOP_HANDOFF_SETTINGS)
+# The top's hand-off is the spare stage's layout, whose stages and flow variant the level template
+# reads under the prefix SPARETOP. The top adds the bump list and the feed points, which the ECOs
+# leave as they are. Its abstract comes from the script of top-views, written straight into the
+# hand-off folder.
 TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
-PATCH_HANDOFF_EXTRA := $(TOP_HANDOFF_EXTRA)
-TOP_HANDOFF_STAGES := $(TOP_FINAL_STAMP)
-PATCH_HANDOFF_STAGES := $(PATCH_FINAL_STAMP)
 HANDOFF_TOP_RESULTS := $($(HANDOFF_TOP_STAGES)_RESULTS)
 HANDOFF_TOP_FINAL := $($(HANDOFF_TOP_STAGES)_FINAL)
 HANDOFF_TOP_FINAL_STAMP := $($(HANDOFF_TOP_STAGES)_FINAL_STAMP)
@@ -220,7 +214,7 @@ readback_tile_liberty = $(if $(filter $(TOP),$(2)),$(1)/$(TILE)/$(TILE)_$(3).lib
 
 # The layout whose die each level's GDS must fill, and the cells that may be empty: the memories,
 # whose layout the kit does not have
-readback_def = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_FINAL)/$(TOP).def,$(TILE_FINAL)/$(TILE).def)
+readback_def = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_FINAL)/$(TOP).def,$(TILE_SPARED)/$(TILE).def)
 READBACK_EMPTY_CELLS := fakeram_256x128|fakeregfile_64x64
 
 # $(1) the load, $(2) the stem of its log and exit code, $(3) a line that only a good load prints,

@@ -1,5 +1,6 @@
 # PICTURES
-# The routed top for the README and the routed tile for runs/, drawn from each level's final GDS.
+# The routed top for the README and the routed tile for runs/, drawn from each level's final GDS,
+# the spare stage's, with the spare pool's groups marked.
 # The memories are empty cells in the merged GDS, so their outlines come from the kit's LEF.
 # Each picture names the run that built its GDS: give TOP_PICTURE_RUN and TILE_PICTURE_RUN
 # when the build is older than the checkout.
@@ -9,8 +10,8 @@ PYTHON_EXE ?= python3
 PICTURE_MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/patched/begonia_csc.gds
-TILE_PICTURE_GDS ?= $(BUILD)/csc_tile/final/csc_tile.gds
+TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/spared/begonia_csc.gds
+TILE_PICTURE_GDS ?= $(BUILD)/csc_tile/spared/csc_tile.gds
 TOP_PICTURE ?= doc/layout.png
 TILE_PICTURE ?= runs/layout-csc_tile.png
 TOP_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)

@@ -39,6 +39,7 @@ M9 = ("#d02a2a", 0.16, None, 0)
 ROUTING = [(19, "M1", "#707070"), (20, "M2", "#3050ff"), (30, "M3", "#30a030"),
            (40, "M4", "#d09000"), (50, "M5", "#20b0d0"), (60, "M6", "#b030b0")]
 SUPPLY = ("#7a1a7a", 0.6, None, 0)
+SPARE = ("#ff2020", 0.35, "#c00000", 0.5)
 INK = "#000000"
 
 
@@ -274,6 +275,25 @@ def legend(picture, entries, x, y, height):
     return y
 
 
+# The spare pool's groups of a level's own cells, found by name (spare_gNN_FUNCk), each as the box
+# around its cells; an empty list where the layout holds no pool.
+def spare_groups(top):
+    groups = {}
+    for inst in top.each_inst():
+        match = re.match(r"spare_g(\d+)_", inst.property(1) or "")
+        if match:
+            box = inst.dbbox()
+            groups[match.group(1)] = groups[match.group(1)] + box if match.group(1) in groups else box
+    return [groups[key] for key in sorted(groups)]
+
+
+def draw_spares(picture, groups, margin):
+    marks = pya.Region()
+    for box in groups:
+        marks.insert(box.enlarged(margin, margin).to_itype(picture.dbu))
+    picture.draw(marks, SPARE)
+
+
 # TOP
 TOP_PORTS = [("JOB LINK", r"job_"), ("RESULT LINK", r"res_"), ("FILL PORT", r"fill_"),
              ("SCAN", r"scan_|test_mode"), ("CLOCKS", r"(clk|rst_n|hclk|hresetn)$"),
@@ -371,6 +391,9 @@ def top_picture():
                 straps.insert(shape.polygon)
         picture.draw(straps, style)
 
+    spares = spare_groups(top)
+    draw_spares(picture, spares, 3.0)
+
     # LABELS
     for name, inst in tiles:
         box = inst.dbbox()
@@ -399,6 +422,8 @@ def top_picture():
                 ("CENTRE, FILL", CENTRE, "box"), ("TILE CHANNEL", TILE_CHANNEL, "box"),
                 ("PORTS", PORT, "box"), ("M7 STRAPS", M7, "vertical"),
                 ("M8 STRAPS", M8, "horizontal"), ("M9 STRAPS", M9, "vertical")]
+    if spares:
+        entries.append((f"{len(spares)} SPARE GROUPS", SPARE, "box"))
     y = legend(picture, entries, die.right + 18.0, die.top - 4.0, 3.3)
     notes = [f"{die.width():.1f} X {die.height():.1f} UM", "M1 TO M6 NOT DRAWN"] + args.note
     for note in notes:
@@ -462,6 +487,8 @@ def tile_picture():
         picture.paint(wires, color, 0.25)
     supply = pya.Region(top.begin_shapes_rec(source.layer(60, 251)))
     picture.draw(supply, SUPPLY)
+    spares = spare_groups(top)
+    draw_spares(picture, spares, 1.2)
     picture.draw(picture.region(die), DIE)
     draw_ports(picture, pin_labels(source, top, (50,)), die, TILE_PORTS, 2.3)
 
@@ -496,6 +523,8 @@ def tile_picture():
         entries.append((f"{label}", (color, 1.0, None, 0), "box"))
     entries += [("OTHER CELLS", CELL, "box"), ("FILL, DECAP, TAP", CELL_FILL, "box"),
                 ("PORTS (M5)", PORT, "box"), ("SUPPLY PINS (M6)", SUPPLY, "box")]
+    if spares:
+        entries.append((f"{len(spares)} SPARE GROUPS", SPARE, "box"))
     for number, layer, color in ROUTING:
         entries.append((f"{layer} WIRES", (color, 0.5, None, 0), "box"))
     y = legend(picture, entries, die.right + 9.0, die.top - 2.0, 1.5)

@@ -2,25 +2,20 @@
 include = ["signoff/begonia_csc.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc.json"
 
-# The top is release 1.2's ECO on release 1.1's routed layout: the new RTL's synthesis, the patched
-# layout, and the start that make top-start-check has compared with release 1.1's record.
+# The top is release 1.2's ECO on release 1.1's routed layout (the new RTL's synthesis and the
+# patched layout), with the spare pool added to it as release 1.4's ECO. The pool's frozen check
+# compares with its start, release 1.3's patched top, whose checksums make top-spare-start compares
+# with release 1.3's record; release 1.2's frozen check against release 1.1 stands in that record.
 [files]
 synth = "build/begonia_csc/patch/synth/begonia_csc.v"
-def = "build/begonia_csc/patched/begonia_csc.def"
-gds = "build/begonia_csc/patched/begonia_csc.gds"
+def = "build/begonia_csc/spared/begonia_csc.def"
+gds = "build/begonia_csc/spared/begonia_csc.gds"
 
 [frozen]
-start = "build/begonia_csc/final/begonia_csc.def"
+start = "build/begonia_csc/patched/begonia_csc.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-  "_19212_", "_19213_", "_19216_", "_19217_", "_19218_", "_19245_", "_19246_", "_19247_", "_19248_", "_23580_",
-  "u_control.config_tail[0]$_SDFF_PP0_", "u_control.config_tail[1]$_SDFF_PP0_", "u_control.idle$_DFF_P_",
-  "u_control.in_flight[0]$_DFF_P_", "u_control.in_flight[1]$_DFF_P_", "u_control.in_flight[2]$_DFF_P_",
-  "u_control.in_flight[3]$_DFF_P_", "u_control.in_flight[4]$_DFF_P_", "u_control.in_flight[5]$_DFF_P_",
-  "u_control.in_flight[6]$_DFF_P_", "u_control.in_flight[7]$_DFF_P_",
-  "u_control.u_idle_sync.first_stage$_DFF_P_", "u_control.u_idle_sync.second_stage$_DFF_P_",
-]
-reason = "The ten start gates are the old cones of JOB_EN and of STATUS bits 1 and 3 in the read data register, which the patch leaves without loads and sweeps. The thirteen flops are the new RTL's registers (jobs in flight, idle, the STATUS[1] tail and the IDLE synchronizer), each added on a leaf of its own domain's clock tree."
+except = ["spare_g*_DFF*"]
+reason = "The pool of spare cells is the only change from the start: the pool's 48 flip-flops are clock pins on no clock tree, each with its clock on its group's tie-low net, and are listed so that they are not taken for added clock tree sinks."
 
 [[mode]]
 name = "func"
@@ -40,9 +35,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "csc_tile"
-lef = "build/csc_tile/views/csc_tile.lef"
-gds = "build/csc_tile/final/csc_tile.gds"
-lib = { slow = "build/csc_tile/views/csc_tile_SS.lib", typical = "build/csc_tile/views/csc_tile_TT.lib", fast = "build/csc_tile/views/csc_tile_FF.lib" }
+lef = "build/csc_tile/spare_views/csc_tile.lef"
+gds = "build/csc_tile/spared/csc_tile.gds"
+lib = { slow = "build/csc_tile/spare_views/csc_tile_SS.lib", typical = "build/csc_tile/spare_views/csc_tile_TT.lib", fast = "build/csc_tile/spare_views/csc_tile_FF.lib" }
 
 [[allow]]
 what = "unread_input"

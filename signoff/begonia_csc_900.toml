@@ -4,8 +4,16 @@ design = "designs/begonia_csc_900.json"
 
 [files]
 synth = "build/900/begonia_csc/synth/begonia_csc.v"
-def = "build/900/begonia_csc/final/begonia_csc.def"
-gds = "build/900/begonia_csc/final/begonia_csc.gds"
+def = "build/900/begonia_csc/spared/begonia_csc.def"
+gds = "build/900/begonia_csc/spared/begonia_csc.gds"
+
+# The spare stage is an ECO on release 1.3's routed layout, its start: every start cell keeps
+# its place, and the pool's cells are the only cells added.
+[frozen]
+start = "build/900/begonia_csc/final/begonia_csc.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_g*_DFF*"]
+reason = "The pool of spare cells is the only change from the start: the pool's 48 flip-flops are clock pins on no clock tree, each with its clock on its group's tie-low net, and are listed so that they are not taken for added clock tree sinks."
 
 [[mode]]
 name = "func"
@@ -25,9 +33,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "csc_tile"
-lef = "build/900/csc_tile/views/csc_tile.lef"
-gds = "build/900/csc_tile/final/csc_tile.gds"
-lib = { slow = "build/900/csc_tile/views/csc_tile_SS.lib", typical = "build/900/csc_tile/views/csc_tile_TT.lib", fast = "build/900/csc_tile/views/csc_tile_FF.lib" }
+lef = "build/900/csc_tile/spare_views/csc_tile.lef"
+gds = "build/900/csc_tile/spared/csc_tile.gds"
+lib = { slow = "build/900/csc_tile/spare_views/csc_tile_SS.lib", typical = "build/900/csc_tile/spare_views/csc_tile_TT.lib", fast = "build/900/csc_tile/spare_views/csc_tile_FF.lib" }
 report = "build/signoff/csc_tile_900/report.json"
 
 [[allow]]

@@ -3,8 +3,16 @@ design = "designs/csc_tile_900.json"
 
 [files]
 synth = "build/900/csc_tile/synth/csc_tile.v"
-def = "build/900/csc_tile/final/csc_tile.def"
-gds = "build/900/csc_tile/final/csc_tile.gds"
+def = "build/900/csc_tile/spared/csc_tile.def"
+gds = "build/900/csc_tile/spared/csc_tile.gds"
+
+# The spare stage is an ECO on release 1.3's routed layout, its start: every start cell keeps
+# its place, and the pool's cells are the only cells added.
+[frozen]
+start = "build/900/csc_tile/final/csc_tile.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_g*_DFF*"]
+reason = "The pool of spare cells is the only change from the start: the pool's 24 flip-flops are clock pins on no clock tree, each with its clock on its group's tie-low net, and are listed so that they are not taken for added clock tree sinks."
 
 [[mode]]
 name = "func"
