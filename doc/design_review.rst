@@ -9,7 +9,9 @@ built as an ECO on release 1.1's routed top) was reviewed in the same way
 against the register interface, the band's RTL and sign-off's frozen and
 equivalence checks, and gave ECO-1 to ECO-5. The plan of a 900 MHz grade (the same RTL, outlines and floorplan,
 closed afresh beside the 800 MHz grade) was read against the testbench, the design descriptions, the
-constraints, sign-off's level and lock rules and release 1.2's records, and gave SG-1 to SG-5. The last column
+constraints, sign-off's level and lock rules and release 1.2's records, and gave SG-1 to SG-5. The plan of a pool
+of spare cells at both levels of both grades (release 1.4) was read against the project's own checks, sign-off's
+frozen check and the tile's views, and gave SP-1 to SP-5. The last column
 names the bench run (``+test=NAME``), assertion or flow run that covers the case, and says where that is still
 open.
 
@@ -314,3 +316,63 @@ open.
        900 MHz files landed), ``make release-check-bad`` (one cell moved,
        fails), ``make release-xor`` against release 1.2's own build (0 layers
        differ at both levels)
+   * - SP-1
+     - The scan checks count every scan flop of the final netlist and
+       require all to be on chains; the pool's 24 tile and 48 top flops are
+       on none, so the tile and top scan checks fail at both grades (the
+       800 MHz top would read 4,821 flops against 4,773 chained).
+     - serious
+     - Every check that counts registers or chains takes the pool's unused
+       flops apart, by their clock pin on a pool tie net, and fails unless
+       their number equals the pool's unused flops.
+     - the tile and top scan runs on the spared layouts, which print the
+       unused spare count, and their bad inputs with one spare flop's clock
+       off its tie net (``tile-scan-spare-bad``, ``top-scan-spare-bad``);
+       flat timing and the targets script count the pool apart the same way
+       (runs/, Release 1.4)
+   * - SP-2
+     - Sign-off's frozen check takes every cell with a clock pin as a clock
+       tree sink, so the pool's flops fail as added sinks, and frozen fails
+       at all four configurations.
+     - serious
+     - Each configuration's frozen entry lists the pool's flops by pattern
+       (``spare_g*_DFF*``) under except, with the reason.
+     - sign-off's frozen check at the four configurations, 0 cells moved,
+       removed or resized (runs/, Release 1.4)
+   * - SP-3
+     - The 800 MHz top's one frozen table compares with release 1.1 and
+       lists release 1.2's 23 cells; with the start moved to release 1.3's
+       top, those names match nothing, or if removed the release 1.2 proof
+       is no longer rerun.
+     - moderate
+     - Each ECO is compared with the layout that it changed: the spare
+       stage with release 1.3's patched top, whose checksums the start
+       check ties to release 1.3's record, in which the comparison with
+       release 1.1 passed. The README says which comparison each release
+       ran.
+     - ``top-spare-start`` and ``tile-spare-start`` at both grades (release
+       1.3's record), ``spare-start-check-bad`` (one cell moved, fails at
+       both grades); the README's frozen row names its start
+   * - SP-4
+     - dont_touch on every spare stops the tree builder on a flop in a
+       later full layout, and blocks connecting any pin of a dont_touch
+       instance, so a change cannot cut its spare off the tie.
+     - moderate
+     - dont_touch on the spare gates and tie cells only; flops FIXED and
+       free. The metal-only stage clears dont_touch on each spare that it
+       uses and names it in its frozen entry.
+     - ``make spare-check`` reads dont_touch on gates and ties and not on
+       flops; the trial's metal-only stage runs to GDS (runs/, Release 1.4
+       trial)
+   * - SP-5
+     - The tile views' mean clock latency averages over every register
+       clock pin, the pool's 24 unclocked flops included, so the tile
+       budgets' reference moves or the step stops on a value that is not a
+       number.
+     - minor
+     - The mean is taken over the ``clk`` registers, and the views' report
+       counts the pool's flops apart; any other register without ``clk``
+       fails the step.
+     - the spared tile's views report (6,186 registers and a mean of
+       159.2 ps at SS, as release 1.3's), ``make tile-budgets`` on the
+       spared views

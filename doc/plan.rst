@@ -1093,3 +1093,100 @@ although their share inside fell by 70 ps, because the 900 MHz top is a
 full layout that placed them afresh, where the 800 MHz top keeps release
 1.1's placement. The top uses 6.9% SLVT (2.4%) and 1,252 hold
 buffers (1,441).
+
+Spare cells
+-----------
+
+Release 1.3 holds no spare cell, so any later change of function reaches the
+base layers and renews every mask of the level, at the tile those of every
+tile of the die. Release 1.4 adds a pool of spare cells to both levels of
+both grades, so that a later fix can be made in metal alone. Function, RTL,
+outlines, pins, macro positions and the clock trees stay as released.
+
+=====================  ==============================  ==============================
+item                   tile (``csc_tile``,             top's own cells
+                       ``csc_tile_900``)               (``begonia_csc``,
+                                                       ``begonia_csc_900``)
+=====================  ==============================  ==============================
+groups                 24, on a 4 x 6 grid over the    48, spread over the band's
+                       core                            rows in proportion to their
+                                                       cell area
+coverage               every placed standard cell      within 30 um
+                       within 20 um (x plus y) of a
+                       group's centre
+area                   at most 0.5% of the core        no bar of its own; counted
+                                                       in the top's cell area and
+                                                       power
+=====================  ==============================  ==============================
+
+One group is 13 cells in 5.292 um of row, 1.429 um2:
+
+==========  =====  ===============================  ==========================
+function    count  cell                             inputs
+==========  =====  ===============================  ==========================
+``INV``     2      ``INVx1``, RVT                   1
+``NAND``    2      ``NAND2x1``, RVT                 2
+``NOR``     2      ``NOR2x1``, RVT                  2
+``AOI``     1      ``AOI22x1``, RVT                 4
+``OAI``     1      ``OAI22x1``, RVT                 4
+``XOR``     1      ``XOR2x1``, RVT                  2
+``BUF``     1      ``BUFx2``, RVT                   1
+``DFF``     1      ``SDFHx1``, RVT (the scan flop)  4 (CLK, D, SE, SI)
+``TIELO``   1      ``TIELOx1``, LVT                 drives the group's 25 inputs
+``TIEHI``   1      ``TIEHIx1``, LVT                 none; its output is unloaded
+==========  =====  ===============================  ==========================
+
+Each function takes the smallest drive that the level uses, in RVT where the
+level uses that drive in RVT and never in SLVT. The top uses no ``AOI22``,
+so it takes ``AOI22x1``, the smallest that the flow allows (the ``xp`` sizes
+are barred). The tie cells are LVT like the flow's own tie cells, since LVT
+comes first in the flow's list.
+
+Cells are named ``spare_gNN_FUNCk`` (``spare_g07_NAND2`` is group 7's second
+NAND2) and each group's tie net ``spare_gNN_lo``, at both levels. Every input
+of a group, the flip-flop's clock, data, scan input and scan enable too, is
+on its tie net, and every output is unloaded. Spares are placed FIXED. The
+gates and tie cells carry dont_touch, so that repair neither uses nor
+removes them; the flip-flops do not, because a dont_touch register stops the
+tree builder in a later full layout, and a change that uses a spare clears
+its dont_touch first, since a dont_touch instance cannot be connected. The
+spare flip-flops are on no scan chain and no clock net. A change that uses
+one connects its clock to the nearest leaf net of its domain and stitches it
+into that level's chain.
+
+Count and coverage. At the tile, a grid of c columns and r rows over the
+core (67.824 x 102.600 um) leaves every point within (67.824/c + 102.6/r)/2
+of a grid point. 4 x 6 gives 17.0 um, which leaves 3 um of the 20 um bar for
+the spread of a group's cells about its point; 4 x 5 would leave 1.3 um and
+3 x 6 only 0.1 um. The area bar caps the count from above: 24 groups take
+34.29 um2, 0.493% of the core's 6,958.7 um2, where 25 would take 0.513%. So
+24 is the one count that meets both bars on a regular grid.
+
+At the top, a square grid of pitch p leaves every point within p of a grid
+point, so 30 um asks for a pitch of 30 um, about 44 points over the band's
+309.7 x 127.4 um. The groups follow the cells instead, by area-weighted
+k-means over the placed logic cells, with the weight of each cell beyond
+20 um doubled and the points placed again, until the cells all come within
+reach (``scripts/spare_grid.py``, which writes each grade's grid file from
+its release 1.3 layout). With 48 points every placed logic cell lies within
+22.0 um of a point at 800 MHz and 21.6 um at 900 MHz, which leaves 8 um for
+a group's spread. The points fall in the bus strips, the logic channels,
+the centre and the queue area, in proportion to their cell area; the pool's
+check gives the final figures from the groups' centres. The tile's grid is
+shared by both grades, whose tile outline is the same.
+
+Area and utilization. The tile's pool adds 34.29 um2 to 4,232.1 um2 of cells
+at 800 MHz (utilization 61.3% to 61.8%, bar 62%) and to 4,283.2 um2 at
+900 MHz (62.0% to 62.5%, bar 65%), in the flow's final reports of release
+1.3 and of the spare stage. The top's 48 groups add 68.58 um2 to 3,415.9 um2
+of its own cells at 800 MHz and to 3,462.1 um2 at 900 MHz.
+
+The pool is an ECO stage on each level's released routed layout
+(``mk/spare.mk``): the start is compared with release 1.3's record; the
+groups are placed into runs of fill and decap cells nearest their grid
+points, and the fillers under them removed; every other cell is locked
+while the router routes the tie nets in one incremental session, and the
+stage fails if any of them moved; fill, extraction and the GDS are made
+again. The script that places the pool (``flow/common/spare_pool.tcl``)
+takes a layout and a grid file as its settings, so that a later full layout
+can place the same pool after global placement.

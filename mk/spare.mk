@@ -8,6 +8,8 @@
 SPARE_START_RECORD := eco/release-1.3/record.txt
 SPARE_TILE_GRID ?= flow/csc_tile/spare_grid.txt
 SPARE_TOP_GRID ?= flow/begonia_csc/spare_grid.txt
+# The tie nets route on M2 and M3 (M1 is the cells' own), the shortest way.
+SPARE_TIE_LAYERS := M2-M3
 
 # Sign-off names of the grade's levels, which key both records
 ifeq ($(GRADE),800)
@@ -72,7 +74,7 @@ $(TILE_STAMPS)/spare.%: | $(TILE_SPARE_START_STAMP)
 	SPARE_OUT_ODB=$(TILE_SPARE_RESULTS)/spare_1_pool.odb SPARE_REPORT=$(abspath $(TILE_BUILD)/reports/spare_pool.rpt) \
 		$(TILE_SPARE_ORFS) run RUN_SCRIPT=$(abspath flow/common/spare_pool.tcl) RUN_LOG_NAME_STEM=spare_1_pool
 	SPARE_IN_ODB=$(TILE_SPARE_RESULTS)/spare_1_pool.odb SPARE_SDC=$(TILE_RESULTS)/6_final.sdc \
-	SPARE_OUT_ODB=$(TILE_SPARE_RESULTS)/5_2_route.odb \
+	SPARE_OUT_ODB=$(TILE_SPARE_RESULTS)/5_2_route.odb SPARE_TIE_LAYERS=$(SPARE_TIE_LAYERS) \
 		$(TILE_SPARE_ORFS) run RUN_SCRIPT=$(abspath tools/spare_route.tcl) RUN_LOG_NAME_STEM=spare_2_route
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_SPARE_RESULTS)/5_1_grt.sdc
 	$(TILE_SPARE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
@@ -138,7 +140,7 @@ $(TOP_STAMPS)/spare.%: | $(TOP_SPARE_START_STAMP)
 	SPARE_OUT_ODB=$(TOP_SPARE_RESULTS)/spare_1_pool.odb SPARE_REPORT=$(abspath $(TOP_BUILD)/reports/spare_pool.rpt) \
 		$(TOP_SPARE_ORFS) run RUN_SCRIPT=$(abspath flow/common/spare_pool.tcl) RUN_LOG_NAME_STEM=spare_1_pool
 	SPARE_IN_ODB=$(TOP_SPARE_RESULTS)/spare_1_pool.odb SPARE_SDC=$(SPARE_TOP_START_RESULTS)/6_final.sdc \
-	SPARE_OUT_ODB=$(TOP_SPARE_RESULTS)/5_2_route.odb \
+	SPARE_OUT_ODB=$(TOP_SPARE_RESULTS)/5_2_route.odb SPARE_TIE_LAYERS=$(SPARE_TIE_LAYERS) \
 		$(TOP_SPARE_ORFS) run RUN_SCRIPT=$(abspath tools/spare_route.tcl) RUN_LOG_NAME_STEM=spare_2_route
 	cp $(SPARE_TOP_START_RESULTS)/6_final.sdc $(TOP_SPARE_RESULTS)/5_1_grt.sdc
 	$(TOP_SPARE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish

@@ -88,13 +88,16 @@ foreach inst [$block getInsts] {
 }
 
 # FREE SITES
-# Runs of fill and decap cells on each row, and the empty sites between cells.
+# Runs of fill and decap cells on each row, and the empty sites between cells. A row may be cut
+# into segments at one height, around macros and channels, and each segment is kept.
 set rows [dict create]
+set row_segments [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set site [$row getSite]
   set box [$row getBBox]
-  dict set rows $y [list [$row getOrient] $x [$site getWidth] [$box xMax]]
+  dict set rows $y [list [$row getOrient] [$site getWidth] [$site getHeight]]
+  dict lappend row_segments $y [list $x [$box xMax]]
 }
 set taken [dict create]
 set fillers [dict create]
@@ -110,26 +113,43 @@ foreach inst [$block getInsts] {
   }
   # Every row that the cell covers, macros and their halos included
   dict for {y row} $rows {
-    if { $y >= [$box yMin] && $y < [$box yMax] } {
+    if { $y + [lindex $row 2] > [$box yMin] && $y < [$box yMax] } {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+# Hard placement blockages, which the flow's fill ignores
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  dict for {y row} $rows {
+    if { $y + [lindex $row 2] > [$box yMin] && $y < [$box yMax] } {
       dict lappend taken $y [list [$box xMin] [$box xMax]]
     }
   }
 }
 set free [dict create]
-dict for {y row} $rows {
-  lassign $row orient row_x site_width row_end
+dict for {y segments} $row_segments {
   set spans [expr { [dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {} }]
   set runs {}
-  set cursor $row_x
-  foreach span $spans {
-    lassign $span low high
-    if { $low > $cursor } {
-      lappend runs [list $cursor $low]
+  foreach segment [lsort -integer -index 0 $segments] {
+    lassign $segment row_x row_end
+    set cursor $row_x
+    foreach span $spans {
+      lassign $span low high
+      if { $high <= $row_x || $low >= $row_end } {
+        continue
+      }
+      if { $low > $cursor } {
+        lappend runs [list $cursor $low $row_x]
+      }
+      set cursor [expr { max($cursor, $high) }]
     }
-    set cursor [expr { max($cursor, $high) }]
-  }
-  if { $row_end > $cursor } {
-    lappend runs [list $cursor $row_end]
+    if { $row_end > $cursor } {
+      lappend runs [list $cursor $row_end $row_x]
+    }
   }
   dict set free $y $runs
 }
@@ -159,10 +179,10 @@ foreach point $points {
         if { $best != "" && $row_cost >= $best_cost } {
           continue
         }
-        lassign [dict get $rows $y] orient row_x site_width
+        lassign [dict get $rows $y] orient site_width
         set index 0
         foreach run [dict get $free $y] {
-          lassign $run low high
+          lassign $run low high row_x
           if { $high - $low >= $width } {
             set x [expr { max($low, min($high - $width, $target_x - $width / 2)) }]
             set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
@@ -184,13 +204,13 @@ foreach point $points {
         error "spare_pool.tcl: no free sites for $name"
       }
       lassign $best y index x
-      lassign [lindex [dict get $free $y] $index] low high
+      lassign [lindex [dict get $free $y] $index] low high row_x
       set pieces {}
       if { $x > $low } {
-        lappend pieces [list $low $x]
+        lappend pieces [list $low $x $row_x]
       }
       if { $x + $width < $high } {
-        lappend pieces [list [expr { $x + $width }] $high]
+        lappend pieces [list [expr { $x + $width }] $high $row_x]
       }
       dict set free $y [lreplace [dict get $free $y] $index $index {*}$pieces]
       if { [dict exists $fillers $y] } {
