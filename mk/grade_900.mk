@@ -40,9 +40,9 @@ TILE_BUDGETS := constraints/grade_900.sdc
 
 # OWN CHECKS
 # The simulations run at the grade's compute period, the latency and clock gate runs from the
-# grade's design description, whose bench logs must show that period. The top's scan run reads
-# the stages' own final layout, and the targets take the grade's utilization and hold buffer
-# limits.
+# grade's design description. Their bench logs, and the four-state reset run's, must show that
+# period. The top's scan run reads the stages' own final layout, and the targets take the grade's
+# utilization and hold buffer limits.
 GRADE_PERIOD_NS := 1.111
 LATENCY_DESIGN := designs/begonia_csc_900.json
 LATENCY_PLUSARGS := +test=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS)
@@ -51,6 +51,7 @@ GATES_DESIGN := designs/begonia_csc_900.json
 GATES_BAD_RUN := +test=ahb +seed=4 +period_ns=$(GRADE_PERIOD_NS)
 GATES_PERIOD_NS := $(GRADE_PERIOD_NS)
 RESET_XCHECK_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS)
+RESET_XCHECK_PERIOD_NS := $(GRADE_PERIOD_NS)
 TOP_SCAN_STAGE := top-final
 TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/final/begonia_csc.v
 TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/final/scan_chains.rpt
