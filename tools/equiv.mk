@@ -77,32 +77,49 @@ tile-equiv-bad: tile-equiv-inputs
 
 # FOUR-STATE RESET CHECK
 # The whole block from an unknown start state, with both resets held for their minimum lengths.
-# A grade gives its compute period as a plusarg (RESET_XCHECK_PLUSARGS); without one the bench
-# runs at 1.25 ns.
+# A grade gives its compute period as a plusarg (RESET_XCHECK_PLUSARGS) and the period that every
+# run must print (RESET_XCHECK_PERIOD_NS); without them the bench runs at 1.25 ns.
 RESET_XCHECK := $(BUILD)/reset-xcheck
 RESET_XCHECK_PLUSARGS ?=
+RESET_XCHECK_PERIOD_NS ?= 1.25
 RESET_XCHECK_SIM = $(SIM_TOOL) sim --timescale 1ps/1ps --top csc_reset_xcheck_tb \
-	-f tests/reset/csc_reset_xcheck_tb.f --seed 1 $(RESET_XCHECK_PLUSARGS)
+	-f tests/reset/csc_reset_xcheck_tb.f --seed 1
 
 # Both resets released together, then the compute reset held 100 cycles longer, then the fabric
 # reset 50 hclk cycles longer.
 RESET_XCHECK_RUNS := compute_extra=0 compute_extra=100 fabric_extra=50
 
-reset-xcheck:
-	mkdir -p $(RESET_XCHECK)
-	@failed=0; \
+# Runs every reset order with the plusargs $(2), leaving the logs in $(1) and a line a run in
+# $(1)/summary.txt. A run passes with exit 0, BENCH PASS and the clk period $(3) ns as the bench
+# prints it, in whole picoseconds.
+define reset_xcheck_runs
+	mkdir -p $(1)
+	rm -f $(1)/summary.txt
+	@expected=$$(awk 'BEGIN { printf "%.0f", $(3) * 1000 }'); \
 	for run in $(RESET_XCHECK_RUNS); do \
-		$(RESET_XCHECK_SIM) +$$run > $(RESET_XCHECK)/$$run.log 2>&1; \
+		$(RESET_XCHECK_SIM) $(2) +$$run > $(1)/$$run.log 2>&1; \
 		code=$$?; \
-		if [ $$code = 0 ] && grep -qx "BENCH PASS" $(RESET_XCHECK)/$$run.log; then \
-			echo "pass  +$$run"; \
+		period=$$(sed -n 's/^clk period \([0-9]*\) ps .*/\1/p' $(1)/$$run.log | head -1); \
+		if [ $$code = 0 ] && grep -qx "BENCH PASS" $(1)/$$run.log && [ -n "$$period" ] && \
+			[ "$$period" = "$$expected" ]; then \
+			echo "pass  +$$run: clk period $$period ps"; \
 		else \
-			echo "FAIL  +$$run (exit $$code):"; \
-			tail -12 $(RESET_XCHECK)/$$run.log; \
-			failed=1; \
-		fi; \
+			echo "FAIL  +$$run (exit $$code, $$(grep -m 1 '^BENCH' $(1)/$$run.log || echo 'no verdict'),"\
+				"clk period $${period:-not printed}$${period:+ ps}, expected $${expected:-none}$${expected:+ ps})"; \
+		fi >> $(1)/summary.txt; \
 	done; \
-	test $$failed = 0 || { echo "RESET XCHECK FAIL"; exit 1; }
+	cat $(1)/summary.txt
+endef
+
+reset-xcheck:
+	$(call reset_xcheck_runs,$(RESET_XCHECK),$(RESET_XCHECK_PLUSARGS),$(RESET_XCHECK_PERIOD_NS))
+	@if grep -q '^FAIL' $(RESET_XCHECK)/summary.txt || \
+		[ "$$(grep -c '^pass' $(RESET_XCHECK)/summary.txt)" != $(words $(RESET_XCHECK_RUNS)) ]; then \
+		for run in $(RESET_XCHECK_RUNS); do \
+			grep -q "^pass  +$$run:" $(RESET_XCHECK)/summary.txt || { echo "+$$run:"; tail -12 $(RESET_XCHECK)/$$run.log; }; \
+		done; \
+		echo "RESET XCHECK FAIL"; exit 1; \
+	fi
 	@echo "RESET XCHECK PASS"
 
 # Runs the bench in $(RESET_XCHECK)/$(1) on a copy of the sources without the line $(3) of $(2),
@@ -115,7 +132,7 @@ define reset_xcheck_bad
 	grep -vx "$(3)" $(2) > $(RESET_XCHECK)/$(1)/$(2) || true
 	@test "$$(diff $(2) $(RESET_XCHECK)/$(1)/$(2) | grep -c '^<')" = 1 || \
 		{ echo "the bad copy $(1) does not lose exactly one line of $(2)"; exit 1; }
-	cd $(RESET_XCHECK)/$(1) && { $(RESET_XCHECK_SIM) > run.log 2>&1; echo $$? > exit_code; }
+	cd $(RESET_XCHECK)/$(1) && { $(RESET_XCHECK_SIM) $(RESET_XCHECK_PLUSARGS) > run.log 2>&1; echo $$? > exit_code; }
 	@grep -m 3 "ERROR\|BENCH" $(RESET_XCHECK)/$(1)/run.log | cut -c1-200
 	@test "$$(cat $(RESET_XCHECK)/$(1)/exit_code)" != 0 && grep -q "^BENCH FAIL" $(RESET_XCHECK)/$(1)/run.log || \
 		{ echo "RESET XCHECK BAD-INPUT FAIL: $(1) was not caught"; exit 1; }
@@ -123,10 +140,19 @@ define reset_xcheck_bad
 endef
 
 # One reset seen while idle (the queue's count of stored jobs) and one only under traffic (a tile's result
-# credits).
+# credits). Then every reset order at a clk period 1 ps longer than the grade's, which the benches pass,
+# must fail on the printed period alone.
+RESET_XCHECK_BAD_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(RESET_XCHECK_PERIOD_NS) + 0.001 }')
+RESET_XCHECK_BAD_PLUSARGS = $(filter-out +period_ns=%,$(RESET_XCHECK_PLUSARGS)) +period_ns=$(RESET_XCHECK_BAD_PERIOD_NS)
+
 reset-xcheck-bad:
 	$(call reset_xcheck_bad,no-queue-count-reset,rtl/csc_job_queue.sv, *stored <= 7'd0;)
 	$(call reset_xcheck_bad,no-result-credit-reset,rtl/csc_tile_result.sv, *credits <= CREDIT_W'(RESULT_CREDITS);)
+	$(call reset_xcheck_runs,$(RESET_XCHECK)/period-bad,$(RESET_XCHECK_BAD_PLUSARGS),$(RESET_XCHECK_PERIOD_NS))
+	@test "$$(grep -c '^FAIL  .*(exit 0, BENCH PASS, clk period [0-9]* ps, expected [0-9]* ps)$$' \
+		$(RESET_XCHECK)/period-bad/summary.txt)" = $(words $(RESET_XCHECK_RUNS)) || \
+		{ echo "RESET XCHECK BAD-INPUT FAIL: the runs at $(RESET_XCHECK_BAD_PERIOD_NS) ns were not caught on their period"; exit 1; }
+	@echo "RESET XCHECK BAD-INPUT PASS: the runs at $(RESET_XCHECK_BAD_PERIOD_NS) ns caught on their period"
 
 # MODEL CROSS-CHECK
 # The vector program runs in the simulator. The flipped result must be seen as a mismatch.
