@@ -17,7 +17,7 @@ LANE_CORES=6
 # STEPS
 # Every step below runs once and counts once, in this order in the summary.
 steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input tile-bench
-    tile-bench-bad-input reset-xcheck latency
+    tile-bench-bad-input tile-bench-xcheck tile-bench-xcheck-bad-input reset-xcheck latency
     bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early
     tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
     constraints-check-bad-input)
@@ -70,6 +70,11 @@ tile_lane() {
     step top-bench-bad-input make --no-print-directory -f tests/control/Makefile top-bench-bad
     step tile-bench make --no-print-directory -f tests/tile/Makefile bench-short
     step tile-bench-bad-input make --no-print-directory -f tests/tile/Makefile bench-bad
+
+    # The tile bench's check of unknown control outputs can fail only four-state, in the simulator
+    step tile-bench-xcheck make --no-print-directory -f tools/tile_xcheck.mk tile-xcheck
+    step tile-bench-xcheck-bad-input make --no-print-directory -f tools/tile_xcheck.mk tile-xcheck-bad
+
     step reset-xcheck make --no-print-directory reset-xcheck
     step latency make --no-print-directory -f tools/latency.mk latency
     step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad
