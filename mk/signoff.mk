@@ -9,9 +9,17 @@ TARGETS_TIMEOUT_S := 1800
 
 TILE_SIGNOFF ?= $(BUILD)/signoff/csc_tile
 TOP_SIGNOFF ?= $(BUILD)/signoff/begonia_csc
-TILE_FINAL_DEF ?= $(BUILD)/csc_tile/final/csc_tile.def
-TILE_VIEW_LEF ?= $(BUILD)/csc_tile/views/csc_tile.lef
-TOP_FINAL_DEF ?= $(BUILD)/begonia_csc/patched/begonia_csc.def
+
+# The spare stage's layouts and the spared tile's views (mk/spare.mk, read after this file)
+TILE_FINAL_DEF ?= $(TILE_SPARED)/$(TILE).def
+TILE_VIEW_LEF ?= $(TILE_SPARE_VIEWS)/$(TILE).lef
+TOP_FINAL_DEF ?= $(TOP_SPARED)/$(TOP).def
+
+# SPARE POOL
+# One flip-flop a group of the level's grid, none in use. Every own check that counts registers, chains or
+# clock arrivals takes these apart by their clock pin on a pool tie net and fails unless they number this.
+SPARE_TILE_UNUSED_FLOPS ?= $(words $(shell sed -n 's/^ *\([0-9][0-9]*\)  *.*/\1/p' $(SPARE_TILE_GRID) </dev/null))
+SPARE_TOP_UNUSED_FLOPS ?= $(words $(shell sed -n 's/^ *\([0-9][0-9]*\)  *.*/\1/p' $(SPARE_TOP_GRID) </dev/null))
 
 # LIBERTY
 # The kit's clock gate arcs carry a 'when' on ENA and SE, so OpenSTA passes no edge through a gate whose
@@ -48,6 +56,7 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(subst .,,$(suffix $*)).spef \
 	FLAT_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7" \
 	FLAT_SIGNOFF=$(TOP_SIGNOFF) FLAT_SDC_STEM=$(FLAT_SDC_STEM) \
+	FLAT_TILE_SPARE_FLOPS=$(SPARE_TILE_UNUSED_FLOPS) FLAT_TOP_SPARE_FLOPS=$(SPARE_TOP_UNUSED_FLOPS) \
 	/usr/bin/time -f "%e s wall, %M kB" timeout $(TARGETS_TIMEOUT_S) \
 		$(STA) -no_splash -no_init -exit scripts/flat_timing.tcl > $@ 2>&1 || echo "FLAT $* FAIL (exit $$?)" >> $@
 	@tail -2 $@
@@ -56,7 +65,7 @@ $(TARGETS)/flat/%.log: scripts/flat_timing.tcl $(call flat_liberty,SS) $(call fl
 # The routed top held to the tile's budgets, late at SS and early at FF, with each tile as its view.
 TILE_BUDGETS ?= constraints/grade_800.sdc
 BUDGET_SDC ?= constraints/begonia_csc.sdc
-TILE_VIEWS_DIR ?= $(BUILD)/csc_tile/views
+TILE_VIEWS_DIR ?= $(TILE_SPARE_VIEWS)
 BUDGET_CORNERS := SS FF
 
 budget_settings = BUDGET_CORNER=$(1) BUDGET_ROOT=$(CURDIR) \
@@ -93,16 +102,19 @@ tile-budgets-bad: $(call flat_liberty,SS)
 # A grade other than 800 MHz adds its own limits (TARGETS_LIMITS), which the script's defaults
 # otherwise give.
 TARGETS_LIMITS ?=
+TARGETS_SPARES = --tile-spare-flops $(SPARE_TILE_UNUSED_FLOPS) --top-spare-flops $(SPARE_TOP_UNUSED_FLOPS)
 
 check-targets:
 	python3 scripts/check_targets.py --tile-def $(TILE_FINAL_DEF) --tile-lef $(TILE_VIEW_LEF) \
 		--tile-netlist $(TILE_SIGNOFF)/layout/final.v --top-def $(TOP_FINAL_DEF) \
-		--top-netlist $(TOP_SIGNOFF)/layout/final.v $(TARGETS_LIMITS)
+		--top-netlist $(TOP_SIGNOFF)/layout/final.v $(TARGETS_LIMITS) $(TARGETS_SPARES)
 
 check-targets-bad: $(call flat_liberty,SS)
 	BUILD=$(BUILD) TILE_FINAL_DEF=$(TILE_FINAL_DEF) TILE_VIEW_LEF=$(TILE_VIEW_LEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
 	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v STA=$(STA) \
-	TARGETS_LIMITS="$(TARGETS_LIMITS)" FLAT_SDC_STEM=$(FLAT_SDC_STEM) FLAT_LIBERTY="$(call flat_liberty,SS)" \
+	TARGETS_LIMITS="$(TARGETS_LIMITS) $(TARGETS_SPARES)" FLAT_SDC_STEM=$(FLAT_SDC_STEM) \
+	FLAT_LIBERTY="$(call flat_liberty,SS)" \
+	FLAT_TILE_SPARE_FLOPS=$(SPARE_TILE_UNUSED_FLOPS) FLAT_TOP_SPARE_FLOPS=$(SPARE_TOP_UNUSED_FLOPS) \
 		bash tests/targets/bad_input.sh
 
 own-targets: flat-timing tile-budgets check-targets

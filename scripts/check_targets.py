@@ -22,6 +22,10 @@ MACROS = ("fakeram_256x128", "fakeregfile_64x64", TILE)
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 # Fill and decap cells only fill rows, so neither utilization nor the Vt share counts them.
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
+# Registers by master, and the spare pool's flip-flops and tie nets (specification, section Spare cells)
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+POOL_FLOP = re.compile(r"^spare_g\d+_DFF\d+$")
+POOL_TIE_NET = re.compile(r"^spare_g\d+_lo$")
 
 
 class Result:
@@ -83,6 +87,35 @@ def check_slvt(level, path, maximum, result):
     result.check(f"SLVT share {level}", share <= maximum,
                  f"{share:.1f}% ({slvt} of {len(cells)} standard cells, {macros} macros, tiles and fill left out; "
                  f"at most {maximum}%)")
+
+
+# SPARE FLOPS
+# The spare pool's unused flip-flops, found by their clock pin on a pool tie net, are counted apart from the
+# registers and must number the pool's unused flops, and no other register may have such a clock.
+def register_clocks(path):
+    # Register instances of a structural netlist with the net on their clock pin
+    text = open(path).read()
+    registers = {}
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", text, re.M | re.S):
+        if REGISTER.match(match.group(1)):
+            clock = re.search(r"\.CLK\(\s*([^()]*?)\s*\)", match.group(3))
+            registers[match.group(2)] = clock.group(1) if clock else ""
+    return registers
+
+
+def check_spare_flops(level, path, expected, result):
+    try:
+        registers = register_clocks(path)
+    except OSError as error:
+        result.check(f"spare flops {level}", False, f"cannot read the netlist: {error}")
+        return
+    unused = sorted(name for name, clock in registers.items() if POOL_TIE_NET.match(clock))
+    strays = [name for name in unused if not POOL_FLOP.match(name)]
+    clocked_pool = sorted(name for name in registers if POOL_FLOP.match(name) and name not in unused)
+    result.check(f"spare flops {level}", bool(registers) and len(unused) == expected and not strays and not clocked_pool,
+                 f"{len(registers)} registers, {len(unused)} of them the pool's unused flops (clock on a pool tie net; "
+                 f"the pool's unused flops {expected}), others on a tie net {strays[:3]}, pool flops clocked "
+                 f"{clocked_pool[:3]}")
 
 
 # TILE UTILIZATION
@@ -173,6 +206,8 @@ def main():
     parser.add_argument("--max-slvt", type=float, default=SLVT_SHARE_MAX)
     parser.add_argument("--max-channel", type=float, default=TOP_CHANNEL_MAX_UM)
     parser.add_argument("--max-hold-buffers", type=int, help="checked only where a grade sets it")
+    parser.add_argument("--tile-spare-flops", type=int, required=True, help="the pool's unused flops in the tile")
+    parser.add_argument("--top-spare-flops", type=int, required=True, help="the pool's unused flops at the top")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -184,6 +219,8 @@ def main():
     check_slvt("tile", args.tile_netlist, args.max_slvt, result)
     check_slvt("top", args.top_netlist, args.max_slvt, result)
     check_channels(args.top_def, args.tile_lef, args.max_channel, result)
+    check_spare_flops("tile", args.tile_netlist, args.tile_spare_flops, result)
+    check_spare_flops("top", args.top_netlist, args.top_spare_flops, result)
     if args.max_hold_buffers is not None:
         check_hold_buffers(args.top_netlist, args.max_hold_buffers, result)
     print(f"targets: {result.passed} passed, {result.failed} failed")

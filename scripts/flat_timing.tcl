@@ -2,8 +2,9 @@
 # Settings come from the environment: FLAT_MODE (func or shift), FLAT_CORNER (SS or FF), FLAT_ROOT (project root,
 # where the SDCs are read from), FLAT_LIBERTY (the corner's Liberty files), FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
 # FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_TILES (tile instance names), FLAT_SIGNOFF, the top's sign-off
-# folder whose timing by the tile views is printed beside ours (optional), and FLAT_SDC_STEM, the name of the
-# grade's mode files (begonia_csc for 800 MHz, as without it).
+# folder whose timing by the tile views is printed beside ours (optional), FLAT_SDC_STEM, the name of the
+# grade's mode files (begonia_csc for 800 MHz, as without it), and FLAT_TILE_SPARE_FLOPS and FLAT_TOP_SPARE_FLOPS,
+# the spare pool's unused flip-flops in each tile and at the top.
 
 set problems {}
 
@@ -48,7 +49,12 @@ set tile_netlist [setting FLAT_TILE_NETLIST]
 set tile_spef [setting FLAT_TILE_SPEF]
 set tiles [setting FLAT_TILES]
 set signoff_dir [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) : ""}]
+set tile_spare_flops [setting FLAT_TILE_SPARE_FLOPS]
+set top_spare_flops [setting FLAT_TOP_SPARE_FLOPS]
 if {$mode ni {func shift}} { problem "mode '$mode' is neither func nor shift" }
+foreach spare_setting [list $tile_spare_flops $top_spare_flops] {
+  if {$spare_setting ne "" && ![string is integer -strict $spare_setting]} { problem "spare flop count '$spare_setting' is no number" }
+}
 if {$corner ni {SS FF}} { problem "corner '$corner' is neither SS nor FF" }
 if {[llength $problems]} { finish }
 set sdc_stem [expr {[info exists ::env(FLAT_SDC_STEM)] ? $::env(FLAT_SDC_STEM) : "begonia_csc"}]
@@ -115,6 +121,39 @@ puts "FLAT $mode $corner cells [llength $leaves]"
 puts "FLAT $mode $corner tile_cells $tile_cells"
 puts "FLAT $mode $corner link_s [elapsed]"
 
+# SPARE POOL
+# The pool's unused flip-flops have their clock pin on a pool tie net (spare_gNN_lo). They are counted apart in
+# each tile and at the top and must number the pool's unused flops there; no other register may have such a clock.
+set registers [all_registers -clock_pins]
+set unused_spares [dict create]
+foreach owner [concat top $tiles] {
+  set spare_count($owner) 0
+}
+set strays {}
+foreach pin $registers {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ![regexp {^(?:([^/]+)/)?spare_g\d+_lo$} [get_full_name $net] -> owner]} continue
+  if {$owner eq ""} { set owner top }
+  set name [get_full_name $pin]
+  if {![info exists spare_count($owner)] || ![regexp {(^|/)spare_g\d+_DFF\d+/[^/]+$} $name]} {
+    lappend strays $name
+    continue
+  }
+  incr spare_count($owner)
+  dict set unused_spares $name 1
+}
+puts "FLAT $mode $corner registers [llength $registers]"
+puts "FLAT $mode $corner unused_spare_flops [dict size $unused_spares] (tiles [lmap tile $tiles {set spare_count($tile)}],\
+  top $spare_count(top))"
+if {[llength $strays]} { problem "registers of no pool flop with their clock on a pool tie net: [lrange $strays 0 9]" }
+foreach owner [concat top $tiles] {
+  set expected [expr {$owner eq "top" ? $top_spare_flops : $tile_spare_flops}]
+  if {$spare_count($owner) != $expected} {
+    problem "$owner holds $spare_count($owner) unused spare flops, its pool $expected"
+  }
+}
+if {[llength $problems]} { finish }
+
 # PARASITICS
 # Both SPEF files name hierarchy with '/', and the tiles' files are read into each instance.
 if {[readable $top_spef] && [catch {read_spef $top_spef} message]} { problem "read_spef $top_spef: $message" }
@@ -163,6 +202,19 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 puts "FLAT $mode $corner clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+
+# Every register that no clock of the mode reaches must be an unused spare flop.
+set clocked [dict create]
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+  dict set clocked [get_full_name $pin] 1
+}
+set unclocked {}
+foreach pin $registers {
+  set name [get_full_name $pin]
+  if {![dict exists $clocked $name] && ![dict exists $unused_spares $name]} { lappend unclocked $name }
+}
+puts "FLAT $mode $corner unclocked_registers [llength $unclocked] besides the unused spare flops"
+if {[llength $unclocked]} { problem "[llength $unclocked] registers without a clock: [lrange $unclocked 0 9]" }
 
 # SLACK
 proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }

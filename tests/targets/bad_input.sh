@@ -60,6 +60,18 @@ TOP_NETLIST=$OUT/all_slvt.v
 expect_fail all_slvt "SLVT share top"
 TOP_NETLIST=$TOP_NETLIST_SAVED
 
+# A tile netlist with one spare flop's clock moved off its tie net onto clk.
+sed 's/^\( *SDFH[^ ]* spare_g01_DFF1 (.CLK(\)spare_g01_lo)/\1clk)/' "$TILE_NETLIST" > "$OUT/spare_clock.v"
+if cmp -s "$TILE_NETLIST" "$OUT/spare_clock.v"; then
+  echo "MISSED  spare_clock: the copy of $TILE_NETLIST did not change"
+  missed=$((missed + 1))
+else
+  TILE_NETLIST_SAVED=$TILE_NETLIST
+  TILE_NETLIST=$OUT/spare_clock.v
+  expect_fail spare_clock "spare flops tile"
+  TILE_NETLIST=$TILE_NETLIST_SAVED
+fi
+
 # MISSING FILES
 TILE_DEF_SAVED=$TILE_DEF
 TILE_DEF=$OUT/missing.def
@@ -78,6 +90,22 @@ if [ $code -ne 0 ] && grep -q "FLAT func SS FAIL" "$OUT/flat_missing.log"; then
   caught=$((caught + 1))
 else
   echo "MISSED  flat_missing: exit $code"
+  missed=$((missed + 1))
+fi
+
+# The same tile netlist must stop the flat run at its count of unused spare flops, before any slack.
+FLAT_MODE=func FLAT_CORNER=SS FLAT_ROOT=$PWD FLAT_LIBERTY="${FLAT_LIBERTY:-}" FLAT_SDC_STEM=${FLAT_SDC_STEM:-begonia_csc} \
+  FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=/dev/null FLAT_TILE_NETLIST=$OUT/spare_clock.v \
+  FLAT_TILE_SPEF=/dev/null FLAT_TILES="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7" \
+  timeout 1200 ${STA:-sta} -no_splash -no_init -exit scripts/flat_timing.tcl > "$OUT/flat_spare_clock.log" 2>&1
+code=$?
+if [ $code -ne 0 ] && grep -q "FLAT ERROR u_tile0 holds .* unused spare flops" "$OUT/flat_spare_clock.log" && \
+  grep -q "FLAT func SS FAIL" "$OUT/flat_spare_clock.log"; then
+  echo "caught  flat_spare_clock: $(grep -m1 'FLAT ERROR' "$OUT/flat_spare_clock.log")"
+  caught=$((caught + 1))
+else
+  echo "MISSED  flat_spare_clock: exit $code"
+  tail -5 "$OUT/flat_spare_clock.log"
   missed=$((missed + 1))
 fi
 
