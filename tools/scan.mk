@@ -1,27 +1,33 @@
 # SCAN SHIFT SIMULATION
-# The simulator flushes a pattern through both chains of the tile's final netlist, with the kit's
+# The simulator flushes a pattern through both chains of the tile's spared netlist, with the kit's
 # cell models in every flavor. The chain lengths come from the stitching report. The Makefile
-# includes this file after its tile stages, whose variables it reads.
+# includes this file after its tile stages, whose variables it reads; the spare stage's folders and
+# the pool's unused flop counts are read later, so they serve in recipes only, and the stages are
+# named by target.
 TILE_SCAN := $(TILE_BUILD)/scan
-TILE_SCAN_NETLIST ?= $(TILE_FINAL)/$(TILE).v
-TILE_SCAN_CHAINS ?= $(TILE_FINAL)/scan_chains.rpt
+TILE_SCAN_NETLIST ?= $(TILE_SPARED)/$(TILE).v
+TILE_SCAN_CHAINS ?= $(TILE_SPARED)/scan_chains.rpt
 SCAN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_BENCH := tests/scan/csc_tile_scan_tb.sv
+TILE_SCAN_THREADS ?= 4
 
 scan_lengths = $$(for chain in 0 1; do printf '+chain%d_length=%d ' $$chain $$(grep -c "^$$chain " $(1)); done)
 
 # Runs the bench on netlist $(1), log $(2); the exit code is the simulator's.
 define scan_sim
-	$(SIM_TOOL) sim -nospecify --top csc_tile_scan_tb --threads $(THREADS) \
+	$(SIM_TOOL) sim -nospecify --top csc_tile_scan_tb --threads $(TILE_SCAN_THREADS) --build-threads $(TILE_SCAN_THREADS) \
 		$(TILE_SCAN)/cells.v $(1) $(SCAN_BENCH) $(call scan_lengths,$(TILE_SCAN_CHAINS)) > $(2) 2>&1
 endef
 
-tile-scan-inputs: | $(TILE_FINAL_STAMP)
+# Every scan flop is on a chain but the pool's unused flops, whose clock pin is on a pool tie net.
+tile_scan_flops = python3 tests/scan/scan_flops.py --level tile --netlist $(1) --chains $(TILE_SCAN_CHAINS) \
+	--chain-ids "0 1" --unused-spares $(SPARE_TILE_UNUSED_FLOPS)
+
+tile-scan-inputs: | tile-spare
 	rm -rf $(TILE_SCAN)
 	mkdir -p $(TILE_SCAN)
 	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(TILE_SCAN)/cells.v
-	@chained=$$(grep -c '^[01] ' $(TILE_SCAN_CHAINS)); flops=$$(grep -c '^ *SDFH' $(TILE_SCAN_NETLIST)); \
-		echo "scan flops in the netlist $$flops, in the chains $$chained"; test $$chained -eq $$flops
+	$(call tile_scan_flops,$(TILE_SCAN_NETLIST))
 
 # Only a run that ends with SCAN PASS and exit 0 passes.
 tile-scan: tile-scan-inputs
@@ -42,16 +48,26 @@ tile-scan-bad: tile-scan-inputs
 		{ echo "TILE SCAN BAD-INPUT FAIL: the cut hop was not found"; exit 1; }
 	@echo "TILE SCAN BAD-INPUT PASS: the cut hop was found"
 
+# A copy with one spare flop's clock moved off its tie net onto clk must fail the count.
+tile-scan-spare-bad: tile-scan-inputs
+	sed 's/^\( *SDFH[^ ]* spare_g01_DFF1 (.CLK(\)spare_g01_lo)/\1clk)/' $(TILE_SCAN_NETLIST) > $(TILE_SCAN)/spare_clock.v
+	@! cmp -s $(TILE_SCAN_NETLIST) $(TILE_SCAN)/spare_clock.v || { echo "the copy did not change"; exit 1; }
+	@if $(call tile_scan_flops,$(TILE_SCAN)/spare_clock.v); then \
+		echo "TILE SCAN SPARE BAD-INPUT FAIL: the spare flop on clk was not caught"; exit 1; \
+	else \
+		echo "TILE SCAN SPARE BAD-INPUT PASS: the spare flop on clk was caught"; \
+	fi
+
 # TOP
 # The top's netlist with the tile's netlist under it and the memory models. Chains 2i and 2i+1
 # are those of tile i, chain 16 the top's clk registers and chain 17 its hclk registers. The
-# top's levels are read after this file, so its stage is named by target: the release 1.2 ECO at
-# 800 MHz, the stages' own final layout in a grade that sets TOP_SCAN_STAGE.
+# top's levels are read after this file, so its stage is named by target: the spare stage at
+# either grade.
 TOP_SCAN_LEVEL := $(BUILD)/begonia_csc
 TOP_SCAN ?= $(TOP_SCAN_LEVEL)/scan
-TOP_SCAN_STAGE ?= top-patch-final
-TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/patched/begonia_csc.v
-TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/patched/scan_chains.rpt
+TOP_SCAN_STAGE ?= top-spare
+TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/spared/begonia_csc.v
+TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/spared/scan_chains.rpt
 TOP_SCAN_TILES := 8
 TOP_SCAN_THREADS ?= 4
 TOP_SCAN_MODELS := $(wildcard models/*.v)
@@ -67,20 +83,18 @@ define top_scan_sim
 		$(TOP_SCAN_BENCH) $(top_scan_lengths) > $(2) 2>&1
 endef
 
-# Every line of both reports names a known chain, and every scan flop of both netlists is in one.
-top-scan-inputs: | tile-final $(TOP_SCAN_STAGE)
+# Every line of both reports names a known chain, and every scan flop of both netlists is in one
+# but the pool's unused flops.
+top_scan_flops = python3 tests/scan/scan_flops.py --level top --netlist $(1) --chains $(TOP_SCAN_CHAINS) \
+	--chain-ids "16 17" --unused-spares $(SPARE_TOP_UNUSED_FLOPS)
+
+top-scan-inputs: | tile-spare $(TOP_SCAN_STAGE)
 	rm -rf $(TOP_SCAN)
 	mkdir -p $(TOP_SCAN)
 	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(TOP_SCAN)/cells.v
 	@test -n "$(TOP_SCAN_MODELS)" || { echo "no memory models in models"; exit 1; }
-	@unknown=$$(grep -cv '^1[67] ' $(TOP_SCAN_CHAINS)); chained=$$(grep -c '^1[67] ' $(TOP_SCAN_CHAINS)); \
-		flops=$$(grep -c '^ *SDFH' $(TOP_SCAN_NETLIST)); \
-		echo "top: scan flops in the netlist $$flops, in the chains $$chained, lines of no known chain $$unknown"; \
-		test $$chained -eq $$flops -a $$unknown -eq 0
-	@unknown=$$(grep -cv '^[01] ' $(TILE_SCAN_CHAINS)); chained=$$(grep -c '^[01] ' $(TILE_SCAN_CHAINS)); \
-		flops=$$(grep -c '^ *SDFH' $(TILE_SCAN_NETLIST)); \
-		echo "tile: scan flops in the netlist $$flops, in the chains $$chained, lines of no known chain $$unknown"; \
-		test $$chained -eq $$flops -a $$unknown -eq 0
+	$(call top_scan_flops,$(TOP_SCAN_NETLIST))
+	$(call tile_scan_flops,$(TILE_SCAN_NETLIST))
 	@tiles=$$(grep -c '^ *csc_tile u_tile[0-9]' $(TOP_SCAN_NETLIST)); echo "tiles in the top $$tiles"; \
 		test $$tiles -eq $(TOP_SCAN_TILES)
 
@@ -104,4 +118,15 @@ top-scan-bad: top-scan-inputs
 		{ echo "TOP SCAN BAD-INPUT FAIL: the cut hop was not found"; exit 1; }
 	@echo "TOP SCAN BAD-INPUT PASS: the cut hop was found"
 
-.PHONY: tile-scan-inputs tile-scan tile-scan-bad top-scan-inputs top-scan top-scan-bad
+# A copy with one of the top's spare flops clocked from clk must fail the count.
+top-scan-spare-bad: top-scan-inputs
+	sed 's/^\( *SDFH[^ ]* spare_g01_DFF1 (.CLK(\)spare_g01_lo)/\1clk)/' $(TOP_SCAN_NETLIST) > $(TOP_SCAN)/spare_clock.v
+	@! cmp -s $(TOP_SCAN_NETLIST) $(TOP_SCAN)/spare_clock.v || { echo "the copy did not change"; exit 1; }
+	@if $(call top_scan_flops,$(TOP_SCAN)/spare_clock.v); then \
+		echo "TOP SCAN SPARE BAD-INPUT FAIL: the spare flop on clk was not caught"; exit 1; \
+	else \
+		echo "TOP SCAN SPARE BAD-INPUT PASS: the spare flop on clk was caught"; \
+	fi
+
+.PHONY: tile-scan-inputs tile-scan tile-scan-bad tile-scan-spare-bad top-scan-inputs top-scan top-scan-bad \
+	top-scan-spare-bad
