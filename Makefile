@@ -273,7 +273,7 @@ SIGNOFF_FLAGS ?=
 
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
 # another fails, and any failure fails the whole.
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan own-targets
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan spare-check own-targets
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
@@ -313,6 +313,8 @@ endif
 # HAND-OFF
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.
 -include mk/spare.mk
+-include mk/spare_check.mk
+-include mk/gds_cells.mk
 -include mk/handoff.mk
 -include mk/grades.mk
 

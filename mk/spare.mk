@@ -4,7 +4,8 @@
 # patched top). The start is compared with release 1.3's record before the stage runs. The stage
 # places the pool (flow/common/spare_pool.tcl) at the points of the level's grid file, routes the
 # tie nets with every other cell locked, then runs the flow's filler, final report and GDS steps
-# in a flow variant of its own. The top's stage reads the spared tile's views and GDS.
+# in a flow variant of its own. The top's stage reads the spared tile's views and GDS, and its
+# merged GDS defines each cell that it shares with the tile once (scripts/gds_single_cells.py).
 SPARE_START_RECORD := eco/release-1.3/record.txt
 SPARE_TILE_GRID ?= flow/csc_tile/spare_grid.txt
 SPARE_TOP_GRID ?= flow/begonia_csc/spare_grid.txt
@@ -115,7 +116,8 @@ TOP_SPARED := $(TOP_BUILD)/spared
 TOP_SPARE_VIEWS := $(TOP_BUILD)/spare_views
 TOP_SPARE_TILE_FILES := $(TILE_SPARE_VIEWS)/$(TILE).lef $(TILE_SPARE_VIEWS)/$(TILE)_SS.lib \
 	$(TILE_SPARE_VIEWS)/$(TILE)_FF.lib $(TILE_SPARED)/$(TILE).gds
-TOP_SPARE_INPUTS := $(SPARE_INPUTS) $(SPARE_TOP_GRID) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TILE_FILES)
+TOP_SPARE_INPUTS := $(SPARE_INPUTS) $(SPARE_TOP_GRID) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TILE_FILES) \
+	scripts/gds_single_cells.py
 
 TOP_SPARE_START_HASH := $(call hash_of,$(SPARE_START_INPUTS),$(SPARE_TOP_START_HASH) $(SPARE_TOP_NAME))
 TOP_SPARE_HASH := $(call hash_of,$(TOP_SPARE_INPUTS),$(TOP_SPARE_START_HASH) $(NUM_CORES))
@@ -145,6 +147,10 @@ $(TOP_STAMPS)/spare.%: | $(TOP_SPARE_START_STAMP)
 	cp $(SPARE_TOP_START_RESULTS)/6_final.sdc $(TOP_SPARE_RESULTS)/5_1_grt.sdc
 	$(TOP_SPARE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_SPARE_ORFS) do-gds
+	$(GDS_CELLS_RUN) --block $(TILE_SPARED)/$(TILE).gds --in $(TOP_SPARE_RESULTS)/6_final.gds \
+		--out $(TOP_SPARE_RESULTS)/6_final.gds --top $(TOP) > $(TOP_BUILD)/reports/spare_gds_cells.log 2>&1 || \
+		{ tail -5 $(TOP_BUILD)/reports/spare_gds_cells.log; exit 1; }
+	tail -1 $(TOP_BUILD)/reports/spare_gds_cells.log
 	$(TOP_SPARE_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_stage.tcl) \
 		RUN_LOG_NAME_STEM=spare_final_report TOP_STAGE=spare_final TOP_STAGE_ODB=6_final.odb \
 		TOP_STAGE_SDC=6_final.sdc TOP_STAGE_PARASITICS=extraction TOP_REPORTS=$(abspath $(TOP_BUILD)/reports) \
