@@ -336,6 +336,8 @@ help:
 	@echo "make top-final                     the start of the top's ECO: release 1.1's top, rebuilt"
 	@echo "make top-start-check               the start against release 1.1's record (top-start-check-bad)"
 	@echo "make top-patch-final               the top's release 1.2 ECO on the start, to GDS"
+	@echo "make tile-spare | top-spare        the spare pool on release 1.3's layout (tile-spare-start, top-spare-start)"
+	@echo "make spare-check | spare-check-bad the pool's own check at each level (spare-start-check-bad)"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
