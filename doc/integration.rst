@@ -374,23 +374,23 @@ Hand-off views
 
 ``make handoff`` writes one folder a level under ``build/handoff``
 (``BUILD``), ``build/handoff/begonia_csc/`` and ``build/handoff/csc_tile/``.
-It needs the stages through ``top-patch-final`` and ``tile-views``, and runs any
-of them that is not up to date. A missing input of its own, such as a view
+It needs the stages through ``top-spare`` and ``tile-spare-views`` (the
+layouts with the spare pool), and runs any of them that is not up to date. A missing input of its own, such as a view
 or a flat timing log, fails it. It does not run the flat timing again. ``make handoff-tile`` and ``make handoff-top`` build
 one level.
 
 ==================  =====  ======================================  ==============================
 view                level  file in the level's folder              from
 ==================  =====  ======================================  ==============================
-merged GDS          both   ``LEVEL.gds``                           ``tile-final``,
-                                                                   ``top-patch-final``
-LEF abstract        both   ``LEVEL.lef``                           tile: ``tile-views``, top: the
-                                                                   script of ``top-views``
+merged GDS          both   ``LEVEL.gds``                           ``tile-spare``,
+                                                                   ``top-spare``
+LEF abstract        both   ``LEVEL.lef``                           tile: ``tile-spare-views``, top:
+                                                                   the script of ``top-views``
 final netlist       both   ``LEVEL.v``                             the final database
 LVS netlist         both   ``LEVEL.pg.v``                          the final database
 SPEF                both   ``LEVEL_SS.spef``, ``_TT``, ``_FF``     one extraction a corner
 SDC                 both   ``LEVEL_func.sdc``, ``_shift``          the timer, one session a mode
-Liberty             tile   ``csc_tile_SS.lib``, ``_TT``, ``_FF``   ``tile-views``
+Liberty             tile   ``csc_tile_SS.lib``, ``_TT``, ``_FF``   ``tile-spare-views``
 clock report        both   ``LEVEL_clocks_SS.rpt``, ``_FF``        the clock report
 flat timing         both   ``flat/MODE.CORNER.log``                ``flat-timing``, copied
 bump list           top    ``begonia_csc.bumps.txt``               ``top-floorplan``
@@ -486,13 +486,51 @@ release record in ``runs/`` (Release 1.2) gives the figures.
 
 Release 1.1 has no spare cells, so the new cells stand where fillers stood
 and the change reaches the base layers: every mask of the top is new, and
-only the tile's layout is unchanged. A later change of the top in metal
-alone needs spare cells that are placed with the base layers, which this
-release does not add: a spread of spare gates with their inputs tied, under
-dont_touch, and spare flops left free for the tree builder, placed after
-global placement across the band; a change that routes on the metal layers
-only, with sign-off's frozen check keeping the base layers; and its scan
-stitching, if spare flops join the chains.
+only the tile's layout is unchanged. Release 1.4 adds spare cells to both
+levels (section Spare cells).
+
+Spare cells
+-----------
+
+From release 1.4 both levels of both grades carry a pool of spare cells,
+so that a later fix can be made in metal alone (specification, section
+Spare cells). The pool was added as an ECO on release 1.3's routed layouts:
+function, pins, outlines, macro positions, clock trees and every placed
+cell of release 1.3 are unchanged, and the pool's cells stand where fill
+and decap cells stood.
+
+==================  ===========================  ===========================
+item                tile                         top's own cells
+==================  ===========================  ===========================
+groups              24, a 4 x 6 grid             48, in the bus strips, the
+                                                 centre, the queue and fill
+                                                 areas
+cells               312                          624
+area                34.29 um2 (0.49% of the      68.58 um2
+                    core)
+reach               every logic cell within      within 22.8 um (bar 30 um)
+                    17.9 um of each function
+                    (bar 20 um)
+leakage at SS       0.32 uW                      0.65 uW
+==================  ===========================  ===========================
+
+A group is two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``,
+an ``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and an ``SDFHx1`` in RVT, a
+``TIELOx1`` that drives all 25 of the group's inputs on net
+``spare_gNN_lo``, and an unloaded ``TIEHIx1``. Cells are named
+``spare_gNN_FUNCk`` (FUNC is ``INV``, ``NAND``, ``NOR``, ``AOI``, ``OAI``,
+``XOR``, ``BUF``, ``DFF``, ``TIELO`` or ``TIEHI``). The spares are FIXED;
+gates and tie cells carry dont_touch, the flip-flops do not. The tie wires
+run on M1 to M3 only. The spare flip-flops are on no chain and no clock
+net: an unused one is a register without a clock, which a chip-level check
+that counts registers or chains must take apart (by its clock pin on a
+``spare_g*_lo`` net), as the block's own scan, flat timing and targets
+checks do. Each tile view's report counts them apart from the 6,186
+``clk`` registers over which the mean clock latency is taken.
+
+``make spare-check`` (``GRADE=900`` too) reads each level's final database,
+DEF, netlist and chains and checks all of the above; the spare stage's
+start is compared with release 1.3's record before the stage runs.
 
 Grades
 ------
@@ -631,8 +669,9 @@ Open items
   delay inside their 625 ps budget: the top's setup at SS is about +30 ps.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
-- The top has no spare cells, so a later functional change reaches the
-  base layers again (section Release 1.2 ECO).
+- A later change of function uses the spare pool in metal alone (section
+  Spare cells); a change that needs more cells than a group holds nearby,
+  or a new register on a chain, reaches the base layers again.
 - Power, IR drop and every path through a memory rest on the memories'
   typical-only views, so they are estimates.
 

@@ -23,6 +23,7 @@ release-check-start: $(TILE_FINAL_STAMP) $(SPARE_TOP_START_STAMP)
 
 # Writes the grade's levels into the record, keeping the other grade's.
 release-record: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
+	mkdir -p $(dir $(RELEASE_RECORD))
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
@@ -32,8 +33,8 @@ release-check-bad: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 		$(TOP_SPARED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
 		$(subst $(TOP_SPARED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
-		> $(BUILD)/release-bad/release_check.log 2>&1; then \
-		echo "release check: the moved cell was not caught"; exit 1; \
+		> $(BUILD)/release-bad/release_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/release-bad/release_check.log; then \
+		echo "release check: the moved cell was not caught as a difference"; exit 1; \
 	else \
 		grep -E 'DIFFERS|FAIL' $(BUILD)/release-bad/release_check.log; \
 		echo "release check: the moved cell fails as it must"; \

@@ -175,8 +175,8 @@ spare-start-check-bad: | $(TILE_FINAL_STAMP)
 		$(TILE_FINAL)/$(TILE).def > $(BUILD)/spare-start-bad/$(TILE).def
 	@if python3 scripts/release_check.py --record $(SPARE_START_RECORD) --level $(SPARE_TILE_NAME) \
 		$(subst $(TILE_FINAL)/$(TILE).def,$(BUILD)/spare-start-bad/$(TILE).def,$(SPARE_TILE_START_FILES)) \
-		> $(BUILD)/spare-start-bad/start_check.log 2>&1; then \
-		echo "spare start check: the moved cell was not caught"; exit 1; \
+		> $(BUILD)/spare-start-bad/start_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/spare-start-bad/start_check.log; then \
+		echo "spare start check: the moved cell was not caught as a difference"; exit 1; \
 	else \
 		grep -E 'DIFFERS|FAIL' $(BUILD)/spare-start-bad/start_check.log; \
 		echo "spare start check: the moved cell fails as it must"; \
