@@ -1,0 +1,125 @@
+# ROUTING OF A METAL-ONLY CHANGE
+# The change (METAL_CHANGE_TCL, flow/common/metal_change.tcl) edits the final database inside a
+# session of laypnr's follow_edits, the wires of every net that it lists are taken out, and
+# follow_edits -detailed routes them again globally and in detail and extracts. Every cell,
+# fillers, taps and spares included, is locked through the stage. The stage fails if a cell was
+# added, removed, moved, turned or given another master, if a net is unrouted, if check_wiring
+# finds a fault or if routing leaves a violation. No filler step follows: the result is the flow
+# variant's 6_1_fill.odb.
+#   METAL_IN_ODB, METAL_SDC   the final database of the start, and its constraints
+#   METAL_CHANGE_TCL          the change, OpenROAD commands only
+#   METAL_OUT_ODB             the routed database
+#   METAL_DRC_REPORT          the router's report of the violations it leaves
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach name {METAL_IN_ODB METAL_SDC METAL_CHANGE_TCL METAL_OUT_ODB METAL_DRC_REPORT} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    error "metal_route.tcl: $name is not set"
+  }
+}
+if { [file normalize $::env(METAL_OUT_ODB)] == [file normalize $::env(METAL_IN_ODB)] } {
+  error "metal_route.tcl: METAL_OUT_ODB would overwrite its input"
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(METAL_IN_ODB)
+read_sdc $::env(METAL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+source $::env(GRT_ESTIMATE_TCL)
+set block [ord::get_db_block]
+
+# CELLS
+# Every cell is recorded and locked; fill and decap cells count as cells here, since a metal-only
+# change keeps them too.
+proc cell_record { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc cell_changes { block start } {
+  set changes {}
+  set now [cell_record $block]
+  dict for {name was} $start {
+    if { ![dict exists $now $name] } {
+      lappend changes "$name removed"
+    } elseif { [dict get $now $name] != $was } {
+      lappend changes "$name $was -> [dict get $now $name]"
+    }
+  }
+  dict for {name is} $now {
+    if { ![dict exists $start $name] } {
+      lappend changes "$name added ($is)"
+    }
+  }
+  return $changes
+}
+
+set start [cell_record $block]
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if { [$inst getPlacementStatus] ni {FIRM COVER} } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "Cells locked: [dict size $start]"
+
+# The detailed router's options, as the flow's routing step gives them
+set route_args ""
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(METAL_DRC_REPORT)
+
+# CHANGE
+# The session opens before the edits, so that it follows them.
+set opened [follow_edits]
+puts "Session opened: $opened"
+source $::env(METAL_CHANGE_TCL)
+if { ![info exists ::metal_changed_nets] || [llength $::metal_changed_nets] == 0 } {
+  utl::error FLW 201 "The change lists no changed net."
+}
+set changes [cell_changes $block $start]
+if { [llength $changes] > 0 } {
+  utl::error FLW 202 "Cells changed by the edit: [join [lrange $changes 0 19] {; }]"
+}
+set unwired 0
+foreach name $::metal_changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "Changed nets: [llength $::metal_changed_nets], of which $unwired had wires"
+
+# ROUTES
+set result [follow_edits -detailed -route_args $route_args -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+global_route -end_incremental
+puts "Routed: $result"
+set violations [dict get $result violations]
+
+# CHECKS
+set changes [cell_changes $block $start]
+if { [llength $changes] > 0 } {
+  utl::error FLW 203 "Cells changed in routing: [join [lrange $changes 0 19] {; }]"
+}
+dict for {name was} $status {
+  [$block findInst $name] setPlacementStatus $was
+}
+if { ![design_is_routed -verbose] } {
+  utl::error FLW 204 "The change left nets unrouted."
+}
+set faults [check_wiring]
+if { $faults != 0 } {
+  utl::error FLW 205 "The change's wiring has $faults faults."
+}
+if { $violations != 0 } {
+  utl::error FLW 206 "Detailed routing left $violations violations."
+}
+write_db $::env(METAL_OUT_ODB)
