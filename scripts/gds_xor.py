@@ -1,4 +1,8 @@
-"""XOR of two GDS streams of one layout, layer by layer, in KLayout's deep mode."""
+"""XOR of two GDS streams of one layout, layer by layer, in KLayout's deep mode.
+
+Every layer must be equal, or with --metal only the listed layers may differ (a metal-only change),
+and --diff-out writes the differing polygons of each layer to a stream of their own.
+"""
 import argparse
 import sys
 
@@ -10,7 +14,11 @@ def main():
     parser.add_argument('--built', required=True)
     parser.add_argument('--reference', required=True)
     parser.add_argument('--top', required=True)
+    parser.add_argument('--metal', default='',
+                        help='GDS layer numbers that may differ, comma-separated (all their datatypes)')
+    parser.add_argument('--diff-out', help='stream for the differing polygons')
     args = parser.parse_args()
+    metal = {int(number) for number in args.metal.split(',') if number.strip()}
 
     layouts = []
     for path in (args.built, args.reference):
@@ -36,7 +44,12 @@ def main():
 
     store = db.DeepShapeStore()
     differing = 0
+    base_differing = 0
     shapes = 0
+    if args.diff_out:
+        out = db.Layout()
+        out.dbu = built.dbu
+        out_top = out.create_cell(args.top)
     for layer, datatype in sorted(layers):
         regions = []
         for layout, top in zip(layouts, tops):
@@ -50,10 +63,27 @@ def main():
         count = difference.count()
         if count:
             differing += 1
-            print(f'XOR {args.top} layer {layer}/{datatype}: {count} differing polygons')
+            kind = ''
+            if metal:
+                kind = ' (metal)' if layer in metal else ' (base)'
+                base_differing += layer not in metal
+            box = difference.bbox()
+            print(f'XOR {args.top} layer {layer}/{datatype}{kind}: {count} differing polygons, '
+                  f'box {box.left * built.dbu:.3f} {box.bottom * built.dbu:.3f} '
+                  f'{box.right * built.dbu:.3f} {box.top * built.dbu:.3f} um')
+            if args.diff_out:
+                out_top.shapes(out.layer(layer, datatype)).insert(difference)
+    if args.diff_out:
+        out.write(args.diff_out)
     print(f'XOR {args.top}: {len(layers)} layers, {shapes} polygons in the built stream, '
           f'{differing} layers differ')
-    if differing:
+    if metal:
+        base = len([1 for layer, _ in layers if layer not in metal])
+        print(f'XOR {args.top}: {base} layers outside the metal list, {base_differing} differ')
+        if base_differing:
+            print(f'XOR {args.top} FAIL')
+            return 1
+    elif differing:
         print(f'XOR {args.top} FAIL')
         return 1
     print(f'XOR {args.top} PASS')
