@@ -52,7 +52,7 @@ define trial_stage
 	$(PYTHON_EXE) scripts/route_diff.py --start $(7)/$(8).def --built $(4)/$(8).def \
 		--report $(4)/route_diff.rpt
 	$(PYTHON_EXE) scripts/gds_xor.py --built $(4)/$(8).gds --reference $(7)/$(8).gds --top $(8) \
-		--metal $(TRIAL_METAL_LAYERS) --diff-out $(4)/xor.gds > $(4)/xor.rpt; \
+		--metal $(TRIAL_METAL_LAYERS) --added-out $(4)/added.gds > $(4)/xor.rpt; \
 		status=$$?; cat $(4)/xor.rpt; exit $$status
 endef
 
@@ -106,7 +106,7 @@ $(TOP_STAMPS)/trial.%: | $(TOP_SPARE_STAMP)
 # even where an earlier one fails. The window finding then compares the changed polygons with the
 # windows that the DRC check ran on.
 TRIAL_SIGNOFF := $(BUILD)/signoff-trial
-TRIAL_SIGNOFF_CHECKS := frozen equiv rtl drc lvs timing
+TRIAL_SIGNOFF_CHECKS := frozen equiv rtl drc lvs timing routing
 TRIAL_SIGNOFF_FLAGS ?= -j $(TRIAL_THREADS)
 
 define trial_signoff
@@ -117,7 +117,7 @@ define trial_signoff
 endef
 
 define trial_windows
-	$(PYTHON_EXE) scripts/drc_windows.py --diff $(2)/xor.gds --windows $(TRIAL_SIGNOFF)/$(1)/drc \
+	$(PYTHON_EXE) scripts/drc_windows.py --added $(2)/added.gds --windows $(TRIAL_SIGNOFF)/$(1)/drc/drc \
 		--top $(1) --report $(2)/drc_windows.rpt
 endef
 
@@ -174,7 +174,7 @@ trial-tile-bad: | $(TILE_TRIAL_STAMP)
 		grep -E '\(base\)|differ$$|FAIL' $(TRIAL_BAD)/xor.log; echo "XOR: the pool's base layers fail as they must"; \
 	fi
 	mkdir -p $(TRIAL_BAD)/no-windows
-	@if $(PYTHON_EXE) scripts/drc_windows.py --diff $(TILE_TRIAL)/xor.gds --windows $(TRIAL_BAD)/no-windows \
+	@if $(PYTHON_EXE) scripts/drc_windows.py --added $(TILE_TRIAL)/added.gds --windows $(TRIAL_BAD)/no-windows \
 		--top $(TILE) --report $(TRIAL_BAD)/windows.rpt > $(TRIAL_BAD)/windows.log 2>&1; then \
 		echo "DRC windows: a folder without windows was not caught"; exit 1; \
 	else \

@@ -1,8 +1,9 @@
-"""Whether sign-off's DRC windows hold the changed polygons of a metal-only change.
+"""Whether sign-off's DRC windows hold the new wiring of a metal-only change.
 
-The changed polygons are the XOR stream of scripts/gds_xor.py (--diff-out). Each window that the
-DRC check ran on is a clip of the layout (windowN.gds in its folder). A changed polygon is held
-where the windows' shapes on its layer cover it wholly, and touched where they meet a part of it. The result is a finding, not a verdict; the script fails only where it has nothing to read.
+The new wiring is the stream of polygons that only the changed layout holds (scripts/gds_xor.py
+--added-out). Each window that the DRC check ran on is a clip of the layout (windowN.gds in its
+folder). A new polygon is held where the windows' shapes on its layer cover it wholly, and touched
+where they meet a part of it. The result is a finding, not a verdict; the script fails only where it has nothing to read.
 """
 import argparse
 import glob
@@ -17,14 +18,14 @@ CUT_LAYERS = (21, 25, 35, 45, 55, 65)
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--diff', required=True, help='stream of the changed polygons')
+    parser.add_argument('--added', required=True, help='stream of the new polygons')
     parser.add_argument('--windows', required=True, help="the DRC check's folder")
     parser.add_argument('--top', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
 
     diff = db.Layout()
-    diff.read(args.diff)
+    diff.read(args.added)
     top = diff.cell(args.top)
     changed = {}
     if top is not None:
@@ -36,7 +37,7 @@ def main():
     paths = sorted(glob.glob(os.path.join(args.windows, 'window*.gds')),
                    key=lambda path: int(re.sub(r'\D', '', os.path.basename(path)) or 0))
     if not changed:
-        print(f'DRC WINDOWS FAIL: no changed polygon in {args.diff}')
+        print(f'DRC WINDOWS FAIL: no new polygon in {args.added}')
         return 1
     if not paths:
         print(f'DRC WINDOWS FAIL: no window stream in {args.windows}')
@@ -47,7 +48,7 @@ def main():
     for region in changed.values():
         changed_box += region.bbox()
     dbu = diff.dbu
-    lines = [f'changed polygons {total} on {len(changed)} layers, box_um '
+    lines = [f'new polygons {total} on {len(changed)} layers, box_um '
              f'{changed_box.left * dbu:.3f} {changed_box.bottom * dbu:.3f} '
              f'{changed_box.right * dbu:.3f} {changed_box.top * dbu:.3f}']
     covered = {key: db.Region() for key in changed}
@@ -91,13 +92,13 @@ def main():
         if count_touched:
             lines.append(f'{name} extent_um {extent.left * dbu:.3f} {extent.bottom * dbu:.3f} '
                          f'{extent.right * dbu:.3f} {extent.top * dbu:.3f} holds {count_held} '
-                         f'touches {count_touched} changed polygons')
+                         f'touches {count_touched} new polygons')
 
     held = {key: changed[key].inside(covered[key].merged()) for key in changed}
     touched = {key: changed[key].interacting(covered[key]) for key in changed}
     held_count = sum(region.count() for region in held.values())
     touched_count = sum(region.count() for region in touched.values())
-    lines.append(f'windows {len(paths)}; changed polygons held wholly by a window: {held_count}, '
+    lines.append(f'windows {len(paths)}; new polygons held wholly by a window: {held_count}, '
                  f'touched: {touched_count}, of {total}')
     if nearest is not None:
         gap, name, extent = nearest
@@ -113,7 +114,7 @@ def main():
     with open(args.report, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
     print('\n'.join(lines[-(len(changed) + 2):]))
-    print(f'DRC WINDOWS: {touched_count} of {total} changed polygons lie in a window '
+    print(f'DRC WINDOWS: {touched_count} of {total} new polygons lie in a window '
           f'({held_count} wholly); report {args.report}')
     return 0
 

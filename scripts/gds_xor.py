@@ -1,7 +1,8 @@
 """XOR of two GDS streams of one layout, layer by layer, in KLayout's deep mode.
 
 Every layer must be equal, or with --metal only the listed layers may differ (a metal-only change),
-and --diff-out writes the differing polygons of each layer to a stream of their own.
+and --added-out writes the polygons that only the built stream holds, layer by layer, to a stream
+of their own (the new wiring of a change).
 """
 import argparse
 import sys
@@ -16,7 +17,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--metal', default='',
                         help='GDS layer numbers that may differ, comma-separated (all their datatypes)')
-    parser.add_argument('--diff-out', help='stream for the differing polygons')
+    parser.add_argument('--added-out', help='stream for the polygons that only the built stream holds')
     args = parser.parse_args()
     metal = {int(number) for number in args.metal.split(',') if number.strip()}
 
@@ -46,7 +47,7 @@ def main():
     differing = 0
     base_differing = 0
     shapes = 0
-    if args.diff_out:
+    if args.added_out:
         out = db.Layout()
         out.dbu = built.dbu
         out_top = out.create_cell(args.top)
@@ -71,10 +72,10 @@ def main():
             print(f'XOR {args.top} layer {layer}/{datatype}{kind}: {count} differing polygons, '
                   f'box {box.left * built.dbu:.3f} {box.bottom * built.dbu:.3f} '
                   f'{box.right * built.dbu:.3f} {box.top * built.dbu:.3f} um')
-            if args.diff_out:
-                out_top.shapes(out.layer(layer, datatype)).insert(difference)
-    if args.diff_out:
-        out.write(args.diff_out)
+            if args.added_out:
+                out_top.shapes(out.layer(layer, datatype)).insert(regions[0] - regions[1])
+    if args.added_out:
+        out.write(args.added_out)
     print(f'XOR {args.top}: {len(layers)} layers, {shapes} polygons in the built stream, '
           f'{differing} layers differ')
     if metal:
