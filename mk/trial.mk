@@ -21,12 +21,12 @@ TRIAL_METAL_LAYERS := 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90,95
 # nearest spare of its function is the same master, so that no cell delay changes.
 # Tile: _24795_ (NOR2x1, RVT) feeds one input of an OA331 gate, with 716 ps of setup slack and
 # 180 ps of hold, and spare_g12_NOR1 is 2.6 um away.
-# Top: _20254_ (NAND2x1, RVT) feeds two gates, with 639 ps of setup slack and 130 ps of hold,
-# and spare_g26_NAND1 is 3.3 um away.
+# Top: _20138_ (NAND2x1, RVT) feeds two gates, with 500 ps of setup slack and 138 ps of hold,
+# and spare_g38_NAND2 is 4.1 um away.
 TRIAL_TILE_GATE ?= _24795_
 TRIAL_TILE_SPARE ?= spare_g12_NOR1
-TRIAL_TOP_GATE ?= _20254_
-TRIAL_TOP_SPARE ?= spare_g26_NAND1
+TRIAL_TOP_GATE ?= _20138_
+TRIAL_TOP_SPARE ?= spare_g38_NAND2
 
 # One level's stage: $(1) the flow's make with the variant, $(2) the spared results, $(3) the
 # variant's results, $(4) the output folder, $(5) gate, $(6) spare, $(7) the spared folder,
@@ -129,6 +129,37 @@ trial-signoff-top: $(TOP_TRIAL_STAMP)
 	$(call trial_signoff,$(TOP))
 	$(call trial_windows,$(TOP),$(TOP_TRIAL))
 
+# SLACK AT THE CHANGE
+# Setup and hold through the old gate's output on the spared layout and through the spare's output
+# on the trial's, in mode func at SS and FF, on the parasitics of the sign-off timing runs (the
+# spared layout's in build/signoff-before, run with the level's own configuration).
+TRIAL_BEFORE := $(BUILD)/signoff-before
+
+# $(1) level, $(2) label, $(3) sign-off output folder, $(4) pins, $(5) corner, $(6) more Liberty,
+# $(7) the report folder
+define trial_slack
+	SLACK_ROOT=$(CURDIR) SLACK_LIBERTY="$(call flat_liberty,$(5)) $(6)" \
+	SLACK_NETLIST=$(3)/timing/layout/final.v SLACK_SPEF=$(3)/timing/parasitics/$(5).spef \
+	SLACK_TOP=$(1) SLACK_SDC=constraints/$(1)_func.sdc SLACK_PINS='$(4)' SLACK_LABEL=$(2).$(5) \
+		$(STA) -no_splash -no_init -exit scripts/trial_slack.tcl > $(7)/slack_$(2)_$(5).log 2>&1 || \
+		{ tail -5 $(7)/slack_$(2)_$(5).log; exit 1; }
+	grep '^SLACK' $(7)/slack_$(2)_$(5).log
+endef
+
+trial-slack-tile: $(call flat_liberty,SS) $(call flat_liberty,FF) | $(TILE_TRIAL_STAMP)
+	$(call trial_slack,$(TILE),spared,$(TRIAL_BEFORE)/$(TILE),$(TRIAL_TILE_GATE)/Y,SS,,$(TILE_TRIAL))
+	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,SS,,$(TILE_TRIAL))
+	$(call trial_slack,$(TILE),spared,$(TRIAL_BEFORE)/$(TILE),$(TRIAL_TILE_GATE)/Y,FF,,$(TILE_TRIAL))
+	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,FF,,$(TILE_TRIAL))
+
+TRIAL_TILE_LIB = $(TILE_SPARE_VIEWS)/$(TILE)_$(1).lib
+
+trial-slack-top: $(call flat_liberty,SS) $(call flat_liberty,FF) | $(TOP_TRIAL_STAMP)
+	$(call trial_slack,$(TOP),spared,$(TRIAL_BEFORE)/$(TOP),$(TRIAL_TOP_GATE)/Y,SS,$(call TRIAL_TILE_LIB,SS),$(TOP_TRIAL))
+	$(call trial_slack,$(TOP),trial,$(TRIAL_SIGNOFF)/$(TOP),$(TRIAL_TOP_SPARE)/Y,SS,$(call TRIAL_TILE_LIB,SS),$(TOP_TRIAL))
+	$(call trial_slack,$(TOP),spared,$(TRIAL_BEFORE)/$(TOP),$(TRIAL_TOP_GATE)/Y,FF,$(call TRIAL_TILE_LIB,FF),$(TOP_TRIAL))
+	$(call trial_slack,$(TOP),trial,$(TRIAL_SIGNOFF)/$(TOP),$(TRIAL_TOP_SPARE)/Y,FF,$(call TRIAL_TILE_LIB,FF),$(TOP_TRIAL))
+
 # BAD INPUTS
 # Each must fail: the stage on the tile with a change that also moves, adds or removes a cell, or
 # that blocks the spare's pins; the DEF comparison on the trial's DEF with one cell moved by a site;
@@ -181,4 +212,4 @@ trial-tile-bad: | $(TILE_TRIAL_STAMP)
 		cat $(TRIAL_BAD)/windows.log; echo "DRC windows: a folder without windows fails as it must"; \
 	fi
 
-.PHONY: trial-tile trial-top trial-tile-bad trial-signoff-tile trial-signoff-top
+.PHONY: trial-tile trial-top trial-tile-bad trial-signoff-tile trial-signoff-top trial-slack-tile trial-slack-top

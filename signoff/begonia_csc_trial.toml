@@ -13,7 +13,7 @@ gds = "build/begonia_csc/trial/begonia_csc.gds"
 [frozen]
 start = "build/begonia_csc/spared/begonia_csc.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-reason = "Metal-only trial on the spared top: the loads of the NAND2 _20254_ move onto the spare spare_g26_NAND1, the same master (NAND2x1, RVT) 3.3 um away in group 26, so the change needs no new cell and holds its timing on wire alone; _20254_ feeds two gates with 639 ps of setup slack at the spared layout's final timing. The spare's inputs leave its group's tie net for the gate's input nets, the gate stays in place unloaded, and only wires and vias change."
+reason = "Metal-only trial on the spared top: the loads of the NAND2 _20138_ move onto the spare spare_g38_NAND2, the same master (NAND2x1, RVT) 4.1 um away in group 38, so the change needs no new cell and holds its timing on wire alone; _20138_ feeds two gates with 500 ps of setup slack at the spared layout's final timing. The spare's inputs leave its group's tie net for the gate's input nets, the gate stays in place unloaded, and only wires and vias change."
 
 [[mode]]
 name = "func"
