@@ -30,7 +30,7 @@ TRIAL_TOP_SPARE ?= spare_g38_NAND2
 
 # One level's stage: $(1) the flow's make with the variant, $(2) the spared results, $(3) the
 # variant's results, $(4) the output folder, $(5) gate, $(6) spare, $(7) the spared folder,
-# $(8) the level's name
+# $(8) the level's name, $(9) a step after the GDS
 define trial_stage
 	rm -rf $(3) $(4)
 	mkdir -p $(3) $(4)
@@ -44,6 +44,7 @@ define trial_stage
 		$(1) run RUN_SCRIPT=$(abspath tools/metal_route.tcl) RUN_LOG_NAME_STEM=trial_1_route
 	/usr/bin/time -f "final report: %e s wall, %M kB" $(1) do-6_report
 	/usr/bin/time -f "GDS: %e s wall, %M kB" $(1) do-gds
+	$(9)
 	cp $(3)/6_final.def $(4)/$(8).def
 	cp $(3)/6_final.gds $(4)/$(8).gds
 	cp $(3)/6_final.v $(4)/$(8).v
@@ -84,7 +85,13 @@ $(TILE_STAMPS)/trial.%: | $(TILE_SPARE_STAMP)
 TOP_TRIAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/trial
 TOP_TRIAL_ORFS = $(TOP_SPARE_ORFS) FLOW_VARIANT=trial NUM_CORES=$(TRIAL_THREADS)
 TOP_TRIAL := $(TOP_BUILD)/trial
-TOP_TRIAL_INPUTS := $(TRIAL_INPUTS) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TILE_FILES)
+TOP_TRIAL_INPUTS := $(TRIAL_INPUTS) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TILE_FILES) \
+	scripts/gds_single_cells.py
+
+# As in the spare stage, the merged stream defines each cell that the top shares with the tile once.
+TOP_TRIAL_GDS_CELLS = $(GDS_CELLS_RUN) --block $(TILE_SPARED)/$(TILE).gds --in $(TOP_TRIAL_RESULTS)/6_final.gds \
+	--out $(TOP_TRIAL_RESULTS)/6_final.gds --top $(TOP) > $(TOP_TRIAL)/gds_cells.log 2>&1 || \
+	{ tail -5 $(TOP_TRIAL)/gds_cells.log; exit 1; }; tail -1 $(TOP_TRIAL)/gds_cells.log
 TOP_TRIAL_HASH := $(call hash_of,$(TOP_TRIAL_INPUTS),$(TOP_SPARE_HASH) $(TRIAL_THREADS) \
 	$(TRIAL_TOP_GATE) $(TRIAL_TOP_SPARE))
 TOP_TRIAL_STAMP := $(TOP_STAMPS)/trial.$(TOP_TRIAL_HASH)
@@ -94,7 +101,7 @@ trial-top: $(TOP_TRIAL_STAMP)
 $(TOP_STAMPS)/trial.%: | $(TOP_SPARE_STAMP)
 	$(call check_inputs,$(TOP_TRIAL_INPUTS))
 	rm -f $(TOP_STAMPS)/trial.*
-	$(call trial_stage,$(TOP_TRIAL_ORFS),$(TOP_SPARE_RESULTS),$(TOP_TRIAL_RESULTS),$(TOP_TRIAL),$(TRIAL_TOP_GATE),$(TRIAL_TOP_SPARE),$(TOP_SPARED),$(TOP))
+	$(call trial_stage,$(TOP_TRIAL_ORFS),$(TOP_SPARE_RESULTS),$(TOP_TRIAL_RESULTS),$(TOP_TRIAL),$(TRIAL_TOP_GATE),$(TRIAL_TOP_SPARE),$(TOP_SPARED),$(TOP),$(TOP_TRIAL_GDS_CELLS))
 	$(TOP_TRIAL_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_stage.tcl) \
 		RUN_LOG_NAME_STEM=trial_final_report TOP_STAGE=trial_final TOP_STAGE_ODB=6_final.odb \
 		TOP_STAGE_SDC=6_final.sdc TOP_STAGE_PARASITICS=extraction TOP_REPORTS=$(abspath $(TOP_TRIAL)) \
