@@ -4,14 +4,15 @@
 # follow_edits -detailed routes them again globally and in detail and extracts. Every cell,
 # fillers, taps and spares included, is locked through the stage. The stage fails if a cell was
 # added, removed, moved, turned or given another master, if a net is unrouted, if check_wiring
-# finds a fault or if routing leaves a violation. No filler step follows: the result is the flow
-# variant's 6_1_fill.odb.
+# finds a fault, if routing leaves a violation or if a cut tie net leaves its layers. No filler
+# step follows: the result is the flow variant's 6_1_fill.odb.
 #   METAL_IN_ODB, METAL_SDC   the final database of the start, and its constraints
 #   METAL_CHANGE_TCL          the change, OpenROAD commands only
 #   METAL_OUT_ODB             the routed database
 #   METAL_DRC_REPORT          the router's report of the violations it leaves
+#   METAL_TIE_LAYERS          the routing layers of the pool's tie nets (M2-M3)
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {METAL_IN_ODB METAL_SDC METAL_CHANGE_TCL METAL_OUT_ODB METAL_DRC_REPORT} {
+foreach name {METAL_IN_ODB METAL_SDC METAL_CHANGE_TCL METAL_OUT_ODB METAL_DRC_REPORT METAL_TIE_LAYERS} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     error "metal_route.tcl: $name is not set"
   }
@@ -98,6 +99,13 @@ foreach name $::metal_changed_nets {
 }
 puts "Changed nets: [llength $::metal_changed_nets], of which $unwired had wires"
 
+# A tie net that the change cut keeps to the pool's tie layers, so that the next change can cut
+# it next to a pin too.
+set ties [lsearch -all -inline -glob $::metal_changed_nets spare_g*_lo]
+if { [llength $ties] > 0 } {
+  set_net_routing -layers $::env(METAL_TIE_LAYERS) [get_nets $ties]
+}
+
 # ROUTES
 set result [follow_edits -detailed -route_args $route_args -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 global_route -end_incremental
@@ -121,5 +129,27 @@ if { $faults != 0 } {
 }
 if { $violations != 0 } {
   utl::error FLW 206 "Detailed routing left $violations violations."
+}
+set tie_top [[[ord::get_db_tech] findLayer [lindex [split $::env(METAL_TIE_LAYERS) -] end]] getRoutingLevel]
+set above {}
+set shape [odb::new_dbShape]
+foreach name $ties {
+  set walker [odb::new_dbWireShapeItr]
+  odb::dbWireShapeItr_begin $walker [[$block findNet $name] getWire]
+  while { [odb::dbWireShapeItr_next $walker $shape] } {
+    if { [odb::dbShape_isVia $shape] } {
+      set layer [[odb::dbShape_getTechVia $shape] getTopLayer]
+    } else {
+      set layer [odb::dbShape_getTechLayer $shape]
+    }
+    if { [$layer getRoutingLevel] > $tie_top } {
+      lappend above "$name [$layer getName]"
+    }
+  }
+  odb::delete_dbWireShapeItr $walker
+}
+odb::delete_dbShape $shape
+if { [llength $above] > 0 } {
+  utl::error FLW 207 "Tie wires above $::env(METAL_TIE_LAYERS): [join [lsort -unique $above] {; }]"
 }
 write_db $::env(METAL_OUT_ODB)
