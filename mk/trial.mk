@@ -39,7 +39,7 @@ define trial_stage
 	METAL_IN_ODB=$(2)/6_final.odb METAL_SDC=$(2)/6_final.sdc \
 	METAL_CHANGE_TCL=$(abspath $(TRIAL_CHANGE_TCL)) METAL_GATE='$(5)' METAL_SPARE='$(6)' \
 	METAL_REPORT=$(abspath $(4))/change.rpt METAL_DRC_REPORT=$(abspath $(4))/router_drc.rpt \
-	METAL_OUT_ODB=$(3)/6_1_fill.odb \
+	METAL_OUT_ODB=$(3)/6_1_fill.odb METAL_TIE_LAYERS=$(SPARE_TIE_LAYERS) \
 		/usr/bin/time -f "metal route: %e s wall, %M kB" \
 		$(1) run RUN_SCRIPT=$(abspath tools/metal_route.tcl) RUN_LOG_NAME_STEM=trial_1_route
 	/usr/bin/time -f "final report: %e s wall, %M kB" $(1) do-6_report
@@ -64,7 +64,7 @@ TILE_TRIAL_RESULTS := $(TILE_WORK)/results/asap7/$(TILE)/trial
 TILE_TRIAL_ORFS = $(TILE_ORFS) FLOW_VARIANT=trial NUM_CORES=$(TRIAL_THREADS)
 TILE_TRIAL := $(TILE_BUILD)/trial
 TILE_TRIAL_INPUTS := $(TRIAL_INPUTS) $(TILE_FLOW)/report_stage.tcl
-TILE_TRIAL_HASH := $(call hash_of,$(TILE_TRIAL_INPUTS),$(TILE_SPARE_HASH) $(TRIAL_THREADS) \
+TILE_TRIAL_HASH := $(call hash_of,$(TILE_TRIAL_INPUTS),$(TILE_SPARE_HASH) $(TRIAL_THREADS) $(SPARE_TIE_LAYERS) \
 	$(TRIAL_TILE_GATE) $(TRIAL_TILE_SPARE))
 TILE_TRIAL_STAMP := $(TILE_STAMPS)/trial.$(TILE_TRIAL_HASH)
 
@@ -92,7 +92,7 @@ TOP_TRIAL_INPUTS := $(TRIAL_INPUTS) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TIL
 TOP_TRIAL_GDS_CELLS = $(GDS_CELLS_RUN) --block $(TILE_SPARED)/$(TILE).gds --in $(TOP_TRIAL_RESULTS)/6_final.gds \
 	--out $(TOP_TRIAL_RESULTS)/6_final.gds --top $(TOP) > $(TOP_TRIAL)/gds_cells.log 2>&1 || \
 	{ tail -5 $(TOP_TRIAL)/gds_cells.log; exit 1; }; tail -1 $(TOP_TRIAL)/gds_cells.log
-TOP_TRIAL_HASH := $(call hash_of,$(TOP_TRIAL_INPUTS),$(TOP_SPARE_HASH) $(TRIAL_THREADS) \
+TOP_TRIAL_HASH := $(call hash_of,$(TOP_TRIAL_INPUTS),$(TOP_SPARE_HASH) $(TRIAL_THREADS) $(SPARE_TIE_LAYERS) \
 	$(TRIAL_TOP_GATE) $(TRIAL_TOP_SPARE))
 TOP_TRIAL_STAMP := $(TOP_STAMPS)/trial.$(TOP_TRIAL_HASH)
 
@@ -169,7 +169,8 @@ trial-slack-top: $(call flat_liberty,SS) $(call flat_liberty,FF) | $(TOP_TRIAL_S
 
 # BAD INPUTS
 # Each must fail: the stage on the tile with a change that also moves, adds or removes a cell, or
-# that blocks the spare's pins; the DEF comparison on the trial's DEF with one cell moved by a site;
+# that blocks the spare's pins, and the plain change with the tie net held to M2 alone, which it
+# cannot keep to; the DEF comparison on the trial's DEF with one cell moved by a site;
 # the XOR on release 1.3's tile, which lacks the pool's cells; the window finding with no windows.
 TRIAL_BAD := $(BUILD)/trial-bad
 TILE_TRIAL_BAD_ORFS = $(TILE_ORFS) FLOW_VARIANT=trial_bad NUM_CORES=$(TRIAL_THREADS)
@@ -179,14 +180,14 @@ define trial_bad_case
 		METAL_CHANGE_TCL=$(abspath tests/cases/metal_change_$(1).tcl) \
 		METAL_GATE='$(TRIAL_TILE_GATE)' METAL_SPARE='$(TRIAL_TILE_SPARE)' \
 		METAL_REPORT=$(abspath $(TRIAL_BAD))/$(1).rpt METAL_DRC_REPORT=$(abspath $(TRIAL_BAD))/$(1)_drc.rpt \
-		METAL_OUT_ODB=$(abspath $(TRIAL_BAD))/$(1).odb \
+		METAL_OUT_ODB=$(abspath $(TRIAL_BAD))/$(1).odb METAL_TIE_LAYERS=$(or $(3),$(SPARE_TIE_LAYERS)) \
 		$(TILE_TRIAL_BAD_ORFS) run RUN_SCRIPT=$(abspath tools/metal_route.tcl) \
-		RUN_LOG_NAME_STEM=trial_bad_$(1) > $(TRIAL_BAD)/$(1).log 2>&1; then \
+		RUN_LOG_NAME_STEM=trial_bad_$(1)$(3) > $(TRIAL_BAD)/$(1)$(3).log 2>&1; then \
 		echo "metal stage: $(1) was not caught"; exit 1; \
-	elif grep -E $(2) $(TRIAL_BAD)/$(1).log; then \
-		echo "metal stage: $(1) fails as it must"; \
+	elif grep -E $(2) $(TRIAL_BAD)/$(1)$(3).log; then \
+		echo "metal stage: $(1) $(3) fails as it must"; \
 	else \
-		tail -5 $(TRIAL_BAD)/$(1).log; echo "metal stage: $(1) failed without its message"; exit 1; \
+		tail -5 $(TRIAL_BAD)/$(1)$(3).log; echo "metal stage: $(1) $(3) failed without its message"; exit 1; \
 	fi
 endef
 
@@ -197,6 +198,7 @@ trial-tile-bad: | $(TILE_TRIAL_STAMP)
 	$(call trial_bad_case,added_cell,FLW-0202)
 	$(call trial_bad_case,removed_cell,FLW-0202)
 	$(call trial_bad_case,blocked_pin,'FLW-020[456]')
+	$(call trial_bad_case,plain,FLW-0207,M2-M2)
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
 		$(TILE_TRIAL)/$(TILE).def > $(TRIAL_BAD)/$(TILE).def
 	@if $(PYTHON_EXE) scripts/route_diff.py --start $(TILE_SPARED)/$(TILE).def --built $(TRIAL_BAD)/$(TILE).def \
