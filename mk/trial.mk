@@ -158,6 +158,15 @@ trial-slack-tile: $(call flat_liberty,SS) $(call flat_liberty,FF) | $(TILE_TRIAL
 	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,SS,,$(TILE_TRIAL))
 	$(call trial_slack,$(TILE),spared,$(TRIAL_BEFORE)/$(TILE),$(TRIAL_TILE_GATE)/Y,FF,,$(TILE_TRIAL))
 	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,FF,,$(TILE_TRIAL))
+	@if $(MAKE) -f Makefile -f mk/trial.mk --no-print-directory trial-slack-bad > $(TILE_TRIAL)/slack_bad.log 2>&1; then \
+		echo "slack: the old gate's unloaded output was timed"; exit 1; \
+	else \
+		grep 'FAIL' $(TILE_TRIAL)/slack_bad_SS.log; echo "slack: the old gate's unloaded output fails as it must"; \
+	fi
+
+# The old gate's output on the trial's tile drives nothing and must fail.
+trial-slack-bad:
+	$(call trial_slack,$(TILE),bad,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_GATE)/Y,SS,,$(TILE_TRIAL))
 
 TRIAL_TILE_LIB = $(TILE_SPARE_VIEWS)/$(TILE)_$(1).lib
 
@@ -221,4 +230,4 @@ trial-tile-bad: | $(TILE_TRIAL_STAMP)
 		cat $(TRIAL_BAD)/windows.log; echo "DRC windows: a folder without windows fails as it must"; \
 	fi
 
-.PHONY: trial-tile trial-top trial-tile-bad trial-signoff-tile trial-signoff-top trial-slack-tile trial-slack-top
+.PHONY: trial-tile trial-top trial-tile-bad trial-signoff-tile trial-signoff-top trial-slack-tile trial-slack-top trial-slack-bad
