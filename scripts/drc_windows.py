@@ -3,7 +3,8 @@
 The new wiring is the stream of polygons that only the changed layout holds (scripts/gds_xor.py
 --added-out). Each window that the DRC check ran on is a clip of the layout (windowN.gds in its
 folder). A new polygon is held where the windows' shapes on its layer cover it wholly, and touched
-where they meet a part of it. The result is a finding, not a verdict; the script fails only where it has nothing to read.
+where they meet a part of it; polygons are counted merged. The result is a finding, not a verdict:
+the script fails only where it has nothing to read.
 """
 import argparse
 import glob
@@ -33,7 +34,7 @@ def main():
             info = diff.get_info(index)
             region = db.Region(top.begin_shapes_rec(index))
             if not region.is_empty():
-                changed[(info.layer, info.datatype)] = region
+                changed[(info.layer, info.datatype)] = region.merged()
     paths = sorted(glob.glob(os.path.join(args.windows, 'window*.gds')),
                    key=lambda path: int(re.sub(r'\D', '', os.path.basename(path)) or 0))
     if not changed:
