@@ -419,3 +419,23 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,462 (own cells)
+   * - `release 1.4 trial <release-1.4-trial.rst>`_, tile
+     - tile, 800 MHz
+     - 9262c08
+     - metal-only change to GDS; frozen, equiv, rtl, drc, lvs, timing, routing pass
+     - +28.6 (sign-off, as before)
+     - 0
+     - +8.6 FF (sign-off, as before)
+     - n/a (no global route of its own)
+     - 0 (sign-off drc and routing)
+     - unchanged (no cell added)
+   * - `release 1.4 trial <release-1.4-trial.rst>`_, top
+     - top, 800 MHz
+     - 9262c08
+     - metal-only change to GDS; frozen, equiv, rtl, drc, lvs, timing, routing pass
+     - +30.6 (sign-off, as before)
+     - 0
+     - +7.5 FF (sign-off, as before)
+     - n/a (no global route of its own)
+     - 0 (sign-off drc and routing)
+     - unchanged (no cell added)
