@@ -315,6 +315,7 @@ endif
 -include mk/spare.mk
 -include mk/spare_check.mk
 -include mk/gds_cells.mk
+-include mk/trial.mk
 -include mk/handoff.mk
 -include mk/grades.mk
 

@@ -362,7 +362,9 @@ open.
        free. The metal-only stage clears dont_touch on each spare that it
        uses and names it in its frozen entry.
      - ``make spare-check`` reads dont_touch on gates and ties and not on
-       flops; the trial's metal-only stage runs to GDS (runs/, Release 1.4
+       flops; the trial's metal-only stage cleared dont_touch on the spare
+       that it used and ran to GDS at the 800 MHz tile and top, with
+       sign-off's frozen check keeping the base layers (runs/, Release 1.4
        trial)
    * - SP-5
      - The tile views' mean clock latency averages over every register
@@ -376,3 +378,12 @@ open.
      - the spared tile's views report (6,186 registers and a mean of
        159.2 ps at SS, as release 1.3's), ``make tile-budgets`` on the
        spared views
+
+The review left two points to the design. Groups placed by cell area do not
+reach into the band's 6 um memory channels: the grid's points fall in the
+bus strips, the centre and the queue and fill areas, and every placed cell,
+those in the channels among them, lies within 22.8 um of a spare of each
+function at the top (bar 30 um). Sign-off's seeded DRC windows held 72 of
+the trial's 75 new polygons at the tile and 74 of 76 at the top; the rest
+were checked only by the router's own check and sign-off's routing check
+(runs/, Release 1.4 trial).

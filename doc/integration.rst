@@ -532,6 +532,49 @@ checks do. Each tile view's report counts them apart from the 6,186
 DEF, netlist and chains and checks all of the above; the spare stage's
 start is compared with release 1.3's record before the stage runs.
 
+A change in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change runs the metal-only stage of ``mk/trial.mk`` on the level's
+released spared layout: the netlist edit in ``flow/common/metal_change.tcl``
+(or a change script of its own, ``TRIAL_CHANGE_TCL``, that lists the nets
+it changes) and the routing stage in ``tools/``. A trial of it, not
+shipped, moved the loads of one gate onto a spare at the 800 MHz tile and
+top; sign-off's frozen (keeping the base layers), equiv, rtl, drc, lvs and
+timing checks passed on both, and no base layer differed from the spared
+GDS (``runs/``, Release 1.4 trial). The steps:
+
+1. Cut. Clear dont_touch on each spare used (a dont_touch instance cannot
+   be connected), and take its inputs off its group's tie net
+   (``spare_gNN_lo``), which is routed again on M2 and M3.
+2. Connect. Join the spare's inputs to the nets that the new logic needs,
+   and hand the old driver's output net to the spare's output. Leave the
+   old cell in place with no load, and set dont_touch on it and on the used
+   spare, so that no later step removes or resizes them.
+3. Flops. A spare flop (``spare_gNN_DFF1``, without dont_touch) takes its
+   clock from the nearest leaf net of its domain's tree and joins that
+   level's scan chain between two chained flops (SI from the flop ahead,
+   the next flop's SI from the spare's output, SE on the scan enable tree).
+   The chain report must then list it, the scan shift simulation must
+   pass, and the checks' count of unused spare flops falls by one.
+4. Route. The stage routes the listed nets with every cell locked, keeps
+   the fill, and makes the final database, extraction and GDS; it fails on
+   a cell moved, added or removed, on an open or a violation, and on a tie
+   wire above M3. The GDS XOR with the spared stream must show no base
+   layer differing.
+5. Sign off with a configuration of the change's own: the level's limits,
+   design description, modes and macros, and a ``[frozen]`` table with the
+   spared DEF as start and ``keep = ["base_layers", "ports", "pins",
+   "outline"]``, naming the spares used in its reason. Then equiv against
+   the new synthesis, rtl, drc, lvs, timing and routing, and compare the
+   new wiring with sign-off's DRC windows (``scripts/drc_windows.py``),
+   since the deck reads only its windows: in the trial they held 72 of 75
+   new polygons at the tile and 74 of 76 at the top.
+
+Each changed net is routed whole again, so a change touches more metal
+than the cuts next to the spare's pins: the trial changed 8 layers at the
+tile (M2 to M5 and V1 to V4) and 4 at the top (M2, M3, V1, V2).
+
 Grades
 ------
 

@@ -158,7 +158,7 @@ trial-slack-tile: $(call flat_liberty,SS) $(call flat_liberty,FF) | $(TILE_TRIAL
 	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,SS,,$(TILE_TRIAL))
 	$(call trial_slack,$(TILE),spared,$(TRIAL_BEFORE)/$(TILE),$(TRIAL_TILE_GATE)/Y,FF,,$(TILE_TRIAL))
 	$(call trial_slack,$(TILE),trial,$(TRIAL_SIGNOFF)/$(TILE),$(TRIAL_TILE_SPARE)/Y,FF,,$(TILE_TRIAL))
-	@if $(MAKE) -f Makefile -f mk/trial.mk --no-print-directory trial-slack-bad > $(TILE_TRIAL)/slack_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory trial-slack-bad > $(TILE_TRIAL)/slack_bad.log 2>&1; then \
 		echo "slack: the old gate's unloaded output was timed"; exit 1; \
 	else \
 		grep 'FAIL' $(TILE_TRIAL)/slack_bad_SS.log; echo "slack: the old gate's unloaded output fails as it must"; \
