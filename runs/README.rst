@@ -419,6 +419,46 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,462 (own cells)
+   * - `release 1.4 <release-1.4.rst>`__, `tile <signoff-1.4-csc_tile.txt>`__, `spare stage <release-1.4-01-spare-stage.rst>`__
+     - tile, 800 MHz
+     - 6cf7551
+     - signed off with the spare pool (record and release runs)
+     - +28.6 (sign-off)
+     - 0
+     - +8.6 FF (sign-off), 615 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,266 (312 spares)
+   * - `release 1.4 <release-1.4.rst>`__, `top <signoff-1.4-begonia_csc.txt>`__, `spare stage <release-1.4-01-spare-stage.rst>`__
+     - top, 800 MHz
+     - 6cf7551
+     - signed off with the spare pool (record and release runs)
+     - +30.6 (sign-off)
+     - 0
+     - +7.5 FF (sign-off), 1,441 hold buffers
+     - 23 edges by 1 track each (release 1.1's route)
+     - 0 (sign-off drc)
+     - 3,485 (own cells, 624 spares)
+   * - `release 1.4 <release-1.4.rst>`__, `tile <signoff-1.4-csc_tile_900.txt>`__, `spare stage <release-1.4-01-spare-stage.rst>`__
+     - tile, 900 MHz
+     - 6cf7551
+     - signed off with the spare pool (record and release runs)
+     - +24.1 (sign-off)
+     - 0
+     - +9.7 FF (sign-off), 707 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,317 (312 spares)
+   * - `release 1.4 <release-1.4.rst>`__, `top <signoff-1.4-begonia_csc_900.txt>`__, `spare stage <release-1.4-01-spare-stage.rst>`__
+     - top, 900 MHz
+     - 6cf7551
+     - signed off with the spare pool (record and release runs)
+     - +35.9 (sign-off)
+     - 0
+     - +5.5 FF (sign-off), 1,252 hold buffers
+     - 15 edges by 1 track each, free tracks left
+     - 0 (sign-off drc)
+     - 3,531 (own cells, 624 spares)
    * - `release 1.4 trial <release-1.4-trial.rst>`_, tile
      - tile, 800 MHz
      - 9262c08
