@@ -23,7 +23,7 @@ TILE_GRADE_INPUTS := $(TILE_FLOW_CONFIG) flow/csc_tile/held_outline.tcl
 TOP_GRADE_INPUTS := $(TOP_FLOW_CONFIG)
 
 # TOP
-# A full layout of rtl/ as it stands, where the 800 MHz grade is release 1.2's ECO on release
+# A full layout of release 1.4's RTL as it stands, where the 800 MHz grade is release 1.2's ECO on release
 # 1.1's layout.
 TOP_START_RTL_DIR :=
 

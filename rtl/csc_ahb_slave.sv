@@ -58,6 +58,8 @@ module csc_ahb_slave (
   logic [31:0] read_data;
   logic [31:0] read_value;
   logic        job_enable_next;
+  logic        drained;
+  logic [7:0]  tile_enable_written;
   logic [7:0]  tile_enable_next;
   logic [11:0] padding_next;
   logic [31:0] status_value;
@@ -103,9 +105,14 @@ module csc_ahb_slave (
   assign hresp = response;
 
   // LIVE CONFIGURATION
-  // hwdata is taken from the pins at the end of the write's data phase
+  // hwdata is taken from the pins at the end of the write's data phase. A CTRL write sets every
+  // TILE_EN bit that it writes as 1, and clears one that it writes as 0 only while the block is
+  // drained at that edge: JOB_EN 0, no configuration round pending, in transfer or in its tail,
+  // and no job in flight. Otherwise the bit keeps its value (interface, section AHB-Lite registers).
+  assign drained = ~job_enable & ~config_busy & compute_idle;
+  assign tile_enable_written = hwdata[15:8] | (tile_enable & {8{~drained}});
   assign job_enable_next = write_ctrl ? hwdata[0] : job_enable;
-  assign tile_enable_next = write_ctrl ? hwdata[15:8] : tile_enable;
+  assign tile_enable_next = write_ctrl ? tile_enable_written : tile_enable;
   assign padding_next = write_pad ? hwdata[11:0] : padding;
 
   always_ff @(posedge hclk) begin

@@ -14,9 +14,16 @@ TOP_RTL := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv $(filter-out $(TOP_SHARED_
 	$(sort $(wildcard rtl/*.sv)))
 TOP_RTL_LIST := $(TOP_BUILD)/synth/rtl.f
 
+# Release 1.5 changes the function of one band file in metal alone, on release 1.4's layouts. Every layout up to
+# release 1.4 builds that file's release 1.4 form, kept in eco/release-1.4/rtl in the place of rtl/'s, and only
+# the metal change stage's synthesis reads rtl/ as it stands (TOP_CHANGE_RTL).
+TOP_RELEASE_RTL_DIR ?= eco/release-1.4/rtl
+TOP_CHANGE_RTL := $(TOP_RTL)
+TOP_RTL := $(foreach file,$(TOP_CHANGE_RTL),$(firstword $(wildcard $(TOP_RELEASE_RTL_DIR)/$(notdir $(file))) $(file)))
+
 # The top's stages build the start of the release 1.2 ECO, which is release 1.1's layout. The band files that the
 # ECO changes are kept in their release 1.1 form in eco/release-1.1/rtl and take the place of rtl/'s in the list.
-# Another grade builds rtl/ as it stands and leaves TOP_START_RTL_DIR empty.
+# Another grade builds release 1.4's RTL as it stands and leaves TOP_START_RTL_DIR empty.
 TOP_START_RTL_DIR ?= eco/release-1.1/rtl
 TOP_NEW_RTL := $(TOP_RTL)
 TOP_RTL := $(if $(TOP_START_RTL_DIR),$(foreach file,$(TOP_NEW_RTL),$(firstword \
