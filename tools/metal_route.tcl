@@ -89,21 +89,74 @@ set changes [cell_changes $block $start]
 if { [llength $changes] > 0 } {
   utl::error FLW 202 "Cells changed by the edit: [join [lrange $changes 0 19] {; }]"
 }
+# With METAL_KEEP_WIRES=1 the changed nets keep their wires: the router trims the wire that led to a
+# pin that left the net, and adds the branches to the pins that joined it. Otherwise every changed
+# net is taken out and routed whole, as release 1.4's trial did.
+set keep_wires [expr { [info exists ::env(METAL_KEEP_WIRES)] && $::env(METAL_KEEP_WIRES) == 1 }]
 set unwired 0
-foreach name $::metal_changed_nets {
+foreach name [expr { $keep_wires ? {} : $::metal_changed_nets }] {
   set wire [[$block findNet $name] getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "Changed nets: [llength $::metal_changed_nets], of which $unwired had wires"
+puts "Changed nets: [llength $::metal_changed_nets], of which $unwired had their wires taken out"
 
 # A tie net that the change cut keeps to the pool's tie layers, so that the next change can cut
 # it next to a pin too.
 set ties [lsearch -all -inline -glob $::metal_changed_nets spare_g*_lo]
 if { [llength $ties] > 0 } {
   set_net_routing -layers $::env(METAL_TIE_LAYERS) [get_nets $ties]
+}
+
+# Nets that the change makes keep to METAL_NEW_LAYERS where it is set (M2-M4), so that the change
+# renews as few masks as it can.
+if { [info exists ::env(METAL_NEW_LAYERS)] && $::env(METAL_NEW_LAYERS) != ""
+     && [info exists ::metal_new_nets] && [llength $::metal_new_nets] > 0 } {
+  set_net_routing -layers $::env(METAL_NEW_LAYERS) [get_nets $::metal_new_nets]
+  puts "New nets on $::env(METAL_NEW_LAYERS): [llength $::metal_new_nets]"
+}
+# A net that gained pins keeps to METAL_GAINED_LAYERS too, where its wire lies within them: a
+# range that its wire leaves would have the router take that wire out. One with wire above the
+# range keeps it, and its new branches take the layers that the router finds.
+proc wire_top_level { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set top 0
+  set walker [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $walker $wire
+  while { [odb::dbWireShapeItr_next $walker $shape] } {
+    if { [odb::dbShape_isVia $shape] } {
+      set layer [[odb::dbShape_getTechVia $shape] getTopLayer]
+    } else {
+      set layer [odb::dbShape_getTechLayer $shape]
+    }
+    set top [expr { max($top, [$layer getRoutingLevel]) }]
+  }
+  odb::delete_dbShape $shape
+  odb::delete_dbWireShapeItr $walker
+  return $top
+}
+if { [info exists ::env(METAL_GAINED_LAYERS)] && $::env(METAL_GAINED_LAYERS) != ""
+     && [info exists ::metal_gained_nets] && [llength $::metal_gained_nets] > 0 } {
+  set range_top [[[ord::get_db_tech] findLayer [lindex [split $::env(METAL_GAINED_LAYERS) -] end]] getRoutingLevel]
+  set held {}
+  set free {}
+  foreach name $::metal_gained_nets {
+    if { [wire_top_level [$block findNet $name]] <= $range_top } {
+      lappend held $name
+    } else {
+      lappend free $name
+    }
+  }
+  if { [llength $held] > 0 } {
+    set_net_routing -layers $::env(METAL_GAINED_LAYERS) [get_nets $held]
+  }
+  puts "Nets that gained pins on $::env(METAL_GAINED_LAYERS): [llength $held]; with wire above it, left free: [lsort $free]"
 }
 
 # ROUTES
