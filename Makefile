@@ -316,6 +316,7 @@ endif
 -include mk/spare_check.mk
 -include mk/gds_cells.mk
 -include mk/trial.mk
+-include mk/metal.mk
 -include mk/handoff.mk
 -include mk/grades.mk
 

@@ -1,7 +1,10 @@
 """Routing of a metal-only change: the nets whose pins or wires differ between two DEFs of one layout.
 
 Fails where a component differs (added, removed, moved, turned, another master or status), where a
-supply net's wiring or a port differs, or where no net differs at all.
+supply net's wiring or a port differs, or where no net differs at all. With --nets-out, each net
+that differs is written with its kind: new (not in the start), whole (none of its start wiring is
+left), branch (it gained pins and keeps some of its wire), cut (it only lost pins, and its wire to
+them was trimmed) or moved (its pins are the start's and the router moved its wire to make way).
 """
 import argparse
 import re
@@ -90,6 +93,7 @@ def main():
     parser.add_argument('--start', required=True, help='DEF before the change')
     parser.add_argument('--built', required=True, help='DEF after the change')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--nets-out', help='file for the nets that differ, one a line with kind and reason')
     args = parser.parse_args()
 
     texts = []
@@ -122,6 +126,7 @@ def main():
     # Signal nets
     start_nets, built_nets = (statements(text, 'NETS') for text in texts)
     changed = []
+    kinds = []
     layers = {}
     for name in sorted(set(start_nets) | set(built_nets)):
         if start_nets.get(name) == built_nets.get(name):
@@ -141,6 +146,17 @@ def main():
         else:
             box_text = '-'
         pins = 'pins changed' if start_pins != built_pins else 'pins kept'
+        if name not in start_nets:
+            kind = 'new'
+        elif start_elements and removed == start_elements:
+            kind = 'whole'
+        elif built_pins - start_pins:
+            kind = 'branch'
+        elif start_pins - built_pins:
+            kind = 'cut'
+        else:
+            kind = 'moved'
+        kinds.append((name, kind, len(added), len(removed), len(start_elements), net_layers))
         changed.append(name)
         lines.append(f'net {name} {pins} added {len(added)} removed {len(removed)} '
                      f'layers {",".join(net_layers) or "-"} box_um {box_text}')
@@ -150,6 +166,23 @@ def main():
     if not changed:
         failures.append('no net differs: the change is missing')
 
+    reasons = {
+        'new': 'a net of the change, routed on its own',
+        'whole': 'routed whole again: none of its start wiring is left',
+        'branch': 'kept its wire; branches added to the pins that joined it',
+        'cut': 'lost pins; its wire to them trimmed, nothing routed',
+        'moved': 'pins kept; the router moved its wire to make way',
+    }
+    if args.nets_out:
+        with open(args.nets_out, 'w') as stream:
+            stream.write('# net kind elements_added elements_removed start_elements layers reason\n')
+            for name, kind, added_count, removed_count, start_count, net_layers in kinds:
+                stream.write(f'{name} {kind} {added_count} {removed_count} {start_count} '
+                             f'{",".join(net_layers) or "-"} {reasons[kind]}\n')
+        counts = {}
+        for entry in kinds:
+            counts[entry[1]] = counts.get(entry[1], 0) + 1
+        lines.append('nets by kind: ' + ', '.join(f'{kind} {counts.get(kind, 0)}' for kind in reasons))
     with open(args.report, 'w') as stream:
         for line in lines + [f'FAIL {failure}' for failure in failures]:
             stream.write(line + '\n')

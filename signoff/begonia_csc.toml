@@ -2,20 +2,19 @@
 include = ["signoff/begonia_csc.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc.json"
 
-# The top is release 1.2's ECO on release 1.1's routed layout (the new RTL's synthesis and the
-# patched layout), with the spare pool added to it as release 1.4's ECO. The pool's frozen check
-# compares with its start, release 1.3's patched top, whose checksums make top-spare-start compares
-# with release 1.3's record; release 1.2's frozen check against release 1.1 stands in that record.
+# Release 1.5's top: the TILE_EN guard made in metal alone (make top-change) on release 1.4's
+# spared top, itself release 1.2's ECO on release 1.1's layout with release 1.4's pool. Equivalence
+# takes the synthesis of rtl/ as it stands. The spared top, which top-change-start compares with
+# release 1.4's record, is the change's start.
 [files]
-synth = "build/begonia_csc/patch/synth/begonia_csc.v"
-def = "build/begonia_csc/spared/begonia_csc.def"
-gds = "build/begonia_csc/spared/begonia_csc.gds"
+synth = "build/begonia_csc/change/synth/begonia_csc.v"
+def = "build/begonia_csc/changed/begonia_csc.def"
+gds = "build/begonia_csc/changed/begonia_csc.gds"
 
 [frozen]
-start = "build/begonia_csc/patched/begonia_csc.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_g*_DFF*"]
-reason = "The pool of spare cells is the only change from the start: the pool's 48 flip-flops are clock pins on no clock tree, each with its clock on its group's tie-low net, and are listed so that they are not taken for added clock tree sinks."
+start = "build/begonia_csc/spared/begonia_csc.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A change of function in metal alone: spare cells of the pool take the TILE_EN guard, their inputs leave their groups' tie nets, and only wires and vias change; no cell is added, removed, moved or resized, fill included, and the clock tree, ports, pins and outline stay as the spared top has them."
 
 [[mode]]
 name = "func"

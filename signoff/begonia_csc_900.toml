@@ -2,18 +2,19 @@
 include = ["signoff/begonia_csc_900.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc_900.json"
 
+# Release 1.5's top: the TILE_EN guard made in metal alone (make top-change) on release 1.4's
+# spared top, the grade's full layout with release 1.4's pool. Equivalence
+# takes the synthesis of rtl/ as it stands. The spared top, which top-change-start compares with
+# release 1.4's record, is the change's start.
 [files]
-synth = "build/900/begonia_csc/synth/begonia_csc.v"
-def = "build/900/begonia_csc/spared/begonia_csc.def"
-gds = "build/900/begonia_csc/spared/begonia_csc.gds"
+synth = "build/900/begonia_csc/change/synth/begonia_csc.v"
+def = "build/900/begonia_csc/changed/begonia_csc.def"
+gds = "build/900/begonia_csc/changed/begonia_csc.gds"
 
-# The spare stage is an ECO on release 1.3's routed layout, its start: every start cell keeps
-# its place, and the pool's cells are the only cells added.
 [frozen]
-start = "build/900/begonia_csc/final/begonia_csc.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_g*_DFF*"]
-reason = "The pool of spare cells is the only change from the start: the pool's 48 flip-flops are clock pins on no clock tree, each with its clock on its group's tie-low net, and are listed so that they are not taken for added clock tree sinks."
+start = "build/900/begonia_csc/spared/begonia_csc.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A change of function in metal alone: spare cells of the pool take the TILE_EN guard, their inputs leave their groups' tie nets, and only wires and vias change; no cell is added, removed, moved or resized, fill included, and the clock tree, ports, pins and outline stay as the spared top has them."
 
 [[mode]]
 name = "func"
