@@ -150,12 +150,15 @@ address, or a write to a read-only register gets the two-cycle ERROR
 response and has no effect. The address phase is taken only while
 ``hready`` is high. ``hrdata`` carries the register in the data phase of an
 OKAY read and is 0 otherwise. A read in the cycle after a write to the same
-register returns the new value.
+register returns the new value, which for CTRL holds the TILE_EN bits as
+the write kept or took them.
 
 =======  ==========  ====  ==============================================
 address  register    kind  fields (reset value)
 =======  ==========  ====  ==============================================
-0x00     CTRL        RW    [0] JOB_EN (0), [15:8] TILE_EN (0xFF)
+0x00     CTRL        RW    [0] JOB_EN (0), [15:8] TILE_EN (0xFF); a
+                           write clears a TILE_EN bit only while the
+                           block is drained (below)
 0x04     PAD         RW    [11:0] slab padding (0)
 0x08     SNAP        RW    write [0] = 1 requests a counter snapshot;
                            reads 0
@@ -170,6 +173,23 @@ address  register    kind  fields (reset value)
 0x20     FILLS       RO    segments committed to a bank
 0x24     CONFLICTS   RO    dispatch cycles lost to a commit (bank conflicts)
 =======  ==========  ====  ==============================================
+
+A write to CTRL takes JOB_EN as written and sets every TILE_EN bit that it
+writes as 1. It clears a TILE_EN bit that it writes as 0 only if the block
+is drained at the ``hclk`` edge that ends the write's data phase, judged on
+the state before the write:
+
+- JOB_EN, as last written, is 0.
+- No configuration round is pending, in transfer or in its two-cycle tail.
+  This is STATUS[1] as it stood before the write. A read in the write's
+  data phase shows bit 1 set, since the write itself starts a round.
+- IDLE is 1, as a read ending its address phase at that edge would show it.
+
+Otherwise the bit keeps its value. A refused clear is silent. The write
+gets OKAY, takes JOB_EN and the bits written as 1, and starts a round like
+any other CTRL write. A zero-wait slave answers a write before ``hwdata``
+arrives, so it cannot answer ERROR. Software that clears TILE_EN bits
+follows the procedure of section Clearing tile enables below.
 
 Bits not listed read 0 and ignore writes. The counters are 32 bits, wrap,
 and are cleared by ``rst_n``. A counter read returns the value of the last
@@ -222,22 +242,30 @@ domain's state.
 Draining the block
 ~~~~~~~~~~~~~~~~~~
 
-Before a compute reset, a change of PAD or TILE_EN, or a fill of segments
-that jobs may read, software drains the block:
+Before a compute reset, a change of PAD, a clear of TILE_EN bits, or a fill
+of segments that jobs may read, software drains the block:
 
 1. Read CTRL and write it back with JOB_EN = 0 and TILE_EN unchanged.
 2. Read STATUS until bit 1 reads 0.
 3. Read STATUS until bit 3 reads 1.
 
 From the read that ends step 3, no job is accepted and none is in flight,
-at every phase of the two clocks. TILE_EN must stay as it was, since a tile
-that is not enabled gets no dispatch, and the jobs queued for it never
-finish (CTRL = 0 would hang step 3). The guarantee rests on the order of two
-crossings. JOB_EN = 0 takes effect at a ``clk`` edge, and the last job can
-be accepted one ``clk`` cycle later. That job shows in IDLE before STATUS[1]
-can read 0 (the round's last three crossings at their fastest, and the
-two-cycle tail), with the margin of the table below whenever every crossing
-is within its bound of one ``clk`` period.
+at every phase of the two clocks. Step 1 keeps TILE_EN as it was, since a
+tile that is not enabled gets no dispatch and the jobs queued for it would
+never finish. A write of CTRL = 0 in mid-traffic does not hang step 3. It
+clears JOB_EN, but its clear of TILE_EN is refused, so the tiles stay
+enabled and the queued jobs finish. On a block that is already drained (a
+drain run twice, or before the first fill) the same write is taken as
+written and disables every tile. The restart must then write the TILE_EN
+bits that it wants together with JOB_EN = 1, since a read-modify-write of
+CTRL would keep them at 0.
+
+The guarantee rests on the order of two crossings. JOB_EN = 0 takes effect
+at a ``clk`` edge, and the last job can be accepted one ``clk`` cycle later.
+That job shows in IDLE before STATUS[1] can read 0 (the round's last three
+crossings at their fastest, and the two-cycle tail), with the margin of the
+table below whenever every crossing is within its bound of one ``clk``
+period.
 
 The figures depend on the grade's ``clk`` period. The specification derives
 each of them (Begonia-CSC specification, section Crossings):
@@ -248,6 +276,7 @@ figure                                      800 MHz   900 MHz
 IDLE lag, least                             6.25 ns   6.11 ns
 IDLE lag, greatest                          12.50 ns  12.22 ns
 IDLE shows ``rst_n``, read ending after     15.00 ns  14.44 ns
+clear of TILE_EN after ``rst_n``, latest    13.75 ns  13.33 ns
 ``job_ready`` low after ``hresetn`` alone   20.00 ns  19.17 ns
 last job of a drain accepted                1.25 ns   1.11 ns
 that job in IDLE, latest                    13.75 ns  13.33 ns
@@ -256,8 +285,44 @@ drain margin                                3.75 ns   3.89 ns
 ==========================================  ========  ========
 
 The last four are counted from the ``clk`` edge at which JOB_EN = 0 takes
-effect, the ``hresetn`` figure from the ``hclk`` edge that ends the reset.
-At 800 MHz that figure is 16 ``clk`` cycles.
+effect, the two ``rst_n`` figures from its assertion, and the ``hresetn``
+figure from the ``hclk`` edge that ends the reset. At 800 MHz that figure is
+16 ``clk`` cycles.
+
+Clearing tile enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A TILE_EN bit can be set at any time, and the write takes it. Software
+clears TILE_EN bits as follows:
+
+1. Drain the block (section Draining the block) and read STATUS until one
+   read shows bit 1 = 0 and bit 3 = 1.
+2. With no CTRL or PAD write since that read, write CTRL with the new
+   TILE_EN. The same write may set JOB_EN = 1 to restart the block.
+3. Read CTRL back. If a bit that was written as 0 reads 1, the clear was
+   refused. Software then goes back to step 1, since the refused write has
+   started a round of its own.
+
+A clear is refused in these cases:
+
+- JOB_EN is 1.
+- A configuration round is pending, in transfer or in its tail. This
+  covers every write after ``hresetn`` until the round that the reset
+  starts has ended with its tail. It covers every write during and after a
+  compute reset, from the time the fabric side has seen the reset (at the
+  latest the time in the table above after ``rst_n`` asserts) until the
+  round after the reset has ended with its tail. It covers every write
+  inside the round of an earlier CTRL or PAD write, from the cycle after
+  that write's data phase, so a retry faster than a round is refused too.
+- IDLE is 0, because a job has been accepted and lacks its result. A result
+  held back by ``res_ready`` low counts.
+
+With JOB_EN = 0 and no round pending, a write whose data phase ends between
+the assertion of ``rst_n`` and the time in the table above can find IDLE
+already showing the reset before the reset has made a round pending, so its
+clear can be taken although jobs were in flight when the reset asserted.
+Those jobs are lost by the reset either way, and whether such a clear is
+taken is free.
 
 Tile ports
 ----------
