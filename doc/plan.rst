@@ -340,6 +340,45 @@ holds a configuration sent after the release, and AHB-Lite answers every
 transfer with OKAY and no effect while ``hresetn`` is low. A transfer in the
 first cycle after either reset ends is served normally.
 
+Tile enables
+~~~~~~~~~~~~
+
+From release 1.5 the band disables a tile only while the block is drained.
+A write to CTRL takes JOB_EN as written and sets every TILE_EN bit that it
+writes as 1. It clears a TILE_EN bit that it writes as 0 only if the state
+before the write, at the ``hclk`` edge that ends the write's data phase, is
+drained:
+
+- JOB_EN, the live ``hclk`` register, is 0.
+- The ``config_busy`` input of ``csc_ahb_slave`` is 0. It is the pending
+  bit, the request and the acknowledge as seen on ``hclk``, and the
+  two-cycle tail behind them, so it is 0 when no configuration round is
+  pending, in transfer or in its tail. It is not STATUS[1] as a read in the
+  write's data phase would show it, since that bit also carries the write
+  itself, which starts a round.
+- IDLE (``compute_idle``, the output of its synchronizer) is 1.
+
+Otherwise the bit keeps its value. Every write gets OKAY and starts a
+round, as before. Setting a bit is never refused, so a block whose tiles
+are all disabled is restarted by a write that sets them, with no job lost.
+Only a clear can strand queued jobs, and only a clear is refused. The CTRL
+read path shows the register's next state, so a read in the write's data
+phase returns the bits as the write kept or took them. A zero-wait slave
+answers the write before ``hwdata`` arrives, so a refused clear cannot be
+answered with ERROR. It is silent, and the interface gives
+the procedure by which software clears tile enables and checks the result
+(Begonia-CSC interface, section Clearing tile enables).
+
+The three terms are sampled together at one edge. Section Crossings shows
+at both grades that together they give the drained state that ends step 3
+of the drain procedure, that ``config_busy`` is 1 from ``hresetn`` until
+the round after it has ended, so that a clear right after ``hresetn`` is
+refused, and that a clear can be taken during a short window after
+``rst_n`` asserts, with its outcome free.
+
+PAD, SNAP, STATUS, the counters, the error responses and every behaviour of
+the compute domain are unchanged by this rule.
+
 Floorplan
 ---------
 
@@ -708,6 +747,93 @@ falls one cycle after that, so the last job is accepted at most
 keeps the 800 MHz figure of release 1.2: 20 ns (16 ``clk`` cycles) at
 800 MHz and 19.17 ns at 900 MHz.
 
+Tile enable guard. At the edge E that ends a CTRL write's data phase, the
+guard (section Tile enables) samples IDLE from the second stage of its
+synchronizer and the slave's ``config_busy``. A STATUS read whose address
+phase ends at E loads the same two signals into its read data register,
+with a CTRL or PAD write in its data phase at E added to bit 1. So the
+guard sees at E what such a read would show, without the write's own
+round, and the drain table holds for it with the guard's edge in place of
+the read. Counted from the ``clk`` edge at which the shadow JOB_EN becomes
+0:
+
+================================================================  ====================  =======  =======
+step                                                              time                  800 MHz  900 MHz
+================================================================  ====================  =======  =======
+last job accepted                                                 Tclk                  1.25     1.11
+that job in IDLE's synchronizer output, latest                    2 Tclk + B + 3 Thclk  11.25    10.83
+``config_busy`` falls (acknowledge release seen, tail), earliest  5 Thclk + 2 Tclk      15.00    14.72
+first guard edge that sees the job in IDLE, latest                2 Tclk + B + 4 Thclk  13.75    13.33
+first guard edge that sees ``config_busy`` 0, earliest            6 Thclk + 2 Tclk      17.50    17.22
+================================================================  ====================  =======  =======
+
+Times are in ns. The last job is in IDLE 2 Thclk - B before
+``config_busy`` can fall, 3.75 ns at 800 MHz and 3.89 ns at 900 MHz, the
+drain's own margin, and the guard's edges keep the same distance. Now let
+the guard see JOB_EN 0, ``config_busy`` 0 and IDLE 1 at E. JOB_EN became 0
+by a CTRL write or by ``hresetn``, and both set the pending bit. Since
+``config_busy`` is 0, a round has started since then and has ended at least
+two ``hclk`` cycles before E. The start copies the live registers after the
+last write, because a write whose data phase ends at the start edge keeps
+the pending bit set for one more round. So the last round carried
+JOB_EN = 0 (after a compute reset it is the round that sends the live
+registers again), the shadow JOB_EN has been 0 since that round's load edge
+at the latest, and no job was accepted later than Tclk after it. E lies at
+least 17.50 ns (17.22 ns) after the load edge, and the last job shows at a
+guard edge from 13.75 ns (13.33 ns) on, so IDLE at E has seen every
+accepted job. After the last acceptance the count only falls, so IDLE 1 at
+E means that no job is in flight, and none can be accepted before a later
+write sets JOB_EN. So the three terms seen together at one edge give the
+drained state that ends step 3 of the drain, at every phase of the clocks
+and at both grades.
+
+Fabric reset at the guard. ``hresetn`` clears JOB_EN and sets the pending
+bit at its first ``hclk`` edge, and AHB-Lite takes no write while it is
+low. No round starts in the two ``hclk`` cycles after the release, the
+pending bit falls only at the edge that raises the request, the request
+falls only once the acknowledge is seen, and the acknowledge seen falls
+last. So ``config_busy`` is 1 without a gap from the reset's first edge
+until the round that the reset starts has ended, and the tail holds it two
+``hclk`` cycles more. The first write after the reset ends its data phase
+while that round has not even started, and its clear is refused. Once the
+round has ended, the argument above holds with that round's load edge,
+after which a compute side that still had JOB_EN = 1 accepts its last job
+within Tclk.
+
+Compute reset at the guard. A compute reset reaches the guard on two
+paths. It sets the idle flip-flop, whose path to IDLE is given above, and
+its status synchronizer holds the pending bit set, which raises
+``config_busy``. Counted from the assertion of ``rst_n``:
+
+=============================================================  ====================  =======  =======
+step                                                           time                  800 MHz  900 MHz
+=============================================================  ====================  =======  =======
+reset at the second flip-flop behind the synchronizer, latest  2 Tclk                2.50     2.22
+compute reset status on ``hclk``, latest                       2 Tclk + B + 3 Thclk  11.25    10.83
+pending bit set, ``config_busy`` 1, latest                     2 Tclk + B + 4 Thclk  13.75    13.33
+first guard edge that sees IDLE show the reset, earliest       2 Tclk + 2 Thclk      7.50     7.22
+first guard edge that sees IDLE show the reset, latest         3 Tclk + B + 4 Thclk  15.00    14.44
+=============================================================  ====================  =======  =======
+
+The synchronizer's asynchronous assertion is taken by the first of the two
+flip-flops at the next ``clk`` edge (at the one after, if the assertion
+comes too close to that edge and the flip-flop resolves to 1), and by the
+second one cycle later, as on IDLE's path above. The reset status then
+crosses as IDLE does: the bound B, one ``hclk`` cycle until the first stage
+samples, one more edge to resolve and one for the second stage. The pending
+bit takes the status at the next edge. A CTRL write whose data phase ends
+at or before that edge still sees ``config_busy`` 0, so a clear can be
+taken up to 13.75 ns at 800 MHz and 13.33 ns at 900 MHz after ``rst_n``
+asserts. If JOB_EN is 0, no round is pending and IDLE already shows the
+reset at the write's edge, the clear is taken although jobs were in flight
+when the reset asserted. Those jobs are lost by the reset whether the clear
+is taken or not, so the outcome of a clear in this window is free. The
+window can also be empty, since IDLE may show the reset only after
+``config_busy`` has risen. A write whose data phase ends later is refused,
+because the pending bit is held while the status shows the reset and
+``config_busy`` stays 1 until the round after the reset has ended, with its
+tail.
+
 Power and IR drop
 -----------------
 
@@ -939,6 +1065,18 @@ Synthesis keeps every register of the RTL (``set_register_policy keep`` and
 ``set_keep_registers`` in the synthesis script), so that equivalence and the
 sign-off RTL check pair them by name.
 
+Release 1.5 changes ``csc_ahb_slave`` alone, for a failing test. The
+bench test ``drain_zero`` writes CTRL = 0 in mid-traffic and then drains,
+as software that stops the block the plain way would. On release 1.4's RTL
+the write disables every tile while jobs wait in the queue, so step 3 of
+the drain never ends and the test times out (``runs/``, Release 1.5, drain
+test). The slave now clears a TILE_EN bit only while the block is drained
+(section Tile enables). PAD, SNAP, STATUS, the counters, the error
+responses, every behaviour of the compute domain and the tiles are
+unchanged. As in release 1.2, ``rtl/`` holds what ships and
+``eco/release-1.4/rtl`` holds release 1.4's form of the changed file, from
+which make rebuilds every earlier layout.
+
 900 MHz grade
 -------------
 
@@ -1025,8 +1163,8 @@ The change is then a constant in a grade package (``csc_pkg`` for 800 MHz,
 and a 900 MHz package that differs from it in that constant alone) listed
 in the grade's design descriptions, since the tile is instanced with no
 parameter override and the top has no parent. It must keep the latency and
-throughput targets and pass the testbench. The grade uses release 1.2's RTL
-unchanged so far.
+throughput targets and pass the testbench. Neither grade has needed an RTL
+change of its own so far, and both build from the same RTL.
 
 Closing figures
 ~~~~~~~~~~~~~~~
@@ -1190,3 +1328,36 @@ stage fails if any of them moved; fill, extraction and the GDS are made
 again. The script that places the pool (``flow/common/spare_pool.tcl``)
 takes a layout and a grid file as its settings, so that a later full layout
 can place the same pool after global placement.
+
+Change in metal alone (release 1.5)
+-----------------------------------
+
+Release 1.5 makes the tile enable guard (section Tile enables) at the top
+of both grades in metal alone, on release 1.4's routed tops with their
+spare pools. The tiles keep release 1.4's layouts and views, and every
+clock, crossing, outline, pin and macro stays as released.
+
+In gates, each TILE_EN bit's next state takes the written bit when a CTRL
+write's data phase ends and either the block is drained or the written bit
+is 1, and keeps the bit's value otherwise. The change enters at the
+register's select or data input, whichever the netlist offers. The drained
+term is formed once from JOB_EN, ``config_busy`` and IDLE and is shared by
+the eight bits. The CTRL read path's TILE_EN bits follow the same next state,
+so that a read right behind a write shows what the write kept or took.
+Synthesis may have merged these selects with JOB_EN's and with the read
+mux, so the edit is written from the netlist as it stands, as a list of
+spares used, pins cut from their tie nets and pins joined, with gates of
+the spare groups nearest the register.
+
+- No cell is added, removed, moved or resized, fill included. A gate that
+  loses its loads stays in place on its nets.
+- Only metal and via masks change. The changed nets route on the metal
+  layers alone, on the lowest that close.
+- Nothing can be resized or buffered, so the groups are chosen against
+  release 1.4's setup slack at SS on the paths into the TILE_EN registers
+  and the read data register at both grades, and hold at FF is read on
+  every net that is routed again.
+
+The spares used, the nets routed again, the masks that change and the
+timing before and after are given in the change's record (``runs/``,
+Release 1.5, metal change) and in the README.
