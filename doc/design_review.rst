@@ -11,7 +11,13 @@ equivalence checks, and gave ECO-1 to ECO-5. The plan of a 900 MHz grade (the sa
 closed afresh beside the 800 MHz grade) was read against the testbench, the design descriptions, the
 constraints, sign-off's level and lock rules and release 1.2's records, and gave SG-1 to SG-5. The plan of a pool
 of spare cells at both levels of both grades (release 1.4) was read against the project's own checks, sign-off's
-frozen check and the tile's views, and gave SP-1 to SP-5. The last column
+frozen check and the tile's views, and gave SP-1 to SP-5. The plan of
+release 1.5 (a write to CTRL clears a TILE_EN bit only while the block is
+drained, made in metal alone at the top of both grades with the top's spare
+pool) was read against the released interface, the band's register,
+configuration crossing, control and dispatch RTL and the spare pool, in
+ordinary operation, at resets and against the timing and pool budgets, and
+gave MO-1 to MO-4. The last column
 names the bench run (``+test=NAME``), assertion or flow run that covers the case, and says where that is still
 open.
 
@@ -378,6 +384,74 @@ open.
      - the spared tile's views report (6,186 registers and a mean of
        159.2 ps at SS, as release 1.3's), ``make tile-budgets`` on the
        spared views
+   * - MO-1
+     - With one guard on the whole TILE_EN field, a write of CTRL = 0 on a
+       block that is already drained (a drain run twice, or before the
+       first fill) clears TILE_EN. The restart by read-modify-write writes
+       0x0001, jobs queue with no eligible tile, and every later write of
+       TILE_EN is refused, because JOB_EN is 1 and IDLE stays 0. Only a
+       reset frees the block, where release 1.4 resumed on a write of
+       0xFF01.
+     - serious
+     - The guard acts per bit. A write always sets the TILE_EN bits that it
+       writes as 1 and clears one only while the block is drained, so a
+       stranded block is restarted by a write that sets tiles, with no job
+       lost. Step 1 of the drain stays a read-modify-write. The change
+       takes about 18 spare gates instead of four, and since a change in
+       metal alone can neither resize nor buffer, the present setup slack
+       of ``hwdata``'s paths into the TILE_EN registers is read first at
+       both grades.
+     - ``drain_zero`` (CTRL = 0 in mid-traffic at each phase of the two
+       clocks, then a drain that must end), ``tile_guard`` (a set taken in
+       mid-traffic), ``guard_resets`` (drain, drain, then a restart that
+       sets the tiles again); the bench's assertion on every TILE_EN clear
+       and its bad copy without the IDLE term (``make guard-bad``); the
+       change's setup at SS on the ``hwdata`` paths at both grades
+       (``runs/``, Release 1.5, metal change)
+   * - MO-2
+     - A clear is refused silently in common sequences: PAD then CTRL
+       inside one round (jobs go to tiles that software meant to disable),
+       a clear right after ``hresetn`` or during a compute reset, and a
+       retry loop faster than a round, since every CTRL write starts
+       another round.
+     - moderate
+     - A zero-wait slave cannot see ``hwdata`` in time to answer ERROR, so
+       the refusal stays silent. The interface gives the software
+       procedure: clear TILE_EN bits only after a STATUS read showing
+       bit 1 = 0 and bit 3 = 1 with no CTRL or PAD write since, then read
+       CTRL back (interface, section Clearing tile enables).
+     - ``tile_guard`` (each refusal reason, a clear taken when drained, PAD
+       then CTRL inside one round, the first and last cycle of each
+       condition, a read right behind each write), ``guard_resets`` (a
+       clear right after ``hresetn``); the interface's procedure
+   * - MO-3
+     - ``config_busy`` rises some 13.75 ns (800 MHz) or 13.33 ns (900 MHz)
+       after ``rst_n`` asserts, so a clear written in that window on a block
+       with jobs in flight can be taken, and the bench's assertion fails
+       unless its count of jobs in flight restarts at ``rst_n``.
+     - minor
+     - The specification gives the window with its outcome free, since the
+       jobs are lost by the reset (section Crossings). The bench places its
+       refusal writes after the bound and restarts its count when ``rst_n``
+       asserts.
+     - ``guard_resets`` (clears around ``hresetn`` and ``rst_n``, before
+       and after the bound, and both resets at their minimum length); the
+       bench's assertion running through both resets
+   * - MO-4
+     - The trial's routing stage takes out and routes again the whole wire
+       of every changed net, so the multi-load nets that the guard taps
+       change along their length, more masks change than the plan aims at,
+       and hold moves on paths that repair left a few ps above their bar,
+       which a metal-only change cannot repair.
+     - minor
+     - The stage adds only the new branches of nets that gain loads and
+       cuts tie nets next to the spare pins where the router allows. Its
+       record lists each net routed whole and why, and hold at FF is read
+       on every rerouted net.
+     - the change's record (``runs/``, Release 1.5, metal change: the nets
+       routed whole, the masks from the XOR against release 1.4's GDS,
+       hold at FF on every rerouted net); sign-off's hold at FF at
+       ``begonia_csc`` and ``begonia_csc_900``
 
 The review left two points to the design. Groups placed by cell area do not
 reach into the band's 6 um memory channels: the grid's points fall in the
