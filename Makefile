@@ -281,7 +281,8 @@ own-checks:
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
 # which hashes the views once they exist. The 800 MHz top is release 1.2's ECO on the rebuilt
 # start, another grade's top a layout of its own. Each level's layout of release 1.3 is then the
-# start of its spare stage (mk/spare.mk), whose layouts are signed off.
+# start of its spare stage (mk/spare.mk). The spared tile is signed off, and the spared top is the
+# start of the metal change stage (mk/metal.mk), whose top is signed off.
 SIGNOFF_NAMES ?= csc_tile begonia_csc
 ifeq ($(GRADE),800)
 LAYOUT_TOP_GOALS := top-start-check top-patch-final top-views
@@ -292,6 +293,7 @@ endif
 layouts:
 	$(MAKE) --no-print-directory tile-final tile-views tile-spare-views GRADE=$(GRADE)
 	$(MAKE) --no-print-directory $(LAYOUT_TOP_GOALS) top-spare top-spare-views GRADE=$(GRADE)
+	$(MAKE) --no-print-directory top-change-synth top-change top-change-views GRADE=$(GRADE)
 
 grade-signoff: layouts
 	$(foreach name,$(SIGNOFF_NAMES),signoff run signoff/$(name).toml $(SIGNOFF_FLAGS) &&) true

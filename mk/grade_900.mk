@@ -33,7 +33,7 @@ TOP_START_RTL_DIR :=
 SIGNOFF_NAMES := csc_tile_900 begonia_csc_900
 TILE_SIGNOFF := build/signoff/csc_tile_900
 TOP_SIGNOFF := build/signoff/begonia_csc_900
-TOP_FINAL_DEF := $(BUILD)/begonia_csc/spared/begonia_csc.def
+TOP_FINAL_DEF := $(BUILD)/begonia_csc/changed/begonia_csc.def
 FLAT_SDC_STEM := begonia_csc_900
 BUDGET_SDC := constraints/begonia_csc_900.sdc
 TILE_BUDGETS := constraints/grade_900.sdc
@@ -41,7 +41,7 @@ TILE_BUDGETS := constraints/grade_900.sdc
 # OWN CHECKS
 # The simulations run at the grade's compute period, the latency and clock gate runs from the
 # grade's design description. Their bench logs, and the four-state reset run's, must show that
-# period. The top's scan run reads the spare stage's layout, as at 800 MHz, and the targets take
+# period. The top's scan run reads the changed top, as at 800 MHz, and the targets take
 # the grade's utilization and hold buffer limits.
 GRADE_PERIOD_NS := 1.111
 LATENCY_DESIGN := designs/begonia_csc_900.json
@@ -52,13 +52,13 @@ GATES_BAD_RUN := +test=ahb +seed=4 +period_ns=$(GRADE_PERIOD_NS)
 GATES_PERIOD_NS := $(GRADE_PERIOD_NS)
 RESET_XCHECK_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS)
 RESET_XCHECK_PERIOD_NS := $(GRADE_PERIOD_NS)
-TOP_SCAN_STAGE := top-spare
-TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/spared/begonia_csc.v
-TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/spared/scan_chains.rpt
+TOP_SCAN_STAGE := top-change
+TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/changed/begonia_csc.v
+TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/changed/scan_chains.rpt
 TARGETS_LIMITS := --max-utilization 65 --max-hold-buffers 1500
 
 # PICTURES
-TOP_PICTURE_GDS := $(BUILD)/begonia_csc/spared/begonia_csc.gds
+TOP_PICTURE_GDS := $(BUILD)/begonia_csc/changed/begonia_csc.gds
 TOP_PICTURE := runs/layout-begonia_csc_900.png
 TILE_PICTURE := runs/layout-csc_tile_900.png
 

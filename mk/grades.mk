@@ -1,38 +1,38 @@
 # RELEASE RECORD
 # A build of either grade must equal the release's record: both levels' netlists, DEFs and parasitics
 # by their checksums, the GDS streams by theirs with the dates zeroed, and their figures. The record
-# keys each level by its sign-off name, so it holds both grades. Release 1.4's layouts are the spare
-# stage's (mk/spare.mk); the starts of that stage, release 1.3's layouts, are compared with an
-# earlier release's record by release-check-start (START_RECORD=eco/release-1.2/record.txt compares
-# an 800 MHz build's starts with release 1.2).
-RELEASE_RECORD ?= eco/release-1.4/record.txt
-START_RECORD ?= $(SPARE_START_RECORD)
+# keys each level by its sign-off name, so it holds both grades. Release 1.5's layouts are release
+# 1.4's spared tile and the metal change stage's top (mk/metal.mk); release-check-start compares the
+# change's start, release 1.4's layouts, with release 1.4's record (START_RECORD names another).
+RELEASE_RECORD ?= eco/release-1.5/record.txt
+START_RECORD ?= $(CHANGE_START_RECORD)
 RELEASE_SOURCE ?= a clean build of commit $(shell git rev-parse --short HEAD)
 
-release_levels = --level $(SPARE_TILE_NAME) $(TILE_SPARED)/$(TILE).v $(TILE_SPARED)/$(TILE).def \
-		$(TILE_SPARE_RESULTS)/6_final.spef $(TILE_SPARED)/$(TILE).gds $(TILE_BUILD)/reports/spare_final_summary.rpt \
-	--level $(SPARE_TOP_NAME) $(TOP_SPARED)/$(TOP).v $(TOP_SPARED)/$(TOP).def \
-		$(TOP_SPARE_RESULTS)/6_final.spef $(TOP_SPARED)/$(TOP).gds $(TOP_BUILD)/reports/spare_final_summary.rpt
-start_levels = --level $(SPARE_TILE_NAME) $(SPARE_TILE_START_FILES) --level $(SPARE_TOP_NAME) $(SPARE_TOP_START_FILES)
+tile_release_level = --level $(SPARE_TILE_NAME) $(TILE_SPARED)/$(TILE).v $(TILE_SPARED)/$(TILE).def \
+		$(TILE_SPARE_RESULTS)/6_final.spef $(TILE_SPARED)/$(TILE).gds $(TILE_BUILD)/reports/spare_final_summary.rpt
+release_levels = $(tile_release_level) \
+	--level $(SPARE_TOP_NAME) $(TOP_CHANGED)/$(TOP).v $(TOP_CHANGED)/$(TOP).def \
+		$(TOP_CHANGE_RESULTS)/6_final.spef $(TOP_CHANGED)/$(TOP).gds $(TOP_BUILD)/reports/change_final_summary.rpt
+start_levels = $(tile_release_level) --level $(SPARE_TOP_NAME) $(TOP_CHANGE_START_FILES)
 
-release-check: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
+release-check: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels)
 
-release-check-start: $(TILE_FINAL_STAMP) $(SPARE_TOP_START_STAMP)
+release-check-start: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	python3 scripts/release_check.py --record $(START_RECORD) $(start_levels)
 
 # Writes the grade's levels into the record, keeping the other grade's.
-release-record: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
+release-record: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	mkdir -p $(dir $(RELEASE_RECORD))
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
-release-check-bad: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
+release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	mkdir -p $(BUILD)/release-bad
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
-		$(TOP_SPARED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
+		$(TOP_CHANGED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
-		$(subst $(TOP_SPARED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
+		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
 		> $(BUILD)/release-bad/release_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/release-bad/release_check.log; then \
 		echo "release check: the moved cell was not caught as a difference"; exit 1; \
 	else \

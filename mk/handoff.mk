@@ -28,9 +28,10 @@ TOP_HANDOFF_SETTINGS := NUM_CORES=$(HANDOFF_THREADS) \
 TILE_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TILE_FUNC_SDC))
 TOP_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TOP_FUNC_SDC))
 
-# The stages whose final layout is each level's hand-off: the spare stage's at both grades
-# (mk/spare.mk, under the prefixes SPARETILE and SPARETOP).
-HANDOFF_TOP_STAGES ?= SPARETOP
+# The stages whose final layout is each level's hand-off at both grades: the spare stage's tile
+# (mk/spare.mk, under the prefix SPARETILE) and the metal change stage's top (mk/metal.mk, under
+# the prefix CHANGETOP).
+HANDOFF_TOP_STAGES ?= CHANGETOP
 
 # A flat timing log counts only if it is there and passed.
 handoff_flat_check = @grep -q '^FLAT .* PASS$$' $(1) || { echo "$(1): missing, or flat timing did not pass"; exit 1; }
@@ -134,8 +135,8 @@ $($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_SPARE_VIEWS)/$(TILE)_%.lib | $(TILE_SPA
 	cp $< $@
 
 # TOP
-# The top's hand-off is the spare stage's layout, whose stages and flow variant the level template
-# reads under the prefix SPARETOP. The top adds the bump list and the feed points, which the ECOs
+# The top's hand-off is the metal change stage's layout, whose stages and flow variant the level
+# template reads under the prefix CHANGETOP. The top adds the bump list and the feed points, which the ECOs
 # leave as they are. Its abstract comes from the script of top-views, written straight into the
 # hand-off folder.
 TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
