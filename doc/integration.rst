@@ -218,8 +218,16 @@ AHB-Lite
   its result transferred. STATUS[1] now stays set for two ``hclk`` cycles
   after each configuration round.
 
-Before a compute reset, a change of PAD or TILE_EN, or a fill of segments
-that jobs may read, software drains the block:
+- Release 1.5 changes how a CTRL write takes TILE_EN. It sets every
+  TILE_EN bit that it writes as 1, always, and clears a bit that it writes
+  as 0 only while the block is drained at the ``hclk`` edge that ends its
+  data phase: JOB_EN 0, no configuration round pending, in transfer or in
+  its two-cycle tail, and IDLE 1. Otherwise the bit keeps its value, the
+  write still gets OKAY and starts a round, and nothing says that the clear
+  was refused (Begonia-CSC interface, section AHB-Lite registers).
+
+Before a compute reset, a change of PAD, a clear of TILE_EN bits, or a fill
+of segments that jobs may read, software drains the block:
 
 1. Read CTRL and write it back with JOB_EN = 0 and TILE_EN unchanged.
 2. Read STATUS until bit 1 reads 0.
@@ -228,9 +236,21 @@ that jobs may read, software drains the block:
 From the read that ends step 3 no job is accepted and none is in flight,
 whatever the phase between ``clk`` and ``hclk``. The traversal unit must
 also take the results, since a result held by ``res_ready`` low keeps IDLE
-at 0. Writing CTRL = 0 instead clears TILE_EN too, so the queued jobs are
-never dispatched and step 3 never ends. Software sets JOB_EN again when it
-is done (Begonia-CSC interface, section Draining the block).
+at 0. Step 1 stays a read-modify-write. From release 1.5 a write of
+CTRL = 0 in mid-traffic no longer hangs step 3: its clear of TILE_EN is
+refused and the queued jobs finish. On a block that is already drained (a
+drain run twice, or before the first fill) the same write disables every
+tile, so the restart writes the TILE_EN bits that it wants together with
+JOB_EN = 1 rather than reading CTRL back. Releases up to 1.4 take any
+write of TILE_EN, and there CTRL = 0 in mid-traffic strands the queued jobs.
+
+To disable tiles, software drains the block, reads STATUS until one read
+shows bit 1 = 0 and bit 3 = 1, writes CTRL with the new TILE_EN and no
+other CTRL or PAD write in between, and reads CTRL back. A bit written as 0
+that reads 1 was refused: the write came inside a round, after a reset,
+with JOB_EN 1 or with a job in flight, and software drains and tries again
+(Begonia-CSC interface, section Clearing tile enables). Setting bits needs
+no drain.
 
 Port timing
 -----------
