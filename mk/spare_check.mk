@@ -12,17 +12,18 @@ SPARE_TILE_SHARE_MAX := 0.5
 SPARE_TOP_SHARE_MAX := none
 
 # Runs both parts on one layout into folder $(1): $(2) the level's flow make, $(3) database, $(4) SDC,
-# $(5) DEF, $(6) netlist, $(7) chain report, $(8) grid, $(9) coverage bar, $(10) area share bar.
-# Each part's exit code is kept beside its log.
+# $(5) DEF, $(6) netlist, $(7) chain report, $(8) grid, $(9) coverage bar, $(10) area share bar,
+# and optionally $(11) a change's list of the spares that it uses, which are then checked as used
+# and the others as the pool. Each part's exit code is kept beside its log.
 define spare_check_run
 	rm -rf $(1)
 	mkdir -p $(1)
 	SPARE_CHECK_ODB=$(abspath $(3)) SPARE_CHECK_SDC=$(abspath $(4)) SPARE_GRID=$(abspath $(8)) \
-	SPARE_RADIUS_UM=$(strip $(9)) SPARE_SHARE_MAX=$(strip $(10)) \
+	SPARE_RADIUS_UM=$(strip $(9)) SPARE_SHARE_MAX=$(strip $(10)) SPARE_USED=$(if $(strip $(11)),$(abspath $(11))) \
 		$(2) NUM_CORES=$(SPARE_CHECK_THREADS) run RUN_SCRIPT=$(abspath flow/common/spare_check.tcl) \
 		RUN_LOG_NAME_STEM=spare_check > $(1)/database.log 2>&1; echo $$? > $(1)/database.exit
 	python3 scripts/spare_check.py --def $(5) --netlist $(6) --chains $(7) --grid $(8) \
-		> $(1)/layout.log 2>&1; echo $$? > $(1)/layout.exit
+		$(if $(strip $(11)),--used $(strip $(11))) > $(1)/layout.log 2>&1; echo $$? > $(1)/layout.exit
 endef
 
 # Prints the figures and results of folder $(1) under name $(2), and fails unless both parts passed.

@@ -127,6 +127,10 @@ def read_netlist(path):
     net_pins = {}
     for statement in body.group(1).split(";"):
         statement = statement.strip()
+        port = re.match(r"(output|inout)\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)", statement)
+        if port:
+            # A port counts as a load of its net, whatever bit of it the net is
+            net_pins[f"port {port.group(2)}"] = 1
         if not statement or re.match(r"(input|output|inout|wire|assign)\b", statement):
             continue
         match = re.match(r"([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*)\)$", statement, re.S)
@@ -140,6 +144,30 @@ def read_netlist(path):
     return instances, net_pins
 
 
+def net_loaded(net, net_pins):
+    """Whether a driven net reaches another pin or a port of the module."""
+    base = re.sub(r"\[\d+\]$", "", net.split()[0])
+    return net_pins.get(net, 0) > 1 or f"port {net}" in net_pins or f"port {base}" in net_pins
+
+
+# USED SPARES
+# A change's list: one spare a line, '#' starting a comment.
+def read_used(path):
+    names = []
+    faults = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        if len(text.split()) != 1 or not SPARE.match(text):
+            faults.append(f"line {number} {line.strip()!r} names no spare")
+        elif text in names:
+            faults.append(f"line {number}: {text} listed again")
+        else:
+            names.append(text)
+    return names, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -147,6 +175,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain report: chain and flop a line")
     parser.add_argument("--grid", required=True)
     parser.add_argument("--tie-layers", default="M1 V1 M2 V2 M3", help="layers that tie wires and vias may use")
+    parser.add_argument("--used", help="a change's list of the spares that it uses; the others are checked as the pool")
     args = parser.parse_args()
 
     result = Result()
@@ -160,6 +189,7 @@ def main():
         components, def_vias, ties = read_def(args.def_path)
         instances, net_pins = read_netlist(args.netlist)
         chain_lines = open(args.chains).read().splitlines()
+        used, list_faults = read_used(args.used) if args.used else ([], [])
     except (OSError, ValueError) as error:
         result.check("inputs", False, str(error))
         print(f"spare check: {result.passed} passed, {result.failed} failed")
@@ -183,16 +213,23 @@ def main():
                  f"{sorted(set(in_def) ^ set(in_netlist))[:3]}")
     fixed = [f"{name} {status}" for name, (_, status) in sorted(components.items()) if status != "FIXED"]
     result.check("fixed", bool(components) and not fixed, f"{len(fixed)} spares not FIXED in the DEF {fixed[:5]}")
+    if args.used:
+        unknown = [name for name in used if name not in in_def or name not in instances]
+        result.check("used list", not list_faults and not unknown,
+                     f"{len(used)} spares listed in {args.used}; {len(list_faults)} faults {list_faults[:4]}, "
+                     f"not in the layout {unknown[:4]}")
 
     # NETLIST CONNECTIONS
     # Every input pin of the master on the group's tie net, every output unloaded (no net, or a net
     # with no other pin), and the tie-low output on the tie net, which no other cell reaches.
     off_tie = []
     loaded = []
+    strayed = []
     for name in in_netlist:
         spare = SPARE.match(name)
-        if not spare:
+        if not spare or name in used:
             continue
+        faults = len(off_tie) + len(loaded)
         master, connections = instances[name]
         tie = f"spare_g{spare.group(1)}_lo"
         pins = cell_pins.get(master)
@@ -210,6 +247,8 @@ def main():
         for pin in connections:
             if pin not in pins:
                 off_tie.append(f"{name}/{pin} is no pin of {master}")
+        if len(off_tie) + len(loaded) > faults:
+            strayed.append(name)
     strangers = sorted(f"{name} on {net}" for name, (_, connections) in instances.items()
                        for net in connections.values()
                        if TIE_NET.match(net) and not (SPARE.match(name) and
@@ -219,6 +258,41 @@ def main():
                  f"{len(strangers)} other cells on tie nets {strangers[:3]}")
     result.check("outputs unloaded", bool(in_netlist) and not loaded,
                  f"{len(loaded)} spare outputs loaded or tie-low outputs off their net {loaded[:4]}")
+
+    # SPARES IN USE
+    # A listed spare has every input connected and none on a pool tie net, and its output drives a
+    # load; a listed flip-flop is on a scan chain. An unlisted spare that left the pool's state is a
+    # used spare missing from the list.
+    chained_names = {line.split()[1].replace("\\", "") for line in chain_lines if re.match(r"^\d+ \S+$", line)}
+    if args.used:
+        faults = []
+        for name in used:
+            if name not in instances:
+                continue
+            master, connections = instances[name]
+            pins = cell_pins.get(master)
+            if pins is None:
+                faults.append(f"{name}: no LEF cell {master}")
+                continue
+            outputs = 0
+            for pin, direction in sorted(pins.items()):
+                net = connections.get(pin, "")
+                if direction == "INPUT" and not net:
+                    faults.append(f"{name}/{pin} unconnected")
+                elif direction == "INPUT" and TIE_NET.match(net):
+                    faults.append(f"{name}/{pin} on tie net {net}")
+                elif direction == "OUTPUT" and net and TIE_NET.match(net):
+                    faults.append(f"{name}/{pin} drives tie net {net}")
+                elif direction == "OUTPUT" and net and net_loaded(net, net_pins):
+                    outputs += 1
+            if not outputs:
+                faults.append(f"{name} drives no load")
+            if SPARE.match(name).group(2) == "DFF" and name not in chained_names:
+                faults.append(f"{name} on no scan chain")
+        result.check("used spares", not faults,
+                     f"{len(used)} listed spares off the tie nets and loaded; {len(faults)} faults {faults[:4]}")
+        result.check("unlisted used spares", not strayed,
+                     f"{len(strayed)} spares off the pool's state but not in the list {strayed[:4]}")
 
     # TIE WIRES
     # Every wire and via of the tie nets on the allowed layers.
@@ -247,7 +321,8 @@ def main():
     # SCAN CHAINS
     unparsed = [line for line in chain_lines if not re.match(r"^\d+ \S+$", line)]
     chained = [line.split()[1] for line in chain_lines if re.match(r"^\d+ \S+$", line)]
-    on_chains = [flop for flop in chained if flop.replace("\\", "").startswith("spare_")]
+    on_chains = [flop for flop in chained if flop.replace("\\", "").startswith("spare_")
+                 and flop.replace("\\", "") not in used]
     result.check("scan chains", bool(chained) and not unparsed and not on_chains,
                  f"{len(chained)} flops on chains, {len(on_chains)} spares among them {on_chains[:3]}, "
                  f"{len(unparsed)} unparsed lines {unparsed[:2]}")

@@ -4,6 +4,8 @@
 #   SPARE_GRID                         the level's grid file: group number and point in um a line
 #   SPARE_RADIUS_UM                    coverage bar, x plus y from a logic cell
 #   SPARE_SHARE_MAX                    the pool's largest share of the core in percent, or none
+#   SPARE_USED                         optional: a change's list of the spares that it uses, one name a
+#                                      line, '#' starting a comment
 # Each check prints a PASS or FAIL line, and the script exits 1 on any failure.
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -136,6 +138,53 @@ check "groups" [expr { [llength $grid_groups] > 0 && [llength $missing] == 0 && 
   "[llength $pool_groups] groups against [llength $grid_groups] grid points; missing {$missing}, not in\
   the grid {$extra}, names of no group {[join [lrange $odd_names 0 4] {; }]}"
 
+# USED SPARES
+# With a change's list, the listed spares are checked as used and the others as the pool. Without
+# one, every spare is checked as the pool.
+set listing [expr { [info exists ::env(SPARE_USED)] && [string trim $::env(SPARE_USED)] != "" }]
+set listed [dict create]
+set used {}
+set unused $spares
+if { $listing } {
+  set list_faults {}
+  if { ![file readable $::env(SPARE_USED)] } {
+    lappend list_faults "cannot read $::env(SPARE_USED)"
+  } else {
+    set stream [open $::env(SPARE_USED)]
+    set line_number 0
+    while { [gets $stream line] >= 0 } {
+      incr line_number
+      set text [string trim [lindex [split $line #] 0]]
+      if { $text == "" } {
+        continue
+      }
+      if { ![regexp {^\S+$} $text] || ![info exists group_of($text)] } {
+        lappend list_faults "line $line_number '[string trim $line]' names no spare of the pool"
+      } elseif { [dict exists $listed $text] } {
+        lappend list_faults "line $line_number: $text listed again"
+      } else {
+        dict set listed $text $line_number
+      }
+    }
+    close $stream
+  }
+  set unused {}
+  foreach inst $spares {
+    if { [dict exists $listed [$inst getName]] } {
+      lappend used $inst
+    } else {
+      lappend unused $inst
+    }
+  }
+  check "used list" [expr { [llength $list_faults] == 0 }] \
+    "[dict size $listed] spares listed in $::env(SPARE_USED); [llength $list_faults] faults\
+    {[join [lrange $list_faults 0 4] {; }]}"
+}
+set unused_names [dict create]
+foreach inst $unused {
+  dict set unused_names [$inst getName] 1
+}
+
 # CELLS BY FUNCTION
 # Each group holds exactly the cells of the table, numbered from 1, on the masters of the table.
 # The flip-flop's master must also be a scan flop master of the level's own registers.
@@ -193,9 +242,11 @@ check "masters" [expr { [llength $spares] > 0 && [llength $wrong_masters] == 0 }
 set off_tie {}
 set wrong_nets {}
 set loaded_outputs {}
-foreach inst $spares {
+set strayed {}
+foreach inst $unused {
   set name [$inst getName]
   set tie spare_g$group_of($name)_lo
+  set before [expr { [llength $off_tie] + [llength $wrong_nets] + [llength $loaded_outputs] }]
   foreach term [$inst getITerms] {
     set mterm [$term getMTerm]
     if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
@@ -217,6 +268,9 @@ foreach inst $spares {
         lappend loaded_outputs "$name/[$mterm getName] on [$net getName]"
       }
     }
+  }
+  if { [llength $off_tie] + [llength $wrong_nets] + [llength $loaded_outputs] > $before } {
+    lappend strayed $name
   }
 }
 foreach number $pool_groups {
@@ -249,6 +303,53 @@ check "tie nets" [expr { [llength $pool_groups] > 0 && [llength $wrong_nets] == 
 check "outputs unloaded" [expr { [llength $spares] > 0 && [llength $loaded_outputs] == 0 }] \
   "[llength $loaded_outputs] spare outputs with loads, the tie-high cells' among them {[join [lrange $loaded_outputs 0 4] {; }]}"
 
+# SPARES IN USE
+# A listed spare has every input connected and none on a pool tie net, and its output drives a
+# load; a listed flip-flop is clocked. An unlisted spare that left the pool's state is a used
+# spare missing from the list.
+if { $listing } {
+  set use_faults {}
+  foreach inst $used {
+    set name [$inst getName]
+    set loaded 0
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      set net [$term getNet]
+      set pin $name/[$mterm getName]
+      if { [$mterm getIoType] == "INPUT" } {
+        if { $net == "NULL" } {
+          lappend use_faults "$pin unconnected"
+        } elseif { [string match spare_g*_lo [$net getName]] } {
+          lappend use_faults "$pin on tie net [$net getName]"
+        }
+      } elseif { $net != "NULL" } {
+        if { [string match spare_g*_lo [$net getName]] } {
+          lappend use_faults "$pin drives tie net [$net getName]"
+        } elseif { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+          set loaded 1
+        }
+      }
+    }
+    if { !$loaded } {
+      lappend use_faults "$name drives no load"
+    }
+    if { $function_of($name) == "DFF" } {
+      set clock_pin [get_pins -quiet $name/CLK]
+      if { $clock_pin == "" || [get_property $clock_pin clocks] == "" } {
+        lappend use_faults "$name/CLK reached by no clock"
+      }
+    }
+  }
+  check "used spares" [expr { [llength $used] == [dict size $listed] && [llength $use_faults] == 0 }] \
+    "[llength $used] listed spares off the tie nets and loaded; [llength $use_faults] faults\
+    {[join [lrange $use_faults 0 4] {; }]}"
+  check "unlisted used spares" [expr { [llength $strayed] == 0 }] \
+    "[llength $strayed] spares off the pool's state but not in the list {[join [lrange $strayed 0 4] {; }]}"
+}
+
 # PLACEMENT STATUS AND DONT_TOUCH
 # FIXED in the DEF is FIRM in the database. Gates and tie cells carry dont_touch, flip-flops not.
 set not_fixed {}
@@ -273,7 +374,7 @@ check "dont_touch" [expr { [llength $spares] > 0 && [llength $wrong_touch] == 0 
 # registers that no clock reaches are exactly the pool's flip-flops.
 set clocked_pins {}
 set on_clock_nets {}
-foreach inst $spares {
+foreach inst $unused {
   foreach term [$inst getITerms] {
     if { [[$term getMTerm] getSigType] in {POWER GROUND} } {
       continue
@@ -301,7 +402,9 @@ foreach pin [all_registers -clock_pins] {
 set pool_flops {}
 if { [info exists of_function(DFF)] } {
   foreach inst $of_function(DFF) {
-    lappend pool_flops [$inst getName]/CLK
+    if { [dict exists $unused_names [$inst getName]] } {
+      lappend pool_flops [$inst getName]/CLK
+    }
   }
 }
 set strays [missing_from $unclocked $pool_flops]
@@ -341,7 +444,9 @@ if { $core_area <= 0 } {
 # COVERAGE
 # The largest distance, x plus y between centres, from a placed logic cell to the nearest spare of
 # each function and to the nearest group centre (the centre of its cells' bounding box). Logic
-# cells are the placed standard cells but fill, decap, taps and the pool.
+# cells are the placed standard cells but fill, decap, taps and the pool. With a change's list,
+# the spares that it uses count as logic cells, and targets and centres are taken over the
+# spares that remain unused.
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
@@ -350,31 +455,42 @@ set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$inst getPlacementStatus] in {NONE UNPLACED} || [$master isBlock] || [$master isFiller] \
-    || [$inst isEndCap] || [string match spare_* [$inst getName]] \
+    || [$inst isEndCap] || ([string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]) \
     || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]] || ![$master isCore] } {
     continue
   }
   lappend logic [centre $inst]
 }
-set group_centres {}
-set furthest_from_point 0.0
-foreach number $pool_groups {
+proc box_centre { insts } {
   set x0 1e30
   set y0 1e30
   set x1 -1e30
   set y1 -1e30
-  foreach inst $members($number) {
+  foreach inst $insts {
     set box [$inst getBBox]
     set x0 [expr { min($x0, [$box xMin]) }]
     set y0 [expr { min($y0, [$box yMin]) }]
     set x1 [expr { max($x1, [$box xMax]) }]
     set y1 [expr { max($y1, [$box yMax]) }]
   }
-  set centre [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
-  lappend group_centres $centre
+  return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+}
+set group_centres {}
+set furthest_from_point 0.0
+foreach number $pool_groups {
+  set remaining {}
+  foreach inst $members($number) {
+    if { [dict exists $unused_names [$inst getName]] } {
+      lappend remaining $inst
+    }
+  }
+  if { [llength $remaining] > 0 } {
+    lappend group_centres [box_centre $remaining]
+  }
   if { [info exists grid_point($number)] } {
+    lassign [box_centre $members($number)] cx cy
     lassign $grid_point($number) px py
-    set distance [expr { abs([um [lindex $centre 0]] - $px) + abs([um [lindex $centre 1]] - $py) }]
+    set distance [expr { abs([um $cx] - $px) + abs([um $cy] - $py) }]
     set furthest_from_point [expr { max($furthest_from_point, $distance) }]
   }
 }
@@ -405,7 +521,9 @@ foreach function $functions {
   set targets($function) {}
   if { [info exists of_function($function)] } {
     foreach inst $of_function($function) {
-      lappend targets($function) [centre $inst]
+      if { [dict exists $unused_names [$inst getName]] } {
+        lappend targets($function) [centre $inst]
+      }
     }
   }
 }
@@ -421,14 +539,23 @@ foreach function [concat centre $functions] {
 }
 
 # LEAKAGE
-# Each corner that the flow loads, with every input at the tie-low net's constant.
+# Each corner that the flow loads, over the unused spares, with every input at the tie-low net's
+# constant.
 foreach name $::env(CORNERS) {
   set total 0.0
-  foreach inst $spares {
+  foreach inst $unused {
     set total [expr { $total + [lindex [sta::instance_power [get_cells [$inst getName]] $name] 2] }]
   }
-  puts [format "SPARE leakage %s %.3f nW over %d cells" $name [expr { $total * 1e9 }] [llength $spares]]
+  puts [format "SPARE leakage %s %.3f nW over %d cells" $name [expr { $total * 1e9 }] [llength $unused]]
 }
 
 puts [format "SPARE groups %d, cells %d, area %.2f um2" [llength $pool_groups] [llength $spares] $pool_area]
+if { $listing } {
+  set names {}
+  foreach inst $used {
+    lappend names [$inst getName]
+  }
+  puts [format "SPARE used %d {%s}, unused %d, of which %d flip-flops" [llength $used] [join $names { }] \
+    [llength $unused] [llength $pool_flops]]
+}
 finish
