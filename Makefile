@@ -314,6 +314,7 @@ endif
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.
 -include mk/spare.mk
 -include mk/spare_check.mk
+-include mk/change_check.mk
 -include mk/gds_cells.mk
 -include mk/trial.mk
 -include mk/handoff.mk
