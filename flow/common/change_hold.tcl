@@ -1,6 +1,6 @@
 # Hold at FF and setup at SS through each net that a change in metal alone routed again
-# (Begonia-CSC specification, section Change of function in metal alone), on a final database
-# with the flow's extraction read for each corner, in one mode. A session on the start's database
+# (Begonia-CSC integration notes, section A change in metal alone), on a final database with the
+# flow's extraction read for each corner, in one mode. A session on the start's database
 # writes its figures; a session on the changed database writes its own, prints them beside the
 # start's and judges.
 #   CHANGE_HOLD_ODB, CHANGE_HOLD_SPEF     the final database and its extraction
