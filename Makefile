@@ -272,8 +272,9 @@ check:
 SIGNOFF_FLAGS ?=
 
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
-# another fails, and any failure fails the whole.
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan spare-check own-targets
+# another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
+# and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)

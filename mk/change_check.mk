@@ -16,7 +16,7 @@
 # CHANGED TOP
 # Its folder holds the DEF, GDS, netlist, constraints, chain report and change report, with the
 # change's two lists: used_spares.txt (one spare a line) and rerouted_nets.txt (net, kind and
-# reason a line; kinds new, branch, cut and whole). '#' starts a comment in both. Its database is
+# reason a line; kinds new, branch, cut, moved and whole). '#' starts a comment in both. Its database is
 # the flow variant changed.
 CHANGE_DIR ?= $(TOP_BUILD)/changed
 CHANGE_RESULTS ?= $(TOP_WORK)/results/asap7/$(TOP)/changed

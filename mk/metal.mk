@@ -140,7 +140,7 @@ $(TOP_CHANGE_STAMPS)/change.%: | $(TOP_CHANGE_START_STAMP)
 	python3 scripts/route_diff.py --start $(TOP_SPARED)/$(TOP).def --built $(TOP_CHANGED)/$(TOP).def \
 		--report $(TOP_CHANGED)/route_diff.rpt --nets-out $(TOP_CHANGED)/rerouted_nets.txt
 	$(PYTHON_EXE) scripts/gds_xor.py --built $(TOP_CHANGED)/$(TOP).gds --reference $(TOP_SPARED)/$(TOP).gds \
-		--top $(TOP) --metal $(TRIAL_METAL_LAYERS) > $(TOP_CHANGED)/xor.rpt; \
+		--top $(TOP) --metal $(TRIAL_METAL_LAYERS) --added-out $(TOP_CHANGED)/added.gds > $(TOP_CHANGED)/xor.rpt; \
 		status=$$?; cat $(TOP_CHANGED)/xor.rpt; exit $$status
 	echo $* > $@
 
@@ -149,7 +149,19 @@ top-change-views: $(TOP_CHANGE_STAMP)
 	$(TOP_CHANGE_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=7_views \
 		TOP_VIEWS=$(abspath $(TOP_CHANGE_VIEWS))
 
-.PHONY: top-change-synth top-change-start top-change top-change-views change-start-check-bad
+# DRC WINDOWS
+# Sign-off's DRC on ASAP7 reads seeded windows only, so the change's new polygons are compared with
+# the windows of the grade's sign-off run (make signoff first): the report says how many of them the
+# windows held.
+change-windows: | $(TOP_CHANGE_STAMP)
+	$(PYTHON_EXE) scripts/drc_windows.py --added $(TOP_CHANGED)/added.gds --windows $(TOP_SIGNOFF)/drc \
+		--top $(TOP) --report $(TOP_CHANGED)/drc_windows.rpt
+
+.PHONY: top-change-synth top-change-start top-change top-change-views change-start-check-bad change-windows
+
+# CHECKS
+# The change's own checks (mk/change_check.mk) make this stage first.
+CHANGE_STAMP := $(TOP_CHANGE_STAMP)
 
 # HAND-OFF
 # The hand-off's level template (mk/handoff.mk) reads the changed top under this prefix.

@@ -25,7 +25,8 @@ metal alone):
 
 Spares are taken nearest first (x plus y between cell origins) to the cells that each new gate
 connects, an unused NAND2, NOR2 or INV of the pool, so that every spare used leaves its group's
-tie net on all of its inputs.
+tie net on all of its inputs. A group gives up a spare only while it keeps another of the same
+function, so that the pool still covers the level as release 1.4 placed it.
 
 Usage: metal_plan.py --netlist TOP.v --def TOP.def --out EDIT [--report REPORT] [--pins-out PINS]
 """
@@ -257,7 +258,13 @@ def choose_spares(netlist, places, gates, moves):
             raise PlanError(f'{name}: nothing placed to anchor it')
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    # Two rounds: the second places each gate against the spares that the first chose
+    def group(spare):
+        return re.match(r'(spare_g\d+)_', spare).group(1)
+
+    # Two rounds: the second places each gate against the spares that the first chose. A group
+    # gives up a spare of a function only while it keeps another of that function, so that every
+    # group still holds each function and the pool's coverage stands; only where no group can,
+    # the nearest spare is taken.
     for _ in range(2):
         taken = set()
         picks = {}
@@ -266,6 +273,11 @@ def choose_spares(netlist, places, gates, moves):
             candidates = [spare for spare in unused.get(gate[1], []) if spare not in taken]
             if not candidates:
                 raise PlanError(f'no unused spare {gate[1]} left for {gate[0]}')
+            left = {}
+            for spare in candidates:
+                left[group(spare)] = left.get(group(spare), 0) + 1
+            keeping = [spare for spare in candidates if left[group(spare)] > 1]
+            candidates = keeping or candidates
             best = min(candidates, key=lambda spare: (abs(places[spare][0] - x) + abs(places[spare][1] - y), spare))
             taken.add(best)
             picks[gate[0]] = best

@@ -72,9 +72,9 @@ if { $failed } {
 set mode $::env(CHANGE_HOLD_MODE)
 
 # LIST
-# One net a line: its name, its kind and a reason; a reason is required where the net was routed
-# whole. '#' starts a comment.
-set kinds {new branch cut whole}
+# One net a line: its name, its kind (scripts/route_diff.py's: new, branch, cut, moved or whole)
+# and a reason; a reason is required where the net was routed whole. '#' starts a comment.
+set kinds {new branch cut moved whole}
 set listed {}
 set faults {}
 set stream [open $::env(CHANGE_HOLD_NETS)]
