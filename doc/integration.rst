@@ -591,9 +591,41 @@ GDS (``runs/``, Release 1.4 trial). The steps:
    since the deck reads only its windows: in the trial they held 72 of 75
    new polygons at the tile and 74 of 76 at the top.
 
-Each changed net is routed whole again, so a change touches more metal
-than the cuts next to the spare's pins: the trial changed 8 layers at the
-tile (M2 to M5 and V1 to V4) and 4 at the top (M2, M3, V1, V2).
+The trial routed each changed net whole again, so it touched more metal
+than the cuts next to the spare's pins: it changed 8 layers at the tile
+(M2 to M5 and V1 to V4) and 4 at the top (M2, M3, V1, V2).
+
+Release 1.5 made its change of function this way at the top of both
+grades (``make top-change``, ``mk/metal.mk``; ``runs/``, Release 1.5,
+metal change). Its stage differs from the trial's in four points:
+
+- The edit is planned from the netlist as it stands
+  (``scripts/metal_plan.py``): the script finds the registers by name and
+  the mux of each TILE_EN bit by tracing its D input, writes the spares
+  used, the pins cut and the pins joined as a file of statements, and
+  stops on a structure that it does not know. ``flow/common/metal_edit.tcl``
+  carries the file out with odb commands. A later change writes a planner
+  of its own, or the statements by hand, for the same edit script.
+- A group gives up a spare only while it keeps another of the same
+  function, so the pool's coverage stands after the change.
+- The changed nets keep their wires (``METAL_KEEP_WIRES=1``): the router
+  trims the wire to pins that left a net and adds branches to pins that
+  joined it, and routed no net whole. New nets keep to M2 to M4, and so
+  does a net that gained pins where its wire lies within those layers.
+- The stage lists every net whose wiring differs from the start, with its
+  kind (``rerouted_nets.txt``: new, branch, cut, moved or whole), and the
+  spares used (``used_spares.txt``). ``make change-checks`` then runs the
+  spare check with that list (the used spares FIXED, dont_touch, off their
+  ties and loaded, the rest as the pool), the XOR (no base layer and
+  nothing inside a tile differs; the metal and via layers that differ are
+  the change's masks) and hold at FF and setup at SS through every listed
+  net in both modes, beside the start's figures.
+
+Its masks: 8 at 800 MHz (M2 to M5, V1 to V4) and 10 at 900 MHz (M2 to M6,
+V1 to V5), where the aim was M1 to M4 and V1 to V3; the upper ones come
+from nets whose wire already ran there and from neighbours that the router
+moved to make way. A chip that takes release 1.5 in place of 1.4 renews
+those masks of the top and no others; the tiles' layout is release 1.4's.
 
 Grades
 ------

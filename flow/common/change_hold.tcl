@@ -121,9 +121,9 @@ puts [format "CHANGE %s design: setup at SS %.1f ps, hold at FF %.1f ps" $mode \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # SLACK THROUGH EACH NET
-# The worst path through any pin of the net, in ps. A net driven by a tie cell carries a constant
-# and one without loads ends no path: both are recorded as such. Any other net on no timed path
-# cannot be judged.
+# The worst path through any pin of the net, in ps. A net driven by a tie cell carries a constant,
+# one without loads ends no path, and one that the mode's case analysis holds constant has no
+# path in that mode: each is recorded as such. Any other net on no timed path cannot be judged.
 proc worst_through { net delay corner } {
   set worst ""
   foreach end [find_timing_paths -through $net -path_delay $delay -corner $corner -group_path_count 1 \
@@ -156,6 +156,21 @@ proc net_state { db_net } {
   return [expr { $loads ? "timed" : "unloaded" }]
 }
 
+# A loaded net whose every pin the mode's case analysis holds at 0 or 1 (the scan enable tree in
+# mode func) carries no timed path in that mode; the other mode times it.
+proc held_by_case { net } {
+  set pins [get_pins -quiet -of_objects $net]
+  if { [llength $pins] == 0 } {
+    return 0
+  }
+  foreach pin $pins {
+    if { [sta::pin_sim_logic_value $pin] ni {0 1} } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set figures [dict create]
 dict for {name kind} $listed {
   set db_net [$block findNet $name]
@@ -172,7 +187,11 @@ dict for {name kind} $listed {
   set hold [worst_through $net min fast]
   set setup [worst_through $net max slow]
   if { $hold == "" || $setup == "" } {
-    set state [expr { $state == "timed" ? "untimed" : $state }]
+    if { $state == "timed" && [held_by_case $net] } {
+      set state case
+    } else {
+      set state [expr { $state == "timed" ? "untimed" : $state }]
+    }
   }
   dict set figures $name [list $state [expr { $hold == "" ? "-" : $hold }] [expr { $setup == "" ? "-" : $setup }]]
 }
@@ -191,7 +210,7 @@ set start [dict create]
 set unread {}
 set stream [open $::env(CHANGE_HOLD_START)]
 while { [gets $stream line] >= 0 } {
-  if { [regexp {^(\S+) (absent|constant|unloaded|untimed|timed) (\S+) (\S+)$} $line -> name state hold setup] } {
+  if { [regexp {^(\S+) (absent|constant|case|unloaded|untimed|timed) (\S+) (\S+)$} $line -> name state hold setup] } {
     dict set start $name [list $state $hold $setup]
   } else {
     lappend unread $line
