@@ -80,9 +80,9 @@
    "+test=workload +seed=1",
    "+test=random +seed=1",
    "+test=random,idle +seed=2",
-   "+test=fills +seed=3",
-   "+test=ahb +seed=4",
-   "+test=config +seed=5",
+   "+test=fills,drain_zero +seed=3",
+   "+test=ahb,tile_guard +seed=4",
+   "+test=config,guard_resets +seed=5",
    "+test=resets,idle +seed=6",
    "+test=resets,reset_enable +seed=1",
    "+test=reset_config,reset_enable +seed=7",

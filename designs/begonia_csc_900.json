@@ -80,9 +80,9 @@
    "+test=workload +seed=1 +period_ns=1.111",
    "+test=random +seed=1 +period_ns=1.111",
    "+test=random,idle +seed=2 +period_ns=1.111",
-   "+test=fills +seed=3 +period_ns=1.111",
-   "+test=ahb +seed=4 +period_ns=1.111",
-   "+test=config +seed=5 +period_ns=1.111",
+   "+test=fills,drain_zero +seed=3 +period_ns=1.111",
+   "+test=ahb,tile_guard +seed=4 +period_ns=1.111",
+   "+test=config,guard_resets +seed=5 +period_ns=1.111",
    "+test=resets,idle +seed=6 +period_ns=1.111",
    "+test=resets,reset_enable +seed=1 +period_ns=1.111",
    "+test=reset_config,reset_enable +seed=7 +period_ns=1.111",
