@@ -189,7 +189,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 39 edges by 40 tracks at global route
      - 0
      - 3,835 (own cells)
-   * - `release 1.0 <release-1.0.rst>`_, `tile <signoff-csc_tile.txt>`_
+   * - `release 1.0 <release-1.0.rst>`_, `tile <signoff-csc_tile.txt>`__
      - tile
      - 0f19924
      - SIGNOFF PASS, recorded and with --release
@@ -199,7 +199,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0
      - 4,262
-   * - `release 1.0 <release-1.0.rst>`_, `top <signoff-begonia_csc.txt>`_
+   * - `release 1.0 <release-1.0.rst>`_, `top <signoff-begonia_csc.txt>`__
      - top
      - 0f19924
      - SIGNOFF PASS, recorded and with --release
@@ -269,7 +269,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 23 edges by 23 tracks
      - 0 (router)
      - 3,403 (own cells)
-   * - `release 1.1 <release-1.1.rst>`_, `tile <signoff-1.1-csc_tile.txt>`_
+   * - `release 1.1 <release-1.1.rst>`_, `tile <signoff-1.1-csc_tile.txt>`__
      - tile
      - 97e24f8
      - SIGNOFF PASS, recorded
@@ -279,7 +279,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0
      - 4,232
-   * - `release 1.1 <release-1.1.rst>`_, `top <signoff-1.1-begonia_csc.txt>`_
+   * - `release 1.1 <release-1.1.rst>`_, `top <signoff-1.1-begonia_csc.txt>`__
      - top
      - 97e24f8
      - SIGNOFF PASS, recorded
@@ -299,7 +299,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - release 1.1's (changed nets only)
      - 0
      - 3,416 (own cells)
-   * - `release 1.2 <release-1.2.rst>`_, `tile <signoff-1.2-csc_tile.txt>`_
+   * - `release 1.2 <release-1.2.rst>`_, `tile <signoff-1.2-csc_tile.txt>`__
      - tile
      - 3ed4710
      - SIGNOFF PASS, recorded; --release PASS
@@ -309,7 +309,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0
      - 4,232
-   * - `release 1.2 <release-1.2.rst>`_, `top <signoff-1.2-begonia_csc.txt>`_
+   * - `release 1.2 <release-1.2.rst>`_, `top <signoff-1.2-begonia_csc.txt>`__
      - top
      - 3ed4710
      - SIGNOFF PASS with frozen, recorded; --release PASS
@@ -379,7 +379,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - not run
      - 3,462 (own cells)
-   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile.txt>`_
+   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile.txt>`__
      - tile, 800 MHz
      - 43fb1e4
      - signed off (record and release runs)
@@ -389,7 +389,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0 (sign-off drc)
      - 4,232
-   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc.txt>`_
+   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc.txt>`__
      - top, 800 MHz
      - 43fb1e4
      - signed off (record and release runs)
@@ -399,7 +399,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 23 edges by 1 track each (release 1.1's route)
      - 0 (sign-off drc)
      - 3,416 (own cells)
-   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile_900.txt>`_
+   * - `release 1.3 <release-1.3.rst>`_, `tile <signoff-1.3-csc_tile_900.txt>`__
      - tile, 900 MHz
      - 43fb1e4
      - signed off (record and release runs)
@@ -409,7 +409,7 @@ table gives the failing paths or report lines, the cause and the fix.
      - 0
      - 0 (sign-off drc)
      - 4,283
-   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc_900.txt>`_
+   * - `release 1.3 <release-1.3.rst>`_, `top <signoff-1.3-begonia_csc_900.txt>`__
      - top, 900 MHz
      - 43fb1e4
      - signed off (record and release runs)
@@ -479,3 +479,13 @@ table gives the failing paths or report lines, the cause and the fix.
      - n/a (no global route of its own)
      - 0 (sign-off drc and routing)
      - unchanged (no cell added)
+   * - `release 1.5, 01 <release-1.5-01-drain-test.rst>`_
+     - top bench, drain test on release 1.4's slave
+     - 7d56420
+     - bench: BENCH FAIL by the watchdog on release 1.4's slave, BENCH PASS on release 1.5's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
