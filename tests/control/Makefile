@@ -21,13 +21,16 @@ lint:
 		$(filter-out tests/tile/%,$(CONTROL_FILES)) tests/tile/icg_model.sv -Wno-DECLFILENAME \
 		-Wno-SYNCASYNCNET
 
-$(BUILD)/obj/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(CONTROL_FILES)
-	mkdir -p $(BUILD)
-	$(VERILATOR_BENCH) -Mdir $(BUILD)/obj -f tests/control/files.f tests/control/csc_control_tb.sv
+# The bench takes the TILE_EN rule from the top bench's reference model
+MODEL := tb/csc_model_pkg.sv
 
-$(BUILD)/crossing/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(CROSSING_FILES)
+$(BUILD)/obj/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(MODEL) $(CONTROL_FILES)
 	mkdir -p $(BUILD)
-	$(VERILATOR_BENCH) -Mdir $(BUILD)/crossing $(CROSSING_FILES) tests/control/csc_control_tb.sv
+	$(VERILATOR_BENCH) -Mdir $(BUILD)/obj -f tests/control/files.f $(MODEL) tests/control/csc_control_tb.sv
+
+$(BUILD)/crossing/Vcsc_control_tb: tests/control/files.f tests/control/csc_control_tb.sv $(MODEL) $(CROSSING_FILES)
+	mkdir -p $(BUILD)
+	$(VERILATOR_BENCH) -Mdir $(BUILD)/crossing $(CROSSING_FILES) $(MODEL) tests/control/csc_control_tb.sv
 
 $(BUILD)/counter/Vcsc_event_counter_tb: rtl/csc_event_counter.sv tests/control/csc_event_counter_tb.sv
 	mkdir -p $(BUILD)
@@ -52,7 +55,7 @@ bench: $(BUILD)/obj/Vcsc_control_tb $(BUILD)/crossing/Vcsc_control_tb $(BUILD)/c
 # BAD INPUTS
 # Copies of the RTL with one line changed, each of which the bench must fail at the clk period of each grade:
 # STATUS[1] without its tail after a round or with one cycle of it, IDLE tied to 1, IDLE one clk cycle early,
-# and JOB_EN reset to 1.
+# JOB_EN reset to 1, and a clear of TILE_EN taken without each of the three terms of the drained state.
 define control_bad
 	rm -rf $(BUILD)/bad/$(1)
 	mkdir -p $(BUILD)/bad/$(1)/rtl
@@ -60,7 +63,7 @@ define control_bad
 	@test "$$(diff $(2) $(BUILD)/bad/$(1)/$(2) | grep -c '^<')" = 1 || \
 		{ echo "the bad copy $(1) does not change exactly one line of $(2)"; exit 1; }
 	$(VERILATOR_BENCH) -Mdir $(BUILD)/bad/$(1)/obj $(patsubst $(2),$(BUILD)/bad/$(1)/$(2),$(CONTROL_FILES)) \
-		tests/control/csc_control_tb.sv > $(BUILD)/bad/$(1)/build.log 2>&1
+		$(MODEL) tests/control/csc_control_tb.sv > $(BUILD)/bad/$(1)/build.log 2>&1
 	@for clk in $(CLK_PS); do \
 		$(BUILD)/bad/$(1)/obj/Vcsc_control_tb +seed=1 +clk_ps=$$clk +hclk_ps=2500 > $(BUILD)/bad/$(1)/run_$$clk.log 2>&1; \
 		grep -m 2 "^ERROR" $(BUILD)/bad/$(1)/run_$$clk.log | cut -c1-200; \
@@ -70,12 +73,18 @@ define control_bad
 	done
 endef
 
+# The drained state of the TILE_EN rule, which each guard copy replaces by one that lacks a term
+GUARD_DRAINED := = ~job_enable & ~config_busy & compute_idle;
+
 bench-bad:
 	$(call control_bad,no-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy;/)
 	$(call control_bad,short-status-tail,rtl/csc_control.sv,s/config_busy | config_tail\[0\] | config_tail\[1\];/config_busy | config_tail[0];/)
 	$(call control_bad,idle-always,rtl/csc_control.sv,s/\.compute_idle(idle_seen)/.compute_idle(1'"'"'b1)/)
 	$(call control_bad,idle-early,rtl/csc_control.sv,$(IDLE_EARLY))
 	$(call control_bad,job-enable-reset-one,rtl/csc_ahb_slave.sv,s/job_enable <= 1'"'"'b0;/job_enable <= 1'"'"'b1;/)
+	$(call control_bad,guard-no-job-enable,rtl/csc_ahb_slave.sv,s/$(GUARD_DRAINED)/= ~config_busy \& compute_idle;/)
+	$(call control_bad,guard-no-round,rtl/csc_ahb_slave.sv,s/$(GUARD_DRAINED)/= ~job_enable \& compute_idle;/)
+	$(call control_bad,guard-no-idle,rtl/csc_ahb_slave.sv,s/$(GUARD_DRAINED)/= ~job_enable \& ~config_busy;/)
 
 # TOP BENCH ON A BAD COPY
 # The top bench, built on a copy of the RTL whose IDLE moves one clk cycle early, must fail two of its drain runs

@@ -194,6 +194,17 @@ module csc_control_tb;
   bit [2:0] round_edges = 3'b000;
   bit       config_write_before = 1'b0;
 
+  // TILE_EN RULE
+  // A CTRL write clears a TILE_EN bit only if the block is drained at the edge that ends its data phase:
+  // JOB_EN 0 before the write, no round at this edge or in its tail, and IDLE 1 as the slave sees it at
+  // this edge. IDLE is also held to the jobs in flight over its specified lag, as a STATUS read would be.
+  bit       idle_at_edge = 1'b0;
+  int       guard_counts [4] = '{0, 0, 0, 0};
+  localparam int GUARD_TAKEN = 0;
+  localparam int GUARD_JOB_EN = 1;
+  localparam int GUARD_ROUND = 2;
+  localparam int GUARD_IDLE = 3;
+
   // accept one transfer at an edge
   task automatic accept(input int index, input bit reset_at_edge);
     transfer_t t;
@@ -224,8 +235,8 @@ module csc_control_tb;
     if (t.ours && t.trans[1] && t.write && !t.error && !t.in_reset) begin
       case (t.addr)
         A_CTRL: begin
+          write_tile_en(t.wdata, $time - DRIVE_DELAY);
           model_job_en = t.wdata[0];
-          model_tile_en = t.wdata[15:8];
           live_history.push_back(model_config());
         end
         A_PAD: begin
@@ -244,6 +255,29 @@ module csc_control_tb;
     end
   endtask
 
+  // The write whose data phase ends at edge, with the drained state that the rule samples there
+  task automatic write_tile_en(input bit [31:0] wdata, input time edge_time);
+    int busy;
+    int idle;
+    int drained;
+    logic [7:0] tile_enable;
+    logic [7:0] free;
+    busy = |round_edges ? csc_model_pkg::CSC_YES : csc_model_pkg::CSC_NO;
+    idle = idle_at_edge ? csc_model_pkg::CSC_YES : csc_model_pkg::CSC_NO;
+    guard_idle_check(edge_time, idle_at_edge);
+    drained = csc_model_pkg::csc_model_drained(model_job_en, busy, idle);
+    if ((~wdata[15:8] & model_tile_en) != 8'd0) begin
+      if (drained == csc_model_pkg::CSC_YES) guard_counts[GUARD_TAKEN]++;
+      else if (model_job_en) guard_counts[GUARD_JOB_EN]++;
+      else if (busy == csc_model_pkg::CSC_YES) guard_counts[GUARD_ROUND]++;
+      else guard_counts[GUARD_IDLE]++;
+    end
+    tile_enable = model_tile_en;
+    free = 8'h00;
+    csc_model_pkg::csc_model_tile_enable(wdata[15:8], drained, tile_enable, free);
+    model_tile_en = tile_enable;
+  endtask
+
   int  address_index = -1;
   int  data_index = -1;
   int  data_cycle = 0;
@@ -257,6 +291,7 @@ module csc_control_tb;
       @(posedge hclk);
       reset_at_edge = !hresetn;
       round_edges = {round_edges[1:0], dut.u_config_cdc.config_busy === 1'b1 && !reset_at_edge};
+      idle_at_edge = dut.idle_seen === 1'b1;
       #(DRIVE_DELAY);
 
       // end of the data phase that was in progress
@@ -579,6 +614,30 @@ module csc_control_tb;
                      idle_lag_max(), idle_lag_min()));
     end
     idle_reads[status[3] === 1'b1]++;
+  endtask
+
+  // IDLE as the TILE_EN rule samples it at a write's edge, held to the same lag as a STATUS read. A compute
+  // reset sets the idle flip-flop up to two clk cycles later than a transfer would.
+  task automatic guard_idle_check(input time edge_time, input bit idle);
+    int low;
+    int high;
+    time from_time;
+    if (edge_time < idle_lag_max() + 2 * clk_period()) begin
+      return;
+    end
+    from_time = edge_time - idle_lag_max();
+    if (flight_reset_time <= edge_time && flight_reset_time + 2 * clk_period() > from_time) begin
+      from_time = from_time - 2 * clk_period();
+    end
+    flight_range(from_time, edge_time - idle_lag_min(), low, high);
+    if (idle && low != 0) begin
+      fail($sformatf("IDLE is 1 at the CTRL write's edge with %0d to %0d jobs in flight %0t to %0t ps before", low, high,
+                     edge_time - from_time, idle_lag_min()));
+    end
+    if (!idle && high == 0) begin
+      fail($sformatf("IDLE is 0 at the CTRL write's edge with no job in flight %0t to %0t ps before", edge_time - from_time,
+                     idle_lag_min()));
+    end
   endtask
 
   always @(negedge rst_n) begin
@@ -1314,6 +1373,61 @@ module csc_control_tb;
              drains, drain_clear_min, config_clear_earliest());
   endtask
 
+  // TILE_EN RULE
+  // CTRL writes that clear TILE_EN bits with JOB_EN 1, inside a round, with jobs in flight and on a drained
+  // block, among sets and PAD writes, with the job port model taking jobs at random. Each write is read
+  // back, and the register and the compute configuration follow the rule at the write's edge. Each reason
+  // for a refusal, and the taken clear, must come up.
+  task automatic test_guard(input int count);
+    bit [31:0] value;
+    int counts_before [4];
+    random_jobs_on = 1'b0;
+    wait_no_flight();
+    port_mode = 1'b1;
+    counts_before = guard_counts;
+    for (int i = 0; i < count; i++) begin
+      port_offer = $urandom_range(0, 3) == 0;
+      case ($urandom_range(0, 5))
+        0: write_reg(A_CTRL, 32'h0000_ff01);
+        1: begin
+          void'(push(1'b1, 2'd2, 1'b1, 3'd2, A_PAD, $urandom(), 0));
+          write_reg(A_CTRL, {16'd0, 8'($urandom()), 8'd0});
+        end
+        2: write_reg(A_CTRL, {16'd0, 8'($urandom()), 7'($urandom()), 1'b1});
+        3: begin
+          // Jobs taken, then JOB_EN 0, and a clear as soon as STATUS[1] reads 0
+          port_offer = 1'b1;
+          write_reg(A_CTRL, 32'h0000_ff01);
+          repeat ($urandom_range(8, 20)) begin
+            @(posedge hclk);
+          end
+          write_reg(A_CTRL, {16'd0, model_tile_en, 8'd0});
+          wait_status_clear(32'h2);
+          write_reg(A_CTRL, {16'd0, 8'($urandom()), 8'd0});
+        end
+        default: write_reg(A_CTRL, {16'($urandom()), 8'($urandom()), 8'($urandom()) & 8'hfe});
+      endcase
+      read_reg(A_CTRL, value);
+      repeat ($urandom_range(0, 1) ? $urandom_range(0, 4) : $urandom_range(5, 40)) begin
+        @(posedge hclk);
+      end
+    end
+    port_offer = 1'b0;
+    wait_no_flight();
+    port_mode = 1'b0;
+    random_jobs_on = 1'b1;
+    wait_status_clear(32'h2);
+    check_config("after the TILE_EN rule");
+    $display("tile enable: %0d clears taken, %0d refused for JOB_EN 1, %0d for a round, %0d for IDLE 0",
+             guard_counts[GUARD_TAKEN] - counts_before[GUARD_TAKEN], guard_counts[GUARD_JOB_EN] - counts_before[GUARD_JOB_EN],
+             guard_counts[GUARD_ROUND] - counts_before[GUARD_ROUND], guard_counts[GUARD_IDLE] - counts_before[GUARD_IDLE]);
+    for (int k = 0; k < 4; k++) begin
+      if (guard_counts[k] - counts_before[k] < count / 30) begin
+        fail($sformatf("only %0d writes of %0d met the rule's case %0d", guard_counts[k] - counts_before[k], count, k));
+      end
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(50_000_000);
@@ -1366,6 +1480,10 @@ module csc_control_tb;
     if (test_name == "all" || test_name == "drain") begin
       $display("%0t ps: test_drain", $time);
       test_drain(40);
+    end
+    if (test_name == "all" || test_name == "guard") begin
+      $display("%0t ps: test_guard", $time);
+      test_guard(300);
     end
     if (test_name == "all" || test_name == "resets") begin
       $display("%0t ps: test_compute_reset", $time);
