@@ -265,6 +265,7 @@ check:
 # then the project's own checks of what it does not measure.
 -include tools/latency.mk
 -include tools/gates.mk
+-include mk/bench_guard.mk
 -include mk/signoff.mk
 -include mk/pictures.mk
 
