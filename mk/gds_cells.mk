@@ -11,8 +11,8 @@ GDS_CELLS_KIT := $(FLOW_HOME)/platforms/asap7/gds
 GDS_CELLS_LIBRARIES := $(foreach flavor,L R SL,$(GDS_CELLS_KIT)/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_CELLS_RUN = $(PYTHON_EXE) scripts/gds_single_cells.py $(addprefix --library ,$(GDS_CELLS_LIBRARIES))
 
-# The stream and its top cell, by default the grade's spared top
-GDS ?= $(TOP_BUILD)/spared/$(TOP).gds
+# The stream and its top cell, by default the grade's changed top
+GDS ?= $(TOP_BUILD)/changed/$(TOP).gds
 GDS_TOP ?= $(TOP)
 
 gds-cells-check:
