@@ -397,7 +397,8 @@ open.
        writes as 1 and clears one only while the block is drained, so a
        stranded block is restarted by a write that sets tiles, with no job
        lost. Step 1 of the drain stays a read-modify-write. The change
-       takes about 18 spare gates instead of four, and since a change in
+       takes more spare gates than a guard on the whole field (planned at
+       about 18; 12 at each grade as made), and since a change in
        metal alone can neither resize nor buffer, the present setup slack
        of ``hwdata``'s paths into the TILE_EN registers is read first at
        both grades.
