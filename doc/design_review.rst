@@ -398,7 +398,7 @@ open.
        stranded block is restarted by a write that sets tiles, with no job
        lost. Step 1 of the drain stays a read-modify-write. The change
        takes more spare gates than a guard on the whole field (planned at
-       about 18; 12 at each grade as made), and since a change in
+       about 18; 13 at each grade as made), and since a change in
        metal alone can neither resize nor buffer, the present setup slack
        of ``hwdata``'s paths into the TILE_EN registers is read first at
        both grades.

@@ -606,8 +606,10 @@ metal change). Its stage differs from the trial's in four points:
   stops on a structure that it does not know. ``flow/common/metal_edit.tcl``
   carries the file out with odb commands. A later change writes a planner
   of its own, or the statements by hand, for the same edit script.
-- A group gives up a spare only while it keeps another of the same
-  function, so the pool's coverage stands after the change.
+- A spare is taken only where the unused spares of its function still
+  cover the level within the pool's bar, and an AOI22 or OAI22 with its
+  inputs joined in pairs serves as a NAND2, so the pool keeps its coverage
+  after the change. A net that fans out far gets a spare buffer.
 - The changed nets keep their wires (``METAL_KEEP_WIRES=1``): the router
   trims the wire to pins that left a net and adds branches to pins that
   joined it, and routed no net whole. New nets keep to M2 to M4, and so
@@ -621,9 +623,9 @@ metal change). Its stage differs from the trial's in four points:
   the change's masks) and hold at FF and setup at SS through every listed
   net in both modes, beside the start's figures.
 
-Its masks: 8 at 800 MHz (M2 to M5, V1 to V4) and 10 at 900 MHz (M2 to M6,
-V1 to V5), where the aim was M1 to M4 and V1 to V3; the upper ones come
-from nets whose wire already ran there and from neighbours that the router
+Its masks: 10 at 800 MHz (M2 to M6, V1 to V5) and 8 at 900 MHz (M2 to M5,
+V1 to V4), where the aim was M1 to M4 and V1 to V3; the upper ones come
+from a net whose wire already ran there and from neighbours that the router
 moved to make way. A chip that takes release 1.5 in place of 1.4 renews
 those masks of the top and no others; the tiles' layout is release 1.4's.
 

@@ -1347,9 +1347,9 @@ so that a read right behind a write shows what the write kept or took.
 Synthesis may have merged these selects with JOB_EN's and with the read
 mux, so the edit is written from the netlist as it stands, as a list of
 spares used, pins cut from their tie nets and pins joined, with gates of
-the spare groups nearest the register. A group gives up a spare only while
-it keeps another of the same function, so that the pool still covers the
-top as section Spare cells requires.
+the spare groups nearest the register. A spare is taken only where the
+spares of its function that stay unused still cover the top within the bar
+of section Spare cells.
 
 - No cell is added, removed, moved or resized, fill included. A gate that
   loses its loads stays in place on its nets.

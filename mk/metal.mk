@@ -11,8 +11,10 @@
 # Changed nets keep their wires: the router trims the wire to pins that left a net and adds the
 # branches to pins that joined it. Nets that the change makes route on M2 to M4, and so do nets
 # that gain pins where their wire lies within those layers. The stage fails on a cell added,
-# removed, moved or resized, on an open net or a routing violation, on a component or supply wire
-# that differs in the DEF, and on any base layer that differs from the spared GDS. No filler step
+# removed, moved or resized, on an open net or a routing violation, on a slew, capacitance or
+# fanout limit broken in the final report, on a component or supply wire that differs in the
+# DEF, and on any base layer that differs from the spared GDS. The plan keeps the pool's coverage
+# within the level's bar (SPARE_TOP_RADIUS_UM). No filler step
 # runs, so fill stays as the spared layout has it. The Makefile includes this file after
 # mk/spare.mk and mk/trial.mk, whose folders, layers and scripts it reads.
 CHANGE_THREADS := 4
@@ -89,7 +91,7 @@ TOP_CHANGE_INPUTS := scripts/metal_plan.py flow/common/metal_edit.tcl flow/commo
 	scripts/route_diff.py scripts/gds_xor.py scripts/gds_single_cells.py $(TOP_FLOW)/report_stage.tcl \
 	$(TOP_SPARE_TILE_FILES)
 TOP_CHANGE_HASH := $(call hash_of,$(TOP_CHANGE_INPUTS),$(TOP_CHANGE_START_HASH) $(CHANGE_THREADS) \
-	$(CHANGE_LAYERS) $(SPARE_TIE_LAYERS) $(TRIAL_METAL_LAYERS))
+	$(CHANGE_LAYERS) $(SPARE_TIE_LAYERS) $(TRIAL_METAL_LAYERS) $(SPARE_TOP_RADIUS_UM))
 TOP_CHANGE_STAMP := $(TOP_CHANGE_STAMPS)/change.$(TOP_CHANGE_HASH)
 
 top-change: $(TOP_CHANGE_STAMP)
@@ -111,7 +113,8 @@ $(TOP_CHANGE_STAMPS)/change.%: | $(TOP_CHANGE_START_STAMP)
 	cp $(TOP_SPARE_RESULTS)/6_final.sdc $(TOP_CHANGE_RESULTS)/6_1_fill.sdc
 	cp $(TOP_SPARE_RESULTS)/6_final.sdc $(TOP_CHANGE_RESULTS)/6_final.sdc
 	python3 scripts/metal_plan.py --netlist $(TOP_SPARED)/$(TOP).v --def $(TOP_SPARED)/$(TOP).def \
-		--out $(TOP_CHANGED)/edit.txt --report $(TOP_CHANGED)/plan.rpt --pins-out $(TOP_CHANGED)/slack_pins.txt
+		--coverage-um $(SPARE_TOP_RADIUS_UM) --out $(TOP_CHANGED)/edit.txt --report $(TOP_CHANGED)/plan.rpt \
+		--pins-out $(TOP_CHANGED)/slack_pins.txt
 	$(call change_slack,$(TOP_SPARE_RESULTS),before)
 	METAL_IN_ODB=$(TOP_SPARE_RESULTS)/6_final.odb METAL_SDC=$(TOP_SPARE_RESULTS)/6_final.sdc \
 	METAL_CHANGE_TCL=$(abspath flow/common/metal_edit.tcl) METAL_EDIT=$(abspath $(TOP_CHANGED))/edit.txt \
@@ -131,6 +134,9 @@ $(TOP_CHANGE_STAMPS)/change.%: | $(TOP_CHANGE_START_STAMP)
 		RUN_LOG_NAME_STEM=change_final_report TOP_STAGE=change_final TOP_STAGE_ODB=6_final.odb \
 		TOP_STAGE_SDC=6_final.sdc TOP_STAGE_PARASITICS=extraction TOP_REPORTS=$(abspath $(TOP_BUILD)/reports) \
 		TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
+	@grep -q '^slew, capacitance and fanout violations 0$$' $(TOP_BUILD)/reports/change_final_summary.rpt || \
+		{ grep 'violations' $(TOP_BUILD)/reports/change_final_summary.rpt; \
+		echo "top-change: the changed top breaks a slew, capacitance or fanout limit"; exit 1; }
 	$(call change_slack,$(TOP_CHANGE_RESULTS),after)
 	cp $(TOP_CHANGE_RESULTS)/6_final.def $(TOP_CHANGED)/$(TOP).def
 	cp $(TOP_CHANGE_RESULTS)/6_final.gds $(TOP_CHANGED)/$(TOP).gds

@@ -11,7 +11,7 @@ metal alone):
   register is a scan flop with one output, QN, that holds the complement of its value.
       a = NAND2(jen_n, pending_n)      b = NAND2(request_n, acknowledge_n)
       c = NAND2(tail0_n, tail1_n)      d = NOR2(a, b)      e = NOR2(c, idle_n)
-      busy = NAND2(d, e)  (= ~drained)      drained = INV(busy)
+      busy = NAND2(d, e)  (= ~drained)      drained = INV(busy)      busy_b = BUF(busy)
 - Each TILE_EN bit's next state is a mux cell (AO32 or AO22) whose one product term holds the
   register and the write select, and whose other holds hwdata and the write select. Two forms are
   met, and the edit of each gives next = write ? (hwdata | TILE_EN & ~drained) : TILE_EN:
@@ -24,18 +24,31 @@ metal alone):
   Any other form stops the plan.
 
 Spares are taken nearest first (x plus y between cell origins) to the cells that each new gate
-connects, an unused NAND2, NOR2 or INV of the pool, so that every spare used leaves its group's
-tie net on all of its inputs. A group gives up a spare only while it keeps another of the same
-function, so that the pool still covers the level as release 1.4 placed it.
+connects, an unused NAND2, NOR2, INV or BUF of the pool, or for a NAND2 an AOI22 or OAI22 with its
+inputs joined in pairs, so that every spare used leaves its group's tie net on all of its inputs. A spare is taken only where the spares of its function that stay
+unused still cover every logic cell within the level's coverage bar (--coverage-um, less a margin,
+since the plan measures between cell origins and the spare check between centres).
 
-Usage: metal_plan.py --netlist TOP.v --def TOP.def --out EDIT [--report REPORT] [--pins-out PINS]
+Usage: metal_plan.py --netlist TOP.v --def TOP.def --coverage-um BAR --out EDIT [--report REPORT]
+       [--pins-out PINS]
 """
 import argparse
 import re
 import sys
 
+import numpy
+
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'CON', 'SN', 'GCLK', 'H', 'L'}
-GATE_INPUTS = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',)}
+# The plan's coverage is taken between cell origins, the spare check's between centres
+COVERAGE_MARGIN_UM = 2.0
+# Rounds of the spare choice, each placing every gate against the spares of the round before
+PLAN_ROUNDS = 4
+GATE_INPUTS = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',), 'BUF': ('A',)}
+# The spares that can serve each gate, and the nets of their pins for the gate's inputs (x, y):
+# an AOI22 with A1 = B1 = x and A2 = B2 = y, or an OAI22 with A1 = A2 = x and B1 = B2 = y, is a
+# NAND2 with every input off its tie.
+SERVES = {'NAND2': {'NAND2': ('A', 'B'), 'AOI22': ('A1', 'A2', 'B1', 'B2'), 'OAI22': ('A1', 'A2', 'B1', 'B2')},
+          'NOR2': {'NOR2': ('A', 'B')}, 'INV': {'INV': ('A',)}, 'BUF': {'BUF': ('A',)}}
 
 
 class PlanError(Exception):
@@ -82,13 +95,15 @@ def read_def(path):
     section = re.search(r'^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS', text, re.S | re.M).group(1)
     places = {}
     spelling = {}
+    masters = {}
     for match in re.finditer(r'^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \)',
                              section, re.M):
         name = match.group(1)
         places[plain(name)] = (int(match.group(3)), int(match.group(4)))
         spelling[plain(name)] = name
+        masters[plain(name)] = match.group(2)
     units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+)', text, re.M).group(1))
-    return places, spelling, units
+    return places, spelling, masters, units
 
 
 def function_of(master):
@@ -156,6 +171,7 @@ def plan(netlist, places):
     moves = []
     bits = []
     keep_needed = False
+    clear_needed = False
     write_net = None
     for bit in range(8):
         reg = netlist.register(rf'u_control\.u_ahb\.tile_enable\[{bit}\]\$')
@@ -211,23 +227,29 @@ def plan(netlist, places):
                 raise PlanError(f'{reg}: no inverter of QN carries TILE_EN[{bit}]')
             enable_net = netlist.cells[sorted(positive)[0]][1]['Y']
             name = f'te_guard_clear{bit}'
-            gates.append((name, 'NAND2', [enable_net, 'te_guard_busy']))
+            gates.append((name, 'NAND2', [enable_net, 'te_guard_busy_b']))
+            clear_needed = True
             pin = write_select[-1]
             moves.append((mux, pin, name, connections[pin]))
             bits.append((bit, reg, mux, master, 'not next', pin, write_data[0]))
     if keep_needed:
         gates.append(('te_guard_keep', 'NAND2', [write_net, 'te_guard_drained']))
+    if clear_needed:
+        # The clear gates lie apart, one near each bit's mux, so a buffer drives them: the NAND2
+        # of the drained term alone left 0.38 to 0.39 ns of slew at their inputs (limit 0.32 ns).
+        gates.insert(7, ('te_guard_busy_b', 'BUF', ['te_guard_busy']))
     return regs, gates, moves, bits
 
 
-def choose_spares(netlist, places, gates, moves):
-    """Nearest unused spare of each gate's function, placed against what the gate connects."""
+def choose_spares(netlist, places, masters, gates, moves, bar):
+    """Nearest unused spare of each gate's function, placed against what the gate connects, that
+    leaves the pool's coverage of that function within the bar (DEF units)."""
     unused = {}
     for name, (master, connections) in netlist.cells.items():
         if not name.startswith('spare_g'):
             continue
         function = function_of(master)
-        if function not in GATE_INPUTS:
+        if not any(function in serving for serving in SERVES.values()):
             continue
         if any(not net.startswith('spare_g') for pin, net in connections.items() if pin not in OUTPUT_PINS):
             continue
@@ -258,31 +280,59 @@ def choose_spares(netlist, places, gates, moves):
             raise PlanError(f'{name}: nothing placed to anchor it')
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def group(spare):
-        return re.match(r'(spare_g\d+)_', spare).group(1)
+    # Coverage as the spare check measures it, x plus y from each logic cell to the nearest unused
+    # spare of a function, here between cell origins, against a bar with a margin for that.
+    # The spares that the change uses count as logic cells.
+    logic = [name for name, master in masters.items()
+             if '_ASAP7_75t_' in master and not name.startswith('spare_')
+             and not re.match(r'(TAPCELL|DECAP|FILLER)', master)]
+    logic_xy = numpy.array([places[name] for name in logic], dtype=float)
 
-    # Two rounds: the second places each gate against the spares that the first chose. A group
-    # gives up a spare of a function only while it keeps another of that function, so that every
-    # group still holds each function and the pool's coverage stands; only where no group can,
-    # the nearest spare is taken.
-    for _ in range(2):
+    def coverage(function, without):
+        spares = [spare for spare in unused.get(function, []) if spare not in without]
+        if not spares:
+            return float('inf')
+        targets = numpy.array([places[spare] for spare in spares], dtype=float)
+        cells = numpy.vstack([logic_xy] + [numpy.array([places[spare]], dtype=float) for spare in without])
+        worst = 0.0
+        for start in range(0, len(cells), 4096):
+            block = cells[start:start + 4096]
+            nearest = numpy.abs(block[:, None, :] - targets[None, :, :]).sum(axis=2).min(axis=1)
+            worst = max(worst, float(nearest.max()))
+        return worst
+
+    # Two rounds: the second places each gate against the spares that the first chose. A spare is
+    # taken only where the spares of its function left unused still cover every logic cell within
+    # the bar; the nearest that does is taken.
+    for _ in range(PLAN_ROUNDS):
         taken = set()
         picks = {}
         for gate in gates:
             x, y = anchor(gate, {**chosen, **picks})
-            candidates = [spare for spare in unused.get(gate[1], []) if spare not in taken]
+            candidates = [spare for function in SERVES[gate[1]] for spare in unused.get(function, [])
+                          if spare not in taken]
             if not candidates:
                 raise PlanError(f'no unused spare {gate[1]} left for {gate[0]}')
-            left = {}
+            candidates.sort(key=lambda spare: (abs(places[spare][0] - x) + abs(places[spare][1] - y), spare))
+            covered = None
             for spare in candidates:
-                left[group(spare)] = left.get(group(spare), 0) + 1
-            keeping = [spare for spare in candidates if left[group(spare)] > 1]
-            candidates = keeping or candidates
+                function = function_of(netlist.cells[spare][0])
+                same = {other for other in taken if function_of(netlist.cells[other][0]) == function}
+                if coverage(function, same | {spare}) <= bar:
+                    covered = spare
+                    break
+            if covered is None:
+                raise PlanError(f'no spare {gate[1]} for {gate[0]} leaves the pool\'s coverage within the bar')
+            candidates = [covered]
             best = min(candidates, key=lambda spare: (abs(places[spare][0] - x) + abs(places[spare][1] - y), spare))
             taken.add(best)
             picks[gate[0]] = best
         chosen = picks
-    return chosen
+    used = set(chosen.values())
+    figures = {function: coverage(function, {spare for spare in used
+                                             if function_of(netlist.cells[spare][0]) == function})
+               for function in sorted({function for serving in SERVES.values() for function in serving})}
+    return chosen, figures
 
 
 def main():
@@ -292,15 +342,18 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--report')
     parser.add_argument('--pins-out', help='file for the pins whose slack is read, one a line')
+    parser.add_argument('--coverage-um', type=float, required=True,
+                        help="the pool's coverage bar at the level, x plus y from a logic cell")
     args = parser.parse_args()
     try:
         netlist = Netlist(*read_netlist(args.netlist))
-        places, spelling, units = read_def(args.def_path)
+        places, spelling, masters, units = read_def(args.def_path)
         missing = [name for name in netlist.cells if name not in places and not name.startswith('PHY_')]
         if len(missing) > len(netlist.cells) // 2:
             raise PlanError('the DEF does not place the netlist\'s cells')
         regs, gates, moves, bits = plan(netlist, places)
-        chosen = choose_spares(netlist, places, gates, moves)
+        chosen, coverage = choose_spares(netlist, places, masters, gates, moves,
+                                         (args.coverage_um - COVERAGE_MARGIN_UM) * units)
     except PlanError as error:
         print(f'METAL PLAN FAIL: {error}')
         return 1
@@ -312,8 +365,15 @@ def main():
         lines.append(f'net {gate[0]}')
     for name, function, inputs in gates:
         spare = spelling[chosen[name]]
-        lines.append(f'use {spare} {function}')
-        for pin, net in zip(GATE_INPUTS[function], inputs):
+        lines.append(f'use {spare} {function_of(netlist.cells[chosen[name]][0])}')
+        serving = function_of(netlist.cells[chosen[name]][0])
+        pins = SERVES[function][serving]
+        nets = inputs
+        if serving == 'AOI22':
+            nets = [inputs[0], inputs[1], inputs[0], inputs[1]]
+        elif serving == 'OAI22':
+            nets = [inputs[0], inputs[0], inputs[1], inputs[1]]
+        for pin, net in zip(pins, nets):
             lines.append(f'join {spare} {pin} {net}')
         lines.append(f'join {spare} Y {name}')
     for cell, pin, net, old in moves:
@@ -333,6 +393,9 @@ def main():
     groups = sorted({re.match(r'(spare_g\d+)_', spare).group(1) for spare in chosen.values()})
     report.append(f'spares {len(chosen)} from {len(groups)} groups: {" ".join(groups)}')
     report.append(f'pins moved {len(moves)}')
+    for function, worst in sorted(coverage.items()):
+        report.append(f'coverage {function} {worst / units:.1f} um, from cell origins, after the change '
+                      f'(bar {args.coverage_um} um less {COVERAGE_MARGIN_UM} um)')
     # The pins whose slack the stage reads before and after the change: each mux's hwdata pin, the
     # pin that moves, and the mux's output
     pins = []
