@@ -8,7 +8,7 @@ each grade's spared top, release 1.4's layout, with the top's spare pool:
 the gates and spares used, the nets routed, the masks changed, timing
 before and after, and what failed on the way. The stage is ``make
 top-change`` (``mk/metal.mk``); the figures below come from its run in the
-working build with the plan as it stands (the commit after 882c2bd that
+working build with the plan as it stands (commit e742139, which
 gives the plan its coverage bar, buffer and AOI22 and OAI22 spares), whose
 spared tops equal release 1.4's record (``eco/release-1.4/record.txt``,
 ``make release-check`` on that build before the change), on a machine of
