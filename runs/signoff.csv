@@ -1,5 +1,5 @@
 name,figure,value
-begonia_csc,bench_cycles,10122
+begonia_csc,bench_cycles,10128
 begonia_csc,bench_drain_config_clear_min_ps,21310
 begonia_csc,bench_job_ready_low_cycles,0
 begonia_csc,bench_result_latency_max,45
@@ -10,15 +10,15 @@ begonia_csc,core_area_um2,39473.8
 begonia_csc,die_area_um2,105040
 begonia_csc,excepted_endpoints,890
 begonia_csc,exceptions,10
-begonia_csc,hold_slack_ns,0.007456
+begonia_csc,hold_slack_ns,0.007451
 begonia_csc,max_delays_ns,1.25
 begonia_csc,period_ns,1.25
-begonia_csc,power_mw,133.947
-begonia_csc,setup_slack_ns,0.03058
-begonia_csc,synth_cells,13223
+begonia_csc,power_mw,133.924
+begonia_csc,setup_slack_ns,0.02769
+begonia_csc,synth_cells,13220
 begonia_csc,timed_endpoints,26513
-begonia_csc,wire_length_um,736333
-begonia_csc_900,bench_cycles,10134
+begonia_csc,wire_length_um,736760
+begonia_csc_900,bench_cycles,10141
 begonia_csc_900,bench_drain_config_clear_min_ps,17825
 begonia_csc_900,bench_job_ready_low_cycles,0
 begonia_csc_900,bench_result_latency_max,45
@@ -32,12 +32,12 @@ begonia_csc_900,exceptions,10
 begonia_csc_900,hold_slack_ns,0.005499
 begonia_csc_900,max_delays_ns,1.111
 begonia_csc_900,period_ns,1.111
-begonia_csc_900,power_mw,149.233
-begonia_csc_900,setup_slack_ns,0.035866
-begonia_csc_900,synth_cells,13200
+begonia_csc_900,power_mw,149.206
+begonia_csc_900,setup_slack_ns,0.035835
+begonia_csc_900,synth_cells,13195
 begonia_csc_900,timed_endpoints,26513
-begonia_csc_900,wire_length_um,727720
-csc_tile,bench_cycles,10122
+begonia_csc_900,wire_length_um,728094
+csc_tile,bench_cycles,10128
 csc_tile,bench_drain_config_clear_min_ps,21310
 csc_tile,bench_job_ready_low_cycles,0
 csc_tile,bench_result_latency_max,45
@@ -50,12 +50,12 @@ csc_tile,excepted_endpoints,0
 csc_tile,exceptions,4
 csc_tile,hold_slack_ns,0.008581
 csc_tile,period_ns,1.25
-csc_tile,power_mw,4.4285
+csc_tile,power_mw,4.42635
 csc_tile,setup_slack_ns,0.028639
 csc_tile,synth_cells,21230
 csc_tile,timed_endpoints,24916
 csc_tile,wire_length_um,141684
-csc_tile_900,bench_cycles,10134
+csc_tile_900,bench_cycles,10141
 csc_tile_900,bench_drain_config_clear_min_ps,17825
 csc_tile_900,bench_job_ready_low_cycles,0
 csc_tile_900,bench_result_latency_max,45
@@ -68,7 +68,7 @@ csc_tile_900,excepted_endpoints,0
 csc_tile_900,exceptions,4
 csc_tile_900,hold_slack_ns,0.009749
 csc_tile_900,period_ns,1.111
-csc_tile_900,power_mw,4.86521
+csc_tile_900,power_mw,4.86258
 csc_tile_900,setup_slack_ns,0.024148
 csc_tile_900,synth_cells,21856
 csc_tile_900,timed_endpoints,24916
