@@ -489,3 +489,63 @@ table gives the failing paths or report lines, the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - `release 1.5, 02 <release-1.5-02-metal-change.rst>`_, top
+     - top, 800 MHz
+     - e742139
+     - metal change to GDS: 13 spares, 0 cells added, moved or removed, 0 nets routed whole; masks M2 to M6 and V1 to V5; frozen, equiv, rtl, electrical, slack, routing, lvs pass
+     - +19.5 (flow, as before)
+     - 0
+     - +10.0 FF (flow, as before); +17.4 at the least through a rerouted net
+     - n/a (no global route of its own)
+     - 0 (router)
+     - unchanged (no cell added)
+   * - `release 1.5, 02 <release-1.5-02-metal-change.rst>`_, top
+     - top, 900 MHz
+     - e742139
+     - metal change to GDS: 13 spares, 0 cells added, moved or removed, 0 nets routed whole; masks M2 to M5 and V1 to V4; frozen, equiv, rtl, electrical, slack, routing, lvs pass
+     - +18.2 (flow, as before)
+     - 0
+     - +10.1 FF (flow, as before); +17.8 at the least through a rerouted net
+     - n/a (no global route of its own)
+     - 0 (router)
+     - unchanged (no cell added)
+   * - `release 1.5 <release-1.5.rst>`__, `tile <signoff-1.5-csc_tile.txt>`__
+     - tile, 800 MHz
+     - f6f2fcb
+     - signed off, release 1.4's spared tile (record and release runs)
+     - +28.6 (sign-off)
+     - 0
+     - +8.6 FF (sign-off), 615 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,266 (312 spares)
+   * - `release 1.5 <release-1.5.rst>`__, `top <signoff-1.5-begonia_csc.txt>`__, `metal change <release-1.5-02-metal-change.rst>`__
+     - top, 800 MHz
+     - f6f2fcb
+     - signed off with the TILE_EN guard in metal alone (record and release runs)
+     - +27.7 (sign-off)
+     - 0
+     - +7.5 FF (sign-off), 1,441 hold buffers
+     - 23 edges by 1 track each (release 1.1's route)
+     - 0 (sign-off drc)
+     - 3,485 (own cells, 624 spares, 13 used)
+   * - `release 1.5 <release-1.5.rst>`__, `tile <signoff-1.5-csc_tile_900.txt>`__
+     - tile, 900 MHz
+     - f6f2fcb
+     - signed off, release 1.4's spared tile (record and release runs)
+     - +24.1 (sign-off)
+     - 0
+     - +9.7 FF (sign-off), 707 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,317 (312 spares)
+   * - `release 1.5 <release-1.5.rst>`__, `top <signoff-1.5-begonia_csc_900.txt>`__, `metal change <release-1.5-02-metal-change.rst>`__
+     - top, 900 MHz
+     - f6f2fcb
+     - signed off with the TILE_EN guard in metal alone (record and release runs)
+     - +35.8 (sign-off)
+     - 0
+     - +5.5 FF (sign-off), 1,252 hold buffers
+     - 15 edges by 1 track each, free tracks left
+     - 0 (sign-off drc)
+     - 3,531 (own cells, 624 spares, 13 used)
