@@ -394,8 +394,9 @@ Hand-off views
 
 ``make handoff`` writes one folder a level under ``build/handoff``
 (``BUILD``), ``build/handoff/begonia_csc/`` and ``build/handoff/csc_tile/``.
-It needs the stages through ``top-spare`` and ``tile-spare-views`` (the
-layouts with the spare pool), and runs any of them that is not up to date. A missing input of its own, such as a view
+It needs the stages through ``top-change`` and ``tile-spare-views`` (the
+top with release 1.5's change in metal alone, and the tile with the spare
+pool), and runs any of them that is not up to date. A missing input of its own, such as a view
 or a flat timing log, fails it. It does not run the flat timing again. ``make handoff-tile`` and ``make handoff-top`` build
 one level.
 
@@ -763,7 +764,7 @@ Open items
 - The job, fill and result-ready inputs' hold is padded for a reference 25 ps
   earlier than the SDC's (flat timing counts the mean arrival over the
   tiles' registers too, which comes earlier), and the fill inputs carry that
-  delay inside their 625 ps budget: the top's setup at SS is about +30 ps.
+  delay inside their 625 ps budget: the top's setup at SS is about +28 ps.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
 - A later change of function uses the spare pool in metal alone (section
