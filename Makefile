@@ -256,6 +256,7 @@ include flow/begonia_csc/rules.mk
 # CHECKS
 # Equivalence and the simulator's own checks, then the whole check that CI runs.
 -include tools/equiv.mk
+-include tools/fault_proof.mk
 
 check:
 	BUILD=$(BUILD) bash scripts/check.sh
@@ -275,7 +276,8 @@ SIGNOFF_FLAGS ?=
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
 # another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
 # and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets \
+	fault-proof fault-proof-bad
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
@@ -347,6 +349,7 @@ help:
 	@echo "make spare-check | spare-check-bad the pool's own check at each level (spare-start-check-bad)"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make check                         the checks that CI runs"
+	@echo "make fault-proof | fault-proof-bad proofs that sampled redundant and blocked stuck-at faults are undetectable"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
 	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"
 	@echo "make handoff                       views for chip integration in $(BUILD)/handoff"
