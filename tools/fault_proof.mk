@@ -4,7 +4,7 @@
 # and test_mode held at 0, and again with both free, which a redundant fault must also pass.
 FAULT_PROOF := $(BUILD)/fault-proof
 FAULT_PROOF_SOURCE ?= $(BUILD)
-FAULT_PROOF_LIST ?= $(BUILD)/atpg/faults.txt
+FAULT_PROOF_LIST ?= $(BUILD)/$(TOP)/atpg/faults.txt
 FAULT_PROOF_TOP_NETLIST = $(FAULT_PROOF_SOURCE)/$(TOP)/changed/$(TOP).v
 FAULT_PROOF_TILE_NETLIST = $(FAULT_PROOF_SOURCE)/$(TILE)/spared/$(TILE).v
 FAULT_PROOF_FLOW_VALUES = $(FAULT_PROOF_SOURCE)/$(TILE)/synth/flow_values.txt
