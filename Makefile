@@ -247,6 +247,7 @@ tile-classes:
 
 # SCAN
 include tools/scan.mk
+-include mk/atpg.mk
 
 # LEVELS
 # The top's make include adds its stages to these targets. A level's config.mk and its grades'
@@ -277,7 +278,7 @@ SIGNOFF_FLAGS ?=
 # another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
 # and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
 OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets \
-	fault-proof fault-proof-bad
+	atpg atpg-bars atpg-bars-bad atpg-repeat fault-proof fault-proof-bad
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
