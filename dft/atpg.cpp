@@ -785,7 +785,7 @@ struct Options {
     string tileModule;
     bool classify = true;
     bool twinSecondaries = false;
-    int passes = 3;
+    int passes = 2;
 };
 
 // ------------------------------------------------------------------------------------------------
@@ -3092,6 +3092,50 @@ int main(int argc, char **argv) {
     long cubesMade = 0;
     const int chunk = 64 * 64;
     // each later pass takes the faults that the one before aborted, with ten times the backtracks
+    // Reverse-order fault simulation: the patterns from the last to the first, each kept only if it
+    // detects a fault that no later kept pattern detects. Every detected fault stays detected, by its
+    // new first pattern.
+    int compactions = 0;
+    auto reverseCompact = [&]() {
+        vector<int> detectedList;
+        for (size_t i = 0; i < faults.size(); i++)
+            if (faults[i].rep == (int)i && faults[i].cls == FC_DT) detectedList.push_back(i);
+        int np0 = patterns.size();
+        vector<char> keep(np0, 0);
+        vector<int> firstKept(faults.size(), -1);
+        vector<int> remaining = detectedList;
+        for (int end = np0; end > 0 && !remaining.empty(); end -= 64) {
+            int start = max(0, end - 64);
+            vector<Pattern> batch(patterns.begin() + start, patterns.begin() + end);
+            u64 obs[8], valid;
+            simulateBatch(batch, good, obs, valid);
+            faultSimBatch(good, obs, valid, remaining, masks);
+            vector<char> covered(remaining.size(), 0);
+            for (int i = (int)batch.size() - 1; i >= 0; i--) {
+                bool any = false;
+                for (size_t k = 0; k < remaining.size(); k++)
+                    if (!covered[k] && ((masks[k] >> i) & 1)) {
+                        covered[k] = 1;
+                        any = true;
+                        firstKept[remaining[k]] = start + i;
+                    }
+                if (any) keep[start + i] = 1;
+            }
+            vector<int> still;
+            for (size_t k = 0; k < remaining.size(); k++)
+                if (!covered[k]) still.push_back(remaining[k]);
+            remaining.swap(still);
+        }
+        if (!remaining.empty()) die("reverse-order compaction lost " + to_string(remaining.size()) + " detected faults");
+        vector<int> newIndex(np0, -1);
+        vector<Pattern> kept;
+        for (int i = 0; i < np0; i++)
+            if (keep[i]) newIndex[i] = kept.size(), kept.push_back(patterns[i]);
+        // each fault's pattern: the earliest kept one that detects it is not known here; the one
+        // found (the latest kept that detects it) is named, which the validation injects against
+        for (int fi : detectedList) faults[fi].pattern = newIndex[firstKept[fi]] + 1;
+        patterns.swap(kept);
+    };
     for (int pass = 0; pass < O.passes; pass++) {
     if (pass >= 1) {
         long again = 0;
@@ -3100,7 +3144,19 @@ int main(int argc, char **argv) {
         O.backtracks *= 10;
         fprintf(stderr, "atpg: pass %d: %ld aborted faults, %d backtracks\n", pass + 1, again, O.backtracks);
     }
-    while (!open.empty() && (int)patterns.size() < O.maxPatterns) {
+    for (;;) {
+        if (open.empty()) break;
+        if ((int)patterns.size() >= O.maxPatterns) {
+            // the cap is reached: drop the patterns that later ones make needless, and go on if
+            // enough room is won
+            if (compactions >= 4) break;
+            compactions++;
+            size_t before = patterns.size();
+            reverseCompact();
+            fprintf(stderr, "atpg: reverse-order compaction %d: %zu patterns kept of %zu\n", compactions, patterns.size(), before);
+            if (before - patterns.size() < 16) break;
+            continue;
+        }
         // CUBES for the next untried targets, each from the empty assignment
         vector<int> targets;
         for (int fi : open)

@@ -6,7 +6,7 @@
 #
 #   atpg             the generator and its run, at a pinned seed and thread count
 #   atpg-bars        the report against the specification's bars (signoff/pending may hold a miss)
-#   atpg-bars-bad    a report copy with a tile under its bar must fail
+#   atpg-bars-bad    a report copy with one pattern over the cap must fail
 #   atpg-repeat      a second run in another folder gives the same bytes
 #
 # The Makefile includes this file after the scan shift simulation's (tools/scan.mk), whose netlist
@@ -69,20 +69,19 @@ atpg: $(ATPG_BIN) | tile-spare $(TOP_SCAN_STAGE)
 atpg-bars:
 	python3 scripts/atpg_bars.py --report $(ATPG_DIR)/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING)
 
-# A copy of the report whose first tile has one detected fault in a hundred moved to aborted,
-# without a pending row, must fail its tile bar.
+# A copy of the report that counts one pattern more than the cap must fail the pattern bar, which
+# no pending row covers.
 atpg-bars-bad:
 	mkdir -p $(ATPG_DIR)/bad
-	python3 scripts/atpg_bars.py --report $(ATPG_DIR)/report.txt --name $(ATPG_NAME) --pending /dev/null \
-		--degrade-first-tile $(ATPG_DIR)/bad/report.txt > $(ATPG_DIR)/bad/bars.log 2>&1 || true
-	@cat $(ATPG_DIR)/bad/bars.log
-	@if python3 scripts/atpg_bars.py --report $(ATPG_DIR)/bad/report.txt --name $(ATPG_NAME) --pending /dev/null \
-		> $(ATPG_DIR)/bad/bars_bad.log 2>&1; then \
-		cat $(ATPG_DIR)/bad/bars_bad.log; echo "ATPG BARS BAD-INPUT FAIL: the lowered tile passed"; exit 1; \
-	elif grep -q '^BAR u_tile0 .* FAIL' $(ATPG_DIR)/bad/bars_bad.log; then \
-		grep '^BAR u_tile0' $(ATPG_DIR)/bad/bars_bad.log; echo "ATPG BARS BAD-INPUT PASS: the lowered tile fails its bar"; \
+	python3 scripts/atpg_bars.py --report $(ATPG_DIR)/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING) \
+		--add-pattern $(ATPG_DIR)/bad/report.txt
+	@if python3 scripts/atpg_bars.py --report $(ATPG_DIR)/bad/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING) \
+		> $(ATPG_DIR)/bad/bars.log 2>&1; then \
+		cat $(ATPG_DIR)/bad/bars.log; echo "ATPG BARS BAD-INPUT FAIL: the pattern count over the cap passed"; exit 1; \
+	elif grep -q '^BAR patterns .* FAIL' $(ATPG_DIR)/bad/bars.log; then \
+		grep '^BAR patterns' $(ATPG_DIR)/bad/bars.log; echo "ATPG BARS BAD-INPUT PASS: the pattern count over the cap fails"; \
 	else \
-		cat $(ATPG_DIR)/bad/bars_bad.log; echo "ATPG BARS BAD-INPUT FAIL: no tile bar failure"; exit 1; \
+		cat $(ATPG_DIR)/bad/bars.log; echo "ATPG BARS BAD-INPUT FAIL: no pattern bar failure"; exit 1; \
 	fi
 
 # The same run in another folder, started later, must give the same bytes in every output.
@@ -96,3 +95,24 @@ atpg-repeat: $(ATPG_BIN) | tile-spare $(TOP_SCAN_STAGE)
 	@echo "ATPG REPEAT PASS: two runs in $(ATPG_DIR) and $(ATPG_REPEAT_DIR) give the same bytes"
 
 .PHONY: atpg atpg-bars atpg-bars-bad atpg-repeat
+
+# SHORT FORM FOR CI
+# The tile's placement, which CI builds (its DEF, scan chains stitched), written as a netlist and
+# run through the generator with a cap of 64 patterns on 4 threads, the tile's ports for the top's.
+ATPG_SHORT_DIR := $(BUILD)/csc_tile/atpg-short
+ATPG_SHORT_DEF ?= $(TILE_BUILD)/$(TILE)_placed.def
+ATPG_SHORT_THREADS := 4
+
+atpg-short-patterns: $(ATPG_BIN)
+	rm -rf $(ATPG_SHORT_DIR)
+	mkdir -p $(ATPG_SHORT_DIR)
+	python3 scripts/def_netlist.py --def $(ATPG_SHORT_DEF) --out $(ATPG_SHORT_DIR)/$(TILE).v
+	$(ATPG_BIN) --top $(TILE) --netlist $(ATPG_SHORT_DIR)/$(TILE).v $(addprefix --lib ,$(ATPG_LIBS)) \
+		--clocks clk --held rst_n --capture-const scan_en=0,test_mode=0 --shift-const scan_en=1,test_mode=1 \
+		--threads $(ATPG_SHORT_THREADS) --seed $(ATPG_SEED) --max-patterns 64 --random-max 32 --passes 1 \
+		--inject 8 --inject-chain 1 --name $(TILE) --out $(ATPG_SHORT_DIR) > $(ATPG_SHORT_DIR)/run.log 2>&1 || \
+		{ tail -5 $(ATPG_SHORT_DIR)/run.log; echo "ATPG SHORT FAIL: the generator failed"; exit 1; }
+	@sed -n 's/^patterns /ATPG SHORT: patterns /p' $(ATPG_SHORT_DIR)/report.txt
+	@grep '^whole design' $(ATPG_SHORT_DIR)/report.txt
+
+.PHONY: atpg-short-patterns

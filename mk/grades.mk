@@ -4,7 +4,11 @@
 # keys each level by its sign-off name, so it holds both grades. Release 1.5's layouts are release
 # 1.4's spared tile and the metal change stage's top (mk/metal.mk); release-check-start compares the
 # change's start, release 1.4's layouts, with release 1.4's record (START_RECORD names another).
-RELEASE_RECORD ?= eco/release-1.5/record.txt
+# Release 1.6 adds each grade's stuck-at patterns to release 1.5's layouts: the STIL's checksum and
+# the coverage report's figures (mk/atpg.mk). release-check-previous compares the layouts alone
+# with release 1.5's record.
+RELEASE_RECORD ?= eco/release-1.6/record.txt
+PREVIOUS_RECORD ?= eco/release-1.5/record.txt
 START_RECORD ?= $(CHANGE_START_RECORD)
 RELEASE_SOURCE ?= a clean build of commit $(shell git rev-parse --short HEAD)
 
@@ -14,9 +18,13 @@ release_levels = $(tile_release_level) \
 	--level $(SPARE_TOP_NAME) $(TOP_CHANGED)/$(TOP).v $(TOP_CHANGED)/$(TOP).def \
 		$(TOP_CHANGE_RESULTS)/6_final.spef $(TOP_CHANGED)/$(TOP).gds $(TOP_BUILD)/reports/change_final_summary.rpt
 start_levels = $(tile_release_level) --level $(SPARE_TOP_NAME) $(TOP_CHANGE_START_FILES)
+release_patterns = --patterns $(SPARE_TOP_NAME) $(ATPG_DIR)/$(ATPG_NAME).stil $(ATPG_DIR)/report.txt
 
 release-check: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
-	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels)
+	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels) $(release_patterns)
+
+release-check-previous: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+	python3 scripts/release_check.py --record $(PREVIOUS_RECORD) $(release_levels)
 
 release-check-start: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	python3 scripts/release_check.py --record $(START_RECORD) $(start_levels)
@@ -24,7 +32,8 @@ release-check-start: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 # Writes the grade's levels into the record, keeping the other grade's.
 release-record: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	mkdir -p $(dir $(RELEASE_RECORD))
-	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
+	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels) \
+		$(release_patterns)
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
 release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
@@ -32,12 +41,28 @@ release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
 		$(TOP_CHANGED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
-		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
+		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) $(release_patterns) \
 		> $(BUILD)/release-bad/release_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/release-bad/release_check.log; then \
 		echo "release check: the moved cell was not caught as a difference"; exit 1; \
 	else \
 		grep -E 'DIFFERS|FAIL' $(BUILD)/release-bad/release_check.log; \
 		echo "release check: the moved cell fails as it must"; \
+	fi
+
+# The check must fail on patterns that differ: here the STIL with one expected bit of the first
+# unload turned over.
+release-check-bad-patterns: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+	mkdir -p $(BUILD)/release-bad
+	awk '!done && /"scan_out\[0\]" = [LHX]*[LH]/ { sub(/H/, "x"); sub(/L/, "H"); sub(/x/, "L"); done = 1 } 1' \
+		$(ATPG_DIR)/$(ATPG_NAME).stil > $(BUILD)/release-bad/$(ATPG_NAME).stil
+	@! cmp -s $(ATPG_DIR)/$(ATPG_NAME).stil $(BUILD)/release-bad/$(ATPG_NAME).stil || { echo "the copy did not change"; exit 1; }
+	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels) \
+		$(subst $(ATPG_DIR)/$(ATPG_NAME).stil,$(BUILD)/release-bad/$(ATPG_NAME).stil,$(release_patterns)) \
+		> $(BUILD)/release-bad/release_check_patterns.log 2>&1 || ! grep -q 'stil_sha256.*DIFFERS' $(BUILD)/release-bad/release_check_patterns.log; then \
+		echo "release check: the changed STIL was not caught as a difference"; exit 1; \
+	else \
+		grep -E 'DIFFERS|FAIL' $(BUILD)/release-bad/release_check_patterns.log; \
+		echo "release check: the changed STIL fails as it must"; \
 	fi
 
 # The starts' GDS streams XORed with those of another build of the same grade, where one is at hand:
@@ -110,5 +135,5 @@ constraints-check-bad:
 		echo "constraints check: a period of 1,251 ps fails as it must"; \
 	fi
 
-.PHONY: release-check release-check-start release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
+.PHONY: release-check release-check-previous release-check-bad-patterns release-check-start release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
 	constraints-check-bad

@@ -135,11 +135,15 @@ $($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_SPARE_VIEWS)/$(TILE)_%.lib | $(TILE_SPA
 	cp $< $@
 
 # TOP
+# The top's test folder holds the grade's stuck-at patterns (mk/atpg.mk): the STIL, its protocol
+# (the STIL's blocks before the patterns, without the cell lists), the coverage summary and the
+# classes of release 1.5's guard gates.
 # The top's hand-off is the metal change stage's layout, whose stages and flow variant the level
 # template reads under the prefix CHANGETOP. The top adds the bump list and the feed points, which the ECOs
 # leave as they are. Its abstract comes from the script of top-views, written straight into the
 # hand-off folder.
-TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml
+TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml \
+	$(addprefix $(HANDOFF)/$(TOP)/test/,$(ATPG_NAME).stil protocol.stil coverage.txt guard_faults.txt)
 HANDOFF_TOP_RESULTS := $($(HANDOFF_TOP_STAGES)_RESULTS)
 HANDOFF_TOP_FINAL := $($(HANDOFF_TOP_STAGES)_FINAL)
 HANDOFF_TOP_FINAL_STAMP := $($(HANDOFF_TOP_STAGES)_FINAL_STAMP)
@@ -161,6 +165,22 @@ $($(TOP)_HANDOFF)/$(TOP).bumps.txt: $(TOP_BUILD)/power/$(TOP).bumps.txt | $(TOP_
 	cp $< $@
 
 $($(TOP)_HANDOFF)/$(TOP).power_sources.toml: $(TOP_BUILD)/power/$(TOP).power_sources.toml | $(TOP_FINAL_STAMP)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)/test/$(ATPG_NAME).stil: $(ATPG_DIR)/$(ATPG_NAME).stil
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)/test/protocol.stil: $(ATPG_DIR)/$(ATPG_NAME).stil
+	mkdir -p $(@D)
+	awk '/^Pattern "_pattern_"/ { exit } !/^        ScanCells/' $< > $@
+
+$(HANDOFF)/$(TOP)/test/coverage.txt: $(ATPG_DIR)/report.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)/test/guard_faults.txt: $(ATPG_DIR)/named.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -263,7 +283,16 @@ endef
 READBACK_LEVELS := $(TILE) $(TOP)
 READBACK_LOADS := $(foreach level,$(READBACK_LEVELS), \
 	$(foreach corner,$(HANDOFF_CORNERS),timing.$(level).$(corner)) gds.$(level) $(foreach mode,$(HANDOFF_MODES),sdc.$(level).$(mode)) netlist.$(level) supplies.$(level))
+READBACK_LOADS += stil.$(TOP)
 READBACK_RESULTS := $(foreach load,$(READBACK_LOADS),$(READBACK)/$(load).result)
+
+# The top's STIL, against its coverage summary
+$(READBACK)/stil.%.result: scripts/handoff_readback_stil.py FORCE
+	mkdir -p $(READBACK)
+	$(PYTHON_EXE) scripts/handoff_readback_stil.py --label $* --stil $(HANDOFF)/$*/test/$(ATPG_NAME).stil \
+		--summary $(HANDOFF)/$*/test/coverage.txt --build $(abspath $(BUILD)) > $(READBACK)/stil.$*.log 2>&1; \
+		echo $$? > $(READBACK)/stil.$*.status
+	$(call readback_judge,stil $*,$(READBACK)/stil.$*,^READBACK stil .* LOADED,$@)
 
 $(READBACK)/timing.%.result: scripts/handoff_readback_timing.tcl FORCE
 	$(call readback_timing,$(HANDOFF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@)
@@ -343,6 +372,21 @@ handoff-readback-bad: handoff-readback-netlists-bad
 	$(call readback_sdc,$(READBACK_BAD)/sdc/handoff,$(TILE),func,$(READBACK_BAD)/sdc/sdc.result)
 	$(call readback_bad_check,sdc,$(READBACK_BAD)/sdc/sdc.result,port 'beat_valid_renamed' not found)
 
+# The STIL cut in half (its last pattern and blocks lost) must fail its read-back.
+handoff-readback-stil-bad:
+	rm -rf $(READBACK_BAD)/stil
+	mkdir -p $(READBACK_BAD)/stil/handoff/$(TOP)/test
+	cp $(HANDOFF)/$(TOP)/test/coverage.txt $(READBACK_BAD)/stil/handoff/$(TOP)/test/
+	head -c $$(($$(stat -c %s $(HANDOFF)/$(TOP)/test/$(ATPG_NAME).stil) / 2)) $(HANDOFF)/$(TOP)/test/$(ATPG_NAME).stil \
+		> $(READBACK_BAD)/stil/handoff/$(TOP)/test/$(ATPG_NAME).stil
+	$(PYTHON_EXE) scripts/handoff_readback_stil.py --label $(TOP) --stil $(READBACK_BAD)/stil/handoff/$(TOP)/test/$(ATPG_NAME).stil \
+		--summary $(READBACK_BAD)/stil/handoff/$(TOP)/test/coverage.txt --build $(abspath $(BUILD)) \
+		> $(READBACK_BAD)/stil/stil.log 2>&1; echo $$? > $(READBACK_BAD)/stil/stil.status
+	$(call readback_judge,stil $(TOP),$(READBACK_BAD)/stil/stil,^READBACK stil .* LOADED,$(READBACK_BAD)/stil/stil.result)
+	$(call readback_bad_check,stil,$(READBACK_BAD)/stil/stil.result,patterns)
+
+handoff-readback-bad: handoff-readback-stil-bad
+
 include tools/handoff.mk
 
-.PHONY: handoff handoff-tile handoff-top clock-report-bad handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-tile handoff-top clock-report-bad handoff-readback handoff-readback-bad handoff-readback-stil-bad

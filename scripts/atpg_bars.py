@@ -67,28 +67,20 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--name", required=True)
     parser.add_argument("--pending", required=True)
-    parser.add_argument("--degrade-first-tile", help="write a copy with 1%% of the first tile's DT moved to AB")
+    parser.add_argument("--add-pattern", help="write a copy of the report that counts one pattern more")
     args = parser.parse_args()
 
     lines, rows, patterns = read(args.report)
-    if args.degrade_first_tile:
+    if args.add_pattern:
         out = []
-        done = False
         for line in lines:
-            parts = line.split()
-            if not done and parts and re.fullmatch(r"u_tile\d+", parts[0]):
-                counts = [int(n) for n in parts[1:11]]
-                moved = max(1, counts[1] // 100)
-                counts[1] -= moved
-                counts[8] += moved
-                line = f"{parts[0]:<44s} {counts[0]:9d}" + "".join(f" {n:8d}" for n in counts[1:]) + " 0.000 0.000"
-                done = True
+            match = re.match(r"patterns (\d+) (.*)", line)
+            if match:
+                line = f"patterns {int(match.group(1)) + 1} {match.group(2)}"
             out.append(line)
-        if not done:
-            raise SystemExit("atpg_bars: no tile line to lower")
-        with open(args.degrade_first_tile, "w") as handle:
+        with open(args.add_pattern, "w") as handle:
             handle.write("\n".join(out) + "\n")
-        print(f"atpg_bars: wrote {args.degrade_first_tile}")
+        print(f"atpg_bars: wrote {args.add_pattern}")
         return 0
 
     pending = set()
