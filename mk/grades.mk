@@ -18,10 +18,12 @@ release_levels = $(tile_release_level) \
 	--level $(SPARE_TOP_NAME) $(TOP_CHANGED)/$(TOP).v $(TOP_CHANGED)/$(TOP).def \
 		$(TOP_CHANGE_RESULTS)/6_final.spef $(TOP_CHANGED)/$(TOP).gds $(TOP_BUILD)/reports/change_final_summary.rpt
 start_levels = $(tile_release_level) --level $(SPARE_TOP_NAME) $(TOP_CHANGE_START_FILES)
-release_patterns = --patterns $(SPARE_TOP_NAME) $(ATPG_DIR)/$(ATPG_NAME).stil $(ATPG_DIR)/report.txt
+release_patterns = python3 scripts/release_patterns.py --record $(RELEASE_RECORD) --name $(SPARE_TOP_NAME) \
+	--stil $(1) --report $(ATPG_DIR)/report.txt
 
 release-check: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
-	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels) $(release_patterns)
+	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels)
+	$(call release_patterns,$(ATPG_DIR)/$(ATPG_NAME).stil)
 
 release-check-previous: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	python3 scripts/release_check.py --record $(PREVIOUS_RECORD) $(release_levels)
@@ -32,8 +34,8 @@ release-check-start: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 # Writes the grade's levels into the record, keeping the other grade's.
 release-record: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	mkdir -p $(dir $(RELEASE_RECORD))
-	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels) \
-		$(release_patterns)
+	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
+	$(call release_patterns,$(ATPG_DIR)/$(ATPG_NAME).stil) --write "$(RELEASE_SOURCE)"
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
 release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
@@ -41,7 +43,7 @@ release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
 		$(TOP_CHANGED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
-		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) $(release_patterns) \
+		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
 		> $(BUILD)/release-bad/release_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/release-bad/release_check.log; then \
 		echo "release check: the moved cell was not caught as a difference"; exit 1; \
 	else \
@@ -56,8 +58,7 @@ release-check-bad-patterns: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 	awk '!done && /"scan_out\[0\]" = [LHX]*[LH]/ { sub(/H/, "x"); sub(/L/, "H"); sub(/x/, "L"); done = 1 } 1' \
 		$(ATPG_DIR)/$(ATPG_NAME).stil > $(BUILD)/release-bad/$(ATPG_NAME).stil
 	@! cmp -s $(ATPG_DIR)/$(ATPG_NAME).stil $(BUILD)/release-bad/$(ATPG_NAME).stil || { echo "the copy did not change"; exit 1; }
-	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels) \
-		$(subst $(ATPG_DIR)/$(ATPG_NAME).stil,$(BUILD)/release-bad/$(ATPG_NAME).stil,$(release_patterns)) \
+	@if $(call release_patterns,$(BUILD)/release-bad/$(ATPG_NAME).stil) \
 		> $(BUILD)/release-bad/release_check_patterns.log 2>&1 || ! grep -q 'stil_sha256.*DIFFERS' $(BUILD)/release-bad/release_check_patterns.log; then \
 		echo "release check: the changed STIL was not caught as a difference"; exit 1; \
 	else \

@@ -1,39 +1,9 @@
 #!/usr/bin/env python3
 """Compare a build of a released grade with that release's record, or write the record."""
 import argparse
-import hashlib
-import re
 import sys
 
 from start_check import measure, read_record
-
-
-def measure_patterns(name, stil, report):
-    """The STIL's checksum, and the pattern count and coverage figures of the generator's report."""
-    digest = hashlib.sha256()
-    with open(stil, 'rb') as stream:
-        for block in iter(lambda: stream.read(1 << 20), b''):
-            digest.update(block)
-    items = {(name, 'stil_sha256'): digest.hexdigest()}
-    with open(report) as stream:
-        lines = stream.read().splitlines()
-    wanted = {'whole design': 'top', 'band': 'band', 'all tiles': 'tiles'}
-    for line in lines:
-        match = re.match(r'patterns (\d+) ', line)
-        if match:
-            items[(name, 'patterns')] = match.group(1)
-        match = re.match(r'faults (uncollapsed|collapsed) (\d+)$', line)
-        if match:
-            items[(name, f'faults_{match.group(1)}')] = match.group(2)
-        for region, key in wanted.items():
-            if line.startswith(region + ' ') and len(line.split()) >= 12:
-                parts = line.split()
-                items[(name, f'test_coverage_{key}_percent')] = parts[-2]
-                items[(name, f'fault_coverage_{key}_percent')] = parts[-1]
-    expected = 2 + 2 + 2 * len(wanted)
-    if len(items) != expected:
-        raise ValueError(f'{report}: {len(items) - 1} of {expected - 1} figures found')
-    return items
 
 
 def main():
@@ -41,9 +11,6 @@ def main():
     parser.add_argument('--record', required=True)
     parser.add_argument('--level', action='append', nargs=6, required=True,
                         metavar=('NAME', 'NETLIST', 'DEF', 'SPEF', 'GDS', 'SUMMARY'))
-    parser.add_argument('--patterns', action='append', nargs=3, default=[],
-                        metavar=('NAME', 'STIL', 'REPORT'),
-                        help="a level's stuck-at patterns: the STIL's checksum and the report's figures")
     parser.add_argument('--write', metavar='SOURCE',
                         help='write the record from these files, naming their source')
     args = parser.parse_args()
@@ -53,13 +20,6 @@ def main():
         files = {'netlist': netlist, 'def': def_file, 'spef': spef, 'gds': gds, 'summary': summary}
         try:
             built.update(measure(name, files))
-        except (OSError, ValueError) as error:
-            print(f'RELEASE {name} FAIL: {error}')
-            return 1
-
-    for name, stil, report in args.patterns:
-        try:
-            built.update(measure_patterns(name, stil, report))
         except (OSError, ValueError) as error:
             print(f'RELEASE {name} FAIL: {error}')
             return 1
