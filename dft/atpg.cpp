@@ -3,7 +3,7 @@
 // Reads the final netlist (a top module and the modules it instantiates, flattened), the cells'
 // functions from Liberty in place, and writes a STIL pattern set, the classified fault list, a
 // coverage report and the lists that the validation steps read. The method and the protocol are
-// described in the Begonia-CSC specification, section Test; the file formats in doc/test.rst.
+// described in the Begonia-CSC specification, section Test, with the STIL conventions.
 //
 // Model: one capture frame. Every scan flop's state is a controllable input; the reset inputs
 // held through load and capture are controllable; functional inputs, macro outputs and unclocked
@@ -2446,7 +2446,8 @@ static int faultRegion(int fi) {
     u64 s = lc.pins[f.pin].dir == 0 ? R_src[n] : R_snk[n];
     u64 macro = (s >> 1) & (R_nm >= 63 ? ~0ULL : ((1ULL << R_nm) - 1));
     if (lc.pins[f.pin].dir == 0 && macro) return R_shadowOfBit[__builtin_ctzll(macro)];
-    if (lc.pins[f.pin].dir == 1 && __builtin_popcountll(s) == 1 && macro) return R_shadowOfBit[__builtin_ctzll(macro)];
+    u64 macroMask = (R_nm >= 63 ? ~0ULL : ((1ULL << R_nm) - 1)) << 1;
+    if (lc.pins[f.pin].dir == 1 && s && !(s & ~macroMask)) return R_shadowOfBit[__builtin_ctzll(macro)];
     u64 ports = s >> (1 + R_nm);
     if (ports) {
         // an input pin counts in a port's cone only when the port alone drives it
@@ -2545,7 +2546,7 @@ static void assignRegions() {
         }
         if (lc.kind != 0) continue;  // clock gates and macros stay in the band
         // shadow: every input driven only by one macro, or every output observed only by one macro
-        auto onlyMacro = [&](u64 s) { return __builtin_popcountll(s) == 1 && s != 1 && !(s >> (1 + nm)); };
+
         u64 ins = 0;
         for (int i : lc.inputs) {
             int n = cell.pinNet[i];
@@ -2560,7 +2561,9 @@ static void assignRegions() {
         u64 outs = 0;
         for (int o : lc.outputs)
             if (cell.pinNet[o] >= 0) outs |= snk[cell.pinNet[o]];
-        if (onlyMacro(outs)) {
+        // observed only by macros (one or several, such as shared write data): the first one's shadow
+        u64 macroMask = ((nm >= 63 ? ~0ULL : (1ULL << nm) - 1)) << 1;
+        if (outs && !(outs & ~macroMask)) {
             cell.region = shadowRegion[macros[__builtin_ctzll(outs) - 1]];
             continue;
         }
@@ -2882,7 +2885,9 @@ int main(int argc, char **argv) {
         }
         // chain test: scan path, clock paths, scan enable at the flops stuck at its capture value
         int pf = pinFlat(fi);
-        if (M.scanPathPin[pf] || M.clockPathPin[pf]) {
+        // the flops off the chains settle during the load; their clock pins' faults are simulated
+        bool settledClock = lc.kind == 2 && f.pin == lc.pCLK;
+        if (M.scanPathPin[pf] || (M.clockPathPin[pf] && !settledClock)) {
             f.cls = FC_DC;
             continue;
         }
@@ -3711,7 +3716,9 @@ int main(int argc, char **argv) {
                 np + 1, randomKept, np - randomKept, D.clockNames[0].c_str(), clkPatterns);
         if (D.clockNames.size() > 1) fprintf(f, ", on %s %ld", D.clockNames[1].c_str(), otherPatterns);
         fprintf(f, ")\n");
-        long cycles = (long)(np + 2) * (long)longest + 3L * np;
+        // the STIL's vectors: setup, each load_unload's first vector and its shifts, each pattern's
+        // reset vector and three capture vectors
+        long cycles = (long)(np + 2) * ((long)longest + 1) + 4L * np + 2;
         fprintf(f, "test cycles %ld (at 10 ns: %.3f ms)\n", cycles, cycles * 10e-9 * 1e3);
         fprintf(f, "\n# region: classes on collapsed faults (uncollapsed in brackets); test coverage = (DT+DC)/(all-UU-TI-RE); fault coverage = (DT+DC)/all\n");
         fprintf(f, "%-44s %9s", "region", "all");
@@ -3743,6 +3750,29 @@ int main(int argc, char **argv) {
         line("memories' shadow", s, su);
         line("functional ports' cones", p, pu);
         line("whole design", col[nr], unc[nr]);
+        // the blocked class by cause: the cell's function and the pin, on collapsed faults
+        auto kindOf = [](const string &lib) {
+            string k = lib.substr(0, lib.find("_ASAP7"));
+            size_t x = k.find_last_of('x');
+            if (x != string::npos && x > 0 && x + 1 < k.size() && isdigit((unsigned char)k[x + 1])) k = k.substr(0, x);
+            return k;
+        };
+        for (FClass c : {FC_BL, FC_XU, FC_AB}) {
+            map<string, long> causes;
+            for (int fi : reps)
+                if (faults[fi].cls == c) {
+                    const Fault &x = faults[fi];
+                    const LibCell &lc = D.libs[D.cells[x.cell].lib];
+                    string where = D.cells[x.cell].tile >= 0 ? "tiles" : regionNames[faultRegion(fi)];
+                    causes[where + " " + kindOf(lc.name) + "/" + lc.pins[x.pin].name + " stuck-at " + to_string(x.value)]++;
+                }
+            vector<pair<long, string>> sorted;
+            for (auto &[k, n] : causes) sorted.push_back({-n, k});
+            sort(sorted.begin(), sorted.end());
+            fprintf(f, "\n# %s faults by region, cell function and pin (collapsed), the 12 largest of %zu\n", className[c], sorted.size());
+            for (size_t k = 0; k < sorted.size() && k < 12; k++)
+                fprintf(f, "%s %s %ld\n", className[c], sorted[k].second.c_str(), -sorted[k].first);
+        }
         fclose(f);
     }
     // named cells' faults (the release's used spares)
