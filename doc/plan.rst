@@ -926,24 +926,429 @@ the time to load a pattern.
 In shift both clock ports carry the 100 MHz scan clock and ``scan_en`` and
 ``test_mode`` are 1. No chain mixes the two clocks, so no lockup latches are
 needed. Every clock gate (``csc_clock_gate``) has a test enable, and at both
-levels it is ``scan_en`` or ``test_mode``. So the gates are open whenever
-the tester holds test mode on, in shift and in capture alike, and a capture
-pulse loads every scan flop of the block.
+levels it is ``scan_en`` or ``test_mode``. So every gate is open in shift,
+and in a capture with ``test_mode`` at 1 a pulse loads every scan flop of
+the block.
 
-We chose this rule for two reasons. A pattern generator can then treat both
-levels as plain full scan, with no gate latch and no gate enable to model,
-and the tile's chains capture the same way whether they are run alone or
-through the top. The cost is that scan capture does not observe the gates'
-enable logic, since a gate is open in capture whatever its enable. The
-testbench checks that logic instead (section Clock gating). Up to RTL
-freeze the band's gates took ``scan_en`` alone, so the band and the tiles
-captured differently, and the band was changed to the rule above.
+We chose this rule so that a capture with ``test_mode`` at 1 sees both
+levels as plain full scan, with no gate enable to model, and the tile's
+chains capture the same way whether they are run alone or through the top.
+Up to RTL freeze the band's gates took ``scan_en`` alone, so the band and
+the tiles captured differently, and the band was changed to the rule above.
+Such a capture does not observe the gates' enable logic, since a gate is
+open whatever its enable. The testbench checks that logic (section Clock
+gating), and the stuck-at patterns of release 1.6 capture with
+``test_mode`` at 0, so that each gate follows its enable and the pattern
+generator models it (AT-1, and the section below).
 
 The flow's SDC at both levels leaves ``scan_en`` and ``test_mode`` free, so
 that the flow times and repairs hold on the shift paths through the open
 clock gates (DR-8). Only the sign-off mode files hold them by case analysis,
 at 0 in func and at 1 in shift. The tile's timing views are written with
 them free as well.
+
+Stuck-at patterns (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds a stuck-at pattern set for each grade's released top, that
+is release 1.5's changed top with its eight spared tiles, together with the
+fault classes, the coverage and the test protocol. The set is written as
+STIL (IEEE 1450) for the hand-off. The RTL, the netlists and the layouts do
+not change. The patterns come from the project's own generator,
+``dft/atpg.cpp``, which ``make atpg`` builds and runs at each grade
+(``mk/atpg.mk``).
+
+Fault list
+^^^^^^^^^^
+
+The fault model is the single stuck-at fault, at 0 and at 1, on every pin of
+every logic cell of the flat top: the final netlist of the changed top, with
+the spared tile's netlist under each of the eight tile instances. That takes
+in the tiles' cells, the band's cells, the clock trees, the hold and repair
+buffers, the clock gates, the scan flops, the tie cells and the spares, both
+the 13 that release 1.5 uses and the unused ones, which fall in class UU.
+Fill, tap and decap cells are not in the final netlist and have no logic
+pins. The 16 macros are black boxes. Their pins carry no fault, their
+outputs are X sources and their inputs are not observed. Their arrays need
+a memory test (a BIST with its repair, or a test through AHB-Lite), which
+is not in this block.
+
+The list is collapsed by equivalence only:
+
+- Within a combinational cell, faults that give the cell's connected
+  outputs the same faulty function form one class, for example every input
+  of a NAND2 stuck at 0 with its output stuck at 1.
+- On a net with a single load that is neither a port nor a macro input, the
+  driver's output fault and the load pin's fault of the same value form one
+  class.
+
+The first fault of a class in netlist order (a cell's outputs before its
+inputs, pins in Liberty order) stands for it. Every count is given both
+collapsed and uncollapsed.
+
+Fault classes
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - class
+     - meaning
+     - in test coverage
+   * - DT
+     - detected by a capture pattern: the good and the faulty machine
+       capture different known values into a scan flop of the pulsed clock
+     - detected
+   * - DC
+     - detected by the chain test, by rule (below)
+     - detected
+   * - UU
+     - unused: the pin is unconnected, no output of its cell is loaded
+       (unused spare gates, unloaded outputs), or its flop has no clock
+       (unused spare flops)
+     - left out
+   * - TI
+     - tied: the pin is stuck at the value that a tie cell or a constant
+       already gives it
+     - left out
+   * - RE
+     - redundant: a complete search finds no test in the capture frame with
+       every input free and every point observed
+     - left out
+   * - BL
+     - blocked by the protocol's constants: not redundant, but a complete
+       search finds no test with ``scan_en`` = ``test_mode`` = 0 held,
+       though every other input is free and every point observed
+     - counts against
+   * - XU
+     - untestable only because of an X source or a black box: there is a
+       test with the X sources free or the macro inputs and functional
+       outputs observed, and none without
+     - counts against
+   * - AB
+     - aborted: a search reached its backtrack limit, or the fault was
+       left untried when the pattern cap was reached
+     - counts against
+
+DC is counted by rule, not by fault simulation of the shift. The rule takes
+three kinds of fault:
+
+- any fault on a scan path: from each ``scan_in`` port through buffers and
+  inverters to the first flop's SI pin, every flop's SI pin and output, and
+  on to ``scan_out``;
+- any fault on a clock path: from each flop's and clock gate's clock pin
+  back to ``clk`` or ``hclk`` through buffers and clock gates, the gates'
+  clock input and output included;
+- a pin of the scan enable tree (from ``scan_en`` through buffers and
+  inverters to the flops' SE pins) stuck at the value that it carries in
+  capture, which stops the shift.
+
+Each of them corrupts every load and unload, so the chain test sees it.
+The rule's faults are fault-simulated with the capture patterns too, and
+those that a capture pattern detects are counted as DT, the rest as DC.
+
+A fault that the search in the capture frame finds untestable is searched
+again in two wider frames, with 1,000 backtracks each. In the first, every
+input is free (scan flops, resets, ``scan_en``, ``test_mode``, functional
+inputs, macro outputs and unused spare flops), and every point is observed
+(the scan flops of either clock, the macro inputs and the functional
+outputs). No test there makes the fault RE. Otherwise the second frame holds
+``scan_en`` and ``test_mode`` at 0 and leaves the rest as in the first. No
+test there makes the fault BL, and a test makes it XU. A search that reaches
+its limit in either frame leaves the fault AB. The report has a column ND
+for a fault that no search decided; it must read 0.
+
+Coverage and regions
+^^^^^^^^^^^^^^^^^^^^
+
+- Test coverage = (DT + DC) / (all - UU - TI - RE).
+- Fault coverage = (DT + DC) / all.
+
+Both are taken on collapsed faults, with the uncollapsed figures beside
+them, so BL, XU and AB count against test coverage (AT-1). The report gives
+the counts of every class for each region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - faults
+   * - each tile instance
+     - every cell inside the instance
+   * - memories' shadow, by macro
+     - at the top, a combinational cell with an input in the macro's output
+       cone, or whose outputs are observed by that macro alone; a register
+       whose D input is in the macro's cone, with all its pins
+   * - functional ports' cones, by group
+     - at the top and outside the shadow, a combinational cell with an input
+       in a functional input's cone or an output in a functional output's
+       cone; a register whose D input is in an input's cone, with all its
+       pins
+   * - band
+     - the rest of the top
+
+Cones stop at scan flops. A cell in the cones of several macros counts with
+the first macro in netlist order, and one in the cones of several port
+groups with the first group in the order below. The clock gates, the reset
+synchronizer's flops and the other registers stay in the band as cells, and
+each of their pins counts in a shadow or a group by the same rules applied
+to its own net. The report also gives the tiles together, the shadow
+together, the ports together and the whole top.
+
+=======  ===================================================================
+group    ports
+=======  ===================================================================
+hwdata   ``hwdata``, apart because release 1.5's guard reads it (AT-4)
+ahb      ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+         ``hreadyout``, ``hrdata``, ``hresp``
+job      ``job_valid``, ``job_data``, ``job_ready``
+result   ``res_valid``, ``res_data``, ``res_ready``
+fill     ``fill_valid``, ``fill_addr``, ``fill_word``, ``fill_data``,
+         ``fill_ready``
+=======  ===================================================================
+
+Protocol
+^^^^^^^^
+
+A pattern is a load, one capture pulse and an unload, which overlaps the
+next pattern's load. The STIL gives it as a reset vector and two
+procedures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - vectors
+   * - resets
+     - one vector that sets ``rst_n`` and ``hresetn`` to the pattern's
+       values, held from there through the load and the capture
+   * - ``load_unload``
+     - one vector with both clocks low and ``scan_en`` = ``test_mode`` = 1,
+       then one shift vector a flop of the longest chain, each pulsing both
+       clocks
+   * - ``capture_clk``, ``capture_hclk``
+     - one vector with both clocks low and ``scan_en`` = ``test_mode`` = 0,
+       one that pulses the pattern's clock, and one with both clocks low and
+       both enables back at 1
+
+Every vector is one 10 ns period of the 100 MHz scan clock. A pulsed clock
+rises at 5 ns and falls at 8 ns, inputs change at 0 ns, and ``scan_out`` is
+strobed at 3 ns, before the edge that shifts it on. The set opens with the
+chain test, which loads 0011 repeated into every flop of every chain and
+unloads it with no capture between. Each later load unloads the pattern
+before it, and a last ``load_unload`` unloads the final pattern.
+
+- Shift: ``scan_en`` = ``test_mode`` = 1 with both clocks running, as in
+  sign-off's mode shift.
+- Capture: ``scan_en`` = ``test_mode`` = 0, the constants of sign-off's mode
+  func. Its setup checks at the compute period cover a capture at 10 ns, and
+  its hold checks cover the capture edge. Every clock gate's test enable is
+  then 0, so each gate follows its enable, which the generator settles from
+  the loaded state before the pulse. A flop behind a closed gate keeps its
+  loaded value.
+- One clock a pattern: a pattern pulses ``clk`` or ``hclk``, never both.
+  The paths between the two clocks are bounded in func without a hold
+  check and the two trees are not balanced, so a capture on both could
+  race. With one clock pulsed, the other domain holds its loaded values and
+  every crossing captures from a still launch. The other clock's flops
+  unload what they loaded.
+- Settling: ``scan_en`` and ``test_mode`` change only in vectors with both
+  clocks low, 15 ns before the capture edge and 12 ns after it. Both
+  sign-off modes hold them by case analysis, so their trees are not timed
+  there. The flow's SDC leaves them free and times them from ``clk`` with a
+  quarter of the period outside the block, so both trees settle within a
+  compute period of the ports on the released layouts. At the tile pins
+  they arrive at most 747.4 ps (800 MHz) and 643.9 ps (900 MHz) after the
+  tiles' mean clock arrival at SS (integration notes, sections Port timing
+  and 900 MHz port budgets), far inside the 10 ns given.
+- Resets: ``rst_n`` and ``hresetn`` are inputs of a pattern and hold one
+  value through its shift and capture. The scan flops take their reset in
+  the data path, which shift does not use. The two flops of the compute
+  reset synchronizer are off the chains, but with ``rst_n`` held through
+  the load they settle within two shift clocks, to an output of 0 while
+  ``rst_n`` is 0 and 1 otherwise. The generator models them as that
+  function of the held resets, which it finds by simulating four shift
+  cycles from X.
+
+X sources and observation
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In capture the generator takes as X the 16 macros' outputs, every
+functional input (the job, fill and AHB-Lite inputs, ``hwdata`` and
+``res_ready`` among them), the ``scan_in`` ports and the unused spare
+flops, which have no clock. The block sits inside the core, so its
+functional outputs are not observed, and neither are the macros' inputs. A
+capture is observed only at the scan flops of the pulsed clock, through the
+unload. An expected bit that is X in the good machine is written X in the
+STIL and is not strobed.
+
+Pattern generation
+^^^^^^^^^^^^^^^^^^
+
+The generator reads the two netlists and the kit's Liberty in place and
+flattens the top. Each cell is modelled from its Liberty function, a scan
+flop from its next-state function and a clock gate from its enable pins.
+Values are three-state (0, 1, X), held in two 64-bit rails. The steps:
+
+1. Random patterns, 64 at a time, are fault-simulated against the open
+   faults. A pattern is kept only if it detects enough faults that no
+   kept pattern detects (one in 20,000 of the collapsed faults, and at
+   least 8). Random generation stops at 640 patterns, or at a batch that
+   keeps fewer than 24.
+2. Deterministic rounds take 4,096 open faults at a time, tile 0's first,
+   then the band's, then the other tiles', each group in a seeded order.
+   The chain test's faults by rule are simulated but never targeted. For
+   each target alone, PODEM builds a test cube in the capture frame.
+   Its decisions are scan flop states and held resets, it tries each
+   clock that can observe the site, and it keeps a D-frontier gate only
+   while an X path leads from it to an observed flop.
+3. Each cube is relaxed: every bit is dropped whose removal keeps the
+   detection in three-state simulation.
+4. Dynamic compaction: the testable targets are shared among the threads.
+   A thread starts a pattern from one cube and adds later targets of its
+   share on top, taking a target's own cube where it agrees and otherwise
+   a search with the bits already set (16 backtracks), up to 400 tries a
+   pattern.
+5. The compacted cubes are merged first-fit into the round's patterns of
+   the same capture clock. A part of a cube whose flop bits all lie in one
+   tile is copied to the same flops of every other tile where no set bit
+   conflicts, so that one pattern can test one fault in several tiles.
+6. The free bits are filled at random (resets at 1), and the round's
+   patterns are fault-simulated against every open fault, 64 patterns a
+   word. A pattern that detects nothing new is dropped. A fault whose cube
+   was made but that the merged patterns miss stops the generator with an
+   error.
+7. A second and a third pass take the faults that the pass before aborted,
+   at ten times its backtrack limit (200, then 2,000, then 20,000).
+   Generation stops when no target is left or the pattern cap is reached
+   (``ATPG_MAX_PATTERNS``, 1,999 capture patterns, so 2,000 with the chain
+   test).
+8. The faults found untestable are classed in the wider frames (section
+   Fault classes), and the good machine's response to every pattern is
+   simulated for the STIL.
+
+The run is deterministic at a fixed seed and thread count. Every random
+stream is seeded from the run's seed and a stream number, and each thread's
+share of the targets follows from the thread count alone. The project runs
+it at seed 1 on 8 threads (``ATPG_SEED``, ``ATPG_THREADS``). Another
+thread count can give other patterns.
+
+Figures
+^^^^^^^
+
+============================================  =====================
+figure                                        bar
+============================================  =====================
+test coverage, each tile instance             at least 99.0%
+test coverage, band outside the memories'     at least 98.0%
+shadow and the functional ports' cones
+test coverage, whole top                      at least 98.0%
+patterns, chain test included                 at most 2,000 a grade
+============================================  =====================
+
+The requirements give no figure, so these are ours:
+
+- A tile is logic only and fully scanned, and every tile port is
+  registered at its edge, with the band's scan flops on the other side.
+  In one capture a tile therefore has no X source and no unobserved
+  output, and every fault that is not a proven redundancy should have a
+  test. The 1% left covers faults that the search gives up on in the deep
+  arithmetic and the few that the test-mode constants block.
+- The band is where the block meets its memories and its ports. Logic that
+  only a macro drives or observes, and the functional ports' cones, cannot
+  be tested in one capture with X inputs and unobserved outputs. The ports'
+  pins and the logic that reads a pin directly alone hold more faults than
+  a 2% allowance of the band (AT-2). So both regions are reported apart,
+  and the band's bar applies to the rest, where 2% leaves room for logic
+  next to them that the regions do not take in.
+- The whole top is the fault-weighted mean of the tiles, the band and the
+  two boundary regions, which hold under 2% of the top's faults. With the
+  first run's counts, tiles at 99.0%, a band at 98.0% and the boundary
+  regions at the 49% that one capture reached there give the whole top
+  98.0%. So the whole top's bar asks the boundary for no more than one
+  capture reaches, as long as the tiles and the band meet theirs. If it
+  still misses, a pattern class with several ``clk`` pulses and a model of
+  the macros is the way to recover the shadow (AT-5).
+- A load of the longest chain takes 44.9 us at 100 MHz, so 2,000 patterns
+  bound the tester time to about 90 ms a block.
+
+The tester time of a set is its vector count times 10 ns. With N capture
+patterns and L flops in the longest chain (chain 16, 4,486 flops), a set
+holds N + 2 loads or unloads of L + 1 vectors (the chain test, the N
+patterns and the last unload), 3 capture vectors and a reset vector a
+pattern, the chain test's reset vector and one set-up vector, that is
+(N + 2)(L + 1) + 4N + 2 vectors. At N = 1,999 that is 8,986,485 vectors, or
+89.86 ms. The generator's report counts (N + 2)L + 3N cycles, which leaves
+out the reset and set-up vectors and the first vector of each load
+(0.05% at N = 1,999).
+
+STIL conventions
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - convention
+   * - header
+     - the title, the generator, the seed, the thread count and the number
+       of capture patterns, as annotations; no date and no build path, so
+       that a later rebuild in another folder gives the same bytes (AT-3)
+   * - signals
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
+       ``test_mode``, ``scan_in[17:0]`` and ``scan_out[17:0]``, one bit a
+       signal; the functional ports are not in the file
+   * - chains
+     - one ``ScanChain`` a chain, with its length, ports, master clock,
+       ``ScanInversion`` (the parity from ``scan_in`` to ``scan_out``) and
+       ``ScanCells`` in order from ``scan_in``
+   * - inversions
+     - a ``!`` before a cell marks an odd number of inversions from the
+       point before it to that cell's output, and a ``!`` after the last
+       cell one from there to ``scan_out``; every scan flop has only an
+       inverted output, so every cell carries one
+   * - names
+     - flat instance names, with ``/`` between the tile instance and the
+       cell, and the netlist's own names otherwise (escaped names keep
+       their dots, brackets and ``$``)
+   * - data
+     - chain i's strings have exactly L\ :sub:`i` characters, one a flop,
+       and the first character is the first shifted in or strobed; a
+       scan-in string is applied in the last L\ :sub:`i` shift vectors and
+       a scan-out string strobed in the first L\ :sub:`i`, so a shorter
+       chain's scan input is free at the start of a load and its scan
+       output unstrobed at the end
+   * - values
+     - port values, with every inversion on the way counted: 0 and 1 at
+       ``scan_in``, and H, L or X at ``scan_out``
+
+Checks
+^^^^^^
+
+- ``make atpg`` fails unless the generator exits 0 and writes the STIL,
+  the fault list, the report, the injection sample and the named list.
+- ``make atpg-bars`` holds the report to the bars above, recomputing test
+  coverage from the class counts. A missed bar passes only with its row
+  in ``signoff/pending`` (``atpg_tile_coverage``, ``atpg_band_coverage``,
+  ``atpg_top_coverage``, ``atpg_patterns``), and is then reported open.
+  ``make atpg-bars-bad`` moves 1% of a tile's DT faults to AB in a copy,
+  which must fail.
+- ``make atpg-repeat`` runs the generator again in another folder, and
+  every output must be the same bytes, with no build path in the STIL
+  (AT-3).
+- ``make fault-proof`` has the equivalence checker prove a seeded sample of
+  RE and BL faults undetectable on the good and faulty capture cones, and
+  ``make fault-proof-bad`` must see a detected fault claimed redundant
+  differ (Tools, section Stuck-at fault proofs).
+- Not yet in the repository: the simulation of every pattern of the STIL
+  on the grade's final netlist with the simulator, and the injection of
+  the generator's seeded sample of detected faults into that simulation
+  (240 DT faults, up to 40 of them on clock gate enables and in the reset
+  synchronizer's cone, and 4 DC faults).
 
 Clock gating
 ------------
