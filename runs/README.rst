@@ -549,3 +549,13 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,531 (own cells, 624 spares, 13 used)
+   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`_
+     - top, 800 MHz, stuck-at patterns of release 1.5's changed top
+     - b5c7b50
+     - pattern generation: 2,000 patterns with the chain test; test coverage tiles 98.310% to 98.370%, band 97.359%, whole top 97.375%, so the bars of 99.0%, 98.0% and 98.0% are missed; 900 MHz not yet run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged (no layout change)

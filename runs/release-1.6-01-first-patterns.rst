@@ -1,0 +1,466 @@
+Release 1.6, 01: the first stuck-at patterns
+============================================
+
+Release 1.6 adds a stuck-at pattern set to each grade's released top
+(Begonia-CSC specification, section Test). This record gives
+the first runs of the project's pattern generator on the released tops, the
+figures that they reported, and the approaches to compaction that were
+tried on the 800 MHz top before the generator took its released form.
+
+The 800 MHz run is ``make atpg`` in the working build, on release 1.5's
+changed top with the spared tile under it, with the generator of commit
+b5c7b50 (the binary equals a fresh build of that commit's
+``dft/atpg.cpp``), at seed 1 on 8 threads with the cap at 1,999 capture
+patterns. It took 272.6 s of wall time and 752 MB at most. The
+generator's closing lines::
+
+    atpg: pass 2: 19804 aborted faults, 2000 backtracks
+    atpg: round 28: targets 4096, cubes 6956, patterns made 97 kept 94, detected 1597, open 379011 (untestable or aborted 83641, untried 14518), patterns 1996
+    atpg: round 29: targets 4096, cubes 6966, patterns made 3 kept 3, detected 30, open 378981 (untestable or aborted 87631, untried 10498), patterns 1999
+    atpg: pass 3: 7424 aborted faults, 20000 backtracks
+    atpg: done: 1999 patterns after the chain test, aborted 0, not reached 17922
+
+The 900 MHz run (``make atpg GRADE=900``) had not been made when this
+record was written, so no 900 MHz figure is given here.
+
+Commands
+--------
+
+The run and the bars, from the project's root::
+
+    make atpg
+    python3 scripts/atpg_bars.py --report build/begonia_csc/atpg/report.txt --name begonia_csc \
+        --pending signoff/pending
+
+The counts by cell below come from ``faults.txt`` joined with the two
+netlists by instance name.
+
+800 MHz: faults and patterns
+----------------------------
+
+The flat top has 214,346 cells, 54,261 scan flops on 18 chains (the
+longest 4,486 flops) and two settled flops, the reset synchronizer's.
+
+=========  ============  ==========
+class      uncollapsed   collapsed
+=========  ============  ==========
+DT         1,419,942     885,873
+DC         296,196       280,852
+UU         17,702        10,061
+TI         549           524
+RE         67,059        66,674
+BL         482           388
+XU         33,548        13,034
+AB         26,424        18,033
+ND         0             0
+all        1,861,902     1,275,439
+=========  ============  ==========
+
+====================================  ========
+patterns                              count
+====================================  ========
+chain test                            1
+random, kept                          284
+deterministic, first pass (200)       1,618
+deterministic, second pass (2,000)    97
+all, chain test included              2,000
+capture on ``clk``                    1,978
+capture on ``hclk``                   21
+held ``rst_n`` = 0                    9
+held ``hresetn`` = 0                  19
+====================================  ========
+
+The 6,966 faults that got a cube went into 1,715 deterministic patterns,
+about four a pattern before the copies to other tiles and the random fill.
+Relaxation took the cubes from 431,479 set bits to 342,753, 20.6% fewer.
+
+Test time. The report gives 8,982,483 cycles, 89.825 ms at 10 ns. The STIL
+holds 2,001 loads and unloads of 4,487 vectors, 1,999 captures of 3
+vectors, 2,000 reset vectors and one set-up vector, 8,986,485 vectors or
+89.86 ms, as the specification's formula gives.
+
+800 MHz: coverage by region
+---------------------------
+
+Test and fault coverage on collapsed faults, uncollapsed test coverage
+beside, from the generator's report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 9 9 9 9 9 10
+
+   * - region
+     - faults
+     - DT + DC
+     - BL
+     - XU
+     - AB
+     - test %
+     - uncollapsed test %
+   * - ``u_tile0``
+     - 146,455
+     - 135,564
+     - 40
+     - 2
+     - 2,244
+     - 98.342
+     - 98.324
+   * - ``u_tile1``
+     - 146,549
+     - 135,702
+     - 41
+     - 2
+     - 2,215
+     - 98.363
+     - 98.357
+   * - ``u_tile2``
+     - 146,463
+     - 135,552
+     - 41
+     - 2
+     - 2,287
+     - 98.310
+     - 98.284
+   * - ``u_tile3``
+     - 146,461
+     - 135,599
+     - 41
+     - 2
+     - 2,236
+     - 98.347
+     - 98.328
+   * - ``u_tile4``
+     - 146,455
+     - 135,624
+     - 40
+     - 2
+     - 2,205
+     - 98.370
+     - 98.367
+   * - ``u_tile5``
+     - 146,473
+     - 135,629
+     - 41
+     - 2
+     - 2,218
+     - 98.360
+     - 98.360
+   * - ``u_tile6``
+     - 146,463
+     - 135,625
+     - 41
+     - 2
+     - 2,213
+     - 98.364
+     - 98.347
+   * - ``u_tile7``
+     - 146,457
+     - 135,586
+     - 41
+     - 2
+     - 2,247
+     - 98.339
+     - 98.321
+   * - all tiles
+     - 1,171,776
+     - 1,084,881
+     - 326
+     - 16
+     - 17,865
+     - 98.349
+     - 98.336
+   * - band, outside shadow and ports
+     - 80,881
+     - 71,025
+     - 62
+     - 1,793
+     - 72
+     - 97.359
+     - 95.036
+   * - shadow, bank 0 (3 macros)
+     - 9,200
+     - 2,674
+     - 0
+     - 6,523
+     - 0
+     - 29.1
+     - 17.3
+   * - shadow, banks 1 to 3 (9 macros)
+     - 124
+     - 0
+     - 0
+     - 115
+     - 0
+     - 0.0
+     - 0.0
+   * - shadow, queue macro 0
+     - 3,474
+     - 2,376
+     - 0
+     - 894
+     - 71
+     - 71.116
+     - 62.873
+   * - shadow, queue macros 1 to 3
+     - 2,664
+     - 1,314
+     - 0
+     - 1,155
+     - 0
+     - 53.2
+     - 38.7
+   * - memories' shadow
+     - 15,462
+     - 6,364
+     - 0
+     - 8,687
+     - 71
+     - 42.084
+     - 29.595
+   * - ports, ``hwdata``
+     - 997
+     - 488
+     - 0
+     - 386
+     - 11
+     - 55.141
+     - 41.717
+   * - ports, AHB-Lite
+     - 1,091
+     - 290
+     - 0
+     - 613
+     - 2
+     - 32.044
+     - 21.384
+   * - ports, job
+     - 2,596
+     - 1,809
+     - 0
+     - 784
+     - 3
+     - 69.684
+     - 30.458
+   * - ports, result
+     - 1,181
+     - 865
+     - 0
+     - 314
+     - 0
+     - 73.367
+     - 65.085
+   * - ports, fill
+     - 1,455
+     - 1,003
+     - 0
+     - 441
+     - 9
+     - 69.030
+     - 27.746
+   * - functional ports' cones
+     - 7,320
+     - 4,455
+     - 0
+     - 2,538
+     - 25
+     - 63.480
+     - 34.968
+   * - whole top
+     - 1,275,439
+     - 1,166,725
+     - 388
+     - 13,034
+     - 18,033
+     - 97.375
+     - 96.597
+
+Lines that group several macros add up the report's lines of those macros;
+their percentages are recomputed to one decimal. Fault coverage of the
+whole top is 91.476% collapsed and 92.171% uncollapsed. The bars, as
+``scripts/atpg_bars.py`` reads the report with no pending row for them::
+
+    BAR u_tile0 98.342 >= 99.0 FAIL
+    BAR u_tile1 98.363 >= 99.0 FAIL
+    BAR u_tile2 98.310 >= 99.0 FAIL
+    BAR u_tile3 98.347 >= 99.0 FAIL
+    BAR u_tile4 98.370 >= 99.0 FAIL
+    BAR u_tile5 98.360 >= 99.0 FAIL
+    BAR u_tile6 98.364 >= 99.0 FAIL
+    BAR u_tile7 98.339 >= 99.0 FAIL
+    BAR band 97.359 >= 98.0 FAIL
+    BAR whole design 97.375 >= 98.0 FAIL
+    BAR patterns 2000 <= 2000 PASS
+    ATPG BARS begonia_csc: 10 failed, 0 open FAIL
+
+Every tile misses 99.0% by about 0.65 points, the band misses 98.0% by
+0.64 and the whole top by 0.63. The pattern bar is met exactly. The three
+missed bars stand in ``signoff/pending`` under ``atpg_tile_coverage``,
+``atpg_band_coverage`` and ``atpg_top_coverage`` with these figures and the
+causes below.
+
+800 MHz: untested faults by cause
+---------------------------------
+
+Collapsed faults of the whole top:
+
+- AB, 18,033, of which 17,865 lie in the tiles. 10,498 were never tried,
+  because the cap was reached in the second pass, 7,424 were aborted at
+  2,000 backtracks in that pass, and 111 were aborted while being classed.
+  By cell, the tiles' AB faults sit mostly in AO32 (4,810), AO332 (1,401),
+  OA331 (1,310), MAJ (1,273), AO21 (1,061) and OA332 (1,049) cells, and
+  in FA cells (779). The tile's netlist is flat, so its names do not tell
+  which unit a cell belongs to. These faults alone keep the tiles under
+  their bar: with all of them detected a tile would read above 99.9%.
+- XU, 13,034: the memories' shadow 8,687, the ports' cones 2,538, the
+  band 1,793 and the tiles 16. In the band, 1,576 of the 1,793 sit on
+  buffers and inverters whose only loads are input pins of two to four
+  macros (write data and addresses that a bank's three macros, or the
+  four queue macros, share). The shadow's rule takes a cell whose outputs
+  one macro alone observes, so these stay in the band. Moved to the
+  shadow, the band would read 99.5%. The other 217 lie in logic beside the
+  read paths. In each tile, the two XU faults are the SE pin stuck at 1 of
+  the first flop of each chain, which then captures ``scan_in``, an X in
+  capture.
+- BL, 388: the clock gates' test enable stuck at 0 (36 in each tile, 42 in
+  the band), and the buffers, inverters and OR gates of the test enable
+  logic before them. A shift with the gate's enable low would show most of
+  them, but the generator counts shift effects by the DC rule alone.
+- RE, 66,674, left out of test coverage. 65,841 of them lie on an input pin
+  that shares its net with another input of the same cell: synthesis maps a
+  smaller AND or OR onto an AO32, OA332 or AO332 with one input doubled, so
+  a stuck-at on one pin of the pair is masked by the other. They are real
+  redundancies, 5.2% of the collapsed list, and they lower fault coverage.
+- UU, 10,061 (the unused spares, 1,010 in each tile and most of the band's
+  1,981, and unloaded outputs) and TI, 524.
+
+800 MHz: release 1.5's guard
+----------------------------
+
+``named.txt`` lists the uncollapsed faults on the 13 spares that release
+1.5 uses (``used_spares.txt`` of the change), with their classes:
+
+=============================================  ======  ===  ===  ===
+spares                                         faults  DT   RE   XU
+=============================================  ======  ===  ===  ===
+``spare_g31_OAI1``, ``spare_g31_AOI1``         20      0    8    12
+(NAND2s with paired inputs)
+``spare_g31_NAND1``, ``_NAND2``, ``_NOR1``,    28      0    0    28
+``_NOR2``, ``spare_g29_INV1``
+``spare_g31_BUF1``                             4       0    0    4
+``spare_g43_NAND1``, ``spare_g29_NAND1``,      24      0    0    24
+``spare_g27_NAND1``, ``spare_g42_NAND1``
+(the four clear gates)
+``spare_g41_NAND2`` (keep)                     6       2    0    4
+all                                            82      2    8    72
+=============================================  ======  ===  ===  ===
+
+The guard's drained term acts only where the written bit is 0: bits 0 to 3
+take ``~hwdata & (~TILE_EN | drained)`` and bits 4 to 7 ``hwdata |
+TILE_EN & ~drained`` (run record Release 1.5, metal change). ``hwdata`` is
+taken from the pins and is X in every capture, so 72 of the 82 faults are
+XU (design review, AT-4). The 8 RE faults are the paired inputs of the
+AOI22 and OAI22 that serve as NAND2s, each stuck at the value that its
+twin masks. The two DT faults are on the keep gate of bits 4 to 7, whose
+output stuck at 0 (pattern 13) or whose write input stuck at 1 (pattern
+1,344) drops the hold term, which the patterns see without ``hwdata``. The
+bench's guard tests stand for the other 80 at the core level (integration
+notes, section Stuck-at patterns).
+
+What failed on the way
+----------------------
+
+Before the released form, six approaches to compaction were run on the
+800 MHz top (release 1.5's netlists, on 7 or 8 threads). Each is a
+different way of putting tests of many faults into one pattern:
+
+a. PODEM for each target, with secondary faults taken in list order (the
+   target's neighbours) on top of its cube. The cap of 2,000 patterns was
+   reached with about 160,000 collapsed faults still open, and the whole
+   top read about 94.6%.
+b. A test cube of each target alone, merged first-fit into patterns, with a
+   reference pattern biasing the search's free choices and the targets
+   shuffled. About 2 to 4 cubes went into a pattern. The cubes share a few
+   control flops that they need at opposite values (on the tile, 42% of
+   pairs of cubes conflict), so the bias did not help.
+c. Two phases: a cube of every target alone, then dynamic compaction among
+   the testable ones and first-fit merging, with cubes copied to the other
+   tiles where they fit. 1,994 patterns, tiles 98.1%, whole top 97.16%.
+d. As (c), with each fault's twins in the other tiles tried on top of every
+   cube. The cubes grew and merged worse: 2,000 patterns with 34,000 faults
+   not reached.
+e. As (c), with the cubes relaxed (every bit dropped whose removal keeps
+   the detection, 21% fewer bits) and an X-path check in the search. 2,001
+   patterns, tiles 98.33%, whole top 97.36%. With the cap raised to 5,000
+   the run ended at 2,052 patterns, tiles 98.42% and whole top 97.44%, so
+   the cap is not what limits: the aborted faults of the arithmetic
+   (full-adder and XOR chains) are.
+f. The released form: (e), with registers in the shadow's or the ports'
+   cones counted there, a third pass at 20,000 backtracks, and the cap at
+   1,999 capture patterns. Its figures are those above.
+
+=======  ===============================  ===========  ===========
+attempt  patterns                         tiles        whole top
+=======  ===============================  ===========  ===========
+a        2,000, about 160,000 faults      not read     about 94.6%
+         open
+b        about 2 to 4 cubes a pattern     not read     not read
+c        1,994                            98.1%        97.16%
+d        2,000, 34,000 faults not         not read     not read
+         reached
+e        2,001                            98.33%       97.36%
+e        2,052 (cap 5,000)                98.42%       97.44%
+f        2,000                            98.349%      97.375%
+=======  ===============================  ===========  ===========
+
+In the released run the third pass never searched. The cap was reached in
+round 29 of the second pass, the third pass put the 7,424 faults that the
+second had aborted back among the untried, and generation stopped before
+any of them was taken, so they end as AB with the 10,498 never tried. The
+closing line's split (aborted 0, not reached 17,922) follows from that.
+Within the pattern bar, the best figures are those of the released run:
+all tiles 98.349% (instances 98.310% to 98.370%), band 97.359%, whole top
+97.375%. Attempt (e) with 2,052 patterns read more, over the pattern bar.
+
+Not run
+-------
+
+- The 900 MHz top.
+- ``make atpg-repeat`` and ``make atpg-bars-bad`` on this run. The repeat
+  would show that a second run gives the same bytes (AT-3). This run's STIL
+  holds no build path and no date (searched for the build folder and the
+  year).
+- The fault proofs on this run's list. Tools, section Stuck-at fault
+  proofs, gives them on the generator's earlier 800 MHz lists: RE 100 of
+  100 and BL 100 of 100 proven, and 40 of 40 detected faults claimed
+  redundant found to differ.
+- The simulation of the STIL on the final netlist and the injection of the
+  generator's sample (``inject.txt``: 240 DT faults, 37 of them on clock
+  gate enables, and 4 DC faults), which are not yet in the repository.
+- The class with several ``clk`` pulses for the memories' shadow (AT-5),
+  which was not built.
+
+Weaknesses found
+----------------
+
+- The third pass is never reached while the cap ends the second, so the
+  released form differs from (e) in its regions and its cap alone.
+- The shadow's rule leaves logic that several macros alone observe in the
+  band, where it holds 1,576 of the band's 1,793 XU faults (above).
+- A cell in the cones of several macros counts with the first in netlist
+  order, so bank 0's three macros and queue macro 0 take nearly all the
+  shared read logic, and banks 1 to 3 show 2 to 88 faults a macro. The
+  lines by macro show where logic is shared, not which macro it serves.
+- The reset synchronizer's bypass (``_23624_``, an OA222 that selects
+  ``rst_n`` in test mode and the synchronizer's output otherwise) has its
+  output faults detected, but the faults of its ``test_mode`` leg are RE
+  (7 faults). With ``rst_n`` held through the load the synchronizer
+  settles to ``rst_n``, so both inputs of the select are equal in every
+  capture. That redundancy comes from the protocol, not from the logic,
+  yet RE leaves it out of test coverage.
+- The DC rule counts the clock pins of the synchronizer's two flops (4
+  faults), which are on no chain, so no shift sees them.
+- The report gives BL as a column of each region's line, not as a line of
+  its own.
+- The report's test cycles leave out 4,002 vectors of the STIL (0.05%).
+- The generator's header refers to a description of its file formats in
+  the documents that does not exist.
