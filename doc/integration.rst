@@ -354,7 +354,7 @@ mode     ``scan_en``  ``test_mode``  clocks
 =======  ===========  =============  ============================================
 func     0            0              ``clk`` 800 MHz, ``hclk`` 400 MHz
 shift    1            1              100 MHz scan clock on both clock ports
-capture  0            1              a capture pulse on the chain's clock
+capture  0            0              one pulse on ``clk`` or ``hclk``, never both
 =======  ===========  =============  ============================================
 
 The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, on
@@ -377,17 +377,126 @@ to their neighbours. The two flops of the compute reset synchronizer have an
 asynchronous reset and stay off the chains.
 
 At both levels every clock gate's test enable is ``scan_en`` or
-``test_mode`` (Begonia-CSC specification, section Test). In capture
-(``test_mode`` 1, ``scan_en`` 0) every gate is therefore open, and every
-scan flop captures at each capture pulse, at the top and in every tile
-alike, so a pattern generator can treat the block as plain full scan with
-no clock gate in its model. The cost is that scan does not observe the
-gates' enable logic, which the testbench checks instead (``make
-gate-check``). A pattern generator that reuses the tile alone sees the same
-rule at the tile's own ``scan_en`` and ``test_mode``.
+``test_mode`` (Begonia-CSC specification, section Test), so every gate is
+open in shift. The block's pattern set captures with both at 0, so that
+each gate follows its own enable and the patterns test the enable logic. A
+capture with ``test_mode`` at 1 would open every gate and leave that logic
+to the testbench alone (``make gate-check``). A pattern generator that
+reuses the tile alone sees the same rule at the tile's own ``scan_en`` and
+``test_mode``.
 
-No stuck-at pattern set is delivered. The scan shift simulations flush all
-18 chains of the final netlists.
+Release 1.6 delivers a stuck-at pattern set for the top (section Stuck-at
+patterns). The scan shift simulations flush all 18 chains of the final
+netlists.
+
+Stuck-at patterns
+-----------------
+
+From release 1.6 the block comes with a stuck-at pattern set for its top,
+written as STIL (IEEE 1450) by the project's own generator (Begonia-CSC
+specification, section Test). It tests the eight tiles and the band in one
+pass through the top's 18 chains. The STIL file, the fault summary (the
+coverage report and the classed fault list) and this protocol are to go in
+the hand-off's test folder (section Open items). The RTL, netlists and
+layouts are release 1.5's.
+
+The tester reaches these pins and no others:
+
+===================  =========  ===============================================
+pin                  direction  during the test
+===================  =========  ===============================================
+``clk``, ``hclk``    in         the 100 MHz scan clock on both in shift; one
+                                pulse on one of them in capture
+``scan_en``          in         1 in shift, 0 in capture
+``test_mode``        in         1 in shift, 0 in capture
+``rst_n``,           in         one value a pattern, held through its load and
+``hresetn``                     capture (1 in most patterns)
+``scan_in[17:0]``    in         chain data
+``scan_out[17:0]``   out        chain data, strobed
+===================  =========  ===============================================
+
+The functional ports are not in the STIL. The patterns take every
+functional input as unknown and never look at a functional output, so the
+core may hold the inputs at any value during the test, and the outputs
+toggle while the chains shift.
+
+Timing. Every vector is 10 ns. A pulsed clock rises at 5 ns and falls at
+8 ns, the inputs change at 0 ns, and ``scan_out`` is strobed at 3 ns. The
+STIL holds one waveform table and three procedures:
+
+- ``load_unload``: one vector with both clocks low and ``scan_en`` =
+  ``test_mode`` = 1, then 4,486 shift vectors (chain 16's length) that
+  pulse both clocks. A chain of L flops takes its L scan-in bits in the
+  last L shifts and gives its L scan-out bits in the first L.
+- ``capture_clk`` and ``capture_hclk``: one vector with both clocks low and
+  ``scan_en`` = ``test_mode`` = 0, one that pulses ``clk`` or ``hclk``, and
+  one with both clocks low and both enables back at 1. The enables thus
+  change only with the clocks low, 15 ns before the capture edge and 12 ns
+  after it.
+
+Each pattern sets ``rst_n`` and ``hresetn`` in a vector of its own, then
+calls ``load_unload``, which also unloads the pattern before it, then one
+capture procedure. The set opens with the chain test (0011 repeated into
+every chain, unloaded with no capture) and ends with a last
+``load_unload``. The chains' cells are listed from ``scan_in`` in the
+STIL's scan structures, each with the ``!`` that marks an inverting hop,
+and the data strings are port values with every inversion counted.
+
+=====================  =========================================  ============
+figure                 800 MHz                                    900 MHz
+=====================  =========================================  ============
+patterns               2,000: the chain test, 1,978 on ``clk``,   not yet
+                       21 on ``hclk``                             generated
+vectors, test time     8,986,485, 89.86 ms                        not yet
+                                                                  generated
+test coverage          tiles 98.31% to 98.37% (bar 99.0%), band   not yet
+                       97.36% (98.0%), whole top 97.38% (98.0%)   generated
+fault coverage         91.48% (uncollapsed 92.17%)                not yet
+                                                                  generated
+=====================  =========================================  ============
+
+Coverage is on collapsed faults (specification, section Test), and the
+run record gives every region and class (``runs/``, Release 1.6, 01).
+The coverage bars are missed and stand among the open items.
+
+What the patterns do not cover:
+
+- The memory arrays. The 16 macros are black boxes, their outputs unknown
+  and their inputs unobserved. Their arrays need a memory test, a BIST with
+  its repair or a test through AHB-Lite, which is not in this block. The
+  logic that only the macros drive or observe (the memories' shadow,
+  15,462 collapsed faults at 800 MHz) is mostly untested too, at 42.1%
+  test coverage.
+- The functional ports' cones. The functional inputs are unknown and the
+  functional outputs unobserved, so the logic between the ports and their
+  registers, and the logic that reads a pin directly (``res_ready``'s load
+  enables, the AHB-Lite address phase and ``hwdata``), is mostly untested:
+  7,320 collapsed faults at 800 MHz, 63.5% test coverage. A test that
+  drives and observes these ports from the core's side reaches them.
+- The blocked faults, 388 at 800 MHz. Nearly all are the clock gates' test
+  enables stuck at 0 and the logic before them, which only a capture with
+  ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
+  enable low shows most of them, but the patterns do not count that.
+- Release 1.5's TILE_EN guard. Its drained term changes a TILE_EN bit only
+  when the written bit is 0, and ``hwdata`` is unknown in every capture, so
+  80 of the 82 faults on its gates are untested: ``spare_g31_OAI1``,
+  ``spare_g31_AOI1``, ``spare_g31_NAND1``, ``spare_g31_NAND2``,
+  ``spare_g31_NOR1``, ``spare_g31_NOR2``, ``spare_g29_INV1``,
+  ``spare_g31_BUF1``, ``spare_g43_NAND1``, ``spare_g29_NAND1``,
+  ``spare_g27_NAND1``, ``spare_g42_NAND1`` and ``spare_g41_NAND2`` at
+  800 MHz (two faults of the last are detected), and at 900 MHz those that
+  the change's list of used spares names. The testbench's guard tests
+  (``drain_zero``, ``tile_guard``, ``guard_resets`` and the guard assertion)
+  stand for them at the core level.
+- The faults that the chain test detects by rule: every fault on a scan or
+  clock path, and the scan enable tree stuck at its capture value. They
+  are counted as detected because every load and unload shifts through
+  them, and are not fault-simulated (280,852 collapsed faults at 800 MHz
+  that no capture pattern detects). They count only if the chain test and
+  the patterns run as given, every load and unload included.
+- The aborted faults (18,033 at 800 MHz, nearly all in the tiles'
+  arithmetic), for which the generator found no test within its limits
+  and its pattern cap.
 
 Hand-off views
 --------------
@@ -757,7 +866,12 @@ The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
 Open items
 ----------
 
-- No stuck-at pattern set is generated (section Modes and scan).
+- The stuck-at patterns miss their coverage bars at 800 MHz (tiles 98.31%
+  to 98.37% against 99.0%, band 97.36% and whole top 97.38% against
+  98.0%), and the 900 MHz set is not yet generated (section Stuck-at
+  patterns). The memory arrays need a test outside the block.
+- ``make handoff`` does not yet copy the pattern set into the hand-off's
+  test folder.
 - Global routing of the top ends with 23 gcell edges over their adjusted
   capacity by 23 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
   routing check passes.
