@@ -17,7 +17,12 @@ drained, made in metal alone at the top of both grades with the top's spare
 pool) was read against the released interface, the band's register,
 configuration crossing, control and dispatch RTL and the spare pool, in
 ordinary operation, at resets and against the timing and pool budgets, and
-gave MO-1 to MO-4. The last column
+gave MO-1 to MO-4. The plan of release 1.6 (a stuck-at pattern set for each
+grade's released top, with its protocol, coverage and checks, and no change
+to the design) was read against the requirements and the whole
+architecture, for faults in one pattern's shift and capture, at mode
+changes and resets, and against its coverage and pattern budgets, and gave
+AT-1 to AT-5. The last column
 names the bench run (``+test=NAME``), assertion or flow run that covers the case, and says where that is still
 open.
 
@@ -453,6 +458,85 @@ open.
        routed whole, the masks from the XOR against release 1.4's GDS,
        hold at FF on every rerouted net); sign-off's hold at FF at
        ``begonia_csc`` and ``begonia_csc_900``
+   * - AT-1
+     - Capture with ``test_mode`` = 1 holds every clock gate open, since
+       each test enable is ``scan_en`` or ``test_mode``. A tile's context
+       gate with its enable stuck at 0 passes every pattern and never loads
+       in use, and the reset term that forces each enable on and the reset
+       synchronizer's bypass escape alike. The plan put them in the blocked
+       class and took that class out of the denominator, so the tile still
+       reported 99%.
+     - serious
+     - Capture with ``scan_en`` = 0 and ``test_mode`` = 0, the constants of
+       mode func, so that the gates follow their enables and the generator
+       models them. The reset synchronizer's output is known from
+       ``rst_n``, which is held through the load. Blocked faults count
+       against test coverage and are reported as a class of their own.
+     - the first pattern run (``runs/``, Release 1.6, 01): every collapsed
+       fault on a clock gate's enable pin is DT (128 in the tiles, 22 in the
+       band), the bypass's output faults are DT, and BL (388 at 800 MHz)
+       counts against test coverage in the report's column; the generator's
+       injection sample holds 37 enable faults, but the simulation that
+       injects them is not yet in the repository, so that part is open. The
+       bypass's ``test_mode`` leg is RE (7 faults), because the
+       synchronizer settles to ``rst_n`` during the load, and stays open.
+   * - AT-2
+     - About 1,064 collapsed faults on the functional ports' pins and a few
+       hundred in logic that reads a pin directly cannot be detected with X
+       inputs and unobserved outputs. That alone takes the band's 2%
+       allowance outside the memories' shadow.
+     - moderate
+     - The functional ports' cones are reported by port group beside the
+       memories' shadow by macro, and the band's bar applies to the band
+       outside both. Every figure is on collapsed faults, with the
+       uncollapsed counts beside.
+     - the coverage report's lines at 800 MHz (run record Release 1.6, 01):
+       16 shadow lines, five port groups (``hwdata`` 997, AHB-Lite 1,091,
+       job 2,596, result 1,181, fill 1,455 collapsed faults), the band
+       outside both at 97.359%, each with its uncollapsed line; 900 MHz
+       not yet run. Logic that several macros alone observe stays in the
+       band (1,576 XU faults), which is open.
+   * - AT-3
+     - A clean rebuild with the same seed and threads gives the same
+       patterns, but a STIL header with the date or the build folder's
+       path changes the checksum, so the release check fails on any later
+       rebuild.
+     - moderate
+     - The STIL carries no date and no build path, and two builds at
+       different times and in different folders must give the same bytes.
+     - ``make atpg-repeat`` (a second run in another folder, every output
+       the same bytes, no build path in the STIL), in the own checks but
+       not yet run on the released generator; the first run's STIL holds
+       no date and no build path. The release record's STIL checksums and
+       ``make release-check`` are left to the release run.
+   * - AT-4
+     - ``hwdata`` is taken from the pins at the end of a write's data
+       phase, so it is X in every ``hclk`` capture. The drained term of
+       release 1.5's guard changes a TILE_EN bit only when the written bit
+       is 0, so the guard's spares have no detectable fault, and a defective
+       one would ship.
+     - minor
+     - ``hwdata`` is among the X inputs and a port group of its own, the
+       guard's gates are reported by name, and the bench's guard tests
+       stand for them at the core level, as the hand-off says.
+     - the first run's named list: 82 faults on the 13 used spares at
+       800 MHz, 72 XU, 8 RE (the paired inputs of the AOI22 and OAI22) and
+       2 DT (the keep gate of bits 4 to 7); the integration notes, section
+       Stuck-at patterns, which name the gates
+   * - AT-5
+     - The fallback class for the memories' shadow wrote a word in one
+       pulse and read it in the next, but a queue word written at pulse 1
+       reaches a register only at pulse 3, and a bank read's address is
+       itself queue data, so two pulses recover neither shadow.
+     - minor
+     - The class uses three ``clk`` pulses for the queue and four for the
+       banks with both macros modelled, holds ``job_ready`` and
+       ``fill_ready`` low, and counts within the 2,000 patterns.
+     - the first run's whole top without the class: 97.375% (bar 98.0%).
+       The class was not built. What it can recover lies within the
+       shadow, 1.2% of the collapsed faults: its 8,687 XU faults would
+       lift the whole top by 0.73 points at most, where the tiles' 17,865
+       aborted faults weigh 1.49 points.
 
 The review left two points to the design. Groups placed by cell area do not
 reach into the band's 6 um memory channels: the grid's points fall in the
