@@ -308,8 +308,10 @@ Collapsed faults of the whole top:
   2,000 backtracks in that pass, and 111 were aborted while being classed.
   By cell, the tiles' AB faults sit mostly in AO32 (4,810), AO332 (1,401),
   OA331 (1,310), MAJ (1,273), AO21 (1,061) and OA332 (1,049) cells, and
-  in FA cells (779). The tile's netlist is flat, so its names do not tell
-  which unit a cell belongs to. These faults alone keep the tiles under
+  in FA cells (779), so the full adders' own cells hold 11.5% of them. The
+  tile's netlist is flat, so its names do not tell which unit a cell
+  belongs to, and the place of the AO and OA cells in the logic was not
+  traced. These faults alone keep the tiles under
   their bar: with all of them detected a tile would read above 99.9%.
 - XU, 13,034: the memories' shadow 8,687, the ports' cones 2,538, the
   band 1,793 and the tiles 16. In the band, 1,576 of the 1,793 sit on
@@ -317,8 +319,9 @@ Collapsed faults of the whole top:
   macros (write data and addresses that a bank's three macros, or the
   four queue macros, share). The shadow's rule takes a cell whose outputs
   one macro alone observes, so these stay in the band. Moved to the
-  shadow, the band would read 99.5%. The other 217 lie in logic beside the
-  read paths. In each tile, the two XU faults are the SE pin stuck at 1 of
+  shadow, the band would read 99.5%. The other 217 drive logic that passes
+  a fault on only where a macro output or a functional input, both X,
+  allows it. In each tile, the two XU faults are the SE pin stuck at 1 of
   the first flop of each chain, which then captures ``scan_in``, an X in
   capture.
 - BL, 388: the clock gates' test enable stuck at 0 (36 in each tile, 42 in
@@ -330,8 +333,8 @@ Collapsed faults of the whole top:
   smaller AND or OR onto an AO32, OA332 or AO332 with one input doubled, so
   a stuck-at on one pin of the pair is masked by the other. They are real
   redundancies, 5.2% of the collapsed list, and they lower fault coverage.
-- UU, 10,061 (the unused spares, 1,010 in each tile and most of the band's
-  1,981, and unloaded outputs) and TI, 524.
+- UU, 10,061, all but 20 of them on the unused spares (1,008 in each tile,
+  1,977 in the band), and TI, 524.
 
 800 MHz: release 1.5's guard
 ----------------------------
