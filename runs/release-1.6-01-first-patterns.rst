@@ -82,201 +82,436 @@ vectors, 2,000 reset vectors and one set-up vector, 8,986,485 vectors or
 800 MHz: coverage by region
 ---------------------------
 
-Test and fault coverage on collapsed faults, uncollapsed test coverage
-beside, from the generator's report:
+Every region of the report, on collapsed faults, with the uncollapsed test
+coverage beside. A shadow line names the macro (``u_banks.u_bankB.u_wordW``
+or ``u_queue.u_rfQ``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 9 9 9 9 9 10
+   :widths: 26 9 8 8 6 6 5 6 6 7 7 7
 
    * - region
      - faults
-     - DT + DC
+     - DT
+     - DC
+     - UU, TI
+     - RE
      - BL
      - XU
      - AB
      - test %
-     - uncollapsed test %
+     - fault %
+     - test %, uncollapsed
    * - ``u_tile0``
      - 146,455
-     - 135,564
+     - 103,647
+     - 31,917
+     - 1,037
+     - 7,568
      - 40
      - 2
      - 2,244
      - 98.342
+     - 92.564
      - 98.324
    * - ``u_tile1``
      - 146,549
-     - 135,702
+     - 103,785
+     - 31,917
+     - 1,037
+     - 7,552
      - 41
      - 2
      - 2,215
      - 98.363
+     - 92.598
      - 98.357
    * - ``u_tile2``
      - 146,463
-     - 135,552
+     - 103,635
+     - 31,917
+     - 1,037
+     - 7,544
      - 41
      - 2
      - 2,287
      - 98.310
+     - 92.550
      - 98.284
    * - ``u_tile3``
      - 146,461
-     - 135,599
+     - 103,682
+     - 31,917
+     - 1,037
+     - 7,546
      - 41
      - 2
      - 2,236
      - 98.347
+     - 92.584
      - 98.328
    * - ``u_tile4``
      - 146,455
-     - 135,624
+     - 103,707
+     - 31,917
+     - 1,037
+     - 7,547
      - 40
      - 2
      - 2,205
      - 98.370
+     - 92.605
      - 98.367
    * - ``u_tile5``
      - 146,473
-     - 135,629
+     - 103,713
+     - 31,916
+     - 1,037
+     - 7,546
      - 41
      - 2
      - 2,218
      - 98.360
+     - 92.597
      - 98.360
    * - ``u_tile6``
      - 146,463
-     - 135,625
+     - 103,708
+     - 31,917
+     - 1,037
+     - 7,545
      - 41
      - 2
      - 2,213
      - 98.364
+     - 92.600
      - 98.347
    * - ``u_tile7``
      - 146,457
-     - 135,586
+     - 103,669
+     - 31,917
+     - 1,037
+     - 7,544
      - 41
      - 2
      - 2,247
      - 98.339
+     - 92.577
      - 98.321
    * - all tiles
      - 1,171,776
-     - 1,084,881
+     - 829,546
+     - 255,335
+     - 8,296
+     - 60,392
      - 326
      - 16
      - 17,865
      - 98.349
+     - 92.584
      - 98.336
    * - band, outside shadow and ports
      - 80,881
-     - 71,025
+     - 51,945
+     - 19,080
+     - 2,033
+     - 5,896
      - 62
      - 1,793
      - 72
      - 97.359
+     - 87.814
      - 95.036
-   * - shadow, bank 0 (3 macros)
-     - 9,200
-     - 2,674
+   * - shadow, bank 0 word 0
+     - 3,064
+     - 248
+     - 638
      - 0
-     - 6,523
+     - 1
      - 0
-     - 29.1
-     - 17.3
-   * - shadow, banks 1 to 3 (9 macros)
-     - 124
+     - 2,177
+     - 0
+     - 28.926
+     - 28.916
+     - 19.839
+   * - shadow, bank 0 word 1
+     - 3,072
+     - 254
+     - 640
+     - 0
+     - 1
+     - 0
+     - 2,177
+     - 0
+     - 29.111
+     - 29.102
+     - 16.574
+   * - shadow, bank 0 word 2
+     - 3,064
+     - 256
+     - 638
+     - 0
+     - 1
+     - 0
+     - 2,169
+     - 0
+     - 29.187
+     - 29.178
+     - 16.033
+   * - shadow, bank 1 word 0
+     - 2
      - 0
      - 0
-     - 115
      - 0
-     - 0.0
-     - 0.0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 1 word 1
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 1 word 2
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 2 word 0
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 2 word 1
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 2 word 2
+     - 6
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 5
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 3 word 0
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 3 word 1
+     - 88
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 87
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - shadow, bank 3 word 2
+     - 18
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 17
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
    * - shadow, queue macro 0
      - 3,474
-     - 2,376
+     - 1,509
+     - 867
+     - 64
+     - 69
      - 0
      - 894
      - 71
      - 71.116
+     - 68.394
      - 62.873
-   * - shadow, queue macros 1 to 3
-     - 2,664
-     - 1,314
+   * - shadow, queue macro 1
+     - 894
+     - 128
+     - 316
+     - 64
+     - 1
      - 0
-     - 1,155
+     - 385
      - 0
-     - 53.2
-     - 38.7
+     - 53.559
+     - 49.664
+     - 37.374
+   * - shadow, queue macro 2
+     - 878
+     - 112
+     - 316
+     - 64
+     - 1
+     - 0
+     - 385
+     - 0
+     - 52.645
+     - 48.747
+     - 38.214
+   * - shadow, queue macro 3
+     - 892
+     - 126
+     - 316
+     - 64
+     - 1
+     - 0
+     - 385
+     - 0
+     - 53.446
+     - 49.552
+     - 40.550
    * - memories' shadow
      - 15,462
-     - 6,364
+     - 2,633
+     - 3,731
+     - 256
+     - 84
      - 0
      - 8,687
      - 71
      - 42.084
+     - 41.159
      - 29.595
    * - ports, ``hwdata``
      - 997
-     - 488
+     - 266
+     - 222
+     - 0
+     - 112
      - 0
      - 386
      - 11
      - 55.141
+     - 48.947
      - 41.717
    * - ports, AHB-Lite
      - 1,091
-     - 290
+     - 149
+     - 141
+     - 0
+     - 186
      - 0
      - 613
      - 2
      - 32.044
+     - 26.581
      - 21.384
    * - ports, job
      - 2,596
-     - 1,809
+     - 534
+     - 1,275
+     - 0
+     - 0
      - 0
      - 784
      - 3
      - 69.684
+     - 69.684
      - 30.458
    * - ports, result
      - 1,181
-     - 865
+     - 507
+     - 358
+     - 0
+     - 2
      - 0
      - 314
      - 0
      - 73.367
+     - 73.243
      - 65.085
    * - ports, fill
      - 1,455
-     - 1,003
+     - 293
+     - 710
+     - 0
+     - 2
      - 0
      - 441
      - 9
      - 69.030
+     - 68.935
      - 27.746
    * - functional ports' cones
      - 7,320
-     - 4,455
+     - 1,749
+     - 2,706
+     - 0
+     - 302
      - 0
      - 2,538
      - 25
      - 63.480
+     - 60.861
      - 34.968
    * - whole top
      - 1,275,439
-     - 1,166,725
+     - 885,873
+     - 280,852
+     - 10,585
+     - 66,674
      - 388
      - 13,034
      - 18,033
      - 97.375
+     - 91.476
      - 96.597
 
-Lines that group several macros add up the report's lines of those macros;
-their percentages are recomputed to one decimal. Fault coverage of the
-whole top is 91.476% collapsed and 92.171% uncollapsed. The bars, as
+The whole top's fault coverage is 92.171% uncollapsed. The bars, as
 ``scripts/atpg_bars.py`` reads the report with no pending row for them::
 
     BAR u_tile0 98.342 >= 99.0 FAIL
