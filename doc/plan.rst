@@ -1221,12 +1221,16 @@ Values are three-state (0, 1, X), held in two 64-bit rails. The steps:
    word. A pattern that detects nothing new is dropped. A fault whose cube
    was made but that the merged patterns miss stops the generator with an
    error.
-7. A second and a third pass take the faults that the pass before aborted,
-   at ten times its backtrack limit (200, then 2,000, then 20,000).
-   Generation stops when no target is left or the pattern cap is reached
-   (``ATPG_MAX_PATTERNS``, 1,999 capture patterns, so 2,000 with the chain
-   test).
-8. The faults found untestable are classed in the wider frames (section
+7. A second pass takes the faults that the first aborted, at ten times
+   its backtrack limit (200, then 2,000).
+8. When the pattern cap is reached (``ATPG_MAX_PATTERNS``, 1,999 capture
+   patterns, so 2,000 with the chain test), the patterns are
+   fault-simulated again from the last to the first, and each is kept
+   only if it detects a fault that no later kept pattern detects. Every
+   detected fault stays detected. Generation goes on in the room won, up
+   to four such compactions, and stops when one frees fewer than 16
+   patterns or no target is left.
+9. The faults found untestable are classed in the wider frames (section
    Fault classes), and the good machine's response to every pattern is
    simulated for the STIL.
 
@@ -1335,11 +1339,23 @@ Checks
   coverage from the class counts. A missed bar passes only with its row
   in ``signoff/pending`` (``atpg_tile_coverage``, ``atpg_band_coverage``,
   ``atpg_top_coverage``, ``atpg_patterns``), and is then reported open.
-  ``make atpg-bars-bad`` moves 1% of a tile's DT faults to AB in a copy,
-  which must fail.
+  ``make atpg-bars-bad`` counts one pattern over the cap in a copy of the
+  report, which must fail.
 - ``make atpg-repeat`` runs the generator again in another folder, and
   every output must be the same bytes, with no build path in the STIL
   (AT-3).
+- ``make release-check`` compares the STIL's checksum and the report's
+  pattern and fault counts and coverage with release 1.6's record, and
+  ``make release-check-bad-patterns`` must see a STIL with one expected
+  bit turned over differ.
+- ``make handoff`` copies the STIL, its protocol (the STIL's blocks before
+  the patterns, without the cell lists), the coverage report and the guard
+  gates' classes into the top's test folder, and ``make
+  handoff-readback`` reads the STIL back against the report (blocks
+  closed, string lengths, pattern count, no date and no build path), with
+  a STIL cut in half as its bad input.
+- ``make atpg-short-patterns`` runs the generator on the tile's placed
+  netlist with a cap of 64 patterns, a run short enough for CI.
 - ``make fault-proof`` has the equivalence checker prove a seeded sample of
   RE and BL faults undetectable on the good and faulty capture cones, and
   ``make fault-proof-bad`` must see a detected fault claimed redundant
