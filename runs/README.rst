@@ -552,7 +552,17 @@ table gives the failing paths or report lines, the cause and the fix.
    * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`_
      - top, 800 MHz, stuck-at patterns of release 1.5's changed top
      - b5c7b50
-     - pattern generation: 2,000 patterns with the chain test; test coverage tiles 98.310% to 98.370%, band 97.359%, whole top 97.375%, so the bars of 99.0%, 98.0% and 98.0% are missed; 900 MHz not yet run
+     - pattern generation: 2,000 patterns with the chain test; test coverage tiles 98.310% to 98.370%, band 97.359%, whole top 97.375%, so the bars of 99.0%, 98.0% and 98.0% are missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged (no layout change)
+   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`_
+     - top, 900 MHz, stuck-at patterns of release 1.5's changed top
+     - 45d71e8
+     - pattern generation: 1,736 patterns with the chain test; test coverage tiles 98.080% to 98.135%, band 97.183%, whole top 97.171%, so the bars of 99.0%, 98.0% and 98.0% are missed
      - n/a
      - n/a
      - n/a
