@@ -395,10 +395,29 @@ Stuck-at patterns
 From release 1.6 the block comes with a stuck-at pattern set for its top,
 written as STIL (IEEE 1450) by the project's own generator (Begonia-CSC
 specification, section Test). It tests the eight tiles and the band in one
-pass through the top's 18 chains. The STIL file, the fault summary (the
-coverage report and the classed fault list) and this protocol are to go in
-the hand-off's test folder (section Open items). The RTL, netlists and
-layouts are release 1.5's.
+pass through the top's 18 chains. The RTL, netlists and layouts are
+release 1.5's. ``make handoff`` puts the set in the top's test folder
+(``build/handoff/begonia_csc/test/``, and under ``build/900/handoff`` for
+the 900 MHz grade):
+
+==================================  =========================================
+file                                contents
+==================================  =========================================
+``begonia_csc.stil``,               the pattern set
+``begonia_csc_900.stil``
+``protocol.stil``                   the STIL's signals, timing, chains and
+                                    procedures, without the cell lists and
+                                    the patterns
+``coverage.txt``                    the generator's coverage report: classes
+                                    by region, test and fault coverage,
+                                    pattern count and test cycles
+``guard_faults.txt``                the classes of the faults on release
+                                    1.5's guard gates
+==================================  =========================================
+
+``make handoff-readback`` reads the STIL back against ``coverage.txt``.
+The classed list of every fault stays in the build (``faults.txt`` of the
+generator's folder).
 
 The tester reaches these pins and no others:
 
@@ -442,22 +461,23 @@ every chain, unloaded with no capture) and ends with a last
 STIL's scan structures, each with the ``!`` that marks an inverting hop,
 and the data strings are port values with every inversion counted.
 
-=====================  =========================================  ============
-figure                 800 MHz                                    900 MHz
-=====================  =========================================  ============
-patterns               2,000: the chain test, 1,978 on ``clk``,   not yet
-                       21 on ``hclk``                             generated
-vectors, test time     8,986,485, 89.86 ms                        not yet
-                                                                  generated
-test coverage          tiles 98.31% to 98.37% (bar 99.0%), band   not yet
-                       97.36% (98.0%), whole top 97.38% (98.0%)   generated
-fault coverage         91.48% (uncollapsed 92.17%)                not yet
-                                                                  generated
-=====================  =========================================  ============
+====================  =============================  =============================  ==========
+figure                800 MHz                        900 MHz                        bar
+====================  =============================  =============================  ==========
+patterns              2,000: the chain test, 1,978   1,736: the chain test, 1,711   2,000
+                      on ``clk``, 21 on ``hclk``     on ``clk``, 24 on ``hclk``
+vectors, test time    8,986,485, 89.86 ms            7,800,861, 78.01 ms
+test coverage, tiles  98.31% to 98.37%               98.08% to 98.14%               99.0%
+test coverage, band   97.36%                         97.18%                         98.0%
+test coverage, top    97.38%                         97.17%                         98.0%
+fault coverage, top   91.48% (uncollapsed 92.17%)    91.47% (uncollapsed 92.09%)
+====================  =============================  =============================  ==========
 
 Coverage is on collapsed faults (specification, section Test), and the
-run record gives every region and class (``runs/``, Release 1.6, 01).
-The coverage bars are missed and stand among the open items.
+run record gives every region and class (``runs/``, Release 1.6, 01). The
+800 MHz set comes from the generator as it stood before its last change,
+which added compaction at the pattern cap. The coverage bars are missed at
+both grades and stand among the open items.
 
 What the patterns do not cover:
 
@@ -465,37 +485,45 @@ What the patterns do not cover:
   and their inputs unobserved. Their arrays need a memory test, a BIST with
   its repair or a test through AHB-Lite, which is not in this block. The
   logic that only the macros drive or observe (the memories' shadow,
-  15,462 collapsed faults at 800 MHz) is mostly untested too, at 42.1%
-  test coverage.
+  15,462 collapsed faults at 800 MHz, 15,578 at 900 MHz) is mostly
+  untested too, at about 42% test coverage.
 - The functional ports' cones. The functional inputs are unknown and the
   functional outputs unobserved, so the logic between the ports and their
   registers, and the logic that reads a pin directly (``res_ready``'s load
   enables, the AHB-Lite address phase and ``hwdata``), is mostly untested:
-  7,320 collapsed faults at 800 MHz, 63.5% test coverage. A test that
-  drives and observes these ports from the core's side reaches them.
-- The blocked faults, 388 at 800 MHz. Nearly all are the clock gates' test
-  enables stuck at 0 and the logic before them, which only a capture with
-  ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
-  enable low shows most of them, but the patterns do not count that.
+  7,320 collapsed faults at 800 MHz and 7,170 at 900 MHz, at 63% to 64%
+  test coverage. A test that drives and observes these ports from the
+  core's side reaches them.
+- The blocked faults, 388 at 800 MHz and 389 at 900 MHz. Nearly all are
+  the clock gates' test enables stuck at 0 and the logic before them, which
+  only a capture with ``scan_en`` or ``test_mode`` at 1 could show. A shift
+  with a gate's enable low shows most of them, but the patterns do not
+  count that.
 - Release 1.5's TILE_EN guard. Its drained term changes a TILE_EN bit only
   when the written bit is 0, and ``hwdata`` is unknown in every capture, so
-  80 of the 82 faults on its gates are untested: ``spare_g31_OAI1``,
+  80 of the 82 faults on its gates at 800 MHz, and 84 of 86 at 900 MHz,
+  are untested. At 800 MHz the gates are ``spare_g31_OAI1``,
   ``spare_g31_AOI1``, ``spare_g31_NAND1``, ``spare_g31_NAND2``,
   ``spare_g31_NOR1``, ``spare_g31_NOR2``, ``spare_g29_INV1``,
   ``spare_g31_BUF1``, ``spare_g43_NAND1``, ``spare_g29_NAND1``,
-  ``spare_g27_NAND1``, ``spare_g42_NAND1`` and ``spare_g41_NAND2`` at
-  800 MHz (two faults of the last are detected), and at 900 MHz those that
-  the change's list of used spares names. The testbench's guard tests
+  ``spare_g27_NAND1``, ``spare_g42_NAND1`` and ``spare_g41_NAND2``. At
+  900 MHz they are ``spare_g26_NAND2``, ``spare_g26_OAI1``,
+  ``spare_g26_AOI1``, ``spare_g26_NOR1``, ``spare_g26_NOR2``,
+  ``spare_g26_NAND1``, ``spare_g26_INV1``, ``spare_g28_BUF1``,
+  ``spare_g28_NAND1``, ``spare_g29_AOI1``, ``spare_g29_NAND1``,
+  ``spare_g29_NAND2`` and ``spare_g23_NAND1``. The two faults detected at
+  each grade are on the last, the keep gate. The testbench's guard tests
   (``drain_zero``, ``tile_guard``, ``guard_resets`` and the guard assertion)
   stand for them at the core level.
 - The faults that the chain test detects by rule: every fault on a scan or
   clock path, and the scan enable tree stuck at its capture value. They
   are counted as detected because every load and unload shifts through
   them, and are not fault-simulated (280,852 collapsed faults at 800 MHz
-  that no capture pattern detects). They count only if the chain test and
-  the patterns run as given, every load and unload included.
-- The aborted faults (18,033 at 800 MHz, nearly all in the tiles'
-  arithmetic), for which the generator found no test within its limits
+  and 280,354 at 900 MHz that no capture pattern detects). They count only
+  if the chain test and the patterns run as given, every load and unload
+  included.
+- The aborted faults (18,033 at 800 MHz and 21,236 at 900 MHz, nearly all
+  in the tiles), for which the generator found no test within its limits
   and its pattern cap.
 
 Hand-off views
@@ -866,12 +894,13 @@ The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
 Open items
 ----------
 
-- The stuck-at patterns miss their coverage bars at 800 MHz (tiles 98.31%
-  to 98.37% against 99.0%, band 97.36% and whole top 97.38% against
-  98.0%), and the 900 MHz set is not yet generated (section Stuck-at
-  patterns). The memory arrays need a test outside the block.
-- ``make handoff`` does not yet copy the pattern set into the hand-off's
-  test folder.
+- The stuck-at patterns miss their coverage bars at both grades (tiles
+  98.08% to 98.37% against 99.0%, band 97.18% to 97.36% and whole top
+  97.17% to 97.38% against 98.0%), section Stuck-at patterns. The memory
+  arrays need a test outside the block.
+- The simulation of the STIL on the final netlist, and of faults injected
+  into it, is not yet run, so the patterns' expected responses rest on the
+  generator's own simulation.
 - Global routing of the top ends with 23 gcell edges over their adjusted
   capacity by 23 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
   routing check passes.
