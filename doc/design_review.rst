@@ -472,14 +472,15 @@ open.
        models them. The reset synchronizer's output is known from
        ``rst_n``, which is held through the load. Blocked faults count
        against test coverage and are reported as a class of their own.
-     - the first pattern run (``runs/``, Release 1.6, 01): every collapsed
-       fault on a clock gate's enable pin is DT (128 in the tiles, 22 in the
-       band), the bypass's output faults are DT, and BL (388 at 800 MHz)
-       counts against test coverage in the report's column; the generator's
-       injection sample holds 37 enable faults, but the simulation that
-       injects them is not yet in the repository, so that part is open. The
-       bypass's ``test_mode`` leg is RE (7 faults), because the
-       synchronizer settles to ``rst_n`` during the load, and stays open.
+     - the first pattern runs (``runs/``, Release 1.6, 01): every collapsed
+       fault on a clock gate's enable pin is DT (128 in the tiles and 22 in
+       the band at 800 MHz, 176 and 22 at 900 MHz), the bypass's output
+       faults are DT, and BL (388 and 389) counts against test coverage in
+       the report's column; the generator's injection sample holds 37
+       enable faults at each grade, but the simulation that injects them is
+       not yet in the repository, so that part is open. The bypass's
+       ``test_mode`` leg is RE (7 and 6 faults), because the synchronizer
+       settles to ``rst_n`` during the load, and stays open.
    * - AT-2
      - About 1,064 collapsed faults on the functional ports' pins and a few
        hundred in logic that reads a pin directly cannot be detected with X
@@ -490,12 +491,12 @@ open.
        memories' shadow by macro, and the band's bar applies to the band
        outside both. Every figure is on collapsed faults, with the
        uncollapsed counts beside.
-     - the coverage report's lines at 800 MHz (run record Release 1.6, 01):
-       16 shadow lines, five port groups (``hwdata`` 997, AHB-Lite 1,091,
-       job 2,596, result 1,181, fill 1,455 collapsed faults), the band
-       outside both at 97.359%, each with its uncollapsed line; 900 MHz
-       not yet run. Logic that several macros alone observe stays in the
-       band (1,576 XU faults), which is open.
+     - the coverage report's lines at both grades (run record Release 1.6,
+       01): 16 shadow lines, five port groups (at 800 MHz ``hwdata`` 997,
+       AHB-Lite 1,091, job 2,596, result 1,181, fill 1,455 collapsed
+       faults), the band outside both at 97.359% and 97.183%, each with
+       its uncollapsed line. Logic that several macros alone observe stays
+       in the band (1,576 and 1,642 XU faults), which is open.
    * - AT-3
      - A clean rebuild with the same seed and threads gives the same
        patterns, but a STIL header with the date or the build folder's
@@ -506,9 +507,12 @@ open.
        different times and in different folders must give the same bytes.
      - ``make atpg-repeat`` (a second run in another folder, every output
        the same bytes, no build path in the STIL), in the own checks but
-       not yet run on the released generator; the first run's STIL holds
-       no date and no build path. The release record's STIL checksums and
-       ``make release-check`` are left to the release run.
+       not yet run; both first runs' STILs hold no date and no build path.
+       ``make release-check`` compares the STIL's checksum with release
+       1.6's record, and ``make release-check-bad-patterns`` must see one
+       turned bit differ; the record and its run are left to the release
+       run. The hand-off's read-back also fails a STIL that names a date or
+       the build folder.
    * - AT-4
      - ``hwdata`` is taken from the pins at the end of a write's data
        phase, so it is X in every ``hclk`` capture. The drained term of
@@ -519,10 +523,11 @@ open.
      - ``hwdata`` is among the X inputs and a port group of its own, the
        guard's gates are reported by name, and the bench's guard tests
        stand for them at the core level, as the hand-off says.
-     - the first run's named list: 82 faults on the 13 used spares at
-       800 MHz, 72 XU, 8 RE (the paired inputs of the AOI22 and OAI22) and
-       2 DT (the keep gate of bits 4 to 7); the integration notes, section
-       Stuck-at patterns, which name the gates
+     - the first runs' named lists: 82 faults on the 13 used spares at
+       800 MHz (72 XU, 8 RE on the paired inputs of the AOI22 and OAI22, 2
+       DT on the keep gate of bits 4 to 7) and 86 at 900 MHz (72 XU, 12
+       RE, 2 DT), copied into the hand-off's test folder; the integration
+       notes, section Stuck-at patterns, which name the gates
    * - AT-5
      - The fallback class for the memories' shadow wrote a word in one
        pulse and read it in the next, but a queue word written at pulse 1
@@ -532,11 +537,12 @@ open.
      - The class uses three ``clk`` pulses for the queue and four for the
        banks with both macros modelled, holds ``job_ready`` and
        ``fill_ready`` low, and counts within the 2,000 patterns.
-     - the first run's whole top without the class: 97.375% (bar 98.0%).
-       The class was not built. What it can recover lies within the
-       shadow, 1.2% of the collapsed faults: its 8,687 XU faults would
-       lift the whole top by 0.73 points at most, where the tiles' 17,865
-       aborted faults weigh 1.49 points.
+     - the first runs' whole top without the class: 97.375% at 800 MHz and
+       97.171% at 900 MHz (bar 98.0%). The class was not built. What it can
+       recover lies within the shadow, 1.2% of the collapsed faults: its
+       8,687 XU faults at 800 MHz would lift the whole top by 0.73 points
+       at most (8,794 and 0.72 at 900 MHz), where the tiles' aborted
+       faults weigh 1.49 and 1.71 points.
 
 The review left two points to the design. Groups placed by cell area do not
 reach into the band's 6 um memory channels: the grid's points fall in the
