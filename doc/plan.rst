@@ -1270,9 +1270,9 @@ The requirements give no figure, so these are ours:
   next to them that the regions do not take in.
 - The whole top is the fault-weighted mean of the tiles, the band and the
   two boundary regions, which hold under 2% of the top's faults. With the
-  first run's counts, tiles at 99.0%, a band at 98.0% and the boundary
-  regions at the 49% that one capture reached there give the whole top
-  98.0%. So the whole top's bar asks the boundary for no more than one
+  first 800 MHz run's counts, tiles at 99.0%, a band at 98.0% and the
+  boundary regions at the 49% that one capture reached there give the
+  whole top 98.0%, and the 900 MHz run's counts give the same. So the whole top's bar asks the boundary for no more than one
   capture reaches, as long as the tiles and the band meet theirs. If it
   still misses, a pattern class with several ``clk`` pulses and a model of
   the macros is the way to recover the shadow (AT-5).
