@@ -1536,12 +1536,29 @@ static int findRep(vector<int> &parent, int a) {
 }
 
 // truth table of one cell output with an optional pin forced
-static vector<int8_t> cellTable(const LibCell &lc, int outIdx, int forcedPin, int forcedValue) {
+// Truth table of one output of cell c over the distinct nets at its inputs: inputs on one net are
+// one variable, and inputs on a constant take its value. forcedPin (if not -1) is held at forcedValue.
+static vector<int8_t> cellTable(int c, int outIdx, int forcedPin, int forcedValue) {
+    const Cell &cell = D.cells[c];
+    const LibCell &lc = D.libs[cell.lib];
     int k = lc.inputs.size();
-    vector<int8_t> t(1 << k);
-    for (int m = 0; m < (1 << k); m++) {
+    vector<int> var(k, -1), fixed(k, -1);
+    vector<int> nets;
+    for (int j = 0; j < k; j++) {
+        int n = cell.pinNet[lc.inputs[j]];
+        if (n == D.netConst0 || n == D.netConst1) {
+            fixed[j] = n == D.netConst1;
+            continue;
+        }
+        int v = find(nets.begin(), nets.end(), n) - nets.begin();
+        if (v == (int)nets.size()) nets.push_back(n);
+        var[j] = v;
+    }
+    int nv = nets.size();
+    vector<int8_t> t(1 << nv);
+    for (int m = 0; m < (1 << nv); m++) {
         W in[16];
-        for (int j = 0; j < k; j++) in[j] = ((m >> j) & 1) ? W1 : W0;
+        for (int j = 0; j < k; j++) in[j] = fixed[j] >= 0 ? (fixed[j] ? W1 : W0) : ((m >> var[j]) & 1) ? W1 : W0;
         for (int j = 0; j < k; j++)
             if (lc.inputs[j] == forcedPin) in[j] = forcedValue ? W1 : W0;
         W r = evalExpr(lc.outExpr[outIdx], in);
@@ -1549,6 +1566,8 @@ static vector<int8_t> cellTable(const LibCell &lc, int outIdx, int forcedPin, in
     }
     return t;
 }
+
+static vector<char> localRedundant;
 
 static void buildFaults() {
     int nc = D.cells.size();
@@ -1601,9 +1620,9 @@ static void buildFaults() {
                 vector<int8_t> t;
                 if (lc.pins[f.pin].dir == 1) {
                     if (f.pin == o) t.assign(1 << lc.inputs.size(), f.value);
-                    else t = cellTable(lc, k, -1, 0);
+                    else t = cellTable(c, k, -1, 0);
                 } else
-                    t = cellTable(lc, k, f.pin, f.value);
+                    t = cellTable(c, k, f.pin, f.value);
                 sig.insert(sig.end(), t.begin(), t.end());
                 sig.push_back(9);
             }
@@ -1612,6 +1631,26 @@ static void buildFaults() {
             auto it = seen.find(sig);
             if (it == seen.end()) seen[sig] = i;
             else unite(it->second, i);
+        }
+    }
+    // An input pin's fault that leaves every connected output's function of the cell's distinct
+    // input nets as it is (a pin on the same net as another pin of the cell, or beside a constant)
+    // is redundant at the cell itself.
+    localRedundant.assign(faults.size(), 0);
+    for (int c = 0; c < nc; c++) {
+        const LibCell &lc = D.libs[D.cells[c].lib];
+        if (lc.kind != 0 || lc.inputs.empty()) continue;
+        vector<vector<int8_t>> goodTables;
+        vector<int> outs;
+        for (size_t k = 0; k < lc.outputs.size(); k++)
+            if (D.cells[c].pinNet[lc.outputs[k]] >= 0) outs.push_back(k), goodTables.push_back(cellTable(c, k, -1, 0));
+        if (outs.empty()) continue;
+        for (int i = firstFault[c]; i < (int)faults.size() && faults[i].cell == c; i++) {
+            if (lc.pins[faults[i].pin].dir != 0) continue;
+            bool same = true;
+            for (size_t q = 0; q < outs.size() && same; q++)
+                if (cellTable(c, outs[q], faults[i].pin, faults[i].value) != goodTables[q]) same = false;
+            if (same) localRedundant[i] = 1;
         }
     }
     for (int n = 0; n < (int)D.nets.size(); n++) {
@@ -1633,6 +1672,9 @@ static void buildFaults() {
     for (int i = 0; i < (int)faults.size(); i++) faults[faults[i].rep].members++;
     for (int i = 0; i < (int)faults.size(); i++)
         if (faults[i].rep == i) reps.push_back(i);
+    // an equivalent of a locally redundant fault is redundant too
+    for (int i = 0; i < (int)faults.size(); i++)
+        if (localRedundant[i]) localRedundant[faults[i].rep] = 1;
 }
 
 // ------------------------------------------------------------------------------------------------
@@ -2882,6 +2924,10 @@ int main(int argc, char **argv) {
                     continue;
                 }
             }
+        }
+        if (localRedundant[fi]) {
+            f.cls = FC_RE;
+            continue;
         }
         // chain test: scan path, clock paths, scan enable at the flops stuck at its capture value
         int pf = pinFlat(fi);

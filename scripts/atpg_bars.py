@@ -37,6 +37,8 @@ def read(path):
         if line.startswith("region "):
             header_seen = True
             continue
+        if header_seen and line.startswith("#"):
+            break  # the lists by cause follow the region table
         if not header_seen or not line.strip() or line.startswith("  (uncollapsed)"):
             continue
         parts = line.split()
