@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Bad inputs for the pattern bench, each of which it must fail: a STIL copy with one expected bit
+flipped, a copy with the data of two chains swapped, a copy with one data string cut short, and an
+injection list that claims a fault for a pattern that cannot detect it. Each writes beside the copy
+the words that the bench's log must hold."""
+import argparse
+import pathlib
+import re
+
+CHAIN = re.compile(r'ScanChain\s+"([^"]*)"\s*\{(.*?)\}', re.S)
+
+
+def chains_of(text):
+    """name, scan-in signal, scan-out signal, cell names and inversion flags of each chain."""
+    start = text.index("ScanStructures")
+    result = []
+    for name, body in CHAIN.findall(text[start:text.index("Procedures", start)]):
+        scan_in = re.search(r'ScanIn\s+"([^"]*)"', body).group(1)
+        scan_out = re.search(r'ScanOut\s+"([^"]*)"', body).group(1)
+        cells_text = re.search(r"ScanCells\s+(.*?);", body, re.S).group(1)
+        cells, flags = [], []
+        pending = 0
+        for item in re.findall(r'!|"[^"]*"', cells_text):
+            if item == "!":
+                pending = 1
+            else:
+                cells.append(item.strip('"'))
+                flags.append(pending)
+                pending = 0
+        result.append({"name": name, "in": scan_in, "out": scan_out, "cells": cells, "flags": flags,
+                       "tail": pending})
+    return result
+
+
+def label_span(text, number):
+    """Start and end of the statements under the label "pattern N"."""
+    start = text.index(f'"pattern {number}":')
+    following = re.compile(r'"(pattern \d+|end)":').search(text, start + 1)
+    return start, following.start()
+
+
+def unload_of(text, number):
+    """Span of the first scan procedure call after pattern N's label: the call that unloads it."""
+    _, end = label_span(text, number)
+    call = re.compile(r'Call\s+"load_unload"\s*\{').search(text, end)
+    if not call:
+        raise SystemExit(f"bad_inputs.py: pattern {number} is not unloaded")
+    return call.start(), text.index("}", call.end())
+
+
+def data_of(text, span, signal):
+    match = re.compile(r'"' + re.escape(signal) + r'"\s*=\s*(\w+)\s*;').search(text, span[0], span[1])
+    if not match:
+        raise SystemExit(f"bad_inputs.py: no data for {signal}")
+    return match
+
+
+def flip(args):
+    text = pathlib.Path(args.stil).read_text()
+    chain = chains_of(text)[args.chain]
+    match = data_of(text, unload_of(text, args.pattern), chain["out"])
+    data = match.group(1)
+    strobe = data.find("H")
+    if strobe < 0:
+        raise SystemExit(f"bad_inputs.py: the unload of pattern {args.pattern} holds no H on {chain['out']}")
+    position = match.start(1) + strobe
+    pathlib.Path(args.out).write_text(text[:position] + "L" + text[position + 1:])
+    cell = chain["cells"][len(chain["cells"]) - 1 - strobe]
+    where = f"pattern {args.pattern} chain {chain['name']} cell {cell} "
+    pathlib.Path(args.out + ".expect").write_text(where + "\n")
+    print(f"bad_inputs.py: strobe {strobe} of {chain['out']} in the unload of pattern {args.pattern} "
+          f"turned from H to L ({where.strip()})")
+
+
+def swap(args):
+    text = pathlib.Path(args.stil).read_text()
+    chains = chains_of(text)
+    first, second = chains[args.chains[0]], chains[args.chains[1]]
+    if len(first["cells"]) != len(second["cells"]):
+        raise SystemExit("bad_inputs.py: chains of different lengths cannot swap their data")
+    body = text.index('Pattern "')
+    head, tail = text[:body], text[body:]
+    names = {}
+    for a, b in ((first["in"], second["in"]), (first["out"], second["out"])):
+        names[f'"{a}" ='] = f'"{b}" ='
+        names[f'"{b}" ='] = f'"{a}" ='
+    pattern = re.compile("|".join(re.escape(key) for key in names))
+    tail, count = pattern.subn(lambda match: names[match.group(0)], tail)
+    if count == 0:
+        raise SystemExit("bad_inputs.py: no data of the two chains to swap")
+    pathlib.Path(args.out).write_text(head + tail)
+    pathlib.Path(args.out + ".expect").write_text(f"{first['name']}\n{second['name']}\n")
+    print(f"bad_inputs.py: {count} data strings of {first['name']} and {second['name']} swapped")
+
+
+def cut(args):
+    text = pathlib.Path(args.stil).read_text()
+    chain = chains_of(text)[0]
+    match = data_of(text, unload_of(text, args.pattern), chain["out"])
+    pathlib.Path(args.out).write_text(text[:match.end(1) - 1] + text[match.end(1):])
+    pathlib.Path(args.out + ".expect").write_text(
+        f"has {len(chain['cells']) - 1} characters for chain '{chain['name']}'\n")
+    print(f"bad_inputs.py: {chain['out']} in the unload of pattern {args.pattern} cut by one character")
+
+
+def claim(args):
+    """A stuck D pin whose captured value is the one that the pattern expects anyway: QN = !D, so
+    D stuck at the complement of the expected QN changes nothing that the pattern observes, and D
+    feeds this cell alone."""
+    text = pathlib.Path(args.stil).read_text()
+    chain = chains_of(text)[args.chain]
+    data = data_of(text, unload_of(text, args.pattern), chain["out"]).group(1)
+    length = len(chain["cells"])
+    for position in range(args.position, length):
+        strobe = data[length - 1 - position]
+        if strobe == "X":
+            continue
+        parity = chain["tail"] ^ (sum(chain["flags"][position + 1:]) & 1)
+        expected_qn = int(strobe == "H") ^ parity
+        stuck = 1 - expected_qn
+        break
+    else:
+        raise SystemExit(f"bad_inputs.py: no compared cell from position {args.position}")
+    site = f"{chain['cells'][position]}/D"
+    lines = [f"{site} {stuck} {args.pattern}"]
+    if args.faults:
+        good = [line for line in pathlib.Path(args.faults).read_text().splitlines()
+                if line.split() and not line.startswith("#") and line.split()[2] != "0"]
+        lines = good[:args.keep] + lines
+    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    pathlib.Path(args.out + ".expect").write_text(f"not caught: {site} {stuck} {args.pattern},\n")
+    print(f"bad_inputs.py: {site} stuck at {stuck} claimed for pattern {args.pattern}, which expects "
+          f"QN {expected_qn} there, after {len(lines) - 1} faults of the list")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("flip")
+    command.add_argument("--chain", type=int, default=0)
+    command.add_argument("--pattern", type=int, default=1)
+    command = commands.add_parser("swap")
+    command.add_argument("--chains", type=int, nargs=2, default=[0, 1])
+    command = commands.add_parser("cut")
+    command.add_argument("--pattern", type=int, default=1)
+    command = commands.add_parser("claim")
+    command.add_argument("--chain", type=int, default=0)
+    command.add_argument("--pattern", type=int, default=1)
+    command.add_argument("--position", type=int, default=0, help="first ScanCells position tried")
+    command.add_argument("--faults", help="injection list whose first capture faults go ahead of the claim")
+    command.add_argument("--keep", type=int, default=2)
+    for command in commands.choices.values():
+        command.add_argument("--stil", required=True)
+        command.add_argument("--out", required=True)
+    args = parser.parse_args()
+    {"flip": flip, "swap": swap, "cut": cut, "claim": claim}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
