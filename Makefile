@@ -256,6 +256,7 @@ include flow/begonia_csc/rules.mk
 # CHECKS
 # Equivalence and the simulator's own checks, then the whole check that CI runs.
 -include tools/equiv.mk
+-include tools/atpg_sim.mk
 
 check:
 	BUILD=$(BUILD) bash scripts/check.sh
