@@ -126,7 +126,7 @@ module atpg_tb;
     return -1;
   endfunction
 
-  function automatic void note_mismatch(string where, logic expected, logic got);
+  function automatic void note_mismatch(string where, string what, logic expected, logic got);
     mismatches++;
     if ($isunknown(got)) begin
       unknown_results++;
@@ -135,14 +135,13 @@ module atpg_tb;
     end
     if (reported < report_limit && !fault_active) begin
       reported++;
-      $display("mismatch: %s expected %b got %b", where, expected, got);
+      $display("mismatch: %s expected %s %b got %b", where, what, expected, got);
     end
   endfunction
 
   // VECTORS
-  // One STIL vector: the events of its waveforms in time order. In the release cycle of a
-  // parallel load the loads are released, and a fault is put in, 1 ps after the last clock rises,
-  // while every clock is high.
+  // One STIL vector: the events of its waveforms in time order. In the last cycle of a parallel
+  // load the load wires are released 1 ps after the last clock rises, while every clock is high.
   task automatic play_cycle(input int release_now);
     longint period;
     longint now;
@@ -196,7 +195,7 @@ module atpg_tb;
           chain_compared[chain]++;
           if (got !== expected) begin
             chain_mismatches[chain]++;
-            note_mismatch(stil_strobe_where(index), expected, got);
+            note_mismatch(stil_strobe_where(index), "scan_out", expected, got);
           end
         end
         default: fail_now($sformatf("event '%c' is not played", kind));
@@ -205,9 +204,6 @@ module atpg_tb;
         #1ps;
         now = now + 1;
         release_loads();
-        if (fault_active) begin
-          fault_apply(fault_index);
-        end
       end
     end
     if (period > now) begin
@@ -234,7 +230,9 @@ module atpg_tb;
   // PARALLEL
   // The pattern's load is replaced by the load values on every scan cell's SI pin and load_pulses
   // shift clocks; its capture and the vectors before the next load are played as written. The
-  // cells' outputs are then compared with the next load's unload data.
+  // cells' outputs are then compared with the next load's unload data. A fault is put in with the
+  // load values, so that the cells off the chains (the reset synchronizer) settle under it in the
+  // load's clocks, as in a real load.
   task automatic run_parallel(input int pattern, input int skip_preload);
     int status;
     int loaded;
@@ -255,6 +253,9 @@ module atpg_tb;
     while ((status = stil_next_cycle()) == 1) begin
       if (stil_cycle_phase() == PHASE_LOAD && !loaded) begin
         set_loads();
+        if (fault_active) begin
+          fault_apply(fault_index);
+        end
         loaded = 1;
       end
       play_cycle(stil_cycle_release());
@@ -281,7 +282,7 @@ module atpg_tb;
         chain_mismatches[stil_cell_chain(position)]++;
         note_mismatch($sformatf("pattern %0d chain %s cell %s", stil_pattern_number(pattern),
                                 stil_chain_name(stil_cell_chain(position)), stil_cell_name(position)),
-                      expected, qn_value[position]);
+                      "QN", expected, qn_value[position]);
       end
     end
   endtask
