@@ -1,36 +1,15 @@
 #!/usr/bin/env python3
-"""Bad inputs for the pattern bench, each of which it must fail: a STIL copy with one expected bit
-flipped, a copy with the data of two chains swapped, a copy with one data string cut short, and an
-injection list that claims a fault for a pattern that cannot detect it. Each writes beside the copy
-the words that the bench's log must hold."""
+"""Bad inputs for the pattern bench and the chain check, each of which must fail: a STIL copy with one
+expected bit flipped, a copy with the data of two chains swapped, a copy with one data string cut
+short, a copy with two cells of a chain exchanged, and an injection list that claims a fault for a
+pattern that cannot detect it. Each writes beside the copy the words that the log must hold."""
 import argparse
 import pathlib
 import re
+import sys
 
-CHAIN = re.compile(r'ScanChain\s+"([^"]*)"\s*\{(.*?)\}', re.S)
-
-
-def chains_of(text):
-    """name, scan-in signal, scan-out signal, cell names and inversion flags of each chain."""
-    start = text.index("ScanStructures")
-    result = []
-    for name, body in CHAIN.findall(text[start:text.index("Procedures", start)]):
-        scan_in = re.search(r'ScanIn\s+"([^"]*)"', body).group(1)
-        scan_out = re.search(r'ScanOut\s+"([^"]*)"', body).group(1)
-        cells_text = re.search(r"ScanCells\s+(.*?);", body, re.S).group(1)
-        cells, flags = [], []
-        pending = 0
-        for item in re.findall(r'!|"[^"]*"', cells_text):
-            if item == "!":
-                pending = 1
-            else:
-                cells.append(item.strip('"'))
-                flags.append(pending)
-                pending = 0
-        result.append({"name": name, "in": scan_in, "out": scan_out, "cells": cells, "flags": flags,
-                       "tail": pending})
-    return result
-
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from stil_text import chains_of  # noqa: E402
 
 def label_span(text, number):
     """Start and end of the statements under the label "pattern N"."""
@@ -103,6 +82,21 @@ def cut(args):
     print(f"bad_inputs.py: {chain['out']} in the unload of pattern {args.pattern} cut by one character")
 
 
+def order(args):
+    """Two neighbouring cells of a chain exchanged in its ScanCells list."""
+    text = pathlib.Path(args.stil).read_text()
+    chain = chains_of(text)[args.chain]
+    first, second = chain["cells"][args.position], chain["cells"][args.position + 1]
+    start = text.index(f'ScanChain "{chain["name"]}"')
+    low = text.index(f'"{first}"', start)
+    high = text.index(f'"{second}"', low)
+    end = high + len(second) + 2
+    swapped = f'"{second}"' + text[low + len(first) + 2:high] + f'"{first}"'
+    pathlib.Path(args.out).write_text(text[:low] + swapped + text[end:])
+    pathlib.Path(args.out + ".expect").write_text(f"chain {chain['name']} position {args.position}:\n")
+    print(f"bad_inputs.py: cells {args.position} and {args.position + 1} of {chain['name']} exchanged")
+
+
 def claim(args):
     """A stuck D pin whose captured value is the one that the pattern expects anyway: QN = !D, so
     D stuck at the complement of the expected QN changes nothing that the pattern observes, and D
@@ -143,6 +137,9 @@ def main():
     command.add_argument("--chains", type=int, nargs=2, default=[0, 1])
     command = commands.add_parser("cut")
     command.add_argument("--pattern", type=int, default=1)
+    command = commands.add_parser("order")
+    command.add_argument("--chain", type=int, default=0)
+    command.add_argument("--position", type=int, default=10)
     command = commands.add_parser("claim")
     command.add_argument("--chain", type=int, default=0)
     command.add_argument("--pattern", type=int, default=1)
@@ -153,7 +150,7 @@ def main():
         command.add_argument("--stil", required=True)
         command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"flip": flip, "swap": swap, "cut": cut, "claim": claim}[args.command](args)
+    {"flip": flip, "swap": swap, "cut": cut, "order": order, "claim": claim}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -20,11 +20,9 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
+from stil_text import chains_of  # noqa: E402
 
 TESTER_PORTS = ["clk", "hclk", "rst_n", "hresetn", "scan_en", "test_mode", "scan_in", "scan_out"]
-CHAIN = re.compile(r'ScanChain\s+"([^"]*)"\s*\{(.*?)\}', re.S)
-CELLS = re.compile(r"ScanCells\s+(.*?);", re.S)
-CELL = re.compile(r'"([^"]*)"')
 MODULE = re.compile(r"^module\s+(\\\S+|\w+)\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 
@@ -39,20 +37,8 @@ class Fault:
 
 
 def scan_cells(path):
-    """Cell names of every chain in file order, from the ScanStructures block."""
-    text = pathlib.Path(path).read_text()
-    start = text.find("ScanStructures")
-    if start < 0:
-        raise SystemExit(f"bench_netlist.py: {path} has no ScanStructures block")
-    names = []
-    for chain, body in CHAIN.findall(text[start:text.find("Procedures", start)]):
-        lists = CELLS.findall(body)
-        if len(lists) != 1:
-            raise SystemExit(f"bench_netlist.py: chain {chain} of {path} has {len(lists)} ScanCells lists")
-        names.extend(CELL.findall(lists[0]))
-    if not names:
-        raise SystemExit(f"bench_netlist.py: {path} lists no scan cell")
-    return names
+    """Cell names of every chain in file order."""
+    return [name for chain in chains_of(pathlib.Path(path).read_text()) for name in chain["cells"]]
 
 
 def read_faults(path):

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Writes a STIL file that holds the chain test alone, with the chain order and inversions traced
-from the netlist. It serves the bench as an input that does not come from the pattern generator."""
+"""Traces the scan chains of a netlist (order, inversions, clock) and either compares them with a
+STIL file's ScanStructures or writes a STIL file that holds the chain test alone, an input of the
+bench that does not come from the pattern generator."""
 import argparse
 import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
+from stil_text import chains_of  # noqa: E402
 
 TEST_PORTS = ["clk", "hclk", "rst_n", "hresetn", "scan_en", "test_mode"]
 
@@ -24,8 +26,11 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--report", action="append", default=[],
                         help="a module's stitching report, as MODULE=FILE, compared with the trace")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--compare", help="a STIL file whose chains must be the traced ones")
+    parser.add_argument("--out", help="the chain test STIL file to write")
     args = parser.parse_args()
+    if bool(args.compare) == bool(args.out):
+        raise SystemExit("chain_stil.py: give --compare or --out")
 
     modules = {}
     for path in args.netlist:
@@ -62,6 +67,38 @@ def main():
             if names != traced and names[::-1] != traced:
                 raise SystemExit(f"chain_stil.py: chain {chain} of {path} differs from the trace of {module_name}")
         print(f"chain_stil.py: {module_name}: chains {sorted(listed)} of the report match the trace")
+
+    # COMPARISON
+    # Every chain of the STIL file must be the traced chain of the same number, cell by cell.
+    if args.compare:
+        listed = chains_of(pathlib.Path(args.compare).read_text())
+        problems = []
+        if len(listed) != len(chains):
+            problems.append(f"{len(listed)} chains in the STIL file, {len(chains)} traced")
+        for number, (chain, (cells, tail, clock)) in enumerate(zip(listed, chains)):
+            name = chain["name"]
+            if (chain["in"], chain["out"]) != (f"scan_in[{number}]", f"scan_out[{number}]"):
+                problems.append(f"chain {name}: ports {chain['in']} and {chain['out']}")
+            if chain["clock"] != clock:
+                problems.append(f"chain {name}: clock {chain['clock']}, traced {clock}")
+            if chain["length"] != len(cells) or len(chain["cells"]) != len(cells):
+                problems.append(f"chain {name}: {len(chain['cells'])} cells, traced {len(cells)}")
+            for position, ((traced, flag), listed_name, listed_flag) in enumerate(
+                    zip(cells, chain["cells"], chain["flags"])):
+                if (traced, flag) != (listed_name, listed_flag):
+                    problems.append(f"chain {name} position {position}: {'! ' * listed_flag}{listed_name}, "
+                                    f"traced {'! ' * flag}{traced}")
+                    break
+            if chain["tail"] != tail:
+                problems.append(f"chain {name}: trailing inversion {chain['tail']}, traced {tail}")
+        for problem in problems[:20]:
+            print(problem)
+        cells_total = sum(len(cells) for cells, _, _ in chains)
+        if problems:
+            print(f"ATPG CHAINS FAIL: {len(problems)} differences between {args.compare} and the netlist")
+            sys.exit(1)
+        print(f"ATPG CHAINS PASS: {len(chains)} chains, {cells_total} cells, order, inversions and clocks as traced")
+        return
 
     # STIL
     lines = ["STIL 1.0;", "", "Header {", f'    Title "{args.top} chain test";',
