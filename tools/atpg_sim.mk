@@ -6,7 +6,7 @@
 # netlist copies of the parallel and fault runs. The serial good run simulates the netlists as they
 # are.
 #
-#   make atpg-sim            parallel, serial and fault runs
+#   make atpg-sim            chain check, parallel, serial and fault runs
 #   make atpg-bad            the bad inputs, each of which must fail for its own reason
 #   make atpg-ci             a short form on the tile
 #   make atpg-force-probe    what the simulator's force on a cell's input pin reaches
@@ -130,18 +130,21 @@ atpg-fault-serial atpg-fault-parallel: atpg-fault-%:
 # ALL
 atpg-sim:
 	$(MAKE) --no-print-directory atpg-inputs
-	$(MAKE) --no-print-directory --keep-going atpg-parallel atpg-serial atpg-faults ATPG_SKIP_INPUTS=1
-	@echo "ATPG SIM ALL PASS: parallel, serial and fault runs of $(notdir $(ATPG_STIL))"
+	$(MAKE) --no-print-directory --keep-going atpg-chains atpg-parallel atpg-serial atpg-faults ATPG_SKIP_INPUTS=1
+	@echo "ATPG SIM ALL PASS: chains, parallel, serial and fault runs of $(notdir $(ATPG_STIL))"
 
 # BAD INPUTS
-# Each must fail, and for its own reason: one expected bit flipped (that bit reported alone), two
-# chains' data swapped (mismatches on those chains alone), one data string cut short (a read error
-# that names it), and a fault claimed for a pattern under which it cannot show (that fault alone not
-# caught).
+# Each must fail, and for its own reason: one expected bit flipped (that bit reported alone, by the
+# parallel and the serial run), two
+# chains' data swapped (mismatches on both, and at least 90% of all on them, since a tile loaded
+# with the other chain's data also sends other values into the band's registers), one data string
+# cut short (a read error
+# that names it), a fault claimed for a pattern under which it cannot show (that fault alone not
+# caught), and two cells of a chain exchanged (the chain check names the place).
 ATPG_BAD = $(ATPG_OUT)/bad
 ATPG_BAD_PATTERN ?= 1
 ATPG_BAD_LAST ?= 3
-ATPG_BAD_CASES ?= flip swap cut claim
+ATPG_BAD_CASES ?= flip swap cut claim order
 
 atpg-bad: $(ATPG_INPUTS)
 	rm -rf $(ATPG_BAD)
@@ -154,12 +157,18 @@ atpg-bad-flip:
 	$(call atpg_netlist,$(ATPG_BAD)/flip,$(ATPG_BAD)/flip.stil,,--load-harness)
 	$(call atpg_command,$(ATPG_BAD)/flip.log,$(ATPG_BAD)/flip,$(call atpg_copies,$(ATPG_BAD)/flip),\
 		+mode=parallel +first=$(ATPG_BAD_PATTERN) +last=$(ATPG_BAD_PATTERN),$(ATPG_BAD)/flip.stil)
-	@grep -h '^ATPG\|^mismatch:' $(ATPG_BAD)/flip.log
+	$(call atpg_netlist,$(ATPG_BAD)/flip_serial,$(ATPG_BAD)/flip.stil,,)
+	$(call atpg_command,$(ATPG_BAD)/flip_serial.log,$(ATPG_BAD)/flip_serial,$(ATPG_NETLISTS),\
+		+mode=serial +last=$(ATPG_BAD_PATTERN),$(ATPG_BAD)/flip.stil)
+	@grep -h '^ATPG\|^mismatch:' $(ATPG_BAD)/flip.log $(ATPG_BAD)/flip_serial.log
 	@test "$$(cat $(ATPG_BAD)/flip.log.exit)" != 0 && \
 		grep -q '^ATPG SIM FAIL: parallel, 1 patterns, .*, 1 mismatches' $(ATPG_BAD)/flip.log && \
-		grep -qF "mismatch: $$(cat $(ATPG_BAD)/flip.stil.expect)" $(ATPG_BAD)/flip.log || \
-		{ echo "ATPG BAD-INPUT FAIL: the flipped bit was not reported alone"; exit 1; }
-	@echo "ATPG BAD-INPUT PASS: the flipped bit was reported alone"
+		grep -qF "mismatch: $$(cat $(ATPG_BAD)/flip.stil.expect)" $(ATPG_BAD)/flip.log && \
+		test "$$(cat $(ATPG_BAD)/flip_serial.log.exit)" != 0 && \
+		grep -q '^ATPG SIM FAIL: serial, .*, 1 mismatches' $(ATPG_BAD)/flip_serial.log && \
+		grep -qF "mismatch: $$(cat $(ATPG_BAD)/flip.stil.expect)" $(ATPG_BAD)/flip_serial.log || \
+		{ echo "ATPG BAD-INPUT FAIL: the flipped bit was not reported alone in both modes"; exit 1; }
+	@echo "ATPG BAD-INPUT PASS: the flipped bit was reported alone, in parallel and serially"
 
 atpg-bad-swap:
 	python3 tests/atpg/bad_inputs.py swap --stil $(ATPG_STIL) --out $(ATPG_BAD)/swap.stil --chains 0 1
@@ -168,12 +177,12 @@ atpg-bad-swap:
 		+mode=parallel +first=1 +last=$(ATPG_BAD_LAST),$(ATPG_BAD)/swap.stil)
 	@grep -h '^ATPG\|^chain .*: [0-9]* bits' $(ATPG_BAD)/swap.log
 	@test "$$(cat $(ATPG_BAD)/swap.log.exit)" != 0 && grep -q '^ATPG SIM FAIL: parallel' $(ATPG_BAD)/swap.log && \
-		for chain in $$(cat $(ATPG_BAD)/swap.stil.expect); do \
-			grep -q "^chain $$chain: [0-9]* bits compared, [1-9][0-9]* mismatches" $(ATPG_BAD)/swap.log || exit 1; \
-		done && \
-		test $$(grep -c '^chain .*: [0-9]* bits compared, [1-9][0-9]* mismatches' $(ATPG_BAD)/swap.log) = 2 || \
-		{ echo "ATPG BAD-INPUT FAIL: the swapped chains were not found alone"; exit 1; }
-	@echo "ATPG BAD-INPUT PASS: the swapped chains mismatch, and no other chain"
+		awk -v first=$$(sed -n 1p $(ATPG_BAD)/swap.stil.expect) -v second=$$(sed -n 2p $(ATPG_BAD)/swap.stil.expect) \
+			'/^chain .*: [0-9]* bits compared, [0-9]* mismatches$$/ { name = $$2; sub(":", "", name); \
+			all += $$6; if (name == first || name == second) { own += $$6; if ($$6 > 0) hit++ } } \
+			END { exit !(hit == 2 && own >= 0.9 * all) }' $(ATPG_BAD)/swap.log || \
+		{ echo "ATPG BAD-INPUT FAIL: the swapped chains do not hold the mismatches"; exit 1; }
+	@echo "ATPG BAD-INPUT PASS: both swapped chains mismatch and hold at least 90% of the mismatches"
 
 atpg-bad-cut:
 	python3 tests/atpg/bad_inputs.py cut --stil $(ATPG_STIL) --out $(ATPG_BAD)/cut.stil --pattern $(ATPG_BAD_PATTERN)
@@ -198,5 +207,70 @@ atpg-bad-claim:
 		{ echo "ATPG BAD-INPUT FAIL: the false claim was not found alone"; exit 1; }
 	@echo "ATPG BAD-INPUT PASS: the false claim was the one fault not caught"
 
+# CHAINS
+# The STIL file's chains (ports, clock, cells in order, every inversion) must be those traced in the
+# netlists. Its bad input exchanges two cells of chain 0.
+ATPG_CHAIN_COUNT = $(if $(filter tile,$(ATPG_LEVEL)),2,18)
+atpg_chains = python3 tests/atpg/chain_stil.py $(addprefix --netlist ,$(ATPG_NETLISTS)) --top $(ATPG_TOP) \
+	--cells $(ATPG_OUT)/cells.v --chains $(ATPG_CHAIN_COUNT) --compare $(1) > $(2) 2>&1; echo $$? > $(2).exit
+
+atpg-chains: $(ATPG_INPUTS)
+	$(call atpg_chains,$(ATPG_STIL),$(ATPG_OUT)/chains.log)
+	$(call atpg_verdict,$(ATPG_OUT)/chains.log,ATPG CHAINS PASS,ATPG CHAINS)
+
+atpg-bad-order:
+	python3 tests/atpg/bad_inputs.py order --stil $(ATPG_STIL) --out $(ATPG_BAD)/order.stil --chain 0 --position 10
+	$(call atpg_chains,$(ATPG_BAD)/order.stil,$(ATPG_BAD)/order.log)
+	@grep -h '^ATPG\|^chain ' $(ATPG_BAD)/order.log
+	@test "$$(cat $(ATPG_BAD)/order.log.exit)" != 0 && grep -q '^ATPG CHAINS FAIL' $(ATPG_BAD)/order.log && \
+		grep -qF "$$(cat $(ATPG_BAD)/order.stil.expect)" $(ATPG_BAD)/order.log || \
+		{ echo "ATPG BAD-INPUT FAIL: the exchanged cells were not found"; exit 1; }
+	@echo "ATPG BAD-INPUT PASS: the exchanged cells were found"
+
+# FORCE PROBE
+# A force on a cell's input pin, on a small netlist: the probe reports what it reaches, and passes
+# when the bench's input pin fault reaches that pin alone and its output pin fault the whole net. A
+# build that forces the pin itself must fail.
+ATPG_PROBE = $(BUILD)/atpg-sim/probe
+atpg_probe = $(SIM_TOOL) sim -nospecify --top force_probe_tb --threads 1 +incdir+$(ATPG_PROBE) $(1) \
+	$(ATPG_PROBE)/cells.v $(ATPG_PROBE)/netlist/probe.v $(ATPG_PROBE)/plain.v tests/atpg/force_probe_tb.sv > $(2) 2>&1; \
+	echo $$? > $(2).exit
+
+atpg-force-probe:
+	rm -rf $(ATPG_PROBE)
+	python3 tests/atpg/force_probe.py --out $(ATPG_PROBE)
+	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(ATPG_PROBE)/cells.v
+	python3 tests/atpg/bench_netlist.py --stil $(ATPG_PROBE)/probe.stil --netlist $(ATPG_PROBE)/probe.v --top probe \
+		--cells $(ATPG_PROBE)/cells.v --faults $(ATPG_PROBE)/inject.txt --out $(ATPG_PROBE)
+	$(call atpg_probe,,$(ATPG_PROBE)/probe.log)
+	$(call atpg_probe,+define+PROBE_PIN_FORCE,$(ATPG_PROBE)/pin_force.log)
+	@grep -h '^FORCE PROBE' $(ATPG_PROBE)/probe.log $(ATPG_PROBE)/pin_force.log
+	@test "$$(cat $(ATPG_PROBE)/probe.log.exit)" = 0 && grep -q '^FORCE PROBE PASS' $(ATPG_PROBE)/probe.log || \
+		{ echo "ATPG FORCE PROBE FAIL: the bench's faults do not reach what they should"; exit 1; }
+	@test "$$(cat $(ATPG_PROBE)/pin_force.log.exit)" != 0 && \
+		grep -q '^FORCE PROBE FAIL: first/A stuck at 0 gives first 0 second 0' $(ATPG_PROBE)/pin_force.log || \
+		{ echo "ATPG FORCE PROBE FAIL: the build that forces the pin itself was not caught"; exit 1; }
+	@echo "ATPG FORCE PROBE PASS: the fault wires keep an input pin fault on its pin; a plain force would not"
+
+# SHORT FORM
+# The tile alone for CI: capture patterns 1 to 50 in parallel, the chain test and two patterns
+# serially, the first two chain test faults and ten others of the list, the chain check, and the
+# flipped bit. ATPG_CI_NETLIST names the tile netlist that the patterns were made for.
+ATPG_CI_OUT = $(BUILD)/atpg-sim/ci
+ATPG_CI_PATTERNS ?= $(BUILD)/atpg/csc_tile
+ATPG_CI_NETLIST ?= $(TILE_SCAN_NETLIST)
+
+atpg-ci:
+	@test -f $(ATPG_CI_PATTERNS)/inject.txt || { echo "ATPG CI FAIL: missing $(ATPG_CI_PATTERNS)/inject.txt"; exit 1; }
+	rm -rf $(ATPG_CI_OUT)
+	mkdir -p $(ATPG_CI_OUT)
+	{ awk '$(atpg_kind_serial)' $(ATPG_CI_PATTERNS)/inject.txt | head -2; \
+		awk '$(atpg_kind_parallel)' $(ATPG_CI_PATTERNS)/inject.txt | head -10; } > $(ATPG_CI_OUT)/inject.txt
+	$(MAKE) --no-print-directory atpg-inputs atpg-chains atpg-parallel atpg-serial atpg-faults atpg-bad \
+		ATPG_LEVEL=tile ATPG_NETLISTS=$(ATPG_CI_NETLIST) ATPG_PATTERNS=$(ATPG_CI_PATTERNS) ATPG_OUT=$(ATPG_CI_OUT)/run \
+		ATPG_FAULTS=$(ATPG_CI_OUT)/inject.txt \
+		ATPG_FIRST=1 ATPG_LAST=50 ATPG_SERIAL_LAST=2 ATPG_BAD_CASES=flip ATPG_SKIP_INPUTS=1
+	@echo "ATPG CI PASS: tile, patterns 1 to 50 in parallel, 0 to 2 serially, $$(grep -c . $(ATPG_CI_OUT)/inject.txt) faults, chains, one bad input"
+
 .PHONY: atpg-inputs atpg-parallel atpg-serial atpg-faults atpg-fault-serial atpg-fault-parallel atpg-sim atpg-bad \
-	atpg-bad-flip atpg-bad-swap atpg-bad-cut atpg-bad-claim
+	atpg-bad-flip atpg-bad-swap atpg-bad-cut atpg-bad-claim atpg-chains atpg-bad-order atpg-force-probe atpg-ci
