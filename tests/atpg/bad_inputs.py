@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Bad inputs for the pattern bench and the chain check, each of which must fail: a STIL copy with one
 expected bit flipped, a copy with the data of two chains swapped, a copy with one data string cut
-short, a copy with two cells of a chain exchanged, and an injection list that claims a fault for a
-pattern that cannot detect it. Each writes beside the copy the words that the log must hold."""
+short, a copy with two cells of a chain exchanged, a copy whose capture raises scan_en with the
+clock pulse, and an injection list that claims a fault for a pattern that cannot detect it. Each
+writes beside the copy the words that the log must hold."""
 import argparse
 import pathlib
 import re
@@ -97,6 +98,19 @@ def order(args):
     print(f"bad_inputs.py: cells {args.position} and {args.position + 1} of {chain['name']} exchanged")
 
 
+def protocol(args):
+    """scan_en raised in the capture procedure's clock pulse, which the protocol forbids."""
+    text = pathlib.Path(args.stil).read_text()
+    start = text.index("Procedures")
+    match = re.compile(r'("capture_\w+"\s*\{.*?V\s*\{.*?\}\s*V\s*\{)(\s*"_clocks"\s*=\s*\w*P)', re.S).search(text, start)
+    if not match:
+        raise SystemExit("bad_inputs.py: no capture procedure with a clock pulse in its second vector")
+    position = match.end(1)
+    pathlib.Path(args.out).write_text(text[:position] + ' "scan_en" = 1;' + text[position:])
+    pathlib.Path(args.out + ".expect").write_text("scan_en or test_mode changes in a vector that pulses a clock\n")
+    print(f"bad_inputs.py: scan_en raised in the clock pulse of {match.group(1).split()[0]}")
+
+
 def claim(args):
     """A stuck D pin whose captured value is the one that the pattern expects anyway: QN = !D, so
     D stuck at the complement of the expected QN changes nothing that the pattern observes, and D
@@ -137,6 +151,7 @@ def main():
     command.add_argument("--chains", type=int, nargs=2, default=[0, 1])
     command = commands.add_parser("cut")
     command.add_argument("--pattern", type=int, default=1)
+    command = commands.add_parser("protocol")
     command = commands.add_parser("order")
     command.add_argument("--chain", type=int, default=0)
     command.add_argument("--position", type=int, default=10)
@@ -150,7 +165,7 @@ def main():
         command.add_argument("--stil", required=True)
         command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"flip": flip, "swap": swap, "cut": cut, "order": order, "claim": claim}[args.command](args)
+    {"flip": flip, "swap": swap, "cut": cut, "order": order, "protocol": protocol, "claim": claim}[args.command](args)
 
 
 if __name__ == "__main__":
