@@ -9,6 +9,7 @@
 #   make atpg-sim            chain check, parallel, serial and fault runs
 #   make atpg-bad            the bad inputs, each of which must fail for its own reason
 #   make atpg-ci             a short form on the tile
+#   make atpg-chain-test     the bench on a chain test written from the netlists' own chains
 #   make atpg-force-probe    what the simulator's force on a cell's input pin reaches
 #
 # ATPG_LEVEL=tile runs the tile alone. ATPG_PATTERNS names the folder of the STIL file and the
@@ -19,6 +20,7 @@ ATPG_LOAD_PULSES ?= 3
 ATPG_SERIAL_LAST ?= 10
 ATPG_FIRST ?= 0
 ATPG_LAST ?= -1
+ATPG_PARALLEL_ARGS ?=
 
 ifeq ($(ATPG_LEVEL),tile)
 ATPG_TOP ?= csc_tile
@@ -41,7 +43,7 @@ ATPG_READER := tests/atpg/stil_reader.c
 # plusargs $(4), STIL file $(5).
 atpg_command = $(SIM_TOOL) sim -nospecify --top atpg_tb --threads $(ATPG_THREADS) --build-threads $(ATPG_THREADS) \
 	+incdir+$(2) $(ATPG_OUT)/cells.v $(ATPG_MODELS) $(3) $(ATPG_BENCH) $(ATPG_READER) \
-	+stil=$(5) +load_pulses=$(ATPG_LOAD_PULSES) $(4) > $(1) 2>&1; echo $$? > $(1).exit
+	+stil=$(strip $(5)) +load_pulses=$(ATPG_LOAD_PULSES) $(4) > $(1) 2>&1; echo $$? > $(1).exit
 
 # Includes and netlist copies in folder $(1) for STIL file $(2), injection list $(3) (none if
 # empty) and the options $(4).
@@ -75,7 +77,7 @@ atpg-inputs:
 # load wires.
 atpg-parallel: $(ATPG_INPUTS)
 	$(call atpg_command,$(ATPG_OUT)/parallel.log,$(ATPG_OUT)/parallel,$(call atpg_copies,$(ATPG_OUT)/parallel),\
-		+mode=parallel +first=$(ATPG_FIRST) +last=$(ATPG_LAST),$(ATPG_STIL))
+		+mode=parallel +first=$(ATPG_FIRST) +last=$(ATPG_LAST) $(ATPG_PARALLEL_ARGS),$(ATPG_STIL))
 	$(call atpg_verdict,$(ATPG_OUT)/parallel.log,ATPG SIM PASS: parallel,ATPG SIM)
 
 # SERIAL
@@ -139,12 +141,13 @@ atpg-sim:
 # chains' data swapped (mismatches on both, and at least 90% of all on them, since a tile loaded
 # with the other chain's data also sends other values into the band's registers), one data string
 # cut short (a read error
-# that names it), a fault claimed for a pattern under which it cannot show (that fault alone not
-# caught), and two cells of a chain exchanged (the chain check names the place).
+# that names it), scan_en raised in the capture pulse (the protocol check refuses it), a fault
+# claimed for a pattern under which it cannot show (that fault alone not caught), and two cells of
+# a chain exchanged (the chain check names the place).
 ATPG_BAD = $(ATPG_OUT)/bad
 ATPG_BAD_PATTERN ?= 1
 ATPG_BAD_LAST ?= 3
-ATPG_BAD_CASES ?= flip swap cut claim order
+ATPG_BAD_CASES ?= flip swap cut protocol claim order
 
 atpg-bad: $(ATPG_INPUTS)
 	rm -rf $(ATPG_BAD)
@@ -194,6 +197,16 @@ atpg-bad-cut:
 		{ echo "ATPG BAD-INPUT FAIL: the short data string was not refused"; exit 1; }
 	@echo "ATPG BAD-INPUT PASS: the short data string was refused"
 
+atpg-bad-protocol:
+	python3 tests/atpg/bad_inputs.py protocol --stil $(ATPG_STIL) --out $(ATPG_BAD)/protocol.stil
+	$(call atpg_command,$(ATPG_BAD)/protocol.log,$(ATPG_OUT)/serial,$(ATPG_NETLISTS),+mode=serial +last=1,\
+		$(ATPG_BAD)/protocol.stil)
+	@grep -h '^ATPG' $(ATPG_BAD)/protocol.log
+	@test "$$(cat $(ATPG_BAD)/protocol.log.exit)" != 0 && grep -q '^ATPG SIM FAIL: ' $(ATPG_BAD)/protocol.log && \
+		grep -qF "$$(cat $(ATPG_BAD)/protocol.stil.expect)" $(ATPG_BAD)/protocol.log || \
+		{ echo "ATPG BAD-INPUT FAIL: scan_en raised in the capture pulse was not refused"; exit 1; }
+	@echo "ATPG BAD-INPUT PASS: scan_en raised in the capture pulse was refused"
+
 atpg-bad-claim:
 	python3 tests/atpg/bad_inputs.py claim --stil $(ATPG_STIL) --out $(ATPG_BAD)/claim.txt \
 		--pattern $(ATPG_BAD_PATTERN) --faults $(ATPG_FAULTS)
@@ -226,6 +239,37 @@ atpg-bad-order:
 		grep -qF "$$(cat $(ATPG_BAD)/order.stil.expect)" $(ATPG_BAD)/order.log || \
 		{ echo "ATPG BAD-INPUT FAIL: the exchanged cells were not found"; exit 1; }
 	@echo "ATPG BAD-INPUT PASS: the exchanged cells were found"
+
+# CHAIN TEST FROM THE NETLIST
+# A STIL file with the chain test alone, written from the chains traced in the netlists, played
+# serially and loaded in parallel: a check of the bench that needs no pattern generator. On a copy of
+# the tile netlist with one hop of chain 0 cut, the serial run must fail on chain 0 and pass on
+# chain 1.
+ATPG_SELF = $(BUILD)/atpg-sim/$(ATPG_TOP)-chain-test
+atpg_self_stil = python3 tests/atpg/chain_stil.py $(addprefix --netlist ,$(ATPG_NETLISTS)) --top $(ATPG_TOP) \
+	--cells $(ATPG_SELF)/cells.v --chains $(ATPG_CHAIN_COUNT) --out $(ATPG_SELF)/chain_test.stil
+
+atpg-chain-test:
+	rm -rf $(ATPG_SELF)
+	mkdir -p $(ATPG_SELF)
+	python3 tests/scan/cell_models.py --kit $(SCAN_CELL_MODELS) --out $(ATPG_SELF)/cells.v
+	$(atpg_self_stil)
+	$(MAKE) --no-print-directory atpg-inputs atpg-serial atpg-parallel atpg-chain-cut ATPG_SKIP_INPUTS=1 \
+		ATPG_STIL=$(ATPG_SELF)/chain_test.stil ATPG_OUT=$(ATPG_SELF)/run ATPG_SERIAL_LAST=0 ATPG_PARALLEL_ARGS=+chain_test=1
+	@echo "ATPG CHAIN TEST PASS: the netlist's own chain test passes serially and in parallel, and finds a cut hop"
+
+ATPG_CUT_NETLISTS = $(ATPG_OUT)/cut/$(notdir $(firstword $(ATPG_NETLISTS))) $(wordlist 2,9,$(ATPG_NETLISTS))
+
+atpg-chain-cut:
+	mkdir -p $(ATPG_OUT)/cut
+	python3 tests/scan/cut_hop.py --netlist $(firstword $(ATPG_NETLISTS)) --chains $(TILE_SCAN_CHAINS) --chain 0 \
+		--out $(firstword $(ATPG_CUT_NETLISTS))
+	$(call atpg_command,$(ATPG_OUT)/cut.log,$(ATPG_OUT)/serial,$(ATPG_CUT_NETLISTS),+mode=serial +last=0,$(ATPG_STIL))
+	@grep -h '^ATPG\|^chain chain[01]:' $(ATPG_OUT)/cut.log
+	@test "$$(cat $(ATPG_OUT)/cut.log.exit)" != 0 && \
+		grep -q '^chain chain0: [0-9]* bits compared, [1-9][0-9]* mismatches' $(ATPG_OUT)/cut.log && \
+		grep -q '^chain chain1: [0-9]* bits compared, 0 mismatches' $(ATPG_OUT)/cut.log || \
+		{ echo "ATPG CHAIN TEST FAIL: the cut hop of chain 0 was not found"; exit 1; }
 
 # FORCE PROBE
 # A force on a cell's input pin, on a small netlist: the probe reports what it reaches, and passes
@@ -273,4 +317,5 @@ atpg-ci:
 	@echo "ATPG CI PASS: tile, patterns 1 to 50 in parallel, 0 to 2 serially, $$(grep -c . $(ATPG_CI_OUT)/inject.txt) faults, chains, one bad input"
 
 .PHONY: atpg-inputs atpg-parallel atpg-serial atpg-faults atpg-fault-serial atpg-fault-parallel atpg-sim atpg-bad \
-	atpg-bad-flip atpg-bad-swap atpg-bad-cut atpg-bad-claim atpg-chains atpg-bad-order atpg-force-probe atpg-ci
+	atpg-bad-flip atpg-bad-swap atpg-bad-cut atpg-bad-protocol atpg-bad-claim atpg-chains atpg-chain-test \
+	atpg-chain-cut atpg-bad-order atpg-force-probe atpg-ci
