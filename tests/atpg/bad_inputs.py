@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Bad inputs for the pattern bench and the chain check, each of which must fail: a STIL copy with one
-expected bit flipped, a copy with the data of two chains swapped, a copy with one data string cut
-short, a copy with two cells of a chain exchanged, a copy whose capture raises scan_en with the
-clock pulse, and an injection list that claims a fault for a pattern that cannot detect it. Each
-writes beside the copy the words that the log must hold."""
 import argparse
 import pathlib
 import re

@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the bench's two includes and the copies of the netlists that it simulates.
-
-The design include holds the netlist's instance, with the tester ports that it has and every other
-input X, and one line a scan cell, in the order of the STIL file's ScanCells, to load and read it.
-The fault include holds one force a fault of an injection list. The values come from the STIL file
-at run time.
-
-Forces are kept few, since every net that a force statement names simulates about a hundred times
-slower, forced or not, and a force that names a cell's own port makes that port slow in every
-instance of the cell. So a parallel load does not force the SI pins. With --load-harness each scan
-cell's SI pin is fed by a wire that takes the cell's load value while the module's atpg_load is 1
-and the pin's own net otherwise; the bench sets those variables. The simulator's force on a cell's
-input port acts on the whole net, with its other loads, so an input pin fault is forced on a wire
-that only that pin reads, and an output pin fault on the net that the pin drives."""
 import argparse
 import pathlib
 import re
@@ -140,7 +126,10 @@ def main():
     scopes = sorted({scope for scope, _ in cells})
 
     # FAULT SITES
-    # The pin is after the last '/', the instance before it, and the blocks before that.
+    # The simulator's force on a cell's input port acts on its whole net, so an input pin fault is
+    # forced on a wire of its own that only that pin reads. An output pin fault is forced on the net
+    # that the pin drives, never on the port, since a force that names a cell's own port slows that
+    # port in every instance of the cell about a hundredfold.
     splits = {}  # (module, instance, pin) -> wire
     for fault in faults:
         cell_path, pin = fault.site.rsplit("/", 1)
@@ -168,8 +157,10 @@ def main():
         fault.force_path = f"{scope}.{splits[key]}"
 
     # NETLIST COPIES
-    # A pin with a fault reads its fault wire, which reads the load wire where there is one, which
-    # reads the pin's own connection while atpg_load is 0.
+    # A parallel load forces nothing, since every forced net simulates far slower in every cycle.
+    # With the load harness each SI pin reads a load wire that takes the cell's load value while
+    # the module's atpg_load is 1 and the pin's own connection otherwise. A pin with a fault reads
+    # its fault wire, which reads the load wire where there is one.
     pins = {}  # (module, instance, pin) -> [load index or None, fault wire or None]
     if args.load_harness:
         for module_name, numbers in local.items():

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a netlist (order, inversions, clock) and either compares them with a
-STIL file's ScanStructures or writes a STIL file that holds the chain test alone, an input of the
-bench that does not come from the pattern generator."""
 import argparse
 import pathlib
 import sys

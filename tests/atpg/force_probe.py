@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the netlist, STIL file and injection list of the force probe: one buffer whose net feeds
-two AND gates, an inverter and a scan cell. The same netlist is written again as the module
-probe_plain, which no script edits."""
 import argparse
 import pathlib
 

@@ -1,4 +1,3 @@
-"""Structural Verilog netlists as the router writes them, and the kit's cell pin directions."""
 import pathlib
 import re
 

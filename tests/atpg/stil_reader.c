@@ -566,6 +566,7 @@ static int parse_scan_structures(void) {
     chain->length = chain->scan_in = chain->scan_out = chain->inversion = chain->clock = -1;
     chain->first_cell = cell_count;
     int cells_seen = 0;
+    int listed = 0;
     if (expect_punct('{')) return -1;
     while (!is_punct('}')) {
       if (is_word("ScanLength")) {
@@ -629,10 +630,7 @@ static int parse_scan_structures(void) {
         chain->tail = pending;
         if (count == 0) return fail("chain '%s' lists no cell", name);
         if (next()) return -1;
-        chain->length = chain->length < 0 ? -count : chain->length;
-        if (chain->length != count) {
-          return fail("chain '%s': ScanLength %d against %d cells", name, chain->length, count);
-        }
+        listed = count;
       } else {
         return fail("'%s' is not read in a ScanChain", token.text);
       }
@@ -642,6 +640,7 @@ static int parse_scan_structures(void) {
         chain->clock < 0) {
       return fail("chain '%s' lacks ScanLength, ScanCells, ScanIn, ScanOut, ScanInversion or ScanMasterClock", name);
     }
+    if (chain->length != listed) return fail("chain '%s': ScanLength %d against %d cells", name, chain->length, listed);
     int parity = chain->tail;
     for (int k = 0; k < chain->length; k++) parity ^= chain->flag[k];
     if (parity != chain->inversion) {
@@ -856,7 +855,7 @@ static int index_labels(void) {
       Stmt *stmt = &pattern_body[k];
       if (stmt->kind == STMT_CALL && procedures[stmt->procedure].shifts) {
         if (label->load < 0) label->load = k;
-        else if (label->load >= 0) {
+        else {
           token.line = stmt->line;
           return fail("pattern %d calls a scan procedure twice", label->number);
         }

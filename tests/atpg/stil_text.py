@@ -1,5 +1,3 @@
-"""The ScanStructures block of a STIL file, read from its text. The bench's own reader is the one
-that checks the file; this serves the scripts that write includes and bad copies."""
 import re
 
 CHAIN = re.compile(r'ScanChain\s+"([^"]*)"\s*\{(.*?)\}', re.S)
