@@ -4,15 +4,7 @@
 # the STIL file at run time through its DPI-C reader. tests/atpg/bench_netlist.py writes, from the
 # STIL file and an injection list, the bench's includes (one line a scan cell, one a fault) and the
 # netlist copies of the parallel and fault runs. The serial good run simulates the netlists as they
-# are.
-#
-#   make atpg-sim            chain check, parallel, serial and fault runs
-#   make atpg-bad            the bad inputs, each of which must fail for its own reason
-#   make atpg-ci             a short form on the tile
-#   make atpg-chain-test     the bench on a chain test written from the netlists' own chains
-#   make atpg-force-probe    what the simulator's force on a cell's input pin reaches
-#
-# ATPG_LEVEL=tile runs the tile alone. ATPG_PATTERNS names the folder of the STIL file and the
+# are. ATPG_LEVEL=tile runs the tile alone. ATPG_PATTERNS names the folder of the STIL file and the
 # injection list, ATPG_STIL and ATPG_FAULTS the files themselves.
 ATPG_LEVEL ?= top
 ATPG_THREADS ?= 4
@@ -271,6 +263,20 @@ atpg-chain-cut:
 		grep -q '^chain chain1: [0-9]* bits compared, 0 mismatches' $(ATPG_OUT)/cut.log || \
 		{ echo "ATPG CHAIN TEST FAIL: the cut hop of chain 0 was not found"; exit 1; }
 
+# READER
+# The STIL reader alone, compiled with its unit test: a small good file read and played, and each of
+# its bad copies refused with its own message.
+ATPG_READER_OUT = $(BUILD)/atpg-sim/reader
+
+atpg-reader-test:
+	rm -rf $(ATPG_READER_OUT)
+	mkdir -p $(ATPG_READER_OUT)
+	cc -O2 -Wall -Wextra -Werror -o $(ATPG_READER_OUT)/stil_reader_test tests/atpg/stil_reader_test.c $(ATPG_READER)
+	$(ATPG_READER_OUT)/stil_reader_test $(ATPG_READER_OUT) > $(ATPG_READER_OUT)/test.log 2>&1; \
+		echo $$? > $(ATPG_READER_OUT)/test.log.exit
+	$(call atpg_verdict,$(ATPG_READER_OUT)/test.log,STIL READER PASS,STIL READER)
+	@grep -h '^STIL READER' $(ATPG_READER_OUT)/test.log
+
 # FORCE PROBE
 # A force on a cell's input pin, on a small netlist: the probe reports what it reaches, and passes
 # when the bench's input pin fault reaches that pin alone and its output pin fault the whole net. A
@@ -297,9 +303,9 @@ atpg-force-probe:
 	@echo "ATPG FORCE PROBE PASS: the fault wires keep an input pin fault on its pin; a plain force would not"
 
 # SHORT FORM
-# The tile alone for CI: capture patterns 1 to 50 in parallel, the chain test and two patterns
-# serially, the first two chain test faults and ten others of the list, the chain check, and the
-# flipped bit. ATPG_CI_NETLIST names the tile netlist that the patterns were made for.
+# The tile alone for CI: the reader's unit test, capture patterns 1 to 50 in parallel, the chain
+# test and two patterns serially, the first two chain test faults and ten others of the list, the
+# chain check, and the flipped bit. ATPG_CI_NETLIST names the tile netlist that the patterns were made for.
 ATPG_CI_OUT = $(BUILD)/atpg-sim/ci
 ATPG_CI_PATTERNS ?= $(BUILD)/atpg/csc_tile
 ATPG_CI_NETLIST ?= $(TILE_SCAN_NETLIST)
@@ -310,12 +316,12 @@ atpg-ci:
 	mkdir -p $(ATPG_CI_OUT)
 	{ awk '$(atpg_kind_serial)' $(ATPG_CI_PATTERNS)/inject.txt | head -2; \
 		awk '$(atpg_kind_parallel)' $(ATPG_CI_PATTERNS)/inject.txt | head -10; } > $(ATPG_CI_OUT)/inject.txt
-	$(MAKE) --no-print-directory atpg-inputs atpg-chains atpg-parallel atpg-serial atpg-faults atpg-bad \
+	$(MAKE) --no-print-directory atpg-reader-test atpg-inputs atpg-chains atpg-parallel atpg-serial atpg-faults atpg-bad \
 		ATPG_LEVEL=tile ATPG_NETLISTS=$(ATPG_CI_NETLIST) ATPG_PATTERNS=$(ATPG_CI_PATTERNS) ATPG_OUT=$(ATPG_CI_OUT)/run \
 		ATPG_FAULTS=$(ATPG_CI_OUT)/inject.txt \
 		ATPG_FIRST=1 ATPG_LAST=50 ATPG_SERIAL_LAST=2 ATPG_BAD_CASES=flip ATPG_SKIP_INPUTS=1
-	@echo "ATPG CI PASS: tile, patterns 1 to 50 in parallel, 0 to 2 serially, $$(grep -c . $(ATPG_CI_OUT)/inject.txt) faults, chains, one bad input"
+	@echo "ATPG CI PASS: reader, tile, patterns 1 to 50 in parallel, 0 to 2 serially, $$(grep -c . $(ATPG_CI_OUT)/inject.txt) faults, chains, one bad input"
 
 .PHONY: atpg-inputs atpg-parallel atpg-serial atpg-faults atpg-fault-serial atpg-fault-parallel atpg-sim atpg-bad \
 	atpg-bad-flip atpg-bad-swap atpg-bad-cut atpg-bad-protocol atpg-bad-claim atpg-chains atpg-chain-test \
-	atpg-chain-cut atpg-bad-order atpg-force-probe atpg-ci
+	atpg-chain-cut atpg-reader-test atpg-bad-order atpg-force-probe atpg-ci
