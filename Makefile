@@ -347,6 +347,7 @@ help:
 	@echo "make tile-spare | top-spare        the spare pool on release 1.3's layout (tile-spare-start, top-spare-start)"
 	@echo "make spare-check | spare-check-bad the pool's own check at each level (spare-start-check-bad)"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
+	@echo "make atpg-sim | atpg-bad | atpg-ci      stuck-at patterns on the final netlists (ATPG_LEVEL, ATPG_PATTERNS)"
 	@echo "make check                         the checks that CI runs"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
 	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"
