@@ -258,6 +258,7 @@ include flow/begonia_csc/rules.mk
 # Equivalence and the simulator's own checks, then the whole check that CI runs.
 -include tools/equiv.mk
 -include tools/fault_proof.mk
+-include tools/atpg_sim.mk
 
 check:
 	BUILD=$(BUILD) bash scripts/check.sh
@@ -349,6 +350,7 @@ help:
 	@echo "make tile-spare | top-spare        the spare pool on release 1.3's layout (tile-spare-start, top-spare-start)"
 	@echo "make spare-check | spare-check-bad the pool's own check at each level (spare-start-check-bad)"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
+	@echo "make atpg-sim | atpg-bad | atpg-ci      stuck-at patterns on the final netlists (ATPG_LEVEL, ATPG_PATTERNS)"
 	@echo "make check                         the checks that CI runs"
 	@echo "make fault-proof | fault-proof-bad proofs that sampled redundant and blocked stuck-at faults are undetectable"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
