@@ -7,7 +7,7 @@
 # are. ATPG_LEVEL=tile runs the tile alone. ATPG_PATTERNS names the folder of the STIL file and the
 # injection list, ATPG_STIL and ATPG_FAULTS the files themselves.
 ATPG_LEVEL ?= top
-ATPG_THREADS ?= 4
+ATPG_SIM_THREADS ?= 4
 ATPG_LOAD_PULSES ?= 3
 ATPG_SERIAL_LAST ?= 10
 ATPG_FIRST ?= 0
@@ -24,8 +24,13 @@ ATPG_NETLISTS ?= $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 ATPG_MODELS ?= $(wildcard models/*.v)
 endif
 
-ATPG_PATTERNS ?= $(BUILD)/atpg/$(ATPG_TOP)
+ifeq ($(ATPG_LEVEL),tile)
+ATPG_PATTERNS ?= $(ATPG_SHORT_DIR)
 ATPG_STIL ?= $(ATPG_PATTERNS)/$(ATPG_TOP).stil
+else
+ATPG_PATTERNS ?= $(ATPG_DIR)
+ATPG_STIL ?= $(ATPG_PATTERNS)/$(ATPG_NAME).stil
+endif
 ATPG_FAULTS ?= $(ATPG_PATTERNS)/inject.txt
 ATPG_OUT ?= $(BUILD)/atpg-sim/$(ATPG_TOP)
 ATPG_BENCH := tests/atpg/atpg_tb.sv
@@ -33,7 +38,7 @@ ATPG_READER := tests/atpg/stil_reader.c
 
 # The bench's command: log $(1) (its exit code in $(1).exit), include folder $(2), netlists $(3),
 # plusargs $(4), STIL file $(5).
-atpg_command = $(SIM_TOOL) sim -nospecify --top atpg_tb --threads $(ATPG_THREADS) --build-threads $(ATPG_THREADS) \
+atpg_command = $(SIM_TOOL) sim -nospecify --top atpg_tb --threads $(ATPG_SIM_THREADS) --build-threads $(ATPG_SIM_THREADS) \
 	+incdir+$(2) $(ATPG_OUT)/cells.v $(ATPG_MODELS) $(3) $(ATPG_BENCH) $(ATPG_READER) \
 	+stil=$(strip $(5)) +load_pulses=$(ATPG_LOAD_PULSES) $(4) > $(1) 2>&1; echo $$? > $(1).exit
 
@@ -307,8 +312,8 @@ atpg-force-probe:
 # test and two patterns serially, the first two chain test faults and ten others of the list, the
 # chain check, and the flipped bit. ATPG_CI_NETLIST names the tile netlist that the patterns were made for.
 ATPG_CI_OUT = $(BUILD)/atpg-sim/ci
-ATPG_CI_PATTERNS ?= $(BUILD)/atpg/csc_tile
-ATPG_CI_NETLIST ?= $(TILE_SCAN_NETLIST)
+ATPG_CI_PATTERNS ?= $(ATPG_SHORT_DIR)
+ATPG_CI_NETLIST ?= $(ATPG_SHORT_DIR)/$(TILE).v
 
 atpg-ci:
 	@test -f $(ATPG_CI_PATTERNS)/inject.txt || { echo "ATPG CI FAIL: missing $(ATPG_CI_PATTERNS)/inject.txt"; exit 1; }
