@@ -279,7 +279,7 @@ SIGNOFF_FLAGS ?=
 # another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
 # and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
 OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets \
-	atpg atpg-bars atpg-bars-bad atpg-repeat fault-proof fault-proof-bad
+	atpg atpg-bars atpg-bars-bad atpg-sim atpg-bad fault-proof fault-proof-bad
 
 own-checks:
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)

@@ -115,4 +115,8 @@ atpg-short-patterns: $(ATPG_BIN)
 	@sed -n 's/^patterns /ATPG SHORT: patterns /p' $(ATPG_SHORT_DIR)/report.txt
 	@grep '^whole design' $(ATPG_SHORT_DIR)/report.txt
 
-.PHONY: atpg-short-patterns
+# The short form: the patterns above, then the simulator's short run on them (tools/atpg_sim.mk).
+atpg-short: atpg-short-patterns
+	$(MAKE) --no-print-directory atpg-ci
+
+.PHONY: atpg-short-patterns atpg-short
