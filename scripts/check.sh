@@ -18,7 +18,7 @@ LANE_CORES=6
 # Every step below runs once and counts once, in this order in the summary.
 steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input guard-bad-input tile-bench
     tile-bench-bad-input tile-bench-xcheck tile-bench-xcheck-bad-input reset-xcheck latency
-    bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place tile-equiv tile-equiv-bad-input tile-early
+    bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place atpg-short tile-equiv tile-equiv-bad-input tile-early
     tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
     constraints-check-bad-input)
 
@@ -84,6 +84,10 @@ tile_lane() {
     step gate-check-bad-inputs make --no-print-directory -f tools/gates.mk gate-check-bad
 
     step tile-place make --no-print-directory tile-place
+
+    # The pattern generator's short run on the placed tile (its DEF, chains stitched), the
+    # simulator on a few of its patterns and faults, and one bad input
+    step atpg-short make --no-print-directory atpg-short
     step tile-equiv make --no-print-directory tile-equiv
     step tile-equiv-bad-input make --no-print-directory tile-equiv-bad
     step tile-early signoff_step "$out/tile-early.txt" signoff/csc_tile.toml \
