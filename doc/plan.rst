@@ -976,8 +976,10 @@ is not in this block.
 The list is collapsed by equivalence only:
 
 - Within a combinational cell, faults that give the cell's connected
-  outputs the same faulty function form one class, for example every input
-  of a NAND2 stuck at 0 with its output stuck at 1.
+  outputs the same faulty function of the cell's distinct input nets form
+  one class, for example every input of a NAND2 stuck at 0 with its output
+  stuck at 1. Inputs on one net are one variable of that function, and an
+  input on a constant takes the constant's value.
 - On a net with a single load that is neither a port nor a macro input, the
   driver's output fault and the load pin's fault of the same value form one
   class.
@@ -985,6 +987,14 @@ The list is collapsed by equivalence only:
 The first fault of a class in netlist order (a cell's outputs before its
 inputs, pins in Liberty order) stands for it. Every count is given both
 collapsed and uncollapsed.
+
+An input fault that leaves the function of every connected output of its
+cell over those distinct nets as it is, is redundant at the cell itself. It
+is classed RE before any search, with every fault of its class. Synthesis
+leaves many such pins: it maps a smaller AND or OR onto an AO32, AO332 or
+OA332 with one input doubled, and a stuck-at on one pin of the pair that
+the other pin masks changes nothing. An input beside a constant is treated
+the same way.
 
 Fault classes
 ^^^^^^^^^^^^^
@@ -1013,8 +1023,10 @@ Fault classes
        already gives it
      - left out
    * - RE
-     - redundant: a complete search finds no test in the capture frame with
-       every input free and every point observed
+     - redundant: the fault leaves its cell's function of the distinct
+       input nets as it is (section Fault list), or a complete search finds
+       no test in the capture frame with every input free and every point
+       observed
      - left out
    * - BL
      - blocked by the protocol's constants: not redundant, but a complete
@@ -1037,9 +1049,9 @@ three kinds of fault:
 - any fault on a scan path: from each ``scan_in`` port through buffers and
   inverters to the first flop's SI pin, every flop's SI pin and output, and
   on to ``scan_out``;
-- any fault on a clock path: from each flop's and clock gate's clock pin
-  back to ``clk`` or ``hclk`` through buffers and clock gates, the gates'
-  clock input and output included;
+- any fault on a clock path: from each scan flop's and clock gate's clock
+  pin back to ``clk`` or ``hclk`` through buffers and clock gates, the
+  gates' clock input and output included;
 - a pin of the scan enable tree (from ``scan_en`` through buffers and
   inverters to the flops' SE pins) stuck at the value that it carries in
   capture, which stops the shift.
@@ -1047,6 +1059,12 @@ three kinds of fault:
 Each of them corrupts every load and unload, so the chain test sees it.
 The rule's faults are fault-simulated with the capture patterns too, and
 those that a capture pattern detects are counted as DT, the rest as DC.
+
+The clock pins of the reset synchronizer's two flops are not taken by the
+rule, because no shift passes through those flops. Their faults are
+simulated like any other. The generator models the two flops' output as a
+function of the held resets alone (section Protocol), so a stuck clock
+there changes nothing in the model, and the four faults end as RE.
 
 A fault that the search in the capture frame finds untestable is searched
 again in two wider frames, with 1,000 backtracks each. In the first, every
@@ -1078,9 +1096,11 @@ the counts of every class for each region:
    * - each tile instance
      - every cell inside the instance
    * - memories' shadow, by macro
-     - at the top, a combinational cell with an input in the macro's output
-       cone, or whose outputs are observed by that macro alone; a register
-       whose D input is in the macro's cone, with all its pins
+     - at the top, a combinational cell with an input in a macro's output
+       cone, or whose outputs only macros observe (one macro, or several,
+       as with the write data and addresses that a bank's three macros or
+       the four queue macros share); a register whose D input is in a
+       macro's output cone, with all its pins
    * - functional ports' cones, by group
      - at the top and outside the shadow, a combinational cell with an input
        in a functional input's cone or an output in a functional output's
@@ -1089,13 +1109,19 @@ the counts of every class for each region:
    * - band
      - the rest of the top
 
-Cones stop at scan flops. A cell in the cones of several macros counts with
-the first macro in netlist order, and one in the cones of several port
-groups with the first group in the order below. The clock gates, the reset
-synchronizer's flops and the other registers stay in the band as cells, and
-each of their pins counts in a shadow or a group by the same rules applied
-to its own net. The report also gives the tiles together, the shadow
-together, the ports together and the whole top.
+Cones stop at scan flops. A cell in the cones of several macros, or
+observed by several macros alone, counts with the first macro in netlist
+order, and one in the cones of several port groups with the first group in
+the order below. So the lines by macro show where logic is shared, not
+which macro it serves. The clock gates, the reset synchronizer's flops and
+the other registers stay in the band as cells, and each of their pins
+counts apart by its own net: an input pin in a shadow if the net is in a
+macro's output cone, and in a port group if only functional inputs drive
+it; an output pin in a shadow if only macros observe the net, and in a port
+group if a functional output does. The report also gives the tiles
+together, the shadow together, the ports together and the whole top. After
+the table it lists the BL, XU and AB faults, each class by region (the
+tiles together), cell function and pin, the twelve largest groups of each.
 
 =======  ===================================================================
 group    ports
@@ -1272,10 +1298,20 @@ The requirements give no figure, so these are ours:
   two boundary regions, which hold under 2% of the top's faults. With the
   first 800 MHz run's counts, tiles at 99.0%, a band at 98.0% and the
   boundary regions at the 49% that one capture reached there give the
-  whole top 98.0%, and the 900 MHz run's counts give the same. So the whole top's bar asks the boundary for no more than one
-  capture reaches, as long as the tiles and the band meet theirs. If it
-  still misses, a pattern class with several ``clk`` pulses and a model of
-  the macros is the way to recover the shadow (AT-5).
+  whole top 98.0%, and the 900 MHz run's counts give the same. So the
+  whole top's bar asks the boundary for no more than one capture reaches,
+  as long as the tiles and the band meet theirs. If it still misses, a
+  pattern class with several ``clk`` pulses and a model of the macros is
+  the way to recover the shadow (AT-5).
+- The released generator moved the logic that several macros alone
+  observe from the band into the shadow, so the boundary regions grew
+  (1.96% and 1.91% of the top's collapsed faults at 800 and 900 MHz) and
+  one capture reaches less of them, 45.8% and 45.6%. With those counts,
+  tiles at 99.0% and a band at 98.0% give the whole top 97.88% and
+  97.91%, and with the band at its measured 99.53% and 99.44%, 97.97% and
+  97.99%. The whole top's bar therefore now asks for a little more than
+  the other two bars: the tiles at 99.03% and 99.01%, or part of the shadow
+  through the class with several pulses. The bars stay as they are.
 - A load of the longest chain takes 44.9 us at 100 MHz, so 2,000 patterns
   bound the tester time to about 90 ms a block.
 
@@ -1285,9 +1321,36 @@ holds N + 2 loads or unloads of L + 1 vectors (the chain test, the N
 patterns and the last unload), 3 capture vectors and a reset vector a
 pattern, the chain test's reset vector and one set-up vector, that is
 (N + 2)(L + 1) + 4N + 2 vectors. At N = 1,999 that is 8,986,485 vectors, or
-89.86 ms. The generator's report counts (N + 2)L + 3N cycles, which leaves
-out the reset and set-up vectors and the first vector of each load
-(0.05% at N = 1,999).
+89.86 ms. The generator's report counts the same vectors as its test
+cycles.
+
+The working build's run at seed 1 on 8 threads, with the generator at
+commit 968aee7, gave these figures on the released tops (runs, Release
+1.6, 01, step g):
+
+=============================  ====================  ====================
+figure                         800 MHz               900 MHz
+=============================  ====================  ====================
+patterns, chain test included  1,957                 1,723
+test time                      8,793,372 vectors,    7,742,478 vectors,
+                               87.93 ms              77.42 ms
+test coverage, tile instances  98.735% to 98.854%    98.408% to 98.505%
+test coverage, band            99.531%               99.442%
+test coverage, whole top       97.782%               97.488%
+fault coverage, whole top      94.672%               94.488%
+=============================  ====================  ====================
+
+At 800 MHz the cap was reached once, in the second pass, and reverse-order
+compaction kept 1,884 of the 1,999 capture patterns before generation went
+on to 1,956. The 900 MHz run ended under the cap.
+
+The band and the pattern count meet their bars at both grades. Every tile
+instance and the whole top miss theirs, which stand in ``signoff/pending``
+under ``atpg_tile_coverage`` and ``atpg_top_coverage``. The tiles' aborted
+faults in the adder, majority and and-or chains are what keeps the tiles
+under 99.0%. Of the whole top's untested faults (BL, XU and AB,
+collapsed) they are 49% at 800 MHz and 56% at 900 MHz, and the memories'
+shadow is 39% and 34%.
 
 STIL conventions
 ^^^^^^^^^^^^^^^^
@@ -1335,10 +1398,11 @@ Checks
 
 - ``make atpg`` fails unless the generator exits 0 and writes the STIL,
   the fault list, the report, the injection sample and the named list.
-- ``make atpg-bars`` holds the report to the bars above, recomputing test
-  coverage from the class counts. A missed bar passes only with its row
-  in ``signoff/pending`` (``atpg_tile_coverage``, ``atpg_band_coverage``,
-  ``atpg_top_coverage``, ``atpg_patterns``), and is then reported open.
+- ``make atpg-bars`` holds the report's region table to the bars above,
+  recomputing test coverage from the class counts. A missed bar passes
+  only with its row in ``signoff/pending`` (``atpg_tile_coverage``,
+  ``atpg_band_coverage``, ``atpg_top_coverage``, ``atpg_patterns``), and
+  is then reported open.
   ``make atpg-bars-bad`` counts one pattern over the cap in a copy of the
   report, which must fail.
 - ``make atpg-repeat`` runs the generator again in another folder, and
@@ -1354,17 +1418,35 @@ Checks
   handoff-readback`` reads the STIL back against the report (blocks
   closed, string lengths, pattern count, no date and no build path), with
   a STIL cut in half as its bad input.
+- ``make atpg-sim`` runs the grade's STIL on its final netlists in the
+  simulator, four-state and without timing, driving only the ports that
+  the file declares (Tools, section Files). It compares the file's chains
+  with those traced in the netlists, runs every capture pattern with a
+  parallel load, and runs the chain test and patterns 1 to 10 serially
+  from the file's own vectors. Every bit that the STIL expects as 0 or 1
+  must match. It then injects each fault of the generator's seeded sample
+  alone at its pattern, and each must mismatch: 240 DT faults over the
+  tiles and the band, up to 40 of them drawn first among the clock gates'
+  enable pins and the reset synchronizer's cone, with a parallel load, and
+  4 DC faults through the serial chain test, the first three one of each
+  kind of the chain test's rule (the scan enable at a flop stuck at its
+  capture value, a clock path pin, a scan path pin).
+- ``make atpg-bad`` runs six bad inputs, each of which must fail for its
+  own reason: one expected bit turned over (found alone, in parallel and
+  serially), two chains' data swapped, a data string cut short,
+  ``scan_en`` raised in the capture pulse, a fault claimed for a pattern
+  that cannot show it, and two cells of a chain exchanged.
 - ``make atpg-short-patterns`` runs the generator on the tile's placed
-  netlist with a cap of 64 patterns, a run short enough for CI.
+  netlist with a cap of 64 patterns, and ``make atpg-short`` adds the
+  simulator's short run on them, a run short enough for CI.
 - ``make fault-proof`` has the equivalence checker prove a seeded sample of
   RE and BL faults undetectable on the good and faulty capture cones, and
   ``make fault-proof-bad`` must see a detected fault claimed redundant
   differ (Tools, section Stuck-at fault proofs).
-- Not yet in the repository: the simulation of every pattern of the STIL
-  on the grade's final netlist with the simulator, and the injection of
-  the generator's seeded sample of detected faults into that simulation
-  (240 DT faults, up to 40 of them on clock gate enables and in the reset
-  synchronizer's cone, and 4 DC faults).
+- ``make own-checks``, and so ``make signoff``, runs ``atpg``,
+  ``atpg-bars``, ``atpg-bars-bad``, ``atpg-sim``, ``atpg-bad``,
+  ``fault-proof`` and ``fault-proof-bad`` at each grade. ``make
+  atpg-repeat`` stays a target of its own.
 
 Clock gating
 ------------
