@@ -105,430 +105,44 @@ Every region of the report, on collapsed faults, with the uncollapsed test
 coverage beside. A shadow line names the macro (``u_banks.u_bankB.u_wordW``
 or ``u_queue.u_rfQ``):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 9 8 8 6 6 5 6 6 7 7 7
-
-   * - region
-     - faults
-     - DT
-     - DC
-     - UU, TI
-     - RE
-     - BL
-     - XU
-     - AB
-     - test %
-     - fault %
-     - test %, uncollapsed
-   * - ``u_tile0``
-     - 146,455
-     - 103,647
-     - 31,917
-     - 1,037
-     - 7,568
-     - 40
-     - 2
-     - 2,244
-     - 98.342
-     - 92.564
-     - 98.324
-   * - ``u_tile1``
-     - 146,549
-     - 103,785
-     - 31,917
-     - 1,037
-     - 7,552
-     - 41
-     - 2
-     - 2,215
-     - 98.363
-     - 92.598
-     - 98.357
-   * - ``u_tile2``
-     - 146,463
-     - 103,635
-     - 31,917
-     - 1,037
-     - 7,544
-     - 41
-     - 2
-     - 2,287
-     - 98.310
-     - 92.550
-     - 98.284
-   * - ``u_tile3``
-     - 146,461
-     - 103,682
-     - 31,917
-     - 1,037
-     - 7,546
-     - 41
-     - 2
-     - 2,236
-     - 98.347
-     - 92.584
-     - 98.328
-   * - ``u_tile4``
-     - 146,455
-     - 103,707
-     - 31,917
-     - 1,037
-     - 7,547
-     - 40
-     - 2
-     - 2,205
-     - 98.370
-     - 92.605
-     - 98.367
-   * - ``u_tile5``
-     - 146,473
-     - 103,713
-     - 31,916
-     - 1,037
-     - 7,546
-     - 41
-     - 2
-     - 2,218
-     - 98.360
-     - 92.597
-     - 98.360
-   * - ``u_tile6``
-     - 146,463
-     - 103,708
-     - 31,917
-     - 1,037
-     - 7,545
-     - 41
-     - 2
-     - 2,213
-     - 98.364
-     - 92.600
-     - 98.347
-   * - ``u_tile7``
-     - 146,457
-     - 103,669
-     - 31,917
-     - 1,037
-     - 7,544
-     - 41
-     - 2
-     - 2,247
-     - 98.339
-     - 92.577
-     - 98.321
-   * - all tiles
-     - 1,171,776
-     - 829,546
-     - 255,335
-     - 8,296
-     - 60,392
-     - 326
-     - 16
-     - 17,865
-     - 98.349
-     - 92.584
-     - 98.336
-   * - band, outside shadow and ports
-     - 80,881
-     - 51,945
-     - 19,080
-     - 2,033
-     - 5,896
-     - 62
-     - 1,793
-     - 72
-     - 97.359
-     - 87.814
-     - 95.036
-   * - shadow, bank 0 word 0
-     - 3,064
-     - 248
-     - 638
-     - 0
-     - 1
-     - 0
-     - 2,177
-     - 0
-     - 28.926
-     - 28.916
-     - 19.839
-   * - shadow, bank 0 word 1
-     - 3,072
-     - 254
-     - 640
-     - 0
-     - 1
-     - 0
-     - 2,177
-     - 0
-     - 29.111
-     - 29.102
-     - 16.574
-   * - shadow, bank 0 word 2
-     - 3,064
-     - 256
-     - 638
-     - 0
-     - 1
-     - 0
-     - 2,169
-     - 0
-     - 29.187
-     - 29.178
-     - 16.033
-   * - shadow, bank 1 word 0
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 1 word 1
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 1 word 2
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 2 word 0
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 2 word 1
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 2 word 2
-     - 6
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 5
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 0
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 1
-     - 88
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 87
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 2
-     - 18
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 17
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, queue macro 0
-     - 3,474
-     - 1,509
-     - 867
-     - 64
-     - 69
-     - 0
-     - 894
-     - 71
-     - 71.116
-     - 68.394
-     - 62.873
-   * - shadow, queue macro 1
-     - 894
-     - 128
-     - 316
-     - 64
-     - 1
-     - 0
-     - 385
-     - 0
-     - 53.559
-     - 49.664
-     - 37.374
-   * - shadow, queue macro 2
-     - 878
-     - 112
-     - 316
-     - 64
-     - 1
-     - 0
-     - 385
-     - 0
-     - 52.645
-     - 48.747
-     - 38.214
-   * - shadow, queue macro 3
-     - 892
-     - 126
-     - 316
-     - 64
-     - 1
-     - 0
-     - 385
-     - 0
-     - 53.446
-     - 49.552
-     - 40.550
-   * - memories' shadow
-     - 15,462
-     - 2,633
-     - 3,731
-     - 256
-     - 84
-     - 0
-     - 8,687
-     - 71
-     - 42.084
-     - 41.159
-     - 29.595
-   * - ports, ``hwdata``
-     - 997
-     - 266
-     - 222
-     - 0
-     - 112
-     - 0
-     - 386
-     - 11
-     - 55.141
-     - 48.947
-     - 41.717
-   * - ports, AHB-Lite
-     - 1,091
-     - 149
-     - 141
-     - 0
-     - 186
-     - 0
-     - 613
-     - 2
-     - 32.044
-     - 26.581
-     - 21.384
-   * - ports, job
-     - 2,596
-     - 534
-     - 1,275
-     - 0
-     - 0
-     - 0
-     - 784
-     - 3
-     - 69.684
-     - 69.684
-     - 30.458
-   * - ports, result
-     - 1,181
-     - 507
-     - 358
-     - 0
-     - 2
-     - 0
-     - 314
-     - 0
-     - 73.367
-     - 73.243
-     - 65.085
-   * - ports, fill
-     - 1,455
-     - 293
-     - 710
-     - 0
-     - 2
-     - 0
-     - 441
-     - 9
-     - 69.030
-     - 68.935
-     - 27.746
-   * - functional ports' cones
-     - 7,320
-     - 1,749
-     - 2,706
-     - 0
-     - 302
-     - 0
-     - 2,538
-     - 25
-     - 63.480
-     - 60.861
-     - 34.968
-   * - whole top
-     - 1,275,439
-     - 885,873
-     - 280,852
-     - 10,585
-     - 66,674
-     - 388
-     - 13,034
-     - 18,033
-     - 97.375
-     - 91.476
-     - 96.597
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
+region                          faults     DT       DC       UU+TI   RE      BL   XU      AB      test %  fault %  test % unc.
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
+``u_tile0``                     146,455    103,647  31,917   1,037   7,568   40   2       2,244   98.342  92.564   98.324
+``u_tile1``                     146,549    103,785  31,917   1,037   7,552   41   2       2,215   98.363  92.598   98.357
+``u_tile2``                     146,463    103,635  31,917   1,037   7,544   41   2       2,287   98.310  92.550   98.284
+``u_tile3``                     146,461    103,682  31,917   1,037   7,546   41   2       2,236   98.347  92.584   98.328
+``u_tile4``                     146,455    103,707  31,917   1,037   7,547   40   2       2,205   98.370  92.605   98.367
+``u_tile5``                     146,473    103,713  31,916   1,037   7,546   41   2       2,218   98.360  92.597   98.360
+``u_tile6``                     146,463    103,708  31,917   1,037   7,545   41   2       2,213   98.364  92.600   98.347
+``u_tile7``                     146,457    103,669  31,917   1,037   7,544   41   2       2,247   98.339  92.577   98.321
+all tiles                       1,171,776  829,546  255,335  8,296   60,392  326  16      17,865  98.349  92.584   98.336
+band, outside shadow and ports  80,881     51,945   19,080   2,033   5,896   62   1,793   72      97.359  87.814   95.036
+shadow, bank 0 word 0           3,064      248      638      0       1       0    2,177   0       28.926  28.916   19.839
+shadow, bank 0 word 1           3,072      254      640      0       1       0    2,177   0       29.111  29.102   16.574
+shadow, bank 0 word 2           3,064      256      638      0       1       0    2,169   0       29.187  29.178   16.033
+shadow, bank 1 word 0           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 1 word 1           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 1 word 2           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 2 word 0           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 2 word 1           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 2 word 2           6          0        0        0       1       0    5       0       0.000   0.000    0.000
+shadow, bank 3 word 0           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 3 word 1           88         0        0        0       1       0    87      0       0.000   0.000    0.000
+shadow, bank 3 word 2           18         0        0        0       1       0    17      0       0.000   0.000    0.000
+shadow, queue macro 0           3,474      1,509    867      64      69      0    894     71      71.116  68.394   62.873
+shadow, queue macro 1           894        128      316      64      1       0    385     0       53.559  49.664   37.374
+shadow, queue macro 2           878        112      316      64      1       0    385     0       52.645  48.747   38.214
+shadow, queue macro 3           892        126      316      64      1       0    385     0       53.446  49.552   40.550
+memories' shadow                15,462     2,633    3,731    256     84      0    8,687   71      42.084  41.159   29.595
+ports, ``hwdata``               997        266      222      0       112     0    386     11      55.141  48.947   41.717
+ports, AHB-Lite                 1,091      149      141      0       186     0    613     2       32.044  26.581   21.384
+ports, job                      2,596      534      1,275    0       0       0    784     3       69.684  69.684   30.458
+ports, result                   1,181      507      358      0       2       0    314     0       73.367  73.243   65.085
+ports, fill                     1,455      293      710      0       2       0    441     9       69.030  68.935   27.746
+functional ports' cones         7,320      1,749    2,706    0       302     0    2,538   25      63.480  60.861   34.968
+whole top                       1,275,439  885,873  280,852  10,585  66,674  388  13,034  18,033  97.375  91.476   96.597
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
 
 The whole top's fault coverage is 92.171% uncollapsed. The bars, as
 ``scripts/atpg_bars.py`` reads the report with no pending row for them::
@@ -638,430 +252,44 @@ Test time. The report gives 7,797,387 cycles, 77.974 ms. The STIL holds
 
 Every region of the report, as at 800 MHz:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 9 8 8 6 6 5 6 6 7 7 7
-
-   * - region
-     - faults
-     - DT
-     - DC
-     - UU, TI
-     - RE
-     - BL
-     - XU
-     - AB
-     - test %
-     - fault %
-     - test %, uncollapsed
-   * - ``u_tile0``
-     - 150,316
-     - 107,228
-     - 31,835
-     - 1,035
-     - 7,495
-     - 40
-     - 2
-     - 2,681
-     - 98.080
-     - 92.514
-     - 97.992
-   * - ``u_tile1``
-     - 150,380
-     - 107,363
-     - 31,835
-     - 1,035
-     - 7,495
-     - 41
-     - 2
-     - 2,609
-     - 98.130
-     - 92.564
-     - 98.079
-   * - ``u_tile2``
-     - 150,326
-     - 107,288
-     - 31,835
-     - 1,035
-     - 7,495
-     - 41
-     - 2
-     - 2,630
-     - 98.115
-     - 92.548
-     - 98.042
-   * - ``u_tile3``
-     - 150,318
-     - 107,302
-     - 31,835
-     - 1,035
-     - 7,495
-     - 41
-     - 2
-     - 2,608
-     - 98.130
-     - 92.562
-     - 98.075
-   * - ``u_tile4``
-     - 150,316
-     - 107,263
-     - 31,835
-     - 1,035
-     - 7,495
-     - 40
-     - 2
-     - 2,646
-     - 98.104
-     - 92.537
-     - 98.024
-   * - ``u_tile5``
-     - 150,324
-     - 107,315
-     - 31,835
-     - 1,035
-     - 7,495
-     - 41
-     - 2
-     - 2,601
-     - 98.135
-     - 92.567
-     - 98.062
-   * - ``u_tile6``
-     - 150,326
-     - 107,295
-     - 31,835
-     - 1,035
-     - 7,495
-     - 41
-     - 2
-     - 2,623
-     - 98.120
-     - 92.552
-     - 98.048
-   * - ``u_tile7``
-     - 150,320
-     - 107,258
-     - 31,835
-     - 1,035
-     - 7,494
-     - 41
-     - 2
-     - 2,655
-     - 98.097
-     - 92.531
-     - 98.020
-   * - all tiles
-     - 1,202,626
-     - 858,312
-     - 254,680
-     - 8,280
-     - 59,959
-     - 326
-     - 16
-     - 21,053
-     - 98.114
-     - 92.547
-     - 98.043
-   * - band, outside shadow and ports
-     - 80,856
-     - 51,743
-     - 19,291
-     - 2,037
-     - 5,726
-     - 63
-     - 1,923
-     - 73
-     - 97.183
-     - 87.852
-     - 94.824
-   * - shadow, bank 0 word 0
-     - 3,073
-     - 254
-     - 638
-     - 0
-     - 1
-     - 0
-     - 2,180
-     - 0
-     - 29.036
-     - 29.027
-     - 20.108
-   * - shadow, bank 0 word 1
-     - 3,070
-     - 254
-     - 638
-     - 0
-     - 1
-     - 0
-     - 2,177
-     - 0
-     - 29.065
-     - 29.055
-     - 17.062
-   * - shadow, bank 0 word 2
-     - 3,039
-     - 256
-     - 636
-     - 0
-     - 1
-     - 0
-     - 2,146
-     - 0
-     - 29.361
-     - 29.352
-     - 16.418
-   * - shadow, bank 1 word 0
-     - 4
-     - 0
-     - 2
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 66.667
-     - 50.000
-     - 50.000
-   * - shadow, bank 1 word 1
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 1 word 2
-     - 2
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 2 word 0
-     - 32
-     - 0
-     - 2
-     - 0
-     - 1
-     - 0
-     - 29
-     - 0
-     - 6.452
-     - 6.250
-     - 5.882
-   * - shadow, bank 2 word 1
-     - 12
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 11
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 2 word 2
-     - 24
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 23
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 0
-     - 4
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 3
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 1
-     - 84
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 83
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, bank 3 word 2
-     - 56
-     - 0
-     - 0
-     - 0
-     - 1
-     - 0
-     - 55
-     - 0
-     - 0.000
-     - 0.000
-     - 0.000
-   * - shadow, queue macro 0
-     - 3,522
-     - 1,532
-     - 842
-     - 64
-     - 71
-     - 0
-     - 930
-     - 83
-     - 70.092
-     - 67.405
-     - 61.599
-   * - shadow, queue macro 1
-     - 888
-     - 126
-     - 312
-     - 64
-     - 1
-     - 0
-     - 385
-     - 0
-     - 53.220
-     - 49.324
-     - 35.494
-   * - shadow, queue macro 2
-     - 874
-     - 112
-     - 313
-     - 64
-     - 1
-     - 0
-     - 384
-     - 0
-     - 52.534
-     - 48.627
-     - 38.082
-   * - shadow, queue macro 3
-     - 892
-     - 126
-     - 316
-     - 64
-     - 1
-     - 0
-     - 385
-     - 0
-     - 53.446
-     - 49.552
-     - 39.115
-   * - memories' shadow
-     - 15,578
-     - 2,660
-     - 3,699
-     - 256
-     - 86
-     - 0
-     - 8,794
-     - 83
-     - 41.737
-     - 40.820
-     - 29.472
-   * - ports, ``hwdata``
-     - 943
-     - 257
-     - 209
-     - 0
-     - 119
-     - 0
-     - 345
-     - 13
-     - 56.553
-     - 49.417
-     - 40.743
-   * - ports, AHB-Lite
-     - 1,011
-     - 154
-     - 138
-     - 0
-     - 172
-     - 0
-     - 545
-     - 2
-     - 34.803
-     - 28.882
-     - 22.847
-   * - ports, job
-     - 2,596
-     - 527
-     - 1,283
-     - 0
-     - 0
-     - 0
-     - 783
-     - 3
-     - 69.723
-     - 69.723
-     - 30.257
-   * - ports, result
-     - 1,182
-     - 509
-     - 355
-     - 0
-     - 0
-     - 0
-     - 318
-     - 0
-     - 73.096
-     - 73.096
-     - 62.559
-   * - ports, fill
-     - 1,438
-     - 290
-     - 699
-     - 0
-     - 7
-     - 0
-     - 433
-     - 9
-     - 69.113
-     - 68.776
-     - 34.943
-   * - functional ports' cones
-     - 7,170
-     - 1,737
-     - 2,684
-     - 0
-     - 298
-     - 0
-     - 2,424
-     - 27
-     - 64.334
-     - 61.660
-     - 36.611
-   * - whole top
-     - 1,306,230
-     - 914,452
-     - 280,354
-     - 10,573
-     - 66,069
-     - 389
-     - 13,157
-     - 21,236
-     - 97.171
-     - 91.470
-     - 96.382
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
+region                          faults     DT       DC       UU+TI   RE      BL   XU      AB      test %  fault %  test % unc.
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
+``u_tile0``                     150,316    107,228  31,835   1,035   7,495   40   2       2,681   98.080  92.514   97.992
+``u_tile1``                     150,380    107,363  31,835   1,035   7,495   41   2       2,609   98.130  92.564   98.079
+``u_tile2``                     150,326    107,288  31,835   1,035   7,495   41   2       2,630   98.115  92.548   98.042
+``u_tile3``                     150,318    107,302  31,835   1,035   7,495   41   2       2,608   98.130  92.562   98.075
+``u_tile4``                     150,316    107,263  31,835   1,035   7,495   40   2       2,646   98.104  92.537   98.024
+``u_tile5``                     150,324    107,315  31,835   1,035   7,495   41   2       2,601   98.135  92.567   98.062
+``u_tile6``                     150,326    107,295  31,835   1,035   7,495   41   2       2,623   98.120  92.552   98.048
+``u_tile7``                     150,320    107,258  31,835   1,035   7,494   41   2       2,655   98.097  92.531   98.020
+all tiles                       1,202,626  858,312  254,680  8,280   59,959  326  16      21,053  98.114  92.547   98.043
+band, outside shadow and ports  80,856     51,743   19,291   2,037   5,726   63   1,923   73      97.183  87.852   94.824
+shadow, bank 0 word 0           3,073      254      638      0       1       0    2,180   0       29.036  29.027   20.108
+shadow, bank 0 word 1           3,070      254      638      0       1       0    2,177   0       29.065  29.055   17.062
+shadow, bank 0 word 2           3,039      256      636      0       1       0    2,146   0       29.361  29.352   16.418
+shadow, bank 1 word 0           4          0        2        0       1       0    1       0       66.667  50.000   50.000
+shadow, bank 1 word 1           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 1 word 2           2          0        0        0       1       0    1       0       0.000   0.000    0.000
+shadow, bank 2 word 0           32         0        2        0       1       0    29      0       6.452   6.250    5.882
+shadow, bank 2 word 1           12         0        0        0       1       0    11      0       0.000   0.000    0.000
+shadow, bank 2 word 2           24         0        0        0       1       0    23      0       0.000   0.000    0.000
+shadow, bank 3 word 0           4          0        0        0       1       0    3       0       0.000   0.000    0.000
+shadow, bank 3 word 1           84         0        0        0       1       0    83      0       0.000   0.000    0.000
+shadow, bank 3 word 2           56         0        0        0       1       0    55      0       0.000   0.000    0.000
+shadow, queue macro 0           3,522      1,532    842      64      71      0    930     83      70.092  67.405   61.599
+shadow, queue macro 1           888        126      312      64      1       0    385     0       53.220  49.324   35.494
+shadow, queue macro 2           874        112      313      64      1       0    384     0       52.534  48.627   38.082
+shadow, queue macro 3           892        126      316      64      1       0    385     0       53.446  49.552   39.115
+memories' shadow                15,578     2,660    3,699    256     86      0    8,794   83      41.737  40.820   29.472
+ports, ``hwdata``               943        257      209      0       119     0    345     13      56.553  49.417   40.743
+ports, AHB-Lite                 1,011      154      138      0       172     0    545     2       34.803  28.882   22.847
+ports, job                      2,596      527      1,283    0       0       0    783     3       69.723  69.723   30.257
+ports, result                   1,182      509      355      0       0       0    318     0       73.096  73.096   62.559
+ports, fill                     1,438      290      699      0       7       0    433     9       69.113  68.776   34.943
+functional ports' cones         7,170      1,737    2,684    0       298     0    2,424   27      64.334  61.660   36.611
+whole top                       1,306,230  914,452  280,354  10,573  66,069  389  13,157  21,236  97.171  91.470   96.382
+==============================  =========  =======  =======  ======  ======  ===  ======  ======  ======  =======  ===========
 
 The whole top's fault coverage is 92.089% uncollapsed. The bars::
 
