@@ -461,23 +461,29 @@ every chain, unloaded with no capture) and ends with a last
 STIL's scan structures, each with the ``!`` that marks an inverting hop,
 and the data strings are port values with every inversion counted.
 
-====================  =============================  =============================  ==========
-figure                800 MHz                        900 MHz                        bar
-====================  =============================  =============================  ==========
-patterns              2,000: the chain test, 1,978   1,736: the chain test, 1,711   2,000
-                      on ``clk``, 21 on ``hclk``     on ``clk``, 24 on ``hclk``
-vectors, test time    8,986,485, 89.86 ms            7,800,861, 78.01 ms
-test coverage, tiles  98.31% to 98.37%               98.08% to 98.14%               99.0%
-test coverage, band   97.36%                         97.18%                         98.0%
-test coverage, top    97.38%                         97.17%                         98.0%
-fault coverage, top   91.48% (uncollapsed 92.17%)    91.47% (uncollapsed 92.09%)
-====================  =============================  =============================  ==========
+The figures below are the working build's run at seed 1 on 8 threads,
+with the project's generator at commit 968aee7:
+
+====================  ==============================  ==============================  ==========
+figure                800 MHz                         900 MHz                         bar
+====================  ==============================  ==============================  ==========
+patterns              1,957: the chain test, 1,932    1,723: the chain test, 1,698    2,000
+                      on ``clk``, 24 on ``hclk``      on ``clk``, 24 on ``hclk``
+vectors, test time    8,793,372, 87.93 ms             7,742,478, 77.42 ms
+test coverage, tiles  98.735% to 98.854%              98.408% to 98.505%              99.0%
+test coverage, band   99.531%                         99.442%                         98.0%
+test coverage, top    97.782%                         97.488%                         98.0%
+fault coverage, top   94.672% (uncollapsed 92.194%)   94.488% (uncollapsed 92.041%)
+====================  ==============================  ==============================  ==========
 
 Coverage is on collapsed faults (specification, section Test), and the
-run record gives every region and class (``runs/``, Release 1.6, 01). The
-800 MHz set comes from the generator as it stood before its last change,
-which added compaction at the pattern cap. The coverage bars are missed at
-both grades and stand among the open items.
+run record gives every region and class (``runs/``, Release 1.6, 01, step
+g). The band and the pattern count meet their bars at both grades. The
+tiles and the whole top miss theirs and stand among the open items. Every
+capture pattern was simulated on the grade's final netlist from the STIL
+with no mismatch, and the chain test and patterns 1 to 10 through all 18
+chains with the file's own vectors. A sample of 244 detected faults,
+injected one at a time, was caught at each grade.
 
 What the patterns do not cover:
 
@@ -485,20 +491,21 @@ What the patterns do not cover:
   and their inputs unobserved. Their arrays need a memory test, a BIST with
   its repair or a test through AHB-Lite, which is not in this block. The
   logic that only the macros drive or observe (the memories' shadow,
-  15,462 collapsed faults at 800 MHz, 15,578 at 900 MHz) is mostly
-  untested too, at about 42% test coverage.
+  17,016 collapsed faults at 800 MHz and 17,182 at 900 MHz, with the
+  write data and addresses that several macros share) is mostly untested
+  too, at 38.3% and 37.8% test coverage.
 - The functional ports' cones. The functional inputs are unknown and the
   functional outputs unobserved, so the logic between the ports and their
   registers, and the logic that reads a pin directly (``res_ready``'s load
   enables, the AHB-Lite address phase and ``hwdata``), is mostly untested:
-  7,320 collapsed faults at 800 MHz and 7,170 at 900 MHz, at 63% to 64%
-  test coverage. A test that drives and observes these ports from the
+  7,176 collapsed faults at 800 MHz and 7,019 at 900 MHz, at 63.6% and
+  64.5% test coverage. A test that drives and observes these ports from the
   core's side reaches them.
 - The blocked faults, 388 at 800 MHz and 389 at 900 MHz. Nearly all are
-  the clock gates' test enables stuck at 0 and the logic before them, which
-  only a capture with ``scan_en`` or ``test_mode`` at 1 could show. A shift
-  with a gate's enable low shows most of them, but the patterns do not
-  count that.
+  the clock gates' test enables stuck at 0 (36 in each tile, 42 and 43 in
+  the band) and the logic before them, which only a capture with
+  ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
+  enable low shows most of them, but the patterns do not count that.
 - Release 1.5's TILE_EN guard. Its drained term changes a TILE_EN bit only
   when the written bit is 0, and ``hwdata`` is unknown in every capture, so
   80 of the 82 faults on its gates at 800 MHz, and 84 of 86 at 900 MHz,
@@ -511,20 +518,36 @@ What the patterns do not cover:
   ``spare_g26_AOI1``, ``spare_g26_NOR1``, ``spare_g26_NOR2``,
   ``spare_g26_NAND1``, ``spare_g26_INV1``, ``spare_g28_BUF1``,
   ``spare_g28_NAND1``, ``spare_g29_AOI1``, ``spare_g29_NAND1``,
-  ``spare_g29_NAND2`` and ``spare_g23_NAND1``. The two faults detected at
-  each grade are on the last, the keep gate. The testbench's guard tests
-  (``drain_zero``, ``tile_guard``, ``guard_resets`` and the guard assertion)
-  stand for them at the core level.
-- The faults that the chain test detects by rule: every fault on a scan or
-  clock path, and the scan enable tree stuck at its capture value. They
-  are counted as detected because every load and unload shifts through
-  them, and are not fault-simulated (280,852 collapsed faults at 800 MHz
-  and 280,354 at 900 MHz that no capture pattern detects). They count only
-  if the chain test and the patterns run as given, every load and unload
-  included.
-- The aborted faults (18,033 at 800 MHz and 21,236 at 900 MHz, nearly all
-  in the tiles), for which the generator found no test within its limits
-  and its pattern cap.
+  ``spare_g29_NAND2`` and ``spare_g23_NAND1``. ``guard_faults.txt`` gives
+  their classes:
+
+  =======  ======  ==  ==  ==
+  grade    faults  DT  RE  XU
+  =======  ======  ==  ==  ==
+  800 MHz  82      2   8   72
+  900 MHz  86      2   12  72
+  =======  ======  ==  ==  ==
+
+  The two DT faults at each grade are on the last gate named, the keep
+  gate (its output stuck at 0 and its write input stuck at 1). The RE
+  faults are the paired inputs of the AOI22 and OAI22 spares that serve as
+  NAND2s, each stuck at the value that its twin masks. The XU faults need
+  a known ``hwdata``. The testbench's guard tests (``drain_zero``,
+  ``tile_guard``, ``guard_resets`` and the guard assertion) stand for them
+  at the core level.
+- The faults that the chain test detects by rule: every fault on a scan
+  path or on a scan flop's or clock gate's clock path, and the scan enable
+  tree stuck at its capture value. No capture pattern detects them
+  (280,843 collapsed faults at 800 MHz and 280,359 at 900 MHz), and the
+  generator does not simulate the shift, so they count only if the chain
+  test and the patterns run as given, every load and unload included.
+- The aborted faults (13,081 at 800 MHz and 17,262 at 900 MHz, of which
+  12,956 and 17,133 lie in the tiles, mostly in their adder, majority and
+  and-or cells), for which the generator found no test within its limits.
+- The redundant faults (28,664 and 28,381 collapsed), which have no test.
+  Nearly all are an input of an AO32, OA332 or AO332 on the same net as
+  another input of that cell, which synthesis leaves behind. A stuck-at
+  there changes nothing at the cell's output.
 
 Hand-off views
 --------------
@@ -894,13 +917,11 @@ The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
 Open items
 ----------
 
-- The stuck-at patterns miss their coverage bars at both grades (tiles
-  98.08% to 98.37% against 99.0%, band 97.18% to 97.36% and whole top
-  97.17% to 97.38% against 98.0%), section Stuck-at patterns. The memory
-  arrays need a test outside the block.
-- The simulation of the STIL on the final netlist, and of faults injected
-  into it, is not yet run, so the patterns' expected responses rest on the
-  generator's own simulation.
+- The stuck-at patterns miss two coverage bars at both grades: the tiles
+  read 98.735% to 98.854% at 800 MHz and 98.408% to 98.505% at 900 MHz
+  against 99.0%, and the whole top 97.782% and 97.488% against 98.0%
+  (section Stuck-at patterns). The band and the pattern count meet theirs.
+  The memory arrays need a test outside the block.
 - Global routing of the top ends with 23 gcell edges over their adjusted
   capacity by 23 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
   routing check passes.
