@@ -472,15 +472,21 @@ open.
        models them. The reset synchronizer's output is known from
        ``rst_n``, which is held through the load. Blocked faults count
        against test coverage and are reported as a class of their own.
-     - the first pattern runs (``runs/``, Release 1.6, 01): every collapsed
-       fault on a clock gate's enable pin is DT (128 in the tiles and 22 in
-       the band at 800 MHz, 176 and 22 at 900 MHz), the bypass's output
-       faults are DT, and BL (388 and 389) counts against test coverage in
-       the report's column; the generator's injection sample holds 37
-       enable faults at each grade, but the simulation that injects them is
-       not yet in the repository, so that part is open. The bypass's
-       ``test_mode`` leg is RE (7 and 6 faults), because the synchronizer
-       settles to ``rst_n`` during the load, and stays open.
+     - the released generator's runs at both grades (``runs/``, Release
+       1.6, 01, step g, generator at 968aee7): every collapsed fault on a
+       clock gate's enable pin is DT (128 in the tiles and 22 in the band
+       at 800 MHz, 176 and 22 at 900 MHz), the bypass's output faults are
+       DT, and BL (388 and 389) counts against test coverage. ``make
+       atpg-sim`` injected the generator's sample into the simulation of
+       the STIL on the final netlist, one fault at a time: 37 faults on
+       clock gate enables and 3 in the reset synchronizer's cone at each
+       grade among 240 DT faults, all caught, and 4 DC faults caught
+       serially. ``make fault-proof`` proved 20 sampled BL faults a grade
+       undetectable with ``scan_en`` and ``test_mode`` at 0, and none with
+       both free. Open: five of the bypass's input faults (collapsed) are
+       RE at each grade, because the synchronizer settles to ``rst_n``
+       during the load, and the synchronizer's clock pins (4 faults) end
+       RE in the one-frame model.
    * - AT-2
      - About 1,064 collapsed faults on the functional ports' pins and a few
        hundred in logic that reads a pin directly cannot be detected with X
@@ -492,11 +498,13 @@ open.
        outside both. Every figure is on collapsed faults, with the
        uncollapsed counts beside.
      - the coverage report's lines at both grades (run record Release 1.6,
-       01): 16 shadow lines, five port groups (at 800 MHz ``hwdata`` 997,
-       AHB-Lite 1,091, job 2,596, result 1,181, fill 1,455 collapsed
-       faults), the band outside both at 97.359% and 97.183%, each with
-       its uncollapsed line. Logic that several macros alone observe stays
-       in the band (1,576 and 1,642 XU faults), which is open.
+       01, step g): 16 shadow lines, five port groups (at 800 MHz
+       ``hwdata`` 927, AHB-Lite 970, job 2,596, result 1,228, fill 1,455
+       collapsed faults), each with its uncollapsed line, and the band
+       outside both at 99.531% and 99.442%, which meets its bar. Logic that
+       several macros alone observe counts in the shadow, on the first
+       macro's line. BL is a column of every line and a list by cause after
+       the table, not a line of its own.
    * - AT-3
      - A clean rebuild with the same seed and threads gives the same
        patterns, but a STIL header with the date or the build folder's
@@ -506,13 +514,15 @@ open.
      - The STIL carries no date and no build path, and two builds at
        different times and in different folders must give the same bytes.
      - ``make atpg-repeat`` (a second run in another folder, every output
-       the same bytes, no build path in the STIL), in the own checks but
-       not yet run; both first runs' STILs hold no date and no build path.
-       ``make release-check`` compares the STIL's checksum with release
-       1.6's record, and ``make release-check-bad-patterns`` must see one
-       turned bit differ; the record and its run are left to the release
-       run. The hand-off's read-back also fails a STIL that names a date or
-       the build folder.
+       the same bytes, no build path in the STIL), a target of its own,
+       not yet run on any form of the generator; the STILs of the first
+       runs and of the released form hold no date and no build path.
+       Release 1.6's record holds the released form's STIL checksums from
+       the working build at both grades, ``make release-check`` compares a
+       rebuild with them, and ``make release-check-bad-patterns`` must see
+       one turned bit differ; the release run's comparison is not yet
+       recorded. The hand-off's read-back also fails a STIL that names a
+       date or the build folder.
    * - AT-4
      - ``hwdata`` is taken from the pins at the end of a write's data
        phase, so it is X in every ``hclk`` capture. The drained term of
@@ -523,11 +533,12 @@ open.
      - ``hwdata`` is among the X inputs and a port group of its own, the
        guard's gates are reported by name, and the bench's guard tests
        stand for them at the core level, as the hand-off says.
-     - the first runs' named lists: 82 faults on the 13 used spares at
-       800 MHz (72 XU, 8 RE on the paired inputs of the AOI22 and OAI22, 2
-       DT on the keep gate of bits 4 to 7) and 86 at 900 MHz (72 XU, 12
-       RE, 2 DT), copied into the hand-off's test folder; the integration
-       notes, section Stuck-at patterns, which name the gates
+     - the released form's named lists, the same as the first runs': 82
+       faults on the 13 used spares at 800 MHz (72 XU, 8 RE on the paired
+       inputs of the AOI22 and OAI22, 2 DT on the keep gate of bits 4 to 7)
+       and 86 at 900 MHz (72 XU, 12 RE, 2 DT), copied into the hand-off's
+       test folder; the integration notes, section Stuck-at patterns, which
+       name the gates and give their classes
    * - AT-5
      - The fallback class for the memories' shadow wrote a word in one
        pulse and read it in the next, but a queue word written at pulse 1
@@ -537,12 +548,17 @@ open.
      - The class uses three ``clk`` pulses for the queue and four for the
        banks with both macros modelled, holds ``job_ready`` and
        ``fill_ready`` low, and counts within the 2,000 patterns.
-     - the first runs' whole top without the class: 97.375% at 800 MHz and
-       97.171% at 900 MHz (bar 98.0%). The class was not built. What it can
-       recover lies within the shadow, 1.2% of the collapsed faults: its
-       8,687 XU faults at 800 MHz would lift the whole top by 0.73 points
-       at most (8,794 and 0.72 at 900 MHz), where the tiles' aborted
-       faults weigh 1.49 and 1.71 points.
+     - the class was not built. The released form's whole top without it
+       reads 97.782% at 800 MHz and 97.488% at 900 MHz (bar 98.0%), short
+       by 2,609 and 6,276 collapsed faults (run record Release 1.6, 01,
+       step g). Of its untested faults the shadow holds 10,305 (38.9%, 0.86
+       points of test coverage) and 10,479 (34.0%, 0.85 points), and the
+       tiles' aborted faults 12,956 (48.9%, 1.08 points) and 17,133 (55.6%,
+       1.40 points). The class could lift the whole top to 98.64% and
+       98.34% at most. The tiles' own bar needs their aborted faults, and
+       with the tiles at exactly 99.0% and no class the top would read
+       97.97% and 97.99%, so the top's bar needs the tiles above 99.0% or
+       part of the shadow. Open.
 
 The review left two points to the design. Groups placed by cell area do not
 reach into the band's 6 um memory channels: the grid's points fall in the
