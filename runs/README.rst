@@ -549,8 +549,8 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,531 (own cells, 624 spares, 13 used)
-   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`_
-     - top, 800 MHz, stuck-at patterns of release 1.5's changed top
+   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`__
+     - top, 800 MHz, stuck-at patterns of release 1.5's changed top, first run
      - b5c7b50
      - pattern generation: 2,000 patterns with the chain test; test coverage tiles 98.310% to 98.370%, band 97.359%, whole top 97.375%, so the bars of 99.0%, 98.0% and 98.0% are missed
      - n/a
@@ -559,10 +559,30 @@ table gives the failing paths or report lines, the cause and the fix.
      - n/a
      - n/a
      - unchanged (no layout change)
-   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`_
-     - top, 900 MHz, stuck-at patterns of release 1.5's changed top
+   * - `release 1.6, 01 <release-1.6-01-first-patterns.rst>`__
+     - top, 900 MHz, stuck-at patterns of release 1.5's changed top, first run
      - 45d71e8
      - pattern generation: 1,736 patterns with the chain test; test coverage tiles 98.080% to 98.135%, band 97.183%, whole top 97.171%, so the bars of 99.0%, 98.0% and 98.0% are missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged (no layout change)
+   * - `release 1.6, 01, step g <release-1.6-01-first-patterns.rst>`__
+     - top, 800 MHz, stuck-at patterns, the generator's released form (working build, seed 1, 8 threads)
+     - 968aee7
+     - pattern generation and its checks: 1,957 patterns with the chain test, 87.93 ms; test coverage tiles 98.735% to 98.854%, band 99.531%, whole top 97.782%, so the band's bar and the pattern bar are met and the tiles' (99.0%) and the whole top's (98.0%) are missed; every pattern simulated on the final netlist with no mismatch, 244 of 244 injected faults caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged (no layout change)
+   * - `release 1.6, 01, step g <release-1.6-01-first-patterns.rst>`__
+     - top, 900 MHz, stuck-at patterns, the generator's released form (working build, seed 1, 8 threads)
+     - 968aee7
+     - pattern generation and its checks: 1,723 patterns with the chain test, 77.42 ms; test coverage tiles 98.408% to 98.505%, band 99.442%, whole top 97.488%, so the band's bar and the pattern bar are met and the tiles' (99.0%) and the whole top's (98.0%) are missed; every pattern simulated on the final netlist with no mismatch, 244 of 244 injected faults caught
      - n/a
      - n/a
      - n/a
