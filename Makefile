@@ -278,11 +278,17 @@ SIGNOFF_FLAGS ?=
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
 # another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
 # and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets \
-	atpg atpg-bars atpg-bars-bad atpg-sim atpg-bad fault-proof fault-proof-bad
+# The pattern checks read the generator's output, so they run after it, one at a time, once the
+# other checks have run (make signoff passes its job slots down).
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets
+ATPG_CHECKS := atpg-bars atpg-bars-bad atpg-sim atpg-bad fault-proof fault-proof-bad
 
 own-checks:
-	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE)
+	status=0; \
+	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) GRADE=$(GRADE) || status=1; \
+	{ $(MAKE) --no-print-directory -j1 atpg GRADE=$(GRADE) && \
+	  $(MAKE) --no-print-directory -j1 --keep-going $(ATPG_CHECKS) GRADE=$(GRADE); } || status=1; \
+	exit $$status
 
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
 # which hashes the views once they exist. The 800 MHz top is release 1.2's ECO on the rebuilt
