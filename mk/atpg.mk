@@ -6,7 +6,7 @@
 #
 #   atpg             the generator and its run, at a pinned seed and thread count
 #   atpg-bars        the report against the specification's bars (signoff/pending may hold a miss)
-#   atpg-bars-bad    a report copy with one pattern over the cap must fail
+#   atpg-bars-bad    a report copy that counts one pattern over the cap must fail
 #   atpg-repeat      a second run in another folder gives the same bytes
 #
 # The Makefile includes this file after the scan shift simulation's (tools/scan.mk), whose netlist
@@ -69,12 +69,12 @@ atpg: $(ATPG_BIN) | tile-spare $(TOP_SCAN_STAGE)
 atpg-bars:
 	python3 scripts/atpg_bars.py --report $(ATPG_DIR)/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING)
 
-# A copy of the report that counts one pattern more than the cap must fail the pattern bar, which
-# no pending row covers.
+# A copy of the report that counts one pattern over the cap (2,001) must fail the pattern bar,
+# which no pending row covers.
 atpg-bars-bad:
 	mkdir -p $(ATPG_DIR)/bad
 	python3 scripts/atpg_bars.py --report $(ATPG_DIR)/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING) \
-		--add-pattern $(ATPG_DIR)/bad/report.txt
+		--over-cap $(ATPG_DIR)/bad/report.txt
 	@if python3 scripts/atpg_bars.py --report $(ATPG_DIR)/bad/report.txt --name $(ATPG_NAME) --pending $(ATPG_PENDING) \
 		> $(ATPG_DIR)/bad/bars.log 2>&1; then \
 		cat $(ATPG_DIR)/bad/bars.log; echo "ATPG BARS BAD-INPUT FAIL: the pattern count over the cap passed"; exit 1; \

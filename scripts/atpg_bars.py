@@ -69,20 +69,20 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--name", required=True)
     parser.add_argument("--pending", required=True)
-    parser.add_argument("--add-pattern", help="write a copy of the report that counts one pattern more")
+    parser.add_argument("--over-cap", help="write a copy of the report that counts one pattern over the cap")
     args = parser.parse_args()
 
     lines, rows, patterns = read(args.report)
-    if args.add_pattern:
+    if args.over_cap:
         out = []
         for line in lines:
             match = re.match(r"patterns (\d+) (.*)", line)
             if match:
-                line = f"patterns {int(match.group(1)) + 1} {match.group(2)}"
+                line = f"patterns {MAX_PATTERNS + 1} {match.group(2)}"
             out.append(line)
-        with open(args.add_pattern, "w") as handle:
+        with open(args.over_cap, "w") as handle:
             handle.write("\n".join(out) + "\n")
-        print(f"atpg_bars: wrote {args.add_pattern}")
+        print(f"atpg_bars: wrote {args.over_cap}")
         return 0
 
     pending = set()
