@@ -383,7 +383,7 @@ handoff-readback-stil-bad:
 		--summary $(READBACK_BAD)/stil/handoff/$(TOP)/test/coverage.txt --build $(abspath $(BUILD)) \
 		> $(READBACK_BAD)/stil/stil.log 2>&1; echo $$? > $(READBACK_BAD)/stil/stil.status
 	$(call readback_judge,stil $(TOP),$(READBACK_BAD)/stil/stil,^READBACK stil .* LOADED,$(READBACK_BAD)/stil/stil.result)
-	$(call readback_bad_check,stil,$(READBACK_BAD)/stil/stil.result,patterns)
+	$(call readback_bad_check,stil,$(READBACK_BAD)/stil/stil.result,failed: exit 1)
 
 handoff-readback-bad: handoff-readback-stil-bad
 
