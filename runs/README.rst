@@ -589,3 +589,43 @@ table gives the failing paths or report lines, the cause and the fix.
      - n/a
      - n/a
      - unchanged (no layout change)
+   * - `release 1.6 <release-1.6.rst>`__, `tile <signoff-1.6-csc_tile.txt>`__
+     - tile, 800 MHz
+     - 0f36538
+     - signed off, release 1.5's tile (record and release runs)
+     - +28.6 (sign-off)
+     - 0
+     - +8.6 FF (sign-off), 615 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,266 (312 spares)
+   * - `release 1.6 <release-1.6.rst>`__, `top <signoff-1.6-begonia_csc.txt>`__, `patterns <patterns-1.6.txt>`__
+     - top, 800 MHz
+     - 0f36538
+     - signed off, release 1.5's layouts, with the stuck-at patterns: 1,957 patterns, tiles 98.74 to 98.85%, band 99.53%, top 97.78% test coverage
+     - +27.7 (sign-off)
+     - 0
+     - +7.5 FF (sign-off), 1,441 hold buffers
+     - 23 edges by 1 track each (release 1.1's route)
+     - 0 (sign-off drc)
+     - 3,485 (own cells, 624 spares, 13 used)
+   * - `release 1.6 <release-1.6.rst>`__, `tile <signoff-1.6-csc_tile_900.txt>`__
+     - tile, 900 MHz
+     - f6403ce
+     - signed off, release 1.5's tile (record and release runs)
+     - +24.1 (sign-off)
+     - 0
+     - +9.7 FF (sign-off), 707 hold buffers
+     - 0
+     - 0 (sign-off drc)
+     - 4,317 (312 spares)
+   * - `release 1.6 <release-1.6.rst>`__, `top <signoff-1.6-begonia_csc_900.txt>`__, `patterns <patterns-1.6.txt>`__
+     - top, 900 MHz
+     - f6403ce
+     - signed off, release 1.5's layouts, with the stuck-at patterns: 1,723 patterns, tiles 98.41 to 98.51%, band 99.44%, top 97.49% test coverage
+     - +35.8 (sign-off)
+     - 0
+     - +5.5 FF (sign-off), 1,252 hold buffers
+     - 15 edges by 1 track each, free tracks left
+     - 0 (sign-off drc)
+     - 3,531 (own cells, 624 spares, 13 used)
