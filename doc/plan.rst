@@ -208,7 +208,10 @@ old or the new segment, wholly, and which one is free.
 Bank arbitration follows the design review. A job read wins over a waiting
 commit to the same bank, unless the commit has waited four cycles or holds
 the job's segment address. In both of those cases the commit writes and the
-job waits one cycle, which counts as one bank conflict.
+job waits one cycle, which counts as one bank conflict. A job on a segment
+whose word 2 still waits behind the full commit register may wait until
+that segment is written, and must if it was accepted at or after that
+word 2. Each cycle that it waits is a bank conflict.
 
 Pipeline
 --------
@@ -336,7 +339,7 @@ fabric side to see the compute reset and hold its pending bit, that is
 800 MHz and 14.2 ns at 900 MHz. No port accepts a
 transfer while the logic behind it is in reset: ``job_ready`` and
 ``fill_ready`` stay low after ``rst_n`` is released until the compute side
-holds a configuration sent after the release, and AHB-Lite answers every
+holds a configuration loaded after the release, and AHB-Lite answers every
 transfer with OKAY and no effect while ``hresetn`` is low. A transfer in the
 first cycle after either reset ends is served normally.
 
@@ -542,9 +545,25 @@ both       10,000       75          10         shift
 Cells and wires are derated by 5% each way (0.95 early, 1.05 late). The
 queue and bank macros have only a typical Liberty view and take 10% (0.90
 and 1.10). Synthesis times with a late derate of 1.10 throughout, which keeps
-5% in hand for what placement loses. The flow repairs hold to 10 ps beyond
-the uncertainty at both levels, which covers the few picoseconds by which
-hold inside the tile reads worse in flat timing than alone.
+5% in hand for what placement loses.
+
+The flow repairs hold at three steps, each to its own margin beyond the
+uncertainty:
+
+=========================================  ======  ======
+step                                       tile    top
+=========================================  ======  ======
+after the clock tree, placement estimates  -20 ps  -20 ps
+on the global routes                       -5 ps   -5 ps
+on extracted wires after detailed routing  8 ps    10 ps
+=========================================  ======  ======
+
+The first two steps mend only the larger misses, since their estimates err
+by a few picoseconds either way, and the last pads hold to its margin. At
+the top the last step also adds 25 ps to the hold of the inputs that flat
+timing counts from an earlier reference, and holds the band to the tiles'
+output budget (section Port budgets). The back end's built-in repairs
+after the tree and on the global routes are turned off at both levels.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -734,7 +753,8 @@ latencies cancel to within their skew. Without the tail, STATUS[1] could
 read 0 at 4 Thclk + 2 Tclk (12.5 ns at 800 MHz), before IDLE had caught up.
 
 Fabric reset. After ``hresetn`` alone the pending bit sends the reset
-configuration, whose JOB_EN = 0 closes the job port. No round starts in the
+configuration, whose JOB_EN = 0 closes the job port. The release is the
+last ``hclk`` edge that samples ``hresetn`` low. No round starts in the
 two ``hclk`` cycles after the release, and an acknowledge of a round that
 the reset cut short must first be seen to fall, which it is within
 2 B + 4 Tclk of the release, since the reset lasts at least four ``hclk``
@@ -833,6 +853,86 @@ window can also be empty, since IDLE may show the reset only after
 because the pending bit is held while the status shows the reset and
 ``config_busy`` stays 1 until the round after the reset has ended, with its
 tail.
+
+Configuration round. A round runs from the ``hclk`` edge that raises the
+request to the edge at which the fabric side sees the acknowledge fall.
+Each of its four crossings reaches its synchronizer's output within B and
+three cycles of the receiving clock (the first stage samples up to one
+cycle late and may need one more edge to resolve), and each side answers
+one of its own cycles later. With neither reset asserted, counted from the
+edge that raises the request:
+
+==============================================  ========================  =======  =======
+step                                            time                      800 MHz  900 MHz
+==============================================  ========================  =======  =======
+request seen on ``clk``                         B + 3 Tclk                5.00     4.44
+shadow registers loaded, acknowledge raised     B + 4 Tclk                6.25     5.56
+acknowledge seen on ``hclk``                    2 B + 4 Tclk + 3 Thclk    15.00    14.17
+request dropped                                 2 B + 4 Tclk + 4 Thclk    17.50    16.67
+request release seen on ``clk``                 3 B + 7 Tclk + 4 Thclk    22.50    21.11
+acknowledge dropped                             3 B + 8 Tclk + 4 Thclk    23.75    22.22
+acknowledge release seen, round ended           4 B + 8 Tclk + 7 Thclk    32.50    30.83
+next round's request raised                     4 B + 8 Tclk + 8 Thclk    35.00    33.33
+==============================================  ========================  =======  =======
+
+Times are in ns. A CTRL or PAD write whose data phase ends at the edge that
+raises a request misses that round, since the holding register takes the
+live registers as they stood before that edge, and the write keeps the
+pending bit set. Its own round is the next one, whose load comes
+B + 4 Tclk after its request, so the configuration takes effect at most
+5 B + 12 Tclk + 8 Thclk after the write (41.25 ns at 800 MHz, 38.89 ns at
+900 MHz). A write at any other time waits less. STATUS[1] carries the
+pending bit, the request and the acknowledge as seen on ``hclk``, and the
+two-cycle tail behind them, so a read whose address phase ends 3 Thclk
+after its round has ended reads 0. After the last CTRL or PAD write that is
+at most 8 B + 16 Tclk + 18 Thclk (75.00 ns at 800 MHz, 71.67 ns at
+900 MHz).
+
+The snapshot round has the same four crossings and the same times. The
+counter holding register loads where the shadow registers do, the write of
+SNAP with bit 0 = 1 keeps the pending bit set in the same way, and
+STATUS[2] has no tail, so a read whose address phase ends one ``hclk``
+cycle after the round has ended reads 0. After the last such write that is
+at most 8 B + 16 Tclk + 16 Thclk (70.00 ns at 800 MHz, 66.67 ns at
+900 MHz).
+
+Compute reset status. STATUS[0] is the compute reset status at the output
+of its synchronizer on ``hclk``, read through the read data register. The
+assertion reaches the second flip-flop behind the reset synchronizer within
+2 Tclk, as counted for the guard above, crosses within B + 3 Thclk, and
+shows in a read whose address phase ends one ``hclk`` cycle later, so
+2 Tclk + B + 4 Thclk after the assertion (13.75 ns at 800 MHz, 13.33 ns at
+900 MHz). We count the release in the same way. The synchronizer's first
+stage takes it at the next ``clk`` edge (at the one after, if the release
+comes too close to that edge and the flip-flop resolves to 0), and the
+second stage and the two flip-flops behind it take it one cycle each, so
+the last of them rises at most 4 Tclk after the release. A read shows the
+release when its address phase ends 4 Tclk + B + 4 Thclk after it
+(16.25 ns at 800 MHz, 15.56 ns at 900 MHz).
+
+Compute reset release. While the compute side is in reset it gives no
+acknowledge, and the fabric side holds its pending bit set from the time
+that it sees the reset, so a request is raised once the handshake is idle
+and stays up until the compute side answers after the reset. The fabric side
+sees the reset at most 2 Tclk + B + 3 Thclk after the assertion and sets the
+pending bit one ``hclk`` cycle later. An acknowledge that the reset cut
+short falls at most 3 Tclk after the assertion and is seen to fall within
+B + 3 Thclk more, which is earlier, since Tclk is shorter than Thclk. So the
+request is up at most 2 Tclk + B + 5 Thclk after the assertion. A reset of
+the minimum length, 5 Tclk + B + 3 Thclk, is the latest case, with the
+request up at most 2 Thclk - 3 Tclk after the release. The compute side sees
+it within B + 3 Tclk, by when the last flip-flop behind the synchronizer has
+risen (at most 4 Tclk after the release). It loads its shadow registers and
+sets its valid flag one cycle later, and ``job_ready`` and ``fill_ready``
+rise one cycle after that, at most 2 Tclk + B + 2 Thclk after the release
+(8.75 ns at 800 MHz, 8.33 ns at 900 MHz). A request that is up earlier is
+loaded no later, unless its load waits for that flip-flop, and then the
+ports rise at most 6 Tclk after the release (7.50 ns, 6.67 ns), which is
+sooner. ``job_ready`` rises only if the loaded JOB_EN is 1. Every round that
+is in transfer at the assertion or starts later carries the JOB_EN of the
+last CTRL write if that write's own load came before the assertion, so a
+write of JOB_EN = 1 that has taken effect before ``rst_n`` asserts opens the
+job port after the release.
 
 Power and IR drop
 -----------------
