@@ -101,9 +101,11 @@ is ``seg_addr[1:0]`` and its row ``seg_addr[9:2]``.
 
 A fill word is accepted while ``fill_ready`` is high. ``fill_ready`` is low
 from the assertion of ``rst_n`` until the first configuration after its
-release, and while a word 2 could not be committed because the commit
-register is still full. The staging rules are in the specification
-(section Fills and jobs on one segment). The outcomes where requests meet:
+release. It falls at the edge that accepts a word 2 while the commit
+register is full or is loaded at that edge, and rises at the edge at which
+that word 2 enters the commit register, or at the next edge if the staging
+rules drop it. The staging rules are in the specification (section Fills
+and jobs on one segment). The outcomes where requests meet:
 
 ==========================================  ================================
 case                                        outcome
@@ -120,6 +122,11 @@ word 2 accepted after a job, same segment   old or new segment, wholly
 job and waiting commit, same bank           job first, unless the commit has
                                             waited four cycles or holds the
                                             job's segment (a bank conflict)
+job on a segment whose word 2 waits behind  the job may wait until the
+the full commit register                    segment is written, and must if
+                                            it was accepted at or after that
+                                            word 2 (a bank conflict each
+                                            cycle)
 two fills to one segment                    the later commit wins
 ==========================================  ================================
 
@@ -149,7 +156,8 @@ with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, to an unmapped
 address, or a write to a read-only register gets the two-cycle ERROR
 response and has no effect. The address phase is taken only while
 ``hready`` is high. ``hrdata`` carries the register in the data phase of an
-OKAY read and is 0 otherwise. A read in the cycle after a write to the same
+OKAY read and is 0 otherwise, also for a read whose address phase falls
+while ``hresetn`` is low. A read in the cycle after a write to the same
 register returns the new value, which for CTRL holds the TILE_EN bits as
 the write kept or took them.
 
@@ -164,14 +172,15 @@ address  register    kind  fields (reset value)
                            reads 0
 0x0C     STATUS      RO    [0] compute domain in reset, [1] configuration
                            pending or in transfer, [2] snapshot pending or
-                           in transfer, [3] IDLE: no accepted job is
-                           without its result
+                           in transfer, also in the data phase of a SNAP
+                           write with bit 0 = 1, [3] IDLE: no accepted job
+                           is without its result
 0x10     JOBS        RO    jobs accepted
 0x14     RESULTS     RO    results transferred at the result port
 0x18     HITS        RO    of those, results with hit 1
 0x1C     NODES       RO    subdivision nodes, all tiles
-0x20     FILLS       RO    segments committed to a bank
-0x24     CONFLICTS   RO    dispatch cycles lost to a commit (bank conflicts)
+0x20     FILLS       RO    segments written into a bank
+0x24     CONFLICTS   RO    dispatch cycles lost to bank conflicts
 =======  ==========  ====  ==============================================
 
 A write to CTRL takes JOB_EN as written and sets every TILE_EN bit that it
@@ -197,13 +206,39 @@ completed snapshot, and 0 after ``hresetn``; it never waits for the compute
 domain. A snapshot requested while the compute domain is in reset completes
 after the reset ends, with the counters as they stand then.
 
-Configuration takes effect in the compute domain a few cycles after the
-write; jobs dispatched before then use the old values. TILE_EN stops
-dispatch to a tile, which finishes the jobs it holds. The slab padding of a
-job is the one current at its dispatch. Writes to CTRL or PAD during a
-transfer are sent in the next round, and the last written values always
-arrive. AHB-Lite writes never wait. STATUS[1] is set from the write that
-starts a round until two ``hclk`` cycles after the round has ended.
+Each counter counts its event at one ``clk`` edge, and its count holds the
+event a fixed number of ``clk`` cycles after that edge:
+
+==========  ================================================  ======
+counter     event, at the ``clk`` edge                        delay
+==========  ================================================  ======
+JOBS        that accepts a job at the job port                2
+RESULTS     that transfers a result at the result port        2
+HITS        that transfers a result with hit 1                2
+NODES       that ends a node's stack read, in any tile        3
+FILLS       that writes a segment into its bank               2
+CONFLICTS   that ends a dispatch cycle lost to a bank         2
+            conflict
+==========  ================================================  ======
+
+A snapshot copies all six counts at one ``clk`` edge, so it holds exactly
+the events whose edges lie more than their delay before that edge. A bank
+conflict is a cycle in which the job at the queue head has a tile to go to
+and waits for a segment's write (section Segment and fill). A job can wait
+several cycles for one segment whose word 2 waits behind the full commit
+register, so CONFLICTS can exceed FILLS.
+
+Configuration written to CTRL or PAD takes effect in the compute domain
+within the time in the table of section Draining the block after the
+``hclk`` edge that ends the write's data phase. Jobs dispatched before then
+use the old values. TILE_EN stops dispatch to a tile, which finishes the
+jobs it holds. The slab padding of a job is the one current at its
+dispatch. Writes to CTRL or PAD during a transfer are sent in the next
+round, and the last written values always arrive. AHB-Lite writes never
+wait. STATUS[1] is set from the write that starts a round until two
+``hclk`` cycles after the round has ended. It reads 0 within the time in
+that table after the last CTRL or PAD write, and STATUS[2] after the last
+SNAP write with bit 0 = 1.
 
 JOB_EN resets to 0, because after power-up the curve banks hold whatever
 the SRAMs wake with, and a job accepted before L1 has filled its segment
@@ -218,8 +253,9 @@ both (power-up)        low until a write of JOB_EN = 1 has taken effect in
 ``hresetn`` alone      JOB_EN reads 0 at once. The compute side keeps the
                        old JOB_EN until the round that the reset starts, so
                        ``job_ready`` falls within the bound of the table
-                       below after the ``hclk`` edge that ends the reset.
-                       Jobs accepted before then are answered.
+                       below after the last ``hclk`` edge that samples
+                       ``hresetn`` low. Jobs accepted before then are
+                       answered.
 ``rst_n`` alone        the live registers are sent again after the reset,
                        so ``job_ready`` follows the live JOB_EN
 =====================  =====================================================
@@ -270,24 +306,35 @@ period.
 The figures depend on the grade's ``clk`` period. The specification derives
 each of them (Begonia-CSC specification, section Crossings):
 
-==========================================  ========  ========
-figure                                      800 MHz   900 MHz
-==========================================  ========  ========
-IDLE lag, least                             6.25 ns   6.11 ns
-IDLE lag, greatest                          12.50 ns  12.22 ns
-IDLE shows ``rst_n``, read ending after     15.00 ns  14.44 ns
-clear of TILE_EN after ``rst_n``, latest    13.75 ns  13.33 ns
-``job_ready`` low after ``hresetn`` alone   20.00 ns  19.17 ns
-last job of a drain accepted                1.25 ns   1.11 ns
-that job in IDLE, latest                    13.75 ns  13.33 ns
-STATUS[1] reads 0, earliest                 17.50 ns  17.22 ns
-drain margin                                3.75 ns   3.89 ns
-==========================================  ========  ========
+===============================================  ===============================================  ========  ========
+figure                                           counted from                                     800 MHz   900 MHz
+===============================================  ===============================================  ========  ========
+configuration in the compute domain, latest      the ``hclk`` edge that ends a CTRL or PAD        41.25 ns  38.89 ns
+                                                 write's data phase
+STATUS[1] reads 0, read ending after             that edge of the last CTRL or PAD write          75.00 ns  71.67 ns
+STATUS[2] reads 0, read ending after             that edge of the last SNAP write with bit 0 = 1  70.00 ns  66.67 ns
+IDLE lag, least                                  a job's acceptance or a result's transfer        6.25 ns   6.11 ns
+IDLE lag, greatest                               a job's acceptance or a result's transfer        12.50 ns  12.22 ns
+STATUS[0] shows ``rst_n``, read ending after     the assertion of ``rst_n``                       13.75 ns  13.33 ns
+IDLE shows ``rst_n``, read ending after          the assertion of ``rst_n``                       15.00 ns  14.44 ns
+clear of TILE_EN after ``rst_n``, latest         the assertion of ``rst_n``                       13.75 ns  13.33 ns
+STATUS[0] shows its release, read ending after   the release of ``rst_n``                         16.25 ns  15.56 ns
+``job_ready`` and ``fill_ready`` rise, latest    the release of ``rst_n``                         8.75 ns   8.33 ns
+``job_ready`` low after ``hresetn`` alone        the last ``hclk`` edge that samples ``hresetn``  20.00 ns  19.17 ns
+                                                 low
+last job of a drain accepted                     the ``clk`` edge at which JOB_EN = 0 takes       1.25 ns   1.11 ns
+                                                 effect
+that job in IDLE, latest                         that edge                                        13.75 ns  13.33 ns
+STATUS[1] reads 0, earliest                      that edge                                        17.50 ns  17.22 ns
+drain margin                                     the two rows above                               3.75 ns   3.89 ns
+===============================================  ===============================================  ========  ========
 
-The last four are counted from the ``clk`` edge at which JOB_EN = 0 takes
-effect, the two ``rst_n`` figures from its assertion, and the ``hresetn``
-figure from the ``hclk`` edge that ends the reset. At 800 MHz that figure is
-16 ``clk`` cycles.
+A read ending after a time is one whose address phase ends at that time or
+later. The figures after a write hold while neither reset is asserted. The
+rise of ``job_ready`` and ``fill_ready`` holds for a compute reset of at
+least its minimum length with ``hresetn`` high, and ``job_ready`` rises
+then only if JOB_EN = 1 was written and had taken effect before ``rst_n``
+asserted. At 800 MHz the ``hresetn`` figure is 16 ``clk`` cycles.
 
 Clearing tile enables
 ~~~~~~~~~~~~~~~~~~~~~
