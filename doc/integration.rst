@@ -187,9 +187,10 @@ Fill order
 ~~~~~~~~~~
 
 L1 must send words 0, 1 and 2 of a segment in consecutive accepted fill
-transfers, in that order, with no other fill transfer between them. A
-sequence that breaks this rule is dropped without a report and leaves the
-segment in the bank as it was. ``fill_word`` 3 is accepted and dropped.
+transfers, in that order, with no other fill transfer between them. Words
+out of this order are staged, dropped or committed as the staging rules of
+the specification say, without a report. A dropped word leaves the bank as
+it was. ``fill_word`` 3 is accepted and dropped.
 
 A job sees every segment whose word 2 was accepted at or before the edge
 that accepted the job. A job accepted earlier sees the old or the new
