@@ -51,7 +51,11 @@ module csc_bank_array
   assign pending_segment = pending_valid & (pending_address == job_address);
   assign commit_first = same_segment | (same_bank & commit_forced);
   assign job_grant = job_request & ~commit_first & ~pending_segment;
-  assign commit_write = commit_valid & ~(job_grant & same_bank);
+
+  // No commit writes while reset_n is low. The fill port's pin falls at once
+  // with rst_n, but its input register takes words until reset_n lands, and
+  // none of them may reach a bank.
+  assign commit_write = commit_valid & ~(job_grant & same_bank) & reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
