@@ -55,10 +55,13 @@ module csc_fill_stage
   logic                  ready_d;
 
   // ACCEPTANCE
-  // A word offered while the reset holds the pin low is never staged, so a
-  // segment that L1 did not complete cannot reach a bank before reset_n lands.
+  // Only the pin is forced low at once by the reset. The block accepts from
+  // the registered ready, so the asynchronous assertion reaches no register
+  // or clock gate enable. A word taken while the pin is already low could
+  // write a bank two edges later at the earliest, and the banks take no
+  // write while reset_n is low.
   assign fill_ready = ready_q & reset_now_n;
-  assign fill_accepted = fill_valid & fill_ready;
+  assign fill_accepted = fill_valid & ready_q;
 
   // INPUT REGISTER
   // A word 2 that commits stays here while the commit register is full.
