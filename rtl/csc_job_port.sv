@@ -35,10 +35,12 @@ module csc_job_port
   logic       data_clk;
 
   // ACCEPTANCE
-  // The pin is forced low at once by the reset, and the input register takes
-  // only what the pin shows as accepted.
+  // Only the pin is forced low at once by the reset. The block accepts from
+  // the registered ready, so the asynchronous assertion reaches no register
+  // or clock gate enable. A job taken while the pin is already low is cleared
+  // by the synchronous reset before it can be dispatched.
   assign job_ready = ready_q & reset_now_n;
-  assign job_accepted = job_valid & job_ready;
+  assign job_accepted = job_valid & ready_q;
   assign job_accepted_tag = job_data[TAG_LSB +: TAG_W];
 
   // INPUT REGISTER
