@@ -10,7 +10,7 @@ module csc_bank_array
   input  logic [SEG_ADDR_W-1:0] job_address,
   output logic                  job_grant,
 
-  // commit register and a word 2 that waits behind it
+  // commit register and a word 2 that has waited behind it
   input  logic                  commit_valid,
   input  logic [SEG_ADDR_W-1:0] commit_address,
   input  logic [SEG_W-1:0]      commit_data,
@@ -42,9 +42,9 @@ module csc_bank_array
 
   // ARBITRATION
   // A job read goes before a commit to its bank, unless the commit has lost
-  // four times or holds the job's segment. A word 2 that waits behind the
-  // commit register also holds the job back, so the job still sees a segment
-  // whose word 2 was accepted before it.
+  // four times or holds the job's segment. A word 2 that has waited two
+  // edges behind the commit register also holds the job back, so a job
+  // accepted at or after that word 2 still sees its segment.
   assign commit_forced = wait_q == 3'd4;
   assign same_bank = commit_valid & (commit_address[1:0] == job_address[1:0]);
   assign same_segment = same_bank & (commit_address[SEG_ADDR_W-1:2] == job_address[SEG_ADDR_W-1:2]);

@@ -22,7 +22,7 @@ module csc_fill_stage
   output logic [SEG_W-1:0]      commit_data,
   input  logic                  commit_write,
 
-  // word 2 waiting in the input register that will commit
+  // word 2 that will commit and has waited two edges in the input register
   output logic                  pending_valid,
   output logic [SEG_ADDR_W-1:0] pending_address
 );
@@ -46,7 +46,10 @@ module csc_fill_stage
   logic                  word0_in;
   logic                  word1_in;
   logic                  word2_in;
+  logic                  word2_commits;
   logic                  word2_stuck;
+  logic                  word2_waited_one_q;
+  logic                  word2_waited_two_q;
   logic                  stage0_load;
   logic                  stage1_load;
   logic                  commit_load;
@@ -68,7 +71,7 @@ module csc_fill_stage
   assign word0_in = input_valid_q & (input_word_q == 2'd0);
   assign word1_in = input_valid_q & (input_word_q == 2'd1);
   assign word2_in = input_valid_q & (input_word_q == 2'd2);
-  assign word2_stuck = pending_valid & commit_valid;
+  assign word2_stuck = word2_commits & commit_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -95,9 +98,8 @@ module csc_fill_stage
   assign address_match = input_address_q == stage_address_q;
   assign stage0_load = word0_in;
   assign stage1_load = word1_in & stage0_valid_q & address_match;
-  assign pending_valid = word2_in & stage0_valid_q & stage1_valid_q & address_match;
-  assign pending_address = input_address_q;
-  assign commit_load = pending_valid & ~commit_valid;
+  assign word2_commits = word2_in & stage0_valid_q & stage1_valid_q & address_match;
+  assign commit_load = word2_commits & ~commit_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -136,6 +138,25 @@ module csc_fill_stage
   always_ff @(posedge stage1_clk) begin
     stage1_data_q <= input_data_q;
   end
+
+  // WORD 2 WAIT
+  // A job accepted at or after a word 2's edge is at the queue head two edges
+  // later at the earliest, so only a word 2 that has waited here for two
+  // edges can hold back a job that must see its segment. A word 2 that waited
+  // at both edges is still here and still commits, since ready stays low
+  // while one waits.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word2_waited_one_q <= 1'b0;
+      word2_waited_two_q <= 1'b0;
+    end else begin
+      word2_waited_one_q <= word2_stuck;
+      word2_waited_two_q <= word2_stuck & word2_waited_one_q;
+    end
+  end
+
+  assign pending_valid = word2_waited_two_q;
+  assign pending_address = input_address_q;
 
   // COMMIT REGISTER
   always_ff @(posedge clk) begin
