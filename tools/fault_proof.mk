@@ -5,7 +5,7 @@
 FAULT_PROOF := $(BUILD)/fault-proof
 FAULT_PROOF_SOURCE ?= $(BUILD)
 FAULT_PROOF_LIST ?= $(BUILD)/$(TOP)/atpg/faults.txt
-FAULT_PROOF_TOP_NETLIST = $(FAULT_PROOF_SOURCE)/$(TOP)/changed/$(TOP).v
+FAULT_PROOF_TOP_NETLIST = $(FAULT_PROOF_SOURCE)/$(TOP)/spared/$(TOP).v
 FAULT_PROOF_TILE_NETLIST = $(FAULT_PROOF_SOURCE)/$(TILE)/spared/$(TILE).v
 FAULT_PROOF_FLOW_VALUES = $(FAULT_PROOF_SOURCE)/$(TILE)/synth/flow_values.txt
 FAULT_PROOF_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeregfile_64x64.lib)

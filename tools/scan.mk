@@ -61,13 +61,13 @@ tile-scan-spare-bad: tile-scan-inputs
 # TOP
 # The top's netlist with the tile's netlist under it and the memory models. Chains 2i and 2i+1
 # are those of tile i, chain 16 the top's clk registers and chain 17 its hclk registers. The
-# top's levels are read after this file, so its stage is named by target: the metal change stage
-# at either grade, whose chains are the spared top's.
+# top's levels are read after this file, so its stage is named by target: the spare stage at
+# either grade, whose chains are the final top's.
 TOP_SCAN_LEVEL := $(BUILD)/begonia_csc
 TOP_SCAN ?= $(TOP_SCAN_LEVEL)/scan
-TOP_SCAN_STAGE ?= top-change
-TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/changed/begonia_csc.v
-TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/changed/scan_chains.rpt
+TOP_SCAN_STAGE ?= top-spare
+TOP_SCAN_NETLIST ?= $(TOP_SCAN_LEVEL)/spared/begonia_csc.v
+TOP_SCAN_CHAINS ?= $(TOP_SCAN_LEVEL)/spared/scan_chains.rpt
 TOP_SCAN_TILES := 8
 TOP_SCAN_THREADS ?= 4
 TOP_SCAN_MODELS := $(wildcard models/*.v)
