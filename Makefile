@@ -276,11 +276,10 @@ check:
 SIGNOFF_FLAGS ?=
 
 # The own checks read the grade's layouts and sign-off runs. Each runs to its end even where
-# another fails, and any failure fails the whole. The tile's spare check reads the spared tile,
-# and the change's checks (mk/change_check.mk) the changed top with its list of used spares.
+# another fails, and any failure fails the whole. The spare checks read the spared levels.
 # The pattern checks read the generator's output, so they run after it, one at a time, once the
 # other checks have run (make signoff passes its job slots down).
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan tile-spare-check change-checks own-targets
+OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan spare-check own-targets
 ATPG_CHECKS := atpg-bars atpg-bars-bad atpg-sim atpg-bad fault-proof fault-proof-bad
 
 own-checks:
@@ -291,21 +290,13 @@ own-checks:
 	exit $$status
 
 # The top's stage hashes read the tile's views, so each level is built by a make of its own,
-# which hashes the views once they exist. The 800 MHz top is release 1.2's ECO on the rebuilt
-# start, another grade's top a layout of its own. Each level's layout of release 1.3 is then the
-# start of its spare stage (mk/spare.mk). The spared tile is signed off, and the spared top is the
-# start of the metal change stage (mk/metal.mk), whose top is signed off.
+# which hashes the views once they exist. Each level's final layout is the start of its spare
+# stage (mk/spare.mk), and the spared levels are signed off. The top reads the spared tile.
 SIGNOFF_NAMES ?= csc_tile begonia_csc
-ifeq ($(GRADE),800)
-LAYOUT_TOP_GOALS := top-start-check top-patch-final top-views
-else
-LAYOUT_TOP_GOALS := top-final top-views
-endif
 
 layouts:
 	$(MAKE) --no-print-directory tile-final tile-views tile-spare-views GRADE=$(GRADE)
-	$(MAKE) --no-print-directory $(LAYOUT_TOP_GOALS) top-spare top-spare-views GRADE=$(GRADE)
-	$(MAKE) --no-print-directory top-change-synth top-change top-change-views GRADE=$(GRADE)
+	$(MAKE) --no-print-directory top-final top-views top-spare top-spare-views GRADE=$(GRADE)
 
 grade-signoff: layouts
 	$(foreach name,$(SIGNOFF_NAMES),signoff run signoff/$(name).toml $(SIGNOFF_FLAGS) &&) true
@@ -328,10 +319,7 @@ endif
 # The views for chip integration, one folder a level, from the final layouts and the flat timing.
 -include mk/spare.mk
 -include mk/spare_check.mk
--include mk/change_check.mk
 -include mk/gds_cells.mk
--include mk/trial.mk
--include mk/metal.mk
 -include mk/handoff.mk
 -include mk/grades.mk
 
@@ -350,10 +338,8 @@ help:
 	@echo "make synth | floorplan | place     every level through that stage (BUILD=$(BUILD))"
 	@echo "make cts | route | final | views   the tile through that stage"
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-eco | tile-final | tile-views"
-	@echo "make top-final                     the start of the top's ECO: release 1.1's top, rebuilt"
-	@echo "make top-start-check               the start against release 1.1's record (top-start-check-bad)"
-	@echo "make top-patch-final               the top's release 1.2 ECO on the start, to GDS"
-	@echo "make tile-spare | top-spare        the spare pool on release 1.3's layout (tile-spare-start, top-spare-start)"
+	@echo "make top-final                     the top's own layout of the RTL as it stands, to GDS"
+	@echo "make tile-spare | top-spare        the spare pool on the level's final layout (tile-spare-start)"
 	@echo "make spare-check | spare-check-bad the pool's own check at each level (spare-start-check-bad)"
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make atpg-sim | atpg-bad | atpg-ci      stuck-at patterns on the final netlists (ATPG_LEVEL, ATPG_PATTERNS)"

@@ -1,5 +1,5 @@
 # STUCK-AT PATTERNS
-# The project's pattern generator (dft/atpg.cpp) on the grade's released top: the changed top's
+# The project's pattern generator (dft/atpg.cpp) on the grade's released top: the spared top's
 # netlist with the spared tile's netlist under it, flat, and the cells' functions from the kit's
 # Liberty in place. It writes the STIL pattern set, the classified fault list, the coverage report
 # and the lists that the validation reads (Begonia-CSC specification, section Test).
@@ -19,7 +19,6 @@ ATPG_NAME = $(lastword $(SIGNOFF_NAMES))
 ATPG_DIR := $(BUILD)/begonia_csc/atpg
 ATPG_REPEAT_DIR := $(BUILD)/begonia_csc/atpg-repeat
 ATPG_BIN := $(BUILD)/dft/atpg
-ATPG_USED_SPARES ?= $(BUILD)/begonia_csc/changed/used_spares.txt
 ATPG_PENDING := signoff/pending
 
 # The kit's slow Liberty of every flavor, as the flow reads it, and the memories' views.
@@ -42,7 +41,7 @@ ATPG_GROUPS := --group hwdata=hwdata \
 atpg_run = $(ATPG_BIN) --top begonia_csc --tile-module csc_tile --netlist $(TILE_SCAN_NETLIST) \
 	--netlist $(TOP_SCAN_NETLIST) $(addprefix --lib ,$(ATPG_LIBS)) --clocks clk,hclk --held rst_n,hresetn \
 	--capture-const scan_en=0,test_mode=0 --shift-const scan_en=1,test_mode=1 $(ATPG_GROUPS) \
-	--used-spares $(ATPG_USED_SPARES) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	--threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
 	--max-patterns $(ATPG_MAX_PATTERNS) --name $(ATPG_NAME) --out $(1)
 
 # The generator is built with the machine's compiler, without host-specific code generation.
@@ -58,7 +57,7 @@ define atpg_in
 		echo $$? > $(1)/exit_code
 	@tail -3 $(1)/run.log
 	@test "$$(cat $(1)/exit_code)" = 0 || { echo "ATPG FAIL: the generator exited $$(cat $(1)/exit_code)"; exit 1; }
-	@for file in $(ATPG_NAME).stil faults.txt report.txt inject.txt named.txt; do \
+	@for file in $(ATPG_NAME).stil faults.txt report.txt inject.txt; do \
 		test -s $(1)/$$file || { echo "ATPG FAIL: no $$file"; exit 1; }; done
 endef
 
@@ -87,7 +86,7 @@ atpg-bars-bad:
 # The same run in another folder, started later, must give the same bytes in every output.
 atpg-repeat: $(ATPG_BIN) | tile-spare $(TOP_SCAN_STAGE)
 	$(call atpg_in,$(ATPG_REPEAT_DIR))
-	@for file in $(ATPG_NAME).stil faults.txt report.txt inject.txt named.txt; do \
+	@for file in $(ATPG_NAME).stil faults.txt report.txt inject.txt; do \
 		a=$$(sha256sum < $(ATPG_DIR)/$$file | cut -c1-16); b=$$(sha256sum < $(ATPG_REPEAT_DIR)/$$file | cut -c1-16); \
 		echo "$$file $$a $$b"; test "$$a" = "$$b" || { echo "ATPG REPEAT FAIL: $$file differs"; exit 1; }; done
 	@! grep -l -e "$(abspath $(BUILD))" -e "$(BUILD)/" $(ATPG_DIR)/$(ATPG_NAME).stil || \

@@ -11,23 +11,20 @@ GDS_CELLS_KIT := $(FLOW_HOME)/platforms/asap7/gds
 GDS_CELLS_LIBRARIES := $(foreach flavor,L R SL,$(GDS_CELLS_KIT)/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_CELLS_RUN = $(PYTHON_EXE) scripts/gds_single_cells.py $(addprefix --library ,$(GDS_CELLS_LIBRARIES))
 
-# The stream and its top cell, by default the grade's changed top
-GDS ?= $(TOP_BUILD)/changed/$(TOP).gds
+# The stream and its top cell, by default the grade's spared top
+GDS ?= $(TOP_BUILD)/spared/$(TOP).gds
 GDS_TOP ?= $(TOP)
 
 gds-cells-check:
 	$(GDS_CELLS_RUN) --check --in $(GDS) --top $(GDS_TOP)
 
 # BAD INPUTS
-# Release 1.3's top stream of the grade must fail the check. On copies of it with one shape of one
-# copy moved by a database unit, the merge must refuse to keep one definition: of a standard cell,
-# which is held to the kit, and of a via, which is held to the tile's stream.
-ifeq ($(GRADE),800)
-GDS_CELLS_BAD ?= $(PATCH_FINAL)/$(TOP).gds
-else
+# The top's stream as the flow's merge wrote it, before the spare stage, must fail the check. On
+# copies of it with one shape of one copy moved by a database unit, the merge must refuse to keep
+# one definition: of a standard cell, which is held to the kit, and of a via, which is held to the
+# tile's stream.
 GDS_CELLS_BAD ?= $(TOP_FINAL)/$(TOP).gds
-endif
-GDS_CELLS_BAD_TILE ?= $(TILE_FINAL)/$(TILE).gds
+GDS_CELLS_BAD_TILE ?= $(TILE_SPARED)/$(TILE).gds
 GDS_CELLS_BAD_STANDARD := FILLERxp5_ASAP7_75t_R
 GDS_CELLS_BAD_VIA := VIA_VIA12
 
@@ -55,6 +52,6 @@ gds-cells-check-bad:
 		{ echo "GDS CELLS BAD-INPUT FAIL: $(GDS_CELLS_BAD) was not caught"; exit 1; }
 	$(call gds_cells_bad_copy,standard,$(GDS_CELLS_BAD_STANDARD),,standard cell $(GDS_CELLS_BAD_STANDARD))
 	$(call gds_cells_bad_copy,via,$(GDS_CELLS_BAD_VIA),--block $(GDS_CELLS_BAD_TILE),cell $(GDS_CELLS_BAD_VIA))
-	@echo "GDS CELLS BAD-INPUT PASS: release 1.3's top caught, and both moved shapes refused"
+	@echo "GDS CELLS BAD-INPUT PASS: the flow's merged top caught, and both moved shapes refused"
 
 .PHONY: gds-cells-check gds-cells-check-bad

@@ -22,18 +22,13 @@ TOP_FLOW_CONFIG := flow/begonia_csc/config_900.mk
 TILE_GRADE_INPUTS := $(TILE_FLOW_CONFIG) flow/csc_tile/held_outline.tcl
 TOP_GRADE_INPUTS := $(TOP_FLOW_CONFIG)
 
-# TOP
-# A full layout of release 1.4's RTL as it stands, where the 800 MHz grade is release 1.2's ECO on release
-# 1.1's layout.
-TOP_START_RTL_DIR :=
-
 # SIGN-OFF
 # The sign-off command's folders are named by configuration, and the own checks read the
 # grade's layouts, mode files and budgets.
 SIGNOFF_NAMES := csc_tile_900 begonia_csc_900
 TILE_SIGNOFF := build/signoff/csc_tile_900
 TOP_SIGNOFF := build/signoff/begonia_csc_900
-TOP_FINAL_DEF := $(BUILD)/begonia_csc/changed/begonia_csc.def
+TOP_FINAL_DEF := $(BUILD)/begonia_csc/spared/begonia_csc.def
 FLAT_SDC_STEM := begonia_csc_900
 BUDGET_SDC := constraints/begonia_csc_900.sdc
 TILE_BUDGETS := constraints/grade_900.sdc
@@ -41,7 +36,7 @@ TILE_BUDGETS := constraints/grade_900.sdc
 # OWN CHECKS
 # The simulations run at the grade's compute period, the latency and clock gate runs from the
 # grade's design description. Their bench logs, and the four-state reset run's, must show that
-# period. The top's scan run reads the changed top, as at 800 MHz, and the targets take
+# period. The top's scan run reads the spared top, as at 800 MHz, and the targets take
 # the grade's utilization and hold buffer limits.
 GRADE_PERIOD_NS := 1.111
 LATENCY_DESIGN := designs/begonia_csc_900.json
@@ -52,13 +47,12 @@ GATES_BAD_RUN := +test=ahb +seed=4 +period_ns=$(GRADE_PERIOD_NS)
 GATES_PERIOD_NS := $(GRADE_PERIOD_NS)
 RESET_XCHECK_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS)
 RESET_XCHECK_PERIOD_NS := $(GRADE_PERIOD_NS)
-TOP_SCAN_STAGE := top-change
-TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/changed/begonia_csc.v
-TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/changed/scan_chains.rpt
+TOP_SCAN_NETLIST := $(BUILD)/begonia_csc/spared/begonia_csc.v
+TOP_SCAN_CHAINS := $(BUILD)/begonia_csc/spared/scan_chains.rpt
 TARGETS_LIMITS := --max-utilization 65 --max-hold-buffers 1500
 
 # PICTURES
-TOP_PICTURE_GDS := $(BUILD)/begonia_csc/changed/begonia_csc.gds
+TOP_PICTURE_GDS := $(BUILD)/begonia_csc/spared/begonia_csc.gds
 TOP_PICTURE := runs/layout-begonia_csc_900.png
 TILE_PICTURE := runs/layout-csc_tile_900.png
 

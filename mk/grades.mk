@@ -1,49 +1,47 @@
 # RELEASE RECORD
 # A build of either grade must equal the release's record: both levels' netlists, DEFs and parasitics
-# by their checksums, the GDS streams by theirs with the dates zeroed, and their figures. The record
-# keys each level by its sign-off name, so it holds both grades. Release 1.5's layouts are release
-# 1.4's spared tile and the metal change stage's top (mk/metal.mk); release-check-start compares the
-# change's start, release 1.4's layouts, with release 1.4's record (START_RECORD names another).
-# Release 1.6 adds each grade's stuck-at patterns to release 1.5's layouts: the STIL's checksum and
-# the coverage report's figures (mk/atpg.mk). release-check-previous compares the layouts alone
-# with release 1.5's record.
-RELEASE_RECORD ?= eco/release-1.6/record.txt
-PREVIOUS_RECORD ?= eco/release-1.5/record.txt
-START_RECORD ?= $(CHANGE_START_RECORD)
+# by their checksums, the GDS streams by theirs with the dates zeroed, and their figures, then the
+# stuck-at patterns: the STIL's checksum and the coverage report's figures (mk/atpg.mk). The record
+# keys each level by its sign-off name, so it holds both grades. Release 1.7's levels are the spared
+# tile, release 1.4's, and the spared top, a full layout of its own. release-check-previous compares
+# the tile alone with release 1.6's record.
+RELEASE_RECORD ?= eco/release-1.7/record.txt
+PREVIOUS_RECORD ?= eco/release-1.6/record.txt
 RELEASE_SOURCE ?= a clean build of commit $(shell git rev-parse --short HEAD)
+ifeq ($(GRADE),800)
+RELEASE_TOP_NAME := $(TOP)
+else
+RELEASE_TOP_NAME := $(TOP)_$(GRADE)
+endif
 
 tile_release_level = --level $(SPARE_TILE_NAME) $(TILE_SPARED)/$(TILE).v $(TILE_SPARED)/$(TILE).def \
 		$(TILE_SPARE_RESULTS)/6_final.spef $(TILE_SPARED)/$(TILE).gds $(TILE_BUILD)/reports/spare_final_summary.rpt
 release_levels = $(tile_release_level) \
-	--level $(SPARE_TOP_NAME) $(TOP_CHANGED)/$(TOP).v $(TOP_CHANGED)/$(TOP).def \
-		$(TOP_CHANGE_RESULTS)/6_final.spef $(TOP_CHANGED)/$(TOP).gds $(TOP_BUILD)/reports/change_final_summary.rpt
-start_levels = $(tile_release_level) --level $(SPARE_TOP_NAME) $(TOP_CHANGE_START_FILES)
-release_patterns = python3 scripts/release_patterns.py --record $(RELEASE_RECORD) --name $(SPARE_TOP_NAME) \
+	--level $(RELEASE_TOP_NAME) $(TOP_SPARED)/$(TOP).v $(TOP_SPARED)/$(TOP).def \
+		$(TOP_SPARE_RESULTS)/6_final.spef $(TOP_SPARED)/$(TOP).gds $(TOP_BUILD)/reports/spare_final_summary.rpt
+release_patterns = python3 scripts/release_patterns.py --record $(RELEASE_RECORD) --name $(RELEASE_TOP_NAME) \
 	--stil $(1) --report $(ATPG_DIR)/report.txt
 
-release-check: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+release-check: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) $(release_levels)
 	$(call release_patterns,$(ATPG_DIR)/$(ATPG_NAME).stil)
 
-release-check-previous: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
-	python3 scripts/release_check.py --record $(PREVIOUS_RECORD) $(release_levels)
-
-release-check-start: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
-	python3 scripts/release_check.py --record $(START_RECORD) $(start_levels)
+release-check-previous: $(TILE_SPARE_STAMP)
+	python3 scripts/release_check.py --record $(PREVIOUS_RECORD) $(tile_release_level)
 
 # Writes the grade's levels into the record, keeping the other grade's.
-release-record: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+release-record: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	mkdir -p $(dir $(RELEASE_RECORD))
 	python3 scripts/release_check.py --record $(RELEASE_RECORD) --write "$(RELEASE_SOURCE)" $(release_levels)
 	$(call release_patterns,$(ATPG_DIR)/$(ATPG_NAME).stil) --write "$(RELEASE_SOURCE)"
 
 # The check must fail on a build that differs: here the top's DEF with one cell moved by a site.
-release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+release-check-bad: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	mkdir -p $(BUILD)/release-bad
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } 1' \
-		$(TOP_CHANGED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
+		$(TOP_SPARED)/$(TOP).def > $(BUILD)/release-bad/$(TOP).def
 	@if python3 scripts/release_check.py --record $(RELEASE_RECORD) \
-		$(subst $(TOP_CHANGED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
+		$(subst $(TOP_SPARED)/$(TOP).def,$(BUILD)/release-bad/$(TOP).def,$(release_levels)) \
 		> $(BUILD)/release-bad/release_check.log 2>&1 || ! grep -q DIFFERS $(BUILD)/release-bad/release_check.log; then \
 		echo "release check: the moved cell was not caught as a difference"; exit 1; \
 	else \
@@ -53,7 +51,7 @@ release-check-bad: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 
 # The check must fail on patterns that differ: here the STIL with one expected bit of the first
 # unload turned over.
-release-check-bad-patterns: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
+release-check-bad-patterns: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	mkdir -p $(BUILD)/release-bad
 	awk '!done && /"scan_out\[0\]" = [LHX]*[LH]/ { sub(/H/, "x"); sub(/L/, "H"); sub(/x/, "L"); done = 1 } 1' \
 		$(ATPG_DIR)/$(ATPG_NAME).stil > $(BUILD)/release-bad/$(ATPG_NAME).stil
@@ -66,20 +64,14 @@ release-check-bad-patterns: $(TILE_SPARE_STAMP) $(TOP_CHANGE_STAMP)
 		echo "release check: the changed STIL fails as it must"; \
 	fi
 
-# The starts' GDS streams XORed with those of another build of the same grade, where one is at hand:
-# make release-xor RELEASE_REFERENCE=BUILD_FOLDER (for the 800 MHz grade, a build of release 1.2).
-ifeq ($(GRADE),800)
-RELEASE_TOP_REFERENCE_GDS := $(TOP)/patched/$(TOP).gds
-else
-RELEASE_TOP_REFERENCE_GDS := $(TOP)/final/$(TOP).gds
-endif
-
-release-xor: $(TILE_FINAL_STAMP) $(SPARE_TOP_START_STAMP)
+# Both levels' GDS streams XORed with those of another build of the same grade:
+# make release-xor RELEASE_REFERENCE=BUILD_FOLDER.
+release-xor: $(TILE_SPARE_STAMP) $(TOP_SPARE_STAMP)
 	@test -n "$(RELEASE_REFERENCE)" || { echo "RELEASE_REFERENCE names no build folder"; exit 1; }
-	$(PYTHON_EXE) scripts/gds_xor.py --built $(TILE_FINAL)/$(TILE).gds \
-		--reference $(RELEASE_REFERENCE)/$(TILE)/final/$(TILE).gds --top $(TILE)
-	$(PYTHON_EXE) scripts/gds_xor.py --built $(word 4,$(SPARE_TOP_START_FILES)) \
-		--reference $(RELEASE_REFERENCE)/$(RELEASE_TOP_REFERENCE_GDS) --top $(TOP)
+	$(PYTHON_EXE) scripts/gds_xor.py --built $(TILE_SPARED)/$(TILE).gds \
+		--reference $(RELEASE_REFERENCE)/$(TILE)/spared/$(TILE).gds --top $(TILE)
+	$(PYTHON_EXE) scripts/gds_xor.py --built $(TOP_SPARED)/$(TOP).gds \
+		--reference $(RELEASE_REFERENCE)/$(TOP)/spared/$(TOP).gds --top $(TOP)
 
 # CONSTRAINTS AT 800 MHZ
 # The 800 MHz mode files must constrain each level's synthesized design exactly as release 1.2's own
@@ -136,5 +128,5 @@ constraints-check-bad:
 		echo "constraints check: a period of 1,251 ps fails as it must"; \
 	fi
 
-.PHONY: release-check release-check-previous release-check-bad-patterns release-check-start release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
+.PHONY: release-check release-check-previous release-check-bad-patterns release-record release-check-bad release-xor constraints-listing constraints-record constraints-check \
 	constraints-check-bad

@@ -29,9 +29,8 @@ TILE_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TILE_FUNC_SDC))
 TOP_HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(TOP_FUNC_SDC))
 
 # The stages whose final layout is each level's hand-off at both grades: the spare stage's tile
-# (mk/spare.mk, under the prefix SPARETILE) and the metal change stage's top (mk/metal.mk, under
-# the prefix CHANGETOP).
-HANDOFF_TOP_STAGES ?= CHANGETOP
+# and top (mk/spare.mk, under the prefixes SPARETILE and SPARETOP).
+HANDOFF_TOP_STAGES ?= SPARETOP
 
 # A flat timing log counts only if it is there and passed.
 handoff_flat_check = @grep -q '^FLAT .* PASS$$' $(1) || { echo "$(1): missing, or flat timing did not pass"; exit 1; }
@@ -136,14 +135,12 @@ $($(TILE)_HANDOFF)/$(TILE)_%.lib: $(TILE_SPARE_VIEWS)/$(TILE)_%.lib | $(TILE_SPA
 
 # TOP
 # The top's test folder holds the grade's stuck-at patterns (mk/atpg.mk): the STIL, its protocol
-# (the STIL's blocks before the patterns, without the cell lists), the coverage summary and the
-# classes of release 1.5's guard gates.
-# The top's hand-off is the metal change stage's layout, whose stages and flow variant the level
-# template reads under the prefix CHANGETOP. The top adds the bump list and the feed points, which the ECOs
-# leave as they are. Its abstract comes from the script of top-views, written straight into the
-# hand-off folder.
+# (the STIL's blocks before the patterns, without the cell lists) and the coverage summary.
+# The top adds the bump list and the feed points of its floorplan, which the spare stage leaves as
+# they are. Its abstract comes from the script of top-views, written straight into the hand-off
+# folder.
 TOP_HANDOFF_EXTRA := $(HANDOFF)/$(TOP)/$(TOP).bumps.txt $(HANDOFF)/$(TOP)/$(TOP).power_sources.toml \
-	$(addprefix $(HANDOFF)/$(TOP)/test/,$(ATPG_NAME).stil protocol.stil coverage.txt guard_faults.txt)
+	$(addprefix $(HANDOFF)/$(TOP)/test/,$(ATPG_NAME).stil protocol.stil coverage.txt)
 HANDOFF_TOP_RESULTS := $($(HANDOFF_TOP_STAGES)_RESULTS)
 HANDOFF_TOP_FINAL := $($(HANDOFF_TOP_STAGES)_FINAL)
 HANDOFF_TOP_FINAL_STAMP := $($(HANDOFF_TOP_STAGES)_FINAL_STAMP)
@@ -177,10 +174,6 @@ $(HANDOFF)/$(TOP)/test/protocol.stil: $(ATPG_DIR)/$(ATPG_NAME).stil
 	awk '/^Pattern "_pattern_"/ { exit } !/^        ScanCells/' $< > $@
 
 $(HANDOFF)/$(TOP)/test/coverage.txt: $(ATPG_DIR)/report.txt
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP)/test/guard_faults.txt: $(ATPG_DIR)/named.txt
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 PICTURE_MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/changed/begonia_csc.gds
+TOP_PICTURE_GDS ?= $(BUILD)/begonia_csc/spared/begonia_csc.gds
 TILE_PICTURE_GDS ?= $(BUILD)/csc_tile/spared/csc_tile.gds
 TOP_PICTURE ?= doc/layout.png
 TILE_PICTURE ?= runs/layout-csc_tile.png

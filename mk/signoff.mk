@@ -10,10 +10,10 @@ TARGETS_TIMEOUT_S := 1800
 TILE_SIGNOFF ?= $(BUILD)/signoff/csc_tile
 TOP_SIGNOFF ?= $(BUILD)/signoff/begonia_csc
 
-# The spared tile and its views (mk/spare.mk), and the changed top (mk/metal.mk), both read after this file
+# The spared levels and the tile's views (mk/spare.mk), read after this file
 TILE_FINAL_DEF ?= $(TILE_SPARED)/$(TILE).def
 TILE_VIEW_LEF ?= $(TILE_SPARE_VIEWS)/$(TILE).lef
-TOP_FINAL_DEF ?= $(TOP_CHANGED)/$(TOP).def
+TOP_FINAL_DEF ?= $(TOP_SPARED)/$(TOP).def
 
 # SPARE POOL
 # One flip-flop a group of the level's grid, none in use. Every own check that counts registers, chains or

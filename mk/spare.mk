@@ -12,26 +12,18 @@ SPARE_TOP_GRID ?= flow/begonia_csc/spare_grid.txt
 # The tie nets route on M2 and M3 (M1 is the cells' own), the shortest way.
 SPARE_TIE_LAYERS := M2-M3
 
-# Sign-off names of the grade's levels, which key both records
+# Sign-off names of the grade's levels, which key the tile's record
 ifeq ($(GRADE),800)
 SPARE_TILE_NAME := $(TILE)
 SPARE_TOP_NAME := $(TOP)
-SPARE_TOP_START_RESULTS := $(PATCH_RESULTS)
-SPARE_TOP_START_FILES := $(PATCH_FINAL)/$(TOP).v $(PATCH_FINAL)/$(TOP).def $(PATCH_RESULTS)/6_final.spef \
-	$(PATCH_FINAL)/$(TOP).gds $(TOP_BUILD)/reports/patch_final_summary.rpt
-SPARE_TOP_START_STAMP := $(PATCH_FINAL_STAMP)
-SPARE_TOP_START_HASH := $(PATCH_FINAL_HASH)
-SPARE_TOP_START_CHAINS := $(PATCH_FINAL)/scan_chains.rpt
 else
 SPARE_TILE_NAME := $(TILE)_$(GRADE)
 SPARE_TOP_NAME := $(TOP)_$(GRADE)
+endif
 SPARE_TOP_START_RESULTS := $(TOP_RESULTS)
-SPARE_TOP_START_FILES := $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).def $(TOP_RESULTS)/6_final.spef \
-	$(TOP_FINAL)/$(TOP).gds $(TOP_BUILD)/reports/final_summary.rpt
 SPARE_TOP_START_STAMP := $(TOP_FINAL_STAMP)
 SPARE_TOP_START_HASH := $(TOP_FINAL_HASH)
 SPARE_TOP_START_CHAINS := $(TOP_FINAL)/scan_chains.rpt
-endif
 SPARE_TILE_START_FILES := $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).def $(TILE_RESULTS)/6_final.spef \
 	$(TILE_FINAL)/$(TILE).gds $(TILE_BUILD)/reports/final_summary.rpt
 
@@ -119,22 +111,12 @@ TOP_SPARE_TILE_FILES := $(TILE_SPARE_VIEWS)/$(TILE).lef $(TILE_SPARE_VIEWS)/$(TI
 TOP_SPARE_INPUTS := $(SPARE_INPUTS) $(SPARE_TOP_GRID) $(TOP_FLOW)/report_stage.tcl $(TOP_SPARE_TILE_FILES) \
 	scripts/gds_single_cells.py
 
-TOP_SPARE_START_HASH := $(call hash_of,$(SPARE_START_INPUTS),$(SPARE_TOP_START_HASH) $(SPARE_TOP_NAME))
-TOP_SPARE_HASH := $(call hash_of,$(TOP_SPARE_INPUTS),$(TOP_SPARE_START_HASH) $(NUM_CORES))
-
-TOP_SPARE_START_STAMP := $(TOP_STAMPS)/spare_start.$(TOP_SPARE_START_HASH)
+TOP_SPARE_HASH := $(call hash_of,$(TOP_SPARE_INPUTS),$(SPARE_TOP_START_HASH) $(NUM_CORES))
 TOP_SPARE_STAMP := $(TOP_STAMPS)/spare.$(TOP_SPARE_HASH)
 
-top-spare-start: $(TOP_SPARE_START_STAMP)
 top-spare: $(TOP_SPARE_STAMP)
 
-$(TOP_STAMPS)/spare_start.%: | $(SPARE_TOP_START_STAMP)
-	$(call check_inputs,$(SPARE_START_INPUTS))
-	rm -f $(TOP_STAMPS)/spare_start.*
-	python3 scripts/release_check.py --record $(SPARE_START_RECORD) --level $(SPARE_TOP_NAME) $(SPARE_TOP_START_FILES)
-	echo $* > $@
-
-$(TOP_STAMPS)/spare.%: | $(TOP_SPARE_START_STAMP)
+$(TOP_STAMPS)/spare.%: | $(SPARE_TOP_START_STAMP)
 	$(call check_inputs,$(TOP_SPARE_INPUTS))
 	rm -rf $(TOP_STAMPS)/spare.* $(TOP_SPARED) $(TOP_SPARE_VIEWS) $(TOP_SPARE_RESULTS) $(TOP_BUILD)/reports/spare_*
 	mkdir -p $(TOP_SPARE_RESULTS) $(TOP_BUILD)/reports
@@ -182,7 +164,7 @@ spare-start-check-bad: | $(TILE_FINAL_STAMP)
 		echo "spare start check: the moved cell fails as it must"; \
 	fi
 
-.PHONY: tile-spare-start tile-spare tile-spare-views top-spare-start top-spare top-spare-views spare-start-check-bad
+.PHONY: tile-spare-start tile-spare tile-spare-views top-spare top-spare-views spare-start-check-bad
 
 # HAND-OFF
 # The hand-off's level template (mk/handoff.mk) reads the spared layouts under these prefixes.

@@ -60,8 +60,7 @@ top_lane() {
 
 # TILE LANE
 # Each step needs the ones before it: the tile's flow through global placement, its equivalence,
-# early sign-off and floorplan check, then the tile's views, which the top's synthesis reads. The
-# top is synthesized from the RTL as it stands, which the metal change stage takes as its reference.
+# early sign-off and floorplan check, then the spared tile's views, which the top's synthesis reads.
 tile_lane() {
     step tile-function signoff_step "$out/tile-function.txt" signoff/csc_tile.toml \
         --only lock,design,bench,coverage,mutants -j "$LANE_CORES" --out "$out/so-tile-function"
@@ -97,10 +96,10 @@ tile_lane() {
     step floorplan-check-bad-input bash tests/floorplan/bad_input.sh \
         build/csc_tile/csc_tile_placed.def flow/csc_tile/config.mk
 
-    step tile-views make --no-print-directory tile-views
-    step top-synth make --no-print-directory top-change-synth
+    step tile-views make --no-print-directory tile-spare-views
+    step top-synth make --no-print-directory top-synth
     step top-early signoff_step "$out/top-early.txt" signoff/begonia_csc.toml \
-        --early build/begonia_csc/change/synth/begonia_csc.v -j "$LANE_CORES" --out "$out/so-top-early"
+        --early build/begonia_csc/synth/begonia_csc.v -j "$LANE_CORES" --out "$out/so-top-early"
 
     # The graded constraints at 800 MHz against release 1.2's, on both levels' synthesized designs
     step constraints-check make --no-print-directory constraints-check

@@ -2,19 +2,12 @@
 include = ["signoff/begonia_csc_900.limits.toml", "signoff/begonia_csc.power.toml"]
 design = "designs/begonia_csc_900.json"
 
-# Release 1.5's top: the TILE_EN guard made in metal alone (make top-change) on release 1.4's
-# spared top, the grade's full layout with release 1.4's pool. Equivalence
-# takes the synthesis of rtl/ as it stands. The spared top, which top-change-start compares with
-# release 1.4's record, is the change's start.
+# The top is a full layout of rtl/ as it stands with the spare pool (make top-spare), and
+# equivalence takes the synthesis of the same RTL.
 [files]
-synth = "build/900/begonia_csc/change/synth/begonia_csc.v"
-def = "build/900/begonia_csc/changed/begonia_csc.def"
-gds = "build/900/begonia_csc/changed/begonia_csc.gds"
-
-[frozen]
-start = "build/900/begonia_csc/spared/begonia_csc.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "A change of function in metal alone: spare cells of the pool take the TILE_EN guard, their inputs leave their groups' tie nets, and only wires and vias change; no cell is added, removed, moved or resized, fill included, and the clock tree, ports, pins and outline stay as the spared top has them."
+synth = "build/900/begonia_csc/synth/begonia_csc.v"
+def = "build/900/begonia_csc/spared/begonia_csc.def"
+gds = "build/900/begonia_csc/spared/begonia_csc.gds"
 
 [[mode]]
 name = "func"

@@ -95,21 +95,22 @@ export TOP_SCAN_COLUMN = 4.32
 export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # MARGINS
-# In the SDC's unit, ps. Hold repaired to 10 ps on estimates read 6.4 ps at sign-off, and one
-# layout read 3 ps after extraction, so the flow's own steps aim at 15 ps. The repairs after the
-# tree and on the global routes mend only what fails, since their estimates err by a few ps either
-# way, and the ECO stage pads hold to its margin on the flow's extraction: 6 ps read +2.4 ps at
-# sign-off, so it aims at 10. Slew keeps 40% of each limit in hand, since
-# long routed wires in the bus strips took pins up to 53 ps past their limit of 320 ps with 20%.
-export HOLD_SLACK_MARGIN = 15
+# In the SDC's unit, ps. The stock repairs after the tree and on the global routes are off, so
+# hold is repaired by the project's steps alone. Those after the tree and on the global routes
+# mend only what fails, since their estimates err by a few ps either way, and the ECO stage pads
+# hold to 10 ps on the flow's extraction, where 6 ps had read +2.4 ps at sign-off. Slew keeps 40%
+# of each limit in hand, since long routed wires in the bus strips took pins up to 53 ps past
+# their limit of 320 ps with 20%.
 export CTS_HOLD_MARGIN = -20
 export GRT_HOLD_MARGIN = -5
 export ECO_HOLD_MARGIN = 10
 # The ECO stage pads the hold of the data inputs for the reference that flat timing takes
-# (eco_prepare.tcl).
+# (eco_prepare.tcl), which counts the clk inputs from every clk register, the tiles' included. The
+# band's own clk scan input is padded like the data inputs. Chain 17 is on hclk, whose registers
+# all lie in the band, so its reference is the same in flat timing as at the top.
 export ECO_PREPARE_TCL = $(TOP_FLOW_DIR)/eco_prepare.tcl
 export TOP_PADDED_INPUTS = job_valid job_data[*] fill_valid fill_addr[*] fill_word[*] fill_data[*] \
-  res_ready
+  res_ready scan_in[16]
 export TOP_PORT_HOLD_EXTRA = 25
 # It also holds the band to the tiles' output budget (-25 ps, so 25 ps of hold) on their outputs.
 export TOP_TILE_OUTPUTS = beat_credit result_valid result_data[*] node_done
