@@ -322,6 +322,7 @@ endif
 -include mk/gds_cells.mk
 -include mk/handoff.mk
 -include mk/grades.mk
+-include mk/drc.mk
 
 synth: tile-synth
 floorplan: tile-floorplan
