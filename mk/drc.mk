@@ -28,7 +28,7 @@ $(foreach seed,$(DRC_TILE_SEEDS),$(eval $(call drc_seed_run,$(DRC_TILE_NAME),$(s
 $(foreach seed,$(DRC_TOP_SEEDS),$(eval $(call drc_seed_run,$(DRC_TOP_NAME),$(seed))))
 
 drc_seed_reports = $(foreach seed,$(2),$(DRC_WINDOWS)/$(1)/seed-$(seed)/report.json)
-drc_coverage_runs = --run sign-off=$(BUILD)/signoff/$(1) $(foreach seed,$(2),--run seed-$(seed)=$(DRC_WINDOWS)/$(1)/seed-$(seed))
+drc_coverage_runs = --run sign-off=$(3) $(foreach seed,$(2),--run seed-$(seed)=$(DRC_WINDOWS)/$(1)/seed-$(seed))
 
 drc-windows: $(call drc_seed_reports,$(DRC_TILE_NAME),$(DRC_TILE_SEEDS)) \
 	$(call drc_seed_reports,$(DRC_TOP_NAME),$(DRC_TOP_SEEDS))
@@ -36,10 +36,10 @@ drc-windows: $(call drc_seed_reports,$(DRC_TILE_NAME),$(DRC_TILE_SEEDS)) \
 # The tile must have every window checked; the top reports its share.
 drc-coverage: drc-windows
 	$(PYTHON_EXE) scripts/drc_coverage.py --def $(TILE_SPARED)/$(TILE).def --top $(TILE) --require-all \
-		$(call drc_coverage_runs,$(DRC_TILE_NAME),$(DRC_TILE_SEEDS)) \
+		$(call drc_coverage_runs,$(DRC_TILE_NAME),$(DRC_TILE_SEEDS),$(TILE_SIGNOFF)) \
 		--report $(DRC_WINDOWS)/$(DRC_TILE_NAME).rpt
 	$(PYTHON_EXE) scripts/drc_coverage.py --def $(TOP_SPARED)/$(TOP).def --top $(TOP) \
-		$(call drc_coverage_runs,$(DRC_TOP_NAME),$(DRC_TOP_SEEDS)) \
+		$(call drc_coverage_runs,$(DRC_TOP_NAME),$(DRC_TOP_SEEDS),$(TOP_SIGNOFF)) \
 		--report $(DRC_WINDOWS)/$(DRC_TOP_NAME).rpt
 
 # A run whose DRC check failed must fail the count: here a copy of the tile's sign-off run with
@@ -47,10 +47,10 @@ drc-coverage: drc-windows
 drc-coverage-bad:
 	rm -rf $(DRC_WINDOWS)/bad
 	mkdir -p $(DRC_WINDOWS)/bad
-	cp -r $(BUILD)/signoff/$(DRC_TILE_NAME)/drc $(DRC_WINDOWS)/bad/drc
+	cp -r $(TILE_SIGNOFF)/drc $(DRC_WINDOWS)/bad/drc
 	$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
 		drc = report['checks']['drc']; drc['status'] = 'fail'; drc['figures']['drc_violations']['value'] = 1; \
-		json.dump(report, open(sys.argv[2], 'w'))" $(BUILD)/signoff/$(DRC_TILE_NAME)/report.json \
+		json.dump(report, open(sys.argv[2], 'w'))" $(TILE_SIGNOFF)/report.json \
 		$(DRC_WINDOWS)/bad/report.json
 	@if $(PYTHON_EXE) scripts/drc_coverage.py --def $(TILE_SPARED)/$(TILE).def --top $(TILE) \
 		--run bad=$(DRC_WINDOWS)/bad --report $(DRC_WINDOWS)/bad.rpt > $(DRC_WINDOWS)/bad.log 2>&1; then \

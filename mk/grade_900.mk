@@ -60,3 +60,7 @@ TILE_PICTURE := runs/layout-csc_tile_900.png
 # SPARE CELL POOL
 # The top's grid follows the grade's own placement; the tile's outline, and so its grid, is shared.
 SPARE_TOP_GRID := flow/begonia_csc/spare_grid_900.txt
+
+# DRC WINDOWS
+# Sign-off's draws depend on the layout, so each grade has its own seeds.
+DRC_TILE_SEEDS := 16 19 12 15
