@@ -78,7 +78,7 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload +seed=1 +period_ns=1.111",
-   "+test=random +seed=1 +period_ns=1.111",
+   "+test=random,head_commit +seed=1 +period_ns=1.111",
    "+test=random,idle +seed=2 +period_ns=1.111",
    "+test=fills,drain_zero +seed=3 +period_ns=1.111",
    "+test=ahb,tile_guard +seed=4 +period_ns=1.111",
