@@ -259,6 +259,7 @@ include flow/begonia_csc/rules.mk
 -include tools/equiv.mk
 -include tools/fault_proof.mk
 -include tools/atpg_sim.mk
+-include mk/reset_reach.mk
 
 check:
 	BUILD=$(BUILD) bash scripts/check.sh
@@ -279,7 +280,7 @@ SIGNOFF_FLAGS ?=
 # another fails, and any failure fails the whole. The spare checks read the spared levels.
 # The pattern checks read the generator's output, so they run after it, one at a time, once the
 # other checks have run (make signoff passes its job slots down).
-OWN_CHECKS := latency gate-check reset-xcheck tile-scan top-scan spare-check own-targets
+OWN_CHECKS := latency gate-check reset-xcheck reset-reach tile-scan top-scan spare-check own-targets
 ATPG_CHECKS := atpg-bars atpg-bars-bad atpg-sim atpg-bad fault-proof fault-proof-bad
 
 own-checks:
@@ -345,6 +346,7 @@ help:
 	@echo "make tile-scan | top-scan | *-bad       scan shift simulation of the final netlists"
 	@echo "make atpg-sim | atpg-bad | atpg-ci      stuck-at patterns on the final netlists (ATPG_LEVEL, ATPG_PATTERNS)"
 	@echo "make check                         the checks that CI runs"
+	@echo "make reset-reach | reset-reach-bad where the asynchronous compute reset reaches in the RTL"
 	@echo "make fault-proof | fault-proof-bad proofs that sampled redundant and blocked stuck-at faults are undetectable"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
 	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"

@@ -17,7 +17,7 @@ LANE_CORES=6
 # STEPS
 # Every step below runs once and counts once, in this order in the summary.
 steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input guard-bad-input tile-bench
-    tile-bench-bad-input tile-bench-xcheck tile-bench-xcheck-bad-input reset-xcheck latency
+    tile-bench-bad-input tile-bench-xcheck tile-bench-xcheck-bad-input reset-xcheck reset-reach reset-reach-bad-input latency
     bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place atpg-short tile-equiv tile-equiv-bad-input tile-early
     tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
     constraints-check-bad-input)
@@ -76,6 +76,8 @@ tile_lane() {
     step tile-bench-xcheck-bad-input make --no-print-directory -f tools/tile_xcheck.mk tile-xcheck-bad
 
     step reset-xcheck make --no-print-directory reset-xcheck
+    step reset-reach make --no-print-directory reset-reach
+    step reset-reach-bad-input make --no-print-directory reset-reach-bad
     step latency make --no-print-directory -f tools/latency.mk latency
     step bad-inputs make --no-print-directory reset-xcheck-bad model-check-bad
     step latency-bad-inputs make --no-print-directory -f tools/latency.mk latency-bad
