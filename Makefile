@@ -270,6 +270,7 @@ check:
 -include tools/latency.mk
 -include tools/gates.mk
 -include mk/bench_guard.mk
+-include mk/band_bench_bad.mk
 -include mk/signoff.mk
 -include mk/pictures.mk
 
@@ -347,6 +348,7 @@ help:
 	@echo "make atpg-sim | atpg-bad | atpg-ci      stuck-at patterns on the final netlists (ATPG_LEVEL, ATPG_PATTERNS)"
 	@echo "make check                         the checks that CI runs"
 	@echo "make reset-reach | reset-reach-bad where the asynchronous compute reset reaches in the RTL"
+	@echo "make band-bench-bad                the top bench on bad copies of the fill port and banks"
 	@echo "make fault-proof | fault-proof-bad proofs that sampled redundant and blocked stuck-at faults are undetectable"
 	@echo "make signoff [GRADE=800|900]       every level of both grades (or one) to GDS, sign-off and own checks"
 	@echo "make own-checks                    the own checks alone, on the grade's layouts and sign-off runs"

@@ -16,10 +16,11 @@ LANE_CORES=6
 
 # STEPS
 # Every step below runs once and counts once, in this order in the summary.
-steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input guard-bad-input tile-bench
-    tile-bench-bad-input tile-bench-xcheck tile-bench-xcheck-bad-input reset-xcheck reset-reach reset-reach-bad-input latency
-    bad-inputs latency-bad-inputs gate-check gate-check-bad-inputs tile-place atpg-short tile-equiv tile-equiv-bad-input tile-early
-    tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
+steps=(tile-function top-function top-function-900 model-check control-bench top-bench-bad-input
+    band-bench-bad-input guard-bad-input tile-bench tile-bench-bad-input tile-bench-xcheck
+    tile-bench-xcheck-bad-input reset-xcheck reset-reach reset-reach-bad-input latency bad-inputs
+    latency-bad-inputs gate-check gate-check-bad-inputs tile-place atpg-short tile-equiv tile-equiv-bad-input
+    tile-early tile-floorplan-check floorplan-check-bad-input tile-views top-synth top-early constraints-check
     constraints-check-bad-input)
 
 # STEP RUNNER
@@ -67,6 +68,7 @@ tile_lane() {
     step model-check make --no-print-directory model-check
     step control-bench make --no-print-directory -f tests/control/Makefile bench bench-bad
     step top-bench-bad-input make --no-print-directory -f tests/control/Makefile top-bench-bad
+    step band-bench-bad-input make --no-print-directory band-bench-bad
     step guard-bad-input make --no-print-directory guard-bad
     step tile-bench make --no-print-directory -f tests/tile/Makefile bench-short
     step tile-bench-bad-input make --no-print-directory -f tests/tile/Makefile bench-bad
