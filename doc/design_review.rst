@@ -75,7 +75,8 @@ open.
      - moderate
      - ``rst_n`` forces the readies low asynchronously. ``hresetn`` is a
        synchronous reset timed with the AHB-Lite budget.
-     - ``resets``
+     - ``resets``; ``make reset-reach`` (the assertion reaches only the
+       forced ports)
    * - DR-7
      - A clock gate that is closed during reset keeps its registers from
        resetting.
@@ -97,7 +98,7 @@ open.
      - moderate
      - Fills are staged and word 2 writes the whole segment. Jobs win over
        a waiting commit until it has waited four cycles.
-     - ``fills``
+     - ``fills``, ``head_commit``
    * - DR-10
      - The RAMs block M1 to M4, so the band's horizontal wires crowd M6.
      - moderate
