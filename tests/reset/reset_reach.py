@@ -85,7 +85,8 @@ class Netlist:
                     return name.split("[")[0]
         return cell_name
 
-    def is_state(self, cell):
+    def is_state(self, cell_name):
+        cell = self.cells[cell_name]
         kind = cell["type"]
         if not kind.startswith("$"):
             return True
@@ -95,7 +96,7 @@ class Netlist:
             return int(cell["parameters"].get("CLK_ENABLE", "0"), 2) != 0
         if kind in LOGIC_TYPES:
             return False
-        raise SystemExit("RESET REACH FAIL: no rule for cell {} of type {}".format(cell.get("name", "?"), kind))
+        raise SystemExit("RESET REACH FAIL: no rule for cell {} of type {}".format(cell_name, kind))
 
     def fanout(self, cell_name, pin, index):
         """Output bits of a logic cell that its input bit can change."""
@@ -127,8 +128,7 @@ def trace(netlist, source_bits):
         for port, index in netlist.output_bits.get(bit, []):
             reached.append(("port", port, index, bit))
         for cell_name, pin, index in netlist.loads.get(bit, []):
-            cell = netlist.cells[cell_name]
-            if netlist.is_state(cell):
+            if netlist.is_state(cell_name):
                 reached.append(("cell", cell_name, pin, bit))
                 continue
             for out_bit in netlist.fanout(cell_name, pin, index):
