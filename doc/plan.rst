@@ -303,14 +303,33 @@ and their clock gates open only for a load in an idle handshake, never
 because of a reset. A reset of either side alone returns both handshakes to
 idle.
 
-``rst_n`` is asynchronous. Its assertion forces ``job_ready``,
-``fill_ready`` and ``res_valid`` low at once. Its release passes a two-stage
-synchronizer and two further flip-flops; the last of these drives every
-synchronous reset and every clock gate's reset override in the compute
-domain, so an assertion close to a clock edge cannot reach them inside
-their setup window. In test mode the synchronized reset follows ``rst_n``
-directly. ``hresetn`` is released synchronously to ``hclk`` and is used as a
-synchronous reset in the fabric domain.
+``rst_n`` is asynchronous. Its assertion clears a two-stage synchronizer
+at once, which forces ``job_ready``, ``fill_ready`` and ``res_valid`` low.
+These three pins are the only logic that the asynchronous assertion
+reaches. Two plain flip-flops behind the synchronizer give the synchronized
+reset, which drives every synchronous reset and every clock gate's reset
+override in the compute domain, so an assertion close to a clock edge
+cannot reach them inside their setup window. Inside the block a job or a
+fill word is taken at an edge where its valid and the port's registered
+ready are high, and a result leaves where the output register is valid and
+``res_ready`` is high. The banks take no commit write while the
+synchronized reset is low. In test mode the synchronized reset follows
+``rst_n`` directly. ``hresetn`` is released synchronously to ``hclk`` and
+is used as a synchronous reset in the fabric domain.
+
+Let E be the edge at which the first flip-flop behind the synchronizer
+takes the assertion: the first ``clk`` edge after ``rst_n`` falls, or the
+next one if the fall lands in its setup window. The synchronized reset is
+low from E + 1 and acts at E + 2, where the registered readies clear. A job
+or fill word offered as ``rst_n`` asserts may or may not show as a transfer
+at the pin, and the block can take it inside at any edge up to E + 1:
+
+- A job taken at E - 1 or later is never dispatched, gives no result and
+  shows in no snapshot of the counters. On an idle block it holds the idle
+  flip-flop at 0 until E + 2.
+- A fill word taken at E or later writes no bank, since the last bank write
+  is at E + 1. A word 2 taken at E - 1 commits its segment whole at E + 1 or
+  is dropped whole, and which one is free.
 
 ====================  =====================================================
 reset                 minimum length and effect
@@ -1050,11 +1069,10 @@ them free as well.
 Stuck-at patterns (release 1.6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 adds a stuck-at pattern set for each grade's released top, that
-is release 1.5's changed top with its eight spared tiles, together with the
-fault classes, the coverage and the test protocol. The set is written as
-STIL (IEEE 1450) for the hand-off. The RTL, the netlists and the layouts do
-not change. The patterns come from the project's own generator,
+From release 1.6 each grade's released top, the spared top with its eight
+spared tiles, has a stuck-at pattern set, together with the fault classes,
+the coverage and the test protocol. The set is written as STIL (IEEE 1450)
+for the hand-off. The patterns come from the project's own generator,
 ``dft/atpg.cpp``, which ``make atpg`` builds and runs at each grade
 (``mk/atpg.mk``).
 
@@ -1062,11 +1080,11 @@ Fault list
 ^^^^^^^^^^
 
 The fault model is the single stuck-at fault, at 0 and at 1, on every pin of
-every logic cell of the flat top: the final netlist of the changed top, with
+every logic cell of the flat top: the final netlist of the spared top, with
 the spared tile's netlist under each of the eight tile instances. That takes
 in the tiles' cells, the band's cells, the clock trees, the hold and repair
-buffers, the clock gates, the scan flops, the tie cells and the spares, both
-the 13 that release 1.5 uses and the unused ones, which fall in class UU.
+buffers, the clock gates, the scan flops, the tie cells and the unused
+spares, which fall in class UU.
 Fill, tap and decap cells are not in the final netlist and have no logic
 pins. The 16 macros are black boxes. Their pins carry no fault, their
 outputs are X sources and their inputs are not observed. Their arrays need
@@ -1226,7 +1244,7 @@ tiles together), cell function and pin, the twelve largest groups of each.
 =======  ===================================================================
 group    ports
 =======  ===================================================================
-hwdata   ``hwdata``, apart because release 1.5's guard reads it (AT-4)
+hwdata   ``hwdata``, apart because the TILE_EN guard reads it (AT-4)
 ahb      ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
          ``hreadyout``, ``hrdata``, ``hresp``
 job      ``job_valid``, ``job_data``, ``job_ready``
@@ -1416,16 +1434,16 @@ The requirements give no figure, so these are ours:
   bound the tester time to about 90 ms a block.
 
 The tester time of a set is its vector count times 10 ns. With N capture
-patterns and L flops in the longest chain (chain 16, 4,486 flops), a set
-holds N + 2 loads or unloads of L + 1 vectors (the chain test, the N
-patterns and the last unload), 3 capture vectors and a reset vector a
+patterns and L flops in the longest chain (chain 16, 4,486 flops in release
+1.6), a set holds N + 2 loads or unloads of L + 1 vectors (the chain test,
+the N patterns and the last unload), 3 capture vectors and a reset vector a
 pattern, the chain test's reset vector and one set-up vector, that is
 (N + 2)(L + 1) + 4N + 2 vectors. At N = 1,999 that is 8,986,485 vectors, or
 89.86 ms. The generator's report counts the same vectors as its test
 cycles.
 
 The working build's run at seed 1 on 8 threads, with the generator at
-commit 968aee7, gave these figures on the released tops (runs, Release
+commit 968aee7, gave these figures on release 1.5's tops (runs, Release
 1.6, 01, step g):
 
 =============================  ====================  ====================
@@ -1497,7 +1515,7 @@ Checks
 ^^^^^^
 
 - ``make atpg`` fails unless the generator exits 0 and writes the STIL,
-  the fault list, the report, the injection sample and the named list.
+  the fault list, the report and the injection sample.
 - ``make atpg-bars`` holds the report's region table to the bars above,
   recomputing test coverage from the class counts. A missed bar passes
   only with its row in ``signoff/pending`` (``atpg_tile_coverage``,
@@ -1509,15 +1527,14 @@ Checks
   every output must be the same bytes, with no build path in the STIL
   (AT-3).
 - ``make release-check`` compares the STIL's checksum and the report's
-  pattern and fault counts and coverage with release 1.6's record, and
+  pattern and fault counts and coverage with the release's record, and
   ``make release-check-bad-patterns`` must see a STIL with one expected
   bit turned over differ.
 - ``make handoff`` copies the STIL, its protocol (the STIL's blocks before
-  the patterns, without the cell lists), the coverage report and the guard
-  gates' classes into the top's test folder, and ``make
-  handoff-readback`` reads the STIL back against the report (blocks
-  closed, string lengths, pattern count, no date and no build path), with
-  a STIL cut in half as its bad input.
+  the patterns, without the cell lists) and the coverage report into the
+  top's test folder, and ``make handoff-readback`` reads the STIL back
+  against the report (blocks closed, string lengths, pattern count, no
+  date and no build path), with a STIL cut in half as its bad input.
 - ``make atpg-sim`` runs the grade's STIL on its final netlists in the
   simulator, four-state and without timing, driving only the ports that
   the file declares (Tools, section Files). It compares the file's chains
@@ -1565,8 +1582,12 @@ Band gates, on ``clk`` unless the table says otherwise:
 ==========================================  ================================  ==================================================
 gate                                        registers                         open exactly at the edges where
 ==========================================  ================================  ==================================================
-``u_job_port.u_data_gate``                  job input register                a job is accepted at the job port
-``u_fill.u_input_gate``                     fill input register               a fill word is accepted
+``u_job_port.u_data_gate``                  job input register                a job is accepted at the job port, or taken
+                                                                              while ``rst_n`` holds ``job_ready`` low
+                                                                              (section Clocks and resets)
+``u_fill.u_input_gate``                     fill input register               a fill word is accepted, or taken while
+                                                                              ``rst_n`` holds ``fill_ready`` low (section
+                                                                              Clocks and resets)
 ``u_fill.u_stage0_gate``                    staged address and word 0         the input register holds a word 0 (the edge after
                                                                               its acceptance)
 ``u_fill.u_stage1_gate``                    staged word 1                     the input register holds a word 1 that is staged
@@ -1631,9 +1652,10 @@ halving gates once a node, and the entry gates as its traversal gives.
 The bench checks this rule in the clock gate runs (``make gate-check``), which
 bind a monitor to every gate cell and add ``+gate_check``. Sign-off's bench may not reach inside
 the design, so its runs cannot see the gates. The job input, fill input and
-staging gates are checked at every edge against the transfers at the ports.
-The commit gate never opens ahead of the committing words 2 and has opened
-once for each of them when the fill port has been quiet for 16 cycles. Every
+staging gates are checked at every edge outside a compute reset against the
+transfers at the ports. The commit gate never opens ahead of the committing
+words 2 and has opened once for each of them when the fill port has been
+quiet for 16 cycles. Every
 gate behind the queue must be closed at every edge with no job in flight, and
 whenever the last job in flight has returned its result, each kind's openings
 since the last reset must equal the loads of the returned jobs, from the
@@ -1660,10 +1682,9 @@ in section Clocks and resets: JOB_EN resets to 0, and STATUS reports IDLE,
 with a two-cycle tail on STATUS[1]. The change touches ``csc_control`` and
 ``csc_ahb_slave`` alone. The tile's RTL does not change, since neither the
 enable nor the count reaches a tile, so its layout and views stay those of
-release 1.1. The top is built as an ECO on release 1.1's routed layout
-(integration notes, section Release 1.2 ECO), whose band files are kept in
-their release 1.1 form in ``eco/release-1.1/rtl`` so that make rebuilds the
-start.
+release 1.1. Its top was built as an ECO on release 1.1's routed layout,
+whose band files are kept in their release 1.1 form in
+``eco/release-1.1/rtl`` (``runs/``, Top 08).
 Synthesis keeps every register of the RTL (``set_register_policy keep`` and
 ``set_keep_registers`` in the synthesis script), so that equivalence and the
 sign-off RTL check pair them by name.
@@ -1676,18 +1697,46 @@ the drain never ends and the test times out (``runs/``, Release 1.5, drain
 test). The slave now clears a TILE_EN bit only while the block is drained
 (section Tile enables). PAD, SNAP, STATUS, the counters, the error
 responses, every behaviour of the compute domain and the tiles are
-unchanged. As in release 1.2, ``rtl/`` holds what ships and
-``eco/release-1.4/rtl`` holds release 1.4's form of the changed file, from
-which make rebuilds every earlier layout.
+unchanged. Its top was changed in metal alone (section Change in metal
+alone), and ``eco/release-1.4/rtl`` holds release 1.4's form of the changed
+file.
+
+Release 1.7 changes ``csc_fill_stage``, ``csc_job_port`` and
+``csc_bank_array`` to mend two defects of the band, each shown by a check
+that fails on release 1.6's RTL:
+
+- The fill and job ports accepted from their pins, which ``rst_n`` forces
+  low at once, so the asynchronous assertion reached register inputs and
+  the enables of the input registers' clock gates with no timing relation
+  to ``clk``. A runt gated clock could load a mixed word, and the commit
+  register could write a mixed segment as the synchronous reset landed.
+  ``make reset-reach`` finds six such endpoints on release 1.6's RTL. Both
+  ports now accept from their registered ready, and the banks take no
+  commit write while the synchronized reset is low (section Clocks and
+  resets).
+- A committing word 2 held the job at the queue head from the edge that
+  accepted it, so a commit to the segment that the head job reads cost two
+  dispatch cycles and two bank conflicts. The bench test ``head_commit``
+  reads CONFLICTS + 2 on release 1.6's RTL at every phase of the tile
+  rotation. A word 2 that waits behind the full commit register now holds
+  the head job only once it has waited at two edges, since a job accepted
+  at or after the word 2's edge reaches the head no earlier (section Fills
+  and jobs on one segment).
+
+The tiles do not change. Both grades' tops are full layouts of the RTL as
+it stands, with the spare pool placed on the final layout (section Spare
+cells), so ``rtl/`` holds what ships. The stages that built the earlier
+layouts from the files in ``eco/``, among them release 1.2's ECO, release
+1.4's trial and release 1.5's change in metal alone, run at commit 89ea1d0,
+whose Makefile includes them. The present Makefile leaves them out.
 
 900 MHz grade
 -------------
 
 The 900 MHz grade is the same design for a core whose compute clock runs at
-1.111 ns. It keeps release 1.2's function, RTL, outlines, macro positions,
-pins and channels, so that it drops into the same die floorplan, and it is
-closed afresh. The 800 MHz grade stays as released and builds unchanged
-beside it.
+1.111 ns. It has the 800 MHz grade's function, RTL, outlines, macro
+positions, pins and channels, so that it drops into the same die
+floorplan, and it is closed at its own clock.
 
 ==============================  ===========================================
 item                            900 MHz grade
@@ -1756,8 +1805,7 @@ A grade is a set of files, and ``make ... GRADE=900`` builds it in
 and the budgets from the grade's values (``constraints/grade_800.sdc`` or
 ``constraints/grade_900.sdc``). With the 800 MHz values they write back
 exactly what release 1.2's own files gave (``make constraints-check``
-against ``eco/release-1.2/constraints.txt``), and a clean 800 MHz build from
-them equals release 1.2 by its record and by XOR. The grade's flow settings
+against ``eco/release-1.2/constraints.txt``). The grade's flow settings
 and any script that it changes are files of its own.
 
 If a path class cannot be closed by sizing, Vt and the clock tree, the
@@ -1830,9 +1878,9 @@ SLVT and larger cells: the tile uses 10.8% SLVT (7.6% at 800 MHz) and 24,104
 cells (23,467), 707 of them hold buffers (615). At the top the job inputs
 bound the grade. Their share inside fell by 83 ps (710 to 627 ps), and
 they carry the hold padding for flat timing. The fill inputs gained 46 ps
-although their share inside fell by 70 ps, because the 900 MHz top is a
-full layout that placed them afresh, where the 800 MHz top keeps release
-1.1's placement. The top uses 6.9% SLVT (2.4%) and 1,252 hold
+although their share inside fell by 70 ps, because the 900 MHz top was a
+full layout that placed them afresh, where release 1.2's 800 MHz top kept
+release 1.1's placement. The top uses 6.9% SLVT (2.4%) and 1,252 hold
 buffers (1,441).
 
 Spare cells
@@ -1909,12 +1957,13 @@ point, so 30 um asks for a pitch of 30 um, about 44 points over the band's
 k-means over the placed logic cells, with the weight of each cell beyond
 20 um doubled and the points placed again, until the cells all come within
 reach (``scripts/spare_grid.py``, which writes each grade's grid file from
-its release 1.3 layout). With 48 points every placed logic cell lies within
-22.0 um of a point at 800 MHz and 21.6 um at 900 MHz, which leaves 8 um for
-a group's spread. The points fall in the bus strips, the logic channels,
-the centre and the queue area, in proportion to their cell area; the pool's
-check gives the final figures from the groups' centres. The tile's grid is
-shared by both grades, whose tile outline is the same.
+its release 1.3 layout). With 48 points every placed logic cell of that
+layout lies within 22.0 um of a point at 800 MHz and 21.6 um at 900 MHz,
+which leaves 8 um for a group's spread. The points fall in the bus strips,
+the logic channels, the centre and the queue area, in proportion to their
+cell area; the pool's check gives the final figures from the groups'
+centres. The tile's grid is shared by both grades, whose tile outline is
+the same.
 
 Area and utilization. The tile's pool adds 34.29 um2 to 4,232.1 um2 of cells
 at 800 MHz (utilization 61.3% to 61.8%, bar 62%) and to 4,283.2 um2 at
@@ -1922,23 +1971,25 @@ at 800 MHz (utilization 61.3% to 61.8%, bar 62%) and to 4,283.2 um2 at
 1.3 and of the spare stage. The top's 48 groups add 68.58 um2 to 3,415.9 um2
 of its own cells at 800 MHz and to 3,462.1 um2 at 900 MHz.
 
-The pool is an ECO stage on each level's released routed layout
-(``mk/spare.mk``): the start is compared with release 1.3's record; the
-groups are placed into runs of fill and decap cells nearest their grid
-points, and the fillers under them removed; every other cell is locked
-while the router routes the tie nets in one incremental session, and the
-stage fails if any of them moved; fill, extraction and the GDS are made
-again. The script that places the pool (``flow/common/spare_pool.tcl``)
-takes a layout and a grid file as its settings, so that a later full layout
-can place the same pool after global placement.
+The pool is a stage on each level's final routed layout (``mk/spare.mk``).
+At the tile that is release 1.3's layout, which the stage first compares
+with release 1.3's record, and at the top the final layout of the RTL as it
+stands. The groups are placed into runs of fill and decap cells nearest
+their grid points, and the fillers under them removed. Every other cell is
+locked while the router routes the tie nets in one incremental session, and
+the stage fails if any of them moved. Fill, extraction and the GDS are then
+made again. The script that places the pool (``flow/common/spare_pool.tcl``)
+takes a layout and a grid file as its settings.
 
 Change in metal alone (release 1.5)
 -----------------------------------
 
-Release 1.5 makes the tile enable guard (section Tile enables) at the top
+Release 1.5 made the tile enable guard (section Tile enables) at the top
 of both grades in metal alone, on release 1.4's routed tops with their
-spare pools. The tiles keep release 1.4's layouts and views, and every
-clock, crossing, outline, pin and macro stays as released.
+spare pools. The tiles kept release 1.4's layouts and views, and every
+clock, crossing, outline, pin and macro stayed as released. From release
+1.7 the tops are full layouts of the RTL, which holds the guard (section
+RTL freeze), and the stage below runs only at commit 89ea1d0.
 
 In gates, each TILE_EN bit's next state takes the written bit when a CTRL
 write's data phase ends and either the block is drained or the written bit
@@ -1965,4 +2016,4 @@ of section Spare cells.
 
 The spares used, the nets routed again, the masks that change and the
 timing before and after are given in the change's record (``runs/``,
-Release 1.5, metal change) and in the README.
+Release 1.5, metal change).
