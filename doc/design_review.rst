@@ -155,12 +155,22 @@ open.
        and clock gates inside their setup window and can damage a bank.
      - serious
      - Two plain flops follow the synchronizer and drive every synchronous
-       reset and gate override. Only the port readies use the asynchronous
-       assertion.
-     - sign-off ``crossings`` (the raw reset reaches only the synchronizer),
-       ``resets`` (a job and a fill offered as ``rst_n`` asserts; this run
-       found that the band took a word offered while the pin was forced low,
-       fixed in the job and fill ports)
+       reset and gate override. The asynchronous assertion forces only
+       ``job_ready``, ``fill_ready`` and ``res_valid``. From release 1.7 the
+       job and fill ports accept from their registered readies, so the
+       assertion reaches no register or gate enable, and the banks take no
+       commit write while the synchronized reset is low, so a segment
+       offered as ``rst_n`` asserts is written whole or not at all.
+     - sign-off ``crossings`` (the raw reset reaches only the synchronizer);
+       ``resets`` (word 2 of a segment whose words 0 and 1 are staged,
+       offered as ``rst_n`` asserts, just after an edge, just before one and
+       at random points, leaves the segment old until it is filled again);
+       ``make reset-reach`` (anything that the assertion reaches but the
+       synchronizer, the data input of the flop behind it and the three
+       forced pins fails, as does a missing forcing) and its four bad copies
+       (``make reset-reach-bad``); ``make band-bench-bad`` (a copy whose
+       banks take a commit write while the synchronized reset is low fails
+       ``resets``)
    * - DR-20
      - Clock gates forced on in reset overwrite a holding register while
        the other side captures it.
@@ -186,8 +196,20 @@ open.
        segment.
      - moderate
      - At dispatch a commit that holds the job's segment writes first, and
-       the job waits one cycle.
-     - ``fills`` (jobs from two edges before to two edges after word 2)
+       the job waits one cycle. A word 2 that waits in the fill input
+       register behind the full commit register holds a job at the queue
+       head with its segment address once it has waited there at two edges,
+       until it enters the commit register. From release 1.7 it does not
+       hold the job sooner, since a job accepted at or after the word 2's
+       edge reaches the head no earlier, so one commit costs the head job
+       one cycle and one conflict.
+     - ``fills`` (jobs from two edges before to two edges after word 2);
+       ``head_commit`` (words 0, 1 and 2 inside a stream of one job a cycle
+       on their segment, at each of the eight phases of the tile rotation:
+       CONFLICTS rises by exactly 1, the last result comes one cycle later
+       than without the fill, and the jobs accepted at and after the word 2
+       edge read the new segment); ``make band-bench-bad`` (a copy whose
+       word 2 holds the head job from its own edge fails ``head_commit``)
    * - ECO-1
      - With ``rtl/`` changed in place, a clean checkout rebuilds the new RTL
        and not release 1.1's layout, so the ECO has no start; and the bench
