@@ -10,7 +10,14 @@ Top ports
 ---------
 
 Every link is valid/ready: a transfer happens at a rising ``clk`` edge where
-both are high. A source holds valid and data until the transfer.
+both are high. A source holds valid and data until the transfer. ``rst_n``
+forces ``job_ready``, ``fill_ready`` and ``res_valid`` low at once, not at
+an edge, so a transfer offered in the cycle in which it asserts may or may
+not take place at the pins. The reset discards what the block took in that
+cycle whether or not the pins showed it: a job gives no result and no
+count, and a fill word writes no bank, except that a word 2 can still
+commit its segment whole. A result that does not leave at the pins is lost
+(Begonia-CSC specification, section Clocks and resets).
 
 =====================  ====  =====  ===========================================
 port                   dir   clock  description
@@ -119,6 +126,9 @@ word 2 without word 1 staged                word dropped
 word 2 accepted before or at the edge a     the job reads the new segment
 job is accepted, same segment
 word 2 accepted after a job, same segment   old or new segment, wholly
+word 2 offered as ``rst_n`` asserts         segment written whole, or left
+                                            old until it is filled again,
+                                            which one is free
 job and waiting commit, same bank           job first, unless the commit has
                                             waited four cycles or holds the
                                             job's segment (a bank conflict)
@@ -272,6 +282,12 @@ compute reset empties the block, so IDLE reads 1 during ``rst_n`` and after
 it until a job is accepted (the results of jobs in flight are lost). The
 reset reaches the count through the reset synchronizer, so a read shows it
 once its address phase ends the time in the table after ``rst_n`` asserts.
+A job offered as ``rst_n`` asserts can be taken inside the block although
+``job_ready`` shows no transfer (section Top ports). On an idle block it
+then holds IDLE at 0 for one or two ``clk`` cycles before the reset sets
+it, so a read that ends within the time in the table ("IDLE shows
+``rst_n``") can show 0 before it shows the reset. This happens only while
+the compute side's JOB_EN is 1.
 After power-up IDLE reads 1. ``hresetn`` does not change IDLE, which after it shows the compute
 domain's state.
 
