@@ -9,14 +9,17 @@ hands over. Behaviour at the ports and registers is in the interface
 description (Begonia-CSC interface), and the floorplan, budgets and their
 derivations in the specification (Begonia-CSC specification).
 
-Measured figures in these notes come from the release run of release 1.3
-(commit 43fb1e4): the final layouts that ``make signoff`` built from a clean
-checkout, and the views and clock reports that ``make handoff`` wrote from
-them (section Hand-off views). The block comes in two grades, at 800 and
-900 MHz (section Grades). The other sections give the 800 MHz grade, whose
-layouts equal release 1.2's. Its top is an ECO on release 1.1's routed top
-(section Release 1.2 ECO), so its clock tree is release 1.1's with 13 flops
-added on its leaves.
+The block comes in two grades, at 800 and 900 MHz (section Grades). In
+both, the top is a full layout of the RTL as it stands, with the spare pool
+placed on its final layout, and the tiles are release 1.4's spared tiles
+(section Top layout). The other sections give the 800 MHz grade.
+
+Measured figures in these notes come from the release runs of releases 1.2
+and 1.3 (commit 43fb1e4 for 1.3): the final layouts that ``make signoff`` built from
+a clean checkout, and the views and clock reports that ``make handoff``
+wrote from them (section Hand-off views). At the top they are figures of
+the layouts before release 1.7, whose 800 MHz top was release 1.2's ECO on
+release 1.1's routed top. The README gives release 1.7's figures.
 
 Outline and pins
 ----------------
@@ -159,6 +162,17 @@ flight, and the bank contents stay. After its release ``job_ready`` and
 ``fill_ready`` stay low until the compute side holds its configuration, so
 the traversal unit and L1 only wait on ready. The effects of each reset are
 listed in the specification (section Clocks and resets).
+
+When ``rst_n`` asserts, ``job_ready``, ``fill_ready`` and ``res_valid``
+fall at once, with no timing relation to ``clk``. A transfer offered in the
+cycle of the assertion therefore has a free outcome at the pin: the source
+may or may not see it taken, and the block may have taken it either way.
+The reset discards what the block took then. A job gives no result and no
+count, and a fill word writes no bank, except that a word 2 taken at the
+edge nearest the assertion can still commit its segment whole. The last
+bank write comes at most three ``clk`` edges after ``rst_n`` falls, before
+the reset lands. The reset also empties the staging register, so L1 sends
+every word of an unfinished segment again after the release.
 
 In test mode ``rst_n`` reaches the compute registers directly, without the
 synchronizer, so the tester drives it in step with the scan clock. A tile's
@@ -311,10 +325,11 @@ out of a tile          +361.7 ps    +121.6 ps   +46.8 ps
 
 Flat timing counts the input budgets from the mean clock arrival over all
 registers, the tiles' among them, which came 12.5 ps (FF) to about 30 ps
-(SS) earlier than over the top's own; the top's ECO stage pads the job,
-fill and result-ready inputs for that (run record Top 07). The flat timing logs in the
-hand-off give the worst paths into and out of a tile at each corner and
-mode.
+(SS) earlier than over the top's own. The top's last repair stage
+(``top-eco``, on extracted wires) pads the job, fill and result-ready
+inputs and the band's ``clk`` scan input (``scan_in[16]``) for that (run
+record Top 07). The flat timing logs in the hand-off give the worst paths
+into and out of a tile at each corner and mode.
 
 Power and IR drop
 -----------------
@@ -373,8 +388,7 @@ chain        clock  contents                    flops
 ===========  =====  ==========================  ========
 
 Chain 16 is the longest and sets the time to load a pattern, 44.9 us at
-100 MHz. Release 1.2's ECO put its 13 new flops into chains 16 and 17 next
-to their neighbours. The two flops of the compute reset synchronizer have an
+100 MHz. The two flops of the compute reset synchronizer have an
 asynchronous reset and stay off the chains.
 
 At both levels every clock gate's test enable is ``scan_en`` or
@@ -396,10 +410,10 @@ Stuck-at patterns
 From release 1.6 the block comes with a stuck-at pattern set for its top,
 written as STIL (IEEE 1450) by the project's own generator (Begonia-CSC
 specification, section Test). It tests the eight tiles and the band in one
-pass through the top's 18 chains. The RTL, netlists and layouts are
-release 1.5's. ``make handoff`` puts the set in the top's test folder
-(``build/handoff/begonia_csc/test/``, and under ``build/900/handoff`` for
-the 900 MHz grade):
+pass through the top's 18 chains. It is generated from each grade's final
+netlists, so every new layout has a set of its own. ``make handoff`` puts
+the set in the top's test folder (``build/handoff/begonia_csc/test/``, and
+under ``build/900/handoff`` for the 900 MHz grade):
 
 ==================================  =========================================
 file                                contents
@@ -412,8 +426,6 @@ file                                contents
 ``coverage.txt``                    the generator's coverage report: classes
                                     by region, test and fault coverage,
                                     pattern count and test cycles
-``guard_faults.txt``                the classes of the faults on release
-                                    1.5's guard gates
 ==================================  =========================================
 
 ``make handoff-readback`` reads the STIL back against ``coverage.txt``.
@@ -445,9 +457,10 @@ Timing. Every vector is 10 ns. A pulsed clock rises at 5 ns and falls at
 STIL holds one waveform table and three procedures:
 
 - ``load_unload``: one vector with both clocks low and ``scan_en`` =
-  ``test_mode`` = 1, then 4,486 shift vectors (chain 16's length) that
-  pulse both clocks. A chain of L flops takes its L scan-in bits in the
-  last L shifts and gives its L scan-out bits in the first L.
+  ``test_mode`` = 1, then one shift vector for each flop of chain 16,
+  the longest, that pulses both clocks. A chain of L flops takes its L
+  scan-in bits in the last L shifts and gives its L scan-out bits in the
+  first L.
 - ``capture_clk`` and ``capture_hclk``: one vector with both clocks low and
   ``scan_en`` = ``test_mode`` = 0, one that pulses ``clk`` or ``hclk``, and
   one with both clocks low and both enables back at 1. The enables thus
@@ -462,8 +475,9 @@ every chain, unloaded with no capture) and ends with a last
 STIL's scan structures, each with the ``!`` that marks an inverting hop,
 and the data strings are port values with every inversion counted.
 
-The figures below are the working build's run at seed 1 on 8 threads,
-with the project's generator at commit 968aee7:
+The figures below are release 1.6's, on release 1.5's tops: the working
+build's run at seed 1 on 8 threads, with the project's generator at commit
+968aee7. The README gives release 1.7's.
 
 ====================  ==============================  ==============================  ==========
 figure                800 MHz                         900 MHz                         bar
@@ -486,7 +500,7 @@ with no mismatch, and the chain test and patterns 1 to 10 through all 18
 chains with the file's own vectors. A sample of 244 detected faults,
 injected one at a time, was caught at each grade.
 
-What the patterns do not cover:
+What the patterns do not cover, with release 1.6's counts:
 
 - The memory arrays. The 16 macros are black boxes, their outputs unknown
   and their inputs unobserved. Their arrays need a memory test, a BIST with
@@ -507,35 +521,13 @@ What the patterns do not cover:
   the band) and the logic before them, which only a capture with
   ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
   enable low shows most of them, but the patterns do not count that.
-- Release 1.5's TILE_EN guard. Its drained term changes a TILE_EN bit only
-  when the written bit is 0, and ``hwdata`` is unknown in every capture, so
-  80 of the 82 faults on its gates at 800 MHz, and 84 of 86 at 900 MHz,
-  are untested. At 800 MHz the gates are ``spare_g31_OAI1``,
-  ``spare_g31_AOI1``, ``spare_g31_NAND1``, ``spare_g31_NAND2``,
-  ``spare_g31_NOR1``, ``spare_g31_NOR2``, ``spare_g29_INV1``,
-  ``spare_g31_BUF1``, ``spare_g43_NAND1``, ``spare_g29_NAND1``,
-  ``spare_g27_NAND1``, ``spare_g42_NAND1`` and ``spare_g41_NAND2``. At
-  900 MHz they are ``spare_g26_NAND2``, ``spare_g26_OAI1``,
-  ``spare_g26_AOI1``, ``spare_g26_NOR1``, ``spare_g26_NOR2``,
-  ``spare_g26_NAND1``, ``spare_g26_INV1``, ``spare_g28_BUF1``,
-  ``spare_g28_NAND1``, ``spare_g29_AOI1``, ``spare_g29_NAND1``,
-  ``spare_g29_NAND2`` and ``spare_g23_NAND1``. ``guard_faults.txt`` gives
-  their classes:
-
-  =======  ======  ==  ==  ==
-  grade    faults  DT  RE  XU
-  =======  ======  ==  ==  ==
-  800 MHz  82      2   8   72
-  900 MHz  86      2   12  72
-  =======  ======  ==  ==  ==
-
-  The two DT faults at each grade are on the last gate named, the keep
-  gate (its output stuck at 0 and its write input stuck at 1). The RE
-  faults are the paired inputs of the AOI22 and OAI22 spares that serve as
-  NAND2s, each stuck at the value that its twin masks. The XU faults need
-  a known ``hwdata``. The testbench's guard tests (``drain_zero``,
-  ``tile_guard``, ``guard_resets`` and the guard assertion) stand for them
-  at the core level.
+- The TILE_EN guard. Its drained term changes a TILE_EN bit only when the
+  written bit is 0, and ``hwdata`` is unknown in every capture, so a fault
+  that changes the guard alone has no test. On release 1.5's tops, whose
+  guard stood in 13 spare gates, 80 of their 82 faults at 800 MHz and 84 of
+  86 at 900 MHz were untested. The testbench's guard tests
+  (``drain_zero``, ``tile_guard``, ``guard_resets`` and the guard
+  assertion) stand for them at the core level.
 - The faults that the chain test detects by rule: every fault on a scan
   path or on a scan flop's or clock gate's clock path, and the scan enable
   tree stuck at its capture value. No capture pattern detects them
@@ -555,11 +547,11 @@ Hand-off views
 
 ``make handoff`` writes one folder a level under ``build/handoff``
 (``BUILD``), ``build/handoff/begonia_csc/`` and ``build/handoff/csc_tile/``.
-It needs the stages through ``top-change`` and ``tile-spare-views`` (the
-top with release 1.5's change in metal alone, and the tile with the spare
-pool), and runs any of them that is not up to date. A missing input of its own, such as a view
-or a flat timing log, fails it. It does not run the flat timing again. ``make handoff-tile`` and ``make handoff-top`` build
-one level.
+It needs the stages through ``top-spare`` and ``tile-spare-views`` (both
+levels with the spare pool), and runs any of them that is not up to date.
+A missing input of its own, such as a view or a flat timing log, fails it.
+It does not run the flat timing again. ``make handoff-tile`` and ``make
+handoff-top`` build one level.
 
 ==================  =====  ======================================  ==============================
 view                level  file in the level's folder              from
@@ -623,63 +615,39 @@ In the release run of release 1.3 all 16 loads passed at each grade. With
 the views, the top at 800 MHz read +20.5 ps of setup and +29.1 ps of hold at
 SS and +10.0 ps of hold at FF, and at 900 MHz +16.6 ps, +23.4 ps and
 +10.1 ps. ``make handoff GRADE=900`` writes the 900 MHz grade's views, from
-its full top layout and its own mode constraints, into ``build/900/handoff``.
+its own layouts and mode constraints, into ``build/900/handoff``.
 
 The SDC files in ``constraints/`` are the sources. The functional mode reads
 ``begonia_csc_func.sdc`` and the shift mode ``begonia_csc_shift.sdc``, which
 set ``scan_en`` and ``test_mode`` by case analysis. ``begonia_csc.sdc``
 leaves both free and is for the flow only.
 
-Release 1.2 ECO
----------------
+Top layout
+----------
 
-Release 1.2 is built as an ECO on the routed top of release 1.1, so that
-the block keeps the floorplan, the clock tree, the pins and every placed
-cell of the release that integration already holds. The tile is not
-changed, and its layout and views equal release 1.1's. The steps are make
-targets of their own:
+The top of each grade is a full layout of the RTL as it stands (``make
+top-final``), with the spare pool placed on its final layout (``make
+top-spare``, section Spare cells). It reads the spared tile's views and
+GDS, as the tile ships. The tiles are release 1.4's spared tiles,
+unchanged, so release 1.7's top is a new layout on every layer around
+unchanged tiles.
 
-==========================  ==================================================
-target                      step
-==========================  ==================================================
-``top-final``               the start: release 1.1's top, rebuilt from its
-                            band files kept in ``eco/release-1.1/rtl``
-``top-start-check``         the start and the tile against release 1.1's
-                            record (``eco/release-1.1/start.txt``): netlist,
-                            DEF and SPEF checksums, GDS stream checksums
-                            with the dates zeroed, and figures
-``top-patch-synth``         synthesis of the new RTL
-``top-patch-netlist``       the changed registers' fan-in cones copied into
-                            the start's database, and the gates that they
-                            leave dead swept
-``top-patch-place``         new cells in the fillers next to their logic,
-                            new flops on a clock leaf of their domain and in
-                            their domain's scan chain
-``top-patch-route``         the changed nets routed in the start's wiring
-``top-patch-repair``        hold and setup repaired on extracted wires
-``top-patch-final``         fillers, final database, GDS
-==========================  ==================================================
-
-Every step reads the database of the step before it by name, and locks
-the start's cells; each fails if one of them moved or changed its master.
-Sign-off's frozen check compares the final layout with the start, and its
-equivalence checks compare it with the new RTL and its synthesis. The
-release record in ``runs/`` (Release 1.2) gives the figures.
-
-Release 1.1 has no spare cells, so the new cells stand where fillers stood
-and the change reaches the base layers: every mask of the top is new, and
-only the tile's layout is unchanged. Release 1.4 adds spare cells to both
-levels (section Spare cells).
+Earlier tops were built otherwise: at 800 MHz release 1.2's ECO on release
+1.1's routed top, and at both grades release 1.5's change of the TILE_EN
+guard in metal alone with the spare pool. Those stages, and release 1.4's
+metal-only trial, are outside the build and run at commit 89ea1d0. Their
+run records give their steps and figures (``runs/``, Top 08, Release 1.4
+trial and Release 1.5, metal change).
 
 Spare cells
 -----------
 
 From release 1.4 both levels of both grades carry a pool of spare cells,
 so that a later fix can be made in metal alone (specification, section
-Spare cells). The pool was added as an ECO on release 1.3's routed layouts:
-function, pins, outlines, macro positions, clock trees and every placed
-cell of release 1.3 are unchanged, and the pool's cells stand where fill
-and decap cells stood.
+Spare cells). At the tile the pool was added as an ECO on release 1.3's
+routed layout, whose placed cells are unchanged, and at the top the same
+stage places it on the final layout. The pool's cells stand where fill and
+decap cells stood.
 
 ==================  ===========================  ===========================
 item                tile                         top's own cells
@@ -688,12 +656,12 @@ groups              24, a 4 x 6 grid             48, in the bus strips, the
                                                  centre, the queue and fill
                                                  areas
 cells               312                          624
-area                34.29 um2 (0.49% of the      68.58 um2
+area                34.29 um2 (0.49% of the      given by the spare check
                     core)
-reach               every logic cell within      within 22.8 um (bar 30 um)
-                    17.9 um of each function
+reach               every logic cell within      every logic cell within
+                    17.9 um of each function     30 um (bar)
                     (bar 20 um)
-leakage at SS       0.32 uW                      0.65 uW
+leakage at SS       0.32 uW                      given by the spare check
 ==================  ===========================  ===========================
 
 A group is two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``,
@@ -711,85 +679,15 @@ checks do. Each tile view's report counts them apart from the 6,186
 ``clk`` registers over which the mean clock latency is taken.
 
 ``make spare-check`` (``GRADE=900`` too) reads each level's final database,
-DEF, netlist and chains and checks all of the above; the spare stage's
-start is compared with release 1.3's record before the stage runs.
+DEF, netlist and chains and checks all of the above; the tile's spare stage
+compares its start with release 1.3's record before it runs. Every spare is
+unused in release 1.7.
 
-A change in metal alone
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A later change runs the metal-only stage of ``mk/trial.mk`` on the level's
-released spared layout: the netlist edit in ``flow/common/metal_change.tcl``
-(or a change script of its own, ``TRIAL_CHANGE_TCL``, that lists the nets
-it changes) and the routing stage in ``tools/``. A trial of it, not
-shipped, moved the loads of one gate onto a spare at the 800 MHz tile and
-top; sign-off's frozen (keeping the base layers), equiv, rtl, drc, lvs and
-timing checks passed on both, and no base layer differed from the spared
-GDS (``runs/``, Release 1.4 trial). The steps:
-
-1. Cut. Clear dont_touch on each spare used (a dont_touch instance cannot
-   be connected), and take its inputs off its group's tie net
-   (``spare_gNN_lo``), which is routed again on M2 and M3.
-2. Connect. Join the spare's inputs to the nets that the new logic needs,
-   and hand the old driver's output net to the spare's output. Leave the
-   old cell in place with no load, and set dont_touch on it and on the used
-   spare, so that no later step removes or resizes them.
-3. Flops. A spare flop (``spare_gNN_DFF1``, without dont_touch) takes its
-   clock from the nearest leaf net of its domain's tree and joins that
-   level's scan chain between two chained flops (SI from the flop ahead,
-   the next flop's SI from the spare's output, SE on the scan enable tree).
-   The chain report must then list it, the scan shift simulation must
-   pass, and the checks' count of unused spare flops falls by one.
-4. Route. The stage routes the listed nets with every cell locked, keeps
-   the fill, and makes the final database, extraction and GDS; it fails on
-   a cell moved, added or removed, on an open or a violation, and on a tie
-   wire above M3. The GDS XOR with the spared stream must show no base
-   layer differing.
-5. Sign off with a configuration of the change's own: the level's limits,
-   design description, modes and macros, and a ``[frozen]`` table with the
-   spared DEF as start and ``keep = ["base_layers", "ports", "pins",
-   "outline"]``, naming the spares used in its reason. Then equiv against
-   the new synthesis, rtl, drc, lvs, timing and routing, and compare the
-   new wiring with sign-off's DRC windows (``scripts/drc_windows.py``),
-   since the deck reads only its windows: in the trial they held 72 of 75
-   new polygons at the tile and 74 of 76 at the top.
-
-The trial routed each changed net whole again, so it touched more metal
-than the cuts next to the spare's pins: it changed 8 layers at the tile
-(M2 to M5 and V1 to V4) and 4 at the top (M2, M3, V1, V2).
-
-Release 1.5 made its change of function this way at the top of both
-grades (``make top-change``, ``mk/metal.mk``; ``runs/``, Release 1.5,
-metal change). Its stage differs from the trial's in four points:
-
-- The edit is planned from the netlist as it stands
-  (``scripts/metal_plan.py``): the script finds the registers by name and
-  the mux of each TILE_EN bit by tracing its D input, writes the spares
-  used, the pins cut and the pins joined as a file of statements, and
-  stops on a structure that it does not know. ``flow/common/metal_edit.tcl``
-  carries the file out with odb commands. A later change writes a planner
-  of its own, or the statements by hand, for the same edit script.
-- A spare is taken only where the unused spares of its function still
-  cover the level within the pool's bar, and an AOI22 or OAI22 with its
-  inputs joined in pairs serves as a NAND2, so the pool keeps its coverage
-  after the change. A net that fans out far gets a spare buffer.
-- The changed nets keep their wires (``METAL_KEEP_WIRES=1``): the router
-  trims the wire to pins that left a net and adds branches to pins that
-  joined it, and routed no net whole. New nets keep to M2 to M4, and so
-  does a net that gained pins where its wire lies within those layers.
-- The stage lists every net whose wiring differs from the start, with its
-  kind (``rerouted_nets.txt``: new, branch, cut, moved or whole), and the
-  spares used (``used_spares.txt``). ``make change-checks`` then runs the
-  spare check with that list (the used spares FIXED, dont_touch, off their
-  ties and loaded, the rest as the pool), the XOR (no base layer and
-  nothing inside a tile differs; the metal and via layers that differ are
-  the change's masks) and hold at FF and setup at SS through every listed
-  net in both modes, beside the start's figures.
-
-Its masks: 10 at 800 MHz (M2 to M6, V1 to V5) and 8 at 900 MHz (M2 to M5,
-V1 to V4), where the aim was M1 to M4 and V1 to V3; the upper ones come
-from a net whose wire already ran there and from neighbours that the router
-moved to make way. A chip that takes release 1.5 in place of 1.4 renews
-those masks of the top and no others; the tiles' layout is release 1.4's.
+A later change in metal alone cuts spares off their tie nets, joins them to
+the nets that the new logic needs and routes the changed nets on metal
+only. The stages of release 1.4's trial and release 1.5's change
+(``mk/trial.mk``, ``mk/metal.mk``) did that; they stay in the tree and run
+at commit 89ea1d0, and their run records give the steps.
 
 Grades
 ------
@@ -805,7 +703,7 @@ item                          800 MHz grade                                   90
 make variable                 none (``GRADE=800``)                            ``GRADE=900``
 build folder                  ``build/``                                      ``build/900/``
 views (``make handoff``)      ``build/handoff/LEVEL/``                        ``build/900/handoff/LEVEL/``
-top layout                    release 1.2's ECO on release 1.1's routed top   a full layout of the same RTL
+top layout                    a full layout of the RTL, with the spare pool   the same, at its own clock
 sign-off configurations       ``csc_tile``, ``begonia_csc``                   ``csc_tile_900``, ``begonia_csc_900``
 mode constraints              ``constraints/begonia_csc_func.sdc``,           ``constraints/begonia_csc_900_func.sdc``,
                               ``_shift``                                      ``_shift``
@@ -819,8 +717,9 @@ the crossing bound and the budgets from ``constraints/grade_800.sdc`` or
 grades; ``make signoff GRADE=900`` (or ``GRADE=800``) one of them, and
 ``make handoff GRADE=900`` writes the 900 MHz views. Every other section of
 these notes gives the 800 MHz grade's figures; this section gives the
-900 MHz grade's. A view of one grade never mixes with the other's: the
-900 MHz top is timed and powered with ``csc_tile_900``'s views.
+900 MHz grade's, from release 1.3's layouts. A view of one grade never
+mixes with the other's: the 900 MHz top is timed and powered with
+``csc_tile_900``'s views.
 
 900 MHz port budgets
 ~~~~~~~~~~~~~~~~~~~~
@@ -888,9 +787,8 @@ flat timing, func           +24.1 ps     +19.8 ps    +264.9 ps    +5.5 ps
 flat timing, shift          +436.3 ps    +19.8 ps    +730.7 ps    +5.5 ps
 ==========================  ===========  ==========  ===========  ==========
 
-The top's ECO stage pads the hold of the job, fill and result-ready inputs
-and of the band's ``clk`` scan input (``scan_in[16]``) for flat timing's
-earlier reference, as at 800 MHz.
+The top pads the same inputs for hold as at 800 MHz (section Port
+timing).
 
 900 MHz crossings and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,18 +816,22 @@ The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
 Open items
 ----------
 
-- The stuck-at patterns miss two coverage bars at both grades: the tiles
-  read 98.735% to 98.854% at 800 MHz and 98.408% to 98.505% at 900 MHz
-  against 99.0%, and the whole top 97.782% and 97.488% against 98.0%
-  (section Stuck-at patterns). The band and the pattern count meet theirs.
+- The stuck-at patterns of release 1.6 missed two coverage bars at both
+  grades: the tiles read 98.735% to 98.854% at 800 MHz and 98.408% to
+  98.505% at 900 MHz against 99.0%, and the whole top 97.782% and 97.488%
+  against 98.0% (section Stuck-at patterns). The band and the pattern count
+  met theirs.
   The memory arrays need a test outside the block.
-- Global routing of the top ends with 23 gcell edges over their adjusted
-  capacity by 23 tracks in all, each with free tracks. Detailed routing is clean and sign-off's
-  routing check passes.
-- The job, fill and result-ready inputs' hold is padded for a reference 25 ps
-  earlier than the SDC's (flat timing counts the mean arrival over the
-  tiles' registers too, which comes earlier), and the fill inputs carry that
-  delay inside their 625 ps budget: the top's setup at SS is about +28 ps.
+- Global routing of the tops before release 1.7 ended with 23 gcell edges
+  over their adjusted capacity by 23 tracks in all at 800 MHz, each with
+  free tracks, and detailed routing was clean. The README gives release
+  1.7's figures.
+- The hold of the job, fill and result-ready inputs and of the band's
+  ``clk`` scan input is padded for a reference 25 ps earlier than the
+  SDC's (flat timing counts the mean arrival over the tiles' registers too,
+  which comes earlier), and the fill inputs carry that delay inside their
+  625 ps budget. The top's setup at SS read about +28 ps before release
+  1.7.
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
 - A later change of function uses the spare pool in metal alone (section
