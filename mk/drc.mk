@@ -6,7 +6,7 @@
 # seeds with the sign-off run's own draw cover all of its windows. The top's cover a part, which
 # the report and the README give.
 DRC_TILE_SEEDS ?= 16 14 17 7
-DRC_TOP_SEEDS ?= 6
+DRC_TOP_SEEDS ?= 6 3
 DRC_THREADS ?= 2
 DRC_WINDOWS := $(BUILD)/drc-windows
 PYTHON_EXE ?= python3

@@ -64,4 +64,4 @@ SPARE_TOP_GRID := flow/begonia_csc/spare_grid_900.txt
 # DRC WINDOWS
 # Sign-off's draws depend on the layout, so each grade has its own seeds.
 DRC_TILE_SEEDS := 16 19 12 15
-DRC_TOP_SEEDS := 6
+DRC_TOP_SEEDS := 6 9
