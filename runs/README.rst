@@ -629,3 +629,73 @@ table gives the failing paths or report lines, the cause and the fix.
      - 15 edges by 1 track each, free tracks left
      - 0 (sign-off drc)
      - 3,531 (own cells, 624 spares, 13 used)
+   * - `release 1.7, 02 <release-1.7-02-test-enable-trees.rst>`__
+     - top, 800 MHz, first release run (full layout, shared test enable tree)
+     - 79011fe
+     - signed off (SIGNOFF PASS, 30 checks); the tile budget check missed: scan_en 836.9 ps after u_tile0's reference against 800
+     - +73.6 (sign-off)
+     - 0
+     - +1.8 FF (sign-off), 1,275 hold buffers
+     - 32 edges by 1 track each, free tracks left
+     - 0 (sign-off drc, 211 of 1,054 windows)
+     - 3,465 (own cells, 624 spares)
+   * - `release 1.7, 02 <release-1.7-02-test-enable-trees.rst>`__
+     - top, 800 and 900 MHz, test enables on nets of their own, repairs free
+     - working build
+     - slack and budgets only: test inputs 740.7 ps (800 MHz, met) and 711.4 ps (900 MHz, budget 661, missed); the repairs had merged the 900 MHz net back
+     - +143.5 / +6.4 (sign-off)
+     - 0
+     - +5.7 / +6.6 FF (sign-off)
+     - 15 / 21 edges, free tracks left
+     - not run
+     - n/a
+   * - `release 1.7, 02 <release-1.7-02-test-enable-trees.rst>`__
+     - top, 800 and 900 MHz, test enable trees kept, sized for slew
+     - working build
+     - slack and budgets only: test inputs 859.3 and 880.8 ps, missed at both
+     - +89.8 / +60.3 (sign-off)
+     - 0
+     - +2.0 / +2.4 FF (sign-off), 1,210 / 1,752 hold buffers
+     - 42 / 20 edges, free tracks left
+     - not run
+     - n/a
+   * - `release 1.7 <release-1.7.rst>`__, `tile <signoff-1.7-csc_tile.txt>`__
+     - tile, 800 MHz
+     - 9b0e87b
+     - signed off, release 1.4's spared tile (record and release runs)
+     - +28.6 (sign-off)
+     - 0
+     - +8.6 FF (sign-off), 615 hold buffers
+     - 0
+     - 0 (sign-off drc; all 77 windows with seeds 16, 14, 17, 7)
+     - 4,266 (312 spares)
+   * - `release 1.7 <release-1.7.rst>`__, `top <signoff-1.7-begonia_csc.txt>`__, `patterns <patterns-1.7.txt>`__
+     - top, 800 MHz
+     - 9b0e87b
+     - signed off, full layout of release 1.7's RTL with the pool; 1,923 patterns, tiles 98.76 to 98.88%, band 99.47%, top 97.80% test coverage
+     - +96.6 (sign-off)
+     - 0
+     - +7.2 FF (sign-off), 1,104 hold buffers
+     - 41 edges by 1 track each, free tracks left
+     - 0 (sign-off drc; 390 of 1,054 windows with seeds 6 and 3)
+     - 3,455 (own cells, 624 spares)
+   * - `release 1.7 <release-1.7.rst>`__, `tile <signoff-1.7-csc_tile_900.txt>`__
+     - tile, 900 MHz
+     - 9b0e87b
+     - signed off, release 1.4's spared tile (record and release runs)
+     - +24.1 (sign-off)
+     - 0
+     - +9.7 FF (sign-off), 707 hold buffers
+     - 0
+     - 0 (sign-off drc; all 77 windows with seeds 16, 19, 12, 15)
+     - 4,317 (312 spares)
+   * - `release 1.7 <release-1.7.rst>`__, `top <signoff-1.7-begonia_csc_900.txt>`__, `patterns <patterns-1.7.txt>`__
+     - top, 900 MHz
+     - 9b0e87b
+     - signed off, full layout of release 1.7's RTL with the pool; 1,762 patterns, tiles 98.26 to 98.39%, band 99.50%, top 97.38% test coverage
+     - +74.0 (sign-off)
+     - 0
+     - +6.0 FF (sign-off), 1,011 hold buffers
+     - 22 edges by 1 track each, free tracks left
+     - 0 (sign-off drc; 399 of 1,054 windows with seeds 6 and 9)
+     - 3,483 (own cells, 624 spares)
