@@ -14,12 +14,14 @@ both, the top is a full layout of the RTL as it stands, with the spare pool
 placed on its final layout, and the tiles are release 1.4's spared tiles
 (section Top layout). The other sections give the 800 MHz grade.
 
-Measured figures in these notes come from the release runs of releases 1.2
-and 1.3 (commit 43fb1e4 for 1.3): the final layouts that ``make signoff`` built from
-a clean checkout, and the views and clock reports that ``make handoff``
-wrote from them (section Hand-off views). At the top they are figures of
-the layouts before release 1.7, whose 800 MHz top was release 1.2's ECO on
-release 1.1's routed top. The README gives release 1.7's figures.
+Measured figures in these notes come from the release run of release 1.7
+at commit 9b0e87b: the final layouts that ``make signoff`` built from a
+clean checkout, sign-off's runs on them, and the views and clock reports
+that ``make handoff`` wrote from the same layouts (section Hand-off views).
+A figure that the README's targets table holds, such as sign-off's slack,
+power, the static drop, test coverage or the tile port budgets' worst
+arrivals, is not repeated here: the section names the row. The run record
+gives the commands and what was not run (``runs/``, Release 1.7).
 
 Outline and pins
 ----------------
@@ -112,23 +114,25 @@ arrival of the clock at the block's port registers, so the chip balances its
 own clock tree to that arrival and not to the clock pin.
 
 Insertion delay and skew from the clock port, measured by the project's
-clock report on the final layouts of release 1.2, with the hand-off SPEF
-and the func SDC. Late arrivals at SS and early arrivals at FF, with the
-SDC's derates (1.05 late, 0.95 early). Skew is the largest less the
-smallest arrival of the group.
+clock report on the final layouts with the hand-off SPEF and the func SDC.
+Late arrivals at SS and early arrivals at FF, with the SDC's derates (1.05
+late, 0.95 early). Skew is the largest less the smallest arrival of the
+group.
 
 =========  ============================  =====  ===========================  ===========================
 clock      sinks                         count  SS late: min, mean, max      FF early: min, mean, max
                                                 (skew), ps                   (skew), ps
 =========  ============================  =====  ===========================  ===========================
-``clk``    band registers                4,488  471.2, 516.2, 537.7 (66.5)   264.8, 284.8, 298.1 (33.3)
-``clk``    bank RAM clock pins           12     422.2, 458.0, 477.0 (54.8)   238.9, 251.5, 267.6 (28.7)
-``clk``    queue macro clock pins        8      426.0, 446.7, 458.7 (32.6)   238.1, 240.3, 242.9 (4.8)
-``clk``    tile ``clk`` pins             8      273.0, 292.1, 312.0 (39.1)   156.1, 172.1, 187.7 (31.6)
-``hclk``   AHB-Lite registers            287    197.8, 199.9, 206.7 (9.0)    96.0, 98.5, 101.8 (5.8)
+``clk``    band registers                4,490  385.0, 471.4, 494.7 (109.7)  212.2, 246.0, 276.9 (64.7)
+``clk``    bank RAM clock pins           12     411.7, 428.9, 452.1 (40.4)   212.4, 221.8, 230.7 (18.2)
+``clk``    queue macro clock pins        8      366.4, 388.4, 408.8 (42.4)   202.6, 210.8, 217.9 (15.3)
+``clk``    tile ``clk`` pins             8      254.7, 281.6, 308.0 (53.2)   127.8, 151.9, 179.1 (51.3)
+``hclk``   AHB-Lite registers            287    213.2, 218.4, 220.7 (7.5)    105.6, 107.0, 108.6 (3.0)
 ``clk``    tile registers, tile alone    6,186  210.8, 217.8, 224.5 (13.7)   98.5, 107.5, 113.3 (14.8)
 =========  ============================  =====  ===========================  ===========================
 
+- The band's ``clk`` registers are the 4,488 of its scan chain and the two
+  of the compute reset synchronizer.
 - A queue macro has two clock pins, one for writes and one for reads.
 - The tile's own tree is measured on the tile alone, from its ``clk`` pin
   driven as its func SDC drives it (``BUFx4_ASAP7_75t_R``). Inside the top a
@@ -228,18 +232,16 @@ AHB-Lite
 - Counter reads return the last snapshot. Software writes SNAP and waits for
   STATUS bit 2 to clear before it reads them (Begonia-CSC interface, section
   AHB-Lite registers).
-- Release 1.2 changes the register map in two places: CTRL.JOB_EN resets
-  to 0 (1 before), and STATUS[3] is IDLE, 1 when every accepted job has had
-  its result transferred. STATUS[1] now stays set for two ``hclk`` cycles
-  after each configuration round.
-
-- Release 1.5 changes how a CTRL write takes TILE_EN. It sets every
-  TILE_EN bit that it writes as 1, always, and clears a bit that it writes
-  as 0 only while the block is drained at the ``hclk`` edge that ends its
-  data phase: JOB_EN 0, no configuration round pending, in transfer or in
-  its two-cycle tail, and IDLE 1. Otherwise the bit keeps its value, the
-  write still gets OKAY and starts a round, and nothing says that the clear
-  was refused (Begonia-CSC interface, section AHB-Lite registers).
+- STATUS[3] is IDLE, 1 when every accepted job has had its result
+  transferred, and STATUS[1] stays set for two ``hclk`` cycles after each
+  configuration round (section Resets gives CTRL.JOB_EN's reset value).
+- A CTRL write sets every TILE_EN bit that it writes as 1, always, and
+  clears a bit that it writes as 0 only while the block is drained at the
+  ``hclk`` edge that ends its data phase: JOB_EN 0, no configuration round
+  pending, in transfer or in its two-cycle tail, and IDLE 1. Otherwise the
+  bit keeps its value, the write still gets OKAY and starts a round, and
+  nothing says that the clear was refused (Begonia-CSC interface, section
+  AHB-Lite registers).
 
 Before a compute reset, a change of PAD, a clear of TILE_EN bits, or a fill
 of segments that jobs may read, software drains the block:
@@ -251,13 +253,12 @@ of segments that jobs may read, software drains the block:
 From the read that ends step 3 no job is accepted and none is in flight,
 whatever the phase between ``clk`` and ``hclk``. The traversal unit must
 also take the results, since a result held by ``res_ready`` low keeps IDLE
-at 0. Step 1 stays a read-modify-write. From release 1.5 a write of
-CTRL = 0 in mid-traffic no longer hangs step 3: its clear of TILE_EN is
-refused and the queued jobs finish. On a block that is already drained (a
-drain run twice, or before the first fill) the same write disables every
-tile, so the restart writes the TILE_EN bits that it wants together with
-JOB_EN = 1 rather than reading CTRL back. Releases up to 1.4 take any
-write of TILE_EN, and there CTRL = 0 in mid-traffic strands the queued jobs.
+at 0. Step 1 stays a read-modify-write. A write of CTRL = 0 in
+mid-traffic does not hang step 3: its clear of TILE_EN is refused and the
+queued jobs finish. On a block that is already drained (a drain run twice,
+or before the first fill) the same write disables every tile, so the
+restart writes the TILE_EN bits that it wants together with JOB_EN = 1
+rather than reading CTRL back.
 
 To disable tiles, software drains the block, reads STATUS until one read
 shows bit 1 = 0 and bit 3 = 1, writes CTRL with the new TILE_EN and no
@@ -285,51 +286,55 @@ specification. They split each cycle between the band and the tile, and
 they concern the chip only where it reuses the tile on its own. The tile's
 Liberty views are written with them, and ``make tile-budgets`` reads the
 band's arrival at every tile input pin and the required time at every tile
-output pin from the routed top. In the release run of release 1.2, counted
-from the tile's mean clock arrival:
+output pin from the routed top, counted from the tile's mean clock
+arrival. The README's targets table (tile port budgets at the top) gives
+the band's latest arrival at the tile inputs and test enables and the
+range of the required times at the outputs. Their pins, and the earliest
+arrivals at FF:
 
-==================================  ==========  ============================  ===========================
-tile pins                           budget      band at SS, latest            band at FF, earliest
-==================================  ==========  ============================  ===========================
-inputs (beats, credits, ``rst_n``)  0 to 950    922.8 ps (``beat_data``)      44.7 ps (``beat_valid``)
-``scan_en``, ``test_mode``          0 to 800    747.4 ps (``scan_en``)        25.9 ps (``test_mode``)
-outputs, required time              -25 to 800  667.5 ps (``node_done``)      3.4 ps (``result_data``)
-==================================  ==========  ============================  ===========================
+==================================  ==========  ============================  ====================================
+tile pins                           budget      worst pin at SS               band at FF, earliest
+==================================  ==========  ============================  ====================================
+inputs (beats, credits, ``rst_n``)  0 to 950    ``u_tile4/beat_data[144]``    22.6 ps (``u_tile2/beat_valid``)
+``scan_en``, ``test_mode``          0 to 800    ``u_tile3/test_mode``         11.6 ps (``u_tile4/scan_en``)
+outputs, required time              -25 to 800  ``u_tile4/node_done``         ``u_tile5/result_data[21]``
+==================================  ==========  ============================  ====================================
 
 Timing with the hand-off views, the router's extraction in the sessions of
-``make handoff`` (SS) and its clock reports (FF), on the layouts of release
-1.2:
+``make handoff`` (SS) and its clock reports (FF):
 
 =====  =====  ===========  ==========  ===========  ==========
 level  mode   setup at SS  hold at SS  setup at FF  hold at FF
 =====  =====  ===========  ==========  ===========  ==========
-top    func   +20.5 ps     +29.1 ps    +266.0 ps    +10.0 ps
+top    func   +89.0 ps     +35.6 ps    +316.9 ps    +9.9 ps
 tile   func   +19.6 ps     +28.4 ps    +155.2 ps    +9.0 ps
 =====  =====  ===========  ==========  ===========  ==========
 
-Sign-off extracts the same layouts itself. On release 1.2 it read
-+28.7 ps of setup at SS and +8.6 ps of hold at FF in the tile, and
-+29.7 ps and +7.4 ps in the top, so the router's extraction in the hand-off
-is the more pessimistic of the two at setup and the less at hold. Flat
-timing across the tile edge (``make own-targets``), on sign-off's netlists
-and parasitics with each tile's SPEF read at its instance, passes in both
-modes at SS and FF. On release 1.2, in mode func, it read:
+Sign-off extracts the same layouts itself, and its slacks stand in the
+README's targets table (compute clock at SS, hold). The router's extraction
+in the hand-off is the more pessimistic of the two at setup and the less at
+hold, at both levels and both grades. Flat timing across the tile edge
+(``make own-targets``), on sign-off's netlists and parasitics with each
+tile's SPEF read at its instance, passes in both modes at SS and FF. Its
+worst slacks in mode func are in the README's targets table (flat timing
+across tile edges); setup at FF reads +315.2 ps, and mode shift reads
++455.0 ps of setup at SS and +804.1 ps at FF with the same hold as func.
+The worst paths across the tile edge, in mode func:
 
-=====================  ===========  ==========  ==========
-path                   setup at SS  hold at SS  hold at FF
-=====================  ===========  ==========  ==========
-worst of all           +28.6 ps     +5.8 ps     +6.6 ps
-into a tile            +136.9 ps    +171.6 ps   +61.6 ps
-out of a tile          +361.7 ps    +121.6 ps   +46.8 ps
-=====================  ===========  ==========  ==========
+=====================  ===========  ==========  ===========  ==========
+path                   setup at SS  hold at SS  setup at FF  hold at FF
+=====================  ===========  ==========  ===========  ==========
+into a tile            +187.0 ps    +123.1 ps   +680.6 ps    +40.9 ps
+out of a tile          +296.5 ps    +133.6 ps   +737.1 ps    +48.5 ps
+=====================  ===========  ==========  ===========  ==========
 
 Flat timing counts the input budgets from the mean clock arrival over all
-registers, the tiles' among them, which came 12.5 ps (FF) to about 30 ps
-(SS) earlier than over the top's own. The top's last repair stage
-(``top-eco``, on extracted wires) pads the job, fill and result-ready
-inputs and the band's ``clk`` scan input (``scan_in[16]``) for that (run
-record Top 07). The flat timing logs in the hand-off give the worst paths
-into and out of a tile at each corner and mode.
+registers, the tiles' among them, where the hand-off SDC counts them from
+the top's own. The top's last repair stage (``top-eco``, on extracted
+wires) therefore pads the hold of the job, fill and result-ready inputs and
+of the band's ``clk`` scan input (``scan_in[16]``) by 25 ps beyond the
+SDC's (run record Top 07). The flat timing logs in the hand-off give the
+worst paths into and out of a tile at each corner and mode.
 
 Power and IR drop
 -----------------
@@ -338,22 +343,23 @@ The block is designed for a static drop of at most 3% a rail, shared as
 0.4% inside the tile and 2.6% in the top's grid (Begonia-CSC specification,
 section Power and IR drop).
 
-================================  ===============  ================================
-figure                            value            run
-================================  ===============  ================================
-block power, workload at TT       133.94 mW        sign-off of the top
-macros: tiles and memories        121.40 mW        sign-off of the top
-the top's own cells               12.54 mW         the two above
-each tile                         4.43 mW          sign-off of the tile
-static drop, top, worst rail      2.05%            sign-off of the top
-static drop, tile, worst rail     0.072%           sign-off of the tile
-================================  ===============  ================================
+The block's power at the workload, each tile's, and the worst rail's static
+drop at each level are in the README's targets table (power, static IR
+drop). Sign-off's power and IR runs also give:
 
-All from the release run of release 1.2. Release 1.1 read 133.84 mW, of
-which 121.16 mW in the macros, with the same drops. Release 1.0 read
-135.96 mW, of which 121.66 mW in the macros, and drops of 2.07% (VDD) and
-1.95% (VSS) at the top, 0.073% and 0.059% in the tile. The top's largest drops lie at the queue macros
-on the west edge (``u_queue.u_rf1`` on VDD, ``u_queue.u_rf0`` on VSS).
+====================================  ==========================  ==========================
+figure                                800 MHz                     900 MHz
+====================================  ==========================  ==========================
+macros: tiles and memories            121.38 mW                   135.36 mW
+the top's own cells                   12.58 mW                    14.33 mW
+static drop, top, VSS                 1.94%                       2.18%
+static drop, tile, VSS                0.059%                      0.058%
+====================================  ==========================  ==========================
+
+The top's own cells are the block's power less that of its macros. VDD is
+the worse rail at both levels. The top's largest drops lie at the queue
+macros on the west edge (``u_queue.u_rf1`` on VDD, ``u_queue.u_rf0`` on
+VSS), and the tile's at buffers of its clock tree.
 
 The power and the drop are estimates. The memories have only a typical
 Liberty view, and sign-off counts their power from that view and the locked
@@ -377,13 +383,13 @@ The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, on
 the west edge. Each hop in a chain inverts the shifted data, since the scan
 flops have only an inverted output. Scan inputs and outputs take a quarter
 of the clock period outside the block. Lengths are those of the final
-layouts of release 1.2, as the scan shift simulation counts them:
+layouts, the same at both grades, as the scan shift simulation counts them:
 
 ===========  =====  ==========================  ========
 chain        clock  contents                    flops
 ===========  =====  ==========================  ========
 2i, 2i + 1   clk    chains 0 and 1 of tile i    3,093
-16           clk    the band's ``clk`` flops    4,486
+16           clk    the band's ``clk`` flops    4,488
 17           hclk   the band's ``hclk`` flops   287
 ===========  =====  ==========================  ========
 
@@ -400,20 +406,20 @@ to the testbench alone (``make gate-check``). A pattern generator that
 reuses the tile alone sees the same rule at the tile's own ``scan_en`` and
 ``test_mode``.
 
-Release 1.6 delivers a stuck-at pattern set for the top (section Stuck-at
+The block ships a stuck-at pattern set for the top (section Stuck-at
 patterns). The scan shift simulations flush all 18 chains of the final
-netlists.
+netlists with no mismatch at both grades.
 
 Stuck-at patterns
 -----------------
 
-From release 1.6 the block comes with a stuck-at pattern set for its top,
-written as STIL (IEEE 1450) by the project's own generator (Begonia-CSC
-specification, section Test). It tests the eight tiles and the band in one
-pass through the top's 18 chains. It is generated from each grade's final
-netlists, so every new layout has a set of its own. ``make handoff`` puts
-the set in the top's test folder (``build/handoff/begonia_csc/test/``, and
-under ``build/900/handoff`` for the 900 MHz grade):
+The block comes with a stuck-at pattern set for its top, written as STIL
+(IEEE 1450) by the project's own generator (Begonia-CSC specification,
+section Test). It tests the eight tiles and the band in one pass through
+the top's 18 chains. It is generated from each grade's final netlists, so
+every new layout has a set of its own. ``make handoff`` puts the set in the
+top's test folder (``build/handoff/begonia_csc/test/``, and under
+``build/900/handoff`` for the 900 MHz grade):
 
 ==================================  =========================================
 file                                contents
@@ -475,70 +481,74 @@ every chain, unloaded with no capture) and ends with a last
 STIL's scan structures, each with the ``!`` that marks an inverting hop,
 and the data strings are port values with every inversion counted.
 
-The figures below are release 1.6's, on release 1.5's tops: the working
-build's run at seed 1 on 8 threads, with the project's generator at commit
-968aee7. The README gives release 1.7's.
+Each grade's set is the release run's, made at seed 1 on 8 threads. Its
+pattern count, test time and test coverage by region stand in the README's
+targets table (stuck-at coverage, stuck-at patterns), and the generator's
+report (``coverage.txt``) gives every region and class. The set holds:
 
-====================  ==============================  ==============================  ==========
-figure                800 MHz                         900 MHz                         bar
-====================  ==============================  ==============================  ==========
-patterns              1,957: the chain test, 1,932    1,723: the chain test, 1,698    2,000
-                      on ``clk``, 24 on ``hclk``      on ``clk``, 24 on ``hclk``
-vectors, test time    8,793,372, 87.93 ms             7,742,478, 77.42 ms
-test coverage, tiles  98.735% to 98.854%              98.408% to 98.505%              99.0%
-test coverage, band   99.531%                         99.442%                         98.0%
-test coverage, top    97.782%                         97.488%                         98.0%
-fault coverage, top   94.672% (uncollapsed 92.194%)   94.488% (uncollapsed 92.041%)
-====================  ==============================  ==============================  ==========
+====================================  ==================  ==================
+figure                                800 MHz             900 MHz
+====================================  ==================  ==================
+the chain test                        1                   1
+captures on ``clk``                   1,901               1,737
+captures on ``hclk``                  21                  24
+vectors                               8,644,526           7,921,153
+fault coverage, top, collapsed        94.692%             94.379%
+fault coverage, top, uncollapsed      92.259%             91.902%
+====================================  ==================  ==================
 
-Coverage is on collapsed faults (specification, section Test), and the
-run record gives every region and class (``runs/``, Release 1.6, 01, step
-g). The band and the pattern count meet their bars at both grades. The
-tiles and the whole top miss theirs and stand among the open items. Every
-capture pattern was simulated on the grade's final netlist from the STIL
-with no mismatch, and the chain test and patterns 1 to 10 through all 18
-chains with the file's own vectors. A sample of 244 detected faults,
-injected one at a time, was caught at each grade.
+Coverage is on collapsed faults (specification, section Test). The band
+and the pattern count meet their bars at both grades; the tiles and the
+whole top miss theirs and stand among the open items. Every capture pattern
+was simulated on the grade's final netlist from the STIL with no mismatch,
+and the chain test and patterns 1 to 10 through all 18 chains with the
+file's own vectors. Of a sample of 244 detected faults, injected one at a
+time, all 244 were caught at 800 MHz and 243 at 900 MHz. The one missed
+is ``u_crossbar.segment_q[119]``'s scan enable stuck at 0, which the
+generator counts as detected by the chain test's rule: in the chain test's
+simulation that flop loads its data input during the shift, which comes
+from the memories' outputs, and the simulation, which holds those unknown,
+ended with chain 16 unknown rather than different (section Open items).
 
-What the patterns do not cover, with release 1.6's counts:
+What the patterns do not cover, with the counts of the shipped sets:
 
 - The memory arrays. The 16 macros are black boxes, their outputs unknown
   and their inputs unobserved. Their arrays need a memory test, a BIST with
   its repair or a test through AHB-Lite, which is not in this block. The
   logic that only the macros drive or observe (the memories' shadow,
-  17,016 collapsed faults at 800 MHz and 17,182 at 900 MHz, with the
+  17,085 collapsed faults at 800 MHz and 17,092 at 900 MHz, with the
   write data and addresses that several macros share) is mostly untested
-  too, at 38.3% and 37.8% test coverage.
+  too, at 38.2% test coverage at both grades.
 - The functional ports' cones. The functional inputs are unknown and the
   functional outputs unobserved, so the logic between the ports and their
   registers, and the logic that reads a pin directly (``res_ready``'s load
   enables, the AHB-Lite address phase and ``hwdata``), is mostly untested:
-  7,176 collapsed faults at 800 MHz and 7,019 at 900 MHz, at 63.6% and
-  64.5% test coverage. A test that drives and observes these ports from the
-  core's side reaches them.
+  7,051 collapsed faults at 800 MHz and 7,058 at 900 MHz, at 64.7% test
+  coverage at both grades. A test that drives and observes these ports
+  from the core's side reaches them.
 - The blocked faults, 388 at 800 MHz and 389 at 900 MHz. Nearly all are
-  the clock gates' test enables stuck at 0 (36 in each tile, 42 and 43 in
-  the band) and the logic before them, which only a capture with
-  ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
+  the clock gates' test enables stuck at 0 (36 in each tile and 43 in the
+  band, at both grades) and the logic before them, which only a capture
+  with ``scan_en`` or ``test_mode`` at 1 could show. A shift with a gate's
   enable low shows most of them, but the patterns do not count that.
 - The TILE_EN guard. Its drained term changes a TILE_EN bit only when the
   written bit is 0, and ``hwdata`` is unknown in every capture, so a fault
-  that changes the guard alone has no test. On release 1.5's tops, whose
-  guard stood in 13 spare gates, 80 of their 82 faults at 800 MHz and 84 of
-  86 at 900 MHz were untested. The testbench's guard tests
-  (``drain_zero``, ``tile_guard``, ``guard_resets`` and the guard
-  assertion) stand for them at the core level.
+  that changes the guard alone has no test. The guard's own faults were not
+  counted on the shipped tops, whose netlists keep no boundary around the
+  guard's logic. The testbench's guard tests (``drain_zero``,
+  ``tile_guard``, ``guard_resets`` and the guard assertion) stand for them
+  at the core level.
 - The faults that the chain test detects by rule: every fault on a scan
   path or on a scan flop's or clock gate's clock path, and the scan enable
   tree stuck at its capture value. No capture pattern detects them
-  (280,843 collapsed faults at 800 MHz and 280,359 at 900 MHz), and the
+  (280,923 collapsed faults at 800 MHz and 280,217 at 900 MHz), and the
   generator does not simulate the shift, so they count only if the chain
   test and the patterns run as given, every load and unload included.
-- The aborted faults (13,081 at 800 MHz and 17,262 at 900 MHz, of which
-  12,956 and 17,133 lie in the tiles, mostly in their adder, majority and
+- The aborted faults (12,857 at 800 MHz and 18,732 at 900 MHz, of which
+  12,733 and 18,581 lie in the tiles, mostly in their adder, majority and
   and-or cells), for which the generator found no test within its limits.
-- The redundant faults (28,664 and 28,381 collapsed), which have no test.
-  Nearly all are an input of an AO32, OA332 or AO332 on the same net as
+- The redundant faults (28,620 and 28,414 collapsed), which have no test.
+  Most are an input of an AO32, OA332 or AO332 on the same net as
   another input of that cell, which synthesis leaves behind. A stuck-at
   there changes nothing at the cell's output.
 
@@ -609,13 +619,30 @@ integrator would use, and writes each load's result to
 - each mode's SDC read by the timer against the netlist, with no warning;
 - each final netlist elaborated by the simulator with the kit's cell
   models, and each LVS netlist proved equal to it by the equivalence
-  checker.
+  checker;
+- the top's STIL: its blocks close, its chains are those of its signals,
+  every scan string has its chain's length, and its pattern count equals
+  the coverage report's.
 
-In the release run of release 1.3 all 16 loads passed at each grade. With
-the views, the top at 800 MHz read +20.5 ps of setup and +29.1 ps of hold at
-SS and +10.0 ps of hold at FF, and at 900 MHz +16.6 ps, +23.4 ps and
-+10.1 ps. ``make handoff GRADE=900`` writes the 900 MHz grade's views, from
-its own layouts and mode constraints, into ``build/900/handoff``.
+That makes 17 loads a grade, and the README's targets table (hand-off
+views read back) gives the release run's result. The timing loads read the
+written SDC and the SPEF in the timer, not the router's sessions of
+section Port timing, and read:
+
+===============  =======  ===========  ==========  ==========
+level            grade    setup at SS  hold at SS  hold at FF
+===============  =======  ===========  ==========  ==========
+``begonia_csc``  800 MHz  +89.0 ps     +35.6 ps    +8.0 ps
+``csc_tile``     800 MHz  +21.6 ps     +28.4 ps    +9.0 ps
+``begonia_csc``  900 MHz  +62.1 ps     +12.9 ps    +10.0 ps
+``csc_tile``     900 MHz  +18.2 ps     +29.5 ps    +9.8 ps
+===============  =======  ===========  ==========  ==========
+
+The manifests of the 900 MHz views list one changed file in the work tree,
+``runs/signoff.csv``, which a ``--record`` run of sign-off had rewritten
+before that hand-off; no view reads it. ``make handoff GRADE=900`` writes
+the 900 MHz grade's views, from its own layouts and mode constraints, into
+``build/900/handoff``.
 
 The SDC files in ``constraints/`` are the sources. The functional mode reads
 ``begonia_csc_func.sdc`` and the shift mode ``begonia_csc_shift.sdc``, which
@@ -629,25 +656,17 @@ The top of each grade is a full layout of the RTL as it stands (``make
 top-final``), with the spare pool placed on its final layout (``make
 top-spare``, section Spare cells). It reads the spared tile's views and
 GDS, as the tile ships. The tiles are release 1.4's spared tiles,
-unchanged, so release 1.7's top is a new layout on every layer around
+unchanged, so the top is a layout of its own on every layer around
 unchanged tiles.
-
-Earlier tops were built otherwise: at 800 MHz release 1.2's ECO on release
-1.1's routed top, and at both grades release 1.5's change of the TILE_EN
-guard in metal alone with the spare pool. Those stages, and release 1.4's
-metal-only trial, are outside the build and run at commit 89ea1d0. Their
-run records give their steps and figures (``runs/``, Top 08, Release 1.4
-trial and Release 1.5, metal change).
 
 Spare cells
 -----------
 
-From release 1.4 both levels of both grades carry a pool of spare cells,
-so that a later fix can be made in metal alone (specification, section
-Spare cells). At the tile the pool was added as an ECO on release 1.3's
-routed layout, whose placed cells are unchanged, and at the top the same
-stage places it on the final layout. The pool's cells stand where fill and
-decap cells stood.
+Both levels of both grades carry a pool of spare cells, so that a later fix
+can be made in metal alone (specification, section Spare cells). At the
+tile the pool was added as an ECO on release 1.3's routed layout, whose
+placed cells are unchanged, and at the top the same stage places it on the
+final layout. The pool's cells stand where fill and decap cells stood.
 
 ==================  ===========================  ===========================
 item                tile                         top's own cells
@@ -656,13 +675,15 @@ groups              24, a 4 x 6 grid             48, in the bus strips, the
                                                  centre, the queue and fill
                                                  areas
 cells               312                          624
-area                34.29 um2 (0.49% of the      given by the spare check
-                    core)
-reach               every logic cell within      every logic cell within
-                    17.9 um of each function     30 um (bar)
-                    (bar 20 um)
-leakage at SS       0.32 uW                      given by the spare check
+area                34.29 um2 (0.49% of the      68.58 um2 (0.34% of the
+                    core)                        core)
+reach (bar)         every logic cell within      every logic cell within
+                    20 um of each function       30 um of each function
+leakage at SS       0.32 uW                      0.65 uW
 ==================  ===========================  ===========================
+
+The README's targets table (spare pool) gives each level's reach at each
+grade, as the spare check measures it.
 
 A group is two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``,
 an ``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and an ``SDFHx1`` in RVT, a
@@ -681,13 +702,13 @@ checks do. Each tile view's report counts them apart from the 6,186
 ``make spare-check`` (``GRADE=900`` too) reads each level's final database,
 DEF, netlist and chains and checks all of the above; the tile's spare stage
 compares its start with release 1.3's record before it runs. Every spare is
-unused in release 1.7.
+unused.
 
 A later change in metal alone cuts spares off their tie nets, joins them to
 the nets that the new logic needs and routes the changed nets on metal
-only. The stages of release 1.4's trial and release 1.5's change
-(``mk/trial.mk``, ``mk/metal.mk``) did that; they stay in the tree and run
-at commit 89ea1d0, and their run records give the steps.
+only. The stages for such a change (``mk/trial.mk``, ``mk/metal.mk``)
+stay in the tree outside the build; they run at commit 89ea1d0, and their
+run records give the steps.
 
 Grades
 ------
@@ -717,7 +738,7 @@ the crossing bound and the budgets from ``constraints/grade_800.sdc`` or
 grades; ``make signoff GRADE=900`` (or ``GRADE=800``) one of them, and
 ``make handoff GRADE=900`` writes the 900 MHz views. Every other section of
 these notes gives the 800 MHz grade's figures; this section gives the
-900 MHz grade's, from release 1.3's layouts. A view of one grade never
+900 MHz grade's, from the same release run. A view of one grade never
 mixes with the other's: the 900 MHz top is timed and powered with
 ``csc_tile_900``'s views.
 
@@ -742,16 +763,19 @@ tile outputs, required time                 -25 to    -25 to
                                             800       661
 ==========================================  ========  ========
 
-On the grade's final layouts the band's figures at the tile pins, counted
-from each tile's mean clock arrival, were (``make tile-budgets GRADE=900``):
+On the grade's final layouts ``make tile-budgets GRADE=900`` counts the
+band's figures at the tile pins from each tile's mean clock arrival. The
+README's targets table (tile port budgets at the top) gives the latest
+arrivals and the range of the required times; their pins, and the earliest
+arrivals at FF:
 
-==================================  ==========  ============================  ===========================
-tile pins                           budget      band at SS, latest            band at FF, earliest
-==================================  ==========  ============================  ===========================
-inputs (beats, credits, ``rst_n``)  0 to 811    782.8 ps (``beat_data``)      50.2 ps (``beat_valid``)
-``scan_en``, ``test_mode``          0 to 661    643.9 ps (``test_mode``)      48.3 ps (``test_mode``)
-outputs, required time              -25 to 661  619.1 ps (``result_valid``)   2.5 ps (``result_data``)
-==================================  ==========  ============================  ===========================
+==================================  ==========  ============================  ====================================
+tile pins                           budget      worst pin at SS               band at FF, earliest
+==================================  ==========  ============================  ====================================
+inputs (beats, credits, ``rst_n``)  0 to 811    ``u_tile0/beat_data[137]``    41.4 ps (``u_tile6/beat_index[0]``)
+``scan_en``, ``test_mode``          0 to 661    ``u_tile3/test_mode``         18.1 ps (``u_tile4/test_mode``)
+outputs, required time              -25 to 661  ``u_tile4/node_done``         ``u_tile5/result_data[46]``
+==================================  ==========  ============================  ====================================
 
 900 MHz clocks
 ~~~~~~~~~~~~~~
@@ -763,29 +787,34 @@ measured as in section Clocks (hand-off SPEF, func SDC):
 clock      sinks                         count  SS late: min, mean, max      FF early: min, mean, max
                                                 (skew), ps                   (skew), ps
 =========  ============================  =====  ===========================  ===========================
-``clk``    band registers                4,488  423.4, 460.8, 480.7 (57.3)   219.8, 238.1, 268.7 (48.8)
-``clk``    bank RAM clock pins           12     352.7, 412.1, 435.9 (83.2)   188.1, 211.9, 221.1 (33.0)
-``clk``    queue macro clock pins        8      349.4, 370.5, 390.2 (40.9)   190.2, 199.6, 207.8 (17.7)
-``clk``    tile ``clk`` pins             8      241.6, 252.9, 272.2 (30.6)   124.4, 131.8, 140.7 (16.2)
-``hclk``   AHB-Lite registers            287    210.2, 212.0, 213.3 (3.2)    103.7, 106.0, 107.3 (3.6)
-``clk``    tile registers, tile alone    6,186  202.3, 211.3, 221.0 (18.8)   97.7, 105.0, 111.3 (13.6)
+``clk``    band registers                4,490  404.0, 443.3, 470.1 (66.1)   205.0, 224.9, 240.8 (35.8)
+``clk``    bank RAM clock pins           12     373.6, 401.0, 420.4 (46.9)   190.6, 200.0, 208.8 (18.2)
+``clk``    queue macro clock pins        8      323.6, 342.8, 359.3 (35.7)   173.3, 180.8, 185.4 (12.1)
+``clk``    tile ``clk`` pins             8      248.9, 258.2, 269.6 (20.7)   130.4, 138.2, 149.8 (19.4)
+``hclk``   AHB-Lite registers            287    194.3, 197.4, 199.5 (5.2)    92.0, 95.3, 97.3 (5.3)
+``clk``    tile registers, tile alone    6,186  202.3, 211.4, 221.1 (18.8)   97.7, 105.0, 111.3 (13.6)
 =========  ============================  =====  ===========================  ===========================
 
 900 MHz timing
 ~~~~~~~~~~~~~~
 
 Timing with the hand-off views (the router's extraction, as in section Port
-timing) and flat timing across the tile edge on sign-off's netlists and
-parasitics:
+timing), and flat timing's worst paths across the tile edge on sign-off's
+netlists and parasitics:
 
 ==========================  ===========  ==========  ===========  ==========
 run                         setup at SS  hold at SS  setup at FF  hold at FF
 ==========================  ===========  ==========  ===========  ==========
-top, hand-off views, func   +16.6 ps     +23.4 ps    +259.8 ps    +10.1 ps
-tile, hand-off views, func  +18.2 ps     +29.5 ps    +153.0 ps    +9.8 ps
-flat timing, func           +24.1 ps     +19.8 ps    +264.9 ps    +5.5 ps
-flat timing, shift          +436.3 ps    +19.8 ps    +730.7 ps    +5.5 ps
+top, hand-off views, func   +62.0 ps     +13.0 ps    +284.4 ps    +10.0 ps
+tile, hand-off views, func  +17.7 ps     +29.5 ps    +149.6 ps    +9.8 ps
+flat, into a tile, func     +128.9 ps    +191.1 ps   +583.4 ps    +69.7 ps
+flat, out of a tile, func   +273.9 ps    +119.5 ps   +666.4 ps    +52.2 ps
 ==========================  ===========  ==========  ===========  ==========
+
+Flat timing's worst slacks in mode func are in the README's targets table
+(flat timing across tile edges); setup at FF reads +275.6 ps, and mode
+shift reads +433.8 ps of setup at SS and +721.7 ps at FF with the same hold
+as func.
 
 The top pads the same inputs for hold as at 800 MHz (section Port
 timing).
@@ -810,28 +839,32 @@ drain margin                                3.75 ns   3.89 ns
 ``rst_n`` low, minimum                      16 clk    16 clk
 ==========================================  ========  ========
 
-The testbench's phase-swept drain at 900 MHz read STATUS[1] clear
-17.825 ns after JOB_EN = 0 took effect at the earliest (17.22 ns bound).
+The testbench's phase-swept drain, which sign-off's bench runs at each
+grade, gives the earliest STATUS[1] clear after JOB_EN = 0 takes effect in
+the README's targets table (drain).
 
 Open items
 ----------
 
-- The stuck-at patterns of release 1.6 missed two coverage bars at both
-  grades: the tiles read 98.735% to 98.854% at 800 MHz and 98.408% to
-  98.505% at 900 MHz against 99.0%, and the whole top 97.782% and 97.488%
-  against 98.0% (section Stuck-at patterns). The band and the pattern count
-  met theirs.
-  The memory arrays need a test outside the block.
-- Global routing of the tops before release 1.7 ended with 23 gcell edges
-  over their adjusted capacity by 23 tracks in all at 800 MHz, each with
-  free tracks, and detailed routing was clean. The README gives release
-  1.7's figures.
+- The stuck-at patterns miss two coverage bars at both grades: each
+  tile's (99.0%) and the whole top's (98.0%), with the figures in the
+  README's targets table (stuck-at coverage) and what the patterns do not
+  cover in section Stuck-at patterns. The band and the pattern count meet
+  theirs. The memory arrays need a test outside the block.
+- At 900 MHz the pattern simulation caught 243 of its 244 injected faults
+  (section Stuck-at patterns). The one missed counts as detected by the
+  chain test's rule, which holds on a tester only where the memories' data
+  reaching that flop differs from the chain test's sequence.
+- Global routing of the tops ends with gcell edges over their adjusted
+  capacity by one track each, 41 at 800 MHz and 22 at 900 MHz, each with
+  free tracks, and detailed routing is clean.
 - The hold of the job, fill and result-ready inputs and of the band's
-  ``clk`` scan input is padded for a reference 25 ps earlier than the
-  SDC's (flat timing counts the mean arrival over the tiles' registers too,
-  which comes earlier), and the fill inputs carry that delay inside their
-  625 ps budget. The top's setup at SS read about +28 ps before release
-  1.7.
+  ``clk`` scan input is padded by 25 ps beyond the SDC's (section Port
+  timing), and the fill inputs carry that delay inside their 625 ps
+  budget.
+- Two margins are thin: the top's hold at FF, and at 900 MHz
+  ``test_mode``'s arrival at ``u_tile3``, 4.9 ps inside the tile's budget
+  of 661 ps (README, targets table).
 - Flat timing found a few repair buffers without loads, which the back end
   leaves behind. They do not change timing.
 - A later change of function uses the spare pool in metal alone (section
