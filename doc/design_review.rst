@@ -556,12 +556,14 @@ open.
      - ``hwdata`` is among the X inputs and a port group of its own, the
        guard's gates are reported by name, and the bench's guard tests
        stand for them at the core level, as the hand-off says.
-     - the released form's named lists, the same as the first runs': 82
+     - release 1.6's named lists, the same as the first runs': 82
        faults on the 13 used spares at 800 MHz (72 XU, 8 RE on the paired
        inputs of the AOI22 and OAI22, 2 DT on the keep gate of bits 4 to 7)
-       and 86 at 900 MHz (72 XU, 12 RE, 2 DT), copied into the hand-off's
-       test folder; the integration notes, section Stuck-at patterns, which
-       name the gates and give their classes
+       and 86 at 900 MHz (72 XU, 12 RE, 2 DT), copied into that release's
+       hand-off test folder. Release 1.7's tops hold the guard in
+       synthesized logic with no spares used, so no list is written and the
+       guard's faults are not counted apart, as the integration notes say
+       (section Stuck-at patterns)
    * - AT-5
      - The fallback class for the memories' shadow wrote a word in one
        pulse and read it in the next, but a queue word written at pulse 1

@@ -1305,9 +1305,9 @@ before it, and a last ``load_unload`` unloads the final pattern.
   there. The flow's SDC leaves them free and times them from ``clk`` with a
   quarter of the period outside the block, so both trees settle within a
   compute period of the ports on the released layouts. At the tile pins
-  they arrive at most 747.4 ps (800 MHz) and 643.9 ps (900 MHz) after the
-  tiles' mean clock arrival at SS (integration notes, sections Port timing
-  and 900 MHz port budgets), far inside the 10 ns given.
+  they arrive at most 707.6 ps (800 MHz) and 656.1 ps (900 MHz) after the
+  tiles' mean clock arrival at SS (README, targets table, tile port budgets
+  at the top), far inside the 10 ns given.
 - Resets: ``rst_n`` and ``hresetn`` are inputs of a pattern and hold one
   value through its shift and capture. The scan flops take their reset in
   the data path, which shift does not use. The two flops of the compute
