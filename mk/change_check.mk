@@ -1,6 +1,6 @@
 # CHECKS OF THE CHANGE IN METAL ALONE
 # The project's own checks of release 1.5's change of function in metal alone at the grade's top
-# (Begonia-CSC integration notes, section A change in metal alone), each on the changed top
+# (run record Release 1.5: metal change of the TILE_EN guard), each on the changed top
 # against its start, the grade's spared top:
 #   change-spare-check   the spare check with the change's list of the spares that it uses
 #   change-xor           the changed GDS against the start's: no base layer differs, nothing

@@ -1,5 +1,5 @@
 # Hold at FF and setup at SS through each net that a change in metal alone routed again
-# (Begonia-CSC integration notes, section A change in metal alone), on a final database with the
+# (run record Release 1.5: metal change of the TILE_EN guard), on a final database with the
 # flow's extraction read for each corner, in one mode. A session on the start's database
 # writes its figures; a session on the changed database writes its own, prints them beside the
 # start's and judges.
